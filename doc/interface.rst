@@ -1,0 +1,489 @@
+Jamnagar-SMR interface
+======================
+
+Jamnagar-SMR takes 2-bit I and Q samples of the L1 C/A, L2C (CM) and L5I bands
+from an RF front end, tracks up to ``NUM_CHANNELS`` satellites on each band, and
+gives the host 50 Hz records, a raw 1 kHz capture and the phase index and S4 of
+every 60 s window. You reach all of it over a mode 0 SPI slave. This page gives
+what you see at the pins and in the registers. The numbers that a test needs
+stand here once.
+
+Pins
+----
+
+Every input pad is ``sg13g2_IOPadIn``. Outputs use ``sg13g2_IOPadOut16mA``, and
+``spi_miso`` uses ``sg13g2_IOPadTriOut16mA``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - direction
+     - side
+     - function
+   * - ``smp_clk``
+     - in
+     - west
+     - forwarded sample clock, 16.368 MHz
+   * - ``smp_l1_i[1:0]``, ``smp_l1_q[1:0]``
+     - in
+     - west
+     - L1 sample, sampled at the ``smp_clk`` rising edge
+   * - ``smp_l2_i[1:0]``, ``smp_l2_q[1:0]``
+     - in
+     - west
+     - L2 sample
+   * - ``smp_l5_i[1:0]``, ``smp_l5_q[1:0]``
+     - in
+     - west
+     - L5 sample
+   * - ``spi_sck``
+     - in
+     - east
+     - SPI clock, 20 MHz at most
+   * - ``spi_cs_n``
+     - in
+     - east
+     - SPI chip select, low during a frame
+   * - ``spi_mosi``
+     - in
+     - east
+     - SPI data in, sampled at the SCK rising edge
+   * - ``spi_miso``
+     - out, tristate
+     - east
+     - SPI data out, changes at the SCK falling edge, released while ``spi_cs_n`` is high
+   * - ``irq``
+     - out
+     - east
+     - interrupt, high while an enabled interrupt is pending
+   * - ``pps``
+     - in
+     - east
+     - pulse per second, asynchronous, rising edge counts
+   * - ``clk_core``
+     - in
+     - south
+     - core clock, 117.5 MHz, or 25 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - south
+     - chip reset, low active, asserted asynchronously
+   * - ``test_mode``
+     - in
+     - north
+     - scan test mode, low in normal use
+   * - ``scan_en``
+     - in
+     - north
+     - scan shift enable, low in normal use
+   * - ``scan_in[3:0]``
+     - in
+     - north
+     - scan chain inputs
+   * - ``scan_out[3:0]``
+     - out
+     - north
+     - scan chain outputs
+   * - ``bist_done``
+     - out
+     - north
+     - high once a BIST run has ended
+   * - ``bist_fail``
+     - out
+     - north
+     - high when the last BIST run found a fault
+   * - ``test_spare``
+     - in
+     - north
+     - read back in ``STATUS.TEST_SPARE``, for a board check
+
+Sample input
+~~~~~~~~~~~~
+
+Each 2-bit value is coded as sign and magnitude. Bit 1 is the sign (1 is
+negative) and bit 0 the magnitude (1 is 3, 0 is 1), so ``2'b00`` is +1,
+``2'b01`` is +3, ``2'b10`` is -1 and ``2'b11`` is -3. Every ``smp_clk``
+rising edge writes one sample of each band into that band's FIFO. The FIFOs
+hold 8 samples. A FIFO that is full when a sample arrives drops the sample and
+sets its ``STATUS.FIFO_OVERFLOW`` bit, which stays set until the next sample
+reset.
+
+SPI frames
+----------
+
+The slave uses mode 0 (clock idle low, data sampled at the rising edge, most
+significant bit first). A frame starts when ``spi_cs_n`` falls and ends when it
+rises. The first 16 bits on ``spi_mosi`` are the command: bit 15 is the read
+flag and bits 14 to 0 the word address.
+
+In a write frame each following group of 32 bits is one word, written to the
+address, then the address plus one, and so on. A word lands once its 32nd bit
+has been sampled, even if ``spi_cs_n`` rises 5 ns later. A word cut short by
+``spi_cs_n`` is discarded.
+
+In a read frame 8 dummy clocks follow the command, and ``spi_miso`` then
+carries the words from the address upwards, 32 bits each. The most significant
+bit of the first word is driven after the SCK falling edge that follows the
+24th rising edge. If the core could not answer in time, the word reads as
+``0xBAD0_5EAD`` and ``STATUS.SPI_LATE`` is set.
+
+The address wraps at 15 bits. Reads of unmapped addresses return 0, and writes
+to them or to read-only fields are ignored.
+
+Registers
+---------
+
+Every register is 32 bits wide. Bits not listed read as 0. W1C marks a bit
+that you clear by writing 1 to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x534D5201
+     - chip identifier
+   * - 0x0001
+     - ``CTRL``
+     - RW
+     - 0x00000009
+     - receiver and sample resets, loop and test controls
+   * - 0x0002
+     - ``STATUS``
+     - RO, W1C
+     - see below
+     - BIST, FIFO and SPI status
+   * - 0x0003
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - one enable for each ``IRQ_STATUS`` bit
+   * - 0x0004
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - pending interrupt causes
+   * - 0x0005
+     - ``BIST_CTRL``
+     - WO
+     - 0
+     - bit 0 starts a BIST run
+   * - 0x0006
+     - ``BIST_RESULT``
+     - RO
+     - 0
+     - result of the last BIST run
+   * - 0x0007
+     - ``BIST_CYCLES``
+     - RO
+     - 0
+     - core cycles of the last BIST run
+   * - 0x0008
+     - ``TEST_WINDOW``
+     - RW
+     - 0xBB814040
+     - shortened dump, record and window lengths
+   * - 0x0009
+     - ``SAMPLE_COUNT``
+     - RO
+     - 0
+     - samples taken by the L1 engine
+   * - 0x000A
+     - ``PPS_SAMPLE_COUNT``
+     - RO
+     - 0
+     - ``SAMPLE_COUNT`` at the last ``pps`` rising edge
+   * - 0x000B, 0x000C, 0x000D
+     - ``IF_L1``, ``IF_L2``, ``IF_L5``
+     - RW
+     - 0
+     - intermediate frequency of each band, in carrier-word units
+   * - 0x000E, 0x000F
+     - ``LOOP_CONFIG0``, ``LOOP_CONFIG1``
+     - RW
+     - see the loop section
+     - loop thresholds and bandwidths
+   * - 0x0010
+     - ``BUFFER_STATUS``
+     - RO
+     - 0
+     - host buffer state
+   * - 0x0011
+     - ``BUFFER_RELEASE``
+     - WO
+     - 0
+     - any write releases the buffer that the host holds
+   * - 0x0012
+     - ``CAPTURE_CTRL``
+     - RW
+     - 0x00000100
+     - record and raw capture selection
+   * - 0x0013
+     - ``DUMP_OVERRUN``
+     - W1C
+     - 0
+     - one sticky overrun bit for each channel
+   * - 0x0014
+     - ``LOCK_STATUS``
+     - RO
+     - 0
+     - one lock bit for each channel
+   * - 0x0015
+     - ``FADE_STATUS``
+     - RO
+     - 0
+     - one fade bit for each channel
+   * - 0x0016
+     - ``ENGINE_BUSY``
+     - RO
+     - 0
+     - core cycles in which the L1 engine applied a sample to a channel
+   * - 0x0017
+     - ``FADE_SWITCH``
+     - RO
+     - 0
+     - fade switch latency, last and largest
+   * - 0x0018
+     - ``WINDOW_COUNT``
+     - RO
+     - 0
+     - index windows ended since the receiver reset
+   * - 0x0100 to 0x01BF
+     - channel set-up
+     - RW, RO
+     - 0
+     - 8 words for each channel, below
+   * - 0x4000 to 0x41FF
+     - ``BUFFER0``
+     - RO
+     - unknown
+     - host buffer 0
+   * - 0x4200 to 0x43FF
+     - ``BUFFER1``
+     - RO
+     - unknown
+     - host buffer 1
+
+Bits that carry one bit for each channel use bit ``8 * band + channel``, with
+band 0 for L1, 1 for L2 and 2 for L5.
+
+CTRL
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - reset
+     - function
+   * - 0
+     - ``RX_RESET``
+     - 1
+     - receiver reset: holds the engines, the loop and index engines and the host writer
+   * - 1
+     - ``SMP_RESET``
+     - 0
+     - sample reset: holds the FIFO write sides and clears the read pointers
+   * - 2
+     - ``LOOP_OPEN``
+     - 0
+     - the loop engine writes no NCO words, so every channel runs on its set-up words
+   * - 3
+     - ``AIDING_EN``
+     - 1
+     - a faded band follows the strongest locked band of its channel index
+   * - 4
+     - ``TEST_WINDOW_EN``
+     - 0
+     - dumps, records and windows follow ``TEST_WINDOW``
+
+STATUS
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - access
+     - function
+   * - 0
+     - ``BIST_BUSY``
+     - RO
+     - a BIST run owns the SRAMs, from the start write until two cycles after ``A_BIST_EN`` falls
+   * - 1
+     - ``BIST_DONE``
+     - RO
+     - the last run has ended; cleared by the next start
+   * - 2
+     - ``BIST_FAIL``
+     - RO
+     - the last run found a fault in some macro
+   * - 3
+     - ``BIST_REFUSED``
+     - W1C
+     - a start was written while ``CTRL.RX_RESET`` was 0 or a run was busy
+   * - 4
+     - ``BUFFER_BLOCKED``
+     - W1C
+     - a host buffer was read while BIST owned the SRAMs; the read returned 0xDEADB157
+   * - 5
+     - ``SPI_LATE``
+     - W1C
+     - a read word was not ready when its first bit was due
+   * - 8 to 10
+     - ``FIFO_OVERFLOW``
+     - RO
+     - a sample was dropped on L1, L2 or L5 since the last sample reset
+   * - 12
+     - ``TEST_SPARE``
+     - RO
+     - level of the ``test_spare`` pin
+   * - 13
+     - ``RX_RESET_ACTIVE``
+     - RO
+     - the receiver reset is in force, from ``CTRL.RX_RESET`` or from a BIST run
+   * - 14
+     - ``PPS_SEEN``
+     - W1C
+     - a ``pps`` rising edge has arrived
+
+IRQ_STATUS
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - set when
+   * - 0
+     - ``BUFFER_SWAP``
+     - the host writer hands a full buffer to the host
+   * - 1
+     - ``WINDOW_DONE``
+     - an index window has ended and its results are written
+   * - 2
+     - ``DUMP_OVERRUN``
+     - any channel's dump overran
+   * - 3
+     - ``BIST_DONE``
+     - a BIST run has ended
+   * - 4
+     - ``RECORDS_DROPPED``
+     - the host writer dropped a record because the host held its buffer
+
+``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+
+BIST
+~~~~
+
+Writing 1 to ``BIST_CTRL`` bit 0 starts a March C- run on all seven macros,
+provided ``CTRL.RX_RESET`` is 1 and no run is busy. Otherwise the write is
+refused and sets ``STATUS.BIST_REFUSED``. While the run is busy the receiver
+reset stays in force whatever ``CTRL.RX_RESET`` says, and reads of the host
+buffers return 0xDEADB157 and set ``STATUS.BUFFER_BLOCKED``. A run ends within
+6,000 core cycles and leaves every macro cleared to zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit of ``BIST_RESULT``
+     - function
+   * - 0 to 6
+     - fault found in ``u_history_l1``, ``u_history_l2``, ``u_history_l5``,
+       ``u_host_buffer0``, ``u_host_buffer1``, ``u_loop_state``, ``u_index_sums``
+   * - 8
+     - done, also on the ``bist_done`` pin
+   * - 9
+     - fail, the OR of bits 0 to 6, also on the ``bist_fail`` pin
+   * - 10
+     - busy
+
+TEST_WINDOW
+~~~~~~~~~~~
+
+These lengths apply while ``CTRL.TEST_WINDOW_EN`` is 1. A value below the floor
+acts as, and reads back as, the floor. The floor of 64 samples is above the
+time in which the loop and index engines serve all 21 channels (about 50
+samples), so a short window never overruns by itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - floor
+     - function
+   * - 11 to 0
+     - ``DUMP_SAMPLES``
+     - 64
+     - samples between dumps, counted alike on every band
+   * - 19 to 12
+     - ``RECORD_DUMPS``
+     - 1
+     - dumps between 50 Hz records
+   * - 31 to 20
+     - ``WINDOW_RECORDS``
+     - 2
+     - records in an index window
+
+Channel set-up
+~~~~~~~~~~~~~~
+
+The words of channel ``c`` on band ``b`` start at ``0x0100 + 0x40 * b + 8 * c``.
+Writes to fields 1 to 5 are ignored while the channel is enabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - name
+     - access
+     - function
+   * - 0
+     - ``CH_CTRL``
+     - RW
+     - bit 0 enable; bit 1 timed start
+   * - 1
+     - ``CARRIER``
+     - RW
+     - set-up carrier word, frequency = word x 16.368 MHz / 2^32
+   * - 2
+     - ``CODE``
+     - RW
+     - set-up code word, chip rate = word x 16.368 MHz / 2^32
+   * - 3
+     - ``CODE_PHASE``
+     - RW
+     - starting code phase, as a fraction of a chip times 2^32
+   * - 4
+     - ``CODE_INIT``
+     - RW
+     - code generator state at chip 0 of the code (L1 G2, 10 bits; L2 CM, 27 bits; L5 XB, 13 bits)
+   * - 5
+     - ``START``
+     - RW
+     - sample count at which a timed start begins
+   * - 6
+     - ``CARRIER_NOW``
+     - RO
+     - carrier word in use
+   * - 7
+     - ``CODE_NOW``
+     - RO
+     - code word in use
+
+When the enable bit rises, the channel starts at chip 0 of its code with the
+set-up words, a carrier phase of 0 and the set-up code phase. Without a timed
+start it begins at the next sample; with one, at the sample whose
+``SAMPLE_COUNT`` equals ``START``. The L1 and L5 codes repeat every 1 ms and
+the L2 CM code every 20 ms, so a timed start reaches every code phase.

@@ -1,0 +1,1 @@
+"""Jamnagar-SMR reference model."""

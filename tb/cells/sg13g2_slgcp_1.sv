@@ -1,0 +1,21 @@
+// Behavioural clock gate for project simulations
+
+module sg13g2_slgcp_1 (
+  input  wire CLK,
+  input  wire GATE,
+  input  wire SCE,
+  output wire GCLK
+);
+
+  reg enable_latched;
+
+  // capture the enable while the clock is low
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
