@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who had only the
+requirements and the plan. Each finding below was worked through a concrete
+case, and the specification carries its fix. The last column names the
+testbench run (``+test=NAME`` of the chip-level testbench) or flow run that
+covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With L5 faded and L1 strongest, the L1 code word scaled by 115/154
+       gives 0.76 Mchip/s against L5I's 10.23 Mchip/s, so the replica leaves
+       the early-late range in two samples.
+     - serious
+     - Only the carrier word takes the carrier ratio. The faded band's code
+       word follows its aided carrier Doppler scaled by chip rate over carrier
+       frequency, with its DLL held.
+     - ``fade``, ``aiding``
+   * - R2
+     - L1 faded with L5 strongest needs 154/115 = 1.339; a table of three
+       directions applies 115/154 and leaves the L1 NCO 1.78 kHz off at
+       3 kHz Doppler.
+     - serious
+     - A six-entry ratio table indexed by faded and source band, in a format
+       that holds values up to 1.34.
+     - ``aiding``
+   * - R3
+     - Each carrier word is IF plus Doppler; scaling the whole word puts the
+       aided L2 word 903 kHz off with L1 and L2 at a 4.092 MHz IF.
+     - serious
+     - One IF word per band; the aided word is IF(faded) + ratio x
+       (word(source) - IF(source)).
+     - ``aiding``, ``tracking``
+   * - R4
+     - The faded band's own service overwrote the aided carrier word with its
+       noise-driven PLL word for the rest of the millisecond; served first, the
+       aided word landed after 34 cycles.
+     - serious
+     - A faded band writes no NCO word while another band of its channel index
+       holds lock, its PLL is seeded from the aided word, and its dump waits
+       behind pending dumps of the same channel index.
+     - ``fade`` (figure ``fade_switch_cycles``)
+   * - R5
+     - The host may raise ``spi_cs_n`` 5 ns after the last SCK rise; the frame
+       reset cleared the last word before the core took it.
+     - serious
+     - A hold register loaded when the request toggles, reset only by
+       ``rst_n``, which the core reads.
+     - ``registers``
+   * - R6
+     - An SCK-clocked reset synchronizer lost command bits 15 and 14 of the
+       first frame, and a chip reset in mid-frame decoded the rest of the frame
+       as a new command.
+     - serious
+     - The frame logic is held while ``spi_cs_n`` is high or the chip is in
+       reset, stays held after a chip reset until ``spi_cs_n`` has been high
+       once, and is released by the ``spi_cs_n`` falling edge.
+     - ``registers``, ``resets``
+   * - R7
+     - A channel moved to a new PRN at another Doppler read the old
+       satellite's loop state at its first dump; a mid-window reset mixed old
+       sums into the next S4.
+     - serious
+     - A per-channel first-dump flag makes the loop engine write its state from
+       the set-up words; the index engine writes the first sample of each
+       window, and reset sets its window-start flag.
+     - ``tracking``, ``index``
+   * - R8
+     - SPI bursts of the host buffers across a BIST run returned March data,
+       and a read next to an ``A_BIST_EN`` edge broke the macro's access rule.
+     - serious
+     - BIST starts only in receiver reset; one idle cycle before and after
+       each ``A_BIST_EN`` edge; host-buffer reads during the run return a fixed
+       word ahead of the launch registers and set a status bit.
+     - ``mbist``; assertion in each SRAM wrapper
+   * - R9
+     - With all 21 channels started together, the last dump is served about
+       357 cycles after the first, so a dump window under about 50 samples
+       overruns every window.
+     - minor
+     - The test window register clamps its dump, record and window settings
+       above the service time of every channel.
+     - ``workload``
+   * - R10
+     - 10,000 scan flip-flops alone take 0.635 mm2, so a 1,550 um core would
+       start at 58.6%.
+     - serious
+     - Utilization counts the first placed netlist with its scan flip-flops;
+       the core is sized from the first synthesis.
+     - synthesis and placement run records; floorplan check
+   * - R11
+     - At 7 channels one engine's bank and read multiplexer fill 73% of a
+       column in the north half before its datapath and repair buffers.
+     - serious
+     - The engine columns run down to about 40% of the core height, and global
+       placement keeps each column below 65% density.
+     - placement run records (column density)
+   * - R12
+     - The middle of the south edge is always covered by ``u_loop_state``,
+       whose Metal1 to Metal4 are obstructed.
+     - serious
+     - ``clk_core`` and ``rst_n`` pins and the clock root sit in a gap of at
+       least 80 um between ``u_loop_state`` and ``u_host_buffer0``.
+     - floorplan check (pins on macro spans)
+   * - R13
+     - With balanced clocks about 350 SRAM input pins miss hold by about
+       0.5 ns, and no cell may be added to those nets.
+     - serious
+     - The SRAM clock pins are clocked about 0.7 ns ahead of the registers.
+     - clock tree and sign-off hold runs (next milestone)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - When no band of a satellite is locked, nothing steered its carriers and
+       the PLL was seeded from an aided word hours old, so the satellite was
+       lost when the fade cleared.
+     - serious
+     - A band's own PLL and DLL are suspended only while another band of its
+       channel index holds lock, and are seeded from the carrier word in use.
+     - ``fade`` (all bands faded)
+   * - S2
+     - The host could not start a channel at a known code phase; an enable
+       time uncertain by 1 us starts the L5 code up to 10 chips off.
+     - serious
+     - A sample counter common to all bands, latched at PPS, and a timed start
+       at a programmed sample count.
+     - ``tracking`` (timed start)
+   * - S3
+     - A channel reassigned mid-window added the new satellite's samples to the
+       old one's sums, and reported S4 of 0.57 for a quiet satellite.
+     - serious
+     - Channel enable sets the channel's window-start flag, and each result
+       reports its record count.
+     - ``index``
+   * - S4
+     - Clearing ``CTRL.RX_RESET`` during a BIST run let the loop engine write
+       initial state through the functional port while BIST owned the macro.
+     - serious
+     - A BIST run holds the receiver reset until two cycles after
+       ``A_BIST_EN`` falls.
+     - ``mbist``
+   * - S5
+     - During a long receiver reset the FIFOs filled with old samples, which
+       were replayed after the release.
+     - serious
+     - The receiver reset asserts the sample reset, and the FIFO write side is
+       released only after the engines are ready.
+     - ``resets``

@@ -1,0 +1,396 @@
+Jamnagar-SMR specification
+==========================
+
+Jamnagar-SMR is the baseband die of a triple-frequency GNSS ionospheric
+scintillation monitor receiver. It takes 2-bit I and Q samples of the L1 C/A,
+L2C (CM) and L5I bands from an off-chip RF front end on one forwarded
+16.368 MHz clock, tracks up to ``NUM_CHANNELS`` satellites on each band, and
+gives the host the phase index (sigma-phi) and S4 of every 60 s window, 50 Hz
+records and a raw 1 kHz capture, over a mode 0 SPI slave. It is built in IHP
+SG13G2 with the kit's standard cells, I/O cells and seven single-port SRAMs,
+runs its core at 117.5 MHz, and carries memory BIST and four scan chains.
+
+The pins and registers are given in the interface description (``interface.rst``
+beside this file). Each unit's own section is included below.
+
+Levels
+------
+
+The die has two levels. The core is implemented as a hardened partition and
+placed once inside the pad ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+   * - ``smr_chip``
+     - top
+     - 56 pads, corner and filler cells, bond pads, core ring, top grid, the
+       ``u_core`` instance, seal ring and fill
+   * - ``smr_core``
+     - hardened partition
+     - all logic, the seven SRAMs and the block grid
+
+The top holds no standard-cell logic of its own. The partition has the chip's
+port names on its pins, plus ``spi_miso_oe`` for the tristate MISO pad.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source pad
+     - period
+     - modes
+   * - ``clk_core``
+     - ``clk_core``, south
+     - 8.51 ns (117.5 MHz); 40 ns in ``shift``
+     - ``func``, ``bist``, ``shift``
+   * - ``smp_clk``
+     - ``smp_clk``, west
+     - 61.09 ns (16.368 MHz)
+     - ``func``, ``bist``
+   * - ``spi_sck``
+     - ``spi_sck``, east
+     - 50 ns (20 MHz at most)
+     - ``func``, ``bist``
+
+The three clocks are mutually asynchronous. Every signal that crosses between
+them goes through a two-flop synchronizer, a Gray-coded FIFO pointer or a
+toggle handshake, and the data words that such a handshake qualifies are held
+stable while they are read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - what is timed
+   * - ``func``
+     - 0
+     - 0
+     - the receiver at speed, with the SRAMs' functional ports
+   * - ``bist``
+     - 0
+     - 0
+     - MBIST at speed on ``clk_core``, with the SRAMs' BIST ports
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift at 25 MHz on the ``clk_core`` pad
+
+In ``shift`` the sample and SCK domains are switched onto ``clk_core`` by the
+clock multiplexers of the clock and reset unit, so every flip-flop shifts on
+one clock.
+
+Data flow
+---------
+
+Each band's samples enter an 8-entry asynchronous FIFO. A correlator engine
+pops one sample and applies it to each of its channels in the next
+``NUM_CHANNELS`` core cycles, one channel a cycle. At 117.5 / 16.368 = 7.18
+core cycles a sample, six channels use 6 of them and seven channels 7. Every
+channel has its carrier and code NCOs, its band's code generator, and early,
+prompt and late complex accumulators, held in a flip-flop state bank. At each
+code epoch (1 ms on L1 and L5, 20 ms on L2C) the accumulators are dumped.
+
+The loop engine serves one dump at a time. It writes the prompt I/Q to the
+band's correlation history, computes the arctangent phase error and the
+early-late code error, runs a third-order PLL and a DLL, and writes the new
+carrier and code words back to the engine. It estimates C/N0 from 20-dump
+blocks, steps the PLL bandwidth with it, and detects fades per band. While one
+band of a satellite is faded and another holds lock, the faded band's carrier
+follows the strongest locked band's Doppler scaled by the carrier ratio.
+
+Every 20 ms for each channel the loop engine hands the index engine a phase and
+an intensity. The index engine detrends both, keeps the 60 s sums, and at each
+window end computes sigma-phi and S4. The host writer packs 50 Hz records, raw
+1 kHz captures and the window results into two ping-pong host buffers, which
+the host reads over SPI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+   * - clocks and resets
+     - ``smr_clock_reset``
+     - all
+   * - sample FIFOs
+     - ``smr_sample_fifo`` x3
+     - ``smp_clk`` to ``clk_core``
+   * - correlator engines
+     - ``smr_corr_engine`` x3
+     - ``clk_core``
+   * - loop engine
+     - ``smr_loop_engine``
+     - ``clk_core``
+   * - index engine
+     - ``smr_index_engine``
+     - ``clk_core``
+   * - host writer
+     - ``smr_host_writer``
+     - ``clk_core``
+   * - SPI slave
+     - ``smr_spi_slave``
+     - ``spi_sck`` and ``clk_core``
+   * - registers
+     - ``smr_regs``
+     - ``clk_core``
+   * - MBIST
+     - ``smr_mbist`` and ``smr_mbist_collar`` x7
+     - ``clk_core``
+   * - SRAM wrappers
+     - ``smr_sram_512x32``, ``smr_sram_256x64``, ``smr_sram_64x64``
+     - ``clk_core``
+
+Memories
+--------
+
+Each macro sits in a wrapper whose launch registers drive the macro pins and
+whose capture register takes DOUT, with no logic in between. Readers see data
+three cycles after the request. ``A_DLY`` is tied to 1 and the bit masks to all
+ones. The MBIST collar drives only the ``A_BIST_*`` pins and reads the shared
+capture register, so BIST adds nothing to the functional address, data and
+enable paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - master
+     - contents
+   * - ``u_history_l1``, ``u_history_l2``, ``u_history_l5``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - loop engine
+     - 64 epochs of prompt I/Q for each channel, address {channel, epoch}
+   * - ``u_host_buffer0``, ``u_host_buffer1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - host writer first, SPI reads when free
+     - 128 records of 4 words
+   * - ``u_loop_state``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - loop engine first, index engine when free
+     - 12 words for each band and channel (loop 6, detrend 6), 252 at 7 channels
+   * - ``u_index_sums``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - index engine
+     - 3 words for each band and channel, 63 at 7 channels
+
+The SRAMs are never cleared by a reset. A per-channel first-dump flag makes the
+loop engine write, not read, its state at a channel's first dump, and the index
+engine likewise initializes its detrend words and writes the first sample of
+each window. A BIST run leaves every macro cleared to zero.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - source
+     - what it clears
+   * - chip reset
+     - ``rst_n`` low
+     - every domain, each released by its own synchronizer
+   * - sample reset
+     - ``CTRL.SMP_RESET``, or the receiver reset
+     - the FIFO write sides and, on the core side, the FIFO read pointers
+   * - frame reset
+     - ``spi_cs_n`` high
+     - the SPI shift logic, not the hold register or the handshake toggles
+   * - receiver reset
+     - ``CTRL.RX_RESET``, or a BIST run
+     - engines, loop and index engines, host writer, and the first-dump and
+       window-start flags; registers and SPI keep their state
+
+The receiver reset also asserts the sample reset, so the FIFOs take no samples
+while the engines are held and the first sample processed after the release
+arrived after it. A BIST run holds the receiver reset from its start write
+until two cycles after ``A_BIST_EN`` falls, whatever ``CTRL.RX_RESET`` says.
+The minimum length of each reset and what every port answers while it is held
+are given in the clock and reset section below.
+
+Floorplan
+---------
+
+The core is square, at 53% starting utilization counting the cells of the first
+placed netlist with their scan flip-flops and the 0.542 mm2 of the seven
+macros. The SRAMs stay on the core's edges with their pin edge facing the
+logic, in R0 on the north edge and MX on the south edge, and none is turned by
+90 degrees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - macros, west to east
+     - pins face
+   * - north edge
+     - ``u_history_l1``, ``u_history_l2``, ``u_history_l5``, 60 um apart
+     - south, over their engines
+   * - south edge
+     - the keep-out, ``u_loop_state``, ``u_host_buffer0``
+     - north
+   * - east edge, above ``u_host_buffer0``
+     - ``u_host_buffer1`` in R0, 100 um above it
+     - south, sharing one channel with buffer 0
+   * - above ``u_host_buffer1``
+     - ``u_index_sums`` in MX, back to back with buffer 1
+     - north, over the index engine
+
+The three engines run in columns under their histories from the north strip
+down to about 40% of the core height, and global placement keeps each column
+below 65% density. The band between them and the south strip holds the FIFOs
+at the middle of the west edge, the loop engine above the state SRAM, the MBIST
+sequencer in the middle, the index engine above the index sums, and the SPI
+slave and registers between the host buffers and the east pads.
+
+The south strip needs 200 + 784.5 + 416.6 um plus three gaps, about 1,500 um,
+which sets the smallest core. The gap between ``u_loop_state`` and
+``u_host_buffer0`` is at least 80 um wide and holds the partition's
+``clk_core`` and ``rst_n`` pins and the clock root buffer, because the middle of
+the south edge lies under ``u_loop_state``. No partition pin lies on an edge
+span covered by a macro or by the keep-out.
+
+The south-west corner of the core, 200 um square, holds no cells, SRAMs or
+signal wires. The partition has a placement blockage and Metal1 to Metal5
+routing blockages there, its LEF shows the obstruction, and power straps may
+cross it.
+
+Core and die size
+~~~~~~~~~~~~~~~~~
+
+The core side follows from the first synthesized netlist. With ``F`` flip-flops
+at the scan flip-flop's 63.5 um2 (``sg13g2_sdfrbpq_1``), ``A`` um2 of other
+cells and 542,270 um2 of macros, the core side is
+``sqrt((63.5 F + A + 542270) / 0.53)``. The die adds on each side about 60 um
+of core ring, 180 um of I/O cell, a 70 um bond pad and 70 um to the seal ring,
+760 um in all. The figures of the synthesis run that sets them are kept in the
+run records.
+
+Power
+-----
+
+The partition has Metal1 rails, horizontal Metal5 straps that also cross the
+SRAMs' Metal4 supply pins, and vertical TopMetal1 stripes, which are its supply
+pins. The top adds a TopMetal1 and TopMetal2 core ring joined to the 12 core
+supply pads, and horizontal TopMetal2 stripes over the partition. The static
+drop is shared out as 1% at the top and 2% in the partition, within the 3% per
+rail, because the drops of the two levels add. Signals route on Metal1 to
+Metal5 at both levels.
+
+Clock tree
+----------
+
+``clk_core`` enters at the middle of the south edge and reaches the partition
+in the gap beside ``u_loop_state``. Its tree reaches the flip-flops, the clock
+gates and the fourteen SRAM clock pins, within the kit's fanout limit of 8.
+
+The 512x32 macro needs up to 0.93 ns of hold on ``A_ADDR`` and ``A_DIN`` at the
+slow corner, more than a launch register's clock-to-output, and no cell may be
+added to those nets. The SRAM clock pins (``A_CLK`` and ``A_BIST_CLK``) are
+therefore clocked about 0.7 ns ahead of the registers by a shorter branch of
+the tree. That meets the input hold, and the read path from DOUT to the capture
+register gains the same time. The capture registers stay on the register tree.
+The sample and SCK trees are small and start at their pads' pins on the west
+and east edges.
+
+Budgets
+-------
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+With balanced clocks the read path from DOUT to the capture register has
+8.51 - 0.25 - 1.05 x 6.45 - 0.3 = 1.19 ns for wire and skew at the slow corner
+(period, setup uncertainty, access time with 5% derate, capture set-up). The
+64-bit macros have an access time of 5.2 ns and more margin. Clocking the macro
+0.7 ns early raises the 512x32 budget to about 1.9 ns.
+
+Fade switch
+~~~~~~~~~~~
+
+The requirement is at most 27 core cycles from the strongest band's dump to the
+faded band's updated carrier word, aiding included. One satellite's dumps on two
+bands arrive within a few samples of each other, so the budget covers the
+strongest band's dump served first, with the faded band's dump waiting behind
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - arbitration and dump read
+     - 2
+   * - CORDIC arctangent (state SRAM read overlaps)
+     - 6
+   * - PLL filter, three multiply-adds
+     - 4
+   * - aiding scale
+     - 2
+   * - loop register to engine register, across the die
+     - 2
+   * - bank write
+     - 1
+   * - total
+     - 17
+
+MBIST
+~~~~~
+
+March C- has 10 operations a word, so the 512-word macros take 5,120 cycles.
+With the idle cycles before and after ``A_BIST_EN`` changes and the broadcast
+and compare pipeline, a run on all seven macros in parallel ends in about
+5,130 cycles, within the 6,000 required.
+
+Throughput
+~~~~~~~~~~
+
+An engine spends ``NUM_CHANNELS`` cycles on each sample, at most 7 of the 7.18
+available, and nothing else takes an engine cycle. The loop engine serves a
+dump in about 17 cycles, so all 21 channels of a 7-channel die dumping on one
+sample are served in about 360 cycles, or 50 samples. The test window register
+therefore has a floor of 64 samples.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop on one of four chains of equal length
+within 10%. Chains are stitched by placement after the first global placement.
+A lock-up latch (``sg13g2_dllrq_1``) sits where a chain changes clock branch,
+and the inverted-SCK MISO register heads its chain. Clock gates are
+``sg13g2_slgcp_1``, with the test enable on ``scan_en``. In test mode the reset
+synchronizers pass ``rst_n`` straight through. No chain ends on the first stage
+of a synchronizer.
+
+MBIST starts from a register write, which is refused unless the receiver reset
+is asserted. The sequencer sends address, operation and data background over a
+registered broadcast to the seven collars. Each collar suppresses addresses
+beyond its depth, compares the capture register with the expected value after
+each read, and holds a sticky fail bit. Per-macro results stand in
+``BIST_RESULT`` and on the ``bist_done`` and ``bist_fail`` pins.
+
+Units
+-----
+
+.. include:: units/infrastructure.rst
+
+.. include:: units/correlator.rst
+
+.. include:: units/loop.rst
+
+.. include:: units/index.rst
+
+.. include:: units/host_writer.rst
+
+.. include:: units/host_interface.rst
