@@ -1,0 +1,211 @@
+Index engine
+============
+
+The index engine (``smr_index_engine``) turns the 50 Hz records of every
+band-channel into the phase index (sigma-phi) and the amplitude index (S4) of
+each window. It detrends phase and intensity record by record, keeps the sums
+of each window in ``u_index_sums``, and at the end of the window computes the
+two indices with an iterative multiplier, square root and divider. The
+reference model is ``model/smr_model/index.py``, and the engine matches it bit
+for bit.
+
+Records
+-------
+
+A record (``record_valid``) enters a queue of 4 entries and passes three
+stages in turn: detrend, intensity ratio and sums. Each stage holds one record,
+so up to 7 records can be in the engine. A record of a band or channel that
+does not exist, or one that finds the queue full, is dropped without a trace.
+In the unit test, bursts of 18 records 24 to 44 cycles apart pass without a
+drop while the loop-state grant is withheld at random.
+
+Detrend
+~~~~~~~
+
+The detrend state of band ``b``, channel ``c`` sits in loop-state words
+``(b * NUM_CHANNELS + c) * 12 + 6`` and ``+ 7``. Words 8 to 11 are unused.
+The engine reads the two words, computes, and writes them back, each access
+through the request and grant of the loop-state port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 6
+     - 63:32
+     - previous ``record_phase``
+   * - 6
+     - 31:0
+     - Doppler estimate, signed, 2^-18 cycle a record
+   * - 7
+     - 63:24
+     - intensity trend, unsigned, 8 fraction bits
+   * - 7
+     - 23:0
+     - detrended phase state, signed, 2^-18 cycle
+
+Phase passes two identical first-order high-pass sections with the pole at
+1 - 2^-7, which puts the corner of the pair at 0.097 Hz. The sections work on
+the phase difference, so the modular phase never needs unwrapping. With ``d``
+the phase difference clamped to a signed 24-bit value, the steps of one
+record are:
+
+.. code-block:: text
+
+   e       = d * 256 - doppler
+   doppler = sat32(doppler + (e >> 7))
+   phi     = sat24(phi - (phi >> 7) + e)
+   output  = phi >> 8                       (signed 16 bits, 2^-10 cycle)
+
+Intensity is divided by its own low-pass trend (pole 1 - 2^-6, corner
+0.13 Hz). The ratio is unsigned Q2.14, so 16384 is the trend level.
+
+.. code-block:: text
+
+   trend = trend + ((intensity * 256 - trend) >> 6)
+   ratio = floor(intensity * 2^14 / (trend >> 8)), or 0xFFFF if that is 4.0 or more
+
+Shifts are arithmetic and round towards minus infinity. The SRAMs are never
+cleared, so the engine keeps a first-record flag for each band-channel in
+flip-flops. The flag is set by ``rst_n``, ``rx_reset`` and ``enable_rise``. On
+a flagged record the words are not read. The record sets the previous phase,
+a zero Doppler and phase state, and a trend equal to its own intensity, and
+gives a phase of 0 and a ratio of 16384. The second record seeds the Doppler
+estimate with its own phase difference, so a channel starts without a phase
+transient.
+
+Sums
+~~~~
+
+Each band-channel has three words in ``u_index_sums`` at
+``(b * NUM_CHANNELS + c) * 3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - 27:0
+     - sum of phase, signed
+   * - 0
+     - 55:28
+     - sum of ratio
+   * - 1
+     - 41:0
+     - sum of squared phase
+   * - 1
+     - 53:42
+     - record count
+   * - 2
+     - 43:0
+     - sum of squared ratio
+
+Unused bits are written as 0. The first record of a window is written, not
+added. A window-start flag for each band-channel selects this, and it is set
+by ``rst_n``, ``rx_reset``, ``enable_rise`` and every window end. A window
+holds at most 4095 records of a band-channel, and later ones are left out of
+the sums.
+
+Window end
+----------
+
+A window ends when one of these holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - condition
+   * - normal
+     - the 60th synchronized ``pps`` rising edge since the last window end
+   * - normal, no ``pps`` edge for 2 s
+     - 60 s of core cycles (7,050,000,000) since the last window end
+   * - ``test_window_en``
+     - ``window_records`` records of L1 channel 0 since the last window end; ``pps`` and the timer are ignored
+
+The engine applies the end at the first cycle in which the queue and all three
+stages are empty, so a record always falls wholly in one window. Records taken
+in that cycle or later belong to the next window. A condition met while the
+results of the previous window are still being computed waits for them.
+
+``pps`` passes a two-flop synchronizer. ``pps_edge`` pulses for one cycle on
+each synchronized rising edge, in every mode and during ``rx_reset``, because
+the registers latch ``SAMPLE_COUNT`` with it.
+
+Results
+-------
+
+At a window end every band-channel that summed a record in the window is
+marked pending, and the engine computes its results one band-channel at a
+time. A record of a pending band-channel waits in the sums stage until that
+band-channel's sums are read, and that band-channel is served next. Otherwise
+the order is ascending ``band * NUM_CHANNELS + channel``. With n the count,
+the results are as follows.
+
+.. code-block:: text
+
+   A         = n * sum(phi^2) - sum(phi)^2
+   B         = n * sum(ratio^2) - sum(ratio)^2
+   sigma_phi = floor(isqrt(16 * A) / n)
+   s4        = floor(isqrt(B) * 2^14 / sum(ratio))
+
+``isqrt`` is the floor of the square root. Each quotient that reaches 2^16 is
+given as 0xFFFF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - format
+   * - ``result_s4``
+     - unsigned Q2.14; 0xFFFF means 4.0 or more, or a zero ratio sum
+   * - ``result_sigma_phi``
+     - unsigned, 2^-12 cycle (0.0015 rad), so the largest value is 16 cycles
+   * - ``result_count``
+     - records summed in the window, 1 to 4095; fewer than the window length marks a partial window
+
+``result_valid`` pulses once for each result. After the last result ``window_done`` pulses once and ``window_count``
+increments. A window with no records gives only ``window_done``. A result
+takes about 137 cycles, so 18 band-channels take 2,467 cycles (21 us) in the
+run of ``tb/unit/run_index_engine.sh``, and 21 take about 2,900 cycles.
+
+Because the pass is that long, a test window must hold at least 3,000 cycles
+of records per band-channel at 7 channels (about 420 samples at the shortest
+``RECORD_DUMPS``), or records of the next window wait and the record queue
+can overflow.
+
+Resets and enables
+------------------
+
+``rx_reset`` holds and clears the engine from its first cycle. The queue,
+stages, pending results, counters and ``window_count`` are cleared, and the
+first-record and window-start flags of every band-channel are set. A record
+offered during the reset is dropped, and the SRAM requests stay low. Results
+of a window that was being computed are lost, and the window that was open is
+discarded. The engine needs one cycle of ``rx_reset`` (the unit test applies
+4). The first record after the reset is taken normally.
+
+``enable_rise`` sets the band-channel's first-record and window-start flags
+and discards the records it summed in the open window, so the next window of
+that band-channel holds only records of the new satellite. A result that is
+pending when the pulse comes still belongs to the ended window and is given.
+
+Verification
+------------
+
+``tb/unit/run_index_engine.sh`` writes the vectors
+``tests/cases/index_stimulus.hex`` and ``index_expected.hex`` with
+``model/make_index_vectors.py`` and runs ``tb/unit/index_engine_tb.sv`` with
+6 channels and a one-second length of 2,000 cycles. The loop-state SRAM
+withholds its grant at random in about 2 of 5 cycles, and both SRAMs start
+filled with random words. The run covers test windows of 10 and 8 records, a
+window cut by ``rx_reset``, L2 channel 3 enabled again mid-window with a new
+satellite, records that wait behind a result pass, a window closed by the
+60th ``pps`` edge, and one closed by the timer. All 162 results of its 9
+windows match the model. The test was seen to fail on a wrong window
+condition. It does not cover 7 channels, a full queue or
+``window_records`` of 4,096 records or more.

@@ -1,0 +1,208 @@
+#!/usr/bin/env python3
+"""Write the index engine test vectors: tests/cases/index_stimulus.hex and index_expected.hex."""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from smr_model.index import IndexModel  # noqa: E402
+
+OP_END = 0
+OP_RECORD = 1
+OP_ENABLE = 2
+OP_RX_RESET = 3
+OP_PPS = 4
+OP_WAIT_WINDOW = 5
+OP_MODE = 6
+OP_IDLE = 7
+
+MARKER_BAND = 0xF
+
+
+class Satellite:
+    """Synthetic phase and intensity of one band-channel."""
+
+    def __init__(self, rng, doppler_hz, power, phase_noise, intensity_noise):
+        self.rng = rng
+        self.doppler = doppler_hz
+        self.rate = rng.uniform(-0.8, 0.8)
+        self.power = power
+        self.phase_noise = phase_noise
+        self.intensity_noise = intensity_noise
+        self.phase = rng.randrange(1 << 32)
+        self.time = 0.0
+        self.slow = 0.0
+
+    def next(self):
+        # advance 20 ms: Doppler ramp plus a slow wander and a fast jitter
+        step = 0.02
+        self.time += step
+        self.doppler += self.rate * step
+        self.slow += self.rng.gauss(0.0, 0.02)
+        cycles = self.doppler * step + self.rng.gauss(0.0, self.phase_noise)
+        self.phase = (self.phase + int(round(cycles * 1024)) + int(self.slow)) & 0xFFFFFFFF
+        fade = 1.0 + self.intensity_noise * self.rng.gauss(0.0, 1.0)
+        trend = 1.0 + 0.2 * math.sin(0.3 * self.time)
+        intensity = int(self.power * trend * max(fade, 0.0))
+        return self.phase, min(intensity, 0xFFFFFFFF)
+
+
+class Writer:
+    def __init__(self, num_channels, seed):
+        self.rng = random.Random(seed)
+        self.model = IndexModel(num_channels)
+        self.num_channels = num_channels
+        self.commands = []
+        self.expected = []
+        self.global_window = 0
+        self.test_mode = False
+        self.window_records = 0
+        self.satellites = {}
+        for band in range(3):
+            for channel in range(num_channels):
+                self.new_satellite(band, channel)
+
+    def new_satellite(self, band, channel):
+        rng = self.rng
+        self.satellites[(band, channel)] = Satellite(
+            rng, rng.uniform(-4000, 4000), rng.choice([3e3, 4e5, 2.5e7, 9e8]),
+            rng.uniform(0.005, 0.2), rng.uniform(0.02, 0.6))
+
+    def command(self, op, band=0, channel=0, gap=0, phase=0, intensity=0):
+        word = (op << 92) | (band << 88) | (channel << 84) | ((gap & 0xFFFFF) << 64)
+        word |= (phase << 32) | intensity
+        self.commands.append("%024x" % word)
+
+    def close_window(self):
+        number, results = self.model.window_end()
+        for band, channel, s4, sigma_phi, count in results:
+            word = (self.global_window << 80) | (number << 64) | (band << 60) | (channel << 56)
+            word |= (count << 44) | (s4 << 16) | sigma_phi
+            self.expected.append("%024x" % word)
+        marker = (self.global_window << 80) | (number << 64) | (MARKER_BAND << 60)
+        marker |= len(results) << 44
+        self.expected.append("%024x" % marker)
+        self.global_window += 1
+
+    def record(self, band, channel, gap):
+        phase, intensity = self.satellites[(band, channel)].next()
+        self.command(OP_RECORD, band, channel, gap, phase, intensity)
+        self.model.record(band, channel, phase, intensity)
+
+    def burst(self, slots=None, gap_low=24, gap_high=44, lead=300, wait=True):
+        """One record of each band-channel, L1 channel 0 last.
+
+        In test mode the window closes after the burst that brings the L1
+        channel 0 count to the window length. With wait False the testbench
+        goes on without waiting for the end of the result pass.
+        """
+        if slots is None:
+            slots = [(b, c) for b in range(3) for c in range(self.num_channels)]
+        order = [slot for slot in slots if slot != (0, 0)]
+        self.rng.shuffle(order)
+        if (0, 0) in slots:
+            order.append((0, 0))
+        before = self.model.l1_count
+        for i, (band, channel) in enumerate(order):
+            self.record(band, channel, lead if i == 0 else self.rng.randint(gap_low, gap_high))
+        closed = self.test_mode and before < self.window_records <= self.model.l1_count
+        if closed:
+            if wait:
+                self.command(OP_WAIT_WINDOW)
+            self.close_window()
+        return closed
+
+    def mode(self, test_mode, window_records):
+        self.test_mode = test_mode
+        self.window_records = window_records
+        self.command(OP_MODE, phase=int(test_mode), intensity=window_records)
+
+    def enable(self, band, channel):
+        self.command(OP_ENABLE, band, channel, gap=200)
+        self.model.enable(band, channel)
+        self.new_satellite(band, channel)
+
+    def rx_reset(self):
+        self.command(OP_RX_RESET, gap=200, phase=4)
+        self.model.rx_reset()
+
+    def pps(self, count, spacing):
+        for _ in range(count):
+            self.command(OP_PPS, gap=spacing)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--channels", type=int, default=6)
+    parser.add_argument("--seed", type=int, default=2)
+    args = parser.parse_args()
+
+    writer = Writer(args.channels, args.seed)
+    n = args.channels
+
+    # start in test mode with short windows
+    writer.mode(True, 10)
+    for _ in range(20):
+        writer.burst()
+
+    # cut a window with a receiver reset
+    for _ in range(4):
+        writer.burst()
+    writer.rx_reset()
+    writer.mode(True, 8)
+    for _ in range(8):
+        writer.burst()
+
+    # re-enable one channel mid-window with a new satellite on it
+    for _ in range(3):
+        writer.burst()
+    writer.enable(1, min(3, n - 1))
+    for _ in range(13):
+        writer.burst()
+
+    # records that wait behind the result pass
+    while not writer.burst(wait=False):
+        pass
+    writer.command(OP_IDLE, gap=400)
+    writer.burst(slots=[(2, 0), (0, 1), (1, n - 1)], lead=10)
+    writer.command(OP_WAIT_WINDOW)
+    for _ in range(9):
+        writer.burst()
+
+    # a window closed by the 60th PPS edge
+    writer.mode(False, 8)
+    writer.command(OP_IDLE, gap=100)
+    for _ in range(5):
+        writer.burst()
+        writer.pps(2, 100)
+    writer.pps(50, 40)
+    writer.command(OP_WAIT_WINDOW)
+    writer.close_window()
+
+    # a window closed by the timer with PPS absent
+    for _ in range(4):
+        writer.burst()
+    writer.command(OP_WAIT_WINDOW)
+    writer.close_window()
+
+    writer.command(OP_END)
+
+    os.makedirs(args.out, exist_ok=True)
+    header = "// generated by model/make_index_vectors.py --seed %d --channels %d\n" % (args.seed, n)
+    with open(os.path.join(args.out, "index_stimulus.hex"), "w") as handle:
+        handle.write(header)
+        handle.write("\n".join(writer.commands) + "\n")
+    with open(os.path.join(args.out, "index_expected.hex"), "w") as handle:
+        handle.write(header)
+        handle.write("\n".join(writer.expected) + "\n")
+    print("index vectors: %d commands, %d windows, %d expected lines"
+          % (len(writer.commands), writer.global_window, len(writer.expected)))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,170 @@
+"""Index engine reference model."""
+
+PHASE_SHIFT = 7
+TREND_SHIFT = 6
+COUNT_MAX = 4095
+RATIO_ONE = 1 << 14
+SATURATED = 0xFFFF
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return max(low, min(high, value))
+
+
+def isqrt(value):
+    """Root of a 58-bit radicand, two bits a step, as the hardware runs it."""
+    remainder = 0
+    root = 0
+    for step in range(28, -1, -1):
+        remainder = (remainder << 2) | ((value >> (2 * step)) & 3)
+        trial = (root << 2) | 1
+        if remainder >= trial:
+            remainder -= trial
+            root = (root << 1) | 1
+        else:
+            root <<= 1
+    return root
+
+
+def divide16(dividend, divisor):
+    """Quotient of 16 bits, or all ones when it would not fit."""
+    if dividend >= divisor << 16:
+        return SATURATED
+    return dividend // divisor
+
+
+class Detrend:
+    """Filter state of one band-channel (loop-state words 6 and 7)."""
+
+    def __init__(self):
+        self.previous_phase = 0
+        self.doppler = 0
+        self.phi = 0
+        self.trend = 0
+        self.first = True
+        self.seed = False
+
+    def step(self, phase, intensity):
+        # first record: no phase difference yet
+        if self.first:
+            self.previous_phase = phase
+            self.doppler = 0
+            self.phi = 0
+            self.trend = intensity << 8
+            self.first = False
+            self.seed = True
+            return 0, divide16(intensity << 14, self.trend >> 8)
+
+        # phase difference, clamped to 24 bits
+        difference = saturate(to_signed(phase - self.previous_phase, 32), 24)
+        self.previous_phase = phase
+        doppler = difference << 8 if self.seed else self.doppler
+        self.seed = False
+
+        # two high-pass sections in differenced form
+        error = (difference << 8) - doppler
+        self.doppler = saturate(doppler + (error >> PHASE_SHIFT), 32)
+        self.phi = saturate(self.phi - (self.phi >> PHASE_SHIFT) + error, 24)
+
+        # intensity trend and ratio
+        self.trend += ((intensity << 8) - self.trend) >> TREND_SHIFT
+        return self.phi >> 8, divide16(intensity << 14, self.trend >> 8)
+
+
+class Sums:
+    def __init__(self):
+        self.count = 0
+        self.phi = 0
+        self.phi_square = 0
+        self.ratio = 0
+        self.ratio_square = 0
+
+    def start(self, phi, ratio):
+        self.count = 1
+        self.phi = phi
+        self.phi_square = phi * phi
+        self.ratio = ratio
+        self.ratio_square = ratio * ratio
+
+    def add(self, phi, ratio):
+        if self.count >= COUNT_MAX:
+            return
+        self.count += 1
+        self.phi += phi
+        self.phi_square += phi * phi
+        self.ratio += ratio
+        self.ratio_square += ratio * ratio
+
+
+def window_result(sums):
+    """Return (s4, sigma_phi, count) of one band-channel."""
+    n = sums.count
+    phase_spread = n * sums.phi_square - sums.phi * sums.phi
+    intensity_spread = n * sums.ratio_square - sums.ratio * sums.ratio
+    phase_root = isqrt(phase_spread << 4)
+    intensity_root = isqrt(intensity_spread)
+    sigma_phi = divide16(phase_root, n)
+    s4 = divide16(intensity_root << 14, sums.ratio)
+    return s4, sigma_phi, n
+
+
+class IndexModel:
+    """Record-level model: records, channel enables, resets and window ends."""
+
+    def __init__(self, num_channels):
+        self.num_channels = num_channels
+        self.size = 3 * num_channels
+        self.rx_reset()
+
+    def slot(self, band, channel):
+        return band * self.num_channels + channel
+
+    def rx_reset(self):
+        self.detrend = [Detrend() for _ in range(self.size)]
+        self.sums = [Sums() for _ in range(self.size)]
+        self.window_start = [True] * self.size
+        self.has_record = [False] * self.size
+        self.l1_count = 0
+        self.window_count = 0
+
+    def enable(self, band, channel):
+        index = self.slot(band, channel)
+        self.detrend[index] = Detrend()
+        self.window_start[index] = True
+        self.has_record[index] = False
+
+    def record(self, band, channel, phase, intensity):
+        index = self.slot(band, channel)
+        phi, ratio = self.detrend[index].step(phase, intensity)
+        if self.window_start[index]:
+            self.sums[index].start(phi, ratio)
+            self.window_start[index] = False
+        else:
+            self.sums[index].add(phi, ratio)
+        self.has_record[index] = True
+        if index == 0 and self.l1_count < COUNT_MAX:
+            self.l1_count += 1
+        return phi, ratio
+
+    def window_end(self):
+        """Close the window; return its window number and results."""
+        results = []
+        for index in range(self.size):
+            if self.has_record[index]:
+                band, channel = divmod(index, self.num_channels)
+                results.append((band, channel) + window_result(self.sums[index]))
+        self.window_start = [True] * self.size
+        self.has_record = [False] * self.size
+        self.l1_count = 0
+        number = self.window_count
+        self.window_count = (self.window_count + 1) & 0xFFFF
+        return number, results
