@@ -1,0 +1,101 @@
+# Layout stages of smr_core and smr_chip
+
+# Each stage keeps a signature of its inputs and reruns only when that
+# signature changes by content, so a touched but equal file costs nothing.
+# A signature covers the stage's scripts, the stage's own lines of the
+# settings file and the DEF of the stage before.
+
+CORE_BUILD   := build/smr_core
+CORE_FLOW    := flow/smr_core
+CORE_NETLIST ?= build/synth/smr_core.v
+CORE_SIZE    ?= flow/size.tcl
+CORE_MODES   ?= func bist
+CORE_SDC_func ?= flow/sdc/smr_core.sdc
+CORE_SDC_bist ?= flow/sdc/smr_core_bist.sdc
+CORE_SDC_ALL  = $(wildcard flow/sdc/smr_core*.sdc) $(foreach mode,$(CORE_MODES),$(CORE_SDC_$(mode)))
+
+CHIP_BUILD   := build/smr_chip
+CHIP_FLOW    := flow/smr_chip
+CHIP_NETLIST ?= build/synth/smr_chip.v
+
+.PHONY: core-floorplan core-place core-check core-image chip-floorplan chip-place
+.PHONY: layout-signatures
+
+core-floorplan: $(CORE_BUILD)/2_grid.odb
+CORE_REPORTS = $(foreach mode,$(CORE_MODES),$(CORE_BUILD)/report_$(mode).signature $(CORE_BUILD)/3_place_$(mode).ok)
+core-place: $(CORE_BUILD)/3_place.odb $(CORE_REPORTS)
+chip-floorplan: $(CHIP_BUILD)/1_floorplan.odb
+chip-place: $(CHIP_BUILD)/2_place.odb
+
+# write a signature: $(1) files, $(2) settings arrays, $(3) settings file
+define signature
+	@mkdir -p $(@D)
+	@{ md5sum $(1) && grep -E '^set ($(2))\(' $(3) | md5sum; } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "layout: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# run a layout script with a log, keeping its exit status
+define layout_run
+	@mkdir -p $(dir $(2))
+	@echo "layout: $(1), log in $(2)"
+	@{ $(3) $(PNR) $(1) 2>&1; echo $$? > $(2).status; } | tee $(2) > /dev/null; \
+	  status=`cat $(2).status`; grep -E '^(floorplan|macros|keep-out|pins|scan|grid|place|report|chip):' $(2) || true; \
+	  if [ $$status -ne 0 ]; then tail -n 20 $(2); echo "layout: $(1) failed ($$status)"; exit $$status; fi
+endef
+
+CORE_ENV = CORE_BUILD=$(CORE_BUILD) CORE_NETLIST=$(CORE_NETLIST) CORE_SIZE=$(CORE_SIZE) \
+  CORE_SDC="$(foreach mode,$(CORE_MODES),$(CORE_SDC_$(mode)))"
+
+# smr_core floorplan, macros, keep-out, pins and scan swap
+CORE_FLOORPLAN_INPUTS = $(CORE_NETLIST) $(wildcard $(CORE_SIZE)) \
+  $(addprefix $(CORE_FLOW)/,floorplan.tcl macros.tcl keepout.tcl pins.tcl scan_swap.tcl)
+$(CORE_BUILD)/floorplan.signature: layout-signatures
+	$(call signature,$(CORE_FLOORPLAN_INPUTS),kit|floorplan|macros|keepout|pins|scan,$(CORE_FLOW)/settings.tcl)
+$(CORE_BUILD)/1_floorplan.odb: $(CORE_BUILD)/floorplan.signature
+	$(call layout_run,$(CORE_FLOW)/floorplan.tcl,$(CORE_BUILD)/1_floorplan.log,$(CORE_ENV))
+
+# smr_core power grid
+$(CORE_BUILD)/grid.signature: layout-signatures $(CORE_BUILD)/1_floorplan.odb
+	$(call signature,$(CORE_BUILD)/1_floorplan.def $(CORE_FLOW)/grid.tcl,kit|grid,$(CORE_FLOW)/settings.tcl)
+$(CORE_BUILD)/2_grid.odb: $(CORE_BUILD)/grid.signature
+	$(call layout_run,$(CORE_FLOW)/grid.tcl,$(CORE_BUILD)/2_grid.log,$(CORE_ENV))
+
+# smr_core global and detailed placement
+$(CORE_BUILD)/place.signature: layout-signatures $(CORE_BUILD)/2_grid.odb
+	$(call signature,$(CORE_BUILD)/2_grid.def $(CORE_FLOW)/place.tcl $(CORE_FLOW)/columns.tcl $(CORE_SDC_ALL),kit|macros|placement,$(CORE_FLOW)/settings.tcl)
+$(CORE_BUILD)/3_place.odb: $(CORE_BUILD)/place.signature
+	$(call layout_run,$(CORE_FLOW)/place.tcl,$(CORE_BUILD)/3_place.log,$(CORE_ENV))
+
+# smr_core placement report, one for each mode
+$(CORE_BUILD)/report_%.signature: layout-signatures $(CORE_BUILD)/3_place.odb
+	$(call signature,$(CORE_BUILD)/3_place.def $(CORE_FLOW)/report.tcl $(CORE_FLOW)/columns.tcl $(CORE_SDC_ALL),kit|macros|placement,$(CORE_FLOW)/settings.tcl)
+$(CORE_BUILD)/3_place_%.ok: $(CORE_BUILD)/report_%.signature
+	$(call layout_run,$(CORE_FLOW)/report.tcl,$(CORE_BUILD)/3_place_$*.log,$(CORE_ENV) CORE_MODE=$* CORE_SDC=$(CORE_SDC_$*))
+	@touch $@
+
+# floorplan targets on the placed core
+core-check: core-place
+	python3 scripts/check_floorplan.py --settings $(CORE_FLOW)/settings.tcl \
+	  --floorplan $(CORE_BUILD)/1_floorplan.def --placed $(CORE_BUILD)/3_place.def
+
+# picture of the placed core, drawn by the open OpenROAD build and cut to a
+# palette of 216 colours to stay small
+core-image: core-place
+	QT_QPA_PLATFORM=offscreen CORE_BUILD=$(CORE_BUILD) CORE_IMAGE=$(CORE_BUILD)/3_place.png openroad -no_init -exit $(CORE_FLOW)/image.tcl
+	python3 $(CORE_FLOW)/image_palette.py $(CORE_BUILD)/3_place.png doc/images/smr_core_placed.png
+
+CHIP_ENV = CHIP_BUILD=$(CHIP_BUILD) CHIP_NETLIST=$(CHIP_NETLIST) CORE_SIZE=$(CORE_SIZE) CORE_LEF=$(CORE_BUILD)/smr_core.lef
+
+# smr_chip pad ring, core block and core ring
+$(CHIP_BUILD)/floorplan.signature: layout-signatures $(CORE_BUILD)/3_place.odb
+	$(call signature,$(CHIP_NETLIST) $(wildcard $(CORE_SIZE)) $(CORE_BUILD)/smr_core.lef $(CHIP_FLOW)/floorplan.tcl $(CHIP_FLOW)/pads.tcl,kit|chip|pads|ring,$(CHIP_FLOW)/settings.tcl)
+$(CHIP_BUILD)/1_floorplan.odb: $(CHIP_BUILD)/floorplan.signature
+	$(call layout_run,$(CHIP_FLOW)/floorplan.tcl,$(CHIP_BUILD)/1_floorplan.log,$(CHIP_ENV))
+
+# smr_chip placement
+$(CHIP_BUILD)/place.signature: layout-signatures $(CHIP_BUILD)/1_floorplan.odb
+	$(call signature,$(CHIP_BUILD)/1_floorplan.def $(CHIP_FLOW)/place.tcl,kit|placement,$(CHIP_FLOW)/settings.tcl)
+$(CHIP_BUILD)/2_place.odb: $(CHIP_BUILD)/place.signature
+	$(call layout_run,$(CHIP_FLOW)/place.tcl,$(CHIP_BUILD)/2_place.log,$(CHIP_ENV))
+
+layout-signatures:

@@ -1,0 +1,81 @@
+# smr_core floorplan
+
+source [file dirname [info script]]/settings.tcl
+set build $::env(CORE_BUILD)
+set_thread_count $kit(threads)
+
+# read the kit and the netlist
+read_lef $kit(platform)/lef/sg13g2_tech.lef
+read_lef $kit(platform)/lef/sg13g2_stdcell.lef
+foreach macro $kit(macros) {
+  read_lef $kit(sram)/lef/$macro.lef
+}
+read_liberty $kit(platform)/lib/sg13g2_stdcell_$kit(corner).lib
+foreach macro $kit(macros) {
+  read_liberty $kit(sram)/lib/${macro}_$kit(corner).lib
+}
+read_verilog $::env(CORE_NETLIST)
+link_design smr_core
+puts "floorplan: [llength [get_cells *]] cells read from $::env(CORE_NETLIST)"
+
+# size the core from the first synthesis
+if {[file exists $::env(CORE_SIZE)]} {
+  source $::env(CORE_SIZE)
+  puts "floorplan: core side $core_side_um um from $::env(CORE_SIZE)"
+} else {
+  set core_side_um $floorplan(default_core_side_um)
+  puts "floorplan: no size file, core side $core_side_um um by default"
+}
+
+# snap the side to whole rows and whole sites
+set site NULL
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $kit(site)] ne "NULL"} {
+    set site [$lib findSite $kit(site)]
+  }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set site_units [expr {round($site_width * 100)}]
+set row_units [expr {round($row_height * 100)}]
+proc gcd {a b} { expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]} }
+set step [expr {$site_units * $row_units / [gcd $site_units $row_units] / 100.0}]
+set core_side [expr {round($core_side_um / $step) * $step}]
+set margin $floorplan(die_margin_um)
+set die_side [expr {$core_side + 2 * $margin}]
+puts [format "floorplan: core %.2f um square (steps of %.2f um), die %.2f um" $core_side $step $die_side]
+
+initialize_floorplan -site $kit(site) \
+  -die_area [list 0 0 $die_side $die_side] \
+  -core_area [list $margin $margin [expr {$margin + $core_side}] [expr {$margin + $core_side}]]
+
+# routing tracks on the cells' grid
+foreach layer $floorplan(track_layers) {
+  make_tracks $layer -x_offset 0 -x_pitch $floorplan(track_pitch_x) -y_offset 0 -y_pitch $floorplan(track_pitch_y)
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+set script_dir [file dirname [info script]]
+source $script_dir/macros.tcl
+source $script_dir/keepout.tcl
+source $script_dir/pins.tcl
+
+# scan flip-flops go in before the grid is built
+source $script_dir/scan_swap.tcl
+
+# report the starting utilization against the target
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set utilization [expr {$area / ($core_side * $core_side)}]
+puts [format "floorplan: starting utilization %.1f%%, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $floorplan(utilization)}]]
+if {abs($utilization - $floorplan(utilization)) > $floorplan(utilization_tolerance)} {
+  puts "floorplan: the core is sized off the target, so the size file is missing or out of date"
+}
+
+write_db $build/1_floorplan.odb
+write_def $build/1_floorplan.def
+puts "floorplan: written $build/1_floorplan.odb"

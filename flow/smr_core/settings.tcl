@@ -1,0 +1,68 @@
+# smr_core layout settings
+
+# Each line is one setting of one stage, so that the make rules can tell
+# which stage a change touches.
+
+# kit
+set kit(platform) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit(sram) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set kit(macros) {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set kit(corner) slow_1p08V_125C
+set kit(site) CoreSite
+set kit(threads) 4
+
+# floorplan
+set floorplan(utilization) 0.53
+set floorplan(utilization_tolerance) 0.02
+set floorplan(default_core_side_um) 1650
+set floorplan(die_margin_um) 0
+set floorplan(track_pitch_x) 0.48
+set floorplan(track_pitch_y) 0.42
+set floorplan(track_layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# macros
+set macros(north) {u_history_l1 u_history_l2 u_history_l5}
+set macros(north_spacing_um) 60
+set macros(keepout_to_loop_state_um) 40
+set macros(clock_gap_min_um) 80
+set macros(host_buffer_channel_um) 100
+set macros(halo_um) 10
+set macros(grid_um) 0.005
+
+# keep-out
+set keepout(side_um) 200
+set keepout(layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# pins
+set pins(horizontal_layer) Metal3
+set pins(vertical_layer) Metal2
+set pins(pitch_um) 4.8
+set pins(clearance_um) 15
+set pins(east_span_um) 240
+
+# scan
+set scan(masters) {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set scan(tie_cell) sg13g2_tielo
+set scan(tie_pin) L_LO
+set scan(flops_per_tie) 4
+set scan(stitched) 0
+
+# grid
+set grid(rail_width_um) 0.44
+set grid(strap_layer) Metal5
+set grid(macro_strap_width_um) 2.0
+set grid(macro_strap_pitch_um) 22.68
+set grid(macro_strap_offset_um) 6
+set grid(stripe_layer) TopMetal1
+set grid(stripe_width_um) 4.0
+set grid(stripe_pitch_um) 75.6
+set grid(stripe_offset_um) 13.6
+
+# placement
+set placement(density) 0.60
+set placement(column_density_max) 0.65
+set placement(column_bottom_fraction) 0.40
+set placement(seed) 1
+set placement(dont_use) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
+set placement(engine_regions) 0
+set placement(engine_pattern) {^g_band\W+%d\W+u_engine\W}
