@@ -1,0 +1,290 @@
+#!/usr/bin/env python3
+"""Write the loop engine's unit test vectors, tests/cases/loop_*.hex."""
+
+import math
+import random
+import sys
+from fractions import Fraction
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from smr_model import loop  # noqa: E402
+from smr_model.loop import L1, L2, L5, NUM_BANDS  # noqa: E402
+
+NUM_CHANNELS = 6
+STIM_DUMP = 1
+STIM_ENABLE = 2
+EXPECT_NCO = 1
+EXPECT_RECORD = 2
+EXPECT_HISTORY = 3
+EXPECT_REPORT = 4
+STATE_PATTERN = 0x5A5A_C3C3_0F0F_9696
+
+OUTPUT = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def word_of(hertz):
+    return int(round(hertz * (1 << 32) / loop.SAMPLE_RATE)) & loop.MASK32
+
+
+def doppler_hz(band, source_hz):
+    return source_hz * loop.CARRIER_MULTIPLE[band] / loop.CARRIER_MULTIPLE[L1]
+
+
+class Case:
+    """Dumps at given cycles, served in the engine's order through the model."""
+
+    def __init__(self, name, config, setup, contention=False):
+        self.contention = contention
+        self.name = name
+        self.config = config
+        self.setup = setup
+        self.events = []
+        self.rng = random.Random(name)
+
+    def dump(self, cycle, band, channel, prompt, early=None, late=None):
+        self.events.append((cycle, STIM_DUMP, band, channel, prompt, early, late))
+
+    def enable(self, cycle, band, channel, carrier, code):
+        self.events.append((cycle, STIM_ENABLE, band, channel, carrier, code, None))
+
+    def signal(self, amplitude, phase):
+        angle = 2 * math.pi * phase
+        return (int(round(amplitude * math.cos(angle))), int(round(amplitude * math.sin(angle))))
+
+    def noise(self, amplitude):
+        return (self.rng.randint(-amplitude, amplitude), self.rng.randint(-amplitude, amplitude))
+
+    def run(self):
+        flags = loop.LoopFlags(num_channels=NUM_CHANNELS)
+        words = {}
+        nco = {key: list(value) for key, value in self.setup.items()}
+        nco_writes = []
+        expected = []
+        stim = []
+        events = sorted(self.events, key=lambda e: (e[0], e[1]))
+        pending = {}
+        pointer = NUM_BANDS * NUM_CHANNELS - 1
+        hold_until = 0
+        cycle = 0
+        index = 0
+        services = 0
+        end = max(e[0] for e in events) + 2000
+        while cycle < end:
+            # apply port writes that land by this cycle
+            # a word at the port in this cycle is in the record of a dump started now
+            for write_cycle, band, channel, carrier, code in nco_writes:
+                if write_cycle == cycle:
+                    if carrier is not None:
+                        nco[(band, channel)][0] = carrier
+                    if code is not None:
+                        nco[(band, channel)][1] = code
+            while index < len(events) and events[index][0] == cycle:
+                event = events[index]
+                index += 1
+                _, kind, band, channel = event[:4]
+                if kind == STIM_DUMP:
+                    pending[(band, channel)] = event
+                else:
+                    flags.enable_rise(band, channel)
+                    nco[(band, channel)] = [event[4], event[5]]
+                stim.append(event)
+            candidates = loop.eligible(pending, flags, NUM_CHANNELS)
+            if cycle >= hold_until and candidates:
+                chosen = loop.arbitrate(candidates, pointer, NUM_BANDS * NUM_CHANNELS)
+                pointer = chosen
+                band, channel = divmod(chosen, NUM_CHANNELS)
+                event = pending.pop((band, channel))
+                prompt, early, late = event[4], event[5], event[6]
+                early = early or (prompt[0] // 2, prompt[1] // 2)
+                late = late or (prompt[0] // 2, prompt[1] // 2)
+                carrier, code = nco[(band, channel)]
+                record = loop.DumpRecord(carrier, code, early[0], early[1], prompt[0], prompt[1],
+                                         late[0], late[1])
+                first = flags.first[band][channel]
+                state = words.get((band, channel), [STATE_PATTERN] * 6)
+                result = loop.serve_dump(band, channel, record, state, first, flags, self.config)
+                loop.apply_flags(flags, band, channel, result)
+                words[(band, channel)] = result.words
+                event_record = record.pack()
+                stim[stim.index(event)] = (event[0], STIM_DUMP, band, channel, event_record)
+                self.expect_service(expected, cycle, band, channel, result, nco_writes)
+                hold_until = cycle + loop.SERVICE_INTERVAL
+                services += 1
+            cycle += 1
+        self.stim = [(e[0], e[1], e[2], e[3], e[4]) if e[1] == STIM_DUMP
+                     else (e[0], e[1], e[2], e[3], (e[4] << 128) | (e[5] << 96)) for e in stim]
+        self.expected = expected
+        self.end = end
+        self.services = services
+
+    def expect_service(self, expected, start, band, channel, result, nco_writes):
+        expected.append((EXPECT_REPORT, band, channel, 0, result.report[2] & 0xFFFF,
+                         result.report[3] & 0xFFFF, 0))
+        expected.append((EXPECT_HISTORY, band, channel, 0, result.history_address,
+                         result.history_data, 0))
+        if result.record:
+            expected.append((EXPECT_RECORD, band, channel, 0, result.record[2], result.record[3], 0))
+        aided = [w for w in result.nco_writes if w.aided]
+        own = [w for w in result.nco_writes if not w.aided]
+        source_word = own[0].carrier if own else None
+        schedule = []
+        for order, write in enumerate(aided):
+            exact = Fraction(self.config.if_word[write.band]) + loop.aiding_ratio(write.band, band) * \
+                loop.signed(source_word - self.config.if_word[band], 32)
+            floor = math.floor(exact)
+            exact_flag = 8 if exact == floor else 0
+            schedule.append((17 + order, write.band, write.carrier, None,
+                             1 | 4 | exact_flag | band << 4, floor & loop.MASK32))
+            schedule.append((20 + order, write.band, None, write.code, 2 | 4, 0))
+        for write in own:
+            schedule.append((19, write.band, write.carrier, write.code, 3, 0))
+        for offset, target, carrier, code, write_flags, exact in sorted(schedule, key=lambda s: s[0]):
+            nco_writes.append((start + offset, target, channel, carrier, code))
+            expected.append((EXPECT_NCO, target, channel, write_flags,
+                             carrier or 0, code or 0, exact))
+
+    def write(self):
+        OUTPUT.mkdir(parents=True, exist_ok=True)
+        control = int(self.config.loop_open) | int(self.config.aiding_en) << 1 \
+            | int(self.config.test_window_en) << 2
+        config = [0] * 64
+        config[0:3] = self.config.if_word
+        config[3] = self.config.config0
+        config[4] = self.config.config1
+        config[5] = control
+        config[6] = self.config.record_dumps
+        config[7] = len(self.stim)
+        config[8] = len(self.expected)
+        config[9] = self.end
+        config[10] = int(self.contention)
+        for (band, channel), (carrier, code) in self.setup.items():
+            config[16 + (band * 8 + channel) * 2] = carrier
+            config[17 + (band * 8 + channel) * 2] = code
+        with open(OUTPUT / f"loop_{self.name}_config.hex", "w") as f:
+            f.write("".join(f"{value & loop.MASK32:08x}\n" for value in config))
+        with open(OUTPUT / f"loop_{self.name}_stim.hex", "w") as f:
+            for cycle, kind, band, channel, record in self.stim:
+                value = cycle << 224 | kind << 216 | band << 208 | channel << 200 | record
+                f.write(f"{value:064x}\n")
+        with open(OUTPUT / f"loop_{self.name}_expect.hex", "w") as f:
+            for kind, band, channel, write_flags, a, b, c in self.expected:
+                value = kind << 120 | band << 112 | channel << 104 | write_flags << 96 \
+                    | (a & loop.MASK32) << 64 | (b & loop.MASK32) << 32 | (c & loop.MASK32)
+                f.write(f"{value:032x}\n")
+        print(f"loop_{self.name}: {len(self.stim)} stimuli, {self.services} services, "
+              f"{len(self.expected)} expected events")
+
+
+def setup_words(if_words, doppler, channels, bands=range(NUM_BANDS)):
+    """Set-up words of every band-channel, a few hertz off the true Doppler."""
+    words = {}
+    for channel in range(NUM_CHANNELS):
+        for band in range(NUM_BANDS):
+            source_hz = doppler.get(channel, 0.0) - 4.0
+            hertz = doppler_hz(band, source_hz)
+            chip = float(loop.CHIP_RATE[band] * 10_230_000)
+            carrier = (if_words[band] + word_of(hertz)) & loop.MASK32
+            code = word_of(chip + hertz * chip / (loop.CARRIER_MULTIPLE[band] * 10.23e6))
+            words[(band, channel)] = [carrier, code]
+    return words
+
+
+IF_WORDS = (word_of(4.092e6), word_of(3.5e6), word_of(2.2e6))
+
+
+def case_aiding(name="aiding", spacing=120, skew=0):
+    """Each band strong on one channel with the other two faded: the six aiding pairs."""
+    config = loop.LoopConfig(if_word=IF_WORDS)
+    doppler = {0: 3000.0, 1: -2200.0, 2: 1234.5}
+    case = Case(name, config, setup_words(IF_WORDS, doppler, 3), contention=spacing < 60)
+    strong = {0: L1, 1: L5, 2: L2}
+    for epoch in range(46):
+        base = 100 + epoch * 460
+        for channel, source in strong.items():
+            for band in range(NUM_BANDS):
+                if band == source:
+                    prompt = case.signal(9000, 0.01 * ((epoch % 7) - 3))
+                else:
+                    prompt = case.noise(300)
+                case.dump(base + channel * spacing + band * skew, band, channel, prompt)
+    return case
+
+
+def case_skew():
+    """Each band's dump one cycle after the band below it, so a faded band can start first."""
+    return case_aiding("skew", 120, 1)
+
+
+def case_contention():
+    """The same dumps of three channel indices within 16 cycles, so services queue."""
+    return case_aiding("contention", 7, 1)
+
+
+def case_fade_order():
+    """L5 faded under a locked L1, its dump 0, 1 and 20 samples after and before L1's."""
+    config = loop.LoopConfig(if_word=IF_WORDS)
+    doppler = {3: 2500.0}
+    case = Case("fade_order", config, setup_words(IF_WORDS, doppler, 4))
+    offsets = (0, 7, 144, -7, -144, 0, 7, 144, -7, -144)
+    for epoch in range(44):
+        base = 300 + epoch * 600
+        offset = offsets[epoch % len(offsets)] if epoch >= 21 else 0
+        case.dump(base, L1, 3, case.signal(12000, 0.02))
+        case.dump(base + offset, L5, 3, case.noise(200))
+    return case
+
+
+def case_alone():
+    """No band holds lock: a lone faded band tracks, and a band left alone after aiding."""
+    config = loop.LoopConfig(if_word=IF_WORDS, test_window_en=True, record_dumps=3)
+    doppler = {4: -1500.0, 5: 800.0}
+    case = Case("alone", config, setup_words(IF_WORDS, doppler, 6))
+    for epoch in range(64):
+        base = 50 + epoch * 460
+        case.dump(base + 200, L5, 4, case.noise(250))
+        l1_prompt = case.signal(10000, 0.03) if epoch < 40 else case.noise(250)
+        case.dump(base + 3, L1, 5, l1_prompt)
+        case.dump(base + 3, L2, 5, case.noise(250))
+    return case
+
+
+def case_first():
+    """First dumps after reset and after enable_rise, with a new set-up word."""
+    config = loop.LoopConfig(if_word=IF_WORDS, config0=0x1038_2840)
+    doppler = {0: 100.0, 1: -4000.0}
+    case = Case("first", config, setup_words(IF_WORDS, doppler, 2))
+    for epoch in range(30):
+        base = 20 + epoch * 460
+        if epoch == 12:
+            case.enable(base - 100, L2, 1, (IF_WORDS[L2] + word_of(1700.0)) & loop.MASK32, 1 << 28)
+        for band in range(NUM_BANDS):
+            for channel in range(2):
+                case.dump(base + band * 2 + channel, band, channel,
+                          case.signal(6000, 0.05 * band - 0.04 * channel),
+                          early=(3000 + 97 * epoch, 200), late=(2500, -300 - 31 * epoch))
+    return case
+
+
+def case_open():
+    """LOOP_OPEN: no NCO word, history, reports and records go on."""
+    config = loop.LoopConfig(if_word=IF_WORDS, loop_open=True)
+    doppler = {2: 600.0}
+    case = Case("open", config, setup_words(IF_WORDS, doppler, 3))
+    for epoch in range(24):
+        base = 10 + epoch * 460
+        case.dump(base, L1, 2, case.signal(8000, 0.1))
+        case.dump(base, L5, 2, case.noise(100))
+    return case
+
+
+def main():
+    for make in (case_aiding, case_skew, case_contention, case_fade_order, case_alone, case_first, case_open):
+        case = make()
+        case.run()
+        case.write()
+
+
+if __name__ == "__main__":
+    main()
