@@ -284,6 +284,7 @@ module smr_core
     .loop_config0     (loop_config0),
     .loop_config1     (loop_config1),
     .test_window_en   (test_window_en),
+    .dump_samples     (dump_samples),
     .record_dumps     (record_dumps),
     .dump_valid       (dump_valid),
     .dump_read        (dump_read),
