@@ -118,6 +118,7 @@ class Writer:
 
     def mode(self, test_mode, window_records):
         self.test_mode = test_mode
+        self.model.set_test_mode(test_mode)
         self.window_records = window_records
         self.command(OP_MODE, phase=int(test_mode), intensity=window_records)
 
@@ -131,8 +132,12 @@ class Writer:
         self.model.rx_reset()
 
     def pps(self, count, spacing):
+        """Send PPS edges; return how many of them made a window due."""
+        due = 0
         for _ in range(count):
             self.command(OP_PPS, gap=spacing)
+            due += self.model.pps_edge()
+        return due
 
 
 def main():
@@ -174,13 +179,19 @@ def main():
     for _ in range(9):
         writer.burst()
 
-    # a window closed by the 60th PPS edge
+    # PPS edges in test-window mode must not count towards the next normal window
+    assert writer.pps(70, 40) == 0
+
+    # a window closed by the 60th PPS edge after test-window mode is left
     writer.mode(False, 8)
     writer.command(OP_IDLE, gap=100)
+    due = 0
     for _ in range(5):
         writer.burst()
-        writer.pps(2, 100)
-    writer.pps(50, 40)
+        due += writer.pps(2, 100)
+    assert due == 0
+    assert writer.pps(49, 40) == 0
+    assert writer.pps(1, 40) == 1
     writer.command(OP_WAIT_WINDOW)
     writer.close_window()
 

@@ -112,10 +112,24 @@ module smr_index_engine
   logic [2:0]  queue_used;
   logic        queue_push;
   logic        queue_pop;
+  logic        queue_full;
+  logic [15:0] records_lost;
 
   // drop records of a band or channel that does not exist, and records that find the queue full
+  assign queue_full = queue_used == 3'(QUEUE_DEPTH);
   assign queue_push = record_valid && !rx_reset && record_band < 2'(NUM_BANDS)
-                   && record_channel < 3'(NUM_CHANNELS) && queue_used < 3'(QUEUE_DEPTH);
+                   && record_channel < 3'(NUM_CHANNELS) && !queue_full;
+
+  // count records lost to a full queue, saturating
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      records_lost <= '0;
+    end else if (rx_reset) begin
+      records_lost <= '0;
+    end else if (record_valid && queue_full && records_lost != 16'hFFFF) begin
+      records_lost <= records_lost + 16'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -656,7 +670,8 @@ module smr_index_engine
       window_timer <= '0;
       pps_silence  <= '0;
     end else begin
-      if (window_apply) begin
+      // hold both at zero in test-window mode, so a normal window counts from the moment it is left
+      if (window_apply || test_window_en) begin
         pps_count    <= '0;
         window_timer <= '0;
       end else begin
@@ -709,7 +724,6 @@ module smr_index_engine
   result_state_t result_state;
   logic [1:0]    result_word;
   logic [1:0]    result_words_back;
-  logic [63:0]   operand_words [3];
   logic [1:0]    next_band;
   logic [2:0]    next_channel;
   logic [4:0]    next_slot;
@@ -719,6 +733,7 @@ module smr_index_engine
   logic          compute_done;
   logic [15:0]   compute_s4;
   logic [15:0]   compute_sigma_phi;
+  logic [11:0]   compute_count;
 
   // serve a band-channel whose record waits first, then the lowest pending one
   always_comb begin
@@ -760,9 +775,6 @@ module smr_index_engine
       pass_busy         <= 1'b0;
       pending           <= '0;
       compute_start     <= 1'b0;
-      for (int k = 0; k < 3; k++) begin
-        operand_words[k] <= '0;
-      end
     end else if (rx_reset) begin
       result_state  <= RESULT_IDLE;
       result_valid  <= 1'b0;
@@ -813,7 +825,7 @@ module smr_index_engine
           if (compute_done) begin
             result_s4        <= compute_s4;
             result_sigma_phi <= compute_sigma_phi;
-            result_count     <= operand_words[1][53:42];
+            result_count     <= compute_count;
             result_state     <= RESULT_EMIT;
           end
         end
@@ -825,25 +837,23 @@ module smr_index_engine
       endcase
 
       if (sums_read_pending[2] && sums_read_owner[2]) begin
-        operand_words[sums_read_word[2]] <= is_rdata;
         result_words_back <= result_words_back + 2'd1;
       end
     end
   end
 
   smr_index_result u_result (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .clear            (rx_reset),
-    .start            (compute_start),
-    .count            (operand_words[1][53:42]),
-    .sum_phi          (operand_words[0][27:0]),
-    .sum_phi_square   (operand_words[1][41:0]),
-    .sum_ratio        (operand_words[0][55:28]),
-    .sum_ratio_square (operand_words[2][43:0]),
-    .done             (compute_done),
-    .s4               (compute_s4),
-    .sigma_phi        (compute_sigma_phi)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .clear      (rx_reset),
+    .word_valid (sums_read_pending[2] && sums_read_owner[2]),
+    .word_index (sums_read_word[2]),
+    .word       (is_rdata[55:0]),
+    .start      (compute_start),
+    .done       (compute_done),
+    .count      (compute_count),
+    .s4         (compute_s4),
+    .sigma_phi  (compute_sigma_phi)
   );
 
   // Sums port, shared by the sums stage and the result pass

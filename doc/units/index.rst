@@ -5,7 +5,7 @@ The index engine (``smr_index_engine``) turns the 50 Hz records of every
 band-channel into the phase index (sigma-phi) and the amplitude index (S4) of
 each window. It detrends phase and intensity record by record, keeps the sums
 of each window in ``u_index_sums``, and at the end of the window computes the
-two indices with an iterative multiplier, square root and divider. The
+two indices on two bit-serial chains, one for phase and one for intensity. The
 reference model is ``model/smr_model/index.py``, and the engine matches it bit
 for bit.
 
@@ -15,8 +15,10 @@ Records
 A record (``record_valid``) enters a queue of 4 entries and passes three
 stages in turn: detrend, intensity ratio and sums. Each stage holds one record,
 so up to 7 records can be in the engine. A record of a band or channel that
-does not exist, or one that finds the queue full, is dropped without a trace.
-In the unit test, bursts of 18 records 24 to 44 cycles apart pass without a
+does not exist is dropped without a trace. A record that finds the queue full
+is dropped and counted in ``records_lost``, a 16-bit counter that saturates at
+0xFFFF and is cleared by ``rst_n`` and ``rx_reset``. The engine has no port
+for it, so it is visible only in simulation. In the unit test, bursts of 18 records 24 to 44 cycles apart pass without a
 drop while the loop-state grant is withheld at random.
 
 Detrend
@@ -125,12 +127,17 @@ A window ends when one of these holds:
    * - normal, no ``pps`` edge for 2 s
      - 60 s of core cycles (7,050,000,000) since the last window end
    * - ``test_window_en``
-     - ``window_records`` records of L1 channel 0 since the last window end; ``pps`` and the timer are ignored
+     - ``window_records`` records of L1 channel 0 since the last window end
 
 The engine applies the end at the first cycle in which the queue and all three
 stages are empty, so a record always falls wholly in one window. Records taken
 in that cycle or later belong to the next window. A condition met while the
 results of the previous window are still being computed waits for them.
+
+While ``test_window_en`` is 1 the PPS edge count and the 60 s timer are held
+at zero. A normal window therefore counts its 60 edges, or its 60 s, from the
+cycle in which you leave test-window mode, and PPS edges seen during test
+windows never end it early.
 
 ``pps`` passes a two-flop synchronizer. ``pps_edge`` pulses for one cycle on
 each synchronized rising edge, in every mode and during ``rx_reset``, because
@@ -156,6 +163,12 @@ the results are as follows.
 ``isqrt`` is the floor of the square root. Each quotient that reaches 2^16 is
 given as 0xFFFF.
 
+Each chain has one 56-bit adder. It forms ``n * sum(x^2)`` in 12 steps, most
+significant count bit first, then takes off ``sum(x)^2`` in 28 steps, least
+significant bit first, so the scaled sum stays in place while the product
+shifts out below it. The root takes 29 steps and the quotient 16 after one
+load step. Both chains start together and finish in the same cycle.
+
 .. list-table::
    :header-rows: 1
 
@@ -168,15 +181,29 @@ given as 0xFFFF.
    * - ``result_count``
      - records summed in the window, 1 to 4095; fewer than the window length marks a partial window
 
-``result_valid`` pulses once for each result. After the last result ``window_done`` pulses once and ``window_count``
-increments. A window with no records gives only ``window_done``. A result
-takes about 137 cycles, so 18 band-channels take 2,467 cycles (21 us) in the
-run of ``tb/unit/run_index_engine.sh``, and 21 take about 2,900 cycles.
+``result_valid`` pulses once for each result. After the last result
+``window_done`` pulses once and ``window_count`` increments. A window with no
+records gives only ``window_done``. A result takes 97 cycles when the sums
+port is free, so 18 band-channels take 1,747 cycles in the run of
+``tb/unit/run_index_engine.sh``, and 21 take about 2,040 cycles. The pass
+for 21 band-channels must end within 3,000 cycles. The registers clamp
+``WINDOW_RECORDS`` to at least 8 records, so a test window at the shortest
+dumps (64 samples) lasts at least 3,676 cycles and never ends while the pass
+of the previous window still runs.
 
-Because the pass is that long, a test window must hold at least 3,000 cycles
-of records per band-channel at 7 channels (about 420 samples at the shortest
-``RECORD_DUMPS``), or records of the next window wait and the record queue
-can overflow.
+Records that arrive during a pass are not held up unless their band-channel
+is still pending. Such a record waits in the sums stage until the result pass
+has read its band-channel, which is served next, and the records behind it
+wait in the queue. With one record every 20 ms per band-channel at most one
+record per band-channel arrives during a pass, but up to 97 cycles can pass
+for each pending band-channel that a record waits for, and the queue holds 4.
+Records can therefore be lost when many band-channels deliver their records
+together just after a window end, and at the test-window floor, where every
+band-channel delivers a record every 460 cycles during a pass of about 2,000
+cycles, records are lost in every window. Set ``RECORD_DUMPS`` and
+``DUMP_SAMPLES`` so that a record interval exceeds the pass (at least 3,000
+cycles, about 420 samples) when you need complete test windows, and read
+``records_lost`` in simulation.
 
 Resets and enables
 ------------------
@@ -204,8 +231,11 @@ Verification
 withholds its grant at random in about 2 of 5 cycles, and both SRAMs start
 filled with random words. The run covers test windows of 10 and 8 records, a
 window cut by ``rx_reset``, L2 channel 3 enabled again mid-window with a new
-satellite, records that wait behind a result pass, a window closed by the
-60th ``pps`` edge, and one closed by the timer. All 162 results of its 9
+satellite, records that wait behind a result pass, 70 ``pps`` edges in
+test-window mode followed by a normal window closed by the 60th edge after
+the mode change, and a window closed by the timer. All 162 results of its 9
 windows match the model. The test was seen to fail on a wrong window
-condition. It does not cover 7 channels, a full queue or
-``window_records`` of 4,096 records or more.
+condition, and on a PPS count that kept counting in test-window mode (the
+window closed at the mode change with one record). It does not cover 7
+channels, a full queue, ``records_lost``, records arriving at the test-window
+floor during a pass, or ``window_records`` of 4,096 records or more.

@@ -3,6 +3,7 @@
 PHASE_SHIFT = 7
 TREND_SHIFT = 6
 COUNT_MAX = 4095
+PPS_EDGES = 60
 RATIO_ONE = 1 << 14
 SATURATED = 0xFFFF
 
@@ -123,6 +124,7 @@ class IndexModel:
     def __init__(self, num_channels):
         self.num_channels = num_channels
         self.size = 3 * num_channels
+        self.test_mode = False
         self.rx_reset()
 
     def slot(self, band, channel):
@@ -134,7 +136,21 @@ class IndexModel:
         self.window_start = [True] * self.size
         self.has_record = [False] * self.size
         self.l1_count = 0
+        self.pps_count = 0
         self.window_count = 0
+
+    def set_test_mode(self, test_mode):
+        # the PPS count is held at zero in test-window mode
+        self.test_mode = test_mode
+        if test_mode:
+            self.pps_count = 0
+
+    def pps_edge(self):
+        """Count one PPS edge; return True when it makes a normal window due."""
+        if self.test_mode:
+            return False
+        self.pps_count = min(self.pps_count + 1, PPS_EDGES)
+        return self.pps_count == PPS_EDGES
 
     def enable(self, band, channel):
         index = self.slot(band, channel)
@@ -165,6 +181,7 @@ class IndexModel:
         self.window_start = [True] * self.size
         self.has_record = [False] * self.size
         self.l1_count = 0
+        self.pps_count = 0
         number = self.window_count
         self.window_count = (self.window_count + 1) & 0xFFFF
         return number, results
