@@ -412,9 +412,11 @@ TEST_WINDOW
 ~~~~~~~~~~~
 
 These lengths apply while ``CTRL.TEST_WINDOW_EN`` is 1. A value below the floor
-acts as, and reads back as, the floor. The floor of 64 samples is above the
-time in which the loop and index engines serve all 21 channels (about 50
-samples), so a short window never overruns by itself.
+acts as, and reads back as, the floor. The dump floor of 64 samples is above
+the time in which the loop engine serves all 21 channels (about 50 samples),
+and the window floor of 8 records of 64 samples (3,676 core cycles) is above
+the index engine's result pass for all 21 channels (under 3,000 cycles), so a
+short window never overruns by itself.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +435,7 @@ samples), so a short window never overruns by itself.
      - dumps between 50 Hz records
    * - 31 to 20
      - ``WINDOW_RECORDS``
-     - 2
+     - 8
      - records in an index window
 
 Channel set-up

@@ -2,8 +2,8 @@
 
 package smr_pkg;
 
-  // satellites tracked on each band, 4 to 7
-  localparam int NUM_CHANNELS = 6;
+  // satellites tracked on each band, 4 to 7; 4 comes nearest the planned cell count
+  localparam int NUM_CHANNELS = 4;
 
   localparam int NUM_BANDS = 3;
   localparam int BAND_L1 = 0;
