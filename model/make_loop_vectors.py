@@ -3,6 +3,7 @@
 
 import math
 import random
+import re
 import sys
 from fractions import Fraction
 from pathlib import Path
@@ -12,7 +13,18 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from smr_model import loop  # noqa: E402
 from smr_model.loop import L1, L2, L5, NUM_BANDS  # noqa: E402
 
-NUM_CHANNELS = 6
+
+
+def package_channels():
+    """NUM_CHANNELS as the RTL package sets it."""
+    package = Path(__file__).resolve().parent.parent / "rtl" / "smr_pkg.sv"
+    found = re.search(r"localparam int NUM_CHANNELS = (\d+);", package.read_text())
+    if not found:
+        sys.exit(f"make_loop_vectors: no NUM_CHANNELS in {package}")
+    return int(found.group(1))
+
+
+NUM_CHANNELS = package_channels()
 STIM_DUMP = 1
 STIM_ENABLE = 2
 EXPECT_NCO = 1
@@ -20,6 +32,11 @@ EXPECT_RECORD = 2
 EXPECT_HISTORY = 3
 EXPECT_REPORT = 4
 STATE_PATTERN = 0x5A5A_C3C3_0F0F_9696
+
+# cycles from a service's start to its NCO words at the port
+AIDED_CARRIER_PORT = 18
+OWN_WORDS_PORT = 20
+AIDED_CODE_PORT = 21
 
 OUTPUT = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -65,6 +82,7 @@ class Case:
         stim = []
         events = sorted(self.events, key=lambda e: (e[0], e[1]))
         pending = {}
+        rise = {}
         pointer = NUM_BANDS * NUM_CHANNELS - 1
         hold_until = 0
         cycle = 0
@@ -85,12 +103,14 @@ class Case:
                 index += 1
                 _, kind, band, channel = event[:4]
                 if kind == STIM_DUMP:
+                    if (band, channel) not in pending:
+                        rise[(band, channel)] = cycle
                     pending[(band, channel)] = event
                 else:
                     flags.enable_rise(band, channel)
                     nco[(band, channel)] = [event[4], event[5]]
                 stim.append(event)
-            candidates = loop.eligible(pending, flags, NUM_CHANNELS)
+            candidates = loop.eligible(pending, rise, cycle, flags, self.config, NUM_CHANNELS)
             if cycle >= hold_until and candidates:
                 chosen = loop.arbitrate(candidates, pointer, NUM_BANDS * NUM_CHANNELS)
                 pointer = chosen
@@ -135,11 +155,11 @@ class Case:
                 loop.signed(source_word - self.config.if_word[band], 32)
             floor = math.floor(exact)
             exact_flag = 8 if exact == floor else 0
-            schedule.append((17 + order, write.band, write.carrier, None,
+            schedule.append((AIDED_CARRIER_PORT + order, write.band, write.carrier, None,
                              1 | 4 | exact_flag | band << 4, floor & loop.MASK32))
-            schedule.append((20 + order, write.band, None, write.code, 2 | 4, 0))
+            schedule.append((AIDED_CODE_PORT + order, write.band, None, write.code, 2 | 4, 0))
         for write in own:
-            schedule.append((19, write.band, write.carrier, write.code, 3, 0))
+            schedule.append((OWN_WORDS_PORT, write.band, write.carrier, write.code, 3, 0))
         for offset, target, carrier, code, write_flags, exact in sorted(schedule, key=lambda s: s[0]):
             nco_writes.append((start + offset, target, channel, carrier, code))
             expected.append((EXPECT_NCO, target, channel, write_flags,
@@ -159,6 +179,7 @@ class Case:
         config[8] = len(self.expected)
         config[9] = self.end
         config[10] = int(self.contention)
+        config[11] = self.config.dump_samples
         for (band, channel), (carrier, code) in self.setup.items():
             config[16 + (band * 8 + channel) * 2] = carrier
             config[17 + (band * 8 + channel) * 2] = code
@@ -238,15 +259,15 @@ def case_fade_order():
 
 def case_alone():
     """No band holds lock: a lone faded band tracks, and a band left alone after aiding."""
-    config = loop.LoopConfig(if_word=IF_WORDS, test_window_en=True, record_dumps=3)
-    doppler = {4: -1500.0, 5: 800.0}
-    case = Case("alone", config, setup_words(IF_WORDS, doppler, 6))
+    config = loop.LoopConfig(if_word=IF_WORDS, test_window_en=True, dump_samples=100, record_dumps=3)
+    doppler = {2: -1500.0, 3: 800.0}
+    case = Case("alone", config, setup_words(IF_WORDS, doppler, 4))
     for epoch in range(64):
         base = 50 + epoch * 460
-        case.dump(base + 200, L5, 4, case.noise(250))
+        case.dump(base + 200, L5, 2, case.noise(250))
         l1_prompt = case.signal(10000, 0.03) if epoch < 40 else case.noise(250)
-        case.dump(base + 3, L1, 5, l1_prompt)
-        case.dump(base + 3, L2, 5, case.noise(250))
+        case.dump(base + 3, L1, 3, l1_prompt)
+        case.dump(base + 3, L2, 3, case.noise(250))
     return case
 
 

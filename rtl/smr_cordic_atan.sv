@@ -8,7 +8,7 @@ module smr_cordic_atan (
   output logic signed [17:0] angle
 );
 
-  localparam int WIDTH = 22;
+  localparam int WIDTH = 20;
 
   logic signed [WIDTH-1:0] x;
   logic signed [WIDTH-1:0] y;

@@ -19,12 +19,15 @@ module smr_loop_engine
   input  logic [31:0] loop_config1,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        test_window_en,
+  input  logic [11:0] dump_samples,
   input  logic [7:0]  record_dumps,
 
   input  logic [NUM_CHANNELS-1:0]     dump_valid [NUM_BANDS],
   output logic                        dump_read [NUM_BANDS],
   output logic [2:0]                  dump_channel [NUM_BANDS],
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [DUMP_RECORD_BITS-1:0] dump_record [NUM_BANDS],
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [NUM_CHANNELS-1:0]     channel_enabled [NUM_BANDS],
   input  logic [NUM_CHANNELS-1:0]     enable_rise [NUM_BANDS],
 
@@ -72,7 +75,7 @@ module smr_loop_engine
   localparam int N = NUM_CHANNELS;
   localparam int TOTAL = NUM_BANDS * N;
   localparam int INDEX_BITS = $clog2(TOTAL);
-  localparam int LAST_STAGE = 19;
+  localparam int LAST_STAGE = 20;
 
   // field positions of the dump record
   localparam int RECORD_CARRIER = 128;
@@ -84,14 +87,14 @@ module smr_loop_engine
   localparam int RECORD_LATE_Q = 0;
 
   // fixed-point tables
-  function automatic logic [15:0] gain(input logic [1:0] step, input int term);
+  function automatic logic [24:0] gain(input logic [1:0] step, input int term);
     logic [15:0] value;
     case (step)
       2'd0:    value = (term == 1) ? 16'd4014  : (term == 2) ? 16'd3002  : 16'd278;
       2'd1:    value = (term == 1) ? 16'd8028  : (term == 2) ? 16'd12006 : 16'd2226;
       default: value = (term == 1) ? 16'd14450 : (term == 2) ? 16'd38901 : 16'd12983;
     endcase
-    return value;
+    return 25'(value);
   endfunction
 
   function automatic logic [24:0] carrier_ratio(input logic [1:0] faded, input logic [1:0] source);
@@ -136,17 +139,19 @@ module smr_loop_engine
     return (band == 2'(BAND_L5)) ? 32'hA000_0000 : 32'h1000_0000;
   endfunction
 
-  // product times 2^(8 - shift), floored
-  function automatic logic signed [59:0] scale_product(input logic signed [51:0] product,
-                                                        input logic [3:0] shift);
-    logic signed [59:0] widened;
-    widened = 60'(product) <<< 8;
-    return widened >>> shift;
+  // magnitude of a signed value
+  function automatic logic [20:0] magnitude(input logic signed [20:0] value);
+    return value[20] ? 21'(-22'(value)) : 21'(value);
   endfunction
 
   // ratio product rounded to an integer word
   function automatic logic [31:0] rounded_word(input logic signed [51:23] product);
     return 32'($signed(product[51:24])) + 32'(product[23]);
+  endfunction
+
+  // state SRAM address of a word of a band-channel
+  function automatic logic [7:0] state_address(input logic [INDEX_BITS-1:0] index, input logic [2:0] word);
+    return 8'(index) * 8'd12 + 8'(word);
   endfunction
 
   // configuration fields
@@ -190,21 +195,59 @@ module smr_loop_engine
     assign fade_flags[b] = fade[b*N +: N];
   end
 
+  // aiding roles of every band-channel, from the flags left by earlier services
+  logic [TOTAL-1:0] holds;
+  logic [TOTAL-1:0] source;
+  logic [TOTAL-1:0] aided;
+  logic [TOTAL-1:0] follower;
+
+  always_comb begin
+    holds = lock & ~fade;
+    for (int c = 0; c < N; c++) begin
+      logic index_aids;
+      index_aids = 1'b0;
+      for (int b = 0; b < NUM_BANDS; b++) begin
+        logic other_faded;
+        logic other_holds;
+        source[b*N + c] = holds[b*N + c];
+        other_faded = 1'b0;
+        other_holds = 1'b0;
+        for (int o = 0; o < NUM_BANDS; o++) begin
+          if (o != b) begin
+            if (holds[o*N + c] && (strength[o*N + c] > strength[b*N + c]
+                                   || (strength[o*N + c] == strength[b*N + c] && o < b))) begin
+              source[b*N + c] = 1'b0;
+            end
+            other_faded = other_faded || fade[o*N + c];
+            other_holds = other_holds || holds[o*N + c];
+          end
+        end
+        aided[b*N + c] = aiding_en && fade[b*N + c] && other_holds;
+        index_aids = index_aids || (source[b*N + c] && other_faded);
+      end
+      for (int b = 0; b < NUM_BANDS; b++) begin
+        follower[b*N + c] = aiding_en && !loop_open && index_aids && !source[b*N + c];
+      end
+    end
+  end
+
   // service stage bits, bit k set in the k-th cycle after a start
-  logic [LAST_STAGE:1] stage;
-  logic [3:0]          hold;
+  logic [LAST_STAGE:1]   stage;
+  logic [3:0]            hold;
   logic [INDEX_BITS-1:0] pointer;
 
-  // dump_valid rise times for the fade switch
-  logic [9:0]       cycle_count;
+  // cycles each dump has been pending, saturating
   logic [TOTAL-1:0] pending_before;
-  logic [9:0]       rise_time [TOTAL];
   logic [TOTAL-1:0] rising_dump;
+  logic [7:0]       age [TOTAL];
 
   assign rising_dump = pending & ~pending_before;
 
-  // hold back a faded band behind a pending dump of a band that is not faded
+  // A faded band waits behind a pending band that is not faded. Every dump
+  // but the source's on a channel index with aiding is held for 128 cycles,
+  // so a source dump that rises a few samples later is still served first.
   logic [TOTAL-1:0] blocked;
+  logic [TOTAL-1:0] held;
   logic [TOTAL-1:0] eligible;
 
   always_comb begin
@@ -215,8 +258,9 @@ module smr_loop_engine
           blocked[i] = fade[i];
         end
       end
+      held[i] = follower[i] && (rising_dump[i] || !age[i][7]);
     end
-    eligible = pending & ~blocked;
+    eligible = pending & ~blocked & ~held;
   end
 
   // round-robin choice after the pointer
@@ -251,22 +295,25 @@ module smr_loop_engine
   end
 
   // cycles the chosen dump has waited
-  logic [9:0] waited_full;
   logic [7:0] waited;
 
   always_comb begin
-    waited_full = rising_dump[chosen_index] ? 10'd0 : cycle_count - rise_time[chosen_index];
-    waited = (waited_full > 10'd255) ? 8'd255 : waited_full[7:0];
+    waited = '0;
+    for (int i = 0; i < TOTAL; i++) begin
+      if (chosen_index == INDEX_BITS'(i) && !rising_dump[i]) begin
+        waited = age[i];
+      end
+    end
   end
 
-  // service context, first half (cycles 1 to 16)
+  // service context (cycles 1 to 16)
   logic [1:0]            context_band;
   logic [2:0]            context_channel;
   logic [INDEX_BITS-1:0] context_index;
   logic                  context_first;
   logic [7:0]            context_waited;
 
-  // service context, second half (cycles 12 to 21)
+  // NCO write context (cycles 13 to 20)
   logic [1:0] late_band;
   logic [2:0] late_channel;
   logic [7:0] late_waited;
@@ -282,7 +329,6 @@ module smr_loop_engine
       stage <= '0;
       hold <= '0;
       pointer <= INDEX_BITS'(TOTAL - 1);
-      cycle_count <= '0;
       pending_before <= '0;
       for (int b = 0; b < NUM_BANDS; b++) begin
         dump_read[b] <= 1'b0;
@@ -292,14 +338,12 @@ module smr_loop_engine
       stage <= '0;
       hold <= '0;
       pointer <= INDEX_BITS'(TOTAL - 1);
-      cycle_count <= '0;
       pending_before <= '0;
       for (int b = 0; b < NUM_BANDS; b++) begin
         dump_read[b] <= 1'b0;
       end
     end else begin
       stage <= {stage[LAST_STAGE-1:1], start};
-      cycle_count <= cycle_count + 10'd1;
       pending_before <= pending;
       if (start) begin
         hold <= 4'd15;
@@ -319,7 +363,9 @@ module smr_loop_engine
   always_ff @(posedge clk) begin
     for (int i = 0; i < TOTAL; i++) begin
       if (rising_dump[i]) begin
-        rise_time[i] <= cycle_count;
+        age[i] <= 8'd1;
+      end else if (age[i] != 8'd255) begin
+        age[i] <= age[i] + 8'd1;
       end
     end
     if (start) begin
@@ -331,33 +377,6 @@ module smr_loop_engine
     end
   end
 
-  // flags of the service's channel index on each band
-  logic [NUM_BANDS-1:0] index_lock;
-  logic [NUM_BANDS-1:0] index_fade;
-  logic [7:0]           index_strength [NUM_BANDS];
-  logic [NUM_BANDS-1:0] index_holds;
-
-  always_comb begin
-    for (int b = 0; b < NUM_BANDS; b++) begin
-      index_lock[b] = 1'b0;
-      index_fade[b] = 1'b0;
-      index_strength[b] = '0;
-      for (int c = 0; c < N; c++) begin
-        if (context_channel == 3'(c)) begin
-          index_lock[b] = lock[b*N + c];
-          index_fade[b] = fade[b*N + c];
-          index_strength[b] = strength[b*N + c];
-        end
-      end
-      index_holds[b] = index_lock[b] && !index_fade[b];
-    end
-  end
-
-  // state SRAM address of a word of the service's band-channel
-  function automatic logic [7:0] state_address(input logic [INDEX_BITS-1:0] index, input logic [2:0] word);
-    return 8'(index) * 8'd12 + 8'(word);
-  endfunction
-
   // dump capture (cycle 2)
   logic [31:0]        carrier_in_use;
   logic signed [15:0] early_i;
@@ -367,25 +386,19 @@ module smr_loop_engine
   logic signed [15:0] late_i;
   logic signed [15:0] late_q;
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [DUMP_RECORD_BITS-1:0] record_in;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign record_in = dump_record[context_band];
-
   always_ff @(posedge clk) begin
     if (stage[2]) begin
-      carrier_in_use <= record_in[RECORD_CARRIER +: 32];
-      early_i <= record_in[RECORD_EARLY_I +: 16];
-      early_q <= record_in[RECORD_EARLY_Q +: 16];
-      prompt_i <= record_in[RECORD_PROMPT_I +: 16];
-      prompt_q <= record_in[RECORD_PROMPT_Q +: 16];
-      late_i <= record_in[RECORD_LATE_I +: 16];
-      late_q <= record_in[RECORD_LATE_Q +: 16];
+      carrier_in_use <= dump_record[context_band][RECORD_CARRIER +: 32];
+      early_i <= dump_record[context_band][RECORD_EARLY_I +: 16];
+      early_q <= dump_record[context_band][RECORD_EARLY_Q +: 16];
+      prompt_i <= dump_record[context_band][RECORD_PROMPT_I +: 16];
+      prompt_q <= dump_record[context_band][RECORD_PROMPT_Q +: 16];
+      late_i <= dump_record[context_band][RECORD_LATE_I +: 16];
+      late_q <= dump_record[context_band][RECORD_LATE_Q +: 16];
     end
   end
 
-  // phase error
+  // phase error (cycles 3 to 9)
   logic signed [17:0] phase_error;
 
   smr_cordic_atan u_cordic (
@@ -422,7 +435,6 @@ module smr_loop_engine
   // code discriminator operands (cycle 4)
   logic [16:0] envelope_difference;
   logic [17:0] envelope_sum;
-  logic [16:0] code_numerator;
   logic [17:0] code_denominator;
   logic        code_negative;
   logic        code_full;
@@ -437,44 +449,11 @@ module smr_loop_engine
     if (stage[4]) begin
       code_negative <= early_envelope < late_envelope;
       code_full <= (envelope_sum != 18'd0) && (18'(envelope_difference) == envelope_sum);
-      code_numerator <= (18'(envelope_difference) == envelope_sum) ? 17'd0 : envelope_difference;
       code_denominator <= (envelope_sum == 18'd0) ? 18'd1 : envelope_sum;
     end
   end
 
-  // code discriminator quotient (cycles 5 to 8)
-  logic [7:0] code_quotient;
-
-  smr_loop_divider #(
-    .WIDTH (26)
-  ) u_code_divider (
-    .clk      (clk),
-    .load     (stage[5]),
-    .dividend ({1'b0, code_numerator, 8'd0}),
-    .divisor  (26'(code_denominator)),
-    .quotient (code_quotient)
-  );
-
-  // shared multiplier
-  logic signed [25:0] multiply_a;
-  logic signed [25:0] multiply_b;
-  logic signed [51:0] product;
-
-  smr_loop_multiplier u_multiplier (
-    .clk       (clk),
-    .operand_a (multiply_a),
-    .operand_b (multiply_b),
-    .product   (product)
-  );
-
-  // negated DLL gain, so the code sign goes into the second operand
-  logic signed [8:0] dll_gain_negative;
-
-  always_ff @(posedge clk) begin
-    dll_gain_negative <= -$signed({1'b0, dll_gain});
-  end
-
-  // block sums and counts
+  // state words and sums
   logic signed [20:0] sum_i_next;
   logic signed [20:0] sum_q_next;
   logic               block_end;
@@ -482,98 +461,45 @@ module smr_loop_engine
   logic [1:0]         state_step;
   logic [5:0]         state_epoch;
   logic               state_seeded;
-  logic [31:0]        power_i;
-  logic [31:0]        dump_power;
-  logic [35:0]        sum_power_before;
-  logic [35:0]        sum_power_next;
-  logic [7:0]         record_count_next;
+  logic [40:0]        power;
+  logic [35:0]        sum_power;
   logic               record_now;
-  logic [40:0]        narrowband_i;
-  logic [40:0]        narrowband;
-
-  // loop filter registers
   logic               seed;
   logic               write_own;
   logic               seeded_next;
-  logic [55:0]        velocity_effective;
-  logic signed [47:0] rate_effective;
-  logic [55:0]        velocity_relative;
-  logic [31:0]        carrier_relative;
+  logic [55:0]        velocity;
   logic [31:0]        doppler_word;
-  logic signed [25:0] doppler_saturated;
-  logic [31:0]        own_carrier;
-  logic [31:0]        dll_correction;
-  logic [1:0]         step_next;
+  logic signed [24:0] dll_correction;
+  logic [53:0]        phase;
+  logic [31:0]        intensity;
 
-  // record phase and intensity
-  logic signed [31:0] doppler_in_use;
-  logic signed [45:0] phase_per_dump;
-  logic [53:0]        phase_increment;
-  logic [53:0]        phase_next;
-  logic [31:0]        intensity_next;
-  logic [31:0]        record_phase_value;
+  // shared divider, code error in cycles 5 to 8 and power ratio in 11 to 14
+  logic        wideband_zero;
+  logic        divider_load;
+  logic [43:0] dividend;
+  logic [7:0]  quotient;
+  logic [40:0] narrowband;
+  logic signed [55:0] scaled;
 
-  // multiplier operands by stage
   always_comb begin
-    multiply_a = '0;
-    multiply_b = '0;
-    unique case (1'b1)
-      stage[3]: begin
-        multiply_a = 26'(prompt_i);
-        multiply_b = 26'(prompt_i);
-      end
-      stage[4]: begin
-        multiply_a = 26'(prompt_q);
-        multiply_b = 26'(prompt_q);
-      end
-      stage[6]: begin
-        multiply_a = 26'(sum_i_next);
-        multiply_b = 26'(sum_i_next);
-      end
-      stage[7]: begin
-        multiply_a = 26'(sum_q_next);
-        multiply_b = 26'(sum_q_next);
-      end
-      stage[9]: begin
-        multiply_a = $signed(26'({code_full, code_quotient}));
-        multiply_b = code_negative ? 26'(dll_gain_negative) : $signed(26'(dll_gain));
-      end
-      stage[10]: begin
-        multiply_a = 26'(phase_error);
-        multiply_b = $signed(26'(gain(state_step, 1)));
-      end
-      stage[11]: begin
-        multiply_a = 26'(phase_error);
-        multiply_b = $signed(26'(gain(state_step, 2)));
-      end
-      stage[12]: begin
-        multiply_a = 26'(phase_error);
-        multiply_b = $signed(26'(gain(state_step, 3)));
-      end
-      stage[13]: begin
-        multiply_a = doppler_saturated;
-        multiply_b = $signed(26'(carrier_ratio(late_aid_first_band, late_band)));
-      end
-      stage[14]: begin
-        multiply_a = doppler_saturated;
-        multiply_b = $signed(26'(carrier_ratio(late_aid_second_band, late_band)));
-      end
-      stage[15]: begin
-        multiply_a = doppler_saturated;
-        multiply_b = $signed(26'(code_ratio_own(late_band)));
-      end
-      stage[16]: begin
-        multiply_a = doppler_saturated;
-        multiply_b = $signed(26'(code_ratio_aided(late_aid_first_band, late_band)));
-      end
-      stage[17]: begin
-        multiply_a = doppler_saturated;
-        multiply_b = $signed(26'(code_ratio_aided(late_aid_second_band, late_band)));
-      end
-      default: begin
-      end
-    endcase
+    narrowband = power + scaled[40:0];
+    wideband_zero = sum_power == 36'd0;
+    divider_load = stage[4] || stage[10];
+    if (stage[4]) begin
+      dividend = (18'(envelope_difference) == envelope_sum) ? 44'd0 : {19'd0, envelope_difference, 8'd0};
+    end else begin
+      dividend = wideband_zero ? 44'd0 : {narrowband[40:0], 3'd0};
+    end
   end
+
+  smr_loop_divider u_divider (
+    .clk      (clk),
+    .load     (divider_load),
+    .dividend (dividend),
+    .step     (|stage[8:5] || |stage[14:11]),
+    .divisor  ((|stage[14:11]) ? (wideband_zero ? 36'd1 : sum_power) : 36'(code_denominator)),
+    .quotient (quotient)
+  );
 
   // gain shift of the service's band
   logic [3:0] gain_shift;
@@ -588,29 +514,132 @@ module smr_loop_engine
     end
   end
 
-  // mode of the service, from the flags left by earlier services
+  // samples a dump covers, for the record phase
+  logic [18:0] samples;
+
+  always_comb begin
+    if (test_window_en) begin
+      samples = 19'(dump_samples);
+    end else if (context_band == 2'(BAND_L2)) begin
+      samples = 19'd327360;
+    end else begin
+      samples = 19'd16368;
+    end
+  end
+
+  // Doppler of the word in use, and of the new word from the proportional term
+  logic [31:0]        doppler_in_use;
+  logic [31:0]        doppler_new;
+  logic [31:0]        doppler_now;
+  logic signed [25:0] doppler_saturated;
+
+  always_comb begin
+    doppler_in_use = carrier_in_use - if_word[context_band];
+    doppler_new = 32'((velocity - {if_word[context_band], 24'd0} + (scaled <<< 8)) >> 24);
+    doppler_now = stage[13] ? doppler_new : doppler_word;
+    if ($signed(doppler_now) > 32'sd33554431) begin
+      doppler_saturated = 26'sd33554431;
+    end else if ($signed(doppler_now) < -32'sd33554432) begin
+      doppler_saturated = -26'sd33554432;
+    end else begin
+      doppler_saturated = 26'(doppler_now);
+    end
+  end
+
+  // multiplier operands by stage, product three cycles later
+  logic signed [25:0] multiply_a;
+  logic [24:0]        multiply_b;
+  logic [3:0]         multiply_shift;
+
+  always_comb begin
+    multiply_a = '0;
+    multiply_b = '0;
+    multiply_shift = 4'd8;
+    unique case (1'b1)
+      stage[3]: begin
+        multiply_a = 26'(magnitude(21'(prompt_i)));
+        multiply_b = 25'(magnitude(21'(prompt_i)));
+      end
+      stage[4]: begin
+        multiply_a = 26'(magnitude(21'(prompt_q)));
+        multiply_b = 25'(magnitude(21'(prompt_q)));
+      end
+      stage[5]: begin
+        multiply_a = 26'(doppler_in_use[15:0]);
+        multiply_b = 25'(samples);
+      end
+      stage[6]: begin
+        multiply_a = 26'(magnitude(sum_i_next));
+        multiply_b = 25'(magnitude(sum_i_next));
+      end
+      stage[7]: begin
+        multiply_a = 26'(magnitude(sum_q_next));
+        multiply_b = 25'(magnitude(sum_q_next));
+      end
+      stage[8]: begin
+        multiply_a = 26'($signed(doppler_in_use[31:16]));
+        multiply_b = 25'(samples);
+      end
+      stage[9]: begin
+        multiply_a = code_negative ? -26'({code_full, quotient}) : 26'({code_full, quotient});
+        multiply_b = 25'(dll_gain);
+        multiply_shift = gain_shift;
+      end
+      stage[10]: begin
+        multiply_a = 26'(phase_error);
+        multiply_b = gain(state_step, 1);
+        multiply_shift = gain_shift;
+      end
+      stage[11]: begin
+        multiply_a = 26'(phase_error);
+        multiply_b = gain(state_step, 3);
+        multiply_shift = gain_shift;
+      end
+      stage[12]: begin
+        multiply_a = 26'(phase_error);
+        multiply_b = gain(state_step, 2);
+        multiply_shift = gain_shift;
+      end
+      stage[13]: begin
+        multiply_a = doppler_saturated;
+        multiply_b = carrier_ratio(late_aid_first_band, late_band);
+      end
+      stage[14]: begin
+        multiply_a = doppler_saturated;
+        multiply_b = carrier_ratio(late_aid_second_band, late_band);
+      end
+      stage[15]: begin
+        multiply_a = doppler_saturated;
+        multiply_b = code_ratio_own(late_band);
+      end
+      stage[16]: begin
+        multiply_a = doppler_saturated;
+        multiply_b = code_ratio_aided(late_aid_first_band, late_band);
+      end
+      stage[17]: begin
+        multiply_a = doppler_saturated;
+        multiply_b = code_ratio_aided(late_aid_second_band, late_band);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  smr_loop_multiplier u_multiplier (
+    .clk       (clk),
+    .operand_a (multiply_a),
+    .operand_b (multiply_b),
+    .shift     (multiply_shift),
+    .scaled    (scaled)
+  );
+
+  // mode of the service
   logic aided_mode;
-  logic source_strongest;
   logic aid_source;
 
   always_comb begin
-    aided_mode = aiding_en && index_fade[context_band];
-    if (!((index_holds & ~(NUM_BANDS'(1) << context_band)) != '0)) begin
-      aided_mode = 1'b0;
-    end
-
-    source_strongest = 1'b1;
-    for (int other = 0; other < NUM_BANDS; other++) begin
-      if (2'(other) != context_band && index_holds[other]) begin
-        if (index_strength[other] > index_strength[context_band]) begin
-          source_strongest = 1'b0;
-        end
-        if (index_strength[other] == index_strength[context_band] && 2'(other) < context_band) begin
-          source_strongest = 1'b0;
-        end
-      end
-    end
-    aid_source = write_own && aiding_en && !loop_open && index_holds[context_band] && source_strongest;
+    aided_mode = aided[context_index];
+    aid_source = source[context_index] && aiding_en && !loop_open;
   end
 
   // faded bands to aid, lowest band first
@@ -625,7 +654,7 @@ module smr_loop_engine
     aid_first_band = '0;
     aid_second_band = '0;
     for (int other = NUM_BANDS - 1; other >= 0; other--) begin
-      if (2'(other) != context_band && index_fade[other]) begin
+      if (2'(other) != context_band && fade[other*N + int'(context_channel)]) begin
         aid_second = aid_first;
         aid_second_band = aid_first_band;
         aid_first = aid_source;
@@ -634,155 +663,125 @@ module smr_loop_engine
     end
   end
 
-  // power ratio quotient (cycles 10 to 13)
-  logic [7:0] ratio_quotient;
-  logic       wideband_zero;
+  // read data of the state words, zero on a first dump
+  logic [55:0] state_word;
+  logic [47:0] rate;
 
-  assign wideband_zero = sum_power_next == 36'd0;
+  always_comb begin
+    state_word = context_first ? 56'd0 : ls_rdata[55:0];
+    rate = seed ? 48'd0 : ls_rdata[47:0];
+  end
 
-  smr_loop_divider #(
-    .WIDTH (44)
-  ) u_ratio_divider (
-    .clk      (clk),
-    .load     (stage[10]),
-    .dividend (wideband_zero ? 44'd0 : {narrowband, 3'd0}),
-    .divisor  (wideband_zero ? 44'd1 : 44'(sum_power_next)),
-    .quotient (ratio_quotient)
-  );
+  // word 1 as read in cycle 9, also written back in cycle 10
+  logic [35:0] sum_power_new;
+  logic [7:0]  record_count_new;
+  logic        record_now_new;
+
+  always_comb begin
+    sum_power_new = state_word[35:0] + 36'(power);
+    record_count_new = state_word[43:36] + 8'd1;
+    if (test_window_en) begin
+      record_now_new = 9'(state_word[43:36]) + 9'd1 >= 9'(record_dumps);
+    end else if (context_band == 2'(BAND_L2)) begin
+      record_now_new = 1'b1;
+    end else begin
+      record_now_new = 9'(state_word[43:36]) + 9'd1 >= 9'd20;
+    end
+  end
 
   // datapath by stage
   always_ff @(posedge clk) begin
-    // Doppler of the word in use, for the record phase
-    if (stage[3]) begin
-      doppler_in_use <= $signed(carrier_in_use - if_word[context_band]);
-    end
-    if (stage[4]) begin
-      phase_per_dump <= (46'(doppler_in_use) <<< 14) - (46'(doppler_in_use) <<< 4);
-    end
+    // word 0: block sums, counts, step, epoch (cycle 5)
     if (stage[5]) begin
-      if (test_window_en) begin
-        phase_increment <= 54'(doppler_in_use) <<< 6;
-      end else if (context_band == 2'(BAND_L2)) begin
-        phase_increment <= (54'(phase_per_dump) <<< 4) + (54'(phase_per_dump) <<< 2);
-      end else begin
-        phase_increment <= 54'(phase_per_dump);
-      end
+      sum_i_next <= $signed(state_word[20:0]) + 21'(prompt_i);
+      sum_q_next <= $signed(state_word[41:21]) + 21'(prompt_q);
+      block_end <= state_word[46:42] == 5'd19;
+      block_count_next <= (state_word[46:42] == 5'd19) ? 5'd0 : state_word[46:42] + 5'd1;
+      state_step <= context_first ? 2'd2 : state_word[48:47];
+      state_epoch <= state_word[54:49];
+      state_seeded <= state_word[55];
     end
 
-    // word 0: block sums, counts, step, epoch
-    if (stage[5]) begin
-      if (context_first) begin
-        sum_i_next <= 21'(prompt_i);
-        sum_q_next <= 21'(prompt_q);
-        block_end <= 1'b0;
-        block_count_next <= 5'd1;
-        state_step <= 2'd2;
-        state_epoch <= 6'd0;
-        state_seeded <= 1'b0;
-      end else begin
-        sum_i_next <= $signed(ls_rdata[20:0]) + 21'(prompt_i);
-        sum_q_next <= $signed(ls_rdata[41:21]) + 21'(prompt_q);
-        block_end <= ls_rdata[46:42] == 5'd19;
-        block_count_next <= (ls_rdata[46:42] == 5'd19) ? 5'd0 : ls_rdata[46:42] + 5'd1;
-        state_step <= ls_rdata[48:47];
-        state_epoch <= ls_rdata[54:49];
-        state_seeded <= ls_rdata[55];
-      end
-      power_i <= 32'(product);
-    end
-
-    // word 1: power sum and record count
+    // word 2: velocity, seeded from the word in use (cycle 6)
     if (stage[6]) begin
-      dump_power <= power_i + 32'(product);
-      sum_power_before <= context_first ? 36'd0 : ls_rdata[35:0];
-      if (context_first) begin
-        record_count_next <= 8'd1;
-        record_now <= test_window_en ? (record_dumps <= 8'd1) : (context_band == 2'(BAND_L2));
-      end else begin
-        record_count_next <= ls_rdata[43:36] + 8'd1;
-        if (test_window_en) begin
-          record_now <= 9'(ls_rdata[43:36]) + 9'd1 >= 9'(record_dumps);
-        end else if (context_band == 2'(BAND_L2)) begin
-          record_now <= 1'b1;
-        end else begin
-          record_now <= 9'(ls_rdata[43:36]) + 9'd1 >= 9'd20;
-        end
-      end
-    end
-
-    // word 2: velocity, seeded from the word in use
-    if (stage[7]) begin
-      sum_power_next <= sum_power_before + 36'(dump_power);
       seed <= context_first || state_seeded || loop_open || aided_mode;
       write_own <= !loop_open && !aided_mode;
       seeded_next <= loop_open || aided_mode;
       if (context_first || state_seeded || loop_open || aided_mode) begin
-        velocity_effective <= {carrier_in_use, 24'd0};
+        velocity <= {carrier_in_use, 24'd0};
       end else begin
-        velocity_effective <= ls_rdata[55:0];
+        velocity <= ls_rdata[55:0];
       end
     end
 
-    // word 3: rate
+    // dump power, then the first narrowband term
+    if (stage[6] || stage[9]) begin
+      power <= scaled[40:0];
+    end
+    if (stage[7]) begin
+      power <= power + scaled[40:0];
+    end
+
+    // word 4: phase accumulator, plus the Doppler times samples in two halves
+    if (stage[7]) begin
+      phase <= state_word[53:0];
+    end
     if (stage[8]) begin
-      rate_effective <= seed ? 48'sd0 : $signed(ls_rdata[47:0]);
-      velocity_relative <= velocity_effective - {if_word[context_band], 24'd0};
-      narrowband_i <= 41'(product);
+      phase <= phase + scaled[53:0];
     end
-
-    // word 4: phase accumulator
-    if (stage[9]) begin
-      phase_next <= (context_first ? 54'd0 : ls_rdata[53:0]) + phase_increment;
-      narrowband <= narrowband_i + 41'(product);
-    end
-
-    // word 5: intensity, and the record phase
-    if (stage[10]) begin
-      if ({1'b0, context_first ? 32'd0 : ls_rdata[31:0]} + 33'(dump_power[31:6]) > 33'hFFFF_FFFF) begin
-        intensity_next <= 32'hFFFF_FFFF;
-      end else begin
-        intensity_next <= (context_first ? 32'd0 : ls_rdata[31:0]) + 32'(dump_power[31:6]);
-      end
-      record_phase_value <= phase_next[53:22] + 32'(phase_error >>> 6);
-    end
-
     if (stage[11]) begin
-      dll_correction <= 32'(scale_product(product, gain_shift) >>> 2);
+      phase <= phase + {scaled[37:0], 16'd0};
     end
 
-    // proportional term gives the new carrier word
+    // word 5: intensity (cycle 8)
+    if (stage[8]) begin
+      if (33'(state_word[31:0]) + 33'(power[31:6]) > 33'hFFFF_FFFF) begin
+        intensity <= 32'hFFFF_FFFF;
+      end else begin
+        intensity <= state_word[31:0] + 32'(power[31:6]);
+      end
+    end
+
+    // word 1: power sum and record count (cycle 9)
+    if (stage[9]) begin
+      sum_power <= sum_power_new;
+      record_now <= record_now_new;
+    end
+
     if (stage[12]) begin
-      doppler_word <= carrier_relative;
-      if ($signed(carrier_relative) > 32'sd33554431) begin
-        doppler_saturated <= 26'sd33554431;
-      end else if ($signed(carrier_relative) < -32'sd33554432) begin
-        doppler_saturated <= -26'sd33554432;
-      end else begin
-        doppler_saturated <= 26'(carrier_relative);
-      end
+      dll_correction <= 25'(scaled >>> 2);
+      record_phase <= phase[53:22] + 32'(phase_error >>> 6);
     end
 
+    // proportional term gives the new carrier word, as Doppler (cycle 13)
     if (stage[13]) begin
-      own_carrier <= doppler_word + if_word[late_band];
+      doppler_word <= doppler_new;
     end
 
+    // rate term into the velocity (cycle 14)
     if (stage[14]) begin
-      if (ratio_quotient >= step_wide_np && block_end) begin
-        step_next <= 2'd2;
-      end else if (ratio_quotient >= step_medium_np && block_end) begin
-        step_next <= 2'd1;
-      end else if (block_end) begin
-        step_next <= 2'd0;
-      end else begin
-        step_next <= state_step;
-      end
+      velocity <= velocity + 56'($signed(rate) >>> 4);
     end
   end
 
-  // flag updates
+  // state of the NCO writes, copied before this service's own flags commit
+  always_ff @(posedge clk) begin
+    if (stage[12]) begin
+      late_band <= context_band;
+      late_channel <= context_channel;
+      late_waited <= context_waited;
+      late_write_own <= write_own;
+      late_aid_first <= aid_first;
+      late_aid_second <= aid_second;
+      late_aid_first_band <= aid_first_band;
+      late_aid_second_band <= aid_second_band;
+    end
+  end
+
+  // flag updates (cycle 15)
   logic commit;
 
-  assign commit = stage[14] && block_end && !first_dump[context_index];
+  assign commit = stage[15] && block_end && !first_dump[context_index];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -812,38 +811,44 @@ module smr_loop_engine
           fade[i] <= 1'b0;
           strength[i] <= '0;
         end else if (commit && context_index == INDEX_BITS'(i)) begin
-          lock[i] <= ratio_quotient >= lock_np;
-          fade[i] <= fade[i] ? (ratio_quotient < fade_exit_np) : (ratio_quotient < fade_enter_np);
-          strength[i] <= ratio_quotient;
+          lock[i] <= quotient >= lock_np;
+          fade[i] <= fade[i] ? (quotient < fade_exit_np) : (quotient < fade_enter_np);
+          strength[i] <= quotient;
         end
       end
     end
   end
 
-  // second-half context
-  always_ff @(posedge clk) begin
-    if (stage[11]) begin
-      late_band <= context_band;
-      late_channel <= context_channel;
-      late_waited <= context_waited;
-      late_write_own <= write_own;
-      late_aid_first <= aid_first;
-      late_aid_second <= aid_second;
-      late_aid_first_band <= aid_first_band;
-      late_aid_second_band <= aid_second_band;
+  // bandwidth step for the next dump
+  logic [1:0] step_next;
+
+  always_comb begin
+    if (!block_end) begin
+      step_next = state_step;
+    end else if (quotient >= step_wide_np) begin
+      step_next = 2'd2;
+    end else if (quotient >= step_medium_np) begin
+      step_next = 2'd1;
+    end else begin
+      step_next = 2'd0;
     end
   end
 
-  // state SRAM requests, history, report and record
-  logic [55:0] velocity_next;
-  logic [47:0] rate_next;
+  // report, history and record take the held dump and context
+  assign report_band = context_band;
+  assign report_channel = context_channel;
+  assign report_prompt_i = prompt_i;
+  assign report_prompt_q = prompt_q;
+  assign record_band = context_band;
+  assign record_channel = context_channel;
+  assign record_intensity = intensity;
 
-  always_comb begin
-    carrier_relative = 32'((velocity_relative + 56'(scale_product(product, gain_shift) <<< 8)) >> 24);
-    velocity_next = velocity_effective + 56'(rate_effective >>> 4) + 56'(scale_product(product, gain_shift));
-    rate_next = 48'(rate_effective + 48'(scale_product(product, gain_shift)));
+  for (genvar b = 0; b < NUM_BANDS; b++) begin : g_history
+    assign hist_addr[b] = {context_channel, state_epoch};
+    assign hist_wdata[b] = {prompt_i, prompt_q};
   end
 
+  // state SRAM requests, history, report and record strobes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ls_req <= 1'b0;
@@ -851,20 +856,10 @@ module smr_loop_engine
       ls_addr <= '0;
       ls_wdata <= '0;
       report_valid <= 1'b0;
-      report_band <= '0;
-      report_channel <= '0;
-      report_prompt_i <= '0;
-      report_prompt_q <= '0;
       record_valid <= 1'b0;
-      record_band <= '0;
-      record_channel <= '0;
-      record_phase <= '0;
-      record_intensity <= '0;
       for (int b = 0; b < NUM_BANDS; b++) begin
         hist_req[b] <= 1'b0;
         hist_we[b] <= 1'b0;
-        hist_addr[b] <= '0;
-        hist_wdata[b] <= '0;
       end
     end else if (rx_reset) begin
       ls_req <= 1'b0;
@@ -878,54 +873,62 @@ module smr_loop_engine
     end else begin
       ls_req <= 1'b0;
       ls_we <= 1'b0;
-      report_valid <= 1'b0;
-      record_valid <= 1'b0;
-      for (int b = 0; b < NUM_BANDS; b++) begin
-        hist_req[b] <= 1'b0;
-        hist_we[b] <= 1'b0;
+
+      // read words 0, 2, 4, 5 and 1 in cycles 2 to 6, word 3 in cycle 11
+      if (stage[1] || stage[2] || stage[3] || stage[4] || stage[5] || stage[10]) begin
+        ls_req <= 1'b1;
+      end
+      if (stage[1]) begin
+        ls_addr <= state_address(context_index, 3'd0);
+      end
+      if (stage[2]) begin
+        ls_addr <= state_address(context_index, 3'd2);
+      end
+      if (stage[3]) begin
+        ls_addr <= state_address(context_index, 3'd4);
+      end
+      if (stage[4]) begin
+        ls_addr <= state_address(context_index, 3'd5);
+      end
+      if (stage[5]) begin
+        ls_addr <= state_address(context_index, 3'd1);
+      end
+      if (stage[10]) begin
+        ls_addr <= state_address(context_index, 3'd3);
       end
 
-      // read words 0 to 5 in cycles 2 to 7
-      for (int word = 0; word < 6; word++) begin
-        if (stage[word + 1]) begin
-          ls_req <= 1'b1;
-          ls_addr <= state_address(context_index, 3'(word));
-        end
-      end
-
-      // write back in cycles 8, 11, 12, 14, 15 and 16
-      if (stage[7]) begin
+      // write back words 1, 5, 4, 3, 2 and 0 in cycles 10, 12, 13, 15, 16 and 17
+      if (stage[9]) begin
         ls_req <= 1'b1;
         ls_we <= 1'b1;
         ls_addr <= state_address(context_index, 3'd1);
-        ls_wdata <= {20'd0, record_now ? 8'd0 : record_count_next,
-                     block_end ? 36'd0 : sum_power_before + 36'(dump_power)};
-      end
-      if (stage[10]) begin
-        ls_req <= 1'b1;
-        ls_we <= 1'b1;
-        ls_addr <= state_address(context_index, 3'd4);
-        ls_wdata <= {10'd0, phase_next};
+        ls_wdata <= {20'd0, record_now_new ? 8'd0 : record_count_new, block_end ? 36'd0 : sum_power_new};
       end
       if (stage[11]) begin
         ls_req <= 1'b1;
         ls_we <= 1'b1;
         ls_addr <= state_address(context_index, 3'd5);
-        ls_wdata <= {32'd0, record_now ? 32'd0 : intensity_next};
+        ls_wdata <= {32'd0, record_now ? 32'd0 : intensity};
       end
-      if (stage[13]) begin
+      if (stage[12]) begin
         ls_req <= 1'b1;
         ls_we <= 1'b1;
-        ls_addr <= state_address(context_index, 3'd2);
-        ls_wdata <= {8'd0, write_own ? velocity_next : velocity_effective};
+        ls_addr <= state_address(context_index, 3'd4);
+        ls_wdata <= {10'd0, phase};
       end
       if (stage[14]) begin
         ls_req <= 1'b1;
         ls_we <= 1'b1;
         ls_addr <= state_address(context_index, 3'd3);
-        ls_wdata <= {16'd0, write_own ? rate_next : 48'd0};
+        ls_wdata <= {16'd0, write_own ? rate + 48'(scaled) : 48'd0};
       end
       if (stage[15]) begin
+        ls_req <= 1'b1;
+        ls_we <= 1'b1;
+        ls_addr <= state_address(context_index, 3'd2);
+        ls_wdata <= {8'd0, write_own ? velocity + 56'(scaled) : velocity};
+      end
+      if (stage[16]) begin
         ls_req <= 1'b1;
         ls_we <= 1'b1;
         ls_addr <= state_address(context_index, 3'd0);
@@ -933,116 +936,75 @@ module smr_loop_engine
                      block_end ? 21'd0 : sum_q_next, block_end ? 21'd0 : sum_i_next};
       end
 
-      // report in cycle 4
-      if (stage[3]) begin
-        report_valid <= 1'b1;
-        report_band <= context_band;
-        report_channel <= context_channel;
-        report_prompt_i <= prompt_i;
-        report_prompt_q <= prompt_q;
+      // report in cycle 4, history write in cycle 6, record in cycle 13
+      report_valid <= stage[3];
+      for (int b = 0; b < NUM_BANDS; b++) begin
+        hist_req[b] <= stage[5] && context_band == 2'(b);
+        hist_we[b] <= stage[5] && context_band == 2'(b);
       end
-
-      // history write in cycle 6
-      if (stage[5]) begin
-        hist_req[context_band] <= 1'b1;
-        hist_we[context_band] <= 1'b1;
-        hist_addr[context_band] <= {context_channel, context_first ? 6'd0 : ls_rdata[54:49]};
-        hist_wdata[context_band] <= {prompt_i, prompt_q};
-      end
-
-      // record in cycle 12
-      if (stage[11]) begin
-        record_valid <= record_now;
-        record_band <= context_band;
-        record_channel <= context_channel;
-        record_phase <= record_phase_value;
-        record_intensity <= intensity_next;
-      end
+      record_valid <= stage[12] && record_now;
     end
   end
 
-  // NCO words, first register
-  logic        write_valid [NUM_BANDS];
-  logic [2:0]  write_channel [NUM_BANDS];
-  logic        write_carrier_valid [NUM_BANDS];
-  logic [31:0] write_carrier [NUM_BANDS];
-  logic        write_code_valid [NUM_BANDS];
-  logic [31:0] write_code [NUM_BANDS];
+  // NCO words, first register (cycles 16 to 20), one band at a time
+  logic        write_valid;
+  logic [1:0]  write_band;
+  logic [2:0]  write_channel;
+  logic        write_carrier_valid;
+  logic [31:0] write_carrier;
+  logic        write_code_valid;
+  logic [31:0] write_code;
   logic        aided_carrier_write;
   logic [8:0]  switch_cycles;
 
+  // band written in each cycle
+  logic [1:0]  target_band;
+  logic        target_valid;
+  logic [31:0] ratio_word;
+
+  always_comb begin
+    target_band = late_band;
+    target_valid = 1'b0;
+    if (stage[16] || stage[19]) begin
+      target_band = late_aid_first_band;
+      target_valid = late_aid_first;
+    end
+    if (stage[17] || stage[20]) begin
+      target_band = late_aid_second_band;
+      target_valid = late_aid_second;
+    end
+    if (stage[18]) begin
+      target_valid = late_write_own;
+    end
+    ratio_word = rounded_word(scaled[51:23]);
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int b = 0; b < NUM_BANDS; b++) begin
-        write_valid[b] <= 1'b0;
-        write_channel[b] <= '0;
-        write_carrier_valid[b] <= 1'b0;
-        write_carrier[b] <= '0;
-        write_code_valid[b] <= 1'b0;
-        write_code[b] <= '0;
-      end
+      write_valid <= 1'b0;
+      write_band <= '0;
+      write_channel <= '0;
+      write_carrier_valid <= 1'b0;
+      write_carrier <= '0;
+      write_code_valid <= 1'b0;
+      write_code <= '0;
       aided_carrier_write <= 1'b0;
       switch_cycles <= '0;
     end else if (rx_reset) begin
-      for (int b = 0; b < NUM_BANDS; b++) begin
-        write_valid[b] <= 1'b0;
-      end
+      write_valid <= 1'b0;
       aided_carrier_write <= 1'b0;
     end else begin
-      aided_carrier_write <= 1'b0;
-      for (int b = 0; b < NUM_BANDS; b++) begin
-        write_valid[b] <= 1'b0;
-        write_carrier_valid[b] <= 1'b0;
-        write_code_valid[b] <= 1'b0;
-
-        // aided carrier words in cycles 15 and 16
-        if (stage[15] && late_aid_first && late_aid_first_band == 2'(b)) begin
-          write_valid[b] <= 1'b1;
-          write_channel[b] <= late_channel;
-          write_carrier_valid[b] <= 1'b1;
-          write_carrier[b] <= if_word[b] + rounded_word(product[51:23]);
-        end
-        if (stage[16] && late_aid_second && late_aid_second_band == 2'(b)) begin
-          write_valid[b] <= 1'b1;
-          write_channel[b] <= late_channel;
-          write_carrier_valid[b] <= 1'b1;
-          write_carrier[b] <= if_word[b] + rounded_word(product[51:23]);
-        end
-
-        // own words in cycle 17
-        if (stage[17] && late_write_own && late_band == 2'(b)) begin
-          write_valid[b] <= 1'b1;
-          write_channel[b] <= late_channel;
-          write_carrier_valid[b] <= 1'b1;
-          write_carrier[b] <= own_carrier;
-          write_code_valid[b] <= 1'b1;
-          write_code[b] <= nominal_code(2'(b)) + rounded_word(product[51:23]) + dll_correction;
-        end
-
-        // aided code words in cycles 18 and 19
-        if (stage[18] && late_aid_first && late_aid_first_band == 2'(b)) begin
-          write_valid[b] <= 1'b1;
-          write_channel[b] <= late_channel;
-          write_code_valid[b] <= 1'b1;
-          write_code[b] <= nominal_code(2'(b)) + rounded_word(product[51:23]);
-        end
-        if (stage[19] && late_aid_second && late_aid_second_band == 2'(b)) begin
-          write_valid[b] <= 1'b1;
-          write_channel[b] <= late_channel;
-          write_code_valid[b] <= 1'b1;
-          write_code[b] <= nominal_code(2'(b)) + rounded_word(product[51:23]);
-        end
-      end
+      write_valid <= target_valid && (|stage[20:16]);
+      write_band <= target_band;
+      write_channel <= late_channel;
+      write_carrier_valid <= stage[16] || stage[17] || stage[18];
+      write_code_valid <= stage[18] || stage[19] || stage[20];
+      write_carrier <= if_word[target_band] + (stage[18] ? doppler_word : ratio_word);
+      write_code <= nominal_code(target_band) + ratio_word + (stage[18] ? 32'(dll_correction) : 32'd0);
 
       // fade switch of this aided carrier word, counted to the port cycle
-      if (stage[15] && late_aid_first) begin
-        aided_carrier_write <= 1'b1;
-        switch_cycles <= 9'(late_waited) + 9'd17;
-      end
-      if (stage[16] && late_aid_second) begin
-        aided_carrier_write <= 1'b1;
-        switch_cycles <= 9'(late_waited) + 9'd18;
-      end
+      aided_carrier_write <= target_valid && (stage[16] || stage[17]);
+      switch_cycles <= 9'(late_waited) + (stage[17] ? 9'd19 : 9'd18);
     end
   end
 
@@ -1069,12 +1031,12 @@ module smr_loop_engine
       fade_switch_max <= '0;
     end else begin
       for (int b = 0; b < NUM_BANDS; b++) begin
-        nco_we[b] <= write_valid[b];
-        nco_channel[b] <= write_channel[b];
-        nco_carrier_we[b] <= write_carrier_valid[b];
-        nco_carrier[b] <= write_carrier[b];
-        nco_code_we[b] <= write_code_valid[b];
-        nco_code[b] <= write_code[b];
+        nco_we[b] <= write_valid && write_band == 2'(b);
+        nco_channel[b] <= write_channel;
+        nco_carrier_we[b] <= write_valid && write_band == 2'(b) && write_carrier_valid;
+        nco_carrier[b] <= write_carrier;
+        nco_code_we[b] <= write_valid && write_band == 2'(b) && write_code_valid;
+        nco_code[b] <= write_code;
       end
       if (aided_carrier_write) begin
         fade_switch_last <= (switch_cycles > 9'd255) ? 8'd255 : switch_cycles[7:0];

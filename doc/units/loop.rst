@@ -19,13 +19,38 @@ Service
 
 A dump is started when its ``dump_valid`` bit is set, at least 16 cycles after
 the previous start. The engine therefore serves one dump every 16 cycles at
-most, and 21 dumps that land on the same sample are served within
-20 x 16 + 22 = 342 cycles, inside the 460 cycles of the 64-sample test window.
+most. At 7 channels, 21 dumps that land on the same sample are served within
+20 x 16 + 22 = 342 cycles, or 128 + 14 x 16 + 22 = 374 cycles when 14 of
+them are held as described below, inside the 460 cycles of the 64-sample test
+window.
 
 Dumps are chosen round-robin over the flat index ``band * NUM_CHANNELS +
-channel``, starting after the last index served. A dump of a faded band is not
-eligible while a dump of the same channel index is pending on a band that is
-not faded, so the source band's aiding is computed first.
+channel``, starting after the last index served. Two rules hold a dump back,
+so that the source band's aiding is computed first:
+
+* A dump of a faded band is not eligible while a dump of the same channel
+  index is pending on a band that is not faded.
+* On a channel index with a source band (a band whose service writes aided
+  words, see Aiding), every other band's dump is not eligible until it has been
+  pending for 128 cycles. The age is counted from the rise of ``dump_valid``.
+
+The hold covers the skew between one satellite's dumps on two bands. Each
+FIFO's write pointer reaches its engine through a two-flop synchronizer, so a
+sample is seen 2 or 3 core cycles after its sample clock edge, at most one
+cycle apart between bands. An engine pops when it is idle or in its last
+channel's cycle, which adds at most one more cycle at 7 channels, and a
+channel's dump rises a fixed number of cycles after the pop. Dumps that end on
+the same sample therefore rise at most 2 cycles apart, and dumps k samples
+apart rise 7.18 k plus or minus 2 cycles apart, where k comes from the
+difference in group delay between the bands (ionosphere and front end).
+
+A held dump that has started delays a source dump that rises D cycles after it
+to a fade switch of 34 + 128 - D cycles, which is within 27 only from
+D = 135. Any hold leaves such a window of six cycles above it. A hold just
+above the 2-cycle skew would put the window on dumps one sample apart (5 to
+10 cycles), so the hold is set at 128 cycles, which covers 17 samples
+(1.04 us) of differential group delay. The cost is a later service of the held
+band, whose own service writes no NCO word.
 
 Each service follows a fixed schedule, counted in cycles from the start cycle
 (cycle 0, in which ``dump_valid`` can rise). No resource is used over more than
@@ -40,42 +65,52 @@ Each service follows a fixed schedule, counted in cycles from the start cycle
      - arbitration, ``dump_read`` and ``dump_channel`` registered
    * - 2
      - ``dump_record`` captured
-   * - 2 to 7
-     - loop state words 0 to 5 read, data in cycles 5 to 10
+   * - 2 to 6
+     - loop state words 0, 2, 4, 5 and 1 read, data in cycles 5 to 9
    * - 3 to 9
      - CORDIC arctangent, fold and one iteration, then two iterations a cycle
-   * - 4 to 7
+   * - 3 to 17
+     - multiplier operands, one product a cycle, ready three cycles later
+   * - 5 to 8
      - code discriminator division, two quotient bits a cycle
    * - 4
      - ``report_valid``
    * - 6
      - history write
-   * - 10 to 13
-     - power ratio division at a block end, two quotient bits a cycle
-   * - 10 to 14
-     - PLL, three multiply-adds
-   * - 12
-     - ``record_valid``
-   * - 14
+   * - 10 to 12
+     - PLL products K1, K3 and K2
+   * - 11
+     - loop state word 3 read, data in cycle 14
+   * - 11 to 14
+     - power ratio division, two quotient bits a cycle
+   * - 13
+     - ``record_valid``, and the new carrier word as Doppler
+   * - 15
      - lock, fade and strength flags updated at a block end
-   * - 8 to 16
-     - loop state words written back (word 1 in cycle 8, 4 in 11, 5 in 12, 2 in 14, 3 in 15, 0 in 16)
-   * - 17, 18
+   * - 10 to 17
+     - loop state words written back (word 1 in cycle 10, 5 in 12, 4 in 13, 3 in 15, 2 in 16, 0 in 17)
+   * - 18, 19
      - aided carrier words of the first and second faded band at the NCO port
-   * - 19
+   * - 20
      - own carrier and code words at the NCO port
-   * - 20, 21
+   * - 21, 22
      - aided code words at the NCO port
+
+The multiplier registers its operands, forms two half products in the next
+cycle, and adds them and applies the gain shift in the third. The code and
+power ratio divisions share one divider. History, report and record data are
+driven from the registers that hold the dump and the context, and are valid
+while their strobes are asserted.
 
 The NCO port outputs are registered twice after the value is computed, so the
 router can place the second register beside the engine. The fade switch, from
 the rise of the source band's ``dump_valid`` to the aided carrier word at the
-faded band's NCO port, is 17 cycles plus the time the dump waited for its
-start (18 for a second faded band). ``FADE_SWITCH`` holds the last and largest
+faded band's NCO port, is 18 cycles plus the time the dump waited for its
+start (19 for a second faded band). ``FADE_SWITCH`` holds the last and largest
 value since the last chip or receiver reset, saturating at 255.
 
 Every decision that depends on another band's flags uses the flags as left by
-all services started before this one. A service commits its flags in cycle 14,
+all services started before this one. A service commits its flags in cycle 15,
 before the next start, so the order of services alone fixes every result.
 
 Discriminators
@@ -308,7 +343,7 @@ epoch 0, bandwidth step 2 and the seed above. The flag is cleared when the
 service starts, unless ``enable_rise`` comes in the same cycle. A service that
 was in flight when ``enable_rise`` came does not commit flags. Its NCO words
 reach a channel that is still disabled, because a set-up write takes far longer
-than the 21 cycles of a service, so the engine drops them.
+than the 22 cycles of a service, so the engine drops them.
 
 History, reports and records
 ----------------------------
@@ -320,7 +355,8 @@ dump, and sends ``P_I`` and ``P_Q`` as a report.
 Each band-channel keeps a phase accumulator of 54 bits in units of 2^-32
 cycle, modulo 2^54. Every dump adds (carrier word in use - IF) x N, with the
 difference taken as signed 32 bits and N the samples of a dump in the band
-table (64 in the test window). A record is sent at every 20th dump on L1 and
+table (``dump_samples``, the ``TEST_WINDOW.DUMP_SAMPLES`` value, in the test
+window). A record is sent at every 20th dump on L1 and
 L5, every dump on L2, and every ``RECORD_DUMPS`` dumps in the test window,
 counted from the first dump.
 
@@ -456,19 +492,19 @@ to 11. ``tb/unit/run_loop_engine.sh`` writes the vectors and runs every case.
      - fade switch, cycles
    * - ``aiding``
      - the six aiding pairs, a different non-zero IF on each band, dumps of one channel index in the same cycle
-     - 18
+     - 19
    * - ``skew``
-     - as ``aiding``, with each band's dump one cycle after the band below it
-     - 33, a listed miss
+     - as ``aiding``, with each band's dump one cycle after the band below it, so a held dump rises first
+     - 19
    * - ``contention``
      - as ``skew``, with the three channel indices 7 cycles apart, so services queue
-     - 73, not held to the limit
+     - 42, not held to the limit
    * - ``fade_order``
      - L5 faded under L1, L5's dump 0, 1 and 20 samples after and before L1's
-     - 26
+     - 18
    * - ``alone``
-     - a lone faded band that tracks, and a band left alone after aiding, in the test window
-     - 17
+     - a lone faded band that tracks, and a band left alone after aiding, in the test window at 100 samples a dump
+     - 18
    * - ``first``
      - first dumps after reset and after ``enable_rise`` with a new set-up word
      - none
@@ -476,32 +512,26 @@ to 11. ``tb/unit/run_loop_engine.sh`` writes the vectors and runs every case.
      - ``LOOP_OPEN``
      - none
 
-The figures come from one run of ``tb/unit/run_loop_engine.sh``. Every case
-matched the model in every transfer. A changed bit in an expected NCO word was
-seen to fail the ``first`` case. The cases ``first``, ``fade_order``,
-``aiding``, ``alone``, ``open`` and ``contention`` were also run in the four-state
-simulator.
+The figures come from one run of ``tb/unit/run_loop_engine.sh`` at the
+package's ``NUM_CHANNELS`` of 4. Every case matched the model in every
+transfer. A changed bit in an expected NCO word was seen to fail the ``first``
+case, and with the 128-cycle hold taken out of the RTL the ``skew`` case was
+seen to fail. The four-state simulator has not been run on this version of the
+engine.
 
 Limits and known gaps
 ---------------------
 
-* The engine has no ``dump_samples`` input, so in the test window the phase
-  accumulator takes N = 64 whatever ``DUMP_SAMPLES`` is. ``record_phase`` is
-  right in the test window only at the 64-sample floor.
-* If a source band's dump rises 1 to 5 cycles after a faded band's dump of the
-  same channel index has started, it waits up to 15 cycles, and the fade switch
-  reaches 32 to 33 cycles, above the limit of 27 (case ``skew``). Engines that
-  pop one sample in the same cycle keep the dumps of one channel index a whole
-  number of samples (about 7 cycles) apart, which gives at most 26 cycles. The
-  16-cycle service interval sets this, because the state SRAM alone needs 12
-  cycles a dump.
+* A source dump that rises 129 to 134 cycles after another dump of its channel
+  index that is held for its source gets a fade switch of 28 to 33 cycles. That
+  needs 18 samples (1.1 us) of differential group delay between the bands. No
+  case places a dump there.
+* The hold also applies to a band that holds lock but is not the strongest, so
+  that a third band's dump cannot delay the source. No case has three bands in
+  lock on one channel index.
 * Dumps of other channel indices that are pending first add up to 16 cycles
   each (case ``contention``). The limit applies without contention only.
 * Doppler words beyond signed 26 bits (128 kHz) saturate, and the 1 LSB bound
   of the aided word holds below 2^24.
 * The PLL rate and velocity wrap rather than saturate.
-* A trial synthesis of the engine alone at the slow corner met 8.51 ns by the
-  synthesis layout estimate, with 0.15 ns to spare on the multiplier's second
-  stage, and gave 21,586 cells, of which 2,598 are registers. That is large
-  against the chip's plan of about 31,000 cells. Its breakdown has not been
-  examined, and the engine has not been placed or timed after layout.
+* The engine has not been placed or timed after layout on its own.

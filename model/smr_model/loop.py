@@ -20,7 +20,7 @@ DOPPLER_BITS = 26
 
 # samples a dump covers, for the record phase
 DUMP_SAMPLES_NORMAL = (16368, 327360, 16368)
-DUMP_SAMPLES_TEST = 64
+DUMP_SAMPLES_FLOOR = 64
 
 BLOCK_DUMPS = 20
 RECORD_DUMPS_NORMAL = (20, 1, 20)
@@ -111,6 +111,7 @@ class LoopConfig:
     loop_open: bool = False
     aiding_en: bool = True
     test_window_en: bool = False
+    dump_samples: int = DUMP_SAMPLES_FLOOR
     record_dumps: int = 1
 
     @property
@@ -157,9 +158,9 @@ class LoopConfig:
             return self.record_dumps
         return RECORD_DUMPS_NORMAL[band]
 
-    def dump_samples(self, band):
+    def samples_per_dump(self, band):
         if self.test_window_en:
-            return DUMP_SAMPLES_TEST
+            return self.dump_samples
         return DUMP_SAMPLES_NORMAL[band]
 
 
@@ -380,21 +381,36 @@ def bandwidth_step(ratio, config):
     return 0
 
 
-def aiding_targets(band, channel, flags, config):
-    """Faded bands that this band's service also writes, lowest band first."""
-    if config.loop_open or not config.aiding_en:
-        return []
+def strongest(band, channel, flags):
+    """Band holds lock and no other band of its channel index that holds lock is stronger."""
     if not flags.holds_lock(band, channel):
-        return []
+        return False
     strength = flags.flags[band][channel].strength
     for other in range(NUM_BANDS):
         if other == band or not flags.holds_lock(other, channel):
             continue
         other_strength = flags.flags[other][channel].strength
         if other_strength > strength or (other_strength == strength and other < band):
-            return []
+            return False
+    return True
+
+
+def aiding_targets(band, channel, flags, config):
+    """Faded bands that this band's service also writes, lowest band first."""
+    if config.loop_open or not config.aiding_en:
+        return []
+    if not strongest(band, channel, flags):
+        return []
     return [other for other in range(NUM_BANDS)
             if other != band and flags.flags[other][channel].fade]
+
+
+def aiding_source(channel, flags, config):
+    """Band whose service writes aided words on this channel index, or None."""
+    for band in range(NUM_BANDS):
+        if aiding_targets(band, channel, flags, config):
+            return band
+    return None
 
 
 def is_aided(band, channel, flags, config):
@@ -477,7 +493,7 @@ def serve_dump(band, channel, record, words, first, flags, config):
 
     # record phase and intensity
     phase = (state.phase + phase_increment(record.carrier, if_word,
-                                           config.dump_samples(band))) & MASK54
+                                           config.samples_per_dump(band))) & MASK54
     intensity = saturating_add32(state.intensity, power >> 6)
     record_count = state.record_count + 1
     record_out = None
@@ -524,9 +540,12 @@ def apply_flags(flags, band, channel, result):
 # dump arbitration
 
 SERVICE_INTERVAL = 16
+HOLD_CYCLES = 128
+WAIT_LIMIT = 255
 
 
-def eligible(pending, flags, num_channels):
+def eligible(pending, rise, cycle, flags, config, num_channels):
+    """Flat indices that may start in this cycle; rise holds each pending dump's rise cycle."""
     chosen = []
     for band in range(NUM_BANDS):
         for channel in range(num_channels):
@@ -535,7 +554,10 @@ def eligible(pending, flags, num_channels):
             waits = flags.flags[band][channel].fade and any(
                 (other, channel) in pending and not flags.flags[other][channel].fade
                 for other in range(NUM_BANDS) if other != band)
-            if not waits:
+            source = aiding_source(channel, flags, config)
+            held = source is not None and source != band \
+                and cycle - rise[(band, channel)] < HOLD_CYCLES
+            if not waits and not held:
                 chosen.append(band * num_channels + channel)
     return chosen
 

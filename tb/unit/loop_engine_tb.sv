@@ -30,6 +30,7 @@ module loop_engine_tb;
   logic [31:0] loop_config0;
   logic [31:0] loop_config1;
   logic        test_window_en;
+  logic [11:0] dump_samples;
   logic [7:0]  record_dumps;
   logic [N-1:0] dump_valid [NUM_BANDS];
   logic        dump_read [NUM_BANDS];
@@ -80,6 +81,7 @@ module loop_engine_tb;
     .loop_config0     (loop_config0),
     .loop_config1     (loop_config1),
     .test_window_en   (test_window_en),
+    .dump_samples     (dump_samples),
     .record_dumps     (record_dumps),
     .dump_valid       (dump_valid),
     .dump_read        (dump_read),
@@ -358,6 +360,7 @@ module loop_engine_tb;
     aiding_en = config_words[5][1];
     test_window_en = config_words[5][2];
     record_dumps = config_words[6][7:0];
+    dump_samples = config_words[11][11:0];
     for (int i = 0; i < 256; i++) begin
       state_memory[i] = 64'h5A5A_C3C3_0F0F_9696;
     end

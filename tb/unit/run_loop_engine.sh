@@ -5,10 +5,6 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/loop}
 cases="aiding skew contention fade_order alone first open"
-
-# A faded band whose dump rises 1 to 5 cycles before its source band's starts
-# first, and the source then waits up to 15 cycles, beyond the 27-cycle limit.
-known_misses="skew"
 mkdir -p "$build"
 
 echo "run_loop_engine: writing vectors"
@@ -29,20 +25,8 @@ for name in $cases; do
   grep -q "case $name PASSED" "$build/$name.log" || failed="$failed $name"
 done
 
-missed=""
-for name in $known_misses; do
-  case " $failed " in
-    *" $name "*) missed="$missed $name" ;;
-    *) echo "run_loop_engine: listed miss $name now passes, take it off the list"; exit 1 ;;
-  esac
-  failed=$(echo "$failed" | sed "s/ $name//g")
-done
-if [ -n "$missed" ]; then
-  echo "run_loop_engine: listed miss:$missed (fade switch above 27 cycles)"
-fi
-
 if [ -n "$failed" ]; then
   echo "run_loop_engine: FAILED:$failed"
   exit 1
 fi
-echo "run_loop_engine: every other case passed"
+echo "run_loop_engine: every case passed"
