@@ -2,22 +2,36 @@
   "top": "smr_core",
   "files": [
     "rtl/smr_pkg.sv",
-    "rtl/smr_sync.sv",
     "rtl/smr_clock_gate.sv",
     "rtl/smr_clock_mux.sv",
     "rtl/smr_clock_reset.sv",
-    "rtl/smr_sample_fifo.sv",
-    "rtl/smr_mbist_collar.sv",
-    "rtl/smr_sram_512x32.sv",
-    "rtl/smr_sram_256x64.sv",
-    "rtl/smr_sram_64x64.sv",
-    "rtl/smr_mbist.sv",
+    "rtl/smr_code_gen_l1.sv",
+    "rtl/smr_code_gen_l2.sv",
+    "rtl/smr_code_gen_l5.sv",
+    "rtl/smr_cordic_atan.sv",
+    "rtl/smr_corr_channel.sv",
     "rtl/smr_corr_engine.sv",
-    "rtl/smr_loop_engine.sv",
-    "rtl/smr_index_engine.sv",
+    "rtl/smr_corr_wipeoff.sv",
     "rtl/smr_host_writer.sv",
-    "rtl/smr_spi_slave.sv",
+    "rtl/smr_index_chain.sv",
+    "rtl/smr_index_divider.sv",
+    "rtl/smr_index_engine.sv",
+    "rtl/smr_index_result.sv",
+    "rtl/smr_loop_divider.sv",
+    "rtl/smr_loop_engine.sv",
+    "rtl/smr_loop_multiplier.sv",
+    "rtl/smr_mbist.sv",
+    "rtl/smr_mbist_collar.sv",
     "rtl/smr_regs.sv",
+    "rtl/smr_reset_sync.sv",
+    "rtl/smr_sample_fifo.sv",
+    "rtl/smr_spi_bus.sv",
+    "rtl/smr_spi_frame.sv",
+    "rtl/smr_spi_slave.sv",
+    "rtl/smr_sram_256x64.sv",
+    "rtl/smr_sram_512x32.sv",
+    "rtl/smr_sram_64x64.sv",
+    "rtl/smr_sync.sv",
     "rtl/smr_core.sv"
   ],
   "inc": [],
@@ -70,7 +84,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/smr_core/config.mk",
+    "config": "flow/smr_core/settings.tcl",
     "sdc": [
       "flow/sdc/smr_core.sdc"
     ]

@@ -1,31 +1,31 @@
 // Jamnagar-SMR die with pad ring
 
 module smr_chip (
-  input  logic       clk_core,
-  input  logic       rst_n,
+  input  wire        clk_core,
+  input  wire        rst_n,
 
-  input  logic       smp_clk,
-  input  logic [1:0] smp_l1_i,
-  input  logic [1:0] smp_l1_q,
-  input  logic [1:0] smp_l2_i,
-  input  logic [1:0] smp_l2_q,
-  input  logic [1:0] smp_l5_i,
-  input  logic [1:0] smp_l5_q,
+  input  wire        smp_clk,
+  input  wire  [1:0] smp_l1_i,
+  input  wire  [1:0] smp_l1_q,
+  input  wire  [1:0] smp_l2_i,
+  input  wire  [1:0] smp_l2_q,
+  input  wire  [1:0] smp_l5_i,
+  input  wire  [1:0] smp_l5_q,
 
-  input  logic       spi_sck,
-  input  logic       spi_cs_n,
-  input  logic       spi_mosi,
+  input  wire        spi_sck,
+  input  wire        spi_cs_n,
+  input  wire        spi_mosi,
   output wire        spi_miso,
   output wire        irq,
-  input  logic       pps,
+  input  wire        pps,
 
-  input  logic       test_mode,
-  input  logic       scan_en,
-  input  logic [3:0] scan_in,
+  input  wire        test_mode,
+  input  wire        scan_en,
+  input  wire  [3:0] scan_in,
   output wire  [3:0] scan_out,
   output wire        bist_done,
   output wire        bist_fail,
-  input  logic       test_spare
+  input  wire        test_spare
 );
 
   logic       core_clk_core;
