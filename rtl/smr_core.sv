@@ -241,6 +241,7 @@ module smr_core
       .clk              (clk),
       .rst_n            (rst_core_n),
       .rx_reset         (rx_reset),
+      .scan_en          (scan_en),
       .fifo_empty       (fifo_empty[b]),
       .fifo_data        (fifo_data[b]),
       .fifo_pop         (fifo_pop[b]),
