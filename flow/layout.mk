@@ -62,7 +62,7 @@ $(CORE_BUILD)/2_grid.odb: $(CORE_BUILD)/grid.signature
 
 # smr_core global and detailed placement
 $(CORE_BUILD)/place.signature: layout-signatures $(CORE_BUILD)/2_grid.odb
-	$(call signature,$(CORE_BUILD)/2_grid.def $(CORE_FLOW)/place.tcl $(CORE_FLOW)/columns.tcl $(CORE_SDC_ALL),kit|macros|placement,$(CORE_FLOW)/settings.tcl)
+	$(call signature,$(CORE_BUILD)/2_grid.def $(CORE_FLOW)/place.tcl $(CORE_FLOW)/scan_stitch.tcl $(CORE_FLOW)/columns.tcl $(CORE_SDC_ALL),kit|macros|placement|scan,$(CORE_FLOW)/settings.tcl)
 $(CORE_BUILD)/3_place.odb: $(CORE_BUILD)/place.signature
 	$(call layout_run,$(CORE_FLOW)/place.tcl,$(CORE_BUILD)/3_place.log,$(CORE_ENV))
 

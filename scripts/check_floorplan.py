@@ -305,31 +305,106 @@ def check(settings, floorplan, placed, check):
     plain = [n for n, c in placed.components.items() if re.match(r"sg13g2_dfrbp", c["master"])]
     check.result("scan flip-flops", not plain, f"{len(plain)} flip-flops without scan")
     flops = {n for n, c in placed.components.items() if re.match(r"sg13g2_sdf", c["master"])}
-    scan_data = {}
-    outputs = {}
-    for net, pins in placed.connections.items():
-        for instance, pin in pins:
-            if instance in flops and pin == "SCD":
-                scan_data[net] = scan_data.get(net, []) + [instance]
-            if instance in flops and pin == "Q":
-                outputs[instance] = net
     if settings.get("scan(stitched)", "0") != "1":
         print(f"SKIP  scan chains: not stitched in this flow yet (scan(stitched) is not 1), {len(flops)} scan flip-flops", flush=True)
         return
-    lengths = []
+    check_chains(settings, placed, flops, check)
+
+
+def check_chains(settings, placed, flops, check):
+    lockup = settings.get("placement(scan_lockup_cell)", "")
+    first_stage = re.compile(settings.get("placement(scan_sync_first)", r"\.stage1\b"))
+    latches = {n for n, c in placed.components.items() if c["master"] == lockup}
+    buffers = {n for n, c in placed.components.items() if re.match(r"sg13g2_buf_", c["master"])}
+    inverters = {n for n, c in placed.components.items() if re.match(r"sg13g2_inv_", c["master"])}
+    loads, driven_by, pins_of = {}, {}, {}
+    for net, pins in placed.connections.items():
+        for instance, pin in pins:
+            pins_of.setdefault(instance, {})[pin] = net
+            if instance == "PIN" or pin not in ("Q", "X", "Y", "L_HI", "L_LO", "GCLK"):
+                loads.setdefault(net, []).append((instance, pin))
+            else:
+                driven_by[net] = (instance, pin)
+
+    def reached(net):
+        # loads of a net, through the buffers and inverter pairs that repair put on it
+        found, nets = [], [(net, False)]
+        while nets:
+            net, inverted = nets.pop()
+            for instance, pin in loads.get(net, []):
+                if instance in buffers and pin == "A":
+                    nets.append((pins_of[instance]["X"], inverted))
+                elif instance in inverters and pin == "A":
+                    nets.append((pins_of[instance]["Y"], not inverted))
+                elif not inverted:
+                    found.append((instance, pin))
+        return found
+
+    def clock_edge(flop):
+        driver = driven_by.get(pins_of[flop].get("CLK"), ("", ""))[0]
+        return "falling" if re.match(r"sg13g2_inv_", placed.components.get(driver, {}).get("master", "")) else "rising"
+
+    # walk each chain from its scan_in pin
+    lengths, on_chain = [], set()
     for index in range(SCAN_CHAINS):
         net = next((n for n, pins in placed.connections.items() if ("PIN", f"scan_in[{index}]") in pins), None)
-        length = 0
-        seen = set()
-        while net in scan_data and len(scan_data[net]) == 1 and scan_data[net][0] not in seen:
-            flop = scan_data[net][0]
-            seen.add(flop)
-            length += 1
-            net = outputs.get(flop)
-        lengths.append(length)
+        chain, problem = [], None
+        while net is not None and problem is None:
+            steps = [(i, p) for i, p in reached(net) if (i in flops and p == "SCD") or (i in latches and p == "D")
+                     or (i == "PIN" and p.startswith("scan_out["))]
+            if len(steps) != 1:
+                problem = f"{len(steps)} chain loads after {chain[-1] if chain else 'scan_in'}"
+            elif steps[0][0] == "PIN":
+                if steps[0][1] != f"scan_out[{index}]":
+                    problem = f"ends on {steps[0][1]}"
+                net = None
+            elif steps[0][0] in on_chain:
+                problem = f"{steps[0][0]} is reached twice"
+            else:
+                element = steps[0][0]
+                on_chain.add(element)
+                chain.append(element)
+                net = pins_of[element].get("Q")
+        if net is None and problem is None and not chain:
+            problem = "scan_in has no net"
+        chain_flops = [e for e in chain if e in flops]
+        lengths.append(len(chain_flops))
+        detail = f"{len(chain_flops)} flip-flops and {len(chain) - len(chain_flops)} lock-up latches from scan_in[{index}]"
+        check.result(f"scan chain {index}", problem is None and bool(chain_flops),
+                     detail + (f", broken: {problem}" if problem else f" to scan_out[{index}]"))
+        if problem or not chain_flops:
+            continue
+
+        # falling-edge heads, lock-up latches at clock changes, no synchronizer at the end
+        edges = [clock_edge(f) for f in chain_flops]
+        check.result(f"scan chain {index} heads", "falling" not in edges[edges.index("rising"):] if "rising" in edges else True,
+                     f"{edges.count('falling')} falling-edge flip-flops, all ahead of the rising-edge ones")
+        missing = 0
+        for position in range(1, len(chain)):
+            element, previous = chain[position], chain[position - 1]
+            if element in latches:
+                continue
+            launch = chain[position - 2] if previous in latches else previous
+            if previous in latches:
+                same_clock = pins_of[previous].get("GATE_N") == pins_of[launch].get("CLK")
+                missing += 0 if same_clock and first_stage.search(launch) is None else 1
+            elif pins_of[element].get("CLK") != pins_of[previous].get("CLK") and clock_edge(element) == clock_edge(previous):
+                missing += 1
+        check.result(f"scan chain {index} lock-up latches", missing == 0,
+                     f"{missing} clock changes without a latch on the launching clock, or latches behind a first stage")
+        last = chain_flops[-1]
+        check.result(f"scan chain {index} end", chain[-1] == last and first_stage.search(last) is None, f"ends on {last}")
+
     balanced = min(lengths) > 0 and (max(lengths) - min(lengths)) <= SCAN_BALANCE * max(lengths)
-    check.result("scan chains", balanced and sum(lengths) == len(flops),
+    check.result("scan chains balance", balanced and sum(lengths) == len(flops) and flops <= on_chain,
                  f"lengths {lengths}, {sum(lengths)} of {len(flops)} flip-flops, within {100 * SCAN_BALANCE:.0f}%")
+
+    # every scan enable behind scan_en, through buffers only
+    enables = [(f, "SCE") for f in flops] + [(n, "SCE") for n, c in placed.components.items() if "SCE" in pins_of.get(n, {}) and n not in flops]
+    port_net = next((n for n, pins in placed.connections.items() if ("PIN", "scan_en") in pins), None)
+    served = set(reached(port_net)) if port_net else set()
+    loose = [f"{n}/{p}" for n, p in enables if (n, p) not in served]
+    check.result("scan enable", not loose, f"{len(enables) - len(loose)} of {len(enables)} SCE pins on scan_en" + (f", not {loose[0]}" if loose else ""))
 
 
 def run(arguments):
@@ -356,6 +431,9 @@ MUTATIONS = [
     ("pin over a macro", lambda t: re.sub(r"(- clk_core .*?\+ (?:PLACED|FIXED) \( )(\S+)", lambda m: m.group(1) + str(400 * int(re.search(r"UNITS DISTANCE MICRONS (\d+)", t).group(1))), t, count=1, flags=re.S)),
     ("cell in the keep-out", lambda t: re.sub(r"(- \S+ sg13g2_\w+ \+ PLACED \( )\S+ \S+", r"\g<1>20000 20000", t, count=1)),
     ("blockage removed", lambda t: re.sub(r"- LAYER Metal3[^;]*;", "", t, count=1)),
+    ("scan chain cut", lambda t: re.sub(r"\( \S+ SCD \)", "", t, count=1)),
+    ("scan_out off its chain", lambda t: t.replace("( PIN scan_out[1] )", "", 1)),
+    ("scan enable cut", lambda t: re.sub(r"\( \S+ SCE \)", "", t, count=1)),
     ("sample pin on the east edge", lambda t: re.sub(r"(- smp_clk .*?\+ (?:PLACED|FIXED) \( )\S+", lambda m: m.group(1) + re.search(r"DIEAREA \( \S+ \S+ \) \( (\S+)", t).group(1), t, count=1, flags=re.S)),
 ]
 

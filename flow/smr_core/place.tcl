@@ -39,8 +39,15 @@ foreach band [expr {$placement(engine_regions) ? {0 1 2} : {}}] {
   puts [format "place: engine %d, %d cells held in %.1f %.1f %.1f %.1f" $band $members $x0 $y0 $x1 $y1]
 }
 
-# place for timing, mend slew, load and fanout, then legalize
+# place for timing
 global_placement -timing_driven -density $placement(density) -random_seed $placement(seed)
+
+# stitch the scan chains by the first placement
+if {$scan(stitched)} {
+  source [file dirname [info script]]/scan_stitch.tcl
+}
+
+# mend slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -48,6 +55,7 @@ check_placement -verbose
 
 write_db $build/3_place.odb
 write_def $build/3_place.def
+write_verilog $build/3_place.v
 puts "place: written $build/3_place.odb"
 
 # abstract of the placed block for the top floorplan

@@ -45,7 +45,7 @@ set scan(masters) {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrb
 set scan(tie_cell) sg13g2_tielo
 set scan(tie_pin) L_LO
 set scan(flops_per_tie) 4
-set scan(stitched) 0
+set scan(stitched) 1
 
 # grid
 set grid(rail_width_um) 0.44
@@ -66,3 +66,8 @@ set placement(seed) 1
 set placement(dont_use) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
 set placement(engine_regions) 0
 set placement(engine_pattern) {^g_band\W+%d\W+u_engine\W}
+set placement(scan_chains) 4
+set placement(scan_lockup_cell) sg13g2_dllrq_1
+set placement(scan_tie_high) {sg13g2_tiehi L_HI}
+set placement(scan_clock_inverters) {sg13g2_inv_*}
+set placement(scan_sync_first) {\.stage1(\\?\[[0-9]+\\?\])?\$}
