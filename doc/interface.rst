@@ -213,7 +213,7 @@ that you clear by writing 1 to it.
    * - 0x0010
      - ``BUFFER_STATUS``
      - RO
-     - 0
+     - 0x00000001
      - host buffer state
    * - 0x0011
      - ``BUFFER_RELEASE``
@@ -489,3 +489,54 @@ set-up words, a carrier phase of 0 and the set-up code phase. Without a timed
 start it begins at the next sample; with one, at the sample whose
 ``SAMPLE_COUNT`` equals ``START``. The L1 and L5 codes repeat every 1 ms and
 the L2 CM code every 20 ms, so a timed start reaches every code phase.
+
+LOOP_CONFIG0 and LOOP_CONFIG1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop thresholds and gains are described with the loop engine in the
+specification. Their fields are as follows.
+
+.. include:: units/loop.rst
+   :start-after: window at its 64-sample floor.
+   :end-before: Resets
+
+BUFFER_STATUS and CAPTURE_CTRL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - function
+   * - ``BUFFER_STATUS``
+     - 0
+     - the buffer that the host reads; 1 after any reset, while the writer fills buffer 0
+   * - ``BUFFER_STATUS``
+     - 1
+     - the host holds that buffer and has not released it
+   * - ``BUFFER_STATUS``
+     - 11:2
+     - words written in the buffer being filled, 0 to 512
+   * - ``BUFFER_STATUS``
+     - 31:16
+     - records dropped since the last reset, saturating at 0xFFFF
+   * - ``CAPTURE_CTRL``
+     - 0
+     - raw capture on, one record for each dump of the selected channel
+   * - ``CAPTURE_CTRL``
+     - 2:1
+     - band of the captured channel
+   * - ``CAPTURE_CTRL``
+     - 5:3
+     - channel of the captured channel
+   * - ``CAPTURE_CTRL``
+     - 8
+     - 50 Hz records on (1 after reset)
+
+Host buffers and records
+------------------------
+
+.. include:: units/host_writer.rst
+   :start-after: is full. The record format is also coded in ``model/smr_model/records.py``.
+   :end-before: Verification

@@ -176,7 +176,7 @@ module smr_regs #(
       end
 
       if (register_write && bus_addr == REG_LOOP_CONFIG1) begin
-        loop_config1 <= bus_wdata;
+        loop_config1 <= {8'd0, bus_wdata[23:0]};
       end
 
       if (register_write && bus_addr == REG_CAPTURE_CTRL) begin
