@@ -99,3 +99,47 @@ $(CHIP_BUILD)/2_place.odb: $(CHIP_BUILD)/place.signature
 	$(call layout_run,$(CHIP_FLOW)/place.tcl,$(CHIP_BUILD)/2_place.log,$(CHIP_ENV))
 
 layout-signatures:
+
+# smr_core clock tree, early SRAM clock branch and timing repair
+.PHONY: core-cts core-groute core-route core-gds core-views
+core-cts: $(CORE_BUILD)/4_cts.odb
+$(CORE_BUILD)/cts.signature: layout-signatures $(CORE_BUILD)/3_place.odb
+	$(call signature,$(CORE_BUILD)/3_place.def $(CORE_FLOW)/cts.tcl $(CORE_SDC_ALL),kit|corner|placement|cts,$(CORE_FLOW)/settings.tcl)
+$(CORE_BUILD)/4_cts.odb: $(CORE_BUILD)/cts.signature
+	$(call layout_run,$(CORE_FLOW)/cts.tcl,$(CORE_BUILD)/4_cts.log,$(CORE_ENV))
+	@grep -E '^cts:' $(CORE_BUILD)/4_cts.log || true
+
+# smr_core global route, judged before any detailed routing
+core-groute: $(CORE_BUILD)/5_1_groute.odb
+$(CORE_BUILD)/groute.signature: layout-signatures $(CORE_BUILD)/4_cts.odb
+	$(call signature,$(CORE_BUILD)/4_cts.def $(CORE_FLOW)/route.tcl $(CORE_SDC_ALL),kit|corner|placement|cts|route,$(CORE_FLOW)/settings.tcl)
+$(CORE_BUILD)/5_1_groute.odb: $(CORE_BUILD)/groute.signature
+	$(call layout_run,$(CORE_FLOW)/route.tcl,$(CORE_BUILD)/5_1_groute.log,$(CORE_ENV) CORE_ROUTE_STEP=global)
+	@grep -E '^route:' $(CORE_BUILD)/5_1_groute.log || true
+
+# smr_core detailed route, antenna repair and filler cells
+core-route: $(CORE_BUILD)/5_route.odb
+$(CORE_BUILD)/route.signature: layout-signatures $(CORE_BUILD)/5_1_groute.odb
+	$(call signature,$(CORE_BUILD)/5_1_groute.def $(CORE_FLOW)/route.tcl $(CORE_SDC_ALL),kit|corner|placement|cts|route,$(CORE_FLOW)/settings.tcl)
+$(CORE_BUILD)/5_route.odb: $(CORE_BUILD)/route.signature
+	$(call layout_run,$(CORE_FLOW)/route.tcl,$(CORE_BUILD)/5_route.log,$(CORE_ENV) CORE_ROUTE_STEP=detail)
+	@grep -E '^route:' $(CORE_BUILD)/5_route.log || true
+
+# smr_core GDS with fill, and its picture
+core-gds: $(CORE_BUILD)/smr_core.gds
+$(CORE_BUILD)/gds.signature: layout-signatures $(CORE_BUILD)/5_route.odb
+	$(call signature,$(CORE_BUILD)/5_route.def $(CORE_FLOW)/finish.tcl,kit|keepout|finish,$(CORE_FLOW)/settings.tcl)
+$(CORE_BUILD)/smr_core.gds: $(CORE_BUILD)/gds.signature
+	$(call layout_run,$(CORE_FLOW)/finish.tcl,$(CORE_BUILD)/6_finish.log,$(CORE_ENV))
+	@grep -E '^finish:' $(CORE_BUILD)/6_finish.log || true
+
+# smr_core abstract and timing views, each corner in a session of its own;
+# the slow session writes the abstract too
+CORE_VIEW_CORNERS = slow typical fast
+core-views: $(CORE_BUILD)/views/smr_core.lef $(foreach name,$(CORE_VIEW_CORNERS),$(CORE_BUILD)/views/smr_core_$(name).lib)
+$(CORE_BUILD)/views.signature: layout-signatures $(CORE_BUILD)/5_route.odb
+	$(call signature,$(CORE_BUILD)/5_route.def $(CORE_FLOW)/views.tcl $(CORE_SDC_ALL),kit|corner|keepout|views,$(CORE_FLOW)/settings.tcl)
+$(CORE_BUILD)/views/smr_core_%.lib: $(CORE_BUILD)/views.signature
+	$(call layout_run,$(CORE_FLOW)/views.tcl,$(CORE_BUILD)/views/$*.log,$(CORE_ENV) CORE_VIEW_CORNER=$*)
+	@grep -E '^views:' $(CORE_BUILD)/views/$*.log || true
+$(CORE_BUILD)/views/smr_core.lef: $(CORE_BUILD)/views/smr_core_slow.lib

@@ -1,0 +1,106 @@
+# Jamnagar-SMR build
+
+include tools/tools.mk
+-include flow/layout.mk
+
+SHELL := /bin/bash
+PYTHON ?= python3
+
+SYNTH_BUILD ?= build/synth
+EQ_BUILD ?= build/eq
+SIGNOFF_BUILD ?= build/signoff
+SIGNOFF = signoff run -j $(THREADS)
+
+CORE_FILES := $(shell $(PYTHON) scripts/design_files.py designs/smr_core.json)
+CHIP_FILES := $(shell $(PYTHON) scripts/design_files.py design.json)
+
+# results of the layout steps that CI checks
+CORE_BUILD ?= build/smr_core
+CORE_PLACED_DEF ?= $(CORE_BUILD)/3_place.def
+CORE_PLACED_NETLIST ?= $(CORE_BUILD)/3_place.v
+
+.PHONY: all synth synth-core synth-chip equiv equiv-synth equiv-place
+.PHONY: bench bench-chip bench-core early early-core early-chip ci signoff model size clean
+
+all: synth
+
+# synthesis
+synth: synth-core synth-chip
+synth-core: $(SYNTH_BUILD)/smr_core.v
+synth-chip: $(SYNTH_BUILD)/smr_chip.v
+
+$(SYNTH_BUILD)/smr_core.f: designs/smr_core.json scripts/design_files.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/design_files.py $< > $@
+
+$(SYNTH_BUILD)/smr_chip.f: design.json scripts/design_files.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/design_files.py $< > $@
+
+$(SYNTH_BUILD)/smr_core.v: $(SYNTH_BUILD)/smr_core.f $(CORE_FILES) flow/sdc/smr_core.sdc $(SYNTH_SCRIPT)
+	@echo "synth: smr_core, log in $(SYNTH_BUILD)/smr_core.log"
+	@$(SYNTH) $(SYNTH_SCRIPT) smr_core $< flow/sdc/smr_core.sdc $(SYNTH_BUILD) > $(SYNTH_BUILD)/smr_core.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_BUILD)/smr_core.log; echo "synth: smr_core failed"; exit 1; }
+	@$(PYTHON) scripts/synth_summary.py $(SYNTH_BUILD) smr_core
+
+$(SYNTH_BUILD)/smr_chip.v: $(SYNTH_BUILD)/smr_chip.f $(CHIP_FILES) flow/sdc/smr_chip.sdc $(SYNTH_SCRIPT)
+	@echo "synth: smr_chip, log in $(SYNTH_BUILD)/smr_chip.log"
+	@$(SYNTH) $(SYNTH_SCRIPT) smr_chip $< flow/sdc/smr_chip.sdc $(SYNTH_BUILD) > $(SYNTH_BUILD)/smr_chip.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_BUILD)/smr_chip.log; echo "synth: smr_chip failed"; exit 1; }
+	@$(PYTHON) scripts/synth_summary.py $(SYNTH_BUILD) smr_chip
+
+# Rewrite the committed core and die sides from the last synthesis. This is
+# run by hand, since the floorplan is sized once from the first synthesis.
+size: $(SYNTH_BUILD)/smr_core.v
+	$(PYTHON) scripts/floorplan_size.py $(SYNTH_BUILD) > flow/size.tcl
+
+# equivalence of the synthesized and the placed core against the RTL
+equiv: equiv-synth
+
+equiv-synth: $(SYNTH_BUILD)/smr_core.v
+	$(EQUIV_RUN) smr_core $(SYNTH_BUILD)/smr_core.f $(SYNTH_BUILD)/smr_core.v $(SYNTH_BUILD)/smr_core_stages $(EQ_BUILD)/synth
+
+equiv-place: $(CORE_PLACED_NETLIST)
+	$(EQUIV_RUN) smr_core $(SYNTH_BUILD)/smr_core.f $(CORE_PLACED_NETLIST) $(SYNTH_BUILD)/smr_core_stages $(EQ_BUILD)/place
+
+# RTL benches through sign-off's own checks
+bench: bench-chip bench-core
+
+bench-chip:
+	$(SIGNOFF) signoff/smr_chip.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/bench-smr_chip
+
+bench-core:
+	$(SIGNOFF) signoff/smr_core.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/bench-smr_core
+
+# constraints before routing: the placed core, and the synthesized chip
+early: early-core early-chip
+
+early-core: $(CORE_PLACED_DEF)
+	$(SIGNOFF) signoff/smr_core.toml --early $(CORE_PLACED_DEF) --out $(SIGNOFF_BUILD)/early-smr_core
+
+early-chip: $(SYNTH_BUILD)/smr_chip.v
+	$(SIGNOFF) signoff/smr_chip.toml --early $(SYNTH_BUILD)/smr_chip.v --out $(SIGNOFF_BUILD)/early-smr_chip
+
+# the checks of every landing, each counted
+CI_STEPS = tools-versions bench-chip bench-core synth core-place equiv-place early-core early-chip core-check
+ci:
+	@$(PYTHON) scripts/run_steps.py $(MAKE) $(CI_STEPS)
+
+# both levels from a clean build, then sign-off
+SIGNOFF_LAYOUT ?= core-gds core-views chip-place
+signoff:
+	$(MAKE) synth
+	$(MAKE) $(SIGNOFF_LAYOUT)
+	$(SIGNOFF) signoff/smr_core.toml --out $(SIGNOFF_BUILD)/smr_core
+	$(SIGNOFF) signoff/smr_chip.toml --out $(SIGNOFF_BUILD)/smr_chip
+
+# Write the test vectors again from the reference model, in place, and fail
+# if any committed vector changed.
+model:
+	$(PYTHON) model/make_corr_vectors.py
+	$(PYTHON) model/make_loop_vectors.py
+	$(PYTHON) model/make_index_vectors.py
+	git diff --stat --exit-code -- tests/cases
+
+clean:
+	rm -rf $(SYNTH_BUILD) $(EQ_BUILD) $(SIGNOFF_BUILD) $(CORE_BUILD) build/smr_chip
