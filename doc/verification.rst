@@ -1,0 +1,282 @@
+Verification
+============
+
+The chip testbench ``smr_tb`` holds one ``smr_chip`` as ``dut`` and works only
+through its pins: the three clocks, the sample pins, the SPI frames, ``irq``,
+``pps``, the BIST pins and ``test_spare``. It never looks inside the design and
+has no parameter override, so it runs unchanged on the RTL and on every
+netlist. It was written from the interface description and the unit sections of
+the specification, not from the RTL. Every run ends with ``BENCH PASS`` or
+``BENCH FAIL``, and each run has a watchdog (3 ms of simulated time unless a
+``+watchdog_us=`` plusarg gives another).
+
+Stimulus
+--------
+
+``clk_core`` runs at the period given by ``+period_ns=`` (8.51 ns), and
+``smp_clk`` at 61.09 ns, with starting phases of 3.17 ns and 11.3 ns so that the
+two never line up in a fixed pattern. SCK runs at 20 MHz (50 ns) and only inside
+frames, in mode 0: MOSI changes at the SCK fall and MISO is taken at the rise.
+``spi_cs_n`` stays high for at least 60 ns between frames, or 50 ns where a test
+asks for the shortest gap. The sample pins change 10 ns after each ``smp_clk``
+rise, so they are valid from 51 ns before to 10 ns after the next one.
+``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. ``rst_n`` is held
+low for 400 ns at power-up and pulsed for the specification's minimum of 250 ns
+everywhere else.
+
+The sample generator makes each band's samples from up to three satellites and
+Gaussian noise (sigma 148 in the generator's units, which is also the 2-bit
+magnitude threshold). Each satellite has its own carrier and code
+accumulators, stepped once a sample like the receiver's NCOs, and its own code
+generator:
+
+* L1 C/A from the G1 and G2 registers and the G2 tap pairs of IS-GPS-200,
+  table 3-Ia;
+* L2 CM from the modular register and the initial states of IS-GPS-200,
+  section 3.3.2.4 and table 3-IIa, with the CM chips in the even 1.023 MHz
+  slots and a stand-in sequence in the CL slots;
+* L5 I5 from the XA and XB registers of IS-GPS-705, section 3.2.1, with XB
+  started from the code advance of table 3-Ia.
+
+No navigation data and no Neuman-Hofman code are sent. Amplitude steps
+(scintillation) and carrier phase steps can be added per satellite, and a
+satellite can be faded to zero amplitude.
+
+At the start of every run the bench checks its own C/A generator against the
+first ten chips of PRN 1 to 10 in IS-GPS-200, table 3-Ia, and checks that the
+G2 state it writes to ``CODE_INIT`` gives the same code from stage 10 alone.
+The CM and I5 generators were compared offline with the published CM end state
+of PRN 1 and the XB initial states of PRN 1 and 2, not in the bench.
+
+Reference model
+---------------
+
+The bench keeps every sample that it sends and holds a model of one correlator
+channel written from the correlator section: carrier wipe-off with its 3-bit
+table, early, prompt and late chips from the code phase's bit 31, the L2 slot
+rule, saturating accumulators and the dump scaling. In open loop
+(``CTRL.LOOP_OPEN``) a channel runs on its set-up words, so the model predicts
+every dump exactly, and the bench compares record intensities and captured
+prompt values bit for bit. From the same dumps the bench computes the loop
+engine's arctangent, the record phase and intensity, both detrend filters, S4
+and sigma-phi, and compares the index results exactly. The aided carrier word
+is checked against the exact carrier ratio within 1 LSB, and the aided code
+word against the carrier Doppler scaled by chip rate over carrier frequency,
+also within 1 LSB. Statistical results (lock, ``CARRIER_NOW`` against the
+signal, the DLL balance, S4 of a channel whose window edge is not fixed) are
+checked against bounds whose reason stands beside each check.
+
+To compare with the model the bench must know which sample pin edge is the
+engines' sample index 0. It releases the receiver reset with a ``CTRL`` write
+whose last SCK rise falls 10 ns after an ``smp_clk`` edge. The sample hold then
+ends before the next edge, and by the clock and reset section index 0 is the
+sample taken at the second edge after that. The correlation run checks this
+rule by searching seven candidate positions for the one at which the model
+matches.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (plusargs)
+     - what it checks
+     - covers
+   * - ``+test=registers``
+     - a write as the first frame after reset with SCK idle; all 25 register
+       reset values in one burst; read-only, write-only and read-write bits
+       with bursts; ``TEST_WINDOW`` floors; set-up of three channels, refused
+       while enabled, with ``CODE_INIT`` widths and the words in use during the
+       receiver reset; unmapped addresses and the 15-bit address wrap; words
+       cut short; writes with ``spi_cs_n`` 5 ns after the last SCK rise at 12
+       phases of the core clock; ``rst_n`` pulsed for 250 ns before 30 of the
+       48 rises of a write frame (every command bit), each followed by a read
+       in the next frame
+     - R5, R6
+   * - ``+test=resets``
+     - each reset alone in mid-traffic (receiver, sample, frame, chip);
+       ``SAMPLE_COUNT`` held at 0 with ``smp_clk`` running and counting only
+       new samples after the release; frames during ``rst_n`` ignored; a write
+       starting one core cycle after ``rst_n`` rises; the chip reset released
+       at 8 phases of a sample period; chip reset pulses at 14 bits of a read
+       burst; chip, receiver and sample resets together
+     - resets, R6
+   * - ``+test=resets +quick +verilator+rand+reset+2 +verilator+seed+7``
+     - the 250 ns chip reset from a random state, every register's reset
+       value, and a first receiver start
+     - resets
+   * - ``+test=mbist``
+     - start refused with ``CTRL.RX_RESET`` at 0; a run with
+       ``STATUS.BIST_BUSY``, the receiver reset held with ``CTRL.RX_RESET``
+       cleared, a second start refused, host buffer reads blocked with
+       ``BUFFER_BLOCKED``; ``BIST_CYCLES`` against the core cycles counted
+       from the start write to ``bist_done``; results on SPI and pins;
+       ``irq`` with masking and W1C; both host buffers read back zero; three
+       more runs with bursts right after the start write and across the end
+     - R8, MBIST target
+   * - ``+test=workload``
+     - every channel of every band in closed loop, three satellites a band,
+       64-sample dumps, records every 2 dumps and 8-record windows, the host
+       reading 8 records and releasing each buffer on ``irq``; ``ENGINE_BUSY``
+       over ``SAMPLE_COUNT`` across 4,000 samples; no FIFO overflow, no dump
+       overrun with every channel started on the same sample, no late SPI word
+     - throughput, R9, power activity
+   * - ``+test=correlation``
+     - open loop, three channels a band (right PRN and code phase, right PRN
+       40 samples late, absent PRN); every record intensity and captured prompt
+       value equal to the model; prompt power high only for the right channel;
+       sample index 0 found where the clock and reset section puts it
+     - correlator, timed start
+   * - ``+test=tracking``
+     - closed loop on all bands with a Doppler offset and a different non-zero
+       IF on each; first dumps equal to the model; ``LOCK_STATUS``;
+       ``CARRIER_NOW`` within 100 Hz of the signal; code words equal to the
+       carrier-aided word plus a whole DLL step, with early and late balanced;
+       after a receiver reset and after a disable and enable with a new PRN
+       at another Doppler, the carrier word after the first dump within one
+       loop correction of the set-up word
+     - R3, R7
+   * - ``+test=fade``
+     - one satellite on L1 and L5 (L2's channel disabled, so L1 is the only
+       source); L5 removed, ``FADE_STATUS``; four aided L5 carrier words and
+       four aided code words, each read with the L1 word between the same two
+       dumps, within 1 LSB; ``FADE_SWITCH``; L5 captures at their period
+       during the fade; prompt power back within 4 dumps of the fade's end;
+       L1 and L5 faded together, each keeping its own loop
+     - R1, R3, R4, fade switch target
+   * - ``+test=aiding``
+     - one satellite at -21 kHz on L1 (scaled on L2 and L5), each band in
+       turn the only one with its signal; every pair whose
+       faded band shows its fade flag, against the exact ratio (four of the
+       six pairs: L5 and L1 from each other, L1 and L5 from L2); the fade
+       switch within 27 cycles with two bands faded
+     - R1, R2, R3
+   * - ``+test=index``
+     - open loop, windows of 12 records of 2 dumps; S4 and sigma-phi of an
+       amplitude-stepped L1 channel and of a phase-stepped L5 channel equal
+       to the model; S4 of a second amplitude-stepped channel within bounds;
+       a channel enabled again mid-window with a quiet satellite gives a
+       partial count and a quiet S4; the first window after a receiver reset
+       equals the model and counts only its own records; ``WINDOW_COUNT`` and
+       ``WINDOW_DONE``
+     - R7, index engine
+   * - ``+test=buffers``
+     - FIFO overflow with the core clock slowed to 20 ns, sticky and cleared
+       only by the sample reset; ping-pong swaps with ``irq`` and
+       ``BUFFER_STATUS``; record sequence across buffers; captures of the
+       chosen channel only, and of a new one after ``CAPTURE_CTRL`` changes;
+       records dropped and counted while the host holds a buffer, with the
+       cause masked and then enabled
+     - host writer, FIFOs
+
+Running the bench
+-----------------
+
+The bench is run by the sign-off command, which builds it with the RTL and the
+kit's SRAM and pad models and runs it once for each plusargs entry of
+``design.json``, with ``+period_ns=8.51`` added:
+
+.. code-block:: text
+
+   signoff run signoff/smr_chip.toml --only bench --out build/tb/signoff-bench -j 4
+
+The run names and their plusargs are those of the table above. The random
+start of the short reset run is asked for with the simulator's own plusargs
+for random initial values, which stand in ``design.json``. A run prints its
+progress with the simulated time, one ``FAIL`` line for each failed check and,
+at the end, the number of checks. Every run also fails on an unknown MISO bit
+in a read word and on a read word of 0xBAD05EAD.
+
+Checks seen to fail
+-------------------
+
+With the L5-from-L1 carrier ratio of the loop engine changed in a copy of the
+RTL (bit 12 of RA flipped), the aided carrier words of the ``fade`` and
+``aiding`` runs fail by 150 to 1,400 LSB. A change of 8 in the same constant
+passes the ``fade`` run at 3 kHz, because the error stays below the 1 LSB
+that the specification allows, so the ``aiding`` run uses -21 kHz. No other
+check was run against a deliberately broken design.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - how it is taken
+     - limit
+     - last value
+   * - ``engine_cycles_per_sample``
+     - ``+test=workload``
+     - increase of ``ENGINE_BUSY`` over the increase of ``SAMPLE_COUNT``
+       across the sustained part of the run, both read over SPI
+     - 7.0
+     - 3.999 at ``NUM_CHANNELS`` = 4
+   * - ``fade_switch_cycles``
+     - ``+test=fade``
+     - ``FADE_SWITCH``, the largest of its byte fields, after the L5 fade
+     - 27
+     - 18
+   * - ``mbist_cycles``
+     - ``+test=mbist``
+     - ``BIST_CYCLES`` after the first run, checked against the core cycles
+       that the bench counts from the start write's last SCK rise to the
+       ``bist_done`` rise (equal, or up to 12 more for the SPI handshake and
+       the pad)
+     - 6,000
+     - 5,127 (5,132 counted by the bench)
+
+What the bench does not check
+-----------------------------
+
+The last values above come from the bench's own Verilator build of the RTL
+with stand-in pad models, outside the sign-off command, in which every run but
+the random-start one passed. The sign-off command's bench check has run only
+``+test=registers`` so far, which passed. The same runs in the project's
+four-state simulator all passed except ``+test=index``: there, with another
+noise realization, the first window after the receiver reset gave an S4 of 0
+where the model gives 0.221, while its sigma-phi matched. That window has
+record intensities of 0 to 4 and a trend of 0 to 2, where the ratio divides
+by almost nothing. The cause has not been found. Each run checks only what its row says. In
+particular:
+
+* Per-macro BIST failures cannot be made from the pins, so ``bist_fail``,
+  the fail bits of ``BIST_RESULT`` and a failed run are not exercised. After a
+  run only the two host buffers are read back, because the other five macros
+  have no SPI path. The ``A_BIST_EN`` rule at the macro pins is left to the
+  wrappers' assertions.
+* A dump overrun cannot happen at the chip pins, because the engines need
+  ``NUM_CHANNELS`` cycles a sample and the loop engine serves every dump of a
+  floor-length window in time. ``DUMP_OVERRUN`` and its interrupt are seen
+  only to stay clear. ``STATUS.SPI_LATE`` and ``0xBAD05EAD`` are seen only to
+  stay clear, because the host writer never holds a buffer long enough.
+* In the test window every band dumps on the same sample index, so the fade
+  run covers only L5's dump on the same sample as L1's, and only the
+  sampled words, not every aided write. The cases of L5's
+  epoch 1 and 20 samples after or before L1's need 1 ms epochs, about 20 ms
+  of simulated time each, and are left to the loop engine's unit testbench.
+* L2 dumps are shifted right by 6 bits, so at the 64-sample test window an L2
+  prompt value is 0 to 2 LSB, and the arithmetic shift adds a bias of
+  -0.5 LSB that looks coherent to the power ratio. L2 without a signal then
+  does not fade, and its lock flag does not follow the signal. L2 is
+  therefore used only as an aiding source, and the L2-faded pairs (L2 from L1
+  and from L5) are not reached. The L2 records of the correlation run equal
+  the model but are too small to show the power contrast clearly.
+* The fade switch was once seen at 35 cycles (``FADE_SWITCH`` 0x2312) in an
+  earlier version of the aiding run in which L2 kept its lock, above the 27
+  of the specification. The loop section lists a case of up to 32 cycles.
+  The present run does not reach that case.
+* Navigation data, the Neuman-Hofman code, the CL code and signals weaker
+  than about -6 dB per sample are not generated. ``record_phase`` is compared
+  only through sigma-phi, in open loop.
+* The random-start run stops at time 0 on a ``unique case`` assertion in the
+  loop engine, before ``rst_n`` has acted, so it has not passed.
+* Host buffer reads during the receiver reset, and a reset released in every
+  core cycle of the SPI handshake, are not covered; the release is swept over
+  8 phases of a sample period and 14 bits of a read burst.
+* The 60th ``pps`` edge and the 60 s timer that end a normal index window are
+  not reached; every index window here is a test window.
+* Scan shift, ``test_mode`` and pin timing are not covered by this bench.
