@@ -66,13 +66,21 @@
     "inc": [
       "tb"
     ],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "instance": "dut.u_core",
     "plusargs": [
-      "+test=registers"
+      "+test=registers",
+      "+test=resets",
+      "+test=resets +quick +verilator+rand+reset+2",
+      "+test=mbist",
+      "+test=workload",
+      "+test=correlation",
+      "+test=tracking",
+      "+test=fade",
+      "+test=aiding",
+      "+test=index",
+      "+test=buffers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -555,7 +555,7 @@ module smr_loop_engine
     multiply_a = '0;
     multiply_b = '0;
     multiply_shift = 4'd8;
-    unique case (1'b1)
+    case (1'b1)
       stage[3]: begin
         multiply_a = 26'(magnitude(21'(prompt_i)));
         multiply_b = 25'(magnitude(21'(prompt_i)));
