@@ -40,9 +40,9 @@
       check_reset_values("after a minimum-length chip reset");
       reg_write(REG_TEST_WINDOW, TEST_WINDOW_FLOOR);
       start_one_satellite(CTRL_AIDING_EN | CTRL_TEST_WINDOW_EN | CTRL_LOOP_OPEN, 32'd300, 80);
-      released = $realtime;
+      released = $realtime - spi_gap_ns - spi_tail_ns - spi_half_ns;
       wait_samples(200);
-      check_count_since(released - 2500.0, "SAMPLE_COUNT after the first receiver start");
+      check_count_since(released, "SAMPLE_COUNT after the first receiver start");
       reg_expect(REG_STATUS, 32'h0000_2700, 32'h0, "no FIFO overflow and no receiver reset after the start");
       reg_expect(REG_DUMP_OVERRUN, '1, 32'h0, "no dump overrun after the start");
       return;

@@ -55,6 +55,18 @@
   // first reset of a run, long enough for every clock to tick under it
   task automatic power_on();
     bench_init();
+
+    // Give rst_n and the frame reset a falling edge even when the start
+    // state already holds them low. A simulated flip-flop clears on the edge
+    // of its reset, and the SCK side has no clock under the reset, so a pulse
+    // of spi_cs_n with SCK idle comes first, as a host's idle select would.
+    rst_n = 1'b1;
+    spi_cs_n = 1'b1;
+    #(1.0);
+    spi_cs_n = 1'b0;
+    #(1.0);
+    spi_cs_n = 1'b1;
+    #(1.0);
     rst_n = 1'b0;
     #(power_on_ns);
     rst_n = 1'b1;
