@@ -33,12 +33,6 @@ set_disable_timing -from A1 -to X [get_cells {u_clock_reset.u_sample_clock_mux.u
 # Hold the scan flip-flops in capture.
 set_case_analysis 0 [get_ports scan_en]
 
-# Skip setup on the scan data pins. With scan_en held low no scan flip-flop
-# samples SCD, but the kit's cells carry no scan-enable condition for the
-# timer to see; shift setup is timed in its own mode. Hold stays, so the
-# chains get their hold repair in this mode too.
-set_false_path -setup -to [get_pins */SCD]
-
 # electrical limits
 set_max_fanout 8 [current_design]
 
