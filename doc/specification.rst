@@ -394,3 +394,5 @@ Units
 .. include:: units/host_writer.rst
 
 .. include:: units/host_interface.rst
+
+.. include:: units/scan.rst
