@@ -132,6 +132,7 @@ $(CORE_BUILD)/gds.signature: layout-signatures $(CORE_BUILD)/5_route.odb
 $(CORE_BUILD)/smr_core.gds: $(CORE_BUILD)/gds.signature
 	$(call layout_run,$(CORE_FLOW)/finish.tcl,$(CORE_BUILD)/6_finish.log,$(CORE_ENV))
 	@grep -E '^finish:' $(CORE_BUILD)/6_finish.log || true
+	python3 $(CORE_FLOW)/image_palette.py $(CORE_BUILD)/smr_core.png doc/images/smr_core.png
 
 # smr_core abstract and timing views, each corner in a session of its own;
 # the slow session writes the abstract too

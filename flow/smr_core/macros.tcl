@@ -93,10 +93,12 @@ set host_buffer1 [find_macro u_host_buffer1]
 set host_buffer1_y [snap_y_up [expr {$core_y0 + $buffer_height + $macros(host_buffer_channel_um)}]]
 fix_macro $host_buffer1 $host_buffer0_x $host_buffer1_y R0
 
-# put the index sums back to back on buffer 1, pins up
+# Put the index sums back to back on buffer 1, pins up, one row above it.
+# Abutted, the Metal4 supply pins of the two macros meet at the shared edge
+# and the router reports VDD to VSS shorts there.
 set index_sums [find_macro u_index_sums]
 lassign [macro_size $index_sums] sums_width sums_height
-fix_macro $index_sums [expr {$core_x1 - $sums_width}] [expr {$host_buffer1_y + $buffer_height}] MX
+fix_macro $index_sums [expr {$core_x1 - $sums_width}] [snap_y_up [expr {$host_buffer1_y + $buffer_height + 0.5}]] MX
 
 # cut the rows under the macros and their halos
 cut_rows -halo_width_x $macros(halo_um) -halo_width_y $macros(halo_um)

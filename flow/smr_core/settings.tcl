@@ -71,3 +71,55 @@ set placement(scan_lockup_cell) sg13g2_dllrq_1
 set placement(scan_tie_high) {sg13g2_tiehi L_HI}
 set placement(scan_clock_inverters) {sg13g2_inv_*}
 set placement(scan_sync_first) {\.stage1(\\?\[[0-9]+\\?\])?\$}
+
+# timing corners: standard cell and SRAM Liberty of each
+set corner(slow) {slow_1p08V_125C slow_1p08V_125C}
+set corner(fast) {fast_1p32V_m40C fast_1p32V_m55C}
+set corner(typical) {typ_1p20V_25C typ_1p20V_25C}
+
+# clock tree
+set cts(sink_cluster_size) 8
+set cts(max_skew_ns) 0.15
+set cts(mend_buffer) sg13g2_buf_4
+set cts(sram_clock_pins) {A_CLK A_BIST_CLK}
+set cts(sram_clock_buffer) sg13g2_buf_8
+set cts(sram_lead_ns) 1.1
+set cts(sram_tap_tries) 60
+set cts(sram_delay_cell) sg13g2_dlygate4sd1_1
+set cts(sram_delay_cells_max) 6
+set cts(sram_lead_window_ns) {0.8 1.3}
+set cts(sram_hold_margin_ns) 0.1
+set cts(sram_held_inputs) {A_ADDR* A_DIN* A_MEN A_WEN A_REN A_BM*}
+set cts(setup_margin_ns) 0.0
+set cts(hold_margin_ns) 0.1
+
+# routing
+set route(threads) 8
+set route(signal_layers) Metal2-Metal5
+set route(layer_adjustments) {Metal2 0.25 Metal3 0.15 Metal4 0.05 Metal5 0.05}
+set route(setup_margin_ns) 0.0
+set route(hold_margin_ns) 0.1
+set route(diode) sg13g2_antennanp
+set route(antenna_margin_pct) 30
+set route(antenna_rounds) 3
+set route(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# finish: fill of each layer as GDS layer, space to other shapes, then fill
+# boxes as width, height and space between boxes, largest first, in um; the
+# device layers keep off every cell
+set finish(metal_layers) {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set finish(device_layers) {Activ GatPoly}
+set finish(fill_Metal1) {8 0.42 {5.0 2.0 1.2} {1.0 1.0 0.6}}
+set finish(fill_Metal2) {10 0.42 {5.0 2.0 1.2} {1.0 1.0 0.6}}
+set finish(fill_Metal3) {30 0.42 {2.0 5.0 1.2} {1.0 1.0 0.6}}
+set finish(fill_Metal4) {50 0.42 {5.0 2.0 1.2} {1.0 1.0 0.6}}
+set finish(fill_Metal5) {67 0.42 {2.0 5.0 1.2} {1.0 1.0 0.6}}
+set finish(fill_TopMetal1) {126 4.9 {10.0 5.0 3.0}}
+set finish(fill_Activ) {1 1.1 {3.4 3.4 1.6}}
+set finish(fill_GatPoly) {5 1.1 {5.0 1.4 1.1}}
+set finish(fill_datatype) 22
+set finish(cell_clearance_um) 1.2
+set finish(pin_datatypes) {2 0}
+set finish(empty_cells) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+set finish(tile_um) 100
+set finish(image_width) 800
