@@ -15,6 +15,7 @@ KEEPOUT_UM = 200.0
 NORTH_SPACING_UM = 60.0
 CLOCK_GAP_MIN_UM = 80.0
 BUFFER_CHANNEL_UM = 100.0
+ROW_HEIGHT_UM = 3.78
 COLUMN_DENSITY_MAX = 0.65
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_CHAINS = 4
@@ -253,8 +254,10 @@ def check(settings, floorplan, placed, check):
         channel = buffer1[1] - buffer0[3]
         check.result("macros host buffer channel", abs(channel - BUFFER_CHANNEL_UM) < 4.0 and abs(buffer1[0] - buffer0[0]) < 0.01,
                      f"{channel:.2f} um between the host buffers")
-        check.result("macros index sums", abs(sums[1] - buffer1[3]) < 0.01 and abs(sums[2] - core[2]) < 0.01,
-                     f"back to back on host buffer 1 at y {sums[1]:.2f}")
+        # back to back, one row apart at most, so the supply pins do not meet
+        gap = sums[1] - buffer1[3]
+        check.result("macros index sums", 0.0 < gap <= ROW_HEIGHT_UM + 0.01 and abs(sums[2] - core[2]) < 0.01,
+                     f"back to back on host buffer 1, {gap:.2f} um above it")
     macro_boxes = [c["box"] for c in placed.components.values() if c["master"].startswith("RM_IHPSG13") and c["box"]]
     crossings = [overlaps(a, b) for i, a in enumerate(macro_boxes) for b in macro_boxes[i + 1:]]
     check.result("macros apart", not any(crossings), f"{len(macro_boxes)} macros, {sum(crossings)} overlaps")
