@@ -74,6 +74,13 @@ sample taken at the second edge after that. The correlation run checks this
 rule by searching seven candidate positions for the one at which the model
 matches.
 
+Normal-mode dumps come at code epochs, which last 1 ms on L1 and L5 and 20 ms
+on L2 at the nominal code words. The correlation run raises every band's code
+word to 2^32 - 2^22, which steps 1,023 chips in every 1,024 samples, so the
+code periods last 1,024 samples on L1, 10,240 on L5 and 20,480 on L2. The
+signal generator uses the same word, and the model dumps at the epochs that
+its own code phase gives.
+
 Runs
 ----
 
@@ -100,9 +107,12 @@ Runs
        new samples after the release; frames during ``rst_n`` ignored; a write
        starting one core cycle after ``rst_n`` rises; the chip reset released
        at 8 phases of a sample period; chip reset pulses at 14 bits of a read
-       burst; chip, receiver and sample resets together
+       burst; chip, receiver and sample resets together; the receiver reset
+       asserted at 7 phases of a sample period, one core cycle apart, each
+       followed by a release and the first record of every band equal to the
+       model
      - resets, R6
-   * - ``+test=resets +quick +verilator+rand+reset+2 +verilator+seed+7``
+   * - ``+test=resets +quick +verilator+rand+reset+2``
      - the 250 ns chip reset from a random state, every register's reset
        value, and a first receiver start
      - resets
@@ -111,9 +121,12 @@ Runs
        ``STATUS.BIST_BUSY``, the receiver reset held with ``CTRL.RX_RESET``
        cleared, a second start refused, host buffer reads blocked with
        ``BUFFER_BLOCKED``; ``BIST_CYCLES`` against the core cycles counted
-       from the start write to ``bist_done``; results on SPI and pins;
-       ``irq`` with masking and W1C; both host buffers read back zero; three
-       more runs with bursts right after the start write and across the end
+       from the start write to ``bist_done``; ``BIST_CYCLES`` at 0 after a
+       refused start, counting up during a run, exactly 5,127 after each of
+       the four runs and unchanged while no run is busy; results on SPI and
+       pins; ``irq`` with masking and W1C; both host buffers read back zero;
+       three more runs with bursts right after the start write and across the
+       end
      - R8, MBIST target
    * - ``+test=workload``
      - every channel of every band in closed loop, three satellites a band,
@@ -126,8 +139,15 @@ Runs
      - open loop, three channels a band (right PRN and code phase, right PRN
        40 samples late, absent PRN); every record intensity and captured prompt
        value equal to the model; prompt power high only for the right channel;
-       sample index 0 found where the clock and reset section puts it
-     - correlator, timed start
+       sample index 0 found where the clock and reset section puts it; then,
+       with ``CTRL.TEST_WINDOW_EN`` at 0 and the raised code word, the buffer
+       fill read 150 samples before and 100 after each of three L1 epochs and
+       the first L5 epoch; three L1 captures, two L5 captures, the L1 record
+       at the 20th dump (intensity summed over 20 dumps) and the L2 record of
+       every dump, all equal to the model; 59 ``pps`` edges leave the index
+       window open and the 60th ends it, with one result of count 1 for L1
+       and for L2
+     - correlator, code epochs, timed start, index window
    * - ``+test=tracking``
      - closed loop on all bands with a Doppler offset and a different non-zero
        IF on each; first dumps equal to the model; ``LOCK_STATUS``;
@@ -141,7 +161,10 @@ Runs
      - one satellite on L1 and L5 (L2's channel disabled, so L1 is the only
        source); L5 removed, ``FADE_STATUS``; four aided L5 carrier words and
        four aided code words, each read with the L1 word between the same two
-       dumps, within 1 LSB; ``FADE_SWITCH``; L5 captures at their period
+       dumps, within 1 LSB; ``FADE_SWITCH``; ``CTRL.AIDING_EN`` cleared with
+       L5 faded, after which L5's carrier word leaves the aided value and
+       changes at its own services, and set again, after which L5 is aided
+       again; L5 captures at their period
        during the fade; prompt power back within 4 dumps of the fade's end;
        L1 and L5 faded together, each keeping its own loop
      - R1, R3, R4, fade switch target
@@ -157,18 +180,34 @@ Runs
        amplitude-stepped L1 channel and of a phase-stepped L5 channel equal
        to the model; S4 of a second amplitude-stepped channel within bounds;
        a channel enabled again mid-window with a quiet satellite gives a
-       partial count and a quiet S4; the first window after a receiver reset
+       partial count and a quiet S4; L5 channel 0 disabled late in window 3
+       and enabled again with a timed start gives a count of 3 or 4, without
+       the earlier records; the first window after a receiver reset
        equals the model and counts only its own records; ``WINDOW_COUNT`` and
        ``WINDOW_DONE``
      - R7, index engine
    * - ``+test=buffers``
      - FIFO overflow with the core clock slowed to 20 ns, sticky and cleared
-       only by the sample reset; ping-pong swaps with ``irq`` and
+       only by the sample reset; with the core clock at 100 ns a read whose
+       first word is 0xBAD05EAD and whose second is correct, and with it at
+       500 ns a write burst whose second word is dropped, each setting
+       ``STATUS.SPI_LATE``; ping-pong swaps with ``irq`` and
        ``BUFFER_STATUS``; record sequence across buffers; captures of the
-       chosen channel only, and of a new one after ``CAPTURE_CTRL`` changes;
-       records dropped and counted while the host holds a buffer, with the
-       cause masked and then enabled
-     - host writer, FIFOs
+       chosen channel only, and of a new one after ``CAPTURE_CTRL`` changes
+       between two dumps; while the host holds buffer 1 the queue overflow
+       counted exactly (below); the cause masked and then enabled
+     - host writer, FIFOs, SPI late word
+
+The host writer's queue is checked by counting records. Six channels start
+together at 64 samples a dump with a capture, so every dump gives seven
+records and record n comes from dump n / 7. Buffer 0 takes records 256 to 383
+and is full inside dump 54, the queue takes 384 to 387, and the rest of dump
+55 is the first to find no room. The bench reads between dumps and expects
+nothing dropped and buffer 0 full after dump 54, ``RECORDS_DROPPED`` after dump
+56, and 7 x 61 - 388 = 39 dropped after dump 60. It releases buffer 1 between
+dumps b and b + 1 and then expects 7 (b + 1) - 388 dropped, records 384 to
+387 at the head of buffer 1, and record 388 as the first record of dump b + 1,
+each in its place in the dump's order.
 
 Running the bench
 -----------------
@@ -186,7 +225,7 @@ start of the short reset run is asked for with the simulator's own plusargs
 for random initial values, which stand in ``design.json``. A run prints its
 progress with the simulated time, one ``FAIL`` line for each failed check and,
 at the end, the number of checks. Every run also fails on an unknown MISO bit
-in a read word and on a read word of 0xBAD05EAD.
+in a read word and on a read word of 0xBAD05EAD that it does not expect.
 
 Checks seen to fail
 -------------------
@@ -195,8 +234,14 @@ With the L5-from-L1 carrier ratio of the loop engine changed in a copy of the
 RTL (bit 12 of RA flipped), the aided carrier words of the ``fade`` and
 ``aiding`` runs fail by 150 to 1,400 LSB. A change of 8 in the same constant
 passes the ``fade`` run at 3 kHz, because the error stays below the 1 LSB
-that the specification allows, so the ``aiding`` run uses -21 kHz. No other
-check was run against a deliberately broken design.
+that the specification allows, so the ``aiding`` run uses -21 kHz.
+
+The sign-off command's mutant check gives the other failures on a bad design.
+Its last run on this bench passed its bars and caught the host writer's queue
+never filling (``buffers`` run), the L1 code-epoch dump stuck off
+(``correlation`` run) and the BIST cycle counter's start condition inverted
+(``mbist`` run), which earlier versions of the bench had missed. Four of its
+mutants survive, and each is listed below.
 
 Figures
 -------
@@ -229,19 +274,40 @@ Figures
      - 6,000
      - 5,127 (5,132 counted by the bench)
 
+Coverage
+--------
+
+The sign-off command's coverage check, run on the RTL with the eleven runs
+above, reports 99.2% of lines (2,013 of 2,029) and 97.5% of branches (869 of
+891), against 98.7% and 95.8% before the code-epoch, late-word and
+``pps`` tests were added. The points not reached are these:
+
+* ``test_mode`` in the reset and frame-reset bypasses, because the bench
+  holds ``test_mode`` at 0;
+* accumulator saturation in the correlator, which needs a coherent input
+  over more than about 14,500 samples;
+* the saturation of ``records_dropped``, of the record intensity and of
+  ``FADE_SWITCH``, and the 4,095-record limit of an index window;
+* the clamps of the phase difference and Doppler estimate in the index
+  engine's detrend, which need a Doppler of hundreds of kilohertz over
+  records 1 ms or more apart;
+* the 60 s timer and the missing-``pps`` case of a normal window;
+* a BIST compare failure, which needs a faulty macro;
+* the ``default`` arms of four index engine state machines, and the second
+  master port of the index-sums wrapper, which has one master.
+
 What the bench does not check
 -----------------------------
 
-The last values above come from the bench's own Verilator build of the RTL
-with stand-in pad models, outside the sign-off command, in which every run but
-the random-start one passed. The sign-off command's bench check has run only
-``+test=registers`` so far, which passed. The same runs in the project's
-four-state simulator all passed except ``+test=index``: there, with another
-noise realization, the first window after the receiver reset gave an S4 of 0
-where the model gives 0.221, while its sigma-phi matched. That window has
-record intensities of 0 to 4 and a trend of 0 to 2, where the ratio divides
-by almost nothing. The cause has not been found. Each run checks only what its row says. In
-particular:
+The last values above come from the sign-off command's bench check, in which
+all eleven runs passed, taking 16 to 19 s of simulator wall time together in two such runs. An earlier version of the bench
+was also run in the project's four-state simulator, where every run passed
+except ``+test=index``: there, with another noise realization, the first
+window after the receiver reset gave an S4 of 0 where the model gives 0.221,
+while its sigma-phi matched. That window has record intensities of 0 to 4 and
+a trend of 0 to 2, where the ratio divides by almost nothing. The cause has
+not been found, and the four-state runs have not been repeated on this
+version. Each run checks only what its row says. In particular:
 
 * Per-macro BIST failures cannot be made from the pins, so ``bist_fail``,
   the fail bits of ``BIST_RESULT`` and a failed run are not exercised. After a
@@ -250,14 +316,38 @@ particular:
   wrappers' assertions.
 * A dump overrun cannot happen at the chip pins, because the engines need
   ``NUM_CHANNELS`` cycles a sample and the loop engine serves every dump of a
-  floor-length window in time. ``DUMP_OVERRUN`` and its interrupt are seen
-  only to stay clear. ``STATUS.SPI_LATE`` and ``0xBAD05EAD`` are seen only to
-  stay clear, because the host writer never holds a buffer long enough.
+  floor-length window in time, even with the core clock slowed, since the
+  engines then pop fewer samples. ``DUMP_OVERRUN`` and its interrupt are seen
+  only to stay clear, with every channel started together at the floor. The
+  overrun logic is therefore not tested. In particular a mutant that flags an
+  overrun when a dump and the loop engine's read of the same channel meet
+  (L2 channel 2) survives, because that meeting needs a dump still unread a
+  whole window later.
+* ``STATUS.SPI_LATE`` and ``0xBAD05EAD`` are reached only with the core clock
+  slowed far below its rate. At the normal rate they stay clear, because the
+  host writer never holds a buffer long enough.
+* A mutant that inverts ``aiding_en && fade`` in the loop engine's aiding
+  logic survives. With ``CTRL.AIDING_EN`` cleared and L5 faded, the ``fade``
+  run sees the same words under it as without it: L5 takes no aided word and
+  its own loop moves its word at every service. Its effect at the pins has
+  not been found.
+* A mutant that misses the enable rise of L5 channel 0 survives. Under it the
+  words in use are still copied at the enable, the first dump is still seeded
+  (``tracking`` run) and the index engine still drops the earlier records of
+  the window (``index`` run), so its effect at the pins has not been found.
+* A mutant that lets the L5 engine pop its FIFO during the receiver reset
+  survives. The receiver reset also holds the sample FIFOs, which read empty
+  from the cycle after the hold rises and clear their read pointers, so no
+  pin difference was found, also with the reset asserted at 7 phases of a
+  sample period. ``SAMPLE_COUNT`` counts only the L1 engine.
 * In the test window every band dumps on the same sample index, so the fade
   run covers only L5's dump on the same sample as L1's, and only the
   sampled words, not every aided write. The cases of L5's
   epoch 1 and 20 samples after or before L1's need 1 ms epochs, about 20 ms
   of simulated time each, and are left to the loop engine's unit testbench.
+* Code-epoch dumps are run only with the raised code word and in open loop.
+  The nominal 1 ms and 20 ms periods, and closed loops outside the test
+  window, are not run.
 * L2 dumps are shifted right by 6 bits, so at the 64-sample test window an L2
   prompt value is 0 to 2 LSB, and the arithmetic shift adds a bias of
   -0.5 LSB that looks coherent to the power ratio. L2 without a signal then
@@ -272,11 +362,10 @@ particular:
 * Navigation data, the Neuman-Hofman code, the CL code and signals weaker
   than about -6 dB per sample are not generated. ``record_phase`` is compared
   only through sigma-phi, in open loop.
-* The random-start run stops at time 0 on a ``unique case`` assertion in the
-  loop engine, before ``rst_n`` has acted, so it has not passed.
 * Host buffer reads during the receiver reset, and a reset released in every
   core cycle of the SPI handshake, are not covered; the release is swept over
   8 phases of a sample period and 14 bits of a read burst.
-* The 60th ``pps`` edge and the 60 s timer that end a normal index window are
-  not reached; every index window here is a test window.
+* The 60 s timer and the 2 s without ``pps`` that end a normal index window
+  are not reached. The 60th ``pps`` edge is reached once, on a window of one
+  record a channel.
 * Scan shift, ``test_mode`` and pin timing are not covered by this bench.

@@ -42,7 +42,8 @@
   endfunction
 
   task automatic finish_run();
-    check(spi_late_words == 0, $sformatf("%0d read words came back as 0xBAD05EAD", spi_late_words));
+    check(spi_late_words == spi_late_expected,
+          $sformatf("%0d read words came back as 0xBAD05EAD, %0d expected", spi_late_words, spi_late_expected));
     progress($sformatf("%0d checks, %0d failed", check_count, error_count));
     if (error_count == 0 && check_count > 0) begin
       $display("BENCH PASS");

@@ -314,6 +314,8 @@
 
   task automatic run_mbist();
     logic [31:0] value;
+    logic [31:0] early_count;
+    logic [31:0] late_count;
     logic [31:0] words[$];
     longint      pin_cycles;
     longint      bist_cycles;
@@ -331,6 +333,7 @@
     reg_expect(REG_STATUS, 32'h0000_000F, 32'h0000_0008, "STATUS after a start refused with RX_RESET at 0");
     reg_expect(REG_BIST_RESULT, '1, 32'h0, "BIST_RESULT after a refused start");
     check(bist_done === 1'b0 && bist_fail === 1'b0, "BIST pins low after a refused start");
+    reg_expect(REG_BIST_CYCLES, '1, 32'h0, "BIST_CYCLES after a refused start");
     reg_write(REG_STATUS, 32'h0000_0008);
     reg_expect(REG_STATUS, 32'h0000_0008, 32'h0, "BIST_REFUSED cleared by writing 1");
     reg_write(REG_CTRL, CTRL_RESET_VALUE);
@@ -343,6 +346,7 @@
       bist_run_timed();
       begin
         #(6000.0);
+        reg_read(REG_BIST_CYCLES, early_count);
         reg_expect(REG_STATUS, 32'h0000_2007, 32'h0000_2001, "STATUS busy during a run");
         reg_expect(REG_BIST_RESULT, 32'h0000_0700, 32'h0000_0400, "BIST_RESULT busy during a run");
         reg_write(REG_CTRL, CTRL_AIDING_EN | CTRL_TEST_WINDOW_EN);
@@ -355,6 +359,9 @@
         spi_read_words(REG_BUFFER1_BASE + 15'h1FF, 1, words);
         check_equal(words[0], BLOCKED_WORD, "BUFFER1 read during a run");
         reg_expect(REG_STATUS, 32'h1 << STATUS_BUFFER_BLOCKED, 32'h1 << STATUS_BUFFER_BLOCKED, "BUFFER_BLOCKED set by a read during a run");
+        reg_read(REG_BIST_CYCLES, late_count);
+        progress($sformatf("mbist: BIST_CYCLES %0d and %0d during the run", early_count, late_count));
+        check(early_count > 0 && late_count > early_count && late_count < BIST_RUN_CYCLES, "BIST_CYCLES counts up during a run");
         reg_write(REG_BIST_CTRL, 32'h1);
         reg_expect(REG_STATUS, 32'h1 << STATUS_BIST_REFUSED, 32'h1 << STATUS_BIST_REFUSED, "second start during a run refused");
         reg_write(REG_CTRL, CTRL_RESET_VALUE);
@@ -366,6 +373,7 @@
     progress($sformatf("mbist: BIST_CYCLES %0d, %0d core cycles from the write to bist_done", bist_cycles, pin_cycles));
     figure("mbist_cycles", bist_cycles);
     check(bist_cycles > 5120 && bist_cycles <= 6000, "BIST_CYCLES within 5,120 to 6,000");
+    check(bist_cycles == BIST_RUN_CYCLES, "BIST_CYCLES is 5,127 after a run, as the MBIST section gives it");
     check(pin_cycles >= bist_cycles && pin_cycles <= bist_cycles + 12,
           "BIST_CYCLES agrees with the cycles counted from the start write to bist_done");
     check(bist_fail === 1'b0, "bist_fail low after a good run");
@@ -385,6 +393,7 @@
     reg_expect(REG_IRQ_STATUS, 32'h1F, 32'h0, "IRQ_STATUS cleared by writing 1");
     reg_write(REG_STATUS, 32'h0000_0018);
     reg_expect(REG_STATUS, 32'h0000_0018, 32'h0, "BIST_REFUSED and BUFFER_BLOCKED cleared by writing 1");
+    reg_expect(REG_BIST_CYCLES, '1, BIST_RUN_CYCLES, "BIST_CYCLES holds its value while no run is busy");
 
     // macros cleared, seen through both host buffers
     progress("mbist: host buffers read back zero");
@@ -424,6 +433,9 @@
       join
       spi_gap_ns = 60.0;
       reg_expect(REG_BIST_RESULT, '1, 32'h0000_0100, $sformatf("BIST_RESULT after run %0d", trial + 2));
+      reg_expect(REG_BIST_CYCLES, '1, BIST_RUN_CYCLES, $sformatf("BIST_CYCLES after run %0d, counted from its own start", trial + 2));
+      check(bist_pin_cycles >= BIST_RUN_CYCLES && bist_pin_cycles <= BIST_RUN_CYCLES + 12,
+            $sformatf("run %0d takes %0d cycles from the start write to bist_done", trial + 2, bist_pin_cycles));
       reg_expect(REG_STATUS, 32'h1 << STATUS_BUFFER_BLOCKED, 32'h1 << STATUS_BUFFER_BLOCKED, "BUFFER_BLOCKED set by the blocked words");
       reg_write(REG_STATUS, 32'h1 << STATUS_BUFFER_BLOCKED);
       spi_read_words(buffer_base, 4, words);
@@ -432,4 +444,5 @@
       end
       reg_expect(REG_STATUS, 32'h1 << STATUS_BUFFER_BLOCKED, 32'h0, "reads after a run are not blocked");
     end
+    reg_expect(REG_BIST_CYCLES, '1, BIST_RUN_CYCLES, "BIST_CYCLES still holds after the last run");
   endtask

@@ -27,6 +27,7 @@
   endtask
 
   task automatic run_resets();
+    record_t     records[$];
     logic [31:0] value;
     logic [31:0] first;
     logic [31:0] words[$];
@@ -185,6 +186,34 @@
     released = $realtime - spi_gap_ns - spi_tail_ns - spi_half_ns;
     wait_samples(100);
     check_count_since(released, "SAMPLE_COUNT after all resets together");
+
+    // Assert the receiver reset at seven phases of a sample period, one core cycle apart. The first
+    // dump of every band after each release must follow the model, so no engine took a sample while
+    // the reset was held.
+    progress("resets: receiver reset asserted across a sample period");
+    ctrl_set(CTRL_RX_RESET, 32'h0);
+    reg_write(REG_TEST_WINDOW, TEST_WINDOW_FLOOR);
+    set_intermediate_frequencies(4.092e6, -3.1e6, 2.046e6);
+    for (int band = 0; band < NUM_BANDS; band++) begin
+      source_set(band, 0, band + 1, if_word[band] + hz_to_word(1300.0), doppler_code_word(band, 1300.0), 120, 0);
+      plan_channel(band, 0, band + 1, 1300.0, 128, 32'h0);
+      channel_enable(band, 0, 1'b1);
+    end
+    for (int phase = 0; phase < 7; phase++) begin
+      ctrl_write_aligned(CTRL_AIDING_EN | CTRL_TEST_WINDOW_EN | CTRL_LOOP_OPEN);
+      for (int band = 0; band < NUM_BANDS; band++) begin
+        source_restart(band, 0, 128);
+      end
+      wait (sample_number > index_base + 128 + 64 + 24);
+      read_records(0, 0, 3, records);
+      for (int band = 0; band < NUM_BANDS; band++) begin
+        check(model_matches(records, band, 0, 64, index_base, 1) == 1,
+              $sformatf("first record of band %0d as the model after a receiver reset asserted at phase %0d/7", band, phase));
+      end
+      @(posedge smp_clk);
+      #(SAMPLE_PERIOD_NS * real'(phase) / 7.0);
+      reg_write(REG_CTRL, CTRL_AIDING_EN | CTRL_TEST_WINDOW_EN | CTRL_LOOP_OPEN | CTRL_RX_RESET);
+    end
   endtask
 
 
@@ -440,6 +469,141 @@
             $sformatf("record %0d is a 50 Hz record or a capture of L5 channel 0", k));
       check(records[k].sequence_number == k, $sformatf("record %0d has sequence %0d", k, records[k].sequence_number));
     end
+
+    run_code_epochs();
+  endtask
+
+  // The code word 2^32 - 2^22 steps 1,023 chips in every 1,024 samples, so the code periods last 1,024
+  // samples on L1, 10,240 on L5 and 20,480 on L2, and dumps at code epochs fit in a short run.
+  localparam logic [31:0] FAST_CODE_WORD = 32'hFFC0_0000;
+  localparam longint      EPOCH_START = 256;
+
+  // prompt values of a channel's dumps at its code epochs, from its plan
+  function automatic void model_epoch_dumps(input int band, input int channel, input longint base, input int count,
+                                            output logic [31:0] prompts[$]);
+    model_channel_t channel_model;
+    longint index;
+    prompts.delete();
+    model_start(channel_model, band, channel, plan[band][channel].carrier, plan[band][channel].code, plan[band][channel].code_phase);
+    index = plan[band][channel].start_index;
+    while (prompts.size() < count) begin
+      if (model_sample(channel_model, history_sample(band, base + index))) begin
+        model_dump(channel_model);
+        prompts.push_back({channel_model.dump[2], channel_model.dump[3]});
+      end
+      index = index + 1;
+    end
+  endfunction
+
+  task automatic expect_fill(input longint index, input int records, input string what);
+    logic [31:0] value;
+    wait (sample_number >= index_base + index);
+    reg_read(REG_BUFFER_STATUS, value);
+    check(int'(value[11:2]) == 4 * records, $sformatf("%s: %0d words in buffer 0, expected %0d", what, value[11:2], 4 * records));
+  endtask
+
+  // normal mode: dumps at code epochs, the 50 Hz record rules and a window ended by the 60th pps edge
+  task automatic run_code_epochs();
+    record_t     records[$];
+    record_t     chosen[$];
+    logic [31:0] prompts[$];
+    logic [31:0] intensity;
+    logic [31:0] value;
+    real         doppler;
+    longint      epoch;
+
+    progress("correlation: dumps at code epochs with the test window off");
+    ctrl_set(CTRL_RX_RESET, 32'h0);
+    for (int band = 0; band < NUM_BANDS; band++) begin
+      for (int channel = 0; channel < 3; channel++) begin
+        channel_disable(band, channel);
+      end
+    end
+    reg_write(REG_CAPTURE_CTRL, capture_word(1'b1, 1'b1, BAND_L1, 0));
+    for (int band = 0; band < NUM_BANDS; band++) begin
+      doppler = 1700.0 - 900.0 * band;
+      source_set(band, 0, band + 1, if_word[band] + hz_to_word(doppler), FAST_CODE_WORD, 80, 0);
+      plan_channel(band, 0, band + 1, doppler, EPOCH_START, 32'h0);
+      plan[band][0].code = FAST_CODE_WORD;
+      reg_write(channel_address(band, 0, FIELD_CODE), FAST_CODE_WORD);
+      channel_enable(band, 0, 1'b1);
+    end
+    ctrl_write_aligned(CTRL_AIDING_EN | CTRL_LOOP_OPEN);
+    for (int band = 0; band < NUM_BANDS; band++) begin
+      source_restart(band, 0, 32'(EPOCH_START));
+    end
+
+    // one capture of L1 channel 0 at each epoch, and none between
+    for (int k = 0; k < 3; k++) begin
+      epoch = EPOCH_START + 1024 * (k + 1) - 1;
+      expect_fill(epoch - 150, k, $sformatf("150 samples before L1 epoch %0d", k + 1));
+      expect_fill(epoch + 100, k + 1, $sformatf("100 samples after L1 epoch %0d", k + 1));
+    end
+    reg_write(REG_CAPTURE_CTRL, capture_word(1'b1, 1'b1, BAND_L5, 0));
+
+    // L5 epochs at 10,240 samples; L1's 20th dump, L2's first and L5's second fall on one sample
+    epoch = EPOCH_START + 10240 - 1;
+    expect_fill(epoch - 150, 3, "150 samples before the first L5 epoch");
+    expect_fill(epoch + 100, 4, "100 samples after the first L5 epoch");
+    epoch = EPOCH_START + 20480 - 1;
+    expect_fill(epoch - 150, 4, "150 samples before the 20th L1 epoch");
+    expect_fill(epoch + 100, 7, "after the 20th L1 epoch: a 50 Hz record of L1 and of L2, and an L5 capture");
+
+    // every record against the model
+    read_records(0, 0, 7, records);
+    foreach (records[k]) begin
+      check(records[k].sequence_number == k, $sformatf("epoch record %0d has sequence %0d", k, records[k].sequence_number));
+    end
+    model_epoch_dumps(BAND_L1, 0, index_base, 20, prompts);
+    check(select_records(records, 2, BAND_L1, 0, chosen) == 3, "three captures of L1 channel 0");
+    foreach (chosen[k]) begin
+      check_equal(chosen[k].word1, prompts[k], $sformatf("L1 capture at code epoch %0d", k + 1));
+    end
+    intensity = 0;
+    foreach (prompts[k]) begin
+      intensity = intensity + record_intensity_of(prompts[k][31:16], prompts[k][15:0]);
+    end
+    if (select_records(records, 1, BAND_L1, 0, chosen) == 1) begin
+      check_equal(chosen[0].word2, intensity, "L1 50 Hz record at the 20th dump, its intensity summed over 20 dumps");
+    end else begin
+      fail("no single 50 Hz record of L1 channel 0 after 20 dumps");
+    end
+    model_epoch_dumps(BAND_L5, 0, index_base, 2, prompts);
+    check(select_records(records, 2, BAND_L5, 0, chosen) == 2, "two captures of L5 channel 0");
+    foreach (chosen[k]) begin
+      check_equal(chosen[k].word1, prompts[k], $sformatf("L5 capture at code epoch %0d", k + 1));
+    end
+    model_epoch_dumps(BAND_L2, 0, index_base, 1, prompts);
+    if (select_records(records, 1, BAND_L2, 0, chosen) == 1) begin
+      check_equal(chosen[0].word2, record_intensity_of(prompts[0][31:16], prompts[0][15:0]), "L2 50 Hz record at its first code epoch");
+    end else begin
+      fail("no single 50 Hz record of L2 channel 0 after its first epoch");
+    end
+
+    // 59 pps edges leave the window open, the 60th ends it with one result for each channel that sent a record
+    progress("correlation: 60 pps edges end a normal index window");
+    for (int k = 0; k < 59; k++) begin
+      pps = 1'b1;
+      #(100.0);
+      pps = 1'b0;
+      #(100.0);
+    end
+    reg_expect(REG_WINDOW_COUNT, '1, 32'h0, "no window end after 59 pps edges");
+    check_pps();
+    wait_core(400);
+    reg_expect(REG_WINDOW_COUNT, '1, 32'h1, "the 60th pps edge ends the window");
+    reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_WINDOW_DONE, 32'h1 << IRQ_WINDOW_DONE, "IRQ_STATUS.WINDOW_DONE after the 60th pps edge");
+    read_records(0, 7, 2, records);
+    foreach (records[k]) begin
+      check(records[k].kind == 3 && records[k].band == (k == 0 ? BAND_L1 : BAND_L2) && records[k].channel == 0 &&
+            records[k].sequence_number == 7 + k,
+            $sformatf("result %0d: type %0d band %0d channel %0d sequence %0d", k, records[k].kind, records[k].band,
+                      records[k].channel, records[k].sequence_number));
+      check_equal(records[k].word1, 32'h0, $sformatf("S4 and sigma-phi of a one-record window, result %0d", k));
+      check_equal(records[k].word2, 32'h0001_0000, $sformatf("count 1 in window 0, result %0d", k));
+    end
+    reg_read(REG_BUFFER_STATUS, value);
+    check(value[11:2] == 10'd36, $sformatf("nine records in buffer 0 after the window (0x%08h)", value));
   endtask
 
 
@@ -533,6 +697,36 @@
     end
   endtask
 
+  // with CTRL.AIDING_EN at 0 a faded band runs its own loop, so its carrier word leaves the aided value
+  task automatic check_not_aided(input int faded, input int source_band, input int samples, input string what);
+    logic [31:0] source_word;
+    logic [31:0] faded_word;
+    logic [31:0] expected;
+    logic [31:0] previous_word;
+    int          near;
+    int          moved;
+    near = 0;
+    moved = 0;
+    for (int k = 0; k < samples; k++) begin
+      read_after_dump(64, channel_address(source_band, 0, FIELD_CARRIER_NOW), channel_address(faded, 0, FIELD_CARRIER_NOW),
+                      source_word, faded_word);
+      expected = aided_word(faded, source_band, source_word, if_word[faded], if_word[source_band]);
+      if (signed_difference(faded_word, expected) >= -1 && signed_difference(faded_word, expected) <= 1) begin
+        near = near + 1;
+      end
+      if (k > 0 && faded_word != previous_word) begin
+        moved = moved + 1;
+      end
+      previous_word = faded_word;
+    end
+    progress($sformatf("%s: %0d of %0d carrier words of band %0d within 1 LSB of the aided word, %0d of %0d changed",
+                       what, near, samples, faded, moved, samples - 1));
+    check(near <= 1, $sformatf("%s: band %0d takes no aided carrier word", what, faded));
+
+    // a seeded band would hold its word; its own loop moves it at almost every service
+    check(moved >= samples - 2, $sformatf("%s: band %0d runs its own loop", what, faded));
+  endtask
+
   function automatic int largest_byte(input logic [31:0] value);
     int largest;
     largest = 0;
@@ -594,6 +788,17 @@
     progress($sformatf("fade: FADE_SWITCH 0x%08h", value));
     figure("fade_switch_cycles", largest_byte(value));
     check(largest_byte(value) >= 17 && largest_byte(value) <= 27, "fade switch within 17 to 27 core cycles");
+
+    // aiding switched off and on again while L5 stays faded
+    progress("fade: CTRL.AIDING_EN cleared with L5 faded");
+    ctrl_set(32'h0, CTRL_AIDING_EN);
+    wait_dumps(64, 1);
+    check_not_aided(BAND_L5, BAND_L1, 4, "aiding off");
+    reg_read(REG_FADE_STATUS, value);
+    check(value[channel_bit(BAND_L5, 0)] === 1'b1, $sformatf("L5 channel 0 still faded with aiding off (FADE_STATUS 0x%08h)", value));
+    ctrl_set(CTRL_AIDING_EN, 32'h0);
+    wait_dumps(64, 1);
+    check_aiding(BAND_L5, BAND_L1, 2, "aiding on again");
 
     // L5 dumps keep their period through the fade
     fade_end = current_index();
@@ -936,6 +1141,7 @@
     record_t     result;
     logic [31:0] value;
     longint      restart;
+    longint      restart_l5;
     int          expected_s4;
     int          expected_sigma;
     int          found;
@@ -1023,8 +1229,25 @@
 
     // PRN 1 leaves the band too: over a 64-sample dump its cross-correlation reaches every channel
     source[BAND_L1][0].enabled = 1'b0;
+
+    // L5 channel 0 enabled again on the same satellite after four or five records of window 3
+    progress("index: L5 channel 0 enabled again late in window 3");
+    wait (sample_number > index_base + 640 + 40 * 128 + 10);
+    restart_l5 = 640 + 44 * 128;
+    channel_disable(BAND_L5, 0);
+    plan_channel(BAND_L5, 0, 1, 1100.0, restart_l5, 32'h0);
+    channel_enable(BAND_L5, 0, 1'b1);
+    source_restart(BAND_L5, 0, 32'(restart_l5));
     wait (sample_number > index_base + 640 + 48 * 128 + 300);
     read_records(0, 9, 3, records);
+
+    // the enable discards the earlier records, so the window holds the three or four that follow the new start
+    if (find_result(records, BAND_L5, 0, 3, result)) begin
+      progress($sformatf("index: L5 channel 0 window 3 count %0d", result.word2[27:16]));
+      check(result.word2[27:16] >= 3 && result.word2[27:16] <= 4, "records before the new enable are left out of the window");
+    end else begin
+      fail("no window 3 result of L5 channel 0");
+    end
     if (find_result(records, BAND_L1, 1, 3, result)) begin
       progress($sformatf("index: L1 channel 1 window 3 S4 %0.3f over %0d records", q14(result.word1[31:16]), result.word2[27:16]));
       check(result.word2[27:16] > 0 && result.word2[27:16] < 12, "result count shows a partial window after the new enable");
@@ -1042,7 +1265,7 @@
     ctrl_write_aligned(CTRL_AIDING_EN | CTRL_LOOP_OPEN | CTRL_TEST_WINDOW_EN);
     source_restart(BAND_L1, 0, 640);
     source_restart(BAND_L1, 2, 32'(restart));
-    source_restart(BAND_L5, 0, 640);
+    source_restart(BAND_L5, 0, 32'(restart_l5));
     wait (sample_number > index_base + 640 + 12 * 128 + 300);
     read_records(0, 0, 3, records);
     if (find_result(records, BAND_L1, 0, 0, result)) begin
@@ -1057,11 +1280,65 @@
     end
   endtask
 
+  // dumps of the buffers run: six channels from index 640 at 64 samples, each dump with six records and one capture
+  localparam int     BURST_RECORDS = 7;
+  localparam longint FIRST_BURST_INDEX = 703;
+
+  function automatic bit same_source(input record_t first, input record_t second);
+    return first.kind == second.kind && first.band == second.band && first.channel == second.channel;
+  endfunction
+
+  // seven records in a row hold every started channel once and one capture, and the eighth repeats the first
+  function automatic bit burst_shape(input record_t records[$]);
+    int records_seen;
+    int captures;
+    records_seen = 0;
+    captures = 0;
+    for (int k = 0; k < BURST_RECORDS; k++) begin
+      if (records[k].kind == 1 && records[k].channel % 2 == 0) begin
+        records_seen = records_seen + 1;
+      end
+      if (records[k].kind == 2) begin
+        captures = captures + 1;
+      end
+      for (int j = 0; j < k; j++) begin
+        if (same_source(records[j], records[k])) begin
+          return 1'b0;
+        end
+      end
+    end
+    return records_seen == 6 && captures == 1 && same_source(records[0], records[BURST_RECORDS]);
+  endfunction
+
+  function automatic int next_burst();
+    return int'((current_index() - FIRST_BURST_INDEX) / 64) + 1;
+  endfunction
+
+  // An access lands 2.4 us after the pin edge of a dump sample: the records of its six services are
+  // written by then, and those of the next dump start 3.9 us after the edge.
+  task automatic wait_burst(input int burst);
+    check(current_index() < FIRST_BURST_INDEX + 64 * longint'(burst), $sformatf("dump %0d is still ahead", burst));
+    wait (sample_number >= index_base + FIRST_BURST_INDEX + 64 * longint'(burst));
+  endtask
+
+  task automatic write_after_burst(input int burst, input logic [14:0] address, input logic [31:0] value);
+    wait_burst(burst);
+    reg_write(address, value);
+  endtask
+
+  task automatic read_after_burst(input int burst, input logic [14:0] address, output logic [31:0] value);
+    wait_burst(burst);
+    #(1600.0);
+    reg_read(address, value);
+  endtask
+
   task automatic run_buffers();
     record_t     records[$];
+    record_t     pattern [BURST_RECORDS];
     logic [31:0] value;
-    logic [31:0] status;
-    longint      waited;
+    logic [31:0] words[$];
+    int          release_burst;
+    int          position;
 
     power_on();
     bist_run_timed();
@@ -1081,6 +1358,41 @@
     reg_expect(REG_STATUS, 32'h0000_0700, 32'h0000_0700, "FIFO_OVERFLOW stays set");
     reg_write(REG_STATUS, 32'h0000_0700);
     reg_expect(REG_STATUS, 32'h0000_0700, 32'h0000_0700, "FIFO_OVERFLOW is not cleared by writing 1");
+
+    // late read: at 100 ns the core cannot answer the first word within the 6 SCK periods it has
+    progress("buffers: SPI read late with the core clock at 100 ns");
+    words.delete();
+    words.push_back(32'h1357_9BDF);
+    words.push_back(32'h2468_ACE0);
+    spi_write_words(REG_IF_L1, words);
+    core_period_ns = 100.0;
+    wait_core(2);
+    spi_read_words(REG_IF_L1, 2, words);
+    core_period_ns = 8.51;
+    wait_core(4);
+    spi_late_expected = spi_late_expected + 1;
+    check_equal(words[0], LATE_WORD, "first word of a read with the core clock at 100 ns");
+    check_equal(words[1], 32'h2468_ACE0, "second word of the same read, which has 30 SCK periods");
+    reg_expect(REG_STATUS, 32'h1 << STATUS_SPI_LATE, 32'h1 << STATUS_SPI_LATE, "STATUS.SPI_LATE after a late read");
+    reg_write(REG_STATUS, 32'h1 << STATUS_SPI_LATE);
+    reg_expect(REG_STATUS, 32'h1 << STATUS_SPI_LATE, 32'h0, "SPI_LATE cleared by writing 1");
+
+    // dropped write: at 500 ns the first word of a burst is still open when the second completes
+    progress("buffers: SPI write dropped with the core clock at 500 ns");
+    words.delete();
+    words.push_back(32'hA1A1_0001);
+    words.push_back(32'hA1A1_0002);
+    core_period_ns = 500.0;
+    wait_core(2);
+    spi_write_words(REG_IF_L1, words);
+    wait_core(8);
+    core_period_ns = 8.51;
+    wait_core(4);
+    spi_read_words(REG_IF_L1, 2, words);
+    check_equal(words[0], 32'hA1A1_0001, "first word of a write burst with the core clock at 500 ns");
+    check_equal(words[1], 32'h2468_ACE0, "second word of that burst is dropped");
+    reg_expect(REG_STATUS, 32'h1 << STATUS_SPI_LATE, 32'h1 << STATUS_SPI_LATE, "STATUS.SPI_LATE after a dropped write");
+    reg_write(REG_STATUS, 32'h1 << STATUS_SPI_LATE);
     ctrl_set(CTRL_SMP_RESET, 32'h0);
     ctrl_set(32'h0, CTRL_SMP_RESET);
     reg_expect(REG_STATUS, 32'h0000_0700, 32'h0, "FIFO_OVERFLOW cleared by the sample reset");
@@ -1128,33 +1440,56 @@
     reg_expect(REG_BUFFER_STATUS, 32'h3, 32'h3, "BUFFER_STATUS: the host holds buffer 1");
     read_records(1, 0, 1, records);
     check(records[0].sequence_number == 128, "buffer 1 starts with record 128");
-    reg_write(REG_CAPTURE_CTRL, capture_word(1'b1, 1'b1, BAND_L1, 0));
     reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_BUFFER_SWAP);
-    progress("buffers: host holds buffer 1");
-    waited = 0;
-    do begin
-      wait_samples(64);
-      reg_read(REG_IRQ_STATUS, status);
-      waited = waited + 64;
-    end while (!status[IRQ_RECORDS_DROPPED] && waited < 8000);
-    check(status[IRQ_RECORDS_DROPPED] === 1'b1, "RECORDS_DROPPED while the host holds a buffer");
-    reg_read(REG_BUFFER_STATUS, value);
-    check(value[31:16] > 0 && value[11:2] == 10'd512, $sformatf("BUFFER_STATUS counts drops with the filling buffer full (0x%08h)", value));
+
+    // move the capture between two dumps, so that every dump keeps its seven records
+    position = next_burst();
+    write_after_burst(position, REG_CAPTURE_CTRL, capture_word(1'b1, 1'b1, BAND_L1, 0));
+    progress($sformatf("buffers: host holds buffer 1, capture moved to L1 channel 0 after dump %0d", position));
+
+    // Record n comes from dump n / 7. Buffer 0 takes records 256 to 383 and is full inside dump 54,
+    // the queue takes 384 to 387, and record 388 of dump 55 is the first to find no room. A read
+    // after a dump ends in the next one, so the reads go to every other dump.
+    read_after_burst(52, REG_IRQ_STATUS, value);
+    check(value[IRQ_RECORDS_DROPPED] === 1'b0, "no RECORDS_DROPPED while buffer 0 fills");
+    read_after_burst(54, REG_BUFFER_STATUS, value);
+    check_equal(value, {16'd0, 4'd0, 10'd512, 2'b11}, "BUFFER_STATUS after dump 54: buffer 0 full, buffer 1 held, nothing dropped");
+    read_after_burst(56, REG_IRQ_STATUS, value);
+    check(value[IRQ_RECORDS_DROPPED] === 1'b1, "RECORDS_DROPPED once the queue is full");
     check(irq === 1'b0, "irq stays low for a masked cause");
     reg_write(REG_IRQ_ENABLE, (32'h1 << IRQ_BUFFER_SWAP) | (32'h1 << IRQ_RECORDS_DROPPED));
     wait_core(3);
     check(irq === 1'b1, "irq high once RECORDS_DROPPED is enabled");
     reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_RECORDS_DROPPED);
-    reg_write(REG_BUFFER_RELEASE, 32'hFFFF_FFFF);
+    read_after_burst(60, REG_BUFFER_STATUS, value);
+    check_equal(value, {16'(BURST_RECORDS * 61 - 388), 4'd0, 10'd512, 2'b11}, "BUFFER_STATUS after dump 60: seven more drops a dump");
+
+    // release between two dumps; the queue goes first into buffer 1, then the next dump
+    release_burst = next_burst();
+    write_after_burst(release_burst, REG_BUFFER_RELEASE, 32'hFFFF_FFFF);
+    progress($sformatf("buffers: buffer 1 released after dump %0d", release_burst));
     wait_irq(2000, "swap after the release");
+    reg_read(REG_BUFFER_STATUS, value);
+    check(value[31:16] == 16'(BURST_RECORDS * (release_burst + 1) - 388) && value[1:0] == 2'b10,
+          $sformatf("BUFFER_STATUS after the release: %0d dropped, buffer 0 held (0x%08h)", BURST_RECORDS * (release_burst + 1) - 388, value));
     read_records(0, 0, 1, records);
     check(records[0].sequence_number == 256, "buffer 0 starts with record 256 after the held period");
-    read_records(1, 0, 1, records);
-    check(records[0].sequence_number == 384, "records after the drops continue the sequence in buffer 1");
     read_records(0, 120, 8, records);
     foreach (records[k]) begin
       check(records[k].kind == 1 || (records[k].kind == 2 && records[k].band == BAND_L1 && records[k].channel == 0),
             $sformatf("late record %0d is a 50 Hz record or a capture of L1 channel 0", 120 + k));
+      pattern[(376 + k) % BURST_RECORDS] = records[k];
+    end
+    check(burst_shape(records), "each dump gives six 50 Hz records and one capture, in the same order every time");
+
+    // buffer 1: the queued records 384 to 387, then the dump after the release from its first record
+    read_records(1, 0, 4 + BURST_RECORDS, records);
+    foreach (records[k]) begin
+      check(records[k].sequence_number == 384 + k, $sformatf("buffer 1 record %0d sequence %0d", k, records[k].sequence_number));
+      position = (k < 4) ? (384 + k) % BURST_RECORDS : k - 4;
+      check(same_source(records[k], pattern[position]),
+            $sformatf("buffer 1 record %0d (type %0d, band %0d, channel %0d) is record %0d of its dump", k, records[k].kind,
+                      records[k].band, records[k].channel, position));
     end
   endtask
 

@@ -29,6 +29,7 @@
 
   // figures of the unit sections
   localparam real RESET_MIN_NS = 250.0;
+  localparam int  BIST_RUN_CYCLES = 5127;
   localparam logic [31:0] LOOP_CONFIG0_RESET = 32'h0838_2840;
   localparam logic [31:0] LOOP_CONFIG1_RESET = 32'h000C_7050;
   localparam logic [31:0] LOOP_CONFIG0_MASK = 32'hFFFF_FFFF;
@@ -78,6 +79,7 @@
     spi_in_use = 1'b0;
     miso_pull = 1'b1;
     spi_late_words = 0;
+    spi_late_expected = 0;
     spi_sck = 1'b0;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;

@@ -10,6 +10,7 @@
   real spi_gap_ns = 60.0;
   real spi_tail_ns = 10.0;
   int  spi_late_words;
+  int  spi_late_expected;
   bit  spi_in_use;
 
   // one frame for the frame process: a write, a read, or bare bits after spi_cs_n falls
