@@ -66,10 +66,10 @@ equiv-place: $(CORE_PLACED_NETLIST)
 # RTL benches through sign-off's own checks
 bench: bench-chip bench-core
 
-# The chip's mutants are drawn over the RTL of both levels, so the core's
-# own run takes only the bench.
+# The chip's coverage and mutants are drawn over the RTL of both levels, so
+# the core's own run takes only the bench.
 bench-chip:
-	$(SIGNOFF) signoff/smr_chip.toml --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/bench-smr_chip
+	$(SIGNOFF) signoff/smr_chip.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/bench-smr_chip
 
 bench-core:
 	$(SIGNOFF) signoff/smr_core.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/bench-smr_core
