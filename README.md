@@ -9,17 +9,18 @@ reports the phase index and S4 over 60 s windows to the host over SPI. It is
 built in IHP SG13G2 at 117.5 MHz with seven SRAM macros, memory BIST and four
 scan chains, as a hardened core (`smr_core`) inside a 56-pad ring (`smr_chip`).
 
-![smr_core after placement](doc/images/smr_core_placed.png)
+![smr_core routed, with the SRAMs in yellow and the south-west keep-out](doc/images/smr_core.png)
 
 ## Status
 
-The figures below come from the runs named in the last column, on the
-commits that their records give. The core is not signed off: the whole
-sign-off command has not yet run on a routed layout of either level.
+The figures below come from the runs named in the last column; each record
+gives its commit, and the bench figures are those of the CI run of commit 8c946f1.
+Neither level is signed off: the whole sign-off command has not yet run on a
+routed layout, and only its timing groups have run on the routed core.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.51 ns | `smr_core` placed: +0.733 ns setup in func and bist (ideal clocks); routed and extracted by the flow: +1.18 ns setup, +0.02 ns hold at fast | CI placement; runs/route-1.rst |
+| core clock, slow corner, 5% OCV, 250 ps uncertainty; hold also at fast | 8.51 ns | `smr_core` routed, sign-off timing: setup +0.646 ns in every mode and corner, hold -0.002 ns at fast (one scan link); placed: +0.733 ns | runs/signoff-core-1.rst, CI placement |
 | sample data window | 20 ns before to 4 ns after `smp_clk` | constrained at both levels; not yet timed by sign-off | flow/sdc |
 | SPI set-up, hold, MISO | 10 ns, 5 ns, 20 ns into 10 pF | constrained at both levels; not yet timed by sign-off | flow/sdc, runs/port_budgets.rst |
 | engine cycles per sample | 7.0 | 3.999 (4 channels) | bench `workload` |
@@ -29,7 +30,8 @@ sign-off command has not yet run on a routed layout of either level.
 | static IR drop | 3% per rail (1% top, 2% core) | not run | |
 | south-west keep-out | no cell, SRAM or signal wire in 200 um | placed core: no instance, blockages on Metal1 to Metal5 | floorplan check in CI |
 | planned size | about 31,000 cells | 62,896 cells at 4 channels (the fewest allowed) | runs/synth-1.rst |
-| flat chip, GDS, DRC, LVS | closed | not run | |
+| electrical (slew, capacitance, port buffers) | sign-off limits | routed core: 1 SRAM data pin over slew, 1 buffer over capacitance, 20 ports without a buffer | runs/signoff-core-1.rst |
+| flat chip, GDS, DRC, LVS | closed | core GDS with fill written (density under the kit's minimums); chip not routed; DRC and LVS not run | runs/route-1.rst |
 
 What is open is listed under Open items below and in the run records.
 
@@ -61,12 +63,15 @@ committed files.
 
 ## Open items
 
-- The whole sign-off command has not run on a routed layout; only the bench,
-  mutant, design and early checks run at every landing.
+- The whole sign-off command has not run on a routed layout; CI runs the lock,
+  design, bench, coverage, mutant and early checks at every landing.
 - `smr_chip` is placed with its pad ring but not routed, filled or sealed.
 - The core is about twice the planned 31,000 cells; the loop engine
   (about 17,000 cells) and the index engine (about 13,000) are the largest
   units.
-- Line and branch coverage is not yet measured.
-- Seven mutants survive the bench (runs/README.rst lists the run); each needs
-  a better test.
+- The routed core misses hold by 2 ps at fast, and slew, capacitance and port
+  buffer limits (runs/signoff-core-1.rst); the flow's own route of the
+  committed scripts is not yet repeatable (runs/route-1.rst).
+- Fill leaves metal and Activ density under the kit's minimums.
+- Four mutants survive the bench with no effect found at the pins; they are
+  listed in doc/verification.rst.
