@@ -119,7 +119,7 @@ First review
        0.5 ns, and no cell may be added to those nets.
      - serious
      - The SRAM clock pins are clocked about 0.7 ns ahead of the registers.
-     - clock tree and sign-off hold runs (next milestone)
+     - runs route-1 (worst SRAM input hold +0.188 ns slow, +0.072 ns fast, no cell on those nets) and signoff-core-1
 
 Second review
 -------------
