@@ -58,6 +58,7 @@ committed files.
 - [doc/specification.rst](doc/specification.rst): the specification, with its floorplan, clocking and derived budgets
 - [doc/interface.rst](doc/interface.rst): pins, SPI frames and registers
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
+- [doc/integration.rst](doc/integration.rst): how the top takes the hardened core
 - [doc/verification.rst](doc/verification.rst): the testbench runs
 - [runs/README.rst](runs/README.rst): the run table and run records
 
