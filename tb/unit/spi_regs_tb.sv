@@ -216,7 +216,7 @@ module spi_regs_tb #(
     .irq               (irq)
   );
 
-  // check helpers
+  // check tasks
   task automatic check(input string what, input logic [31:0] got, input logic [31:0] expected);
     checks++;
     if (got !== expected) begin
