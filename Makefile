@@ -83,8 +83,15 @@ early-core: $(CORE_PLACED_DEF)
 early-chip: $(SYNTH_BUILD)/smr_chip.v
 	$(SIGNOFF) signoff/smr_chip.toml --early $(SYNTH_BUILD)/smr_chip.v --out $(SIGNOFF_BUILD)/early-smr_chip
 
+# four-state reset check, and its bad input
+.PHONY: reset-x reset-x-bad
+reset-x:
+	SIM="$(SIM)" scripts/reset_x_check.sh
+reset-x-bad:
+	SIM="$(SIM)" scripts/reset_x_check.sh --bad
+
 # the checks of every landing, each counted
-CI_STEPS = tools-versions bench-chip bench-core synth core-place equiv-place early-core early-chip core-check
+CI_STEPS = tools-versions bench-chip bench-core reset-x synth core-place equiv-place early-core early-chip core-check
 ci:
 	@$(PYTHON) scripts/run_steps.py $(MAKE) $(CI_STEPS)
 

@@ -369,3 +369,55 @@ version. Each run checks only what its row says. In particular:
   are not reached. The 60th ``pps`` edge is reached once, on a window of one
   record a channel.
 * Scan shift, ``test_mode`` and pin timing are not covered by this bench.
+
+Four-state reset check
+----------------------
+
+``tb/reset_x_tb.sv`` holds one ``smr_chip`` as ``dut`` and runs it in the
+project's four-state simulator, in which every register starts unknown. It
+reads only pins, so it also runs on a netlist. You run it with ``make reset-x``,
+which calls ``scripts/reset_x_check.sh`` with the simulator command of the make
+variable ``SIM``. The script lists the RTL of ``design.json``, the kit's
+functional models of the three SRAM macros and the I/O cells, and the cell
+models in ``tb/cells``. It passes only when the simulator exits with 0 and the
+log ends with ``RESET-X PASS``. A missing model, a missing simulator, a crash
+or a run of more than 300 s is a failure.
+
+The testbench drives the core clock at 8.51 ns and the sample clock at
+61.09 ns, holds SCK low, ``spi_cs_n`` high and every other input at 0, and
+pulls ``rst_n`` low for the specification's minimum of 250 ns. The fall comes
+before the first clock edge, because the index engine's ``chains_in_step``
+assertion fails on a clock edge that finds the design not yet reset, when its
+disable condition is itself unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - when
+   * - ``irq``, ``bist_done``, ``bist_fail`` and ``scan_out[3:0]`` are 0 or 1
+     - in the last 0.5 ns of the reset, and at every ``clk_core`` fall from
+       then until 100 ns after the ID read
+   * - ``spi_miso`` is Z while ``spi_cs_n`` is high
+     - at the same times
+   * - ``spi_miso`` is 0 or 1 in every data bit of a mode 0 read of ``ID``
+     - 1 ns after the SCK fall that drives the bit, and at the rise that
+       takes it
+   * - ``ID`` reads 0x534D5201
+     - 400 ns after ``rst_n`` rises
+
+Each unknown output is named on the ``RESET-X FAIL`` line, and the testbench
+calls ``$error``. The outputs must be known while the reset is still held, not
+only once the clocks have run after it. A register that lost its reset but is
+loaded in every cycle becomes known two core cycles after the release, and
+only the check in the reset catches it.
+
+``make reset-x-bad`` makes a copy of the RTL under ``build/resetx/bad`` in which
+the ``irq`` register of ``smr_regs`` has no reset, and passes only when the
+check fails on ``irq``.
+
+The check covers the chip reset alone, from an unknown start with the clocks
+in one phase. It does not cover the receiver, sample and frame resets, test
+mode, a scan shift or a BIST run, and it does not look inside the design. In
+the RTL ``scan_out`` is tied to 0, so its check means something only on a
+netlist with stitched chains. The script does not yet run the netlists.

@@ -81,6 +81,14 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - ..
      - ..
      - ..
+   * - :doc:`reset-x-1`
+     - four-state reset check of the chip RTL
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
 
 Other notes in this folder:
 

@@ -44,7 +44,7 @@ only place that names them.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and design checks at both levels, synthesis, placement of `smr_core`, equivalence, early sign-off and the floorplan check |
+| `make ci` | the test command: bench, coverage, mutant and design checks, the four-state reset check, synthesis, placement of `smr_core`, equivalence, early sign-off and the floorplan check |
 | `make synth` | synthesizes both levels into `build/synth/` |
 | `make core-place` | floorplan, grid, scan and placement of `smr_core` into `build/smr_core/` |
 | `make signoff` | rebuilds every level from a clean checkout and runs the sign-off command |
