@@ -274,8 +274,27 @@ at the scan flip-flop's 63.5 um2 (``sg13g2_sdfrbpq_1``), ``A`` um2 of other
 cells and 542,270 um2 of macros, the core side is
 ``sqrt((63.5 F + A + 542270) / 0.53)``. The die adds on each side about 60 um
 of core ring, 180 um of I/O cell, a 70 um bond pad and 70 um to the seal ring,
-760 um in all. The figures of the synthesis run that sets them are kept in the
-run records.
+760 um in all.
+
+The first synthesis at four channels has 12,943 flip-flops and 1,069,827 um2
+of cells without buffers. Counting every flip-flop at its scan twin adds
+188,269 um2, so the core's area is (1,258,096 + 542,269) / 0.53 =
+3,396,915 um2 and its side 1,844 um. The die side is then 2,604 um. These
+sides stand in ``flow/size.tcl``, which the layout reads. The plan's estimate
+of 1,630 to 1,700 um assumed 31,000 cells; the netlist has 62,896, mostly in
+the loop and index engines, and the placed core starts at 55.7% with the
+placer's buffers.
+
+Port budgets of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's port budgets are the chip's pin budgets with the slow and
+fast delays of the input and output pads taken off. For example the MISO
+budget of 20 ns after the SCK fall at the pin leaves 12 ns from the
+partition's ``spi_sck`` pin to its ``spi_miso`` pin, after about 1.3 ns of
+input pad and 4.6 ns of output pad into 10 pF at the slow corner. The
+derivation of every budget, and the proof of the two ``spi_sck`` multicycle
+pairs from ``spi_cs_n``, is kept with the run records (``runs/port_budgets.rst``).
 
 Power
 -----
