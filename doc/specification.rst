@@ -290,7 +290,7 @@ Port budgets of the partition
 
 The partition's port budgets are the chip's pin budgets with the slow and
 fast delays of the input and output pads taken off. For example the MISO
-budget of 20 ns after the SCK fall at the pin leaves 12 ns from the
+limit of 20 ns after the SCK fall at the pins leaves about 14 ns from the
 partition's ``spi_sck`` pin to its ``spi_miso`` pin, after about 1.3 ns of
 input pad and 4.6 ns of output pad into 10 pF at the slow corner. The
 derivation of every budget, and the proof of the two ``spi_sck`` multicycle
