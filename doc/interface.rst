@@ -540,3 +540,92 @@ Host buffers and records
 .. include:: units/host_writer.rst
    :start-after: is full. The record format is also coded in ``model/smr_model/records.py``.
    :end-before: Verification
+
+Requests that meet
+------------------
+
+Where two requests can reach one resource in the same cycle, the outcome is
+fixed as below. None of them changes the result of a request that the host can
+see, except where the table says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - a host buffer
+     - the host writer's record write and an SPI read
+     - the writer goes first and the read waits for the next free cycle; a read
+       of the buffer being filled returns the word stored at that moment, so
+       the order of a read and a write of one word is free
+   * - ``u_loop_state``
+     - the loop engine and the index engine
+     - the loop engine goes first and the index engine waits; each owns its
+       own words of a channel (0 to 5 and 6 to 11), so the order is free
+   * - a channel's frequency words
+     - a loop engine NCO write, a host set-up write, the engine's write-back
+     - never meet: set-up writes of fields 1 to 5 are ignored while the
+       channel is enabled, loop writes to a disabled channel are dropped, and
+       the engine's write-back never writes the frequency words
+   * - the loop engine
+     - dumps of many channels at once
+     - served round-robin over bands and channels, about 16 cycles each; a
+       faded band's dump waits behind the same channel index on a band that
+       is not faded; 12 channels at once are served in about 200 cycles,
+       within the 64-sample floor of the dump window, so no dump overruns
+   * - a dump register
+     - a new dump and the loop engine's read of the old one
+     - the read takes the earlier record, the new one waits for its own
+       service, and no overrun is flagged
+   * - a W1C bit
+     - the event that sets it and a clearing write, in one cycle
+     - the event wins and the bit stays set
+   * - the SRAMs
+     - a BIST run and SPI reads of the host buffers
+     - while ``STATUS.BIST_BUSY`` is 1 such reads return 0xDEADB157 and set
+       ``STATUS.BUFFER_BLOCKED``, with no macro access; registers answer as
+       usual
+   * - the SRAMs
+     - a BIST run and the receiver
+     - a start is refused unless ``CTRL.RX_RESET`` is 1, and the receiver
+       reset stays in force until two cycles after ``A_BIST_EN`` falls
+   * - an SPI word
+     - a word that completes while the previous one is still being served
+     - only after a host buffer read has waited about 160 core cycles; the
+       word is dropped and ``STATUS.SPI_LATE`` is set
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - a transfer in flight
+     - what the ports answer while it is held
+   * - chip reset (``rst_n`` low)
+     - 250 ns
+     - a frame that it cuts is ignored to its end; the next frame after
+       ``spi_cs_n`` has risen is decoded
+     - ``spi_miso`` released, ``irq``, ``bist_done`` and ``bist_fail`` low,
+       every sample dropped
+   * - sample reset (``CTRL.SMP_RESET``, or the receiver reset)
+     - 3 core cycles; any register write lasts longer
+     - samples in the FIFOs are dropped, and the first sample processed after
+       the release arrived after it
+     - ``STATUS.FIFO_OVERFLOW`` cleared, ``SAMPLE_COUNT`` held
+   * - frame reset (``spi_cs_n`` high)
+     - 50 ns between frames
+     - a word that has all 32 bits lands; a shorter word is discarded
+     - ``spi_miso`` released; registers keep their values
+   * - receiver reset (``CTRL.RX_RESET``, or a BIST run)
+     - one core cycle; any register write lasts longer
+     - dumps and services in flight are dropped; the first dump of every
+       channel after the release is seeded from its set-up words, and every
+       index window starts anew
+     - ``SAMPLE_COUNT``, ``ENGINE_BUSY``, ``LOCK_STATUS``, ``FADE_STATUS``,
+       ``FADE_SWITCH`` and ``WINDOW_COUNT`` read 0; registers and SPI answer as
+       usual; the host buffers hold their words, and the writer starts again
+       at buffer 0
