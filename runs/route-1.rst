@@ -404,3 +404,23 @@ Rows for the run table
      - 2 tracks
      - 0
      - 57.3% of 3.403 mm2
+
+Rerun from the committed flow
+-----------------------------
+
+After the gap between the index sums and host buffer 1 was committed, the
+flow was run again from a fresh build folder (``make core-route``, netlist
+of the RTL at commit 06ac30a). It stopped at global route on its own check
+for cells on SRAM input nets::
+
+    route: global route after repair, slow setup WNS 0.779 ns TNS 0.000 ns, hold WNS -0.579 ns TNS -8.400 ns
+    route: ERROR net2835 into u_loop_state.u_macro is driven by rebuffer2835
+
+The placement's repair had put an inverter pair on ``u_loop_state``'s
+``A_ADDR[1]`` net, whose register also feeds a scan data pin, and the clock
+tree stage takes off buffers but not inverter pairs. Holding the SRAM input
+nets before the placement's repair did not stop it, because the repair
+splits the net at its driver. The stage that takes cells off these nets must
+also take off inverter pairs, or the launch registers must drive their macro
+pins alone; neither is done yet, so the committed flow does not reach a
+routed core from a fresh build.
