@@ -14,7 +14,7 @@ scan chains, as a hardened core (`smr_core`) inside a 56-pad ring (`smr_chip`).
 ## Status
 
 The figures below come from the runs named in the last column; each record
-gives its commit, and the bench figures are those of the CI run of commit 8c946f1.
+gives its commit, and the bench figures are those of the CI run of commit 83a9291.
 Neither level is signed off: the whole sign-off command has not yet run on a
 routed layout, and only its timing groups have run on the routed core.
 
