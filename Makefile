@@ -2,6 +2,8 @@
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/chip.mk
+-include scripts/checks.mk
 
 SHELL := /bin/bash
 PYTHON ?= python3

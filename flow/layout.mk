@@ -14,18 +14,12 @@ CORE_SDC_func ?= flow/sdc/smr_core.sdc
 CORE_SDC_bist ?= flow/sdc/smr_core_bist.sdc
 CORE_SDC_ALL  = $(wildcard flow/sdc/smr_core*.sdc) $(foreach mode,$(CORE_MODES),$(CORE_SDC_$(mode)))
 
-CHIP_BUILD   := build/smr_chip
-CHIP_FLOW    := flow/smr_chip
-CHIP_NETLIST ?= build/synth/smr_chip.v
-
-.PHONY: core-floorplan core-place core-check core-image chip-floorplan chip-place
+.PHONY: core-floorplan core-place core-check core-image
 .PHONY: layout-signatures
 
 core-floorplan: $(CORE_BUILD)/2_grid.odb
 CORE_REPORTS = $(foreach mode,$(CORE_MODES),$(CORE_BUILD)/report_$(mode).signature $(CORE_BUILD)/3_place_$(mode).ok)
 core-place: $(CORE_BUILD)/3_place.odb $(CORE_REPORTS)
-chip-floorplan: $(CHIP_BUILD)/1_floorplan.odb
-chip-place: $(CHIP_BUILD)/2_place.odb
 
 # write a signature: $(1) files, $(2) settings arrays, $(3) settings file
 define signature
@@ -83,20 +77,6 @@ core-check: core-place
 core-image: core-place
 	QT_QPA_PLATFORM=offscreen CORE_BUILD=$(CORE_BUILD) CORE_IMAGE=$(CORE_BUILD)/3_place.png openroad -no_init -exit $(CORE_FLOW)/image.tcl
 	python3 $(CORE_FLOW)/image_palette.py $(CORE_BUILD)/3_place.png doc/images/smr_core_placed.png
-
-CHIP_ENV = CHIP_BUILD=$(CHIP_BUILD) CHIP_NETLIST=$(CHIP_NETLIST) CORE_SIZE=$(CORE_SIZE) CORE_LEF=$(CORE_BUILD)/smr_core.lef
-
-# smr_chip pad ring, core block and core ring
-$(CHIP_BUILD)/floorplan.signature: layout-signatures $(CORE_BUILD)/3_place.odb
-	$(call signature,$(CHIP_NETLIST) $(wildcard $(CORE_SIZE)) $(CORE_BUILD)/smr_core.lef $(CHIP_FLOW)/floorplan.tcl $(CHIP_FLOW)/pads.tcl,kit|chip|pads|ring,$(CHIP_FLOW)/settings.tcl)
-$(CHIP_BUILD)/1_floorplan.odb: $(CHIP_BUILD)/floorplan.signature
-	$(call layout_run,$(CHIP_FLOW)/floorplan.tcl,$(CHIP_BUILD)/1_floorplan.log,$(CHIP_ENV))
-
-# smr_chip placement
-$(CHIP_BUILD)/place.signature: layout-signatures $(CHIP_BUILD)/1_floorplan.odb
-	$(call signature,$(CHIP_BUILD)/1_floorplan.def $(CHIP_FLOW)/place.tcl,kit|placement,$(CHIP_FLOW)/settings.tcl)
-$(CHIP_BUILD)/2_place.odb: $(CHIP_BUILD)/place.signature
-	$(call layout_run,$(CHIP_FLOW)/place.tcl,$(CHIP_BUILD)/2_place.log,$(CHIP_ENV))
 
 layout-signatures:
 
