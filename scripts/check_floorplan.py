@@ -318,7 +318,7 @@ def check_chains(settings, placed, flops, check):
     lockup = settings.get("placement(scan_lockup_cell)", "")
     first_stage = re.compile(settings.get("placement(scan_sync_first)", r"\.stage1\b"))
     latches = {n for n, c in placed.components.items() if c["master"] == lockup}
-    buffers = {n for n, c in placed.components.items() if re.match(r"sg13g2_buf_", c["master"])}
+    buffers = {n for n, c in placed.components.items() if re.match(r"sg13g2_(buf|dlygate)", c["master"])}
     inverters = {n for n, c in placed.components.items() if re.match(r"sg13g2_inv_", c["master"])}
     loads, driven_by, pins_of = {}, {}, {}
     for net, pins in placed.connections.items():
@@ -343,12 +343,25 @@ def check_chains(settings, placed, flops, check):
                     found.append((instance, pin))
         return found
 
+    def clock_root(net):
+        # the clock net behind the tree's buffers and inverters, and whether it arrives inverted
+        inverted, seen = False, set()
+        while net in driven_by and net not in seen:
+            seen.add(net)
+            driver = driven_by[net][0]
+            if driver in buffers:
+                net = pins_of[driver].get("A")
+            elif driver in inverters:
+                net, inverted = pins_of[driver].get("A"), not inverted
+            else:
+                break
+        return net, inverted
+
     def clock_edge(flop):
-        driver = driven_by.get(pins_of[flop].get("CLK"), ("", ""))[0]
-        return "falling" if re.match(r"sg13g2_inv_", placed.components.get(driver, {}).get("master", "")) else "rising"
+        return "falling" if clock_root(pins_of[flop].get("CLK"))[1] else "rising"
 
     # walk each chain from its scan_in pin
-    lengths, on_chain = [], set()
+    lengths, on_chain, chains = [], set(), []
     for index in range(SCAN_CHAINS):
         net = next((n for n, pins in placed.connections.items() if ("PIN", f"scan_in[{index}]") in pins), None)
         chain, problem = [], None
@@ -371,6 +384,7 @@ def check_chains(settings, placed, flops, check):
         if net is None and problem is None and not chain:
             problem = "scan_in has no net"
         chain_flops = [e for e in chain if e in flops]
+        chains.append(chain)
         lengths.append(len(chain_flops))
         detail = f"{len(chain_flops)} flip-flops and {len(chain) - len(chain_flops)} lock-up latches from scan_in[{index}]"
         check.result(f"scan chain {index}", problem is None and bool(chain_flops),
@@ -389,9 +403,9 @@ def check_chains(settings, placed, flops, check):
                 continue
             launch = chain[position - 2] if previous in latches else previous
             if previous in latches:
-                same_clock = pins_of[previous].get("GATE_N") == pins_of[launch].get("CLK")
+                same_clock = clock_root(pins_of[previous].get("GATE_N")) == clock_root(pins_of[launch].get("CLK"))
                 missing += 0 if same_clock and first_stage.search(launch) is None else 1
-            elif pins_of[element].get("CLK") != pins_of[previous].get("CLK") and clock_edge(element) == clock_edge(previous):
+            elif clock_root(pins_of[element].get("CLK"))[0] != clock_root(pins_of[previous].get("CLK"))[0] and clock_edge(element) == clock_edge(previous):
                 missing += 1
         check.result(f"scan chain {index} lock-up latches", missing == 0,
                      f"{missing} clock changes without a latch on the launching clock, or latches behind a first stage")
@@ -408,6 +422,7 @@ def check_chains(settings, placed, flops, check):
     served = set(reached(port_net)) if port_net else set()
     loose = [f"{n}/{p}" for n, p in enables if (n, p) not in served]
     check.result("scan enable", not loose, f"{len(enables) - len(loose)} of {len(enables)} SCE pins on scan_en" + (f", not {loose[0]}" if loose else ""))
+    return chains
 
 
 def run(arguments):

@@ -65,7 +65,7 @@ def cell_block(text, instance):
 
 
 def break_netlist(text, chains, kind):
-    # cut: one flip-flop of chain 1 shifts a constant; swap: two neighbours exchange places
+    # cut: one flip-flop of chain 1 shifts a constant, unknown: an X; swap: two neighbours exchange places
     flops = [row for row in chains[1] if row["kind"] == "flop"]
     middle = len(flops) // 2
     first, second = flops[middle], flops[middle + 1]
@@ -73,9 +73,10 @@ def break_netlist(text, chains, kind):
         fail("the flip-flops picked to break are not neighbours")
     block_first = cell_block(text, first["instance"])
     scan_first = re.search(r"\.SCD\(([^()]*)\)", block_first.group(1)).group(1)
-    if kind == "cut":
-        body = block_first.group(1).replace(f".SCD({scan_first})", ".SCD(1'b0)")
-        say(f"broken netlist: SCD of {first['instance']} tied low, chain 1 cut at flip-flop {middle}")
+    if kind in ("cut", "unknown"):
+        value = "1'b0" if kind == "cut" else "1'bx"
+        body = block_first.group(1).replace(f".SCD({scan_first})", f".SCD({value})")
+        say(f"broken netlist: SCD of {first['instance']} tied to {value}, chain 1 cut at flip-flop {middle}")
         return text[:block_first.start(1)] + body + text[block_first.end(1):]
     block_second = cell_block(text, second["instance"])
     scan_second = re.search(r"\.SCD\(([^()]*)\)", block_second.group(1)).group(1)
@@ -133,7 +134,8 @@ def testbench(ports, chains, patterns, cycles, out_path):
     lines += ["  );", ""]
     for index, bits in enumerate(patterns):
         lines.append(f"  reg [{len(bits) - 1}:0] pattern_{index} = {len(bits)}'b{''.join(str(b) for b in reversed(bits))};")
-    lines += [f"  integer errors [0:{len(chains) - 1}];", f"  integer compared [0:{len(chains) - 1}];", "  integer cycle;", ""]
+    lines += [f"  integer errors [0:{len(chains) - 1}];", f"  integer compared [0:{len(chains) - 1}];",
+              f"  integer unknown [0:{len(chains) - 1}];", "  integer cycle;", ""]
     lines += ["  // run the core clock", "  initial clk_core = 1'b0;", f"  always #{PERIOD_NS // 2} clk_core = ~clk_core;", ""]
     lines += ["  initial begin", "    // hold every input, reset in test mode"]
     for name, (direction, width) in ports.items():
@@ -142,6 +144,7 @@ def testbench(ports, chains, patterns, cycles, out_path):
     for index in range(len(chains)):
         lines.append(f"    errors[{index}] = 0;")
         lines.append(f"    compared[{index}] = 0;")
+        lines.append(f"    unknown[{index}] = 0;")
     lines += [f"    repeat ({RESET_CYCLES}) @(posedge clk_core);", "    @(negedge clk_core);", "    rst_n = 1;", ""]
     lines += ["    // shift: drive after each rising edge, compare ahead of the next"]
     lines += [f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin", "      @(posedge clk_core);", "      #5;"]
@@ -152,15 +155,18 @@ def testbench(ports, chains, patterns, cycles, out_path):
         length = chain["cycles"]
         lines += [f"      if (cycle >= {length} && cycle < {length + len(bits)}) begin",
                   f"        compared[{index}] = compared[{index}] + 1;",
+                  f"        if (scan_out[{index}] === 1'bx || scan_out[{index}] === 1'bz) unknown[{index}] = unknown[{index}] + 1;",
                   f"        if (scan_out[{index}] !== pattern_{index}[cycle - {length}]) begin",
                   f"          if (errors[{index}] < 3) $display(\"scan-shift: chain {index} cycle %0d: scan_out %b, expected %b\", cycle, scan_out[{index}], pattern_{index}[cycle - {length}]);",
                   f"          errors[{index}] = errors[{index}] + 1;",
                   "        end", "      end"]
     lines += ["    end", ""]
     for index in range(len(chains)):
-        lines.append(f"    $display(\"scan-shift: chain {index}: %0d bits compared, %0d wrong\", compared[{index}], errors[{index}]);")
+        lines.append(f"    $display(\"scan-shift: chain {index}: %0d bits compared, %0d wrong, %0d of them X or Z\", compared[{index}], errors[{index}], unknown[{index}]);")
     total = " + ".join(f"errors[{index}]" for index in range(len(chains)))
-    lines += [f"    if ({total} == 0) begin", "      $display(\"scan-shift: RESULT PASS\");", "    end else begin",
+    # every bit of every chain must have been compared
+    expected = " && ".join(f"compared[{index}] == {len(bits)}" for index, bits in enumerate(patterns))
+    lines += [f"    if ({total} == 0 && {expected}) begin", "      $display(\"scan-shift: RESULT PASS\");", "    end else begin",
               "      $display(\"scan-shift: RESULT FAIL\");", "      $error(\"scan chains do not shift\");", "    end",
               "    $finish;", "  end", "", "endmodule"]
     with open(out_path, "w") as handle:
@@ -176,7 +182,7 @@ def main():
                         help="simulator command for netlists, ahead of -f LIST --top tb --seed N (default $SIM_NETLIST)")
     parser.add_argument("--seed", type=int, default=1, help="seed of the patterns and of the simulator")
     parser.add_argument("--margin", type=int, default=64, help="bits shifted beyond each chain's length")
-    parser.add_argument("--break", dest="broken", choices=["cut", "swap"], help="simulate a broken copy of the netlist, which must fail")
+    parser.add_argument("--break", dest="broken", choices=["cut", "unknown", "swap"], help="simulate a broken copy of the netlist, which must fail")
     parser.add_argument("--timeout", type=int, default=900, help="seconds before the simulation counts as failed")
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     parser.add_argument("--kit-cells", default=os.path.join(kit, "sg13g2_stdcell", "verilog"), help="the kit's cell models")
@@ -250,7 +256,8 @@ def main():
         if not verdict:
             print("\n".join((result.stdout + result.stderr).splitlines()[-20:]), flush=True)
         fail("the chains do not shift as stitched")
-    say("PASS every chain shifts its pattern out after its length")
+    say("every chain shifts its pattern out after its length, with no X")
+    say("PASS")
     return 0
 
 

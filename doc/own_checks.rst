@@ -1,0 +1,255 @@
+Project sign-off checks
+=======================
+
+The sign-off command judges each level on its own. Six scripts of the
+project cover the targets that it leaves out: the scan shift through every
+chain, the scan chain structure, the corner keep-out at both levels, the
+starting utilization, the clock skew at the core's flip-flops with the SRAM
+clock lead, and the timing of the chip with the core inside it, flat. Each
+script prints its progress, and its last line is ``NAME: PASS`` or
+``NAME: FAIL`` with the reasons. A file that is missing, a report that
+cannot be read or a section that is not found makes the check fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - what it holds
+     - reads
+   * - ``scan-shift``
+     - ``scripts/scan_shift.py``
+     - every chain shifts a random pattern from ``scan_in`` to ``scan_out``
+       after exactly its length, with no X or Z
+     - routed netlist, stitch report
+   * - ``scan-balance``
+     - ``scripts/scan_balance.py``
+     - four chains within 10% of each other, every flip-flop on one chain,
+       the MISO register first, no chain ending on a synchronizer's first
+       stage, chains equal to the stitch report
+     - routed DEF, stitch report
+   * - ``keepout-check``
+     - ``scripts/keepout_check.py``
+     - no instance, signal wire, via or pin in the 200 um square at both
+       levels, and the abstract obstructs Metal1 to Metal5 over it
+     - routed DEFs of both levels, the core's LEF
+   * - ``utilization-check``
+     - ``scripts/utilization_check.py``
+     - starting utilization of 53% within the floorplan tolerance, and the
+       layout's die equal to the one that the settings give
+     - floorplan, placed and routed DEFs, settings and size file
+   * - ``skew-check``
+     - ``scripts/skew_check.tcl``
+     - SRAM clock lead within the flow's window at the slow corner, with the
+       skew over the flip-flops reported
+     - routed netlist and parasitics of the core
+   * - ``flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - no negative setup or hold slack, no unconstrained endpoint and no net
+       without parasitics, in every mode at the slow and fast corners
+     - both levels' netlists and parasitics, the constraints of the mode
+
+Running the checks
+------------------
+
+``make own-checks`` runs the six checks one after another and ends with
+``own-checks: PASS`` or a list of the checks that failed. ``make
+own-checks-bad`` runs each check on its bad input and passes only when every
+check fails there with its own verdict. Each check also has a target of its
+own and one with ``-bad`` added. The chip cases of the keep-out need a routed
+chip DEF, since a wire cannot be moved into the square of an unrouted one.
+
+By default the checks read what ``make signoff`` leaves: the layout stages
+under ``build/smr_core`` and ``build/smr_chip``, and for the two timing
+checks the final netlists and extracted parasitics that the sign-off command
+writes under ``build/signoff/smr_core`` and ``build/signoff/smr_chip``
+(``layout/final.v`` and ``parasitics/CORNER.spef``). You point a check at other
+files with the variables below, for example at a frozen layout of your own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``CHECK_SETTINGS``, ``CHECK_SIZE``
+     - ``flow/smr_core/settings.tcl``, ``flow/size.tcl``
+   * - ``SCAN_NETLIST``, ``SCAN_DEF``, ``SCAN_CHAINS``
+     - ``5_route.v``, ``5_route.def`` and ``scan_chains.tsv`` of the core's build
+   * - ``KEEPOUT_CORE_DEF``, ``KEEPOUT_CORE_LEF``, ``KEEPOUT_CHIP_DEF``
+     - the core's ``5_route.def`` and ``views/smr_core.lef``, the chip's ``4_route.def``
+   * - ``SKEW_NETLIST``, ``SKEW_SPEF_slow``, ``SKEW_SPEF_fast``
+     - the core's sign-off netlist and parasitics
+   * - ``FLAT_CORE_NETLIST``, ``FLAT_CHIP_NETLIST``
+     - both levels' sign-off netlists
+   * - ``FLAT_CORE_SPEF_slow``, ``_fast``, ``FLAT_CHIP_SPEF_slow``, ``_fast``
+     - both levels' sign-off parasitics; ``none`` reads no top parasitics and fails
+   * - ``FLAT_SDC_MODE``, ``FLAT_CORE_SDC_MODE``, with MODE one of ``func``, ``bist`` and ``shift``
+     - ``flow/sdc/smr_chip*.sdc`` and ``flow/sdc/smr_core*.sdc`` of the mode
+   * - ``THREADS``, ``OWN_BUILD``
+     - the tool settings' thread count, ``build/own``
+
+The scan shift runs in the netlist simulator and the two timing checks in
+the layout tool, with the commands that ``tools/`` gives. A timing session
+reads one corner, as the sign-off command does.
+
+Scan shift
+----------
+
+The shift test simulates the routed netlist with the kit's cell models, the
+project's models of the clock gate and the clock multiplexer, and port-only
+stand-ins for the SRAMs. Clock tree buffers, hold buffers, antenna diodes and
+filler cells are simulated as they stand. The procedure is the one of the scan
+section of the specification, at 40 ns. For each chain it compares the chain's
+length plus 64 bits after exactly the length that the stitch report gives,
+counts every X or Z, and fails on any wrong or unknown bit, on a chain that
+was not compared in full, or on a stitch report whose flip-flop count
+differs from the netlist's. It has no delays, so it does not see a missing or
+misclocked lock-up latch, which the ``shift`` hold check judges.
+
+Scan chain structure
+--------------------
+
+``scan-balance`` traces each chain in the routed DEF from its ``scan_in``
+pin, through the SCD pins, lock-up latches, buffers, inverter pairs and hold
+delay cells, to its ``scan_out`` pin. It uses the chain tracing of the
+floorplan check, which follows each clock pin back through the tree's
+buffers and inverters to its source net. A clock change on a chain therefore
+means a change of source or of edge, not of tree branch. It then holds the
+MISO register (``u_spi_slave.u_frame.spi_miso``) to the first place of its
+chain and compares every traced chain, element by element, with the stitch
+report.
+
+Keep-out
+--------
+
+The square is 200 um on each side at the south-west corner of the core area,
+which starts at the lowest and leftmost row of the core's DEF. In the chip it
+lies at the same offset from the origin of ``u_core``, turned with the
+instance. The check reads every instance with its LEF size and orientation,
+every routed wire piece and via of the signal nets (``NETS``, and any
+``SPECIALNETS`` net that is not a supply), and every signal pin shape. A shape that overlaps the square by any
+area fails, and so does an instance that is not placed. Supply nets may cross
+the square and are only counted. In the core's abstract the obstructions of
+each layer from Metal1 to Metal5 must cover the square together, and the
+abstract's size must be the core DEF's die, so that an abstract of another
+layout fails. A chip DEF with no routed net fails, because its wires cannot
+be judged.
+
+Utilization
+-----------
+
+The starting utilization counts the netlist as it enters placement, with its
+scan flip-flops, as the specification's floorplan defines it: the area of
+every cell but fill, decap and tap cells, plus the seven macros, over the
+core area. The core side is the size file's, snapped to whole rows and sites
+as the floorplan does, and the die of each DEF must be that side plus the
+settings' margin on each side, so that a layout of other settings fails. The
+target is held with the settings' ``floorplan(utilization_tolerance)``. The
+placed and routed figures are reported, not judged.
+
+Clock skew and SRAM clock lead
+------------------------------
+
+For each corner the check reads the routed core, its parasitics and the
+``func`` constraints, and takes the clock arrival at every flip-flop on the
+rising edge of ``clk_core``, with the late derate, leaving out the SRAM
+clock pins. It reports the spread of these arrivals and the timer's worst
+skew between registers joined by a path (which counts the SRAM pins and the
+clock uncertainty). The specification gives no skew limit at the
+registers, so neither figure is judged.
+
+The lead of an SRAM clock pin (``A_CLK`` and ``A_BIST_CLK``) is the earliest
+clock arrival at the launch registers of that macro's address, data and
+enable pins less the arrival at the pin, as the clock tree stage measures
+it. At the slow corner every lead must lie in the flow's window,
+``cts(sram_lead_window_ns)``. The fast corner's leads are reported only,
+because they shrink with the cell delays. Any driver of the core without
+parasitics fails the check.
+
+Flat timing
+-----------
+
+Each session links ``smr_chip`` with ``u_core`` from the core's netlist,
+reads the core's parasitics under ``u_core`` and the chip's on the top, then
+the chip constraints of the mode and, inside ``u_core``, the core
+constraints of the mode for their exceptions alone. The core's clocks,
+margins, case analysis, port delays and loads are left to the top's, and a
+clock that the core creates must exist at the top. An exception that names a
+core port is left out too, because at the top it would bind the top's port of
+the same name without the pad. The session fails on any negative setup or hold
+slack, any unconstrained endpoint and any driver with no parasitics or with
+parasitics on only part of its net, and lists the worst path of each path
+group. Its reports stand in ``OWN_BUILD/flat/MODE_CORNER``. Without the top's
+parasitics the core's port nets are annotated only in part, so a run without
+them always fails.
+
+Limits of the checks
+--------------------
+
+* The shift test has no delays, and no capture cycle or ATPG pattern is
+  simulated.
+* A via whose shape neither the technology LEF nor the DEF gives is taken
+  as a 2 um square around its point, which can only make the keep-out check
+  stricter.
+* The skew figures and the fast corner's SRAM clock leads are reported, not
+  judged, because the specification gives no limit for them.
+* The flat run leaves the core's exceptions on its ports to the chip's
+  constraints, which must carry their own.
+* A timing check reads whatever parasitics it is given. The router's
+  extraction is one file for both corners, so a run on it times both
+  corners with the same wires.
+
+Bad inputs
+----------
+
+Each check was seen to fail on a broken copy of its input, made by its
+``--break`` option or by ``scripts/spef_scale.py``, which writes a SPEF with
+one net's capacitance scaled. A ``-bad`` target passes only when the check
+ends with its own FAIL line and reports the fault that was put in, so a
+check that stops early, or fails only for another reason, does not count.
+The table gives what the checks printed on the routed core of run route-1
+(the layout with the index sums one row above host buffer 1), except for the
+two chip rows, which need a routed chip and were seen on the first routed
+layout of ``smr_chip``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result on the bad input
+   * - ``scan-shift``
+     - SCD of one flip-flop in the middle of chain 1 tied low
+     - chain 1: 1,645 of 3,300 bits wrong
+   * - ``scan-shift``
+     - two neighbours of chain 1 swapped
+     - chain 1: 1,648 of 3,300 bits wrong
+   * - ``scan-shift``
+     - SCD of the same flip-flop tied to X
+     - chain 1: 3,300 bits wrong, all X
+   * - ``scan-balance``
+     - SCD of one flip-flop in the middle of chain 1 taken off its net
+     - chain 1 broken after 1,624 flip-flops, chains unbalanced, chain 1
+       differs from the stitch report
+   * - ``keepout-check``
+     - one cell of the core moved into the square
+     - 1 core instance in the square
+   * - ``keepout-check``
+     - one 10 um Metal2 segment added to a signal net of the core inside the square
+     - 2 core signal wire pieces in the square
+   * - ``keepout-check``
+     - one cell of the pad ring moved into the square
+     - 1 chip instance in the square
+   * - ``keepout-check``
+     - one 10 um Metal2 segment added to a signal net of the chip inside the square
+     - 2 chip signal wire pieces in the square
+   * - ``utilization-check``
+     - core side 10% under the size file's
+     - starting utilization 67.1%, and every DEF's die differs from the settings'
+   * - ``skew-check``
+     - clock net of ``u_history_l1`` 1,000 times heavier in the core's SPEF
+     - lead of ``u_history_l1`` 0.106 ns at the slow corner, under the window
+   * - ``flat-timing``
+     - the same SPEF
+     - hold -2.419 ns at slow and -0.896 ns at fast, from the collar's
+       ``macro_addr[1]`` into ``u_history_l1``

@@ -1,0 +1,148 @@
+# Project checks beside the sign-off command
+
+OWN_BUILD ?= build/own
+comma := ,
+CHECK_SETTINGS ?= flow/smr_core/settings.tcl
+CHECK_SIZE ?= flow/size.tcl
+SIGNOFF_CORE ?= $(SIGNOFF_BUILD)/smr_core
+SIGNOFF_CHIP ?= $(SIGNOFF_BUILD)/smr_chip
+IO_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+IO_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+
+.PHONY: own-checks own-checks-bad
+.PHONY: scan-shift scan-balance keepout-check utilization-check skew-check flat-timing
+.PHONY: scan-shift-bad scan-balance-bad keepout-check-bad utilization-check-bad skew-check-bad flat-timing-bad
+
+OWN_CHECKS = scan-shift scan-balance keepout-check utilization-check skew-check flat-timing
+own-checks:
+	@failed=; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; echo "own-checks: PASS"
+
+own-checks-bad:
+	@failed=; for check in $(addsuffix -bad,$(OWN_CHECKS)); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own-checks-bad: FAIL$$failed"; exit 1; fi; echo "own-checks-bad: PASS, every check failed on its bad input"
+
+# Run a check on its bad input, where it must end with its own FAIL line
+# and print the fault that was put in, so that a check stopped by a broken
+# input, or failing only for another reason, does not count: $(1) the
+# command, $(2) the check's name, $(3) its log, $(4) the fault's pattern.
+define must_fail
+	@mkdir -p $(dir $(3))
+	@if $(1) > $(3) 2>&1; then cat $(3); echo "$(2): the bad input passed"; exit 1; fi; \
+	  cat $(3); grep -q '^$(2): FAIL' $(3) || { echo "$(2): the bad input stopped the check before its verdict"; exit 1; }; \
+	  grep -Eq '$(4)' $(3) || { echo "$(2): the check failed without reporting the fault of the bad input"; exit 1; }
+endef
+
+# scan shift through every chain of the routed netlist
+SCAN_NETLIST ?= $(CORE_BUILD)/5_route.v
+SCAN_CHAINS ?= $(CORE_BUILD)/scan_chains.tsv
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --simulator "$(SIM)"
+scan-shift:
+	$(SCAN_SHIFT) --work $(OWN_BUILD)/scan-shift
+scan-shift-bad:
+	$(call must_fail,$(SCAN_SHIFT) --work $(OWN_BUILD)/bad/scan-shift-cut --break cut,scan-shift,$(OWN_BUILD)/bad/scan-shift-cut.log,^scan-shift: chain 1: [0-9]+ bits compared$(comma) [1-9])
+	$(call must_fail,$(SCAN_SHIFT) --work $(OWN_BUILD)/bad/scan-shift-swap --break swap,scan-shift,$(OWN_BUILD)/bad/scan-shift-swap.log,^scan-shift: chain 1: [0-9]+ bits compared$(comma) [1-9])
+	$(call must_fail,$(SCAN_SHIFT) --work $(OWN_BUILD)/bad/scan-shift-unknown --break unknown --timeout 1800,scan-shift,$(OWN_BUILD)/bad/scan-shift-unknown.log,^scan-shift: chain 1: .* [1-9][0-9]* of them X)
+
+# chains traced through the stitched and routed DEF
+SCAN_DEF ?= $(CORE_BUILD)/5_route.def
+SCAN_BALANCE = $(PYTHON) scripts/scan_balance.py --settings $(CHECK_SETTINGS) --def $(SCAN_DEF) --chains $(SCAN_CHAINS)
+scan-balance:
+	$(SCAN_BALANCE)
+scan-balance-bad:
+	$(call must_fail,$(SCAN_BALANCE) --break cut,scan-balance,$(OWN_BUILD)/bad/scan-balance-cut.log,^FAIL  scan chain 1: .* broken)
+
+# south-west keep-out at both levels
+KEEPOUT_CORE_DEF ?= $(CORE_BUILD)/5_route.def
+KEEPOUT_CORE_LEF ?= $(CORE_BUILD)/views/smr_core.lef
+KEEPOUT_CHIP_DEF ?= $(CHIP_BUILD)/4_route.def
+KEEPOUT = $(PYTHON) scripts/keepout_check.py --settings $(CHECK_SETTINGS) --core-def $(KEEPOUT_CORE_DEF) --core-lef $(KEEPOUT_CORE_LEF) \
+  --chip-def $(KEEPOUT_CHIP_DEF) --chip-lefs $(IO_LEFS)
+keepout-check:
+	$(KEEPOUT)
+keepout-check-bad:
+	$(call must_fail,$(KEEPOUT) --break cell,keepout-check,$(OWN_BUILD)/bad/keepout-cell.log,^keepout-check: FAIL .*core instances in the square)
+	$(call must_fail,$(KEEPOUT) --break wire,keepout-check,$(OWN_BUILD)/bad/keepout-wire.log,^keepout-check: FAIL .*core signal wire pieces in the square)
+	$(call must_fail,$(KEEPOUT) --break chip-cell,keepout-check,$(OWN_BUILD)/bad/keepout-chip-cell.log,^keepout-check: FAIL .*chip instances in the square)
+	$(call must_fail,$(KEEPOUT) --break chip-wire,keepout-check,$(OWN_BUILD)/bad/keepout-chip-wire.log,^keepout-check: FAIL .*chip signal wire pieces in the square)
+
+# starting utilization against the target, placed and routed figures
+UTILIZATION = $(PYTHON) scripts/utilization_check.py --settings $(CHECK_SETTINGS) --size $(CHECK_SIZE) \
+  --floorplan $(CORE_BUILD)/1_floorplan.def --placed $(CORE_BUILD)/3_place.def --routed $(CORE_BUILD)/5_route.def
+utilization-check:
+	$(UTILIZATION)
+utilization-check-bad:
+	$(call must_fail,$(UTILIZATION) --break smaller-core,utilization-check,$(OWN_BUILD)/bad/utilization.log,^utilization-check: FAIL .*starting utilization .* is outside)
+
+# corners of the timing checks, and their names in the sign-off command
+TIMING_CORNERS ?= slow fast
+CORNER_NAME_slow = slow_1p08V_125C
+CORNER_NAME_fast = fast_1p32V_m40C
+IO_LIB_slow = $(IO_LIBS)/sg13g2_io_slow_1p08V_3p0V_125C.lib
+IO_LIB_fast = $(IO_LIBS)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+
+# The bad input of both timing checks is the core's SPEF with the clock net
+# of one SRAM made 1,000 times heavier, which delays that macro's clock.
+BAD_NET ?= u_history_l1_u_macro_clock_net
+BAD_FACTOR ?= 1000
+
+# clock skew at the core's flip-flops and the SRAM clock lead, one session a corner
+SKEW_NETLIST ?= $(SIGNOFF_CORE)/layout/final.v
+SKEW_SPEF_slow ?= $(SIGNOFF_CORE)/parasitics/$(CORNER_NAME_slow).spef
+SKEW_SPEF_fast ?= $(SIGNOFF_CORE)/parasitics/$(CORNER_NAME_fast).spef
+SKEW_SDC ?= flow/sdc/smr_core.sdc
+
+# one skew session: $(1) corner
+define skew_session
+SKEW_SETTINGS=$(CHECK_SETTINGS) SKEW_NETLIST=$(SKEW_NETLIST) SKEW_SPEF=$(SKEW_SPEF_$(1)) SKEW_SDC=$(SKEW_SDC) \
+  SKEW_CORNER=$(1) SKEW_OUT=$(OWN_BUILD)/skew/$(1) SKEW_THREADS=$(THREADS) \
+  $(PNR) scripts/skew_check.tcl > $(OWN_BUILD)/skew/$(1).log 2>&1 || failed="$$failed $(1)"; \
+  grep '^skew-check:' $(OWN_BUILD)/skew/$(1).log || tail -n 5 $(OWN_BUILD)/skew/$(1).log;
+endef
+
+skew-check:
+	@mkdir -p $(OWN_BUILD)/skew
+	@failed=; $(foreach corner,$(TIMING_CORNERS),$(call skew_session,$(corner))) \
+	  if [ -n "$$failed" ]; then echo "skew-check: FAIL at$$failed"; exit 1; fi; echo "skew-check: PASS"
+
+skew-check-bad:
+	@mkdir -p $(OWN_BUILD)/bad
+	$(foreach corner,$(TIMING_CORNERS),$(PYTHON) scripts/spef_scale.py $(SKEW_SPEF_$(corner)) $(OWN_BUILD)/bad/core_$(corner).spef --net $(BAD_NET) --factor $(BAD_FACTOR) &&) true
+	$(call must_fail,$(MAKE) --no-print-directory skew-check OWN_BUILD=$(OWN_BUILD)/bad \
+	  $(foreach corner,$(TIMING_CORNERS),SKEW_SPEF_$(corner)=$(OWN_BUILD)/bad/core_$(corner).spef),skew-check,$(OWN_BUILD)/bad/skew.log,^skew-check: FAIL at slow: .*u_history_l1.u_macro/A_CLK lead (-|0\.[0-7]))
+
+# flat timing of the chip with the core inside, every mode and corner
+FLAT_MODES ?= func bist shift
+FLAT_CORE_NETLIST ?= $(SIGNOFF_CORE)/layout/final.v
+FLAT_CHIP_NETLIST ?= $(SIGNOFF_CHIP)/layout/final.v
+FLAT_CORE_SPEF_slow ?= $(SIGNOFF_CORE)/parasitics/$(CORNER_NAME_slow).spef
+FLAT_CORE_SPEF_fast ?= $(SIGNOFF_CORE)/parasitics/$(CORNER_NAME_fast).spef
+FLAT_CHIP_SPEF_slow ?= $(SIGNOFF_CHIP)/parasitics/$(CORNER_NAME_slow).spef
+FLAT_CHIP_SPEF_fast ?= $(SIGNOFF_CHIP)/parasitics/$(CORNER_NAME_fast).spef
+FLAT_SDC_func ?= flow/sdc/smr_chip.sdc
+FLAT_SDC_bist ?= flow/sdc/smr_chip_bist.sdc
+FLAT_SDC_shift ?= flow/sdc/smr_chip_shift.sdc
+FLAT_CORE_SDC_func ?= flow/sdc/smr_core.sdc
+FLAT_CORE_SDC_bist ?= flow/sdc/smr_core_bist.sdc
+FLAT_CORE_SDC_shift ?= flow/sdc/smr_core_shift.sdc
+
+# one flat session: $(1) mode, $(2) corner
+define flat_session
+FLAT_SETTINGS=$(CHECK_SETTINGS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_IO_LIB=$(IO_LIB_$(2)) \
+  FLAT_CORE_NETLIST=$(FLAT_CORE_NETLIST) FLAT_CORE_SPEF=$(FLAT_CORE_SPEF_$(2)) \
+  FLAT_CHIP_NETLIST=$(FLAT_CHIP_NETLIST) FLAT_CHIP_SPEF=$(FLAT_CHIP_SPEF_$(2)) \
+  FLAT_SDC="$(FLAT_SDC_$(1))" FLAT_CORE_SDC="$(FLAT_CORE_SDC_$(1))" FLAT_OUT=$(OWN_BUILD)/flat/$(1)_$(2) FLAT_THREADS=$(THREADS) \
+  $(PNR) scripts/flat_timing.tcl > $(OWN_BUILD)/flat/$(1)_$(2).log 2>&1 || failed="$$failed $(1)/$(2)"; \
+  grep '^flat-timing:' $(OWN_BUILD)/flat/$(1)_$(2).log || tail -n 5 $(OWN_BUILD)/flat/$(1)_$(2).log;
+endef
+
+flat-timing:
+	@mkdir -p $(OWN_BUILD)/flat
+	@failed=; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(TIMING_CORNERS),$(call flat_session,$(mode),$(corner)))) \
+	  if [ -n "$$failed" ]; then echo "flat-timing: FAIL in$$failed"; exit 1; fi; echo "flat-timing: PASS"
+
+flat-timing-bad:
+	@mkdir -p $(OWN_BUILD)/bad
+	$(foreach corner,$(TIMING_CORNERS),$(PYTHON) scripts/spef_scale.py $(FLAT_CORE_SPEF_$(corner)) $(OWN_BUILD)/bad/flat_core_$(corner).spef --net $(BAD_NET) --factor $(BAD_FACTOR) &&) true
+	$(call must_fail,$(MAKE) --no-print-directory flat-timing OWN_BUILD=$(OWN_BUILD)/bad \
+	  $(foreach corner,$(TIMING_CORNERS),FLAT_CORE_SPEF_$(corner)=$(OWN_BUILD)/bad/flat_core_$(corner).spef),flat-timing,$(OWN_BUILD)/bad/flat.log,^flat-timing: FAIL .*hold WNS -)
