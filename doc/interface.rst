@@ -408,6 +408,23 @@ buffers return 0xDEADB157 and set ``STATUS.BUFFER_BLOCKED``. A run ends within
    * - 10
      - busy
 
+To test the memories from the host, follow these steps:
+
+#. Write ``CTRL`` with ``RX_RESET`` set (it is set after a chip reset).
+#. Write 1 to ``BIST_CTRL``. If ``STATUS.BIST_REFUSED`` reads 1, the receiver
+   reset was not in force or a run was busy; clear the bit and start again.
+#. Wait for ``bist_done`` to rise, or poll ``BIST_RESULT`` until bit 8 is 1.
+   At 117.5 MHz a run takes about 44 us (5,127 core cycles in the bench run
+   ``mbist``).
+#. Read ``BIST_RESULT``. Bit 9 (also the ``bist_fail`` pin) is 0 when every
+   macro passed, and bits 0 to 6 name each macro that failed.
+   ``BIST_CYCLES`` gives the run's length.
+#. Clear ``CTRL.RX_RESET`` to start the receiver. The macros now hold zero,
+   and each channel's first dump takes its loop state from its set-up words.
+
+A tester can run the same sequence over SPI with ``test_mode`` at 0, and read
+the result on the two pins alone.
+
 TEST_WINDOW
 ~~~~~~~~~~~
 
