@@ -227,6 +227,60 @@ progress with the simulated time, one ``FAIL`` line for each failed check and,
 at the end, the number of checks. Every run also fails on an unknown MISO bit
 in a read word and on a read word of 0xBAD05EAD that it does not expect.
 
+Gate-level runs
+---------------
+
+The sign-off command's gate-level check runs the same eleven runs on the
+synthesized netlist and on the final netlist of a level, each from three random
+start states and from all ones. A start fills every flip-flop, latch and SRAM
+word and every bench variable that has no initial value, and reseeds
+``$urandom``. Every run therefore begins with the power-on reset, which gives
+``rst_n`` and ``spi_cs_n`` a falling edge and then holds ``rst_n`` low for
+400 ns (250 ns in the short reset run), and the bench has no monitor that
+judges a pin before that. Cells are simulated from their Liberty functions
+without delay, and the SRAMs from the kit's models.
+
+At ``smr_core`` the netlist stands in for ``dut.u_core`` inside the chip's
+RTL, so the chip bench runs unchanged. The bench holds ``scan_en``,
+``scan_in`` and ``test_mode`` at 0, so the stitched chains only load their
+functional data. At ``smr_chip`` the core is simulated as its RTL, and the
+runs test only the pad ring netlist.
+
+You run the check with a configuration whose ``[files]`` name the synthesized
+netlist and the routed layout, for example:
+
+.. code-block:: text
+
+   signoff run signoff/smr_core.toml --only gatesim --out build/gates/core-gatesim -j 3
+
+The times below come from the run record *Gate-level run 1*, on the route-1
+core layout. A run on the final core netlist takes about ten times as long as
+on the synthesized one, and none reached a time-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - one run, synthesized
+     - one run, final
+     - whole check
+   * - ``smr_core``
+     - 1 to 35 s
+     - 14 to 398 s
+     - 2,263 s with three jobs
+   * - ``smr_chip``
+     - 0.2 to 4.5 s
+     - 0.2 to 4.6 s
+     - 389 s with one job
+
+In that record every run passed on both chip netlists and on the synthesized
+core from all four starts, so no start showed a bench fault. On the route-1
+core the ``registers`` run failed from every start, because that layout was
+made before the unused ``LOOP_CONFIG1`` bits were cleared in the RTL, and it
+reads them back as written. On a core laid out again from the present
+synthesis every run passed. The gate-level runs time nothing, and they do not
+simulate the shift mode, ``test_mode`` or a scan shift.
+
 Checks seen to fail
 -------------------
 
