@@ -1,8 +1,14 @@
 include = "signoff/smr_chip.limits.toml"
 design = "design.json"
 
+# the routed core partition that the chip takes, as its own flow leaves it
+[vars]
+core = "build/smr_core"
+
 [files]
 synth = "build/synth/smr_chip.v"
+odb = "build/smr_chip/smr_chip.odb"
+gds = "build/smr_chip/smr_chip.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -12,6 +18,33 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Asynchronous pins into the hardened core. Their synchronizers lie inside
+# smr_core, which the top sees as a black box; the core's own crossing
+# check judges them.
+[[crossing]]
+scheme = "other"
+from = ["pps", "test_spare"]
+to = ["u_core.pps", "u_core.test_spare"]
+reason = "asynchronous pins from the board, each into its own two-flop synchronizer inside smr_core"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.rst_n"]
+reason = "chip reset, asserted at once and released by each domain's synchronizer inside smr_core"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_core.scan_in"]
+reason = "scan data, which the scan flip-flops inside smr_core take only in the shift mode, where it is timed against clk_core"
+
+# The board's 10 pF lies above the output pads' Liberty limits, though
+# inside the range of their tables.
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad", "u_pad_scan_out_*/pad"]
+reason = "output pads into the board's 10 pF, beyond their Liberty limits of 2.1 to 6.5 pF and 1.2 ns, within their tables"
 
 # the spi_cs_n fall, which arms the SPI frame logic; the host's SCK period
 [[timing.clock]]
@@ -36,9 +69,9 @@ sdc = ["flow/sdc/smr_chip_shift.sdc"]
 # the hardened core partition, with the views that its layout writes
 [[macro]]
 name = "smr_core"
-lef = "build/smr_core/views/smr_core.lef"
-gds = "build/smr_core/smr_core.gds"
-lib = { slow = "build/smr_core/views/smr_core_slow.lib", typical = "build/smr_core/views/smr_core_typical.lib", fast = "build/smr_core/views/smr_core_fast.lib" }
+lef = "$core/views/smr_core.lef"
+gds = "$core/smr_core.gds"
+lib = { slow = "$core/views/smr_core_slow.lib", typical = "$core/views/smr_core_typical.lib", fast = "$core/views/smr_core_fast.lib" }
 
 # the kit's corners, with the I/O cells' Liberty of the matching corner
 [[corner]]

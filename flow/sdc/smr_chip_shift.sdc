@@ -18,6 +18,13 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift every chain.
 set_case_analysis 1 [get_ports scan_en]
 
+# Hold the sample and SCK clock pads and spi_cs_n low, as the tester does in
+# shift. The clock multiplexers behind these core pins then take every
+# register onto clk_core, which the core's timing view cannot see, so it
+# would take those registers for unclocked ones. With spi_cs_n low the MISO
+# pad drives, and in test mode the frame reset follows rst_n alone.
+set_case_analysis 0 [get_ports {smp_clk spi_sck spi_cs_n}]
+
 # electrical limits
 set_max_fanout 8 [current_design]
 
@@ -26,7 +33,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # tester inputs, 2 to 10 ns after the clock edge
-set tester_inputs [get_ports {rst_n smp_l* spi_cs_n spi_mosi pps test_spare scan_in*}]
+set tester_inputs [get_ports {rst_n smp_l* spi_mosi pps test_spare scan_in*}]
 set_input_delay -clock clk_core -max 10.0 $tester_inputs
 set_input_delay -clock clk_core -min 2.0 $tester_inputs
 

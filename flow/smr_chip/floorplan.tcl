@@ -31,7 +31,8 @@ if {[file exists $::env(CORE_SIZE)]} {
   puts "chip: no size file, die side $die_side um from the core block"
 }
 set die_side [expr {round($die_side / 0.48) * 0.48}]
-set core_x0 [expr {round(($die_side - $core_side) / 2.0 / 0.48) * 0.48}]
+# Put the block's origin on both track grids, so that its pins lie on tracks.
+set core_x0 [expr {round(($die_side - $core_side) / 2.0 / $chip(origin_step_um)) * $chip(origin_step_um)}]
 set core_x1 [expr {$core_x0 + $core_side}]
 set ring_room [expr {$ring(pad_offset_um) + 2 * $ring(width_um) + $ring(spacing_um)}]
 if {$core_x0 - $pad_ring < $ring_room} {
@@ -41,7 +42,13 @@ if {$core_x0 - $pad_ring < $ring_room} {
 set inner [expr {$die_side - $pad_ring}]
 initialize_floorplan -site $kit(site) -die_area [list 0 0 $die_side $die_side] \
   -core_area [list $pad_ring $pad_ring $inner $inner]
-make_tracks
+
+# lay the routing tracks on the cells' grid from the die's origin
+foreach layer $chip(track_layers) {
+  make_tracks $layer -x_offset 0 -x_pitch $chip(track_pitch_x) -y_offset 0 -y_pitch $chip(track_pitch_y)
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
 
 # place the core block in the middle
 place_macro -macro_name u_core -location [list $core_x0 $core_x0] -orientation R0 -exact
@@ -74,7 +81,10 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 connect_by_abutment
 place_bondpad -bond $pads(bondpad) -offset $pads(bondpad_offset) u_pad_*
-place_io_terminals */pad
+
+# Put each port on its bond pad alone. A second pin on the pad cell below
+# it would give the port two pins, which the router's checker refuses.
+place_io_terminals IO_BOND_*/pad
 remove_io_rows
 
 # no two pads may abut, so a filler stands between supply pads
@@ -100,14 +110,6 @@ if {$abutting > 0} {
   exit 1
 }
 puts "chip: [llength $pad_boxes] pads placed, none abutting"
-
-# The core ring joins the 12 core supply pads. The top grid over the block
-# comes with the next stage of the top.
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name top -voltage_domains CORE
-add_pdn_ring -grid top -layers $ring(layers) -widths $ring(width_um) -spacings $ring(spacing_um) \
-  -pad_offsets $ring(pad_offset_um) -connect_to_pads -add_connect
-pdngen
 
 write_db $build/1_floorplan.odb
 write_def $build/1_floorplan.def
