@@ -9,9 +9,10 @@ CORE_BUILD   := build/smr_core
 CORE_FLOW    := flow/smr_core
 CORE_NETLIST ?= build/synth/smr_core.v
 CORE_SIZE    ?= flow/size.tcl
-CORE_MODES   ?= func bist
+CORE_MODES   ?= func bist shift
 CORE_SDC_func ?= flow/sdc/smr_core.sdc
 CORE_SDC_bist ?= flow/sdc/smr_core_bist.sdc
+CORE_SDC_shift ?= flow/sdc/smr_core_shift.sdc
 CORE_SDC_ALL  = $(wildcard flow/sdc/smr_core*.sdc) $(foreach mode,$(CORE_MODES),$(CORE_SDC_$(mode)))
 
 .PHONY: core-floorplan core-place core-check core-image
@@ -33,12 +34,12 @@ define layout_run
 	@mkdir -p $(dir $(2))
 	@echo "layout: $(1), log in $(2)"
 	@{ $(3) $(PNR) $(1) 2>&1; echo $$? > $(2).status; } | tee $(2) > /dev/null; \
-	  status=`cat $(2).status`; grep -E '^(floorplan|macros|keep-out|pins|scan|grid|place|report|chip):' $(2) || true; \
+	  status=`cat $(2).status`; grep -E '^(floorplan|macros|keep-out|pins|scan|grid|place|report|chip|sram nets):' $(2) || true; \
 	  if [ $$status -ne 0 ]; then tail -n 20 $(2); echo "layout: $(1) failed ($$status)"; exit $$status; fi
 endef
 
 CORE_ENV = CORE_BUILD=$(CORE_BUILD) CORE_NETLIST=$(CORE_NETLIST) CORE_SIZE=$(CORE_SIZE) \
-  CORE_SDC="$(foreach mode,$(CORE_MODES),$(CORE_SDC_$(mode)))"
+  CORE_MODES="$(CORE_MODES)" CORE_SDC="$(foreach mode,$(CORE_MODES),$(CORE_SDC_$(mode)))"
 
 # smr_core floorplan, macros, keep-out, pins and scan swap
 CORE_FLOORPLAN_INPUTS = $(CORE_NETLIST) $(wildcard $(CORE_SIZE)) \
@@ -56,7 +57,7 @@ $(CORE_BUILD)/2_grid.odb: $(CORE_BUILD)/grid.signature
 
 # smr_core global and detailed placement
 $(CORE_BUILD)/place.signature: layout-signatures $(CORE_BUILD)/2_grid.odb
-	$(call signature,$(CORE_BUILD)/2_grid.def $(CORE_FLOW)/place.tcl $(CORE_FLOW)/scan_stitch.tcl $(CORE_FLOW)/columns.tcl $(CORE_SDC_ALL),kit|macros|placement|scan,$(CORE_FLOW)/settings.tcl)
+	$(call signature,$(CORE_BUILD)/2_grid.def $(CORE_FLOW)/place.tcl $(CORE_FLOW)/scan_stitch.tcl $(CORE_FLOW)/sram_nets.tcl $(CORE_FLOW)/columns.tcl $(CORE_SDC_ALL),kit|macros|placement|scan,$(CORE_FLOW)/settings.tcl)
 $(CORE_BUILD)/3_place.odb: $(CORE_BUILD)/place.signature
 	$(call layout_run,$(CORE_FLOW)/place.tcl,$(CORE_BUILD)/3_place.log,$(CORE_ENV))
 
@@ -84,7 +85,7 @@ layout-signatures:
 .PHONY: core-cts core-groute core-route core-gds core-views
 core-cts: $(CORE_BUILD)/4_cts.odb
 $(CORE_BUILD)/cts.signature: layout-signatures $(CORE_BUILD)/3_place.odb
-	$(call signature,$(CORE_BUILD)/3_place.def $(CORE_FLOW)/cts.tcl $(CORE_SDC_ALL),kit|corner|placement|cts,$(CORE_FLOW)/settings.tcl)
+	$(call signature,$(CORE_BUILD)/3_place.def $(CORE_FLOW)/cts.tcl $(CORE_FLOW)/sram_nets.tcl $(CORE_FLOW)/modes.tcl $(CORE_SDC_ALL),kit|corner|placement|cts,$(CORE_FLOW)/settings.tcl)
 $(CORE_BUILD)/4_cts.odb: $(CORE_BUILD)/cts.signature
 	$(call layout_run,$(CORE_FLOW)/cts.tcl,$(CORE_BUILD)/4_cts.log,$(CORE_ENV))
 	@grep -E '^cts:' $(CORE_BUILD)/4_cts.log || true
@@ -92,7 +93,7 @@ $(CORE_BUILD)/4_cts.odb: $(CORE_BUILD)/cts.signature
 # smr_core global route, judged before any detailed routing
 core-groute: $(CORE_BUILD)/5_1_groute.odb
 $(CORE_BUILD)/groute.signature: layout-signatures $(CORE_BUILD)/4_cts.odb
-	$(call signature,$(CORE_BUILD)/4_cts.def $(CORE_FLOW)/route.tcl $(CORE_SDC_ALL),kit|corner|placement|cts|route,$(CORE_FLOW)/settings.tcl)
+	$(call signature,$(CORE_BUILD)/4_cts.def $(CORE_FLOW)/route.tcl $(CORE_FLOW)/sram_nets.tcl $(CORE_FLOW)/modes.tcl $(CORE_SDC_ALL),kit|corner|placement|cts|route,$(CORE_FLOW)/settings.tcl)
 $(CORE_BUILD)/5_1_groute.odb: $(CORE_BUILD)/groute.signature
 	$(call layout_run,$(CORE_FLOW)/route.tcl,$(CORE_BUILD)/5_1_groute.log,$(CORE_ENV) CORE_ROUTE_STEP=global)
 	@grep -E '^route:' $(CORE_BUILD)/5_1_groute.log || true
@@ -100,15 +101,25 @@ $(CORE_BUILD)/5_1_groute.odb: $(CORE_BUILD)/groute.signature
 # smr_core detailed route, antenna repair and filler cells
 core-route: $(CORE_BUILD)/5_route.odb
 $(CORE_BUILD)/route.signature: layout-signatures $(CORE_BUILD)/5_1_groute.odb
-	$(call signature,$(CORE_BUILD)/5_1_groute.def $(CORE_FLOW)/route.tcl $(CORE_SDC_ALL),kit|corner|placement|cts|route,$(CORE_FLOW)/settings.tcl)
+	$(call signature,$(CORE_BUILD)/5_1_groute.def $(CORE_FLOW)/route.tcl $(CORE_FLOW)/sram_nets.tcl $(CORE_FLOW)/modes.tcl $(CORE_SDC_ALL),kit|corner|placement|cts|route,$(CORE_FLOW)/settings.tcl)
 $(CORE_BUILD)/5_route.odb: $(CORE_BUILD)/route.signature
 	$(call layout_run,$(CORE_FLOW)/route.tcl,$(CORE_BUILD)/5_route.log,$(CORE_ENV) CORE_ROUTE_STEP=detail)
 	@grep -E '^route:' $(CORE_BUILD)/5_route.log || true
 
+# smr_core repair of slew and load on the extracted wires, as an ECO on
+# the routed database
+.PHONY: core-eco
+core-eco: $(CORE_BUILD)/5_2_eco.odb
+$(CORE_BUILD)/eco.signature: layout-signatures $(CORE_BUILD)/5_route.odb
+	$(call signature,$(CORE_BUILD)/5_route.def $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/sram_nets.tcl $(CORE_FLOW)/modes.tcl $(CORE_SDC_ALL),kit|corner|placement|route,$(CORE_FLOW)/settings.tcl)
+$(CORE_BUILD)/5_2_eco.odb: $(CORE_BUILD)/eco.signature
+	$(call layout_run,$(CORE_FLOW)/eco.tcl,$(CORE_BUILD)/5_2_eco.log,$(CORE_ENV))
+	@grep -E '^eco:' $(CORE_BUILD)/5_2_eco.log || true
+
 # smr_core GDS with fill, and its picture
 core-gds: $(CORE_BUILD)/smr_core.gds
-$(CORE_BUILD)/gds.signature: layout-signatures $(CORE_BUILD)/5_route.odb
-	$(call signature,$(CORE_BUILD)/5_route.def $(CORE_FLOW)/finish.tcl,kit|keepout|finish,$(CORE_FLOW)/settings.tcl)
+$(CORE_BUILD)/gds.signature: layout-signatures $(CORE_BUILD)/5_2_eco.odb
+	$(call signature,$(CORE_BUILD)/5_2_eco.def $(CORE_FLOW)/finish.tcl $(CORE_FLOW)/fill.py,kit|keepout|finish,$(CORE_FLOW)/settings.tcl)
 $(CORE_BUILD)/smr_core.gds: $(CORE_BUILD)/gds.signature
 	$(call layout_run,$(CORE_FLOW)/finish.tcl,$(CORE_BUILD)/6_finish.log,$(CORE_ENV))
 	@grep -E '^finish:' $(CORE_BUILD)/6_finish.log || true
@@ -118,8 +129,8 @@ $(CORE_BUILD)/smr_core.gds: $(CORE_BUILD)/gds.signature
 # the slow session writes the abstract too
 CORE_VIEW_CORNERS = slow typical fast
 core-views: $(CORE_BUILD)/views/smr_core.lef $(foreach name,$(CORE_VIEW_CORNERS),$(CORE_BUILD)/views/smr_core_$(name).lib)
-$(CORE_BUILD)/views.signature: layout-signatures $(CORE_BUILD)/5_route.odb
-	$(call signature,$(CORE_BUILD)/5_route.def $(CORE_FLOW)/views.tcl $(CORE_SDC_ALL),kit|corner|keepout|views,$(CORE_FLOW)/settings.tcl)
+$(CORE_BUILD)/views.signature: layout-signatures $(CORE_BUILD)/5_2_eco.odb
+	$(call signature,$(CORE_BUILD)/5_2_eco.def $(CORE_FLOW)/views.tcl $(CORE_SDC_ALL),kit|corner|keepout|views,$(CORE_FLOW)/settings.tcl)
 $(CORE_BUILD)/views/smr_core_%.lib: $(CORE_BUILD)/views.signature
 	$(call layout_run,$(CORE_FLOW)/views.tcl,$(CORE_BUILD)/views/$*.log,$(CORE_ENV) CORE_VIEW_CORNER=$*)
 	@grep -E '^views:' $(CORE_BUILD)/views/$*.log || true

@@ -13,8 +13,17 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The layout is given as DEF, because the sign-off tools cannot read the
+# router's own database.
 [files]
 synth = "build/synth/smr_core.v"
+def = "build/smr_core/5_2_eco.def"
+gds = "build/smr_core/smr_core.gds"
+
+# Leave out the kit's extra rules, as a release does for a block of over
+# 10,000 cells. They run flat on one core, for hours at this size.
+[decks]
+extra_rules = false
 
 # one constraint file for each mode; func is the main mode
 [[mode]]

@@ -2,21 +2,14 @@
 
 source [file dirname [info script]]/settings.tcl
 set build $::env(CORE_BUILD)
-set sdc [lindex $::env(CORE_SDC) 0]
 set_thread_count $kit(threads)
 set failures 0
 
-# read the placement and both corners
+# read the placement, both corners and every repaired mode
 read_db $build/3_place.odb
-define_corners slow fast
-foreach name {slow fast} {
-  lassign $corner($name) cell_corner sram_corner
-  read_liberty -corner $name $kit(platform)/lib/sg13g2_stdcell_$cell_corner.lib
-  foreach macro $kit(macros) {
-    read_liberty -corner $name $kit(sram)/lib/${macro}_$sram_corner.lib
-  }
-}
-read_sdc $sdc
+source [file dirname [info script]]/modes.tcl
+source [file dirname [info script]]/sram_nets.tcl
+read_modes 0
 source $kit(platform)/setRC.tcl
 set_dont_use $placement(dont_use)
 set block [ord::get_db_block]
@@ -37,36 +30,11 @@ foreach sram $srams {
 }
 puts "cts: [expr {[llength $srams] * [llength $cts(sram_clock_pins)]}] SRAM clock pins taken off clk_core"
 
-# Take out the buffers that placement put between the launch registers and
+# Take off any cell that placement put between the launch registers and
 # the SRAM address, data and enable pins, since no cell may stand there.
-set sram_buffers {}
-foreach sram $srams {
-  foreach iterm [$sram getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {![regexp {^A_(ADDR|DIN|MEN|WEN|REN)} $pin] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-      set driver NULL
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
-      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-        break
-      }
-      lappend sram_buffers [$driver getName]
-      set net [[$driver findITerm A] getNet]
-    }
-  }
+if {[clear_sram_nets] < 0} {
+  exit 1
 }
-set sram_buffers [lsort -unique $sram_buffers]
-if {[llength $sram_buffers] > 0} {
-  remove_buffers {*}$sram_buffers
-}
-puts "cts: [llength $sram_buffers] buffers taken off SRAM address, data and enable nets"
 
 # build the trees
 estimate_parasitics -placement
@@ -119,6 +87,33 @@ proc launch_clock_pins {sram} {
   return $pins
 }
 
+# Clock the SRAM launch registers through a chain of buffers behind their
+# leaf nets, so that they launch later than the rest of the tree. That adds to the lead
+# of the early SRAM clock, which the far SRAMs cannot get from the tree
+# alone, and costs the launch registers nothing but hold on their inputs,
+# which repair pads.
+set launch_buffers {}
+foreach sram $srams {
+  set leaves {}
+  foreach pin [launch_clock_pins $sram] {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set index 0
+  dict for {leaf clock_pins} $leaves {
+    set name [string map {. _} [$sram getName]]_launch_$index
+    for {set stage 0} {$stage < $cts(launch_clock_buffers)} {incr stage} {
+      set buffer [insert_buffer -buffer_cell $cts(launch_clock_buffer) -load_pins $clock_pins \
+        -buffer_name ${name}_$stage -net_name ${name}_${stage}_net]
+      lappend launch_buffers [get_full_name $buffer]
+      set clock_pins [get_pins [get_full_name $buffer]/A]
+    }
+    incr index
+  }
+}
+set_dont_touch $launch_buffers
+estimate_parasitics -placement
+puts "cts: [llength $launch_buffers] buffers clock the SRAM launch registers late"
+
 # Taps of the clk_core tree: a buffer or inverter output that keeps the
 # clock's polarity and has room for one more load. A rising arrival past half
 # the period marks an inverted net.
@@ -152,6 +147,47 @@ proc add_cell {master_name name x y} {
   [$inst findITerm VDD] connect [$block findNet VDD]
   [$inst findITerm VSS] connect [$block findNet VSS]
   return $inst
+}
+
+# Feed an SRAM clock buffer from a tap through a row of repeaters, the
+# first beside the tap. A small tap cell that drove the long wire alone grew
+# 0.35 ns slower from placement to global route, and the SRAM missed input
+# hold. Returns the new cells and nets.
+proc build_feed {tap buffer} {
+  global cts
+  set block [ord::get_db_block]
+  lassign [[[net_driver $tap] getInst] getLocation] x0 y0
+  lassign [$buffer getLocation] x1 y1
+  set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  set count [expr {max(1, int(ceil($length / $cts(sram_feed_spacing_um))))}]
+  set cells {}
+  set nets {}
+  set input $tap
+  for {set index 0} {$index < $count} {incr index} {
+    set name [$buffer getName]_feed_$index
+    set x [expr {$x0 + ($x1 - $x0) * $index / $count}]
+    set y [expr {$y0 + ($y1 - $y0) * $index / $count}]
+    set repeater [add_cell $cts(sram_feed_buffer) $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$repeater findITerm A] connect $input
+    [$repeater findITerm X] connect $output
+    lappend cells $name
+    lappend nets ${name}_net
+    set input $output
+  }
+  [$buffer findITerm A] connect $input
+  return [list $cells $nets]
+}
+proc remove_feed {feed buffer} {
+  set block [ord::get_db_block]
+  [$buffer findITerm A] disconnect
+  lassign $feed cells nets
+  foreach name $cells {
+    odb::dbInst_destroy [$block findInst $name]
+  }
+  foreach name $nets {
+    odb::dbNet_destroy [$block findNet $name]
+  }
 }
 
 # the SRAM's functional input pins, whose hold decides its tap
@@ -219,6 +255,7 @@ foreach sram $srams {
   }
   set delay 0.15
   set best {}
+  set feed {}
   for {set try 0} {$try < $cts(sram_tap_tries) && [llength $candidates] > 0} {incr try} {
     set ranked {}
     foreach candidate $candidates {
@@ -228,28 +265,36 @@ foreach sram $srams {
     set candidate [lindex [lsort -real -index 0 $ranked] 0 1]
     set candidates [lsearch -all -inline -not -exact $candidates $candidate]
     lassign $candidate tap distance arrival
-    [$buffer findITerm A] connect $tap
+    set feed [build_feed $tap $buffer]
     estimate_parasitics -placement
     set clock_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
     set delay [expr {$clock_arrival - $arrival - 0.00025 * $distance}]
     set lead [expr {$register_arrival - $clock_arrival}]
     set hold [input_hold $inputs]
     set miss [expr {$lead < $lead_min ? $lead_min - $lead : ($lead > $lead_max ? $lead - $lead_max : 0.0)}]
-    if {$best eq "" || $miss < [lindex $best 2] || ($miss == [lindex $best 2] && $hold > [lindex $best 1])} {
-      set best [list $tap $hold $miss]
+    puts [format "  try %-26s tap %.3f ns at %.0f um, SRAM clock %.3f ns, lead %.3f ns, hold %.3f ns" \
+      [$tap getName] $arrival $distance $clock_arrival $lead $hold]
+    # Keep the tap that meets the hold margin nearest the window, or else the
+    # one with the most hold, because input hold binds and the write path
+    # has setup to spare.
+    set meets [expr {$hold >= $cts(sram_hold_margin_ns)}]
+    if {$best eq "" || $meets > [lindex $best 3] ||
+        ($meets == [lindex $best 3] && ($meets ? $miss < [lindex $best 2] : $hold > [lindex $best 1]))} {
+      set best [list $tap $hold $miss $meets]
     }
     if {$miss == 0.0 && $hold >= $cts(sram_hold_margin_ns)} {
       break
     }
-    [$buffer findITerm A] disconnect
+    remove_feed $feed $buffer
+    set feed {}
   }
   set tap [lindex $best 0]
-  if {[[$buffer findITerm A] getNet] eq "NULL"} {
-    [$buffer findITerm A] connect $tap
+  if {$feed eq ""} {
+    set feed [build_feed $tap $buffer]
     estimate_parasitics -placement
   }
-  lappend branch_cells $buffer_name
-  lappend branch_nets [$branch getName]
+  lappend branch_cells $buffer_name {*}[lindex $feed 0]
+  lappend branch_nets [$branch getName] {*}[lindex $feed 1]
 
   # slow a branch that comes too early by delay cells ahead of its buffer
   set delays 0
@@ -280,38 +325,18 @@ set_dont_touch $branch_cells
 set_dont_touch $branch_nets
 puts "cts: SRAM clock branches of [llength $branch_cells] cells held"
 
-# Source the constraints again behind the tree, so that port budgets follow
+# Read the constraints again behind the tree, so that port budgets follow
 # the mean clock arrival.
 set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+read_modes 1
 estimate_parasitics -placement
 
 # Hold the nets into the SRAM address, data and enable pins, which must stay
 # bare wires from the launch registers. The early SRAM clock mends their hold.
-set held_nets {}
-foreach sram $srams {
-  foreach iterm [$sram getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach pattern $cts(sram_held_inputs) {
-      if {[string match $pattern [[$iterm getMTerm] getName]]} {
-        dict set held_nets [$net getName] [llength [$net getITerms]]
-      }
-    }
-  }
-}
-set_dont_touch [dict keys $held_nets]
+set held_nets [hold_sram_nets]
 puts "cts: [dict size $held_nets] nets into SRAM address, data and enable pins held"
 
-# report timing before repair
-foreach name {slow fast} {
-  puts [format "cts: before repair, %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $name \
-    [sta::worst_slack -max -corner $name] [sta::total_negative_slack -max -corner $name] \
-    [sta::worst_slack -min -corner $name] [sta::total_negative_slack -min -corner $name]]
-}
+report_slack "cts: before repair"
 
 # repair setup, then hold with a margin, and legalize
 repair_timing -setup -setup_margin $cts(setup_margin_ns)
@@ -320,16 +345,13 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# fail if repair put a cell on a held SRAM net
-set touched 0
-dict for {name count} $held_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [llength [$net getITerms]] != $count} {
-    puts "cts: ERROR SRAM input net $name changed in repair"
-    incr touched
-  }
+# fail if repair left a cell on an SRAM input net
+if {[clear_sram_nets] < 0} {
+  incr failures
 }
-puts "cts: [expr {[dict size $held_nets] - $touched}] of [dict size $held_nets] SRAM input nets unchanged"
+set held_nets [hold_sram_nets]
+set touched [count_changed_sram_nets cts]
+puts "cts: [expr {[dict size $held_nets] - $touched}] of [dict size $held_nets] SRAM input nets bare and held"
 incr failures $touched
 
 # report timing after repair, the SRAM input hold and the skew
@@ -343,10 +365,8 @@ foreach sram $srams {
     }
   }
 }
-foreach name {slow fast} {
-  puts [format "cts: after repair, %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $name \
-    [sta::worst_slack -max -corner $name] [sta::total_negative_slack -max -corner $name] \
-    [sta::worst_slack -min -corner $name] [sta::total_negative_slack -min -corner $name]]
+report_slack "cts: after repair"
+foreach name [timing_scenes] {
   report_checks -path_delay min -corner $name -to $sram_inputs -format full_clock_expanded -digits 3
   report_clock_skew -corner $name -digits 3
   report_clock_latency -corner $name -digits 3

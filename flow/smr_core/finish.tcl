@@ -7,7 +7,7 @@ file mkdir $work
 set started [clock seconds]
 
 # take the core and the keep-out square from the routed design
-read_db $build/5_route.odb
+read_db $build/5_2_eco.odb
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -36,185 +36,65 @@ puts -nonewline $file $technology
 close $file
 
 # merge the routed DEF with the cells' and SRAMs' GDS
-puts "finish: merging $build/5_route.def with [llength $gds_files] GDS files"
+puts "finish: merging $build/5_2_eco.def with [llength $gds_files] GDS files"
 exec env GDS_ALLOW_EMPTY=$finish(empty_cells) klayout -zz \
-  -rd design_name=smr_core -rd in_def=$build/5_route.def -rd in_files=[join $gds_files] \
+  -rd design_name=smr_core -rd in_def=$build/5_2_eco.def -rd in_files=[join $gds_files] \
   -rd seal_file= -rd out_file=$work/merged.gds -rd tech_file=$work/sg13g2.lyt \
   -rd layer_map=$kit(platform)/sg13g2.map -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 puts "finish: merged into $work/merged.gds"
 
-# pin copies, fill and picture, in a KLayout script of this stage
+# copy the pin shapes, fill every layer, check its density, draw the picture
 set rules {}
+set limits {}
 foreach layer [concat $finish(metal_layers) $finish(device_layers)] {
   set boxes {}
   foreach size [lrange $finish(fill_$layer) 2 end] {
     lappend boxes "([join $size {, }])"
   }
   lappend rules "'$layer': ([lindex $finish(fill_$layer) 0], [lindex $finish(fill_$layer) 1], \[[join $boxes {, }]\])"
+  lappend limits "'$layer': ([join $finish(density_$layer) {, }])"
 }
-set script [string map [list \
-  @RULES@ "{[join $rules {, }]}" \
-  @METAL@ "'[join $finish(metal_layers) {', '}]'" \
-  @DEVICE@ "'[join $finish(device_layers) {', '}]'" \
-  @FILL_DATATYPE@ $finish(fill_datatype) \
-  @CLEARANCE@ $finish(cell_clearance_um) \
-  @PIN_DATATYPES@ "([join $finish(pin_datatypes) {, }])" \
-  @KEEPOUT@ "([join $keepout_box {, }])" \
-  @DIE@ "([join $die_box {, }])" \
-  @TILE@ $finish(tile_um) \
-  @WIDTH@ $finish(image_width)] {
-import sys
-import time
-import pya
+set options [list -rd properties=$kit(platform)/sg13g2.lyp -rd width=$finish(image_width) \
+  -rd rules=\{[join $rules {, }]\} -rd limits=\{[join $limits {, }]\} \
+  -rd metal_layers=$finish(metal_layers) -rd device_layers=$finish(device_layers) \
+  -rd over_macros=$finish(over_macros) -rd keepout_layers=$finish(keepout_free_layers) \
+  -rd fill_datatype=$finish(fill_datatype) -rd clearance=$finish(cell_clearance_um) \
+  -rd pin_datatypes=$finish(pin_datatypes) -rd keepout=$keepout_box -rd die=$die_box \
+  -rd window_um=$finish(density_window_um) \
+  -r [file dirname [info script]]/fill.py]
 
-rules = @RULES@
-metal_layers = [@METAL@]
-device_layers = [@DEVICE@]
-fill_datatype = @FILL_DATATYPE@
-clearance = @CLEARANCE@
-pin_datatype, drawing_datatype = @PIN_DATATYPES@
-keepout = @KEEPOUT@
-die = @DIE@
-tile_um = @TILE@
-started = time.time()
-
-layout = pya.Layout()
-layout.read(source)
-top = layout.top_cell()
-dbu = layout.dbu
-
-
-def um(value):
-    return round(value / dbu)
-
-
-def box(coordinates):
-    return pya.Region(pya.Box(*[um(value) for value in coordinates]))
-
-
-def note(text):
-    print(f"finish: {text} ({time.time() - started:.0f} s)", flush=True)
-
-
-# copy the partition's own pin shapes onto the drawing layer where missing
-added = 0
-for name in metal_layers:
-    number = rules[name][0]
-    pins = pya.Region(top.shapes(layout.layer(number, pin_datatype)))
-    drawn = pya.Region(top.shapes(layout.layer(number, drawing_datatype)))
-    missing = pins - drawn
-    if not missing.is_empty():
-        top.shapes(layout.layer(number, drawing_datatype)).insert(missing)
-        added += missing.count()
-note(f"{added} pin shapes copied onto the drawing layers")
-
-# outlines of every cell and SRAM, and the room that fill may take
-outlines = pya.Region()
-macros = pya.Region()
-for instance in top.each_inst():
-    if instance.cell.name.startswith("VIA_"):
-        continue
-    outlines.insert(instance.bbox())
-    if instance.cell.name.startswith("RM_IHPSG13"):
-        macros.insert(instance.bbox())
-outlines.merge()
-room = box(die).sized(-um(clearance)) - box(keepout).sized(um(clearance)) - macros.sized(um(clearance))
-die_area = box(die).area()
-note(f"fill room {room.area() * dbu * dbu / 1e6:.3f} mm2")
-
-
-def fill(name, blocking, outlines=None):
-    # Work tile by tile. In each tile lay boxes on a grid that is common to
-    # the die, and keep those that lie wholly inside the room, clear of the
-    # blocking layers; smaller boxes then go into what is left. Boxes keep half
-    # their space from the tile's edge, so that neighbouring tiles agree.
-    number, keep, sizes = rules[name]
-    cell = layout.create_cell(f"smr_core_fill_{name}")
-    target_shapes = cell.shapes(layout.layer(number, fill_datatype))
-    indexes = [index for index in layout.layer_indexes()
-               if layout.get_info(index).layer in blocking and layout.get_info(index).datatype != 25]
-    existing_area = 0
-    fill_area = 0
-    die_box = box(die).bbox()
-    margin = max(space for width, height, space in sizes)
-    for left in range(die_box.left, die_box.right, tile):
-        for bottom in range(die_box.bottom, die_box.top, tile):
-            tile_box = pya.Box(left, bottom, min(left + tile, die_box.right), min(bottom + tile, die_box.top))
-            window = tile_box.enlarged(um(keep) + 1, um(keep) + 1)
-            own = pya.Region()
-            blocked = pya.Region()
-            for index in indexes:
-                if layout.get_info(index).layer == number:
-                    own.insert(top.begin_shapes_rec_overlapping(index, window))
-                else:
-                    blocked.insert(top.begin_shapes_rec_overlapping(index, window))
-            own.merge()
-            existing_area += (own & pya.Region(tile_box)).area()
-            blocked = (blocked + own).merged()
-            if outlines is not None:
-                blocked += outlines & pya.Region(window)
-            allowed = (room & pya.Region(tile_box.enlarged(-um(margin / 2), -um(margin / 2)))) - blocked.sized(um(keep))
-            if allowed.is_empty():
-                continue
-            placed = pya.Region()
-            for width, height, space in sizes:
-                step_x = um(width + space)
-                step_y = um(height + space)
-                grid = pya.Region()
-                for x in range(die_box.left + -(-(left - die_box.left) // step_x) * step_x, tile_box.right, step_x):
-                    for y in range(die_box.bottom + -(-(bottom - die_box.bottom) // step_y) * step_y, tile_box.top, step_y):
-                        grid.insert(pya.Box(x, y, x + um(width), y + um(height)))
-                placed += grid.inside(allowed - placed.sized(um(space)))
-            target_shapes.insert(placed)
-            fill_area += placed.area()
-    top.insert(pya.CellInstArray(cell.cell_index(), pya.Trans()))
-    return existing_area, fill_area
-
-
-tile = um(tile_um)
-
-# metal fill, clear of every shape on its layer
-for name in metal_layers:
-    existing_area, fill_area = fill(name, [rules[name][0]])
-    density = 100.0 * (existing_area + fill_area) / die_area
-    note(f"{name} fill {fill_area * dbu * dbu / 1e6:.3f} mm2, density {density:.1f}%")
-
-# Activ and GatPoly fill only outside the cells and SRAMs, so that no device
-# layer lies over a cell; GatPoly also keeps off the Activ fill, which is in
-# its blocking layer by then
-device_numbers = [rules[name][0] for name in device_layers]
-for name in device_layers:
-    existing_area, fill_area = fill(name, device_numbers, outlines.sized(um(clearance)))
-    density = 100.0 * (existing_area + fill_area) / die_area
-    note(f"{name} fill {fill_area * dbu * dbu / 1e6:.3f} mm2 outside the cells, density {density:.1f}%")
-
-# nothing in the keep-out square but supply straps
-inside = pya.Region()
-for name in metal_layers + device_layers:
-    inside += pya.Region(top.begin_shapes_rec(layout.layer(rules[name][0], fill_datatype))) & box(keepout)
-if not inside.is_empty():
-    print(f"finish: ERROR {inside.count()} fill shapes in the keep-out square")
-    sys.exit(1)
-
-layout.write(target)
-note(f"written {target}")
-
-# picture of the routed core without fill
-view = pya.LayoutView()
-view.load_layout(target, True)
-view.max_hier()
-view.load_layer_props(properties)
-for layer in view.each_layer():
-    if layer.source_datatype == fill_datatype:
-        layer.visible = False
-view.zoom_fit()
-view.save_image(picture, @WIDTH@, @WIDTH@)
-note(f"written {picture}")
-}]
-set file [open $work/finish.py w]
-puts -nonewline $file $script
-close $file
-exec klayout -zz -rd source=$work/merged.gds -rd target=$build/smr_core.gds \
-  -rd properties=$kit(platform)/sg13g2.lyp -rd picture=$build/smr_core.png \
-  -r $work/finish.py >@ stdout 2>@ stderr
+# fill each metal layer, and the device layers together, in processes side
+# by side, a few at a time, since each holds the whole layout
+set groups {}
+foreach layer $finish(metal_layers) {
+  lappend groups $layer $layer
+}
+lappend groups devices $finish(device_layers)
+set fills {}
+set failures 0
+set batch [expr {2 * $finish(processes)}]
+for {set first 0} {$first < [llength $groups]} {incr first $batch} {
+  set channels {}
+  foreach {tag layers} [lrange $groups $first [expr {$first + $batch - 1}]] {
+    lappend fills $work/fill_$tag.gds
+    lappend channels [open "|klayout -zz -rd source=$work/merged.gds -rd target=$work/fill_$tag.gds \
+      -rd {group=$layers} -rd fills= -rd picture= $options 2>@1" r]
+  }
+  foreach channel $channels {
+    puts -nonewline [read $channel]
+    if {[catch {close $channel}]} {
+      incr failures
+    }
+  }
+}
+# join the fill to the layout, copy the pin shapes and draw the picture
+exec klayout -zz -rd source=$work/merged.gds -rd target=$build/smr_core.gds -rd group= \
+  -rd fills=$fills -rd picture=$build/smr_core.png {*}$options >@ stdout 2>@ stderr
 puts "finish: written $build/smr_core.gds after [expr {[clock seconds] - $started}] s"
+
+# A group that misses the kit's density still writes its fill, so the GDS
+# is written for the decks to judge, and the stage fails after it.
+if {$failures > 0} {
+  puts "finish: ERROR $failures fill groups failed or missed the kit's density"
+  exit 1
+}

@@ -49,6 +49,30 @@ initialize_floorplan -site $kit(site) \
   -die_area [list 0 0 $die_side $die_side] \
   -core_area [list $margin $margin [expr {$margin + $core_side}] [expr {$margin + $core_side}]]
 
+# Start the rows at the margin. initialize_floorplan puts the first row a
+# whole number of rows above the die's edge, which here is a track above the
+# margin, and the core then loses its top row.
+set block [ord::get_db_block]
+set rows [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} [$block getRows]]
+set first_orient [[lindex $rows 0] getOrient]
+set second_orient [[lindex $rows 1] getOrient]
+foreach row $rows {
+  odb::dbRow_destroy $row
+}
+set margin_units [ord::microns_to_dbu $margin]
+set site_count [expr {round($core_side / $site_width)}]
+set row_count [expr {round($core_side / $row_height)}]
+for {set index 0} {$index < $row_count} {incr index} {
+  set orient [expr {$index % 2 ? $second_orient : $first_orient}]
+  odb::dbRow_create $block ROW_$index $site $margin_units \
+    [expr {$margin_units + $index * [ord::microns_to_dbu $row_height]}] $orient HORIZONTAL $site_count [$site getWidth]
+}
+set core_units [expr {$margin_units + [ord::microns_to_dbu $core_side]}]
+$block setCoreArea [odb::Rect $margin_units $margin_units $core_units $core_units]
+set core [$block getCoreArea]
+puts [format "floorplan: %d rows of %d sites, core from %.2f %.2f to %.2f %.2f" $row_count $site_count \
+  [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
+
 # routing tracks on the cells' grid
 foreach layer $floorplan(track_layers) {
   make_tracks $layer -x_offset 0 -x_pitch $floorplan(track_pitch_x) -y_offset 0 -y_pitch $floorplan(track_pitch_y)

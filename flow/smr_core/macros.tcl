@@ -100,5 +100,38 @@ set index_sums [find_macro u_index_sums]
 lassign [macro_size $index_sums] sums_width sums_height
 fix_macro $index_sums [expr {$core_x1 - $sums_width}] [snap_y_up [expr {$host_buffer1_y + $buffer_height + 0.5}]] MX
 
+# Block signal routing in the die margin beside each macro that lies on the
+# core's edge. That strip holds only a few tracks, and routes that went round
+# the macros through it overflowed.
+set die [$block getDieArea]
+set near [ord::microns_to_dbu $macros(halo_um)]
+set strips 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set boxes {}
+  if {[$box xMin] - [$core xMin] < $near} {
+    lappend boxes [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  if {[$core xMax] - [$box xMax] < $near} {
+    lappend boxes [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]]
+  }
+  if {[$box yMin] - [$core yMin] < $near} {
+    lappend boxes [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
+  }
+  if {[$core yMax] - [$box yMax] < $near} {
+    lappend boxes [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+  }
+  foreach strip $boxes {
+    foreach layer_name $macros(margin_blocked_layers) {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] {*}$strip
+    }
+    incr strips
+  }
+}
+puts "macros: routing blocked in $strips strips of die margin beside macros"
+
 # cut the rows under the macros and their halos
 cut_rows -halo_width_x $macros(halo_um) -halo_width_y $macros(halo_um)

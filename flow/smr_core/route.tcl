@@ -3,7 +3,6 @@
 source [file dirname [info script]]/settings.tcl
 set build $::env(CORE_BUILD)
 set step $::env(CORE_ROUTE_STEP)
-set sdc [lindex $::env(CORE_SDC) 0]
 set_thread_count $route(threads)
 set started [clock seconds]
 
@@ -13,17 +12,10 @@ if {$step eq "global"} {
 } else {
   read_db $build/5_1_groute.odb
 }
-define_corners slow fast
-foreach name {slow fast} {
-  lassign $corner($name) cell_corner sram_corner
-  read_liberty -corner $name $kit(platform)/lib/sg13g2_stdcell_$cell_corner.lib
-  foreach macro $kit(macros) {
-    read_liberty -corner $name $kit(sram)/lib/${macro}_$sram_corner.lib
-  }
-}
+source [file dirname [info script]]/modes.tcl
+source [file dirname [info script]]/sram_nets.tcl
 set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+read_modes 1
 source $kit(platform)/setRC.tcl
 set_dont_use $placement(dont_use)
 set block [ord::get_db_block]
@@ -41,70 +33,52 @@ foreach inst [$block getInsts] {
   }
 }
 
-# slack at both corners, and the count of held SRAM nets that changed
-proc report_slack {label} {
-  foreach name {slow fast} {
-    puts [format "route: %s, %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $label $name \
-      [sta::worst_slack -max -corner $name] [sta::total_negative_slack -max -corner $name] \
-      [sta::worst_slack -min -corner $name] [sta::total_negative_slack -min -corner $name]]
-  }
-}
-proc count_touched_sram_nets {} {
-  set touched 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![regexp {^A_(ADDR|DIN|MEN|WEN|REN)} [[$iterm getMTerm] getName]] || $net eq "NULL"} {
-        continue
-      }
-      if {![$net isDoNotTouch]} {
-        puts "route: ERROR [$net getName] into [$inst getName] is no longer held"
-        incr touched
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal] && ![string match *dfrbp* [[[$other getInst] getMaster] getName]]} {
-          puts "route: ERROR [$net getName] into [$inst getName] is driven by [[$other getInst] getName]"
-          incr touched
-        }
-      }
-    }
-  }
-  return $touched
-}
-
 set_routing_layers -signal $route(signal_layers)
 foreach {layer adjustment} $route(layer_adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
 if {$step eq "global"} {
-  # route on the gcell grid and keep the congestion report
+  # route on the gcell grid and keep the congestion report, which is
+  # written only where some edge overflows
+  file delete -force $build/5_1_congestion.rpt
   global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
   estimate_parasitics -global_routing
-  report_slack "global route"
+  report_slack "route: global route"
 
-  # repair on global routes and route the changes again
-  global_route -start_incremental
-  repair_design
+  # Repair on global routes and keep the SRAM nets bare. Then route the
+  # whole design again rather than the changes alone, so that the
+  # congestion report counts every edge that detailed routing will meet.
+  repair_design -slew_margin $route(slew_margin_pct) -cap_margin $route(cap_margin_pct)
   repair_timing -setup -setup_margin $route(setup_margin_ns)
   repair_timing -hold -hold_margin $route(hold_margin_ns)
+  set cleared [clear_sram_nets]
+  hold_sram_nets
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/5_1_congestion_repaired.rpt
+  file delete -force $build/5_1_congestion_repaired.rpt
+  global_route -congestion_report_file $build/5_1_congestion_repaired.rpt -verbose
+  set overflow 0
+  if {[file exists $build/5_1_congestion_repaired.rpt]} {
+    set report [open $build/5_1_congestion_repaired.rpt]
+    set overflow [regexp -all -line {^violation type:} [read $report]]
+    close $report
+  }
+  puts "route: $overflow gcell edges over capacity after repair"
   estimate_parasitics -global_routing
-  report_slack "global route after repair"
+  report_slack "route: global route after repair"
 
   # diodes where the global routes break the antenna rules
   set diodes [repair_antennas $route(diode) -ratio_margin $route(antenna_margin_pct)]
   puts "route: $diodes antenna diodes after global route"
   check_placement -verbose
 
-  set touched [count_touched_sram_nets]
-  report_checks -path_delay min -corner slow -to $sram_inputs -format full_clock_expanded -digits 3
-  report_checks -path_delay min -corner fast -to $sram_inputs -format full_clock_expanded -digits 3
+  set touched [count_changed_sram_nets route]
+  if {$cleared < 0} {
+    incr touched
+  }
+  foreach name [timing_scenes] {
+    report_checks -path_delay min -corner $name -to $sram_inputs -format full_clock_expanded -digits 3
+  }
   report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -152,11 +126,10 @@ puts "route: written $build/5_route.odb after [expr {[clock seconds] - $started}
 extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
 write_spef $build/5_route.spef
 read_spef $build/5_route.spef
-report_slack "extracted"
-set touched [count_touched_sram_nets]
-report_checks -path_delay min -corner slow -to $sram_inputs -format full_clock_expanded -digits 3
-report_checks -path_delay min -corner fast -to $sram_inputs -format full_clock_expanded -digits 3
-foreach name {slow fast} {
+report_slack "route: extracted"
+set touched [count_changed_sram_nets route]
+foreach name [timing_scenes] {
+  report_checks -path_delay min -corner $name -to $sram_inputs -format full_clock_expanded -digits 3
   report_clock_skew -corner $name -digits 3
 }
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3

@@ -9,13 +9,14 @@ set kit(sram) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set kit(macros) {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set kit(corner) slow_1p08V_125C
 set kit(site) CoreSite
-set kit(threads) 4
+set kit(threads) 8
 
 # floorplan
 set floorplan(utilization) 0.53
 set floorplan(utilization_tolerance) 0.02
 set floorplan(default_core_side_um) 1650
-set floorplan(die_margin_um) 0
+# whole tracks both ways, wide enough for the edge rails and their via stacks
+set floorplan(die_margin_um) 3.36
 set floorplan(track_pitch_x) 0.48
 set floorplan(track_pitch_y) 0.42
 set floorplan(track_layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -28,6 +29,7 @@ set macros(clock_gap_min_um) 80
 set macros(host_buffer_channel_um) 100
 set macros(halo_um) 10
 set macros(grid_um) 0.005
+set macros(margin_blocked_layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # keep-out
 set keepout(side_um) 200
@@ -71,11 +73,22 @@ set placement(scan_lockup_cell) sg13g2_dllrq_1
 set placement(scan_tie_high) {sg13g2_tiehi L_HI}
 set placement(scan_clock_inverters) {sg13g2_inv_*}
 set placement(scan_sync_first) {\.stage1(\\?\[[0-9]+\\?\])?\$}
+set placement(sram_pins) {^A_(ADDR|DIN|MEN|WEN|REN)}
+set placement(sram_launch_registers) sg13g2_sdfrbp*
+set placement(sram_net_buffers) {sg13g2_buf_* sg13g2_dlygate*}
+set placement(sram_net_inverters) {sg13g2_inv_*}
+set placement(sram_fanout_buffer) sg13g2_buf_1
+set placement(port_buffer) sg13g2_buf_2
+set placement(slew_margin_pct) 10
+set placement(cap_margin_pct) 10
+set placement(corridor_box_um) {-120 -60 20 40}
+set placement(corridor_density_pct) 40
 
 # timing corners: standard cell and SRAM Liberty of each
 set corner(slow) {slow_1p08V_125C slow_1p08V_125C}
 set corner(fast) {fast_1p32V_m40C fast_1p32V_m55C}
 set corner(typical) {typ_1p20V_25C typ_1p20V_25C}
+set corner(modes) {func shift}
 
 # clock tree
 set cts(sink_cluster_size) 8
@@ -83,12 +96,16 @@ set cts(max_skew_ns) 0.15
 set cts(mend_buffer) sg13g2_buf_4
 set cts(sram_clock_pins) {A_CLK A_BIST_CLK}
 set cts(sram_clock_buffer) sg13g2_buf_8
+set cts(sram_feed_buffer) sg13g2_buf_8
+set cts(sram_feed_spacing_um) 2000
+set cts(launch_clock_buffer) sg13g2_buf_2
+set cts(launch_clock_buffers) 2
 set cts(sram_lead_ns) 1.1
 set cts(sram_tap_tries) 60
 set cts(sram_delay_cell) sg13g2_dlygate4sd1_1
 set cts(sram_delay_cells_max) 6
-set cts(sram_lead_window_ns) {0.8 1.3}
-set cts(sram_hold_margin_ns) 0.1
+set cts(sram_lead_window_ns) {0.8 1.5}
+set cts(sram_hold_margin_ns) 0.15
 set cts(sram_held_inputs) {A_ADDR* A_DIN* A_MEN A_WEN A_REN A_BM*}
 set cts(setup_margin_ns) 0.0
 set cts(hold_margin_ns) 0.1
@@ -96,30 +113,47 @@ set cts(hold_margin_ns) 0.1
 # routing
 set route(threads) 8
 set route(signal_layers) Metal2-Metal5
-set route(layer_adjustments) {Metal2 0.25 Metal3 0.15 Metal4 0.05 Metal5 0.05}
+set route(layer_adjustments) {Metal2 0.15 Metal3 0.05 Metal4 0.0 Metal5 0.05}
 set route(setup_margin_ns) 0.0
 set route(hold_margin_ns) 0.1
+# The repair margins cover sign-off's slow extraction, 12% over the
+# flow's, and detailed routes that run longer than their global routes.
+set route(slew_margin_pct) 20
+set route(cap_margin_pct) 25
 set route(diode) sg13g2_antennanp
 set route(antenna_margin_pct) 30
 set route(antenna_rounds) 3
 set route(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # finish: fill of each layer as GDS layer, space to other shapes, then fill
-# boxes as width, height and space between boxes, largest first, in um; the
-# device layers keep off every cell
+# boxes as width, height and space between boxes, largest first, in um, none
+# under the kit's least filler width; the device layers keep off every cell;
+# the kit's density as least and most over the die, then least and most over
+# any window
 set finish(metal_layers) {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set finish(device_layers) {Activ GatPoly}
-set finish(fill_Metal1) {8 0.42 {5.0 2.0 1.2} {1.0 1.0 0.6}}
-set finish(fill_Metal2) {10 0.42 {5.0 2.0 1.2} {1.0 1.0 0.6}}
-set finish(fill_Metal3) {30 0.42 {2.0 5.0 1.2} {1.0 1.0 0.6}}
-set finish(fill_Metal4) {50 0.42 {5.0 2.0 1.2} {1.0 1.0 0.6}}
-set finish(fill_Metal5) {67 0.42 {2.0 5.0 1.2} {1.0 1.0 0.6}}
-set finish(fill_TopMetal1) {126 4.9 {10.0 5.0 3.0}}
-set finish(fill_Activ) {1 1.1 {3.4 3.4 1.6}}
+set finish(fill_Metal1) {8 0.42 {5.0 2.0 0.5} {2.0 1.0 0.42}}
+set finish(fill_Metal2) {10 0.42 {2.0 5.0 0.42} {1.0 5.0 0.42} {1.0 2.0 0.42} {1.0 1.0 0.42}}
+set finish(fill_Metal3) {30 0.42 {5.0 2.0 0.42} {2.0 1.0 0.42} {1.0 1.0 0.42}}
+set finish(fill_Metal4) {50 0.42 {2.0 5.0 0.5} {1.0 2.0 0.42} {1.0 1.0 0.42}}
+set finish(fill_Metal5) {67 0.42 {5.0 2.0 0.6} {2.0 1.0 0.5} {1.0 1.0 0.42}}
+set finish(fill_TopMetal1) {126 3.0 {10.0 5.0 3.0} {5.0 5.0 3.0}}
+set finish(fill_Activ) {1 1.1 {3.4 3.4 0.6} {1.0 1.0 0.6}}
 set finish(fill_GatPoly) {5 1.1 {5.0 1.4 1.1}}
 set finish(fill_datatype) 22
+set finish(over_macros) {Metal5 TopMetal1}
+set finish(keepout_free_layers) {}
+set finish(density_window_um) 800
+set finish(density_Metal1) {0.35 0.60 0.25 0.75}
+set finish(density_Metal2) {0.35 0.60 0.25 0.75}
+set finish(density_Metal3) {0.35 0.60 0.25 0.75}
+set finish(density_Metal4) {0.35 0.60 0.25 0.75}
+set finish(density_Metal5) {0.35 0.60 0.25 0.75}
+set finish(density_TopMetal1) {0.25 0.70 0.0 1.0}
+set finish(density_Activ) {0.35 0.55 0.25 0.65}
+set finish(density_GatPoly) {0.15 1.0 0.0 1.0}
 set finish(cell_clearance_um) 1.2
 set finish(pin_datatypes) {2 0}
 set finish(empty_cells) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
-set finish(tile_um) 100
 set finish(image_width) 800
+set finish(processes) 4

@@ -10,7 +10,7 @@ file mkdir $views
 
 # Load one corner only. With several corners in one session the faster views
 # take the slow clock-to-output, which hides hold misses at the top.
-read_db $build/5_route.odb
+read_db $build/5_2_eco.odb
 lassign $corner($name) cell_corner sram_corner
 read_liberty $kit(platform)/lib/sg13g2_stdcell_$cell_corner.lib
 foreach macro $kit(macros) {
@@ -23,8 +23,8 @@ set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $build/5_route.spef
-puts "views: $name corner, cells at $cell_corner, SRAMs at $sram_corner, parasitics from $build/5_route.spef"
+read_spef $build/5_2_eco.spef
+puts "views: $name corner, cells at $cell_corner, SRAMs at $sram_corner, parasitics from $build/5_2_eco.spef"
 
 write_timing_model -library_name smr_core_$name -cell_name smr_core $views/smr_core_$name.lib
 puts "views: written $views/smr_core_$name.lib"

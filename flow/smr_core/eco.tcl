@@ -1,0 +1,171 @@
+# smr_core repair on extracted wires
+
+source [file dirname [info script]]/settings.tcl
+set build $::env(CORE_BUILD)
+set_thread_count $route(threads)
+set started [clock seconds]
+
+# read the routed design, every repaired mode and the route's extraction
+read_db $build/5_route.odb
+source [file dirname [info script]]/modes.tcl
+source [file dirname [info script]]/sram_nets.tcl
+set ::clock_tree_built 1
+read_modes 1
+source $kit(platform)/setRC.tcl
+set_dont_use $placement(dont_use)
+read_spef $build/5_route.spef
+set block [ord::get_db_block]
+report_slack "eco: extracted"
+
+# Count the slew, load and fanout misses. Some detailed routes run far
+# longer than their global routes, round the macros on the east edge, and
+# their drivers then miss the limits that repair met on global routes. The
+# repair below runs in any case, with the margins of the route stage,
+# because sign-off's slow extraction reads 12% more capacitance and found
+# slew misses where this count found none.
+proc limit_misses {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
+set misses [limit_misses]
+puts "eco: $misses slew, load and fanout misses on the extracted wires"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# the pins of every net, and the place of every cell
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+# Repair once on the extracted wires and route the changes. A second round
+# would start from a database that extraction has stripped of the router's
+# patches, so a miss that is left fails the stage.
+set markers 0
+set repaired 0
+set_routing_layers -signal $route(signal_layers)
+foreach {layer adjustment} $route(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+set pins_before [net_pins]
+set places_before [cell_places]
+global_route -start_incremental
+
+# Lock every placed cell, so that only new and resized cells move. Each
+# cell that moves takes its nets' wires with it, and those nets came back
+# longer than before in a first try.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+repair_design -slew_margin $route(slew_margin_pct) -cap_margin $route(cap_margin_pct)
+if {[clear_sram_nets] < 0} {
+  exit 1
+}
+hold_sram_nets
+set changed {}
+dict for {name place} [cell_places] {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    dict set changed $name 1
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# take the wires off every net whose pins changed or moved
+set moved {}
+dict for {name place} [cell_places] {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    dict set moved $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $pins_before $name]}]
+  if {!$touched} {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set touched 1
+      }
+    }
+    if {[lsort $names] ne [dict get $pins_before $name]} {
+      set touched 1
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted $touched
+}
+puts "eco: [dict size $moved] cells placed or moved, $rerouted nets to route again"
+global_route -end_incremental
+
+# route the changes in detail and fill the rows again
+filler_placement $route(fill_cells)
+set repaired [expr {$rerouted > 0}]
+if {$repaired} {
+  file delete -force $build/5_2_eco_drc.rpt
+  detailed_route -output_drc $build/5_2_eco_drc.rpt -verbose 1
+  set report [open $build/5_2_eco_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $report]]
+  close $report
+}
+set antennas [check_antennas -report_file $build/5_2_eco_antenna.rpt]
+puts "eco: $markers router violations, $antennas antenna violations"
+
+# write the design before extraction, which drops the router's patches
+write_db $build/5_2_eco.odb
+write_def $build/5_2_eco.def
+write_verilog $build/5_2_eco.v
+if {$repaired} {
+  extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+  write_spef $build/5_2_eco.spef
+  read_spef $build/5_2_eco.spef
+} else {
+  file copy -force $build/5_route.spef $build/5_2_eco.spef
+}
+set misses [limit_misses]
+report_slack "eco: extracted"
+puts "eco: $misses slew, load and fanout misses left"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set touched [count_changed_sram_nets eco]
+puts "eco: written $build/5_2_eco.odb after [expr {[clock seconds] - $started}] s"
+
+# keep a failed repair under another name, so that no later stage takes it
+if {$markers > 0 || $antennas > 0 || $touched > 0 || $misses > 0} {
+  puts "eco: failed with $markers router violations, $antennas antenna violations, $touched changed SRAM nets and $misses limit misses"
+  foreach suffix {odb def v spef} {
+    file rename -force $build/5_2_eco.$suffix $build/5_2_eco_failed.$suffix
+  }
+  exit 1
+}
