@@ -119,7 +119,7 @@ First review
        0.5 ns, and no cell may be added to those nets.
      - serious
      - The SRAM clock pins are clocked about 0.7 ns ahead of the registers.
-     - runs route-1 (worst SRAM input hold +0.188 ns slow, +0.072 ns fast, no cell on those nets) and signoff-core-1
+     - runs route-2 and signoff-core-2 (worst SRAM input hold +0.098 ns at fast, no cell on those nets)
 
 Second review
 -------------
@@ -169,3 +169,49 @@ Second review
      - The receiver reset asserts the sample reset, and the FIFO write side is
        released only after the engines are ready.
      - ``resets``
+
+Review of the clock change
+--------------------------
+
+The layout delays the SRAM launch registers by 0.24 ns on their own leaf nets
+(see Clock tree in the specification). That change was reviewed once, by a
+reviewer who had only the requirements, the plan and the specification's
+clock sections, and who worked the cases by hand from their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With the lead at its floor of 0.8 ns, the SRAM clock leads the capture
+       registers by only 0.56 ns, so the 512x32 read path has
+       1.19 + 0.56 = 1.75 ns, not the 1.9 ns that the specification gave.
+     - minor
+     - The specification gives the budget as 1.19 ns plus the lead over the
+       capture registers.
+     - run signoff-core-2 (setup +0.759 ns at slow, every mode)
+   * - C2
+     - The lead rule names only the functional launch registers. If the
+       collar's registers that drive ``A_BIST_*`` see a 0.24 ns larger lead,
+       their macro input hold could miss by 0.09 ns in ``bist``.
+     - minor
+     - None in the tree. The ``A_BIST_*`` nets may carry hold buffers, and the
+       flow repairs hold in every mode.
+     - run signoff-core-2 (hold +0.076 ns at fast in ``bist``)
+   * - C3
+     - The SRAM clock may lead the capture register by up to 1.26 ns at slow,
+       which DOUT's shortest delay must cover for the capture register's
+       hold, with no cell allowed on DOUT.
+     - open in the review, for want of the macro's figures
+     - Sign-off times that hold at both corners.
+     - run signoff-core-2 (every hold item passes)
+   * - C4
+     - The flow holds the 0.15 ns input hold margin at the slow corner only.
+     - open in the review, for want of the macro's fast figures
+     - Sign-off times the macro's input hold at fast as well.
+     - run signoff-core-2 (worst SRAM input hold +0.098 ns at fast)

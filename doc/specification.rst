@@ -320,6 +320,16 @@ added to those nets. The SRAM clock pins (``A_CLK`` and ``A_BIST_CLK``) are
 therefore clocked about 0.7 ns ahead of the registers by a shorter branch of
 the tree. That meets the input hold, and the read path from DOUT to the capture
 register gains the same time. The capture registers stay on the register tree.
+
+The layout reaches that lead from both ends. Each SRAM clock branch starts on
+an early tap of the register tree and is driven by its own ``sg13g2_buf_8``,
+and the launch registers, which sit at their macro's pins, are clocked
+through two ``sg13g2_buf_2`` in series on their leaf nets, about 0.24 ns
+after the other registers. The flow holds every SRAM clock to a lead of 0.8
+to 1.5 ns over its earliest launch register at the slow corner, with at least
+0.15 ns of input hold. Paths into the launch registers gain the 0.24 ns for
+set-up and lose it for hold, which the hold repair covers, and their paths out
+lose it for set-up (run record route-2).
 The sample and SCK trees are small and start at their pads' pins on the west
 and east edges.
 
@@ -333,7 +343,9 @@ With balanced clocks the read path from DOUT to the capture register has
 8.51 - 0.25 - 1.05 x 6.45 - 0.3 = 1.19 ns for wire and skew at the slow corner
 (period, setup uncertainty, access time with 5% derate, capture set-up). The
 64-bit macros have an access time of 5.2 ns and more margin. Clocking the macro
-0.7 ns early raises the 512x32 budget to about 1.9 ns.
+early raises the 512x32 budget by its lead over the capture registers, which is
+the lead over the launch registers less their 0.24 ns, so 1.75 ns at the
+flow's floor of 0.8 ns.
 
 Fade switch
 ~~~~~~~~~~~
