@@ -22,9 +22,9 @@ CORE_PLACED_DEF ?= $(CORE_BUILD)/3_place.def
 CORE_PLACED_NETLIST ?= $(CORE_BUILD)/3_place.v
 
 .PHONY: all synth synth-core synth-chip equiv equiv-synth equiv-place
-.PHONY: bench bench-chip bench-core early early-core early-chip ci signoff model size clean
+.PHONY: bench bench-chip bench-core early early-core early-chip ci signoff handoff model size clean
 
-all: synth
+all: handoff
 
 # synthesis
 synth: synth-core synth-chip
@@ -97,12 +97,27 @@ CI_STEPS = tools-versions bench-chip bench-core reset-x synth core-place equiv-p
 ci:
 	@$(PYTHON) scripts/run_steps.py $(MAKE) $(CI_STEPS)
 
-# both levels from a clean build, then sign-off
-SIGNOFF_LAYOUT ?= core-gds core-views chip-place
+# hand-off views of both levels: GDS, abstract, Liberty, netlist, parasitics
+# and the constraints of each mode
+HANDOFF ?= build/handoff
+handoff: core-gds core-views chip
+	@mkdir -p $(HANDOFF)/smr_core $(HANDOFF)/smr_chip
+	cp $(CORE_BUILD)/smr_core.gds $(CORE_BUILD)/views/smr_core.lef $(CORE_BUILD)/views/smr_core_*.lib \
+	  $(CORE_BUILD)/5_2_eco.v $(CORE_BUILD)/5_2_eco.spef flow/sdc/smr_core*.sdc $(HANDOFF)/smr_core/
+	cp $(CHIP_BUILD)/smr_chip.gds $(CHIP_BUILD)/views/smr_chip.v $(CHIP_BUILD)/views/smr_chip.spef \
+	  $(CHIP_BUILD)/views/smr_chip_*.sdc $(HANDOFF)/smr_chip/
+	@echo "handoff: views of both levels in $(HANDOFF)"
+
+# Rebuild both levels to GDS, then run the sign-off command on each, core
+# first, and the own checks. Every step runs even after a failure, and the
+# totals come last.
+SIGNOFF_STEPS = synth core-gds core-views chip signoff-core signoff-chip own-checks
+.PHONY: signoff-core signoff-chip
 signoff:
-	$(MAKE) synth
-	$(MAKE) $(SIGNOFF_LAYOUT)
+	@$(PYTHON) scripts/run_steps.py --label=signoff $(MAKE) $(SIGNOFF_STEPS)
+signoff-core:
 	$(SIGNOFF) signoff/smr_core.toml --out $(SIGNOFF_BUILD)/smr_core
+signoff-chip:
 	$(SIGNOFF) signoff/smr_chip.toml --out $(SIGNOFF_BUILD)/smr_chip
 
 # Write the test vectors again from the reference model, in place, and fail
@@ -114,4 +129,4 @@ model:
 	git diff --stat --exit-code -- tests/cases
 
 clean:
-	rm -rf $(SYNTH_BUILD) $(EQ_BUILD) $(SIGNOFF_BUILD) $(CORE_BUILD) build/smr_chip
+	rm -rf $(SYNTH_BUILD) $(EQ_BUILD) $(SIGNOFF_BUILD) $(CORE_BUILD) $(CHIP_BUILD) $(HANDOFF) $(OWN_BUILD)

@@ -175,11 +175,16 @@ the chip constraints of the mode and, inside ``u_core``, the core
 constraints of the mode for their exceptions alone. The core's clocks,
 margins, case analysis, port delays and loads are left to the top's, and a
 clock that the core creates must exist at the top. An exception that names a
-core port is left out too, because at the top it would bind the top's port of
-the same name without the pad. The session fails on any negative setup or hold
+core port binds the top's port of the same name, so its paths include the
+pad, and a bound there is tighter than the core's own. The session fails on any negative setup or hold
 slack, any unconstrained endpoint and any driver with no parasitics or with
 parasitics on only part of its net, and lists the worst path of each path
-group. Its reports stand in ``OWN_BUILD/flat/MODE_CORNER``. Without the top's
+group. An endpoint that no path reaches, such as ``spi_miso`` in ``shift``,
+where the flat-only constraints of ``flow/sdc/smr_chip_shift_flat.sdc`` cut
+the disabled MISO pad's data arc, is listed and left out. The top's
+parasitics come from two files read in order: the flow's, which holds every
+net of the top, and then the sign-off command's, which holds only the nets
+from the pads to the core and gives them per corner. Its reports stand in ``OWN_BUILD/flat/MODE_CORNER``. Without the top's
 parasitics the core's port nets are annotated only in part, so a run without
 them always fails.
 
@@ -193,8 +198,9 @@ Limits of the checks
   stricter.
 * The skew figures and the fast corner's SRAM clock leads are reported, not
   judged, because the specification gives no limit for them.
-* The flat run leaves the core's exceptions on its ports to the chip's
-  constraints, which must carry their own.
+* The flat run applies the core's exceptions on its ports to the chip's
+  ports of the same names. ``spi_miso_oe`` has no chip port, so its
+  exceptions bind nothing there.
 * A timing check reads whatever parasitics it is given. The router's
   extraction is one file for both corners, so a run on it times both
   corners with the same wires.

@@ -34,7 +34,7 @@ define must_fail
 endef
 
 # scan shift through every chain of the routed netlist
-SCAN_NETLIST ?= $(CORE_BUILD)/5_route.v
+SCAN_NETLIST ?= $(CORE_BUILD)/5_2_eco.v
 SCAN_CHAINS ?= $(CORE_BUILD)/scan_chains.tsv
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --simulator "$(SIM)"
 scan-shift:
@@ -45,7 +45,7 @@ scan-shift-bad:
 	$(call must_fail,$(SCAN_SHIFT) --work $(OWN_BUILD)/bad/scan-shift-unknown --break unknown --timeout 1800,scan-shift,$(OWN_BUILD)/bad/scan-shift-unknown.log,^scan-shift: chain 1: .* [1-9][0-9]* of them X)
 
 # chains traced through the stitched and routed DEF
-SCAN_DEF ?= $(CORE_BUILD)/5_route.def
+SCAN_DEF ?= $(CORE_BUILD)/5_2_eco.def
 SCAN_BALANCE = $(PYTHON) scripts/scan_balance.py --settings $(CHECK_SETTINGS) --def $(SCAN_DEF) --chains $(SCAN_CHAINS)
 scan-balance:
 	$(SCAN_BALANCE)
@@ -53,7 +53,7 @@ scan-balance-bad:
 	$(call must_fail,$(SCAN_BALANCE) --break cut,scan-balance,$(OWN_BUILD)/bad/scan-balance-cut.log,^FAIL  scan chain 1: .* broken)
 
 # south-west keep-out at both levels
-KEEPOUT_CORE_DEF ?= $(CORE_BUILD)/5_route.def
+KEEPOUT_CORE_DEF ?= $(CORE_BUILD)/5_2_eco.def
 KEEPOUT_CORE_LEF ?= $(CORE_BUILD)/views/smr_core.lef
 KEEPOUT_CHIP_DEF ?= $(CHIP_BUILD)/4_route.def
 KEEPOUT = $(PYTHON) scripts/keepout_check.py --settings $(CHECK_SETTINGS) --core-def $(KEEPOUT_CORE_DEF) --core-lef $(KEEPOUT_CORE_LEF) \
@@ -68,7 +68,7 @@ keepout-check-bad:
 
 # starting utilization against the target, placed and routed figures
 UTILIZATION = $(PYTHON) scripts/utilization_check.py --settings $(CHECK_SETTINGS) --size $(CHECK_SIZE) \
-  --floorplan $(CORE_BUILD)/1_floorplan.def --placed $(CORE_BUILD)/3_place.def --routed $(CORE_BUILD)/5_route.def
+  --floorplan $(CORE_BUILD)/1_floorplan.def --placed $(CORE_BUILD)/3_place.def --routed $(CORE_BUILD)/5_2_eco.def
 utilization-check:
 	$(UTILIZATION)
 utilization-check-bad:
@@ -117,11 +117,11 @@ FLAT_CORE_NETLIST ?= $(SIGNOFF_CORE)/layout/final.v
 FLAT_CHIP_NETLIST ?= $(SIGNOFF_CHIP)/layout/final.v
 FLAT_CORE_SPEF_slow ?= $(SIGNOFF_CORE)/parasitics/$(CORNER_NAME_slow).spef
 FLAT_CORE_SPEF_fast ?= $(SIGNOFF_CORE)/parasitics/$(CORNER_NAME_fast).spef
-FLAT_CHIP_SPEF_slow ?= $(SIGNOFF_CHIP)/parasitics/$(CORNER_NAME_slow).spef
-FLAT_CHIP_SPEF_fast ?= $(SIGNOFF_CHIP)/parasitics/$(CORNER_NAME_fast).spef
+FLAT_CHIP_SPEF_slow ?= $(CHIP_BUILD)/views/smr_chip.spef $(SIGNOFF_CHIP)/parasitics/$(CORNER_NAME_slow).spef
+FLAT_CHIP_SPEF_fast ?= $(CHIP_BUILD)/views/smr_chip.spef $(SIGNOFF_CHIP)/parasitics/$(CORNER_NAME_fast).spef
 FLAT_SDC_func ?= flow/sdc/smr_chip.sdc
 FLAT_SDC_bist ?= flow/sdc/smr_chip_bist.sdc
-FLAT_SDC_shift ?= flow/sdc/smr_chip_shift.sdc
+FLAT_SDC_shift ?= flow/sdc/smr_chip_shift.sdc flow/sdc/smr_chip_shift_flat.sdc
 FLAT_CORE_SDC_func ?= flow/sdc/smr_core.sdc
 FLAT_CORE_SDC_bist ?= flow/sdc/smr_core_bist.sdc
 FLAT_CORE_SDC_shift ?= flow/sdc/smr_core_shift.sdc
@@ -130,7 +130,7 @@ FLAT_CORE_SDC_shift ?= flow/sdc/smr_core_shift.sdc
 define flat_session
 FLAT_SETTINGS=$(CHECK_SETTINGS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_IO_LIB=$(IO_LIB_$(2)) \
   FLAT_CORE_NETLIST=$(FLAT_CORE_NETLIST) FLAT_CORE_SPEF=$(FLAT_CORE_SPEF_$(2)) \
-  FLAT_CHIP_NETLIST=$(FLAT_CHIP_NETLIST) FLAT_CHIP_SPEF=$(FLAT_CHIP_SPEF_$(2)) \
+  FLAT_CHIP_NETLIST=$(FLAT_CHIP_NETLIST) FLAT_CHIP_SPEF="$(FLAT_CHIP_SPEF_$(2))" \
   FLAT_SDC="$(FLAT_SDC_$(1))" FLAT_CORE_SDC="$(FLAT_CORE_SDC_$(1))" FLAT_OUT=$(OWN_BUILD)/flat/$(1)_$(2) FLAT_THREADS=$(THREADS) \
   $(PNR) scripts/flat_timing.tcl > $(OWN_BUILD)/flat/$(1)_$(2).log 2>&1 || failed="$$failed $(1)/$(2)"; \
   grep '^flat-timing:' $(OWN_BUILD)/flat/$(1)_$(2).log || tail -n 5 $(OWN_BUILD)/flat/$(1)_$(2).log;

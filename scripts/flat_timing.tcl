@@ -66,12 +66,18 @@ say "core parasitics from $::env(FLAT_CORE_SPEF)"
 if {$::env(FLAT_CHIP_SPEF) eq "none"} {
   say "no top parasitics read (none given), so the nets of smr_chip have no wires"
   lappend failures "no top parasitics"
-} elseif {![file exists $::env(FLAT_CHIP_SPEF)]} {
-  say "FAIL no file $::env(FLAT_CHIP_SPEF)"
-  exit 1
 } else {
-  read_spef $::env(FLAT_CHIP_SPEF)
-  say "top parasitics from $::env(FLAT_CHIP_SPEF)"
+  # Read the top's files in order, each over the last. Sign-off extracts
+  # only the nets from the pads to the core, so the flow's file, which also
+  # has the nets from the ports to the pads, goes first.
+  foreach spef $::env(FLAT_CHIP_SPEF) {
+    if {![file exists $spef]} {
+      say "FAIL no file $spef"
+      exit 1
+    }
+    read_spef $spef
+    say "top parasitics from $spef"
+  }
 }
 
 # true when an exception's arguments name a port
@@ -92,9 +98,10 @@ proc names_port {arguments} {
 # Source the partition's constraints inside u_core for their exceptions
 # alone. Its clocks, margins, case analysis and port delays are the top's
 # own, so those commands are skipped, and a clock it creates must exist at
-# the top. An exception that names a partition port is skipped as well,
-# because get_ports finds the top's port of the same name, whose pad the
-# partition's bound never counted.
+# the top. An exception that names a partition port is applied to the top's
+# port of the same name, which get_ports finds, so its paths take in the pad
+# as well. A bound then includes the pad's delay and reads tighter than the
+# partition's own.
 proc source_partition {path} {
   set skipped {set_clock_uncertainty set_timing_derate set_max_fanout set_driving_cell set_load set_input_delay set_output_delay set_case_analysis}
   set applied {set_false_path set_max_delay set_multicycle_path set_disable_timing}
@@ -117,11 +124,10 @@ proc source_partition {path} {
   foreach command $applied {
     rename ::$command ::partition_$command
     proc ::$command {args} [format {
+      dict incr ::partition applied
       if {[names_port $args]} {
         dict incr ::partition ports
-        return
       }
-      dict incr ::partition applied
       ::partition_%s {*}$args
     } $command]
   }
@@ -150,7 +156,7 @@ if {[info exists ::env(FLAT_CORE_SDC)] && $::env(FLAT_CORE_SDC) ne ""} {
   }
   set partition [source_partition $::env(FLAT_CORE_SDC)]
   say "partition exceptions from $::env(FLAT_CORE_SDC) in u_core: [dict get $partition applied] applied,\
-    [dict get $partition ports] on partition ports and [dict get $partition skipped] boundary or margin commands left to the top,\
+    [dict get $partition ports] of them on the top's ports of the same names, [dict get $partition skipped] boundary or margin commands left to the top,\
     clocks [join [dict get $partition clocks] {, }] found at the top"
   if {[llength [dict get $partition missing]] > 0} {
     lappend failures "partition clocks [join [dict get $partition missing] {, }] missing at the top"
@@ -203,6 +209,42 @@ regexp {There (?:is|are) (\d+) unconstrained endpoints?} $text -> unconstrained
 if {$unconstrained == 0 && [regexp -nocase {unconstrained} $text]} {
   say "FAIL unread line in $out/unconstrained.rpt"
   exit 1
+}
+# Leave out an endpoint that no path reaches, such as an output behind a
+# disabled pad arc. Only one that a path reaches without a check counts.
+set names {}
+set in_list 0
+foreach line [split $text "\n"] {
+  if {[regexp {unconstrained endpoints?\.} $line]} {
+    set in_list 1
+    continue
+  }
+  if {$in_list && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+    lappend names $name
+  }
+}
+if {[llength $names] != $unconstrained} {
+  say "FAIL read [llength $names] endpoint names for $unconstrained unconstrained endpoints in $out/unconstrained.rpt"
+  exit 1
+}
+set unreached {}
+foreach name $names {
+  set endpoint [get_ports -quiet $name]
+  if {[llength $endpoint] == 0} {
+    set endpoint [get_pins -quiet $name]
+  }
+  if {[llength $endpoint] == 0} {
+    say "FAIL no port or pin $name, listed in $out/unconstrained.rpt"
+    exit 1
+  }
+  report_checks -unconstrained -to $endpoint > $out/unconstrained_path.rpt
+  if {[regexp {No paths found} [report_text $out/unconstrained_path.rpt]]} {
+    lappend unreached $name
+  }
+}
+set unconstrained [expr {$unconstrained - [llength $unreached]}]
+if {[llength $unreached] > 0} {
+  say "endpoints: [llength $unreached] reached by no path, left out: [join $unreached {, }]"
 }
 say "endpoints: $unconstrained unconstrained"
 if {$unconstrained > 0} {

@@ -18,12 +18,12 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift every chain.
 set_case_analysis 1 [get_ports scan_en]
 
-# Hold the sample and SCK clock pads and spi_cs_n low, as the tester does in
-# shift. The clock multiplexers behind these core pins then take every
-# register onto clk_core, which the core's timing view cannot see, so it
-# would take those registers for unclocked ones. With spi_cs_n low the MISO
-# pad drives, and in test mode the frame reset follows rst_n alone.
-set_case_analysis 0 [get_ports {smp_clk spi_sck spi_cs_n}]
+# Hold the sample and SCK clock pads low and spi_cs_n high, as the scan
+# procedure does. The clock multiplexers behind these core pins then take
+# every register onto clk_core, which the core's timing view cannot see, so
+# it would take those registers for unclocked ones.
+set_case_analysis 0 [get_ports {smp_clk spi_sck}]
+set_case_analysis 1 [get_ports spi_cs_n]
 
 # electrical limits
 set_max_fanout 8 [current_design]

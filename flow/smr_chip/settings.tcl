@@ -81,5 +81,7 @@ set finish(fill_datatype) 22
 set finish(clearance_um) 2.0
 set finish(seal_margin_um) 50
 set finish(tile_um) 100
-set finish(empty_cells) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+# the SRAMs' empty bit-cell views, and a fill cell of the core that is left
+# empty when its layer needs no fill
+set finish(empty_cells) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|smr_core_fill_\w+}
 set finish(image_width) 800
