@@ -93,12 +93,13 @@ set host_buffer1 [find_macro u_host_buffer1]
 set host_buffer1_y [snap_y_up [expr {$core_y0 + $buffer_height + $macros(host_buffer_channel_um)}]]
 fix_macro $host_buffer1 $host_buffer0_x $host_buffer1_y R0
 
-# Put the index sums back to back on buffer 1, pins up, one row above it.
+# Put the index sums back to back on buffer 1, pins up, a little above it.
 # Abutted, the Metal4 supply pins of the two macros meet at the shared edge
-# and the router reports VDD to VSS shorts there.
+# and the router reports VDD to VSS shorts there, and the NWells of the two
+# macros must stand 1.8 um apart (NW.b1), which a one-row step misses.
 set index_sums [find_macro u_index_sums]
 lassign [macro_size $index_sums] sums_width sums_height
-fix_macro $index_sums [expr {$core_x1 - $sums_width}] [snap_y_up [expr {$host_buffer1_y + $buffer_height + 0.5}]] MX
+fix_macro $index_sums [expr {$core_x1 - $sums_width}] [expr {$host_buffer1_y + $buffer_height + $macros(index_sums_gap_um)}] MX
 
 # Block signal routing in the die margin beside each macro that lies on the
 # core's edge. That strip holds only a few tracks, and routes that went round

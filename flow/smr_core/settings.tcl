@@ -27,6 +27,7 @@ set macros(north_spacing_um) 60
 set macros(keepout_to_loop_state_um) 40
 set macros(clock_gap_min_um) 80
 set macros(host_buffer_channel_um) 100
+set macros(index_sums_gap_um) 2.0
 set macros(halo_um) 10
 set macros(grid_um) 0.005
 set macros(margin_blocked_layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
