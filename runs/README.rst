@@ -89,6 +89,54 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - ..
      - ..
      - ..
+   * - :doc:`gatesim-1`
+     - gate-level bench runs and logic checks of both levels
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+   * - :doc:`decks-core-1`
+     - DRC and LVS of the route-1 (gap) core GDS
+     - ..
+     - ..
+     - ..
+     - ..
+     - 113 (NW.b1); extra rules timed out
+     - ..
+   * - :doc:`route-2`
+     - ``smr_core`` from a fresh build to ECO, GDS with fill and views
+     - 1.194
+     - 0
+     - 0.077 (fast, ``func`` and ``shift``)
+     - 0
+     - 0 (router)
+     - 57.1% of 3.403 mm2
+   * - :doc:`signoff-core-2`
+     - whole sign-off of the route-2 core, failed on DRC
+     - 0.759
+     - 0
+     - 0.076 (fast)
+     - 0
+     - 113 (NW.b1)
+     - 57.1% of 3.403 mm2
+   * - :doc:`chip-1`
+     - ``smr_chip`` GDS with seal ring and fill, and views
+     - 6.037 (pad paths)
+     - 0
+     - 1.012
+     - 0
+     - 0 (router); the deck's markers on an earlier GDS were fixed and not checked again
+     - die 6.781 mm2, 26 cells of the top
+   * - :doc:`signoff-chip-1`
+     - whole sign-off of ``smr_chip`` on the route-1 core, failed
+     - 6.037
+     - 0
+     - 1.012
+     - ..
+     - 4,608 off-grid pins inside the SRAMs, 25 density windows inside the core
+     - ..
 
 Other notes in this folder:
 
