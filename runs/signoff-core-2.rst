@@ -14,8 +14,9 @@ Results
 -------
 
 The run was started at 07:59 UTC. By 08:57 it had reported the groups
-below, and ``gatesim``, ``mutants``, ``rtl``, ``record``, ``faults``,
-``levels`` and ``goals`` were still running, so it has no verdict here.
+below. It was stopped at about 09:05 UTC, before ``gatesim``, ``mutants``,
+``rtl``, ``record``, ``faults``, ``levels`` and ``goals`` had reported, so it
+has no verdict.
 ``frozen`` and ``rebuilt`` are N/A (no ``[frozen]`` table and no
 ``[[rebuilt]]`` view).
 
@@ -119,7 +120,7 @@ What was not checked
 --------------------
 
 - ``gatesim``, ``mutants``, ``rtl``, ``record``, ``faults``, ``levels`` and
-  ``goals`` had not reported when this record was written.
+  ``goals`` did not report, because the run was stopped first.
 - The kit's extra DRC rules were not run on this GDS. The fill keeps to
   their filler rules by construction (no metal box under 1 um, 0.42 um
   between boxes), which was not checked by the deck.

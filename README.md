@@ -13,9 +13,10 @@ scan chains, as a hardened core (`smr_core`) inside a 56-pad ring (`smr_chip`).
 
 ## Status
 
-Neither level is signed off. Both levels have a routed, filled GDS, and the
-whole sign-off command has run once on each (runs signoff-core-2 and
-signoff-chip-1). What is left stands in `signoff/pending` and under Open
+Neither level is signed off. Both levels have a routed, filled GDS. The
+whole sign-off command has run once on the chip (run signoff-chip-1), and on
+the core every group but gatesim, mutants, rtl, record, faults, levels and
+goals had reported when its run was stopped (run signoff-core-2). What is left stands in `signoff/pending` and under Open
 items below. The figures come from the runs named in the last column, made
 from the scripts of commit 21fead7 and the RTL of commit df51513; the bench
 figures come from the CI run of commit 83a9291, on the same RTL.
