@@ -137,8 +137,17 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - ..
      - 4,608 off-grid pins inside the SRAMs, 25 density windows inside the core
      - ..
+   * - :doc:`signoff-core-3`
+     - whole sign-off of the relaid core; fails mutants, and record before ``runs/signoff.csv`` was written
+     - 0.903
+     - 0
+     - 0.044 (fast)
+     - 0
+     - 0
+     - 57.4% of 3.403 mm2
 
 Other notes in this folder:
 
 * :doc:`port_budgets` derives the partition's port budgets from the pin budgets.
 * :doc:`floorplan-size` derives the core and die sides from the first synthesis.
+* ``signoff.csv`` holds the main figures of the core as the sign-off command recorded them, and is written by that command.

@@ -14,29 +14,30 @@ scan chains, as a hardened core (`smr_core`) inside a 56-pad ring (`smr_chip`).
 ## Status
 
 Neither level is signed off. Both levels have a routed, filled GDS. The
-whole sign-off command has run once on the chip (run signoff-chip-1), and on
-the core every group but gatesim, mutants, rtl, record, faults, levels and
-goals had reported when its run was stopped (run signoff-core-2). What is left stands in `signoff/pending` and under Open
-items below. The figures come from the runs named in the last column, made
-from the scripts of commit 21fead7 and the RTL of commit df51513; the bench
-figures come from the CI run of commit 83a9291, on the same RTL.
+whole sign-off command has run on the final core (run signoff-core-3), which
+fails only the core-level mutant check and the missing record row, and once
+on the chip with the first routed core (run signoff-chip-1); the chip's
+layout and timing groups have run on the final core's views. What is left
+stands in `signoff/pending` and under Open items below. The figures come
+from the runs named in the last column, made from the scripts of commit
+2fc0832 and the RTL of commit df51513.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.51 ns | `smr_core`: setup +0.759 ns in `func` and `bist`, +9.522 ns in `shift` (40 ns); hold +0.076 ns at fast | signoff-core-2 |
-| flat timing of both levels, every mode, slow and fast | no negative slack | `func` and `bist`: setup +0.758 ns, hold +0.076 ns; `shift`: setup +9.982 ns, hold +0.076 ns | own check `flat-timing` |
-| sample data window | 20 ns before to 4 ns after `smp_clk` | met at both levels (`smr_chip` pad paths: worst setup +6.037 ns, hold +1.012 ns) | signoff-chip-1 |
-| SPI set-up, hold, MISO | 10 ns, 5 ns, 20 ns into 10 pF | met at both levels; the MISO pad's load of 10.25 pF lies 2.5% past its Liberty tables | signoff-chip-1 |
+| core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.51 ns | `smr_core`: setup +0.903 ns in `func` and `bist`, +1.379 ns in `shift` (40 ns); hold +0.044 ns at fast | signoff-core-3 |
+| flat timing of both levels, every mode, slow and fast | no negative slack | `func` and `bist`: setup +0.868 ns, hold +0.044 ns; `shift`: setup +9.986 ns, hold +0.044 ns | own check `flat-timing`, signoff-core-3 |
+| sample data window | 20 ns before to 4 ns after `smp_clk` | met at both levels (`smr_chip` pad paths: worst setup +6.147 ns, hold +1.251 ns) | signoff-core-3 |
+| SPI set-up, hold, MISO | 10 ns, 5 ns, 20 ns into 10 pF | met at both levels; the MISO pad's load of 10.25 pF lies 2.5% past its Liberty tables | signoff-core-3 |
 | engine cycles per sample | 7.0 | 3.999 (4 channels) | bench `workload` |
 | fade switch, dump to aided carrier word | 27 cycles | 18 | bench `fade` |
-| MBIST March C- on seven macros | 6,000 cycles | 5,127; every bench run also passes on the synthesized and on a routed netlist of the core | bench `mbist`, gatesim-1 |
+| MBIST March C- on seven macros | 6,000 cycles | 5,127; every bench run also passes on the synthesized and the routed core netlist | bench `mbist`, signoff-core-3 (gatesim) |
 | scan chains within 10% | 4 chains | 3,235 to 3,236 flip-flops; all four shift correctly on the routed netlist | own checks `scan-balance`, `scan-shift` |
-| static IR drop | 3% per rail (2% core, 1% top) | core 0.05% (ideal supplies at its TopMetal1 pins); top 0.62% VDD, 0.41% VSS with an estimated core power | signoff-core-2, signoff-chip-1 |
+| static IR drop | 3% per rail (2% core, 1% top) | core 0.046% at 56.7 mW (ideal supplies at its TopMetal1 pins); top 0.62% VDD, 0.41% VSS with an estimated core power | signoff-core-3, signoff-chip-1 |
 | south-west keep-out | no cell, SRAM or signal wire in 200 um | none at either level; the abstract blocks Metal1 to Metal5 over it | own check `keepout-check` |
-| starting utilization | 53% | 54.6% (placed 55.6%, routed 57.5%) | own check `utilization-check` |
-| SRAM clock lead over launch registers | 0.8 to 1.5 ns (flow's window) | 0.946 to 1.463 ns at slow | own check `skew-check` |
-| planned size | about 31,000 cells | 62,923 cells synthesized at 4 channels (75,840 routed, without fillers) | synth-1, route-2 |
-| DRC and LVS | clean | core: LVS clean, DRC 113 NW.b1 markers between two SRAMs; chip: DRC not finished on the final GDS | signoff-core-2, signoff-chip-1 |
+| starting utilization | 53% | 54.6% (placed 55.6%, routed 57.4%) | own check `utilization-check` |
+| SRAM clock lead over launch registers | 0.8 to 1.5 ns (flow's window) | 0.925 to 1.488 ns at slow | own check `skew-check` |
+| planned size | about 31,000 cells | 62,916 cells synthesized at 4 channels | signoff-core-3 |
+| DRC and LVS | clean | core: DRC and LVS clean (the kit's extra rules not run); chip: DRC not finished on its final GDS | signoff-core-3, signoff-chip-1 |
 
 The own checks are described in [doc/own_checks.rst](doc/own_checks.rst).
 
@@ -78,25 +79,28 @@ committed files.
 
 ## Open items
 
-- `smr_core` DRC: 113 NW.b1 markers where the wells of `u_index_sums` and
-  `u_host_buffer1` stand 1.44 um apart. The floorplan now leaves 2.0 um, and
-  a layout with that gap was routed (setup +1.017 ns, hold +0.066 ns in the
-  flow's extraction), but it has no sign-off run yet, and the chip has not
-  taken its views.
-- `smr_chip` has no whole sign-off run on the final core: its run rests on
-  the first routed core, its DRC did not finish on the final GDS, and
-  `levels` and `lvs` wait for a clean core run.
-- Flat timing reads the chip's parasitics from the sign-off run of the
-  layout groups (`--only`), not from a whole run, and the core's from the
-  whole run of signoff-core-2.
+- `smr_core` mutants: 24 of 30 caught at the core's own level (80%, at
+  least 85%). The six survivors need better bench checks
+  (runs/signoff-core-3.rst). The chip's run, which draws over both levels,
+  passes.
+- `runs/signoff.csv` holds the core's figures, written by the sign-off
+  command from its placement, size and timing groups on the final core
+  (`--only placement,size,slack --record`). The chip has no row yet, and no
+  whole run of the core has compared against the file.
+- `smr_chip` has no whole sign-off run on the final core: its DRC, LVS,
+  power and IR ran only with the first routed core, its DRC did not finish,
+  and `levels` waits for a clean core run.
 - The MISO pad carries 10.25 pF, past its Liberty tables (pending row).
 - Port pins on the kit's bond pads reach TopMetal2, which the sign-off's
   routing check counts as a signal above Metal5 (pending row, a fault of
   the command).
 - The kit's extra DRC rules are not run at the core (`extra_rules = false`),
-  since they ran past the time-out.
+  since they ran past the time-out, and the core's density is judged only by
+  its fill stage.
+- The keep-out square carries metal fill, which the specification does not
+  forbid.
 - The core is about twice the planned 31,000 cells; the loop engine
   (about 17,000 cells) and the index engine (about 13,000) are the largest
   units.
-- Four mutants survive the bench with no effect found at the pins; they are
-  listed in doc/verification.rst.
+- Four mutants survive the chip's bench with no effect found at the pins;
+  they are listed in doc/verification.rst.
