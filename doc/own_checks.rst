@@ -1,10 +1,10 @@
 Project sign-off checks
 =======================
 
-The sign-off command judges each level on its own. Six scripts of the
+The sign-off command judges each level on its own. Seven scripts of the
 project cover the targets that it leaves out: the scan shift through every
 chain, the scan chain structure, the corner keep-out at both levels, the
-starting utilization, the clock skew at the core's flip-flops with the SRAM
+starting utilization, the chip's signal layers, the clock skew at the core's flip-flops with the SRAM
 clock lead, and the timing of the chip with the core inside it, flat. Each
 script prints its progress, and its last line is ``NAME: PASS`` or
 ``NAME: FAIL`` with the reasons. A file that is missing, a report that
@@ -38,6 +38,11 @@ cannot be read or a section that is not found makes the check fail.
      - starting utilization of 53% within the floorplan tolerance, and the
        layout's die equal to the one that the settings give
      - floorplan, placed and routed DEFs, settings and size file
+   * - ``chip-layers``
+     - ``scripts/check_floorplan.py --chip-routed``
+     - every signal wire and via of the routed chip, pad nets included, on
+       Metal1 to Metal5
+     - the chip's routed DEF
    * - ``skew-check``
      - ``scripts/skew_check.tcl``
      - SRAM clock lead within the flow's window at the slow corner, with the
@@ -52,11 +57,14 @@ cannot be read or a section that is not found makes the check fail.
 Running the checks
 ------------------
 
-``make own-checks`` runs the six checks one after another and ends with
+``make own-checks`` runs the seven checks one after another and ends with
 ``own-checks: PASS`` or a list of the checks that failed. ``make
 own-checks-bad`` runs each check on its bad input and passes only when every
 check fails there with its own verdict. Each check also has a target of its
-own and one with ``-bad`` added. The chip cases of the keep-out need a routed
+own and one with ``-bad`` added. The bad input of ``chip-layers`` lifts the
+first wire of one pad net to TopMetal1. The floorplan check that CI runs
+stops at the core's placement, so the chip's layers are held only here, on
+the routed chip. The chip cases of the keep-out need a routed
 chip DEF, since a wire cannot be moved into the square of an unrouted one.
 
 By default the checks read what ``make signoff`` leaves: the layout stages

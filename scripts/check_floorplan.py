@@ -425,7 +425,53 @@ def check_chains(settings, placed, flops, check):
     return chains
 
 
+def chip_wires(path):
+    with open(path) as handle:
+        text = handle.read()
+    dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    nets = statements(text, "NETS")
+    if nets is None:
+        raise SystemExit(f"FAIL  read: {path} has no NETS section")
+    layers = {}
+    for statement in nets:
+        name = statement.split()[1]
+        for segment in re.split(r"\+ ROUTED|\+ FIXED|\+ COVER|\bNEW\b", statement)[1:]:
+            words = segment.split()
+            if words:
+                layers.setdefault(words[0], set()).add(name)
+    return len(nets), layers
+
+
+def check_chip(path, check, lift=False):
+    if not os.path.exists(path):
+        raise SystemExit(f"chip-layers: FAIL, {path} is missing")
+    if lift:
+        print("chip-layers: bad input, one pad net's first wire lifted to TopMetal1", flush=True)
+        with open(path) as handle:
+            text = chip_mutation(handle.read())
+        folder = tempfile.mkdtemp()
+        path = os.path.join(folder, "lifted.def")
+        with open(path, "w") as handle:
+            handle.write(text)
+    count, layers = chip_wires(path)
+    allowed = set(SIGNAL_LAYERS) | {f"Via{n}" for n in range(1, 5)}
+    routed = set().union(*layers.values()) if layers else set()
+    high = sorted(layer for layer in layers if layer not in allowed)
+    detail = f"{count} nets, {len(routed)} routed"
+    for layer in high:
+        names = sorted(layers[layer])
+        detail += f", {len(names)} on {layer} ({' '.join(names[:3])})"
+    check.result("chip signal layers", bool(routed) and not high, detail + ("" if high else ", all on Metal1 to Metal5"))
+    if lift:
+        shutil.rmtree(folder)
+
+
 def run(arguments):
+    if arguments.chip_routed:
+        result = Check()
+        check_chip(arguments.chip_routed, result, arguments.break_top_metal)
+        print(f"chip-layers: {'FAIL' if result.failures else 'PASS'}", flush=True)
+        return result.failures
     settings = read_settings(arguments.settings)
     platform = settings["kit(platform)"]
     sram = settings["kit(sram)"]
@@ -456,7 +502,16 @@ MUTATIONS = [
 ]
 
 
+# a pad net's wire lifted to TopMetal1 must fail the chip's layer check
+def chip_mutation(text):
+    section = re.search(r"\nNETS \d+ ;.*?\nEND NETS", text, re.S)
+    body = re.sub(r"(\+ ROUTED )Metal\d", r"\1TopMetal1", section.group(0), count=1)
+    return text[:section.start()] + body + text[section.end():]
+
+
 def self_test(arguments):
+    if arguments.chip_routed:
+        return self_test_chip(arguments)
     print("self-test: the check on the unchanged design", flush=True)
     if run(arguments) != 0:
         print("self-test: FAIL, the unchanged design does not pass")
@@ -483,13 +538,41 @@ def self_test(arguments):
     return 1 if failures else 0
 
 
+def self_test_chip(arguments):
+    print("self-test: the chip's layer check on the unchanged chip", flush=True)
+    if run(arguments) != 0:
+        print("self-test: FAIL, the unchanged chip does not pass")
+        return 1
+    with open(arguments.chip_routed) as handle:
+        text = handle.read()
+    mutated = chip_mutation(text)
+    folder = tempfile.mkdtemp()
+    try:
+        path = os.path.join(folder, "mutated.def")
+        with open(path, "w") as handle:
+            handle.write(mutated)
+        command = [sys.executable, __file__, "--settings", arguments.settings, "--chip-routed", path]
+        result = subprocess.run(command, capture_output=True, text=True)
+    finally:
+        shutil.rmtree(folder)
+    caught = mutated != text and result.returncode != 0 and "on TopMetal1" in result.stdout
+    lines = [l for l in result.stdout.splitlines() if l.startswith("FAIL")]
+    print(f"self-test: {'caught' if caught else 'MISSED'} chip wire on TopMetal1: {lines[0] if lines else 'no failure'}", flush=True)
+    print(f"self-test: {1 if caught else 0} passed, {0 if caught else 1} failed")
+    return 0 if caught else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds the placed smr_core and its layout settings to the floorplan targets.")
     parser.add_argument("--settings", required=True, help="layout settings of smr_core")
-    parser.add_argument("--floorplan", required=True, help="DEF after the floorplan stage, for the starting utilization")
-    parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--floorplan", help="DEF after the floorplan stage, for the starting utilization")
+    parser.add_argument("--placed", help="DEF after placement")
+    parser.add_argument("--chip-routed", help="routed DEF of smr_chip: check only that its signal wires stay on Metal1 to Metal5")
+    parser.add_argument("--break-top-metal", action="store_true", help="bad input: lift one chip wire to TopMetal1 first")
     parser.add_argument("--self-test", action="store_true", help="also show that mutated copies of the placed DEF fail")
     arguments = parser.parse_args()
+    if not arguments.chip_routed and not (arguments.floorplan and arguments.placed):
+        parser.error("--floorplan and --placed are needed without --chip-routed")
     if arguments.self_test:
         return self_test(arguments)
     return 1 if run(arguments) else 0

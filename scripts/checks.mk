@@ -10,10 +10,10 @@ IO_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 IO_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 
 .PHONY: own-checks own-checks-bad
-.PHONY: scan-shift scan-balance keepout-check utilization-check skew-check flat-timing
-.PHONY: scan-shift-bad scan-balance-bad keepout-check-bad utilization-check-bad skew-check-bad flat-timing-bad
+.PHONY: scan-shift scan-balance keepout-check utilization-check chip-layers skew-check flat-timing
+.PHONY: scan-shift-bad scan-balance-bad keepout-check-bad utilization-check-bad chip-layers-bad skew-check-bad flat-timing-bad
 
-OWN_CHECKS = scan-shift scan-balance keepout-check utilization-check skew-check flat-timing
+OWN_CHECKS = scan-shift scan-balance keepout-check utilization-check chip-layers skew-check flat-timing
 own-checks:
 	@failed=; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; echo "own-checks: PASS"
@@ -73,6 +73,13 @@ utilization-check:
 	$(UTILIZATION)
 utilization-check-bad:
 	$(call must_fail,$(UTILIZATION) --break smaller-core,utilization-check,$(OWN_BUILD)/bad/utilization.log,^utilization-check: FAIL .*starting utilization .* is outside)
+
+# signal wires of the routed chip, pad nets included, on Metal1 to Metal5
+CHIP_LAYERS = $(PYTHON) scripts/check_floorplan.py --settings $(CHECK_SETTINGS) --chip-routed $(CHIP_BUILD)/4_route.def
+chip-layers:
+	$(CHIP_LAYERS)
+chip-layers-bad:
+	$(call must_fail,$(CHIP_LAYERS) --break-top-metal,chip-layers,$(OWN_BUILD)/bad/chip-layers.log,^FAIL  chip signal layers: .* on TopMetal1)
 
 # corners of the timing checks, and their names in the sign-off command
 TIMING_CORNERS ?= slow fast

@@ -9,8 +9,9 @@ cells = 120
 # static drop share of the top, from the pads to the core's pins; the core's share is 2%
 ir_drop_pct = 1.0
 
+# The chip's ports are the kit's bond pads on TopMetal2, so the signal layer
+# bound stands at the core, where every signal wire of the logic runs.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 # filled chip
@@ -105,3 +106,9 @@ max = 27
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 6000
+
+# outline at RTL freeze: the 1,844 um core at 53% starting utilization, with
+# core ring, I/O cells, bond pads and seal ring gap, is a 2,604 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 6790000

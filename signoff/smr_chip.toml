@@ -1,6 +1,9 @@
 include = "signoff/smr_chip.limits.toml"
 design = "design.json"
 
+# the 2.6 mm die with the kit's extra design rules runs past the default time-outs
+patience = 3
+
 # the routed core partition that the chip takes, as its own flow leaves it
 [vars]
 core = "build/smr_core"

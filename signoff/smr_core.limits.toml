@@ -45,3 +45,8 @@ uncertainty_ns = [0.05, 0.25]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.25]
+
+# outline at RTL freeze: a 1,844 um square core at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3435000
