@@ -1,0 +1,1 @@
+// Timing exception assertions

@@ -1,0 +1,1 @@
+// History access checks
