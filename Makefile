@@ -4,6 +4,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/chip.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 
 SHELL := /bin/bash
 PYTHON ?= python3
@@ -98,15 +99,33 @@ ci:
 	@$(PYTHON) scripts/run_steps.py $(MAKE) $(CI_STEPS)
 
 # hand-off views of both levels: GDS, abstract, Liberty, netlist, parasitics
-# and the constraints of each mode
+# and the constraints of each mode, with the pad list and a manifest
 HANDOFF ?= build/handoff
 handoff: core-gds core-views chip
+	@$(MAKE) --no-print-directory handoff-manifest
+
+# Copy the views that the builds hold now, without rebuilding any of them.
+# The folder is emptied first, so that it holds no view of an older run.
+.PHONY: handoff-copy handoff-manifest
+handoff-copy: pad-list
+	rm -rf $(HANDOFF)/smr_core $(HANDOFF)/smr_chip $(HANDOFF)/MANIFEST.tsv
 	@mkdir -p $(HANDOFF)/smr_core $(HANDOFF)/smr_chip
-	cp $(CORE_BUILD)/smr_core.gds $(CORE_BUILD)/views/smr_core.lef $(CORE_BUILD)/views/smr_core_*.lib \
-	  $(CORE_BUILD)/5_2_eco.v $(CORE_BUILD)/5_2_eco.spef flow/sdc/smr_core*.sdc $(HANDOFF)/smr_core/
+	cp $(CORE_BUILD)/smr_core.gds $(CORE_BUILD)/views/smr_core.lef \
+	  $(foreach name,$(CORE_VIEW_CORNERS),$(CORE_BUILD)/views/smr_core_$(name).lib) \
+	  $(CORE_BUILD)/5_2_eco.v $(CORE_BUILD)/5_2_eco.spef $(foreach mode,$(CORE_MODES),$(CORE_SDC_$(mode))) $(HANDOFF)/smr_core/
 	cp $(CHIP_BUILD)/smr_chip.gds $(CHIP_BUILD)/views/smr_chip.v $(CHIP_BUILD)/views/smr_chip.spef \
-	  $(CHIP_BUILD)/views/smr_chip_*.sdc $(HANDOFF)/smr_chip/
-	@echo "handoff: views of both levels in $(HANDOFF)"
+	  $(foreach mode,$(CHIP_MODES),$(CHIP_BUILD)/views/smr_chip_$(mode).sdc) doc/pad_list.rst $(HANDOFF)/smr_chip/
+
+# list every file with its size, SHA-256 and the commit of the checkout
+handoff-manifest: handoff-copy
+	@set -e; commit=`git describe --always --dirty`; cd $(HANDOFF); \
+	  printf 'file\tbytes\tsha256\tcommit\n' > MANIFEST.tsv.new; \
+	  for file in `find smr_core smr_chip -type f | sort`; do \
+	    sum=`sha256sum < $$file`; \
+	    printf '%s\t%s\t%s\t%s\n' $$file `stat -c %s $$file` $${sum%% *} $$commit >> MANIFEST.tsv.new; \
+	  done; \
+	  mv MANIFEST.tsv.new MANIFEST.tsv; \
+	  echo "handoff: `tail -n +2 MANIFEST.tsv | wc -l` files of both levels in $(HANDOFF), listed in MANIFEST.tsv at $$commit"
 
 # Rebuild both levels to GDS, then run the sign-off command on each, core
 # first, and the own checks. Every step runs even after a failure, and the

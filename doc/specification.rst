@@ -35,6 +35,9 @@ placed once inside the pad ring.
 
 The top holds no standard-cell logic of its own. The partition has the chip's
 port names on its pins, plus ``spi_miso_oe`` for the tristate MISO pad.
+The 56 pads are bonded in ring order to the pins of a 56-pin QFN, whose pin 1
+is the northernmost pad of the west side and whose numbers rise
+counter-clockwise seen from above.
 
 Clocks and modes
 ----------------

@@ -1,0 +1,474 @@
+#!/usr/bin/env python3
+"""smr_chip pad list"""
+
+import argparse
+import hashlib
+import os
+import re
+import sys
+
+from def_shapes import read_lef, statements, tokens, transform
+
+NAME = "pad-list"
+
+# pad order of each side, in pin order
+SIDES = ["west", "south", "east", "north"]
+PAD_ORDER = {
+    "west": [
+        "IOVDD", "smp_l5_q[1]", "smp_l5_q[0]", "smp_l5_i[1]", "VSS", "smp_l5_i[0]", "smp_l2_q[1]", "smp_l2_q[0]",
+        "smp_clk",
+        "smp_l2_i[1]", "smp_l2_i[0]", "smp_l1_q[1]", "VDD", "smp_l1_q[0]", "smp_l1_i[1]", "smp_l1_i[0]", "IOVSS",
+    ],
+    "south": ["VDD", "IOVSS", "VSS", "clk_core", "rst_n", "VDD", "IOVDD", "VSS"],
+    "east": [
+        "IOVSS", "VDD", "spi_sck", "VSS", "spi_cs_n", "IOVDD", "spi_mosi",
+        "IOVSS", "spi_miso", "VDD", "irq", "VSS", "pps", "IOVDD",
+    ],
+    "north": [
+        "IOVSS", "bist_fail", "bist_done", "scan_out[3]", "VSS", "scan_out[2]", "scan_out[1]", "scan_out[0]",
+        "VDD",
+        "test_spare", "scan_in[3]", "scan_in[2]", "scan_in[1]", "scan_in[0]", "scan_en", "test_mode", "IOVDD",
+    ],
+}
+
+# supply pads
+SUPPLY_CELLS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss", "IOVDD": "sg13g2_IOPadIOVdd", "IOVSS": "sg13g2_IOPadIOVss"}
+CORE_PAIRS = 6
+IO_PAIRS = 5
+CORE_PIN_OF_ENABLE = {"spi_miso": "spi_miso_oe"}
+
+# reset or idle state of each signal pin
+STATES = [
+    (r"smp_clk", "running at 16.368 MHz, its samples dropped during a chip reset"),
+    (r"smp_l[125]_[iq]\[[01]\]", "dropped during a chip reset"),
+    (r"spi_sck", "low between frames (mode 0)"),
+    (r"spi_cs_n", "high between frames"),
+    (r"spi_mosi", "ignored between frames"),
+    (r"spi_miso", "released while ``spi_cs_n`` is high"),
+    (r"irq", "low during a chip reset"),
+    (r"pps", "any level, each rising edge counted"),
+    (r"clk_core", "running at 117.5 MHz, or 25 MHz in scan shift"),
+    (r"rst_n", "low for at least 250 ns to reset the chip, high in use"),
+    (r"test_mode", "low in normal use"),
+    (r"scan_en", "low in normal use"),
+    (r"scan_in\[[0-3]\]", "unused while ``scan_en`` is low"),
+    (r"scan_out\[[0-3]\]", "not specified outside scan test"),
+    (r"bist_done", "low during a chip reset"),
+    (r"bist_fail", "low during a chip reset"),
+    (r"test_spare", "any level, read in ``STATUS.TEST_SPARE``"),
+]
+
+
+def say(text):
+    print(f"{NAME}: {text}", flush=True)
+
+
+def stop(text):
+    say(f"FAIL {text}")
+    sys.exit(1)
+
+
+def read_interface(path):
+    # signal pins, their direction and side, and the pad cells, from the Pins section
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    try:
+        start = next(i for i in range(len(lines) - 1) if lines[i] == "Pins" and re.fullmatch(r"-+", lines[i + 1]))
+    except StopIteration:
+        stop(f"no Pins section in {path}")
+    end = next((i for i in range(start + 2, len(lines) - 1) if lines[i] and re.fullmatch(r"[-~=]+", lines[i + 1])), len(lines))
+    section = lines[start + 2:end]
+    text = " ".join(section)
+
+    # pad cells
+    cells = {}
+    for key, pattern in (("in", r"Every input pad is ``(\w+)``"), ("out", r"Outputs use ``(\w+)``")):
+        found = re.search(pattern, text)
+        if not found:
+            stop(f"no {key} pad cell in the Pins section of {path}")
+        cells[key] = found.group(1)
+    exceptions = dict(re.findall(r"``(\w+)`` uses ``(\w+)``", text))
+
+    # table rows
+    rows, row = [], None
+    for line in section:
+        cell = re.match(r"\s+\* - (.*)$", line)
+        more = re.match(r"\s+- (.*)$", line)
+        if cell:
+            row = [cell.group(1).strip()]
+            rows.append(row)
+        elif more and row is not None:
+            row.append(more.group(1).strip())
+        elif line.strip() and row is not None and not line.lstrip().startswith(":"):
+            row[-1] += " " + line.strip()
+    if not rows or rows[0][:3] != ["pin", "direction", "side"]:
+        stop(f"the pin table of {path} has no pin, direction and side columns")
+    pins = {}
+    for row in rows[1:]:
+        names = re.findall(r"``(\w+)(?:\[(\d+):(\d+)\])?``", row[0])
+        if not names or len(row) < 3 or row[1] not in ("in", "out", "out, tristate") or row[2] not in SIDES:
+            stop(f"unparsed pin row in {path}: {' | '.join(row)}")
+        for name, high, low in names:
+            bits = [f"{name}[{b}]" for b in range(int(low), int(high) + 1)] if high else [name]
+            for bit in bits:
+                if bit in pins:
+                    stop(f"pin {bit} twice in {path}")
+                cell = exceptions.get(name, cells["in"] if row[1] == "in" else cells["out"])
+                pins[bit] = {"direction": row[1], "side": row[2], "cell": cell}
+    return pins
+
+
+def read_layout(path, lef_paths):
+    # pad cells, bond pads, ports and pin connections of the routed chip
+    layout = {"dbu": None, "die": None, "components": {}, "ports": {}, "nets": {}}
+    with open(path) as handle:
+        for section, text in statements(handle, ("COMPONENTS", "PINS", "NETS", "SPECIALNETS")):
+            words = tokens(text)
+            if section == "HEADER":
+                if words[0] == "UNITS":
+                    layout["dbu"] = float(words[3])
+                elif words[0] == "DIEAREA":
+                    layout["die"] = [float(w) for w in words if re.fullmatch(r"-?\d+", w)]
+            elif section == "COMPONENTS":
+                place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
+                layout["components"][words[1]] = {"master": words[2], "place": place and (int(place.group(1)), int(place.group(2)), place.group(3))}
+            elif section == "PINS":
+                direction = re.search(r"\+ DIRECTION (\w+)", text)
+                layout["ports"][words[1]] = direction.group(1) if direction else None
+            else:
+                cut = words.index("+") if "+" in words else len(words)
+                members = words[2:cut]
+                pairs = [(members[i + 1], members[i + 2]) for i in range(len(members) - 3) if members[i] == "(" and members[i + 3] == ")"]
+                layout["nets"].setdefault(words[1], []).extend(pairs)
+    if layout["dbu"] is None or not layout["die"] or len(layout["die"]) != 4:
+        stop(f"no units or die area in {path}")
+    layout["lef"] = read_lef(lef_paths)
+    return layout
+
+
+def box_of(layout, name):
+    # placed box of a component in um
+    component = layout["components"][name]
+    size = layout["lef"]["sizes"].get(component["master"])
+    if size is None or component["place"] is None:
+        stop(f"{name} ({component['master']}) is unplaced or has no LEF size")
+    x, y, orient = component["place"]
+    dbu = layout["dbu"]
+    return transform((0.0, 0.0, size[0], size[1]), (x / dbu, y / dbu), orient, size[0], size[1])
+
+
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def side_of(point, die):
+    distances = {"west": point[0] - die[0], "south": point[1] - die[1], "east": die[2] - point[0], "north": die[3] - point[1]}
+    return min(distances, key=distances.get)
+
+
+def along(side, point):
+    # sort key in pin order: west and north run backwards along their axis
+    return {"west": -point[1], "south": point[0], "east": point[1], "north": -point[0]}[side]
+
+
+def find_pads(layout):
+    # pad cells with their bond pads, sides, nets and core-side nets
+    dbu = layout["dbu"]
+    die = [v / dbu for v in layout["die"]]
+    pads, bonds = {}, {}
+    for name, component in layout["components"].items():
+        if component["master"].startswith("sg13g2_IOPad"):
+            pads[name] = {"cell": component["master"], "box": box_of(layout, name)}
+        elif component["master"].startswith("bondpad"):
+            bonds[name] = centre(box_of(layout, name))
+    pin_nets = {}
+    for net, pairs in layout["nets"].items():
+        for instance, pin in pairs:
+            pin_nets.setdefault((instance, pin), []).append(net)
+
+    faults = []
+    taken = {}
+    for name, pad in pads.items():
+        pad["side"] = side_of(centre(pad["box"]), die)
+        if not bonds:
+            stop("no bond pads in the layout")
+        bond = min(bonds, key=lambda b: (bonds[b][0] - centre(pad["box"])[0]) ** 2 + (bonds[b][1] - centre(pad["box"])[1]) ** 2)
+        if bond in taken:
+            faults.append(f"{name} and {taken[bond]} share the bond pad {bond}")
+        taken[bond] = name
+        pad["bond"], pad["centre"] = bond, bonds[bond]
+        if side_of(bonds[bond], die) != pad["side"]:
+            faults.append(f"{name} on the {pad['side']} side has its nearest bond pad {bond} on another side")
+        nets = pin_nets.get((bond, "pad"), [])
+        if len(nets) != 1:
+            faults.append(f"bond pad {bond} of {name} is on {len(nets)} nets")
+            pad["net"] = None
+            continue
+        pad["net"] = nets[0]
+        if pad["net"] in SUPPLY_CELLS:
+            if pad["cell"] != SUPPLY_CELLS[pad["net"]]:
+                faults.append(f"{name} is a {pad['cell']} on {pad['net']}, which needs {SUPPLY_CELLS[pad['net']]}")
+            continue
+        if pin_nets.get((name, "pad")) != [pad["net"]]:
+            faults.append(f"{name} and its bond pad {bond} are not on one net")
+        if pad["net"] not in layout["ports"]:
+            faults.append(f"{name} drives {pad['net']}, which is no port of the chip")
+        core_pins = [("p2c", pad["net"]), ("c2p", pad["net"])]
+        if pad["net"] in CORE_PIN_OF_ENABLE:
+            core_pins.append(("c2p_en", CORE_PIN_OF_ENABLE[pad["net"]]))
+        for pad_pin, core_pin in core_pins:
+            for net in pin_nets.get((name, pad_pin), []):
+                if ("u_core", core_pin) not in layout["nets"][net]:
+                    faults.append(f"{name} pin {pad_pin} does not reach u_core pin {core_pin}")
+        if not any(pin_nets.get((name, p)) for p in ("p2c", "c2p")):
+            faults.append(f"{name} is not connected to the core")
+    unused = sorted(set(bonds) - set(taken))
+    if unused:
+        faults.append(f"{len(unused)} bond pads without a pad cell, such as {unused[0]}")
+
+    # number the pads counter-clockwise from the north end of the west side
+    ring = {side: sorted((p for p in pads if pads[p]["side"] == side), key=lambda p: along(side, pads[p]["centre"])) for side in SIDES}
+    number = 0
+    for side in SIDES:
+        for position, name in enumerate(ring[side], 1):
+            number += 1
+            pads[name]["pin"], pads[name]["position"] = number, position
+    return pads, ring, die, faults
+
+
+def check(pins, pads, ring, die, layout):
+    faults = []
+
+    # pad order against the interface
+    ordered = {net: side for side in SIDES for net in PAD_ORDER[side] if net not in SUPPLY_CELLS}
+    for net in sorted(set(ordered) | set(pins)):
+        if net not in pins:
+            faults.append(f"the pad order has {net}, which the interface does not give")
+        elif net not in ordered:
+            faults.append(f"the pad order has no place for {net}")
+        elif ordered[net] != pins[net]["side"]:
+            faults.append(f"the pad order puts {net} on the {ordered[net]} side, the interface on the {pins[net]['side']} side")
+
+    # every pad present once, on its side, with its cell and direction
+    expected = sum(len(PAD_ORDER[side]) for side in SIDES)
+    if len(pads) != expected:
+        faults.append(f"{len(pads)} pads in the layout, {expected} expected")
+    by_net = {}
+    for name, pad in pads.items():
+        if pad["net"] is not None:
+            by_net.setdefault(pad["net"], []).append(name)
+    for net, names in sorted(by_net.items()):
+        if net not in pins and net not in SUPPLY_CELLS:
+            faults.append(f"extra pad {', '.join(names)} on {net}, which the interface does not give")
+        elif net in pins and len(names) > 1:
+            faults.append(f"{net} has {len(names)} pads: {', '.join(names)}")
+    for net, pin in pins.items():
+        if net not in by_net:
+            faults.append(f"no pad for {net}")
+            continue
+        pad = pads[by_net[net][0]]
+        if pad["side"] != pin["side"]:
+            faults.append(f"{net} on the {pad['side']} side at pin {pad['pin']}, the interface gives the {pin['side']} side")
+        if pad["cell"] != pin["cell"]:
+            faults.append(f"{net} uses {pad['cell']}, the interface gives {pin['cell']}")
+        port = layout["ports"].get(net)
+        wanted = "INPUT" if pin["direction"] == "in" else "OUTPUT"
+        if port != wanted:
+            faults.append(f"port {net} is {port}, the interface gives {pin['direction']}")
+
+    # supplies on every side, and the chip's pairs
+    totals = {supply: 0 for supply in SUPPLY_CELLS}
+    for side in SIDES:
+        nets = [pads[p]["net"] for p in ring[side]]
+        counts = {supply: nets.count(supply) for supply in SUPPLY_CELLS}
+        wanted = {supply: PAD_ORDER[side].count(supply) for supply in SUPPLY_CELLS}
+        for supply in SUPPLY_CELLS:
+            totals[supply] += counts[supply]
+        if counts != wanted:
+            found = ", ".join(f"{counts[s]} {s}" for s in SUPPLY_CELLS)
+            faults.append(f"{side} side has {found}, the pad order {', '.join(f'{wanted[s]} {s}' for s in SUPPLY_CELLS)}")
+        if min(counts.values()) == 0:
+            faults.append(f"{side} side lacks a core or an I/O supply pair")
+    if totals["VDD"] != CORE_PAIRS or totals["VSS"] != CORE_PAIRS:
+        faults.append(f"{totals['VDD']} VDD and {totals['VSS']} VSS pads, {CORE_PAIRS} core pairs expected")
+    if totals["IOVDD"] != IO_PAIRS or totals["IOVSS"] != IO_PAIRS:
+        faults.append(f"{totals['IOVDD']} IOVDD and {totals['IOVSS']} IOVSS pads, {IO_PAIRS} I/O pairs expected")
+
+    # order along each side, which places every supply pad between its neighbours
+    for side in SIDES:
+        nets = [pads[p]["net"] for p in ring[side]]
+        if len(nets) != len(PAD_ORDER[side]):
+            continue
+        for position, (found, wanted) in enumerate(zip(nets, PAD_ORDER[side]), 1):
+            if found != wanted:
+                neighbours = [n for n in (nets[position - 2] if position > 1 else None, nets[position] if position < len(nets) else None) if n]
+                place = f"between {neighbours[0]} and {neighbours[1]}" if len(neighbours) == 2 else f"beside {neighbours[0]}"
+                faults.append(f"{side} side position {position}: {found} {place}, where the pad order has {wanted}")
+
+    # clock and reset mid-edge on the south side
+    south = [pads[p]["net"] for p in ring["south"]]
+    if "clk_core" in south and "rst_n" in south:
+        first, second = sorted((south.index("clk_core"), south.index("rst_n")))
+        middle = (die[0] + die[2]) / 2
+        spots = sorted(pads[ring["south"][i]]["centre"][0] for i in (first, second))
+        if second != first + 1 or not spots[0] < middle < spots[1]:
+            faults.append(f"clk_core and rst_n are not the two pads about the south side's middle at {middle:.1f} um")
+    else:
+        faults.append("clk_core and rst_n are not both on the south side")
+
+    # sample clock in the middle of its data pads
+    west = [pads[p]["net"] for p in ring["west"]]
+    if "smp_clk" in west:
+        split = west.index("smp_clk")
+        before = sum(1 for n in west[:split] if n and n.startswith("smp_l"))
+        after = sum(1 for n in west[split + 1:] if n and n.startswith("smp_l"))
+        if before != after:
+            faults.append(f"smp_clk has {before} sample data pads on one side and {after} on the other")
+    return faults
+
+
+def state_of(net):
+    for pattern, text in STATES:
+        if re.fullmatch(pattern, net):
+            return text
+    return None
+
+
+def write_list(path, pins, pads, ring, die, source, digest):
+    # user guide page with one table of every pad
+    rows = []
+    for side in SIDES:
+        for name in ring[side]:
+            pad = pads[name]
+            net = pad["net"]
+            if net in SUPPLY_CELLS:
+                direction, domain, state = "supply", "core" if net in ("VDD", "VSS") else "I/O", ".."
+            else:
+                direction, domain, state = pins[net]["direction"], "I/O", state_of(net)
+            rows.append([str(pad["pin"]), side, str(pad["position"]), f"{pad['centre'][0]:.1f}", f"{pad['centre'][1]:.1f}",
+                         f"``{pad['cell']}``", f"``{net}``", direction, domain, state])
+    first = {side: pads[ring[side][0]]["pin"] for side in SIDES}
+    last = {side: pads[ring[side][-1]]["pin"] for side in SIDES}
+    nets = {side: [pads[p]["net"] for p in ring[side]] for side in SIDES}
+
+    text = [
+        "Jamnagar-SMR pad list",
+        "=====================",
+        "",
+        f"The die is {die[2] - die[0]:,.0f} um square and carries {len(pads)} pads, one for each pin of its",
+        "56-pin QFN. Pin 1 is the northernmost pad of the west side, and the numbers",
+        "rise counter-clockwise seen from above. The position counts the pads of a side",
+        "in the same direction. Bond pad centres are in um from the die's south-west",
+        "corner.",
+        "",
+        "Signal pads take their pad-side supply from IOVDD and IOVSS and meet the core",
+        "at VDD and VSS. The state column gives what a pin does during a chip reset or",
+        "between uses.",
+        "",
+        "This page is generated by ``scripts/pad_list.py`` (``make pad-list``) from",
+        f"``{source}`` (SHA-256 {digest[:12]}),",
+        "so change the script or the layout, not this page. The script first checks",
+        "the layout against the sides and pad cells of the interface description and",
+        "against the pad order that it holds for each side, with ``clk_core`` and",
+        f"``rst_n`` mid-edge on the south side and {CORE_PAIRS} core and {IO_PAIRS} I/O supply pairs.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+    ]
+    summary = [["side", "pins", "signal pads", "core VDD/VSS pairs", "I/O VDD/VSS pairs"]]
+    for side in SIDES:
+        signals = sum(1 for n in nets[side] if n not in SUPPLY_CELLS)
+        summary.append([side, f"{first[side]} to {last[side]}", str(signals), str(nets[side].count("VDD")), str(nets[side].count("IOVDD"))])
+    for row in summary:
+        text.append(f"   * - {row[0]}")
+        text.extend(f"     - {cell}" for cell in row[1:])
+    text += ["", "Pads", "----", "", ".. list-table::", "   :header-rows: 1", ""]
+    header = ["pin", "side", "position", "bond pad x (um)", "bond pad y (um)", "I/O cell", "net", "direction", "supply domain",
+              "reset or idle state"]
+    for row in [header] + rows:
+        text.append(f"   * - {row[0]}")
+        text.extend(f"     - {cell}" for cell in row[1:])
+    with open(path, "w") as handle:
+        handle.write("\n".join(text) + "\n")
+
+
+def write_swapped(path, out, pads, first, second):
+    # copy the DEF with two pads, and their bond pads, in each other's places
+    for name in (first, second):
+        if name not in pads:
+            stop(f"no pad {name} to swap")
+    swap = {first: second, second: first, pads[first]["bond"]: pads[second]["bond"], pads[second]["bond"]: pads[first]["bond"]}
+    places = {}
+    with open(path) as handle:
+        lines = handle.readlines()
+    pattern = re.compile(r"^(\s*- (\S+) \S+ \+ (?:FIXED|PLACED) )(\( -?\d+ -?\d+ \) \w+)( ;\s*)$")
+    for line in lines:
+        found = pattern.match(line)
+        if found and found.group(2) in swap:
+            places[found.group(2)] = found.group(3)
+    if len(places) != 4:
+        stop(f"found {len(places)} of the 4 component lines to swap in {path}")
+    with open(out, "w") as handle:
+        for line in lines:
+            found = pattern.match(line)
+            if found and found.group(2) in swap:
+                line = found.group(1) + places[swap[found.group(2)]] + found.group(4)
+            handle.write(line)
+    say(f"wrote {out} with {first} and {second} swapped")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the pad list of the routed chip and holds it to the interface and the pad order.")
+    parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of smr_chip")
+    parser.add_argument("--lefs", nargs="+", required=True, help="LEF files of the I/O cells and bond pads")
+    parser.add_argument("--interface", required=True, help="interface description, for the pins' sides and cells")
+    parser.add_argument("--out", help="pad list to write when the layout passes")
+    parser.add_argument("--swap", nargs=2, metavar="PAD", help="write a copy of the DEF with these two pads swapped, and stop")
+    parser.add_argument("--swapped-def", help="where --swap writes its copy")
+    arguments = parser.parse_args()
+
+    for path in [arguments.def_path, arguments.interface] + arguments.lefs:
+        if not os.path.exists(path):
+            stop(f"no file {path}")
+
+    # read the interface and the layout
+    pins = read_interface(arguments.interface)
+    say(f"{len(pins)} signal pins in {arguments.interface}")
+    layout = read_layout(arguments.def_path, arguments.lefs)
+    pads, ring, die, faults = find_pads(layout)
+    say(f"{len(pads)} pads in {arguments.def_path}, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
+
+    if arguments.swap:
+        if not arguments.swapped_def:
+            stop("--swap needs --swapped-def")
+        write_swapped(arguments.def_path, arguments.swapped_def, pads, *arguments.swap)
+        return
+
+    # check the ring
+    for side in SIDES:
+        nets = [pads[p]["net"] or "?" for p in ring[side]]
+        numbers = [pads[p]["pin"] for p in ring[side]]
+        span = f"pins {numbers[0]} to {numbers[-1]}" if numbers else "no pins"
+        say(f"{side}: {len(nets)} pads, {span}: {' '.join(nets)}")
+    faults += check(pins, pads, ring, die, layout)
+    missing = sorted(n for n in pins if state_of(n) is None)
+    if missing:
+        faults.append(f"no reset or idle state for {', '.join(missing)}")
+    if faults:
+        for fault in faults:
+            say(f"FAIL {fault}")
+        say(f"FAIL {len(faults)} faults" + (f", {arguments.out} not written" if arguments.out else ""))
+        sys.exit(1)
+
+    # write the list
+    if arguments.out:
+        with open(arguments.def_path, "rb") as handle:
+            digest = hashlib.sha256(handle.read()).hexdigest()
+        write_list(arguments.out, pins, pads, ring, die, arguments.def_path, digest)
+        say(f"wrote {arguments.out}")
+    say(f"PASS {len(pads)} pads on their sides and in the pad order, {CORE_PAIRS} core and {IO_PAIRS} I/O supply pairs")
+
+
+if __name__ == "__main__":
+    main()
