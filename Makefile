@@ -5,6 +5,7 @@ include tools/tools.mk
 -include flow/chip.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include scripts/reports.mk
 
 SHELL := /bin/bash
 PYTHON ?= python3

@@ -1,0 +1,33 @@
+# Timing and IR report pages
+
+SIGNOFF_BUILD ?= build/signoff
+OWN_BUILD ?= build/own
+PYTHON ?= python3
+
+# sign-off runs of both levels, each named by its folder unless given
+REPORT_CORE ?= $(SIGNOFF_BUILD)/smr_core
+REPORT_CORE_RUN ?= $(notdir $(REPORT_CORE))
+REPORT_CHIP ?= $(SIGNOFF_BUILD)/smr_chip
+REPORT_CHIP_RUN ?= $(notdir $(REPORT_CHIP))
+
+# The IR page takes the chip run above unless another one is named here,
+# with the commit of its layout.
+REPORT_CHIP_IR ?=
+REPORT_CHIP_IR_RUN ?= $(notdir $(REPORT_CHIP_IR))
+REPORT_CHIP_IR_COMMIT ?= $(REPORT_COMMIT)
+
+# flat timing logs of the own checks
+REPORT_FLAT ?= $(OWN_BUILD)/flat
+REPORT_FLAT_RUN ?= flat-timing
+
+# commit that the layouts were built from
+REPORT_COMMIT ?= HEAD
+
+.PHONY: reports
+reports:
+	$(PYTHON) scripts/timing_report.py \
+	  --core $(REPORT_CORE) --core-run $(REPORT_CORE_RUN) \
+	  --chip $(REPORT_CHIP) --chip-run $(REPORT_CHIP_RUN) \
+	  $(if $(REPORT_CHIP_IR),--chip-ir $(REPORT_CHIP_IR) --chip-ir-run $(REPORT_CHIP_IR_RUN) --chip-ir-commit $(REPORT_CHIP_IR_COMMIT)) \
+	  --flat $(REPORT_FLAT) --flat-run $(REPORT_FLAT_RUN) --commit $(REPORT_COMMIT) \
+	  --timing-page doc/timing_report.rst --ir-page doc/ir_report.rst
