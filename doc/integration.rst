@@ -3,11 +3,15 @@ Integration of smr_core
 
 ``smr_core`` is handed to the top as a hardened block with a LEF abstract,
 Liberty views at the slow, typical and fast corners and a GDS with its own
-fill. The top places it once, in R0, in the middle of the pad ring, and draws
-no device layer over it.
+fill. The block is 1,851.36 um square. The top places it once, in R0, with its
+origin at (376.32, 376.32) um in the die, in the middle of the pad ring, and
+draws no device layer over it.
 
 Views
 -----
+
+``make`` copies the views into ``build/handoff/smr_core``, together with the
+routed netlist, its parasitics and the block's constraints of every mode.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +21,8 @@ Views
      - notes
    * - LEF abstract
      - ``make core-views``
-     - Metal1 to Metal5 obstructed over the south-west keep-out square
+     - Metal1 to Metal5 obstructed over the south-west keep-out square,
+       antenna figures on every signal pin
    * - Liberty, slow, typical and fast
      - ``make core-views``
      - each corner written in its own session, from constraints without a
@@ -27,37 +32,207 @@ Views
      - standard cells and SRAMs merged, metal, Activ and poly fill inside the
        partition
    * - netlist and parasitics
-     - the route stage
+     - the route stage (``5_2_eco.v``, ``5_2_eco.spef``)
      - for flat timing across the two levels
+
+Each Liberty view times the routed block with propagated clocks and the
+functional constraints, at these corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - standard cells
+     - SRAMs
+     - parasitics
+   * - ``smr_core_slow.lib``
+     - slow, 1.08 V, 125 C
+     - slow, 1.08 V, 125 C
+     - the route stage's extraction
+   * - ``smr_core_typical.lib``
+     - typical, 1.20 V, 25 C
+     - typical, 1.20 V, 25 C
+     - the route stage's extraction
+   * - ``smr_core_fast.lib``
+     - fast, 1.32 V, -40 C
+     - fast, 1.32 V, -55 C
+     - the route stage's extraction
+
+Pins
+----
+
+Pins face the pads of their interface. The positions are those of the LEF
+abstract, in the block's own coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - span along the edge (um)
+   * - west
+     - ``smp_clk``, ``smp_l1_i[1:0]``, ``smp_l1_q[1:0]``, ``smp_l2_i[1:0]``,
+       ``smp_l2_q[1:0]``, ``smp_l5_i[1:0]``, ``smp_l5_q[1:0]``
+     - Metal3
+     - 896.70 to 954.66
+   * - east
+     - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``spi_miso_oe``,
+       ``irq``, ``pps``
+     - Metal3
+     - 686.70 to 715.26
+   * - north, west of the middle
+     - ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``test_spare``
+     - Metal2
+     - 672.96 to 701.76
+   * - north, east of the middle
+     - ``scan_out[3:0]``, ``bist_done``, ``bist_fail``
+     - Metal2
+     - 1,152.00 to 1,176.00
+   * - south
+     - ``clk_core``, ``rst_n``
+     - Metal2
+     - 1,227.36 and 1,232.16
+
+The north pins lie between the history SRAMs. ``clk_core`` and ``rst_n`` lie
+in the gap between ``u_loop_state`` and ``u_host_buffer0``, because the middle
+of the south edge lies under ``u_loop_state``, so you route them from the
+mid-edge pads along the south side to that gap. No pin lies on the edges of
+the keep-out square. The ``spi_miso_oe`` pin drives the enable of the tristate
+MISO pad.
+
+The block's clock tree starts at its ``clk_core`` pin, so the top adds only
+the wire and the pad. Its Liberty views carry the tree's latency.
 
 Supplies
 --------
 
 The block's supply pins are vertical TopMetal1 stripes of VDD and VSS, 4 um
-wide at a 75.6 um pitch. The top joins them from horizontal TopMetal2
-stripes through the vias of a macro grid and adds nothing else inside the
+wide at a 75.6 um pitch for each net, which run the full height of the block.
+The first VSS stripe starts at 14.96 um from the west edge and the first VDD
+stripe at 52.76 um. The top joins them from horizontal TopMetal2 stripes,
+10 um wide, through the vias of a macro grid, and adds nothing else inside the
 block. The static drop budget is 2% inside the block and 1% from the pads to
-the block's pins.
-
-Pins and clocks
----------------
-
-Pins face the pads of their interface: the sample pins on the west edge, the
-host pins on the east edge, the test pins on the north edge between the
-history SRAMs, and ``clk_core`` and ``rst_n`` on the south edge in the gap
-between ``u_loop_state`` and ``u_host_buffer0``. You route ``clk_core`` and
-``rst_n`` from the mid-edge pads along the south side to that gap, because
-the middle of the south edge lies under ``u_loop_state``. No pin lies on the
-edges of the keep-out square, and the top must route no signal over it.
-
-The block's clock tree starts at its ``clk_core`` pin, so the top adds only
-the wire and the pad. Its Liberty views carry the tree's latency. The
-``spi_miso_oe`` pin drives the enable of the tristate MISO pad.
+the block's pins. Run signoff-core-3 measured 56.7 mW for the block on the
+bench's workload, which is the figure the top's IR drop analysis needs.
 
 Budgets
 -------
 
 The block's port budgets are the chip's pin budgets less the pad delays, as
-derived in the port budget note of the run records. The top meets them with
-the pad ring alone. The scan ports ``scan_in`` and ``scan_out`` and the test
-pins are timed only in the ``shift`` mode.
+derived in the port budget note of the run records. Both levels count from
+the clock pin of their own level, so the top meets them with the pad ring
+alone. The scan ports ``scan_in`` and ``scan_out`` and the test pins are
+timed only in the ``shift`` mode.
+
+Process monitor square
+----------------------
+
+The south-west corner of the block's core area, 200 um square, is held for the
+product line's process monitor. In the block it runs from (3.36, 3.36) to
+(203.36, 203.36) um, and in the die from (379.68, 379.68) to
+(579.68, 579.68) um. The specification keeps cells, SRAMs and signal wires out
+of it and lets supply straps cross it. It does not keep fill out of it.
+
+The block's flow places a placement blockage and Metal1 to Metal5 routing
+obstructions there, cuts the rows back to the square's east edge, and writes
+the obstructions into the abstract. The top adds its own placement blockage
+and routing obstructions, and its fill keeps 2 um clear of the whole block.
+The table gives what the two GDS files of run signoff-core-3 hold inside the
+square (``build/smr_core/smr_core.gds`` and the chip laid out on its views,
+``build/smr_chip/smr_chip.gds``), measured by intersecting each layer with
+the square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - drawn by the block
+     - drawn by the top
+   * - standard cells, SRAMs
+     - none
+     - none
+   * - Metal1 to Metal5 signal wires
+     - none
+     - none
+   * - Metal1 to Metal5 fill
+     - 68.6% (Metal5) to 76.1% (Metal2, Metal3) of the square
+     - none
+   * - Activ fill
+     - 70.7%, in 2,624 boxes
+     - none
+   * - GatPoly fill
+     - none
+     - none
+   * - NWell
+     - 18.6 um2, where the wells of the filler cells along the square's north
+       and east edges reach up to 0.08 um over the edge
+     - none
+   * - TopMetal1
+     - five supply stripes, 10% (VSS at 14.96, 90.56 and 166.16 um, VDD at
+       52.76 and 128.36 um), and fill, 33.7%
+     - 18 via landings on those stripes
+   * - TopVia2 and TopMetal2
+     - none
+     - seven horizontal supply stripes 10 um wide, 30 um apart from about
+       20 um above the block's south edge, 27.4%, with 162 TopVia2 cuts
+
+The block carries no Metal1 rails and no Metal5 straps in the square. The
+``keepout-check`` of the project's own checks found no instance, signal wire,
+via or pin there at either level in run signoff-core-3.
+
+To place the monitor, its owner must:
+
+#. Clear the fill from the square on every layer that the monitor uses. The
+   block's fill stage keeps metal fill out of the square on the layers listed
+   in its ``finish(keepout_free_layers)`` setting, which is empty, and it
+   fails if any fill of a listed layer is left there. The Activ and GatPoly
+   fill does not follow that setting, so clearing the Activ fill needs a
+   change to the fill stage. After either change the block's GDS must be
+   rebuilt (``make core-gds``) and its densities checked again, since the
+   square holds about 6% of an 800 um density window.
+#. Place the monitor's layout inside the square. Its own wiring may use
+   Metal1 to Metal5 there. Its wells must keep the kit's NWell spacing from
+   the filler wells at the north and east edges.
+#. Take its supply from the block's TopMetal1 stripes or the top's TopMetal2
+   stripes that cross the square.
+#. Connect its signals. The specification gives the monitor no pad and no
+   pin, and no block or top signal may cross the square on Metal1 to Metal5,
+   so the connection has yet to be defined.
+#. Run DRC and LVS of the chip with the monitor in place, and give the
+   ``keepout-check`` the monitor's cell and wires, which it would otherwise
+   count as faults.
+
+What the views do not model
+---------------------------
+
+* ``spi_cs_n`` is a clock pin in the Liberty views. They carry its pulse
+  width, its insertion delay and the combinational arc to ``spi_miso_oe``,
+  but not its data paths inside the block. These are the release of the
+  frame reset into the SCK-domain registers, and the path through the MISO
+  register's reset to ``spi_miso``, which carries one of the two-cycle
+  exceptions of the port budget note. Timing of the top with the views does
+  not see these paths, and run signoff-chip-1, which timed the top with the
+  views alone, covers the pad paths only. The ``flat-timing`` check times
+  them with both levels' netlists and parasitics, as the flat timing section
+  of the project's own checks describes, and met every mode in run
+  signoff-core-3.
+* The views are written from the functional constraints only. The ``bist``
+  mode uses the same constraints, but in ``shift`` the clock multiplexers
+  behind the ``smp_clk``, ``spi_sck`` and ``spi_cs_n`` pins put their
+  registers on ``clk_core``, which no view shows. The chip's ``shift``
+  constraints therefore hold ``smp_clk`` and ``spi_sck`` low and ``spi_cs_n``
+  high, as the scan procedure does.
+* The synchronizers behind ``rst_n``, ``pps``, ``test_spare`` and ``scan_in``
+  are inside the block. The top's crossing check cannot see them and lists
+  these inputs as crossings of another scheme, and the block's own crossing
+  check judges them.
+* All three views use the route stage's single extraction, so the slow and
+  fast views differ only in their cells. Flat timing reads the sign-off
+  command's parasitics of each corner.
+* The block has no power view. Its power enters the top's analysis as the
+  one figure given under Supplies.
+* The abstract shows no fill, and the SRAMs inside the GDS are the kit's
+  layouts, which the top's DRC reads in full while the block's own DRC
+  takes them as black boxes (run signoff-chip-1 lists the markers that this
+  gives).

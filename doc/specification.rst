@@ -284,9 +284,95 @@ of cells without buffers. Counting every flip-flop at its scan twin adds
 188,269 um2, so the core's area is (1,258,096 + 542,269) / 0.53 =
 3,396,915 um2 and its side 1,844 um. The die side is then 2,604 um. These
 sides stand in ``flow/size.tcl``, which the layout reads. The plan's estimate
-of 1,630 to 1,700 um assumed 31,000 cells; the netlist has 62,896, mostly in
-the loop and index engines, and the placed core starts at 55.7% with the
-placer's buffers.
+of 1,630 to 1,700 um assumed 31,000 cells, made of 10,000 to 12,000
+flip-flops at seven channels and about 20,000 other cells at about 11 um2.
+The netlist has 62,896 cells at four channels, and the placed core starts at
+55.7% with the placer's buffers. The RTL at its freeze (commit df51513)
+synthesizes to 62,916 cells and the seven macros, with the same 12,943
+flip-flops.
+
+The table splits a synthesis of the frozen RTL that keeps every unit as a
+module (run synth-units-1). No logic is then shared across unit boundaries, so its total is 2%
+above the flat netlist's. Areas are those of the cells before the scan swap,
+without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flip-flops
+     - area (um2)
+   * - correlator engines, three
+     - 24,606
+     - 7,704
+     - 540,727
+   * - of which the twelve channels' state banks
+     - 8,274
+     - 6,288
+     - 327,258
+   * - loop engine
+     - 18,212
+     - 1,583
+     - 233,034
+   * - index engine
+     - 12,926
+     - 1,715
+     - 186,098
+   * - host writer
+     - 2,151
+     - 343
+     - 33,291
+   * - registers
+     - 1,908
+     - 354
+     - 31,262
+   * - SPI slave
+     - 636
+     - 197
+     - 13,739
+   * - MBIST sequencer
+     - 262
+     - 65
+     - 4,920
+   * - MBIST collars, seven
+     - 493
+     - 105
+     - 8,843
+   * - SRAM wrappers without their collars, seven
+     - 1,875
+     - 656
+     - 42,685
+   * - sample FIFOs, three
+     - 749
+     - 216
+     - 15,224
+   * - clocks and resets, and buffers between the units
+     - 434
+     - 5
+     - 3,623
+   * - total
+     - 64,252
+     - 12,943
+     - 1,113,447
+
+Both parts of the estimate were low. Each channel holds 505 flip-flops on L1,
+514 on L5 and 553 on L2: its four set-up words and code start state (138 to
+155), its carrier and code words and phases (128), its accumulators and dump
+registers (204 to 228), and its code state and chip count (35 to 42). Each
+engine adds 472 for its dump record and the pipeline copies of the channel
+words. The plan's 2,900 flip-flops for an engine at seven channels allowed
+about 400 a channel, and at seven channels the netlist has 18,012 flip-flops
+(run synth-1). The larger error lies in the other cells, about 50,000 instead
+of 20,000, at 9.4 um2 each. The loop engine has 18,212 cells but only 1,583
+flip-flops. Its multiplier takes 3,530 cells, the arctangent 1,743 and the
+divider 810, and the remaining 12,129 hold the filter, C/N0, fade and aiding
+logic around them and the per-channel words kept in flip-flops. The index
+engine's result pass, which takes the spread, root and quotient of the phase
+and the intensity, has 3,734 cells, its divider 837, and its detrending,
+sums and queues the remaining 8,355. Each correlator engine also carries
+about 5,400 cells outside its channels, in the multiplexers that read one
+channel's state every cycle and the shared NCO, code and accumulate datapath.
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -25,6 +25,14 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - ..
      - ..
      - 1,069,827 cells without buffers, 542,269 macros
+   * - :doc:`synth-units-1`
+     - synthesis of ``smr_core`` with each unit kept as a module
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - 64,252 cells, 1,113,447 um2 without macros
    * - :doc:`equiv-1`
      - equivalence of the synthesized ``smr_core``
      - ..

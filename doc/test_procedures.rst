@@ -1,0 +1,412 @@
+Test procedures
+===============
+
+Jamnagar-SMR carries two test structures. A memory BIST sequencer runs March
+C- on all seven SRAMs at once through their BIST ports, at speed on
+``clk_core``, and is started and read over SPI. Every flip-flop of
+``smr_core`` sits on one of four scan chains, which shift at 25 MHz on the
+``clk_core`` pad. This page gives both procedures, for a tester and for a
+host on the board. The pins and registers themselves are specified in the
+interface description, and the figures below name the run or build file that
+they come from.
+
+Memory BIST
+-----------
+
+Pins and registers
+~~~~~~~~~~~~~~~~~~
+
+A BIST run is an ordinary functional-mode operation. No pin selects it, and it
+is timed with the functional constraints in the ``bist`` mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - level during a run
+   * - ``test_mode``, ``scan_en``
+     - 0
+   * - ``clk_core``
+     - 117.5 MHz (8.51 ns)
+   * - ``rst_n``
+     - high, after a chip reset of at least 250 ns
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
+     - SPI mode 0 at up to 20 MHz, for the start write and the result read
+   * - ``smp_clk``, the sample pins, ``pps``, ``test_spare``
+     - driven, running or at a steady level, and not used, because the
+       receiver reset holds the sample FIFOs
+   * - ``bist_done``
+     - output, low from the start until the run ends, then high
+   * - ``bist_fail``
+     - output, high after a run that found a fault in any macro
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - address
+     - bits used
+   * - ``CTRL``
+     - 0x0001
+     - bit 0 ``RX_RESET``, which must be 1 before a start
+   * - ``BIST_CTRL``
+     - 0x0005
+     - bit 0, a write of 1 starts a run
+   * - ``STATUS``
+     - 0x0002
+     - bit 0 ``BIST_BUSY``, bit 1 ``BIST_DONE``, bit 2 ``BIST_FAIL``, bit 3 ``BIST_REFUSED`` (W1C)
+   * - ``BIST_RESULT``
+     - 0x0006
+     - bits 0 to 6 one fail bit for each macro, bit 8 done, bit 9 fail, bit 10 busy
+   * - ``BIST_CYCLES``
+     - 0x0007
+     - core cycles of the last run
+   * - ``IRQ_ENABLE``, ``IRQ_STATUS``
+     - 0x0003, 0x0004
+     - bit 3 ``BIST_DONE``
+
+A start is accepted only while the receiver reset is asserted
+(``CTRL.RX_RESET`` at 1) and no run is busy. Otherwise the write is refused
+and sets ``STATUS.BIST_REFUSED``. After a chip reset ``CTRL`` reads
+0x00000009, so the receiver reset is already asserted and a tester can start
+a run at once. A host whose receiver is running must assert it first.
+
+From a tester
+~~~~~~~~~~~~~
+
+#. Hold ``test_mode`` and ``scan_en`` low, run ``clk_core`` at 117.5 MHz,
+   hold ``rst_n`` low for at least 250 ns and then raise it.
+#. Send one SPI write frame: the command 0x0005 (read flag 0, address of
+   ``BIST_CTRL``) followed by the word 0x00000001, 48 SCK periods in all, and
+   raise ``spi_cs_n``.
+#. Wait for ``bist_done`` to rise. The run must end within the 6,000 cycles
+   that the specification allows, and the SPI handshake and the pad add a few
+   cycles (5 in the bench, which allows 12). A part whose ``bist_done`` is
+   still low 6,012 core cycles (51.2 us) after the last SCK rise of the write
+   fails.
+#. Read ``bist_fail`` 20 ns or more after ``bist_done`` is seen high. Both
+   pins are loaded on the same core edge, and the chip's constraints bound
+   each to 15 ns from its register's clock pin, so 20 ns covers that bound
+   and the skew between the two registers. A low ``bist_fail`` passes every
+   macro.
+#. To name a failing macro, read ``BIST_RESULT``: the command 0x8006, 8 dummy
+   SCK periods, then 32 bits on ``spi_miso``. A good part reads 0x00000100,
+   and ``BIST_CYCLES`` then reads 0x00001407 (5,127).
+#. Apply a chip reset before the next test.
+
+From the host
+~~~~~~~~~~~~~
+
+#. Write ``CTRL`` with ``RX_RESET`` set and the other bits as they were (for
+   example 0x00000009). The engines, the loop and index engines and the host
+   writer stop, and the sample FIFOs are held.
+#. Write 1 to ``BIST_CTRL``. If ``STATUS.BIST_REFUSED`` then reads 1, clear it
+   by writing 1 to it, and start again once the receiver reset is set and
+   ``STATUS.BIST_BUSY`` is 0.
+#. Wait for ``bist_done``, for ``irq`` with ``IRQ_ENABLE`` bit 3 set, or poll
+   ``BIST_RESULT`` until bit 8 is 1. A run takes about 44 us. While it is
+   busy, every read of a host buffer returns 0xDEADB157 and sets
+   ``STATUS.BUFFER_BLOCKED``, and the registers answer as usual.
+#. Read ``BIST_RESULT`` and ``BIST_CYCLES``.
+#. Clear ``CTRL.RX_RESET`` to start the receiver again.
+
+Reading the result
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BIST_RESULT`` bit
+     - meaning
+   * - 0
+     - fault in ``u_history_l1``
+   * - 1
+     - fault in ``u_history_l2``
+   * - 2
+     - fault in ``u_history_l5``
+   * - 3
+     - fault in ``u_host_buffer0``
+   * - 4
+     - fault in ``u_host_buffer1``
+   * - 5
+     - fault in ``u_loop_state``
+   * - 6
+     - fault in ``u_index_sums``
+   * - 8
+     - the run has ended, as on the ``bist_done`` pin
+   * - 9
+     - the OR of bits 0 to 6, as on the ``bist_fail`` pin
+   * - 10
+     - a run is busy
+
+A fault is any read whose word differs from the expected background in any
+bit. Each macro's collar keeps a sticky fail bit, so a macro with several
+faults shows one bit, and the bit does not tell the address.
+
+Cycle count
+~~~~~~~~~~~
+
+The 10 operations on each of 512 words take 5,120 cycles, and entry and exit
+add 7, which the MBIST section of the specification derives. The bench's
+``mbist`` run checks ``BIST_CYCLES`` against exactly this count and against
+the core cycles that it counts itself from the last SCK rise of the start
+write to the rise of ``bist_done``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - run
+     - ``BIST_CYCLES``
+     - cycles from the write to ``bist_done``
+   * - RTL
+     - bench run ``mbist`` (CI)
+     - 5,127
+     - 5,132
+   * - synthesized core
+     - gate-level runs of signoff-core-3, four starts
+     - 5,127
+     - 5,132
+   * - routed core (``5_2_eco``)
+     - gate-level runs of signoff-core-3, four starts
+     - 5,127
+     - 5,132
+   * - routed chip with the routed core, flat
+     - not yet measured
+     - figure to come from its own run
+     - figure to come from its own run
+   * - limit
+     - specification
+     - 6,000
+     -
+
+The gate-level runs have no delays, so they show the count and the result
+logic on the final cells but not the timing of the run, which the ``bist``
+mode of the sign-off timing judges.
+
+After the run
+~~~~~~~~~~~~~
+
+A run leaves every macro cleared to zero. It holds the receiver reset until two
+cycles after ``A_BIST_EN`` falls, and after that the receiver stays in reset
+for as long as ``CTRL.RX_RESET`` is 1. When you clear that bit, every channel's
+first dump takes its loop state from its set-up words, so the zeroed state
+SRAM does no harm. ``bist_done``, ``bist_fail``, ``BIST_RESULT`` and
+``BIST_CYCLES`` keep their values until the next start or a chip reset.
+
+A chip reset during a run drops ``A_BIST_EN`` at once and can corrupt the
+word being accessed. Run the BIST again before you rely on the macros being
+zero.
+
+Scan
+----
+
+Pins
+~~~~
+
+Scan runs with ``test_mode`` high for the whole test. The clock multiplexers
+of the clock and reset unit then put the sample domain, the SCK domain and
+the flip-flop that arms the SPI frame onto ``clk_core``, and every reset
+synchronizer passes ``rst_n`` straight through, so ``rst_n`` acts on the
+flip-flops at once. ``spi_cs_n`` then drives only the enable of the MISO pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - level
+   * - ``test_mode``
+     - 1
+   * - ``scan_en``
+     - 1 while shifting, 0 for a capture
+   * - ``clk_core``
+     - 25 MHz (40 ns), the shift and capture clock
+   * - ``rst_n``
+     - low once before the first load (the shift test holds it for four periods), then high
+   * - ``spi_cs_n``
+     - 1, which keeps ``spi_miso`` released
+   * - ``smp_clk``, ``spi_sck``
+     - 0
+   * - sample pins, ``spi_mosi``, ``pps``, ``test_spare``
+     - 0
+   * - ``scan_in[3:0]``
+     - new bit 2 to 10 ns after each rising edge of ``clk_core``
+   * - ``scan_out[3:0]``
+     - valid in the last 10 ns before each rising edge
+
+These are the levels that the chip's ``shift`` constraints assume, so they are
+the ones that were timed. In run signoff-core-3 the core met ``shift`` with
++1.379 ns of setup slack, and the flat check of both levels met it with
++9.986 ns of setup and +0.044 ns of hold slack.
+
+Chains
+~~~~~~
+
+The figures come from the stitch report of the handed-over core
+(``build/smr_core/scan_chains.tsv``, one line per flip-flop or latch in shift
+order, and the stitch lines of ``3_place.log``) and were traced again in its
+routed DEF (``build/smr_core/5_2_eco.def``) by the ``scan-balance`` check,
+which found each chain element by element as the report gives it. This is the
+layout of run signoff-core-3. A new layout changes the order and the latches,
+so a tester program must take them from the stitch report of the layout that
+it tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - region
+     - flip-flops
+     - lock-up latches
+     - shift cycles
+     - first flip-flop, at ``scan_in``
+     - last flip-flop, at ``scan_out``
+   * - 0
+     - north-west
+     - 3,236
+     - 59
+     - 3,236
+     - ``u_history_l1.u_collar.macro_addr[0]``
+     - ``g_band[2].u_engine.g_channel[0].u_channel.setup_code_init[2]``
+   * - 1
+     - south-west
+     - 3,236
+     - 9
+     - 3,236
+     - ``u_loop_engine.age[3][3]``
+     - ``g_band[0].u_engine.g_channel[2].u_channel.acc[57]``
+   * - 2
+     - south-east
+     - 3,236
+     - 36
+     - 3,235
+     - ``u_spi_slave.u_frame.spi_miso``
+     - ``g_band[2].u_engine.g_channel[0].u_channel.setup_carrier[2]``
+   * - 3
+     - north-east
+     - 3,235
+     - 88
+     - 3,235
+     - ``u_history_l2.rdata[16]``
+     - ``g_band[0].u_engine.g_channel[3].u_channel.carrier_phase[10]``
+
+The MISO register at the head of chain 2 captures on the falling edge of
+``clk_core``, half a period after the rising edge that moves the rest of the
+chain, so it adds no shift cycle. Each chain's input and output pass a port
+buffer at the block's edge, which adds no cycle either.
+
+The 192 lock-up latches (``sg13g2_dllrq_1``, named
+``scan_lockup_<chain>_<n>``) stand wherever two neighbours of a chain sit on
+different clock nets. Each is clocked by the net of the flip-flop that
+launches into it and adds no shift cycle. In this layout they lie between
+657 and 1,651 um from the block's south edge, clear of the SRAM strips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock change
+     - latches
+   * - between the gated clocks of two correlator channels
+     - 180
+   * - between a channel's gated clock and a clock multiplexer output
+     - 6
+   * - between ``clk_core`` and a clock multiplexer output
+     - 3
+   * - between ``clk_core`` and a channel's gated clock
+     - 2
+   * - between the frame arming clock and the sample clock
+     - 1
+
+Load, capture and unload
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four chains shift together, so every load and unload takes 3,236 cycles,
+the length of the longest chain. Chains 2 and 3 are one cycle shorter, and the
+first bit that you apply to them falls out of ``scan_out`` before the capture,
+so put one bit of no care at the start of their loads.
+
+#. Set the pins as in the table above, with ``scan_en`` high, and pulse
+   ``rst_n`` low once.
+#. Load. Apply 3,236 bits to each ``scan_in``, one after each rising edge.
+   The last ``N`` bits fill a chain of ``N`` shift cycles. The first of them
+   ends in the last flip-flop of the chain, next to ``scan_out``, and each
+   later one a place nearer ``scan_in``, in the order of the stitch report's
+   flip-flops. In chain 2 the MISO register holds the same bit as the
+   flip-flop behind it.
+#. Capture. After the last load edge, set ``scan_en`` low and the inputs to
+   the values of the pattern, let a whole period pass with ``clk_core`` low,
+   and apply one rising edge of ``clk_core``. The MISO register captures half
+   a period later, on the falling edge. After that falling edge set
+   ``scan_en`` high, and again let a whole period pass before the first
+   unload edge.
+#. Unload. Shift 3,236 more cycles and strobe each ``scan_out`` before every
+   rising edge. The first strobe, before the first unload edge, reads the last
+   flip-flop of the chain. The next pattern is loaded in the same cycles.
+
+``scan_en`` reaches the SCE pins of 12,943 flip-flops and the test enables of
+132 clock gates through a buffer tree whose delay no mode times, which is why
+the capture step waits a whole period after each change.
+
+Chain test pattern
+~~~~~~~~~~~~~~~~~~
+
+A chain test shifts with ``scan_en`` high and no capture. A bit applied to
+``scan_in[i]`` after rising edge ``k`` appears on ``scan_out[i]`` after
+rising edge ``k + N``, so it is strobed in the last 10 ns before edge
+``k + N + 1``. The first ``N`` strobes read what the chain held and are not
+compared, because the SRAM launch and capture registers have no reset.
+
+The usual pattern repeats 0011 for ``N`` plus at least eight bits, which shows
+each flip-flop holding a 0 and a 1 and passing both transitions. For chain 2
+(``N`` = 3,235) it looks as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rising edge of ``clk_core``
+     - ``scan_in[2]`` after the edge
+     - ``scan_out[2]`` before the next edge
+   * - 0
+     - 0
+     - not compared
+   * - 1
+     - 0
+     - not compared
+   * - 2
+     - 1
+     - not compared
+   * - 3
+     - 1
+     - not compared
+   * - 3,235
+     - 1
+     - 0 (the bit of edge 0)
+   * - 3,236
+     - 0
+     - 0 (the bit of edge 1)
+   * - 3,237
+     - 0
+     - 1 (the bit of edge 2)
+   * - 3,238
+     - 1
+     - 1 (the bit of edge 3)
+
+The project's shift test does the same on all four chains at once with a
+random pattern of each chain's length plus 64 bits. In run signoff-core-3 it
+compared 3,300, 3,300, 3,299 and 3,299 bits on the routed netlist, with none
+wrong and none unknown, in 6,536 cycles of 40 ns.
+
+What has not been checked
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No ATPG patterns exist, and no capture cycle has been simulated.
+* No mode of the sign-off timing has ``test_mode`` high with ``scan_en`` low,
+  so the capture cycle is not timed. In particular the paths between
+  ``clk_core`` and the sample and SCK domains, which are asynchronous in
+  use and become one clock in test mode, have no setup or hold check there.
+* The delay of the ``scan_en`` tree has not been read.
+* The shift test has no delays, so a lock-up latch that is missing or on the
+  wrong clock would still pass it. The hold margin across clock branches is
+  judged only by the ``shift`` mode of the sign-off timing.
+* The MBIST count on the flat routed netlist of the chip is not yet measured,
+  as the cycle count table marks.
