@@ -388,9 +388,11 @@ pairs from ``spi_cs_n``, is kept with the run records (``runs/port_budgets.rst``
 Power
 -----
 
-The partition has Metal1 rails, horizontal Metal5 straps that also cross the
-SRAMs' Metal4 supply pins, and vertical TopMetal1 stripes, which are its supply
-pins. The top adds a TopMetal1 and TopMetal2 core ring joined to the 12 core
+The partition has Metal1 rails, vertical TopMetal1 stripes, which are its
+supply pins, and horizontal Metal5 straps over the SRAMs, which cross the
+macros' upright Metal4 supply pins. The Metal5 straps stop at the macros,
+because over the rows they would run parallel to the rails, join nothing and
+block the rails' via stacks. The top adds a TopMetal1 and TopMetal2 core ring joined to the 12 core
 supply pads, and horizontal TopMetal2 stripes over the partition. The static
 drop is shared out as 1% at the top and 2% in the partition, within the 3% per
 rail, because the drops of the two levels add. Signals route on Metal1 to

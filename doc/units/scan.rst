@@ -99,6 +99,11 @@ line per flip-flop or latch in shift order).
 Chain 2 holds the MISO register, so its shift length is one less than its
 flip-flop count.
 
+The final layout (run route-2, laid out again unchanged for run
+signoff-core-3) keeps the same lengths and has 192 lock-up latches: 59, 9, 36
+and 88 on chains 0 to 3. The scan procedure in the test procedures gives each
+chain's first and last flip-flop there.
+
 Scan procedure
 --------------
 
