@@ -113,9 +113,21 @@ handoff-copy: pad-list
 	@mkdir -p $(HANDOFF)/smr_core $(HANDOFF)/smr_chip
 	cp $(CORE_BUILD)/smr_core.gds $(CORE_BUILD)/views/smr_core.lef \
 	  $(foreach name,$(CORE_VIEW_CORNERS),$(CORE_BUILD)/views/smr_core_$(name).lib) \
-	  $(CORE_BUILD)/5_2_eco.v $(CORE_BUILD)/5_2_eco.spef $(foreach mode,$(CORE_MODES),$(CORE_SDC_$(mode))) $(HANDOFF)/smr_core/
+	  $(CORE_BUILD)/5_2_eco.v $(CORE_BUILD)/5_2_eco.spef $(HANDOFF)/smr_core/
 	cp $(CHIP_BUILD)/smr_chip.gds $(CHIP_BUILD)/views/smr_chip.v $(CHIP_BUILD)/views/smr_chip.spef \
 	  $(foreach mode,$(CHIP_MODES),$(CHIP_BUILD)/views/smr_chip_$(mode).sdc) doc/pad_list.rst $(HANDOFF)/smr_chip/
+
+# A core SDC that sources another by its path in the checkout gets that
+# file's text in place of the line, so that each hand-off SDC stands alone.
+	for sdc in $(foreach mode,$(CORE_MODES),$(CORE_SDC_$(mode))); do \
+	  awk '$$1 == "source" && NF == 2 { \
+	         file = $$2; while ((status = (getline line < file)) > 0) print line; close(file); \
+	         if (status < 0) { print "handoff: FAIL cannot read " file ", sourced by " FILENAME > "/dev/stderr"; exit 1 }; \
+	         print "handoff: " FILENAME " takes the text of " file > "/dev/stderr"; next } \
+	       { print }' $$sdc > $(HANDOFF)/smr_core/`basename $$sdc` || exit 1; \
+	done
+	@if grep -Hn '^[[:space:]]*source[[:space:]]' $(HANDOFF)/smr_core/*.sdc $(HANDOFF)/smr_chip/*.sdc; then \
+	  echo "handoff: FAIL a hand-off SDC still sources another file"; exit 1; fi
 
 # list every file with its size, SHA-256 and the commit of the checkout
 handoff-manifest: handoff-copy

@@ -12,7 +12,10 @@ Pins
 ----
 
 Every input pad is ``sg13g2_IOPadIn``. Outputs use ``sg13g2_IOPadOut16mA``, and
-``spi_miso`` uses ``sg13g2_IOPadTriOut16mA``.
+``spi_miso`` uses ``sg13g2_IOPadTriOut16mA``. The input pads have no pull
+resistors, so every input must be driven or tied on the board, also while it
+is ignored. The last column gives what a pin does during a chip reset and
+while it is not in use.
 
 .. list-table::
    :header-rows: 1
@@ -21,82 +24,158 @@ Every input pad is ``sg13g2_IOPadIn``. Outputs use ``sg13g2_IOPadOut16mA``, and
      - direction
      - side
      - function
+     - reset or idle state
    * - ``smp_clk``
      - in
      - west
      - forwarded sample clock, 16.368 MHz
+     - running, its samples dropped during a chip reset
    * - ``smp_l1_i[1:0]``, ``smp_l1_q[1:0]``
      - in
      - west
      - L1 sample, sampled at the ``smp_clk`` rising edge
+     - dropped during a chip reset
    * - ``smp_l2_i[1:0]``, ``smp_l2_q[1:0]``
      - in
      - west
      - L2 sample
+     - dropped during a chip reset
    * - ``smp_l5_i[1:0]``, ``smp_l5_q[1:0]``
      - in
      - west
      - L5 sample
+     - dropped during a chip reset
    * - ``spi_sck``
      - in
      - east
      - SPI clock, 20 MHz at most
+     - low between frames (mode 0)
    * - ``spi_cs_n``
      - in
      - east
      - SPI chip select, low during a frame
+     - high between frames
    * - ``spi_mosi``
      - in
      - east
      - SPI data in, sampled at the SCK rising edge
+     - ignored between frames
    * - ``spi_miso``
      - out, tristate
      - east
-     - SPI data out, changes at the SCK falling edge, released while ``spi_cs_n`` is high
+     - SPI data out, changes at the SCK falling edge
+     - released while ``spi_cs_n`` is high, and low while ``spi_cs_n`` is low
+       during a chip reset and to the end of a frame that the reset cut
    * - ``irq``
      - out
      - east
      - interrupt, high while an enabled interrupt is pending
+     - low during a chip reset
    * - ``pps``
      - in
      - east
      - pulse per second, asynchronous, rising edge counts
+     - any level
    * - ``clk_core``
      - in
      - south
      - core clock, 117.5 MHz, or 25 MHz in scan shift
+     - running in use, with no edge needed while ``rst_n`` is low
    * - ``rst_n``
      - in
      - south
      - chip reset, low active, asserted asynchronously
+     - high in use, low to reset the chip
    * - ``test_mode``
      - in
      - north
-     - scan test mode, low in normal use
+     - scan test mode
+     - low outside scan test
    * - ``scan_en``
      - in
      - north
-     - scan shift enable, low in normal use
+     - scan shift enable
+     - low outside scan test
    * - ``scan_in[3:0]``
      - in
      - north
      - scan chain inputs
+     - ignored while ``scan_en`` is low
    * - ``scan_out[3:0]``
      - out
      - north
      - scan chain outputs
+     - changes with its flip-flop outside scan test, level not specified during
+       a chip reset
    * - ``bist_done``
      - out
      - north
      - high once a BIST run has ended
+     - low during a chip reset
    * - ``bist_fail``
      - out
      - north
      - high when the last BIST run found a fault
+     - low during a chip reset
    * - ``test_spare``
      - in
      - north
      - read back in ``STATUS.TEST_SPARE``, for a board check
+     - any level
+
+Each ``scan_out`` pin is driven in every mode by the last flip-flop of its
+chain. The chain order follows the placement, so which flip-flop that is
+depends on the layout. Outside scan test the pin changes with that flip-flop,
+and its level during a chip reset is not specified. You can leave the scan
+outputs unconnected in functional use.
+
+Pad order
+~~~~~~~~~
+
+The pads are placed in the order below. Each side is listed from the corner
+where it starts, the west and east sides from the south and the north and
+south sides from the west. The package pin numbers, as the specification's
+Levels section gives them, run the other way along the west and north sides.
+``VDD`` and ``VSS`` are the core supply pads, and ``IOVDD`` and ``IOVSS``
+supply the pad ring. Every side carries at least one pair of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - starts at
+     - core VDD/VSS pairs
+     - I/O VDD/VSS pairs
+     - pads in order from that corner
+   * - west
+     - south-west
+     - 1
+     - 1
+     - ``IOVSS``, ``smp_l1_i[0]``, ``smp_l1_i[1]``, ``smp_l1_q[0]``, ``VDD``,
+       ``smp_l1_q[1]``, ``smp_l2_i[0]``, ``smp_l2_i[1]``, ``smp_clk``,
+       ``smp_l2_q[0]``, ``smp_l2_q[1]``, ``smp_l5_i[0]``, ``VSS``,
+       ``smp_l5_i[1]``, ``smp_l5_q[0]``, ``smp_l5_q[1]``, ``IOVDD``
+   * - north
+     - north-west
+     - 1
+     - 1
+     - ``IOVDD``, ``test_mode``, ``scan_en``, ``scan_in[0]``, ``scan_in[1]``,
+       ``scan_in[2]``, ``scan_in[3]``, ``test_spare``, ``VDD``, ``scan_out[0]``,
+       ``scan_out[1]``, ``scan_out[2]``, ``VSS``, ``scan_out[3]``,
+       ``bist_done``, ``bist_fail``, ``IOVSS``
+   * - east
+     - south-east
+     - 2
+     - 2
+     - ``IOVSS``, ``VDD``, ``spi_sck``, ``VSS``, ``spi_cs_n``, ``IOVDD``,
+       ``spi_mosi``, ``IOVSS``, ``spi_miso``, ``VDD``, ``irq``, ``VSS``,
+       ``pps``, ``IOVDD``
+   * - south
+     - south-west
+     - 2
+     - 1
+     - ``VDD``, ``IOVSS``, ``VSS``, ``clk_core``, ``rst_n``, ``VDD``, ``IOVDD``,
+       ``VSS``
 
 Sample input
 ~~~~~~~~~~~~
@@ -624,10 +703,11 @@ Resets
      - what the ports answer while it is held
    * - chip reset (``rst_n`` low)
      - 250 ns
-     - a frame that it cuts is ignored to its end; the next frame after
-       ``spi_cs_n`` has risen is decoded
-     - ``spi_miso`` released, ``irq``, ``bist_done`` and ``bist_fail`` low,
-       every sample dropped
+     - a frame that it cuts is ignored to its end, with ``spi_miso`` low; the
+       next frame after ``spi_cs_n`` has risen is decoded
+     - ``spi_miso`` low while ``spi_cs_n`` is low and released while it is
+       high, ``irq``, ``bist_done`` and ``bist_fail`` low, every sample
+       dropped
    * - sample reset (``CTRL.SMP_RESET``, or the receiver reset)
      - 3 core cycles; any register write lasts longer
      - samples in the FIFOs are dropped, and the first sample processed after

@@ -3,7 +3,9 @@
 PAD_BUILD ?= build/padlist
 PAD_DEF ?= $(CHIP_BUILD)/4_route.def
 PAD_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
-PAD_LIST = $(PYTHON) scripts/pad_list.py --lefs $(PAD_LEFS) --interface doc/interface.rst
+PAD_INTERFACE ?= doc/interface.rst
+PAD_CHECK = $(PYTHON) scripts/pad_list.py --lefs $(PAD_LEFS)
+PAD_LIST = $(PAD_CHECK) --interface $(PAD_INTERFACE)
 
 .PHONY: pad-list pad-list-bad
 
@@ -13,10 +15,14 @@ pad-list:
 
 # Each bad copy of the DEF has two pads in each other's places: a core
 # supply and a sample pad on the west side, then the sample clock and SCK
-# across the die. Both copies must fail.
+# across the die. The bad copy of the interface starts the west side at a
+# corner that is not on it. All three must fail.
 pad-list-bad:
 	@mkdir -p $(PAD_BUILD)
 	$(PAD_LIST) --def $(PAD_DEF) --swap u_pad_vdd_west u_pad_smp_l1_q_1 --swapped-def $(PAD_BUILD)/bad_swap.def
 	$(call must_fail,$(PAD_LIST) --def $(PAD_BUILD)/bad_swap.def,pad-list,$(PAD_BUILD)/bad_swap.log,^pad-list: FAIL west side position [0-9]+: VDD between)
 	$(PAD_LIST) --def $(PAD_DEF) --swap u_pad_smp_clk u_pad_spi_sck --swapped-def $(PAD_BUILD)/bad_side.def
 	$(call must_fail,$(PAD_LIST) --def $(PAD_BUILD)/bad_side.def,pad-list,$(PAD_BUILD)/bad_side.log,^pad-list: FAIL smp_clk on the east side)
+	sed '0,/^     - south-west$$/s//     - north-east/' $(PAD_INTERFACE) > $(PAD_BUILD)/bad_order.rst
+	@cmp -s $(PAD_INTERFACE) $(PAD_BUILD)/bad_order.rst && { echo "pad-list: no starting corner to change in $(PAD_INTERFACE)"; exit 1; } || true
+	$(call must_fail,$(PAD_CHECK) --interface $(PAD_BUILD)/bad_order.rst --def $(PAD_DEF),pad-list,$(PAD_BUILD)/bad_order.log,^pad-list: FAIL unparsed pad order row .*: west \| north-east \|)

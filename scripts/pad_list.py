@@ -11,52 +11,22 @@ from def_shapes import read_lef, statements, tokens, transform
 
 NAME = "pad-list"
 
-# pad order of each side, in pin order
 SIDES = ["west", "south", "east", "north"]
-PAD_ORDER = {
-    "west": [
-        "IOVDD", "smp_l5_q[1]", "smp_l5_q[0]", "smp_l5_i[1]", "VSS", "smp_l5_i[0]", "smp_l2_q[1]", "smp_l2_q[0]",
-        "smp_clk",
-        "smp_l2_i[1]", "smp_l2_i[0]", "smp_l1_q[1]", "VDD", "smp_l1_q[0]", "smp_l1_i[1]", "smp_l1_i[0]", "IOVSS",
-    ],
-    "south": ["VDD", "IOVSS", "VSS", "clk_core", "rst_n", "VDD", "IOVDD", "VSS"],
-    "east": [
-        "IOVSS", "VDD", "spi_sck", "VSS", "spi_cs_n", "IOVDD", "spi_mosi",
-        "IOVSS", "spi_miso", "VDD", "irq", "VSS", "pps", "IOVDD",
-    ],
-    "north": [
-        "IOVSS", "bist_fail", "bist_done", "scan_out[3]", "VSS", "scan_out[2]", "scan_out[1]", "scan_out[0]",
-        "VDD",
-        "test_spare", "scan_in[3]", "scan_in[2]", "scan_in[1]", "scan_in[0]", "scan_en", "test_mode", "IOVDD",
-    ],
+
+# corners of each side, the first being where pin order starts along it
+CORNERS = {
+    "west": ("north-west", "south-west"),
+    "south": ("south-west", "south-east"),
+    "east": ("south-east", "north-east"),
+    "north": ("north-east", "north-west"),
 }
 
 # supply pads
 SUPPLY_CELLS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss", "IOVDD": "sg13g2_IOPadIOVdd", "IOVSS": "sg13g2_IOPadIOVss"}
-CORE_PAIRS = 6
-IO_PAIRS = 5
 CORE_PIN_OF_ENABLE = {"spi_miso": "spi_miso_oe"}
 
-# reset or idle state of each signal pin
-STATES = [
-    (r"smp_clk", "running at 16.368 MHz, its samples dropped during a chip reset"),
-    (r"smp_l[125]_[iq]\[[01]\]", "dropped during a chip reset"),
-    (r"spi_sck", "low between frames (mode 0)"),
-    (r"spi_cs_n", "high between frames"),
-    (r"spi_mosi", "ignored between frames"),
-    (r"spi_miso", "released while ``spi_cs_n`` is high"),
-    (r"irq", "low during a chip reset"),
-    (r"pps", "any level, each rising edge counted"),
-    (r"clk_core", "running at 117.5 MHz, or 25 MHz in scan shift"),
-    (r"rst_n", "low for at least 250 ns to reset the chip, high in use"),
-    (r"test_mode", "low in normal use"),
-    (r"scan_en", "low in normal use"),
-    (r"scan_in\[[0-3]\]", "unused while ``scan_en`` is low"),
-    (r"scan_out\[[0-3]\]", "not specified outside scan test"),
-    (r"bist_done", "low during a chip reset"),
-    (r"bist_fail", "low during a chip reset"),
-    (r"test_spare", "any level, read in ``STATUS.TEST_SPARE``"),
-]
+PIN_HEADER = ["pin", "direction", "side", "function", "reset or idle state"]
+ORDER_HEADER = ["side", "starts at", "core VDD/VSS pairs", "I/O VDD/VSS pairs", "pads in order from that corner"]
 
 
 def say(text):
@@ -68,19 +38,46 @@ def stop(text):
     sys.exit(1)
 
 
-def read_interface(path):
-    # signal pins, their direction and side, and the pad cells, from the Pins section
-    with open(path) as handle:
-        lines = handle.read().splitlines()
+def find_section(lines, title, path):
+    # lines of a section, up to the next heading of any level
     try:
-        start = next(i for i in range(len(lines) - 1) if lines[i] == "Pins" and re.fullmatch(r"-+", lines[i + 1]))
+        start = next(i for i in range(len(lines) - 1) if lines[i] == title and re.fullmatch(r"[-~=]{%d,}" % len(title), lines[i + 1]))
     except StopIteration:
-        stop(f"no Pins section in {path}")
+        stop(f"no {title} section in {path}")
     end = next((i for i in range(start + 2, len(lines) - 1) if lines[i] and re.fullmatch(r"[-~=]+", lines[i + 1])), len(lines))
-    section = lines[start + 2:end]
-    text = " ".join(section)
+    return lines[start + 2:end]
 
-    # pad cells
+
+def table_rows(section, title, path):
+    # cells of the first list-table of a section, one list a row
+    try:
+        start = section.index(".. list-table::")
+    except ValueError:
+        stop(f"no table in the {title} section of {path}")
+    rows, row = [], None
+    for line in section[start + 1:]:
+        if line and not line[0].isspace():
+            break
+        cell = re.match(r"\s+\* -(?: (.*))?$", line)
+        more = re.match(r"\s+-(?: (.*))?$", line)
+        if cell:
+            row = [(cell.group(1) or "").strip()]
+            rows.append(row)
+        elif more and row is not None:
+            row.append((more.group(1) or "").strip())
+        elif line.strip() and row is not None:
+            row[-1] += " " + line.strip()
+        elif line.strip() and not line.lstrip().startswith(":"):
+            stop(f"unparsed line in the {title} table of {path}: {line.strip()}")
+    if not rows:
+        stop(f"empty table in the {title} section of {path}")
+    return rows
+
+
+def read_pins(lines, path):
+    # signal pins with their direction, side, pad cell and state
+    section = find_section(lines, "Pins", path)
+    text = " ".join(section)
     cells = {}
     for key, pattern in (("in", r"Every input pad is ``(\w+)``"), ("out", r"Outputs use ``(\w+)``")):
         found = re.search(pattern, text)
@@ -89,24 +86,13 @@ def read_interface(path):
         cells[key] = found.group(1)
     exceptions = dict(re.findall(r"``(\w+)`` uses ``(\w+)``", text))
 
-    # table rows
-    rows, row = [], None
-    for line in section:
-        cell = re.match(r"\s+\* - (.*)$", line)
-        more = re.match(r"\s+- (.*)$", line)
-        if cell:
-            row = [cell.group(1).strip()]
-            rows.append(row)
-        elif more and row is not None:
-            row.append(more.group(1).strip())
-        elif line.strip() and row is not None and not line.lstrip().startswith(":"):
-            row[-1] += " " + line.strip()
-    if not rows or rows[0][:3] != ["pin", "direction", "side"]:
-        stop(f"the pin table of {path} has no pin, direction and side columns")
+    rows = table_rows(section, "Pins", path)
+    if rows[0] != PIN_HEADER:
+        stop(f"the pin table of {path} has the columns {', '.join(rows[0])}, not {', '.join(PIN_HEADER)}")
     pins = {}
     for row in rows[1:]:
         names = re.findall(r"``(\w+)(?:\[(\d+):(\d+)\])?``", row[0])
-        if not names or len(row) < 3 or row[1] not in ("in", "out", "out, tristate") or row[2] not in SIDES:
+        if not names or len(row) != len(PIN_HEADER) or row[1] not in ("in", "out", "out, tristate") or row[2] not in SIDES:
             stop(f"unparsed pin row in {path}: {' | '.join(row)}")
         for name, high, low in names:
             bits = [f"{name}[{b}]" for b in range(int(low), int(high) + 1)] if high else [name]
@@ -114,8 +100,45 @@ def read_interface(path):
                 if bit in pins:
                     stop(f"pin {bit} twice in {path}")
                 cell = exceptions.get(name, cells["in"] if row[1] == "in" else cells["out"])
-                pins[bit] = {"direction": row[1], "side": row[2], "cell": cell}
+                pins[bit] = {"direction": row[1], "side": row[2], "cell": cell, "state": row[4]}
     return pins
+
+
+def read_order(lines, path):
+    # pads of each side in pin order, and the supply pairs of each side
+    rows = table_rows(find_section(lines, "Pad order", path), "Pad order", path)
+    if rows[0] != ORDER_HEADER:
+        stop(f"the pad order table of {path} has the columns {', '.join(rows[0])}, not {', '.join(ORDER_HEADER)}")
+    order, pairs = {}, {}
+    for row in rows[1:]:
+        names = r"``[\w\[\]]+``"
+        if (len(row) != len(ORDER_HEADER) or row[0] not in SIDES or row[1] not in CORNERS[row[0]]
+                or not re.fullmatch(r"\d+", row[2]) or not re.fullmatch(r"\d+", row[3])
+                or not re.fullmatch(rf"{names}(, {names})*", row[4])):
+            stop(f"unparsed pad order row in {path}: {' | '.join(row)}")
+        side = row[0]
+        if side in order:
+            stop(f"the {side} side twice in the pad order of {path}")
+        nets = re.findall(r"``([\w\[\]]+)``", row[4])
+
+        # turn the side into pin order
+        order[side] = nets if row[1] == CORNERS[side][0] else nets[::-1]
+        pairs[side] = {"VDD": int(row[2]), "VSS": int(row[2]), "IOVDD": int(row[3]), "IOVSS": int(row[3])}
+        for supply, count in pairs[side].items():
+            if nets.count(supply) != count:
+                stop(f"the {side} side of the pad order in {path} lists {nets.count(supply)} {supply} pads and {count} pairs")
+    missing = [side for side in SIDES if side not in order]
+    if missing:
+        stop(f"no {', '.join(missing)} side in the pad order of {path}")
+    return order, pairs
+
+
+def read_interface(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    pins = read_pins(lines, path)
+    order, pairs = read_order(lines, path)
+    return pins, order, pairs
 
 
 def read_layout(path, lef_paths):
@@ -236,11 +259,17 @@ def find_pads(layout):
     return pads, ring, die, faults
 
 
-def check(pins, pads, ring, die, layout):
+def check(pins, order, pairs, pads, ring, die, layout):
     faults = []
 
-    # pad order against the interface
-    ordered = {net: side for side in SIDES for net in PAD_ORDER[side] if net not in SUPPLY_CELLS}
+    # pad order against the pin table
+    ordered = {}
+    for side in SIDES:
+        for net in order[side]:
+            if net in ordered:
+                faults.append(f"the pad order has {net} twice")
+            if net not in SUPPLY_CELLS:
+                ordered[net] = side
     for net in sorted(set(ordered) | set(pins)):
         if net not in pins:
             faults.append(f"the pad order has {net}, which the interface does not give")
@@ -250,7 +279,7 @@ def check(pins, pads, ring, die, layout):
             faults.append(f"the pad order puts {net} on the {ordered[net]} side, the interface on the {pins[net]['side']} side")
 
     # every pad present once, on its side, with its cell and direction
-    expected = sum(len(PAD_ORDER[side]) for side in SIDES)
+    expected = sum(len(order[side]) for side in SIDES)
     if len(pads) != expected:
         faults.append(f"{len(pads)} pads in the layout, {expected} expected")
     by_net = {}
@@ -281,7 +310,7 @@ def check(pins, pads, ring, die, layout):
     for side in SIDES:
         nets = [pads[p]["net"] for p in ring[side]]
         counts = {supply: nets.count(supply) for supply in SUPPLY_CELLS}
-        wanted = {supply: PAD_ORDER[side].count(supply) for supply in SUPPLY_CELLS}
+        wanted = pairs[side]
         for supply in SUPPLY_CELLS:
             totals[supply] += counts[supply]
         if counts != wanted:
@@ -289,17 +318,20 @@ def check(pins, pads, ring, die, layout):
             faults.append(f"{side} side has {found}, the pad order {', '.join(f'{wanted[s]} {s}' for s in SUPPLY_CELLS)}")
         if min(counts.values()) == 0:
             faults.append(f"{side} side lacks a core or an I/O supply pair")
-    if totals["VDD"] != CORE_PAIRS or totals["VSS"] != CORE_PAIRS:
-        faults.append(f"{totals['VDD']} VDD and {totals['VSS']} VSS pads, {CORE_PAIRS} core pairs expected")
-    if totals["IOVDD"] != IO_PAIRS or totals["IOVSS"] != IO_PAIRS:
-        faults.append(f"{totals['IOVDD']} IOVDD and {totals['IOVSS']} IOVSS pads, {IO_PAIRS} I/O pairs expected")
+    core_pairs = sum(pairs[side]["VDD"] for side in SIDES)
+    io_pairs = sum(pairs[side]["IOVDD"] for side in SIDES)
+    if totals["VDD"] != core_pairs or totals["VSS"] != core_pairs:
+        faults.append(f"{totals['VDD']} VDD and {totals['VSS']} VSS pads, {core_pairs} core pairs expected")
+    if totals["IOVDD"] != io_pairs or totals["IOVSS"] != io_pairs:
+        faults.append(f"{totals['IOVDD']} IOVDD and {totals['IOVSS']} IOVSS pads, {io_pairs} I/O pairs expected")
 
     # order along each side, which places every supply pad between its neighbours
     for side in SIDES:
         nets = [pads[p]["net"] for p in ring[side]]
-        if len(nets) != len(PAD_ORDER[side]):
+        if len(nets) != len(order[side]):
+            faults.append(f"{side} side has {len(nets)} pads, the pad order {len(order[side])}")
             continue
-        for position, (found, wanted) in enumerate(zip(nets, PAD_ORDER[side]), 1):
+        for position, (found, wanted) in enumerate(zip(nets, order[side]), 1):
             if found != wanted:
                 neighbours = [n for n in (nets[position - 2] if position > 1 else None, nets[position] if position < len(nets) else None) if n]
                 place = f"between {neighbours[0]} and {neighbours[1]}" if len(neighbours) == 2 else f"beside {neighbours[0]}"
@@ -327,14 +359,7 @@ def check(pins, pads, ring, die, layout):
     return faults
 
 
-def state_of(net):
-    for pattern, text in STATES:
-        if re.fullmatch(pattern, net):
-            return text
-    return None
-
-
-def write_list(path, pins, pads, ring, die, source, digest):
+def write_list(path, pins, pairs, pads, ring, die, source, digest):
     # user guide page with one table of every pad
     rows = []
     for side in SIDES:
@@ -342,14 +367,16 @@ def write_list(path, pins, pads, ring, die, source, digest):
             pad = pads[name]
             net = pad["net"]
             if net in SUPPLY_CELLS:
-                direction, domain, state = "supply", "core" if net in ("VDD", "VSS") else "I/O", ".."
+                direction, domain, state = "supply", "core" if net in ("VDD", "VSS") else "I/O", ""
             else:
-                direction, domain, state = pins[net]["direction"], "I/O", state_of(net)
+                direction, domain, state = pins[net]["direction"], "I/O", pins[net]["state"]
             rows.append([str(pad["pin"]), side, str(pad["position"]), f"{pad['centre'][0]:.1f}", f"{pad['centre'][1]:.1f}",
                          f"``{pad['cell']}``", f"``{net}``", direction, domain, state])
     first = {side: pads[ring[side][0]]["pin"] for side in SIDES}
     last = {side: pads[ring[side][-1]]["pin"] for side in SIDES}
     nets = {side: [pads[p]["net"] for p in ring[side]] for side in SIDES}
+    core_pairs = sum(pairs[side]["VDD"] for side in SIDES)
+    io_pairs = sum(pairs[side]["IOVDD"] for side in SIDES)
 
     text = [
         "Jamnagar-SMR pad list",
@@ -363,14 +390,16 @@ def write_list(path, pins, pads, ring, die, source, digest):
         "",
         "Signal pads take their pad-side supply from IOVDD and IOVSS and meet the core",
         "at VDD and VSS. The state column gives what a pin does during a chip reset or",
-        "between uses.",
+        "while it is not in use, as the Pins section of the interface description",
+        "gives it.",
         "",
         "This page is generated by ``scripts/pad_list.py`` (``make pad-list``) from",
-        f"``{source}`` (SHA-256 {digest[:12]}),",
-        "so change the script or the layout, not this page. The script first checks",
-        "the layout against the sides and pad cells of the interface description and",
-        "against the pad order that it holds for each side, with ``clk_core`` and",
-        f"``rst_n`` mid-edge on the south side and {CORE_PAIRS} core and {IO_PAIRS} I/O supply pairs.",
+        f"``{source}`` (SHA-256 {digest[:12]})",
+        "and the interface description, so change the script, the layout or the",
+        "interface, not this page. The script first checks the layout against the",
+        "sides, pad cells, pad order and supply pairs that the interface gives, with",
+        f"``clk_core`` and ``rst_n`` mid-edge on the south side, and {core_pairs} core and {io_pairs} I/O",
+        "supply pairs in all.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -388,7 +417,7 @@ def write_list(path, pins, pads, ring, die, source, digest):
               "reset or idle state"]
     for row in [header] + rows:
         text.append(f"   * - {row[0]}")
-        text.extend(f"     - {cell}" for cell in row[1:])
+        text.extend(f"     - {cell}".rstrip() for cell in row[1:])
     with open(path, "w") as handle:
         handle.write("\n".join(text) + "\n")
 
@@ -422,7 +451,7 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the pad list of the routed chip and holds it to the interface and the pad order.")
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of smr_chip")
     parser.add_argument("--lefs", nargs="+", required=True, help="LEF files of the I/O cells and bond pads")
-    parser.add_argument("--interface", required=True, help="interface description, for the pins' sides and cells")
+    parser.add_argument("--interface", required=True, help="interface description, for the pins' sides, cells and states and the pad order")
     parser.add_argument("--out", help="pad list to write when the layout passes")
     parser.add_argument("--swap", nargs=2, metavar="PAD", help="write a copy of the DEF with these two pads swapped, and stop")
     parser.add_argument("--swapped-def", help="where --swap writes its copy")
@@ -433,8 +462,10 @@ def main():
             stop(f"no file {path}")
 
     # read the interface and the layout
-    pins = read_interface(arguments.interface)
-    say(f"{len(pins)} signal pins in {arguments.interface}")
+    pins, order, pairs = read_interface(arguments.interface)
+    core_pairs = sum(pairs[side]["VDD"] for side in SIDES)
+    io_pairs = sum(pairs[side]["IOVDD"] for side in SIDES)
+    say(f"{len(pins)} signal pins and a pad order of {sum(len(order[side]) for side in SIDES)} pads in {arguments.interface}")
     layout = read_layout(arguments.def_path, arguments.lefs)
     pads, ring, die, faults = find_pads(layout)
     say(f"{len(pads)} pads in {arguments.def_path}, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
@@ -451,8 +482,8 @@ def main():
         numbers = [pads[p]["pin"] for p in ring[side]]
         span = f"pins {numbers[0]} to {numbers[-1]}" if numbers else "no pins"
         say(f"{side}: {len(nets)} pads, {span}: {' '.join(nets)}")
-    faults += check(pins, pads, ring, die, layout)
-    missing = sorted(n for n in pins if state_of(n) is None)
+    faults += check(pins, order, pairs, pads, ring, die, layout)
+    missing = sorted(n for n in pins if not pins[n]["state"])
     if missing:
         faults.append(f"no reset or idle state for {', '.join(missing)}")
     if faults:
@@ -465,9 +496,9 @@ def main():
     if arguments.out:
         with open(arguments.def_path, "rb") as handle:
             digest = hashlib.sha256(handle.read()).hexdigest()
-        write_list(arguments.out, pins, pads, ring, die, arguments.def_path, digest)
+        write_list(arguments.out, pins, pairs, pads, ring, die, arguments.def_path, digest)
         say(f"wrote {arguments.out}")
-    say(f"PASS {len(pads)} pads on their sides and in the pad order, {CORE_PAIRS} core and {IO_PAIRS} I/O supply pairs")
+    say(f"PASS {len(pads)} pads on their sides and in the pad order, {core_pairs} core and {io_pairs} I/O supply pairs")
 
 
 if __name__ == "__main__":
