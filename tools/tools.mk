@@ -13,6 +13,9 @@ PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 # simulator: a file list, a top and a seed follow
 SIM = poppy sim
 
+# simulator for netlists with the kit's cell models: no specify blocks, threads pinned
+SIM_NETLIST = $(SIM) -nospecify --threads $(THREADS) --build-threads $(THREADS)
+
 # equivalence: a job file follows
 EQUIV = eqcheck --config
 
