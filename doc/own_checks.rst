@@ -1,11 +1,12 @@
 Project sign-off checks
 =======================
 
-The sign-off command judges each level on its own. Seven scripts of the
+The sign-off command judges each level on its own. Eight scripts of the
 project cover the targets that it leaves out: the scan shift through every
 chain, the scan chain structure, the corner keep-out at both levels, the
 starting utilization, the chip's signal layers, the clock skew at the core's flip-flops with the SRAM
-clock lead, and the timing of the chip with the core inside it, flat. Each
+clock lead, the timing of the chip with the core inside it, flat, and the
+chip testbench on that flat chip. Each
 script prints its progress, and its last line is ``NAME: PASS`` or
 ``NAME: FAIL`` with the reasons. A file that is missing, a report that
 cannot be read or a section that is not found makes the check fail.
@@ -19,9 +20,9 @@ cannot be read or a section that is not found makes the check fail.
      - reads
    * - ``scan-shift``
      - ``scripts/scan_shift.py``
-     - every chain shifts a random pattern from ``scan_in`` to ``scan_out``
-       after exactly its length, with no X or Z
-     - routed netlist, stitch report
+     - every chain shifts a random pattern from the chip's ``scan_in`` pads
+       to its ``scan_out`` pads after exactly its length, with no X or Z
+     - both levels' routed netlists, stitch report
    * - ``scan-balance``
      - ``scripts/scan_balance.py``
      - four chains within 10% of each other, every flip-flop on one chain,
@@ -53,11 +54,16 @@ cannot be read or a section that is not found makes the check fail.
      - no negative setup or hold slack, no unconstrained endpoint and no net
        without parasitics, in every mode at the slow and fast corners
      - both levels' netlists and parasitics, the constraints of the mode
+   * - ``flat-sim``
+     - ``scripts/flat_sim.py``
+     - the ``mbist`` and ``index`` runs of the chip testbench end with
+       ``BENCH PASS`` on the routed chip with the routed core inside it
+     - both levels' routed netlists, the bench that ``design.json`` names
 
 Running the checks
 ------------------
 
-``make own-checks`` runs the seven checks one after another and ends with
+``make own-checks`` runs the eight checks one after another and ends with
 ``own-checks: PASS`` or a list of the checks that failed. ``make
 own-checks-bad`` runs each check on its bad input and passes only when every
 check fails there with its own verdict. Each check also has a target of its
@@ -69,9 +75,10 @@ chip DEF, since a wire cannot be moved into the square of an unrouted one.
 
 By default the checks read what ``make signoff`` leaves: the layout stages
 under ``build/smr_core`` and ``build/smr_chip``, and for the two timing
-checks the final netlists and extracted parasitics that the sign-off command
-writes under ``build/signoff/smr_core`` and ``build/signoff/smr_chip``
-(``layout/final.v`` and ``parasitics/CORNER.spef``). You point a check at other
+checks and the two simulations the final netlists and extracted parasitics
+that the sign-off command writes under ``build/signoff/smr_core`` and
+``build/signoff/smr_chip`` (``layout/final.v`` and
+``parasitics/CORNER.spef``). You point a check at other
 files with the variables below, for example at a frozen layout of your own.
 
 .. list-table::
@@ -81,14 +88,19 @@ files with the variables below, for example at a frozen layout of your own.
      - default
    * - ``CHECK_SETTINGS``, ``CHECK_SIZE``
      - ``flow/smr_core/settings.tcl``, ``flow/size.tcl``
-   * - ``SCAN_NETLIST``, ``SCAN_DEF``, ``SCAN_CHAINS``
-     - ``5_route.v``, ``5_route.def`` and ``scan_chains.tsv`` of the core's build
+   * - ``SCAN_NETLIST``, ``SCAN_CHIP_NETLIST``
+     - both levels' sign-off netlists
+   * - ``SCAN_DEF``, ``SCAN_CHAINS``
+     - ``5_2_eco.def`` and ``scan_chains.tsv`` of the core's build
    * - ``KEEPOUT_CORE_DEF``, ``KEEPOUT_CORE_LEF``, ``KEEPOUT_CHIP_DEF``
      - the core's ``5_route.def`` and ``views/smr_core.lef``, the chip's ``4_route.def``
    * - ``SKEW_NETLIST``, ``SKEW_SPEF_slow``, ``SKEW_SPEF_fast``
      - the core's sign-off netlist and parasitics
    * - ``FLAT_CORE_NETLIST``, ``FLAT_CHIP_NETLIST``
-     - both levels' sign-off netlists
+     - both levels' sign-off netlists, for the flat timing and the flat
+       simulation
+   * - ``FLAT_SIM_TESTS``
+     - ``mbist index``
    * - ``FLAT_CORE_SPEF_slow``, ``_fast``, ``FLAT_CHIP_SPEF_slow``, ``_fast``
      - both levels' sign-off parasitics; ``none`` reads no top parasitics and fails
    * - ``FLAT_SDC_MODE``, ``FLAT_CORE_SDC_MODE``, with MODE one of ``func``, ``bist`` and ``shift``
@@ -96,23 +108,75 @@ files with the variables below, for example at a frozen layout of your own.
    * - ``THREADS``, ``OWN_BUILD``
      - the tool settings' thread count, ``build/own``
 
-The scan shift runs in the netlist simulator and the two timing checks in
-the layout tool, with the commands that ``tools/`` gives. A timing session
-reads one corner, as the sign-off command does.
+The scan shift and the flat simulation run in the simulator with its
+netlist command (``SIM_NETLIST``), and the two timing checks in the layout
+tool, with the commands that ``tools/`` gives. A timing session reads one
+corner, as the sign-off command does.
 
 Scan shift
 ----------
 
-The shift test simulates the routed netlist with the kit's cell models, the
-project's models of the clock gate and the clock multiplexer, and port-only
-stand-ins for the SRAMs. Clock tree buffers, hold buffers, antenna diodes and
-filler cells are simulated as they stand. The procedure is the one of the scan
-section of the specification, at 40 ns. For each chain it compares the chain's
-length plus 64 bits after exactly the length that the stitch report gives,
-counts every X or Z, and fails on any wrong or unknown bit, on a chain that
-was not compared in full, or on a stitch report whose flip-flop count
-differs from the netlist's. It has no delays, so it does not see a missing or
-misclocked lock-up latch, which the ``shift`` hold check judges.
+The shift test simulates the routed chip. The chip's netlist takes the kit's
+pad models and port-only stand-ins for the bond pads, and holds the routed
+core netlist as ``u_core``, with the kit's cell models, the project's models
+of the clock gate and the clock multiplexer, and port-only stand-ins for the
+SRAMs. Clock tree buffers, hold buffers and antenna diodes are simulated as
+they stand. The procedure is the one of the scan section of the
+specification, at 40 ns on the ``clk_core`` pad, and every pin is driven and
+read at the chip's ports. For each chain the test compares the chain's length
+plus 64 bits after exactly the length that the stitch report gives, counts
+every X or Z, and fails on any wrong or unknown bit, on a chain that was not
+compared in full, or on a stitch report whose flip-flop count differs from
+the netlist's. It has no delays, so it does not see a missing or misclocked
+lock-up latch, which the ``shift`` hold check judges. Without ``--chip`` the
+script drives the core's own ports, which is how you check a stitched core
+before a chip exists.
+
+On the routed core of run signoff-core-3 and the chip laid out on its views,
+every chain shifted correctly from pad to pad, with the lengths below. The
+first flip-flop is the one next to the ``scan_in`` pad. Names are the RTL
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flip-flops
+     - lock-up latches
+     - shift cycles
+     - first flip-flop
+     - last flip-flop
+     - bits compared, wrong
+   * - 0
+     - 3,236
+     - 59
+     - 3,236
+     - ``u_history_l1.u_collar.macro_addr[0]``
+     - ``g_band[2].u_engine.g_channel[0].u_channel.setup_code_init[2]``
+     - 3,300, 0
+   * - 1
+     - 3,236
+     - 9
+     - 3,236
+     - ``u_loop_engine.age[3][3]``
+     - ``g_band[0].u_engine.g_channel[2].u_channel.acc[57]``
+     - 3,300, 0
+   * - 2
+     - 3,236
+     - 36
+     - 3,235
+     - ``u_spi_slave.u_frame.spi_miso``
+     - ``g_band[2].u_engine.g_channel[0].u_channel.setup_carrier[2]``
+     - 3,299, 0
+   * - 3
+     - 3,235
+     - 88
+     - 3,235
+     - ``u_history_l2.rdata[16]``
+     - ``g_band[0].u_engine.g_channel[3].u_channel.carrier_phase[10]``
+     - 3,299, 0
+
+The simulation of 6,536 cycles took about a minute with three threads.
 
 Scan chain structure
 --------------------
@@ -196,11 +260,111 @@ from the pads to the core and gives them per corner. Its reports stand in ``OWN_
 parasitics the core's port nets are annotated only in part, so a run without
 them always fails.
 
+Flat simulation
+---------------
+
+The flat simulation runs the chip testbench on the routed chip netlist, with
+the routed core netlist as ``u_core``. The bench's top and files come from
+``design.json``, and of the RTL only the package that the bench imports is
+read. Cells take the kit's models less the clock gate and the clock
+multiplexer, which the project models. The SRAMs take the kit's functional
+models, the pads the kit's pad models, and the bond pads port-only
+stand-ins. A master with no model fails the check before it simulates. The
+simulation starts from X and has no delays, because the cells' specify
+blocks are off. The bench sets no time unit, so a generated header ahead of
+it gives 1 ns with 1 ps precision, as in its RTL runs.
+
+Each name in ``FLAT_SIM_TESTS`` is run as ``+test=NAME`` with seed 1. A run
+passes only when the simulator exits with 0, the bench's only verdict is
+``BENCH PASS`` and no ``FAIL`` line was printed. The ``mbist`` run must also
+report its ``mbist_cycles`` figure. A run that takes more than 900 s fails.
+After each run the check prints the bench's progress lines, figures and
+first ten failures, and it keeps each run's log in ``OWN_BUILD/flat-sim``.
+
+The default runs are ``mbist`` and ``index``. ``index`` is the shortest run
+of the bench that both drives the receiver and compares its results with
+the reference model. Samples pass through the correlators, the loop engine
+and the index engine, and S4 and sigma-phi are compared with the model's.
+``workload`` is shorter and keeps every channel busy, but it compares no
+correlator output with the model. It passed with one sample bit cut between
+its pad and the core, so it would not show a fault in the receiver's data
+path.
+
+Every run of the bench passed on the routed core of run signoff-core-3 and
+the chip laid out on its views, with the bench of commit 4cabd88. The bench
+list's ``resets +quick`` entry, a shortened ``resets`` from a random start
+state, was not run. Its random start is an option of the simulator that the
+sign-off command uses, and the flat simulation starts from X.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated time (us)
+     - checks
+     - figures
+     - wall time (s)
+   * - ``mbist``
+     - 489.2
+     - 283
+     - ``mbist_cycles`` 5,127
+     - 8
+   * - ``index``
+     - 740.2
+     - 66
+     -
+     - 11
+   * - ``registers``
+     - 710.2
+     - 355
+     -
+     - 11
+   * - ``resets``
+     - 963.1
+     - 301
+     -
+     - 14
+   * - ``workload``
+     - 588.8
+     - 119
+     - ``engine_cycles_per_sample`` 3.999
+     - 9
+   * - ``correlation``
+     - 2,187.1
+     - 236
+     -
+     - 31
+   * - ``tracking``
+     - 740.9
+     - 113
+     -
+     - 13
+   * - ``fade``
+     - 955.8
+     - 106
+     - ``fade_switch_cycles`` 18
+     - 13
+   * - ``aiding``
+     - 810.9
+     - 93
+     -
+     - 12
+   * - ``buffers``
+     - 634.3
+     - 161
+     -
+     - 11
+
 Limits of the checks
 --------------------
 
 * The shift test has no delays, and no capture cycle or ATPG pattern is
   simulated.
+* The flat simulation has no delays either. It shows that the routed
+  netlists do what the bench asks, and the flat timing judges whether they
+  do it in time. The SRAMs run the kit's functional models, which have no
+  timing, and only the runs of ``FLAT_SIM_TESTS`` are simulated, from one
+  seed.
 * A via whose shape neither the technology LEF nor the DEF gives is taken
   as a 2 um square around its point, which can only make the keep-out check
   stricter.
@@ -223,8 +387,9 @@ ends with its own FAIL line and reports the fault that was put in, so a
 check that stops early, or fails only for another reason, does not count.
 The table gives what the checks printed on the routed core of run route-1
 (the layout with the index sums one row above host buffer 1), except for the
-two chip rows, which need a routed chip and were seen on the first routed
-layout of ``smr_chip``.
+two chip rows of the keep-out, which need a routed chip and were seen on the
+first routed layout of ``smr_chip``, and the rows of the scan shift and the
+flat simulation, which were seen on the flat chip of run signoff-core-3.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +399,7 @@ layout of ``smr_chip``.
      - result on the bad input
    * - ``scan-shift``
      - SCD of one flip-flop in the middle of chain 1 tied low
+       (``u_loop_engine.lock[4]``)
      - chain 1: 1,645 of 3,300 bits wrong
    * - ``scan-shift``
      - two neighbours of chain 1 swapped
@@ -267,3 +433,13 @@ layout of ``smr_chip``.
      - the same SPEF
      - hold -2.419 ns at slow and -0.896 ns at fast, from the collar's
        ``macro_addr[1]`` into ``u_history_l1``
+   * - ``flat-sim``
+     - ``A_BIST_EN`` of ``u_loop_state.u_macro`` tied low in the core's
+       netlist, ``mbist`` run
+     - 19 checks failed, the first ``bist_fail low after a good run``, and
+       ``BIST_RESULT`` read as ``0x00000XX0``
+   * - ``flat-sim``
+     - the core's ``smp_l1_i[0]`` cut from its pad and tied low in the
+       chip's netlist, ``index`` run
+     - 4 checks failed, S4 and sigma-phi of the scintillating L1 channel
+       and of the first window after a receiver reset differ from the model

@@ -10,10 +10,10 @@ IO_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 IO_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 
 .PHONY: own-checks own-checks-bad
-.PHONY: scan-shift scan-balance keepout-check utilization-check chip-layers skew-check flat-timing
-.PHONY: scan-shift-bad scan-balance-bad keepout-check-bad utilization-check-bad chip-layers-bad skew-check-bad flat-timing-bad
+.PHONY: scan-shift scan-balance keepout-check utilization-check chip-layers skew-check flat-timing flat-sim
+.PHONY: scan-shift-bad scan-balance-bad keepout-check-bad utilization-check-bad chip-layers-bad skew-check-bad flat-timing-bad flat-sim-bad
 
-OWN_CHECKS = scan-shift scan-balance keepout-check utilization-check chip-layers skew-check flat-timing
+OWN_CHECKS = scan-shift scan-balance keepout-check utilization-check chip-layers skew-check flat-timing flat-sim
 own-checks:
 	@failed=; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; echo "own-checks: PASS"
@@ -33,10 +33,12 @@ define must_fail
 	  grep -Eq '$(4)' $(3) || { echo "$(2): the check failed without reporting the fault of the bad input"; exit 1; }
 endef
 
-# scan shift through every chain of the routed netlist
-SCAN_NETLIST ?= $(CORE_BUILD)/5_2_eco.v
+# scan shift through every chain, from the pads of the routed chip
+SCAN_NETLIST ?= $(SIGNOFF_CORE)/layout/final.v
+SCAN_CHIP_NETLIST ?= $(SIGNOFF_CHIP)/layout/final.v
 SCAN_CHAINS ?= $(CORE_BUILD)/scan_chains.tsv
-SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --simulator "$(SIM)"
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chip $(SCAN_CHIP_NETLIST) --chains $(SCAN_CHAINS) \
+  --simulator "$(SIM_NETLIST)"
 scan-shift:
 	$(SCAN_SHIFT) --work $(OWN_BUILD)/scan-shift
 scan-shift-bad:
@@ -153,3 +155,13 @@ flat-timing-bad:
 	$(foreach corner,$(TIMING_CORNERS),$(PYTHON) scripts/spef_scale.py $(FLAT_CORE_SPEF_$(corner)) $(OWN_BUILD)/bad/flat_core_$(corner).spef --net $(BAD_NET) --factor $(BAD_FACTOR) &&) true
 	$(call must_fail,$(MAKE) --no-print-directory flat-timing OWN_BUILD=$(OWN_BUILD)/bad \
 	  $(foreach corner,$(TIMING_CORNERS),FLAT_CORE_SPEF_$(corner)=$(OWN_BUILD)/bad/flat_core_$(corner).spef),flat-timing,$(OWN_BUILD)/bad/flat.log,^flat-timing: FAIL .*hold WNS -)
+
+# chip testbench on the flat routed chip: the MBIST run and one receiver run
+FLAT_SIM_TESTS ?= mbist index
+FLAT_SIM = $(PYTHON) scripts/flat_sim.py --core-netlist $(FLAT_CORE_NETLIST) --chip-netlist $(FLAT_CHIP_NETLIST) \
+  --simulator "$(SIM_NETLIST)"
+flat-sim:
+	$(FLAT_SIM) --tests $(FLAT_SIM_TESTS) --work $(OWN_BUILD)/flat-sim
+flat-sim-bad:
+	$(call must_fail,$(FLAT_SIM) --tests mbist --break bist-enable --work $(OWN_BUILD)/bad/flat-sim-bist,flat-sim,$(OWN_BUILD)/bad/flat-sim-bist.log,^flat-sim: mbist: FAIL .*bist_fail low)
+	$(call must_fail,$(FLAT_SIM) --tests index --break sample-input --work $(OWN_BUILD)/bad/flat-sim-sample,flat-sim,$(OWN_BUILD)/bad/flat-sim-sample.log,^flat-sim: index: FAIL .*as the model)
