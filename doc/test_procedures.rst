@@ -172,9 +172,9 @@ write to the rise of ``bist_done``.
      - 5,127
      - 5,132
    * - routed chip with the routed core, flat
-     - not yet measured
-     - figure to come from its own run
-     - figure to come from its own run
+     - ``make flat-sim`` on the layouts of signoff-core-3, from X
+     - 5,127
+     - 5,132
    * - limit
      - specification
      - 6,000
@@ -408,5 +408,4 @@ What has not been checked
 * The shift test has no delays, so a lock-up latch that is missing or on the
   wrong clock would still pass it. The hold margin across clock branches is
   judged only by the ``shift`` mode of the sign-off timing.
-* The MBIST count on the flat routed netlist of the chip is not yet measured,
-  as the cycle count table marks.
+* The flat runs have no delays and start from X with one seed.
