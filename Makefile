@@ -6,6 +6,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
 -include scripts/reports.mk
+-include formal/formal.mk
 
 SHELL := /bin/bash
 PYTHON ?= python3
@@ -95,7 +96,7 @@ reset-x-bad:
 	SIM="$(SIM)" scripts/reset_x_check.sh --bad
 
 # the checks of every landing, each counted
-CI_STEPS = tools-versions bench-chip bench-core reset-x synth core-place equiv-place early-core early-chip core-check
+CI_STEPS = tools-versions bench-chip bench-core reset-x formal synth core-place equiv-place early-core early-chip core-check
 ci:
 	@$(PYTHON) scripts/run_steps.py $(MAKE) $(CI_STEPS)
 

@@ -385,6 +385,195 @@ input pad and 4.6 ns of output pad into 10 pF at the slow corner. The
 derivation of every budget, and the proof of the two ``spi_sck`` multicycle
 pairs from ``spi_cs_n``, is kept with the run records (``runs/port_budgets.rst``).
 
+Timing exceptions
+-----------------
+
+Each exception in the constraints holds for the reason given below. The three
+clocks are mutually asynchronous, so the bounds between them rest on the
+synchronizers and handshakes of the clock and reset section, and the sign-off
+crossing check judges them. The exceptions inside ``spi_sck``, and those
+between ``spi_sck`` and ``spi_cs``, rest on the host's frame timing instead.
+``spi_cs`` is the ``spi_cs_n`` fall modelled as a clock. The sign-off
+configuration declares it related to ``spi_sck``, because the host drops
+``spi_cs_n`` a fixed time before the first SCK rise. Each of these has a proof
+or a testbench assertion, named in the last column of the table.
+
+The testbench assertions watch only the chip's pins, so they hold on the
+gate-level netlists too. They are the following.
+
+* Frame start: at every ``spi_cs_n`` fall, SCK is low and has not moved for
+  30 ns, and the first SCK rise comes at least 10 ns later.
+* MISO sampling: at every SCK rise from the 25th of a read frame, ``spi_miso``
+  is 0 or 1 and has not moved for 5 ns, and it changes only in the 20 ns after
+  an SCK fall.
+
+A frame that a chip reset cuts is left out, because the host ignores it to
+its end. Note that the testbench's weak pull holds a released MISO at 1, so
+MISO sampling cannot tell a released pin from a driven 1, and the enable rests
+on ``miso_enable``. The 30 ns follows from the interface. ``spi_cs_n`` stays high for
+50 ns between frames and rises at least 5 ns after the last SCK rise (the input
+hold), so the last SCK fall comes at most 20 ns after ``spi_cs_n`` rises.
+
+The proofs run on the RTL with SymbiYosys. ``make formal`` passes only when
+every proof ends in a proof, so an undecided one fails, and ``make
+formal-bad`` shows each proof failing on a copy of the RTL with one line
+changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - design
+     - what it proves
+   * - ``miso_quiet``
+     - ``smr_spi_frame``
+     - ``spi_miso`` keeps its reset value of 0 from the end of the frame reset
+       until the SCK fall after the 24th rise, whatever MOSI, the read word and
+       the acknowledge do
+   * - ``miso_enable``
+     - ``smr_core``
+     - ``spi_miso_oe`` is the inverse of ``spi_cs_n`` in every mode, reset and
+       state
+   * - ``frame_hold``
+     - ``smr_clock_reset`` and ``smr_spi_frame``, functional mode
+     - the frame logic stays held from a chip reset to the next ``spi_cs_n``
+       fall, and while it is held no SCK edge changes the hold register or the
+       request and late toggles, also at an edge that meets the end of the
+       chip reset
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - level and modes
+     - why it holds
+     - proof or assertion
+   * - multicycle of 2 (hold 1) from ``spi_cs_n`` to ``spi_miso``, and to
+       ``spi_miso_oe`` in the core
+     - both, ``func`` and ``bist``
+     - The host samples MISO first at the 25th SCK rise of a read frame and
+       never after it raises ``spi_cs_n``. The output enable and the frame
+       reset of the MISO register therefore have 24 SCK periods, of which the
+       exception grants two. MISO stays 0 until the fall after the 24th rise,
+       so a late enable or reset changes no bit that the host takes.
+     - MISO sampling, ``miso_quiet``, ``miso_enable``
+   * - multicycle of 2 (hold 1) from ``spi_cs_n`` to registers on the SCK
+       fall (the MISO register, through the frame reset)
+     - core, ``func`` and ``bist``
+     - SCK is low when ``spi_cs_n`` falls, so the first fall of a frame comes
+       after its first rise. The MISO register loads its reset value at every
+       fall up to the 24th rise, so even a later release would not show at the
+       pin.
+     - frame start, ``miso_quiet``
+   * - maximum delay of 8.51 ns, without clock latency, from ``spi_cs`` to
+       every register and into ``spi_cs``
+     - core, ``func`` and ``bist``
+     - At the SCK registers the bound is tighter than the 10 ns from the
+       ``spi_cs_n`` fall to the first SCK rise. The arming flip-flop meets
+       ``clk_core`` and ``smp_clk`` only on its scan chain.
+     - frame start
+   * - no hold check from ``spi_cs`` to ``spi_sck`` and back
+     - core, ``func`` and ``bist``
+     - The frame reset is released at the ``spi_cs_n`` fall, when SCK has not
+       moved for 30 ns. No SCK register feeds the arming flip-flop except on
+       its scan chain, which does not shift in these modes.
+     - frame start
+   * - no hold check between ``spi_cs`` and ``clk_core`` or ``smp_clk``
+     - core, ``func`` and ``bist``
+     - asynchronous clocks, which meet only on the scan chain
+     - none needed
+   * - maximum delay of 8.51 ns, no hold check, between ``smp_clk`` and
+       ``clk_core``
+     - core, ``func`` and ``bist``
+     - asynchronous clocks; Gray pointers into two-flop synchronizers, and
+       FIFO words read only behind the synchronized pointer
+     - sign-off crossing check
+   * - maximum delay of 8.51 ns, no hold check, between ``spi_sck`` and
+       ``clk_core``
+     - core, ``func`` and ``bist``
+     - asynchronous clocks; toggles into two-flop synchronizers, and the hold
+       register and read word held while the other side reads them
+     - sign-off crossing check, RTL assertions ``request_only_when_answered``
+       and ``read_data_held``
+   * - maximum delay of 8.51 ns, no hold check, from ``rst_n``, ``pps``,
+       ``test_spare`` and ``scan_in``
+     - both, ``func`` and ``bist``
+     - asynchronous pins into synchronizers, and ``rst_n`` also straight into
+       the SCK registers that a frame reset must not clear; ``scan_in`` only
+       shifts, which ``shift`` times
+     - sign-off crossing check, ``frame_hold``
+   * - maximum delay (8.51 ns in the core, 15.0 ns at the chip), no hold
+       check, to ``irq``, ``bist_done``, ``bist_fail`` and ``scan_out``
+     - both, ``func`` and ``bist``
+     - register outputs that no board clock samples; ``scan_out`` only shifts
+     - none needed, no clock captures them
+   * - ``clk_core`` arc of the three clock multiplexers disabled
+     - core, ``func`` and ``bist``
+     - ``test_mode``, held at 0 by case analysis, is the only select
+     - none needed
+   * - clock to D checks of the scan flip-flops disabled
+     - core, ``shift``
+     - with ``scan_en`` at 1 every scan flip-flop takes its scan input
+     - scan shift check through every chain of the routed core
+   * - data arc of the MISO pad disabled
+     - chip, ``shift``, flat timing
+     - ``spi_cs_n`` is held high in ``shift``, and the enable is its inverse
+       in every mode
+     - ``miso_enable``
+
+Case analysis holds ``test_mode`` and ``scan_en`` at 0 in ``func`` and
+``bist`` and at 1 in ``shift``, where ``smp_clk`` and ``spi_sck`` are also held
+at 0 and ``spi_cs_n`` at 1. These values set the mode and are not exceptions.
+
+The bound from ``spi_cs`` leaves out both clock latencies. It keeps the 10 ns
+before the first SCK rise only while the ``spi_cs_n`` clock path to the arming
+flip-flop is at most 1.49 ns later than the SCK tree at the frame registers.
+This matters only in the first frame after a chip reset, and it has not been
+measured on the layout.
+
+The sign-off configuration of the core takes the crossings of the synchronizer,
+qualified and reset kinds on its own check. The one crossing that it takes on
+its reason alone, ``rst_n`` straight into the arming flip-flop and the SCK
+registers, rests on ``frame_hold``. The chip's crossings into ``u_core`` are
+judged inside the core.
+
+Output pads at the board load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The board loads every output pin with 10 pF. The kit's Liberty gives the pad
+pins of ``sg13g2_IOPadOut16mA`` (``irq``, ``bist_done``, ``bist_fail``,
+``scan_out``) and ``sg13g2_IOPadTriOut16mA`` (``spi_miso``) a maximum
+capacitance far below that, and no maximum transition of their own, so the
+library's default of 1.2 ns applies. The sign-off configuration of the chip
+therefore lists these pad pins as macro pins, which it holds to the range of
+their tables instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - max_capacitance, slow, typical, fast (pF)
+     - max transition (ns)
+     - load index (pF)
+     - input slew index (ns)
+   * - ``sg13g2_IOPadOut16mA``
+     - 2.10, 4.21, 6.50
+     - 1.2 (library default)
+     - 1 to 15
+     - 0.02 to 2.5
+   * - ``sg13g2_IOPadTriOut16mA``
+     - 2.22, 4.21, 6.50
+     - 1.2 (library default)
+     - 1 to 10
+     - 0.02 to 2.5
+
+The 10 pF lies inside both load indexes, at the last point of the tristate
+pad's, so the delay and transition into the board are read from
+characterized points and not extrapolated. At the slow corner the tables give
+a transition of 3.5 to 3.8 ns into 10 pF, above the default limit, which is
+not a figure characterized for these pins. The MISO budget counts the pad's
+delay into 10 pF from the same tables.
+
 Power
 -----
 

@@ -51,6 +51,7 @@ set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 # Allow spi_cs_n two SCK periods to reach MISO through the output enable and
 # the frame reset. The host samples no MISO bit before the 24th SCK rise of a
 # frame, and none after spi_cs_n rises.
+# Backed by the MISO sampling assertion and the miso_quiet and miso_enable proofs.
 set_multicycle_path 2 -setup -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 set_multicycle_path 1 -hold -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
@@ -63,6 +64,7 @@ set async_inputs [get_ports {rst_n pps test_spare scan_in*}]
 
 # Bound the asynchronous inputs by one core period. Each feeds a
 # synchronizer, but for scan_in, which only shifts.
+# Judged by the sign-off crossing check, and by the frame_hold proof for rst_n.
 set_max_delay 8.51 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
@@ -71,5 +73,6 @@ set async_outputs [get_ports {irq bist_done bist_fail scan_out*}]
 # Bound the asynchronous outputs by the core's 8.51 ns plus an output pad
 # into the board's 10 pF, as no clock of the board samples them. scan_out
 # only shifts, which this mode does not time.
+# Needs no proof, as no clock captures these pins.
 set_max_delay 15.0 -ignore_clock_latency -to $async_outputs
 set_false_path -hold -to $async_outputs

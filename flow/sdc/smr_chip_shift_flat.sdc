@@ -4,4 +4,5 @@
 # drive, and the head of scan chain 2, which the core's own pin shows, never
 # reaches the spi_miso pin. The core's timing views leave this path out, so
 # only the flat timing of both netlists needs the arc cut.
+# Backed by the miso_enable proof.
 set_disable_timing -from c2p -to pad [get_cells u_pad_spi_miso]

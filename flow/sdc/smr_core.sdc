@@ -28,6 +28,7 @@ set_case_analysis 0 [get_ports test_mode]
 # Cut the clk_core input of the three clock multiplexers too. The timer's
 # check for registers with several clocks looks past case analysis, and would
 # count clk_core at every sample and SCK register.
+# Follows from the case analysis on test_mode, the only select.
 set_disable_timing -from A1 -to X [get_cells {u_clock_reset.u_sample_clock_mux.u_cell u_clock_reset.u_sck_mux.u_cell u_clock_reset.u_frame_clock_mux.u_cell}]
 
 # Hold the scan flip-flops in capture.
@@ -57,12 +58,14 @@ set_output_delay -clock spi_sck -min 0.0 [get_ports {spi_miso spi_miso_oe}]
 # Allow spi_cs_n two SCK periods to reach MISO through the output enable and
 # the frame reset. The host samples no MISO bit before the 24th SCK rise of a
 # frame, and none after spi_cs_n rises.
+# Backed by the MISO sampling assertion and the miso_quiet and miso_enable proofs.
 set_multicycle_path 2 -setup -from [get_ports spi_cs_n] -to [get_ports {spi_miso spi_miso_oe}]
 set_multicycle_path 1 -hold -from [get_ports spi_cs_n] -to [get_ports {spi_miso spi_miso_oe}]
 
 # Check the frame reset's release at the MISO register against the SCK fall
 # after the first rise. In mode 0 SCK stays low while spi_cs_n is high, so no
 # fall comes between spi_cs_n falling and the first rise.
+# Backed by the frame start assertion and the miso_quiet proof.
 set_multicycle_path 2 -setup -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sck]
 set_multicycle_path 1 -hold -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sck]
 
@@ -74,6 +77,7 @@ set async_inputs [get_ports {rst_n pps test_spare scan_in*}]
 
 # Bound the asynchronous inputs by one core period. Each feeds a
 # synchronizer, but for scan_in, which only shifts.
+# Judged by the sign-off crossing check, and by the frame_hold proof for rst_n.
 set_max_delay 8.51 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
@@ -81,12 +85,14 @@ set async_outputs [get_ports {irq bist_done bist_fail scan_out*}]
 
 # Bound the asynchronous outputs by one core period, as no clock of the
 # board samples them. scan_out only shifts, which this mode does not time.
+# Needs no proof, as no clock captures these pins.
 set_max_delay 8.51 -ignore_clock_latency -to $async_outputs
 set_false_path -hold -to $async_outputs
 
 # Bound the crossings between clk_core and smp_clk by one core period, so
 # that the Gray pointers change one bit at a time and the FIFO words settle
 # before the pointers that qualify them pass the synchronizers.
+# Judged by the sign-off crossing check.
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk_core]
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks smp_clk]
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks clk_core]
@@ -95,6 +101,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks smp_clk]
 # Bound the crossings between clk_core and spi_sck by one core period, so
 # that the hold register and the read word settle before their toggles pass
 # the synchronizers.
+# Judged by the sign-off crossing check.
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk_core]
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks spi_sck]
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk_core]
@@ -105,6 +112,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sck]
 # scan chain, and the bound is also shorter than the 10 ns in which the frame
 # reset must be released before the first SCK rise. Only the path from the
 # arming flop to its own lock-up latch keeps its hold check.
+# Backed by the frame start assertion on the host's spi_cs_n timing.
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks spi_cs] -to [all_registers]
 set_max_delay 8.51 -ignore_clock_latency -to [get_clocks spi_cs]
 set_false_path -hold -from [get_clocks spi_cs] -to [get_clocks {clk_core smp_clk spi_sck}]

@@ -22,6 +22,7 @@ set_case_analysis 1 [get_ports scan_en]
 # gives them no scan-enable condition, and with scan_en high the D pin is
 # never sampled, so the checks would only ask for hold buffers on paths that
 # do not shift.
+# Backed by the scan shift check through every chain.
 set_disable_timing -from CLK -to D [get_lib_cells {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}]
 
 # electrical limits
