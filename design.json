@@ -79,7 +79,8 @@
       "+test=fade",
       "+test=aiding",
       "+test=index",
-      "+test=buffers"
+      "+test=buffers",
+      "+test=order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -80,7 +80,8 @@
       "+test=fade",
       "+test=aiding",
       "+test=index",
-      "+test=buffers"
+      "+test=buffers",
+      "+test=order"
     ]
   },
   "spec": "doc/specification.rst",

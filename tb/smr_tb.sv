@@ -133,7 +133,7 @@ module smr_tb;
   initial begin
     @(run_start);
     case (test_name)
-      "registers", "resets", "mbist", "buffers", "workload", "correlation", "tracking", "fade", "aiding", "index": begin
+      "registers", "resets", "mbist", "buffers", "workload", "correlation", "tracking", "fade", "aiding", "index", "order": begin
       end
       default: begin
         fail($sformatf("unknown run %s", test_name));
@@ -218,6 +218,14 @@ module smr_tb;
     @(run_start);
     if (test_name == "index") begin
       run_index();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "order") begin
+      run_order();
       finish_run();
     end
   end

@@ -69,9 +69,13 @@
     sck_edge_ns = $realtime;
   end
 
+  // Skip the change at time 0, where a random or all-ones start sets the SCK
+  // pin to its idle level: that is no clock edge of the host.
   always @(negedge spi_sck) begin
-    sck_fall_ns = $realtime;
-    sck_edge_ns = $realtime;
+    if ($realtime > 0.0) begin
+      sck_fall_ns = $realtime;
+      sck_edge_ns = $realtime;
+    end
   end
 
   // MISO sampling: moves only in the 20 ns after an SCK fall

@@ -266,6 +266,118 @@
                  $sformatf("TEST_WINDOW after a write frame cut by rst_n before rise %0d, read in the next frame", bit_index + 1));
     end
     reg_expect(REG_IF_L2, '1, 32'h0, "IF_L2 after the chip reset pulses");
+
+    check_reset_release();
+    check_idle_channel_words();
+    check_test_mode_clocks();
+  endtask
+
+  // The core reset releases on the second clk_core edge after rst_n rises, so
+  // the core first takes its inputs at the third. A pps pulse that ends just
+  // before that edge must be lost, and one that ends just after it seen.
+  task automatic check_reset_release();
+    logic [31:0] status;
+    progress("registers: core reset release against a pps pulse");
+    for (int trial = 0; trial < 2; trial++) begin
+      spi_claim();
+      rst_n = 1'b0;
+      #(reset_min_ns);
+      @(posedge clk_core);
+      #(core_period_ns / 4.0);
+      rst_n = 1'b1;
+      #(1.0);
+      pps = 1'b1;
+
+      // end the pulse 1 ns before or 1 ns after the third edge
+      @(posedge clk_core);
+      @(posedge clk_core);
+      if (trial == 0) begin
+        #(core_period_ns - 1.0);
+      end else begin
+        @(posedge clk_core);
+        #(1.0);
+      end
+      pps = 1'b0;
+      spi_in_use = 1'b0;
+
+      reg_read(REG_STATUS, status);
+      if (trial == 0) begin
+        check(status[STATUS_PPS_SEEN] === 1'b0, "PPS_SEEN stays clear for a pps pulse that ends before the third clk_core edge after rst_n rises");
+      end else begin
+        check(status[STATUS_PPS_SEEN] === 1'b1, "PPS_SEEN set by a pps pulse that lasts past the third clk_core edge after rst_n rises");
+      end
+    end
+    reg_write(REG_STATUS, 32'h1 << STATUS_PPS_SEEN);
+    reg_expect(REG_STATUS, 32'h1 << STATUS_PPS_SEEN, 32'h0, "PPS_SEEN cleared after the release pulses");
+  endtask
+
+  // CARRIER_NOW changes only at an enable rise, a receiver reset or a loop
+  // write, so a disabled channel keeps it while the receiver runs
+  task automatic check_idle_channel_words();
+    logic [31:0] words[$];
+    logic [31:0] pattern;
+    progress("registers: set-up words of disabled channels with the receiver running");
+    reg_write(REG_CTRL, CTRL_AIDING_EN);
+
+    // first and last channel of each band, CARRIER_NOW at 0 since the chip reset
+    for (int band = 0; band < NUM_BANDS; band++) begin
+      for (int channel = 0; channel < NUM_CHANNELS; channel = channel + NUM_CHANNELS - 1) begin
+        reg_write(channel_address(band, channel, FIELD_CARRIER), 32'h1357_9BDF + 32'(channel_bit(band, channel)));
+      end
+    end
+    wait_core(8);
+    for (int band = 0; band < NUM_BANDS; band++) begin
+      for (int channel = 0; channel < NUM_CHANNELS; channel = channel + NUM_CHANNELS - 1) begin
+        pattern = 32'h1357_9BDF + 32'(channel_bit(band, channel));
+        spi_read_words(channel_address(band, channel, FIELD_CARRIER), 6, words);
+        check_equal(words[0], pattern, $sformatf("CARRIER of disabled band %0d channel %0d with the receiver running", band, channel));
+        check_equal(words[5], 32'h0, $sformatf("CARRIER_NOW of disabled band %0d channel %0d keeps its value while the receiver runs", band, channel));
+      end
+    end
+
+    // a timed start far ahead, so the channel never runs
+    reg_write(channel_address(BAND_L1, 0, FIELD_START), 32'hFFFF_0000);
+    channel_enable(BAND_L1, 0, 1'b1);
+    reg_expect(channel_address(BAND_L1, 0, FIELD_CARRIER_NOW), '1, 32'h1357_9BDF, "CARRIER_NOW takes CARRIER at the enable rise");
+    channel_disable(BAND_L1, 0);
+    reg_write(REG_CTRL, CTRL_RESET_VALUE);
+  endtask
+
+  // In test mode the sample domain runs on clk_core and the sample hold is
+  // masked, so with CTRL at its reset value every FIFO fills and drops. The
+  // SCK domain runs on clk_core too, so STATUS is read with clk_core as SCK.
+  task automatic check_test_mode_clocks();
+    logic [31:0] words[$];
+    progress("registers: test mode with scan_en low, sample and SCK domains on clk_core");
+    spi_claim();
+
+    // enter test mode under a chip reset
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    spi_cs_n = 1'b0;
+    #(reset_min_ns);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+
+    // CTRL, STATUS and IRQ_ENABLE; the first word may come back late at this rate
+    core_clock_read(REG_CTRL, 3, words);
+    spi_cs_n = 1'b1;
+    wait_core(40);
+    progress($sformatf("registers: test mode read 0x%08h 0x%08h 0x%08h", words[0], words[1], words[2]));
+    check(words[0] === CTRL_RESET_VALUE || words[0] === LATE_WORD, "CTRL read in test mode, on time or late");
+    check_equal(words[1] & ~(32'h1 << STATUS_SPI_LATE), 32'h0000_2700,
+                "STATUS in test mode: every FIFO dropped samples on clk_core with the receiver reset in force");
+    check_equal(words[2], 32'h0, "IRQ_ENABLE read in test mode");
+
+    // leave test mode under a chip reset
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    #(reset_min_ns);
+    rst_n = 1'b1;
+    spi_in_use = 1'b0;
+    #(200.0);
+    check_reset_values("after test mode");
   endtask
 
   // start a BIST run and count core cycles from the write's last SCK rise to bist_done

@@ -234,3 +234,35 @@
       frame_done = 1'b0;
     end
   end
+
+  // Read burst in test mode, where clk_core stands in for SCK and the frame
+  // logic leaves reset with rst_n, not with spi_cs_n. Call it at a falling
+  // edge of clk_core right after rst_n rises, so the next rise is bit 15.
+  task automatic core_clock_read(input logic [14:0] address, input int count, output logic [31:0] words[$]);
+    logic [15:0] command;
+    logic [31:0] word;
+    command = {1'b1, address};
+    words.delete();
+
+    // command and dummy clocks
+    for (int b = 15; b >= 0; b--) begin
+      spi_mosi = command[b];
+      @(posedge clk_core);
+      @(negedge clk_core);
+    end
+    spi_mosi = 1'b0;
+    repeat (8) begin
+      @(posedge clk_core);
+      @(negedge clk_core);
+    end
+
+    // words, taken at each rise
+    for (int w = 0; w < count; w++) begin
+      for (int b = 31; b >= 0; b--) begin
+        @(posedge clk_core);
+        word[b] = spi_miso;
+        @(negedge clk_core);
+      end
+      words.push_back(word);
+    end
+  endtask
