@@ -54,7 +54,9 @@ Reference model
 The bench keeps every sample that it sends and holds a model of one correlator
 channel written from the correlator section: carrier wipe-off with its 3-bit
 table, early, prompt and late chips from the code phase's bit 31, the L2 slot
-rule, saturating accumulators and the dump scaling. In open loop
+rule, saturating accumulators and the dump scaling. On L2 the slot before
+chip 0 is a CL slot, so after a start the model's late value is 0 until the
+first slot boundary, where L1 and L5 take +1. In open loop
 (``CTRL.LOOP_OPEN``) a channel runs on its set-up words, so the model predicts
 every dump exactly, and the bench compares record intensities and captured
 prompt values bit for bit. From the same dumps the bench computes the loop
@@ -149,14 +151,18 @@ Runs
        and for L2
      - correlator, code epochs, timed start, index window
    * - ``+test=tracking``
-     - closed loop on all bands with a Doppler offset and a different non-zero
+     - the set-up words and words in use of every channel during the
+       receiver reset, with a pattern and its complement; the carrier and
+       code words of every channel's first closed-loop service equal to the
+       model (below); then closed loop on all bands with a Doppler offset and
+       a different non-zero
        IF on each; first dumps equal to the model; ``LOCK_STATUS``;
        ``CARRIER_NOW`` within 100 Hz of the signal; code words equal to the
        carrier-aided word plus a whole DLL step, with early and late balanced;
        after a receiver reset and after a disable and enable with a new PRN
        at another Doppler, the carrier word after the first dump within one
        loop correction of the set-up word
-     - R3, R7
+     - R3, R7, early and late replicas
    * - ``+test=fade``
      - one satellite on L1 and L5 (L2's channel disabled, so L1 is the only
        source); L5 removed, ``FADE_STATUS``; four aided L5 carrier words and
@@ -208,6 +214,29 @@ nothing dropped and buffer 0 full after dump 54, ``RECORDS_DROPPED`` after dump
 dumps b and b + 1 and then expects 7 (b + 1) - 388 dropped, records 384 to
 387 at the head of buffer 1, and record 388 as the first record of dump b + 1,
 each in its place in the dump's order.
+
+First-service checks
+--------------------
+
+The early and late values of a dump reach the pins only through the DLL term
+of the code word that the loop engine writes, so the open-loop runs never see
+them. The tracking run therefore starts with two steps of its own.
+
+#. During the power-on receiver reset it writes fields 1 to 5 of every channel
+   of every band with one pattern and then with its complement, and reads the
+   eight fields of each band back in one burst. Each field must read back
+   exactly, ``CODE_INIT`` at its width, and the words in use must equal the
+   set-up words, which they follow while the receiver reset is held.
+#. It closes the loop on every channel, with three satellites and one absent
+   PRN a band, each channel at its own Doppler and code phase, in 2,560-sample
+   dumps. Between the first and the second dump it reads ``CARRIER_NOW`` and
+   ``CODE_NOW`` of every channel. Both must equal the model's first service,
+   which seeds the PLL from the set-up carrier word at bandwidth step 2 and
+   takes the DLL term from the early and late envelopes, at the reset values
+   of the loop registers.
+
+Every L1 PRN that a run tracks must be one of PRN 1 to 10, whose first ten
+chips the self-test compares with IS-GPS-200.
 
 Running the bench
 -----------------
@@ -297,6 +326,36 @@ never filling (``buffers`` run), the L1 code-epoch dump stuck off
 (``mbist`` run), which earlier versions of the bench had missed. Four of its
 mutants survive, and each is listed below.
 
+The two guards of the first-service checks were each seen to fail once, in a
+copy of the bench built outside the checkout: with the dump window cut to 768
+samples the run fails ``first-service words read before the second dump``, and
+with L1 PRN 11 planned on channel 3 it fails ``L1 PRN 11 is one whose first
+chips the bench checks``.
+
+The mutant check of run signoff-core-3 left the mutants below alive, three in
+its main draw and two in its control-logic draw. With that run's mutated core,
+rebuilt with this bench and run with ``+signoff_mutant=N``, four of them now
+fail the ``tracking`` run, and with no mutant selected every run passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - first failing line of the ``tracking`` run
+   * - 8, bit 14 of the L5 channel 1 carrier word in use stuck at 0
+     - ``band 2 channel 1 field 6 reads 0xb6182245, expected 0xb6186245``
+   * - 11, bit 9 of the next G1 state stuck at 1 where the L1 early chip is
+       formed
+     - ``band 0 channel 0 code word after its first service (DLL term -135):
+       read 0x0fff4659, expected 0x0ffef059``
+   * - 102, the enable of L2 channel 2 stuck at 0 in its NCO write
+     - ``band 1 channel 2 carrier word after its first service: read
+       0xcf88e238, expected 0xcf88319b``
+   * - 104, the set-up write decode of L1 channel 3 ``CODE`` inverted
+     - ``band 0 channel 3 field 2 reads 0x00000000, expected 0xafd9d683``
+   * - 19, ``u_history_l2`` requested in every cycle
+     - still survives, see below
+
 Figures
 -------
 
@@ -363,6 +422,13 @@ a trend of 0 to 2, where the ratio divides by almost nothing. The cause has
 not been found, and the four-state runs have not been repeated on this
 version. Each run checks only what its row says. In particular:
 
+* The three correlation histories are written by the loop engine and read
+  only by the BIST, and no port shows their contents. Their write data,
+  addresses and requests are therefore not checked, and a mutant that
+  requests ``u_history_l2`` in every cycle survives: it adds only reads of
+  address 0 that nothing uses. A monitor on the macro pins, bound by module,
+  saw it at once in every run, but the sign-off command's design check
+  refuses a bench that reaches inside the design, so the bench holds none.
 * Per-macro BIST failures cannot be made from the pins, so ``bist_fail``,
   the fail bits of ``BIST_RESULT`` and a failed run are not exercised. After a
   run only the two host buffers are read back, because the other five macros

@@ -126,14 +126,18 @@
     end
   endfunction
 
-  // check the C/A generator against the first ten chips of PRN 1 to 10 (IS-GPS-200, table 3-Ia)
+  // L1 PRNs whose first chips the self-test compares
+  localparam int CA_CHECKED_PRNS = 10;
+
+  // Check the C/A generator against the first ten chips of PRN 1 to 10, in octal, of IS-GPS-200
+  // (Navstar GPS Space Segment/Navigation User Segment Interfaces), section 3.3.2.3, table 3-Ia.
   task automatic code_self_test();
-    int first_chips [10] = '{'o1440, 'o1620, 'o1710, 'o1744, 'o1133, 'o1455, 'o1131, 'o1454, 'o1626, 'o1504};
+    int first_chips [CA_CHECKED_PRNS] = '{'o1440, 'o1620, 'o1710, 'o1744, 'o1133, 'o1455, 'o1131, 'o1454, 'o1626, 'o1504};
     bit [MAX_CODE_CHIPS-1:0] chips;
     bit [MAX_CODE_CHIPS-1:0] from_state;
     int value;
     int mismatches;
-    for (int prn = 1; prn <= 10; prn++) begin
+    for (int prn = 1; prn <= CA_CHECKED_PRNS; prn++) begin
       ca_chips(prn, chips);
       value = 0;
       for (int n = 0; n < 10; n++) begin

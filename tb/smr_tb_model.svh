@@ -141,7 +141,9 @@
     channel.carrier_phase = 32'h0;
     channel.code_phase = code_phase;
     channel.chip = 0;
-    channel.previous = 1;
+
+    // the late chip before chip 0 is +1, except on L2, where it is the CL slot before it
+    channel.previous = (band == BAND_L2) ? 0 : 1;
     for (int k = 0; k < 6; k++) begin
       channel.accumulator[k] = 0;
       channel.dump[k] = 16'h0;
@@ -395,4 +397,85 @@
     spread = n * squares - sum * sum;
     sigma = integer_sqrt(16 * spread) / n;
     return (sigma >= 65536) ? 65535 : int'(sigma);
+  endfunction
+
+  // every dump of a channel in the test window as {E_I, E_Q, P_I, P_Q, L_I, L_Q}, from its set-up words
+  function automatic void model_window_dumps(input int band, input int channel, input logic [31:0] carrier_word,
+                                             input logic [31:0] code_word, input logic [31:0] code_phase,
+                                             input longint start_index, input int dump_samples, input int count,
+                                             input longint base, output logic [95:0] dumps[$]);
+    model_channel_t channel_model;
+    longint index;
+    dumps.delete();
+    model_start(channel_model, band, channel, carrier_word, code_word, code_phase);
+    index = start_index;
+    while (dumps.size() < count) begin
+      void'(model_sample(channel_model, history_sample(band, base + index)));
+      if ((index + 1) % longint'(dump_samples) == 0) begin
+        model_dump(channel_model);
+        dumps.push_back({channel_model.dump[0], channel_model.dump[1], channel_model.dump[2],
+                         channel_model.dump[3], channel_model.dump[4], channel_model.dump[5]});
+      end
+      index = index + 1;
+    end
+  endfunction
+
+  // loop gains of a first service at the reset values of LOOP_CONFIG0 and LOOP_CONFIG1
+  localparam longint PLL_K1_WIDE = 14450;
+  localparam longint DLL_GAIN_RESET = 8;
+  localparam int     TEST_SHIFT_RESET = 0;
+  localparam longint WORD56_MASK = (longint'(1) <<< 56) - 1;
+
+  function automatic longint own_code_ratio(input int band);
+    longint ratios [3] = '{10894, 13981, 145889};
+    return ratios[band];
+  endfunction
+
+  // envelope of a complex dump value: max + min/4 + min/8, each shift truncating
+  function automatic longint envelope(input logic [15:0] in_phase, input logic [15:0] quadrature);
+    longint a;
+    longint b;
+    longint high;
+    longint low;
+    a = longint'($signed(in_phase));
+    b = longint'($signed(quadrature));
+    a = (a < 0) ? -a : a;
+    b = (b < 0) ? -b : b;
+    high = (a > b) ? a : b;
+    low = (a > b) ? b : a;
+    return high + (low >>> 2) + (low >>> 3);
+  endfunction
+
+  // normalized early-minus-late envelope in units of 2^-8
+  function automatic longint code_discriminator(input logic [95:0] dump);
+    longint early;
+    longint late;
+    longint magnitude;
+    longint quotient;
+    early = envelope(dump[95:80], dump[79:64]);
+    late = envelope(dump[31:16], dump[15:0]);
+    if (early + late == 0) begin
+      return 0;
+    end
+    magnitude = (early > late) ? early - late : late - early;
+    quotient = (magnitude == early + late) ? 256 : (magnitude * 256) / (early + late);
+    return (early < late) ? -quotient : quotient;
+  endfunction
+
+  // carrier and code words of a channel's first service, which seeds the PLL from the carrier word in use
+  function automatic void model_first_service(input int band, input logic [31:0] carrier_in_use, input logic [31:0] if_band,
+                                              input logic [95:0] dump, input int shift, output logic [31:0] carrier,
+                                              output logic [31:0] code);
+    longint error;
+    longint velocity;
+    longint filtered;
+    longint doppler;
+    longint correction;
+    error = cordic_phase(dump[63:48], dump[47:32]);
+    velocity = longint'(carrier_in_use) <<< 24;
+    filtered = (velocity + ((((error * PLL_K1_WIDE) <<< 8) >>> shift) <<< 8)) & WORD56_MASK;
+    carrier = 32'(filtered >>> 24);
+    doppler = saturate(longint'($signed(carrier - if_band)), 26);
+    correction = (((code_discriminator(dump) * DLL_GAIN_RESET) <<< 8) >>> shift) >>> 2;
+    code = 32'(longint'(nominal_code_word(band)) + ((doppler * own_code_ratio(band) + 64'sd8388608) >>> 24) + correction);
   endfunction

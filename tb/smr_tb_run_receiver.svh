@@ -337,6 +337,9 @@
 
   task automatic plan_channel(input int band, input int channel, input int prn, input real doppler_hz,
                               input longint start_index, input logic [31:0] code_phase);
+    if (band == BAND_L1) begin
+      check(prn >= 1 && prn <= CA_CHECKED_PRNS, $sformatf("L1 PRN %0d is one whose first chips the bench checks", prn));
+    end
     plan[band][channel].used = 1'b1;
     plan[band][channel].prn = prn;
     plan[band][channel].carrier = if_word[band] + hz_to_word(doppler_hz);
@@ -999,6 +1002,129 @@
     end
   endtask
 
+  // set-up pattern of one field; the second pass writes its complement, so every bit is seen both ways
+  function automatic logic [31:0] setup_pattern(input int band, input int channel, input int field, input bit second);
+    logic [31:0] value;
+    value = 32'h9E37_79B9 * 32'(1 + field + 8 * channel + 64 * band);
+    return second ? ~value : value;
+  endfunction
+
+  // CODE_INIT keeps only its generator's bits
+  function automatic logic [31:0] setup_readback(input int band, input int channel, input int field, input bit second);
+    logic [31:0] value;
+    int          init_bits [3] = '{10, 27, 13};
+    case (field)
+      FIELD_CTRL: value = 32'h0;
+      FIELD_CODE_INIT: value = setup_pattern(band, channel, field, second) & ((32'h1 << init_bits[band]) - 32'h1);
+      FIELD_CARRIER_NOW: value = setup_pattern(band, channel, FIELD_CARRIER, second);
+      FIELD_CODE_NOW: value = setup_pattern(band, channel, FIELD_CODE, second);
+      default: value = setup_pattern(band, channel, field, second);
+    endcase
+    return value;
+  endfunction
+
+  // Write fields 1 to 5 of every disabled channel during the receiver reset, then read all eight
+  // fields of each band in one burst. The words in use follow the set-up words while the reset is held.
+  task automatic check_setup_words(input bit second);
+    logic [31:0] words[$];
+    int          wrong;
+    for (int band = 0; band < NUM_BANDS; band++) begin
+      for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+        words.delete();
+        for (int field = FIELD_CARRIER; field <= FIELD_START; field++) begin
+          words.push_back(setup_pattern(band, channel, field, second));
+        end
+        spi_write_words(channel_address(band, channel, FIELD_CARRIER), words);
+      end
+    end
+    for (int band = 0; band < NUM_BANDS; band++) begin
+      spi_read_words(channel_address(band, 0, FIELD_CTRL), 8 * NUM_CHANNELS, words);
+      for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+        wrong = 0;
+        for (int field = 0; field < 8; field++) begin
+          if (words[8 * channel + field] !== setup_readback(band, channel, field, second)) begin
+            fail($sformatf("band %0d channel %0d field %0d reads 0x%08h, expected 0x%08h", band, channel, field,
+                           words[8 * channel + field], setup_readback(band, channel, field, second)));
+            wrong = wrong + 1;
+          end
+        end
+        check(wrong == 0, $sformatf("set-up and words in use of band %0d channel %0d, %s pattern", band, channel,
+                                    second ? "second" : "first"));
+      end
+    end
+  endtask
+
+  // Close the loop on every channel of every band and compare the carrier and code words of each first
+  // service with the model. The early and late values of a dump reach the pins only through the DLL
+  // term of the code word. The dump window leaves time to read all channels before the second dump,
+  // also at seven channels.
+  localparam int     SERVICE_DUMP_SAMPLES = 2560;
+  localparam longint SERVICE_START = 200;
+
+  task automatic run_first_services();
+    logic [95:0] dumps[$];
+    logic [31:0] words[$];
+    logic [31:0] carrier;
+    logic [31:0] code;
+    longint      first_dump;
+    real         doppler;
+    int          prn;
+
+    // the receiver reset of the power-on holds every channel disabled
+    progress("tracking: set-up words of every channel during the receiver reset");
+    check_setup_words(1'b0);
+    check_setup_words(1'b1);
+
+    // three satellites a band and one absent PRN, each channel at its own Doppler and code phase
+    progress("tracking: first loop service of every channel");
+    reg_write(REG_TEST_WINDOW, {12'hFFF, 8'd1, 12'(SERVICE_DUMP_SAMPLES)});
+    set_intermediate_frequencies(4.092e6, -3.1e6, 2.046e6);
+    for (int band = 0; band < NUM_BANDS; band++) begin
+      for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+        doppler = -2600.0 + 1700.0 * real'(channel) + 450.0 * real'(band);
+        prn = (channel < SOURCES) ? channel + 1 : 6 + band;
+        if (channel < SOURCES) begin
+          source_set(band, channel, prn, if_word[band] + hz_to_word(doppler), doppler_code_word(band, doppler), 120, 0);
+        end
+        plan_channel(band, channel, prn, doppler, SERVICE_START, {2'(channel + 1), 30'h0});
+        channel_enable(band, channel, 1'b1);
+      end
+    end
+    ctrl_write_aligned(CTRL_AIDING_EN | CTRL_TEST_WINDOW_EN);
+    for (int band = 0; band < NUM_BANDS; band++) begin
+      for (int channel = 0; channel < SOURCES && channel < NUM_CHANNELS; channel++) begin
+        source_restart(band, channel, 32'(SERVICE_START));
+      end
+    end
+
+    // words of each first service, read before the second dump
+    first_dump = (SERVICE_START + SERVICE_DUMP_SAMPLES) / SERVICE_DUMP_SAMPLES * SERVICE_DUMP_SAMPLES - 1;
+    wait (sample_number > index_base + first_dump + 60);
+    for (int band = 0; band < NUM_BANDS; band++) begin
+      for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+        model_window_dumps(band, channel, plan[band][channel].carrier, plan[band][channel].code,
+                           plan[band][channel].code_phase, plan[band][channel].start_index, SERVICE_DUMP_SAMPLES, 1,
+                           index_base, dumps);
+        model_first_service(band, plan[band][channel].carrier, if_word[band], dumps[0], TEST_SHIFT_RESET, carrier, code);
+        spi_read_words(channel_address(band, channel, FIELD_CARRIER_NOW), 2, words);
+        check_equal(words[0], carrier, $sformatf("band %0d channel %0d carrier word after its first service", band, channel));
+        check_equal(words[1], code, $sformatf("band %0d channel %0d code word after its first service (DLL term %0d)",
+                                              band, channel, code_discriminator(dumps[0])));
+      end
+    end
+    check(current_index() < first_dump + SERVICE_DUMP_SAMPLES, "first-service words read before the second dump");
+
+    ctrl_set(CTRL_RX_RESET, 32'h0);
+    for (int band = 0; band < NUM_BANDS; band++) begin
+      for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+        channel_disable(band, channel);
+      end
+      for (int slot = 0; slot < SOURCES; slot++) begin
+        source[band][slot].enabled = 1'b0;
+      end
+    end
+  endtask
+
   task automatic run_tracking();
     int          amplitude [3];
     logic [31:0] value;
@@ -1006,6 +1132,7 @@
 
     power_on();
     bist_run_timed();
+    run_first_services();
 
     // one satellite, a different IF on every band (R3)
     progress("tracking: closed loop on all bands");
