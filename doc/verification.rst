@@ -20,7 +20,7 @@ frames, in mode 0: MOSI changes at the SCK fall and MISO is taken at the rise.
 ``spi_cs_n`` stays high for at least 60 ns between frames, or 50 ns where a test
 asks for the shortest gap. The sample pins change 10 ns after each ``smp_clk``
 rise, so they are valid from 51 ns before to 10 ns after the next one.
-``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. ``rst_n`` is held
+``scan_en`` and ``scan_in`` are held at 0, and ``test_mode`` is raised only at the end of the registers run. ``rst_n`` is held
 low for 400 ns at power-up and pulsed for the specification's minimum of 250 ns
 everywhere else.
 
@@ -101,8 +101,15 @@ Runs
        cut short; writes with ``spi_cs_n`` 5 ns after the last SCK rise at 12
        phases of the core clock; ``rst_n`` pulsed for 250 ns before 30 of the
        48 rises of a write frame (every command bit), each followed by a read
-       in the next frame
-     - R5, R6
+       in the next frame; the core reset's release against a ``pps`` pulse
+       that ends 1 ns before and 1 ns after the third ``clk_core`` edge after
+       ``rst_n`` rises (lost, then seen); ``CARRIER_NOW`` of disabled channels
+       unchanged by ``CARRIER`` writes while the receiver runs, and copied at
+       the enable rise; test mode with ``scan_en`` low and ``CTRL`` at its
+       reset value, where ``STATUS`` is read with ``clk_core`` as SCK and must
+       show every FIFO overflowed, because the sample domain then runs on
+       ``clk_core`` with the sample hold masked
+     - R5, R6, clocks and resets, test mode
    * - ``+test=resets``
      - each reset alone in mid-traffic (receiver, sample, frame, chip);
        ``SAMPLE_COUNT`` held at 0 with ``smp_clk`` running and counting only
@@ -114,6 +121,15 @@ Runs
        followed by a release and the first record of every band equal to the
        model
      - resets, R6
+   * - ``+test=order``
+     - every channel enabled with a timed start, 64-sample dumps and a record
+       at every dump; after the first swap the first two rounds of 50 Hz
+       records, which the host writer takes in service order. Each round must
+       start with a channel 0, because a band's channel c dumps c cycles after
+       its channel 0, and each later record must be the next waiting flat
+       index above the previous one, wrapping to the lowest. No dump overruns.
+       The fade rule is not exercised here
+     - loop engine service order
    * - ``+test=resets +quick +verilator+rand+reset+2``
      - the 250 ns chip reset from a random state, every register's reset
        value, and a first receiver start
@@ -214,6 +230,26 @@ nothing dropped and buffer 0 full after dump 54, ``RECORDS_DROPPED`` after dump
 dumps b and b + 1 and then expects 7 (b + 1) - 388 dropped, records 384 to
 387 at the head of buffer 1, and record 388 as the first record of dump b + 1,
 each in its place in the dump's order.
+
+Timing exceptions
+-----------------
+
+The exceptions inside ``spi_sck``, and between ``spi_sck`` and the ``spi_cs``
+clock, are backed by two groups of pin assertions in the testbench and by
+three proofs, which the timing exceptions section of the specification names
+beside each exception. Frame start checks every ``spi_cs_n`` fall: SCK must be
+low and still for 30 ns, and the first rise must come at least 10 ns later.
+MISO sampling checks every SCK rise from the 25th of a read frame: ``spi_miso``
+must be known and still for 5 ns, and it may change only in the 20 ns after an
+SCK fall. Both watch only the pins, so they run unchanged on the netlists, and
+they skip a frame that a chip reset cuts. ``make formal`` runs the proofs
+``miso_quiet``, ``miso_enable`` and ``frame_hold`` on the RTL and fails on any
+result but a proof. ``make formal-bad`` shows each proof failing on a copy of
+the RTL with one line changed. Each bench assertion was also seen to fail: with
+the MISO register moved to the SCK rise, and with a host that raised SCK before
+``spi_cs_n`` fell, dropped ``spi_cs_n`` 5 ns before the first rise, or kept it
+high for only 7 ns. The weak pull on MISO cannot show whether the pin is
+driven, so the output enable rests on ``miso_enable`` alone.
 
 First-service checks
 --------------------
