@@ -29,7 +29,7 @@ First review
        frequency, with its DLL held.
      - ``fade``, ``aiding``
    * - R2
-     - L1 faded with L5 strongest needs 154/115 = 1.339; a table of three
+     - L1 faded with L5 strongest needs 154/115 = 1.339. A table of three
        directions applies 115/154 and leaves the L1 NCO 1.78 kHz off at
        3 kHz Doppler.
      - serious
@@ -37,10 +37,10 @@ First review
        that holds values up to 1.34.
      - ``aiding``
    * - R3
-     - Each carrier word is IF plus Doppler; scaling the whole word puts the
+     - Each carrier word is IF plus Doppler. Scaling the whole word puts the
        aided L2 word 903 kHz off with L1 and L2 at a 4.092 MHz IF.
      - serious
-     - One IF word per band; the aided word is IF(faded) + ratio x
+     - One IF word per band. The aided word is IF(faded) + ratio x
        (word(source) - IF(source)).
      - ``aiding``, ``tracking``
    * - R4
@@ -53,8 +53,8 @@ First review
        behind pending dumps of the same channel index.
      - ``fade`` (figure ``fade_switch_cycles``)
    * - R5
-     - The host may raise ``spi_cs_n`` 5 ns after the last SCK rise; the frame
-       reset cleared the last word before the core took it.
+     - The host may raise ``spi_cs_n`` 5 ns after the last SCK rise, and the
+       frame reset cleared the last word before the core took it.
      - serious
      - A hold register loaded when the request toggles, reset only by
        ``rst_n``, which the core reads.
@@ -70,21 +70,21 @@ First review
      - ``registers``, ``resets``
    * - R7
      - A channel moved to a new PRN at another Doppler read the old
-       satellite's loop state at its first dump; a mid-window reset mixed old
+       satellite's loop state at its first dump. A mid-window reset mixed old
        sums into the next S4.
      - serious
      - A per-channel first-dump flag makes the loop engine write its state from
-       the set-up words; the index engine writes the first sample of each
+       the set-up words. The index engine writes the first sample of each
        window, and reset sets its window-start flag.
      - ``tracking``, ``index``
    * - R8
      - SPI bursts of the host buffers across a BIST run returned March data,
        and a read next to an ``A_BIST_EN`` edge broke the macro's access rule.
      - serious
-     - BIST starts only in receiver reset; one idle cycle before and after
-       each ``A_BIST_EN`` edge; host-buffer reads during the run return a fixed
-       word ahead of the launch registers and set a status bit.
-     - ``mbist``; assertion in each SRAM wrapper
+     - BIST starts only in receiver reset, with one idle cycle before and
+       after each ``A_BIST_EN`` edge. Host-buffer reads during the run return
+       a fixed word ahead of the launch registers and set a status bit.
+     - ``mbist``, and an assertion in each SRAM wrapper
    * - R9
      - With all 21 channels started together, the last dump is served about
        357 cycles after the first, so a dump window under about 50 samples
@@ -97,9 +97,9 @@ First review
      - 10,000 scan flip-flops alone take 0.635 mm2, so a 1,550 um core would
        start at 58.6%.
      - serious
-     - Utilization counts the first placed netlist with its scan flip-flops;
-       the core is sized from the first synthesis.
-     - synthesis and placement run records; floorplan check
+     - Utilization counts the first placed netlist with its scan flip-flops,
+       and the core is sized from the first synthesis.
+     - synthesis and placement run records, floorplan check
    * - R11
      - At 7 channels one engine's bank and read multiplexer fill 73% of a
        column in the north half before its datapath and repair buffers.
@@ -142,7 +142,7 @@ Second review
        channel index holds lock, and are seeded from the carrier word in use.
      - ``fade`` (all bands faded)
    * - S2
-     - The host could not start a channel at a known code phase; an enable
+     - The host could not start a channel at a known code phase. An enable
        time uncertain by 1 us starts the L5 code up to 10 chips off.
      - serious
      - A sample counter common to all bands, latched at PPS, and a timed start

@@ -4,9 +4,7 @@ Jamnagar-SMR interface
 Jamnagar-SMR takes 2-bit I and Q samples of the L1 C/A, L2C (CM) and L5I bands
 from an RF front end, tracks up to ``NUM_CHANNELS`` satellites on each band, and
 gives the host 50 Hz records, a raw 1 kHz capture and the phase index and S4 of
-every 60 s window. You reach all of it over a mode 0 SPI slave. This page gives
-what you see at the pins and in the registers. The numbers that a test needs
-stand here once.
+every 60 s window. You reach all of it over a mode 0 SPI slave.
 
 Pins
 ----
@@ -366,11 +364,13 @@ CTRL
    * - 0
      - ``RX_RESET``
      - 1
-     - receiver reset: holds the engines, the loop and index engines and the host writer
+     - receiver reset, which holds the engines, the loop and index engines and
+       the host writer
    * - 1
      - ``SMP_RESET``
      - 0
-     - sample reset: holds the FIFO write sides and clears the read pointers
+     - sample reset, which holds the FIFO write sides and clears the read
+       pointers
    * - 2
      - ``LOOP_OPEN``
      - 0
@@ -401,7 +401,7 @@ STATUS
    * - 1
      - ``BIST_DONE``
      - RO
-     - the last run has ended; cleared by the next start
+     - the last run has ended, cleared by the next start
    * - 2
      - ``BIST_FAIL``
      - RO
@@ -413,7 +413,8 @@ STATUS
    * - 4
      - ``BUFFER_BLOCKED``
      - W1C
-     - a host buffer was read while BIST owned the SRAMs; the read returned 0xDEADB157
+     - a host buffer was read while BIST owned the SRAMs, and the read
+       returned 0xDEADB157
    * - 5
      - ``SPI_LATE``
      - W1C
@@ -491,7 +492,7 @@ To test the memories from the host, follow these steps:
 
 #. Write ``CTRL`` with ``RX_RESET`` set (it is set after a chip reset).
 #. Write 1 to ``BIST_CTRL``. If ``STATUS.BIST_REFUSED`` reads 1, the receiver
-   reset was not in force or a run was busy; clear the bit and start again.
+   reset was not in force or a run was busy. Clear the bit and start again.
 #. Wait for ``bist_done`` to rise, or poll ``BIST_RESULT`` until bit 8 is 1.
    At 117.5 MHz a run takes about 44 us (5,127 core cycles in the bench run
    ``mbist``).
@@ -550,7 +551,7 @@ Writes to fields 1 to 5 are ignored while the channel is enabled.
    * - 0
      - ``CH_CTRL``
      - RW
-     - bit 0 enable; bit 1 timed start
+     - bit 0 enable, bit 1 timed start
    * - 1
      - ``CARRIER``
      - RW
@@ -566,7 +567,8 @@ Writes to fields 1 to 5 are ignored while the channel is enabled.
    * - 4
      - ``CODE_INIT``
      - RW
-     - code generator state at chip 0 of the code (L1 G2, 10 bits; L2 CM, 27 bits; L5 XB, 13 bits)
+     - code generator state at chip 0 of the code (10 bits of L1 G2, 27 bits
+       of L2 CM, 13 bits of L5 XB)
    * - 5
      - ``START``
      - RW
@@ -582,7 +584,7 @@ Writes to fields 1 to 5 are ignored while the channel is enabled.
 
 When the enable bit rises, the channel starts at chip 0 of its code with the
 set-up words, a carrier phase of 0 and the set-up code phase. Without a timed
-start it begins at the next sample; with one, at the sample whose
+start it begins at the next sample, and with one at the sample whose
 ``SAMPLE_COUNT`` equals ``START``. The L1 and L5 codes repeat every 1 ms and
 the L2 CM code every 20 ms, so a timed start reaches every code phase.
 
@@ -607,7 +609,8 @@ BUFFER_STATUS and CAPTURE_CTRL
      - function
    * - ``BUFFER_STATUS``
      - 0
-     - the buffer that the host reads; 1 after any reset, while the writer fills buffer 0
+     - the buffer that the host reads, 1 after any reset while the writer
+       fills buffer 0
    * - ``BUFFER_STATUS``
      - 1
      - the host holds that buffer and has not released it
@@ -652,24 +655,25 @@ see, except where the table says so.
      - outcome
    * - a host buffer
      - the host writer's record write and an SPI read
-     - the writer goes first and the read waits for the next free cycle; a read
-       of the buffer being filled returns the word stored at that moment, so
-       the order of a read and a write of one word is free
+     - The writer goes first and the read waits for the next free cycle. A
+       read of the buffer being filled returns the word stored at that moment,
+       so the order of a read and a write of one word is free.
    * - ``u_loop_state``
      - the loop engine and the index engine
-     - the loop engine goes first and the index engine waits; each owns its
-       own words of a channel (0 to 5 and 6 to 11), so the order is free
+     - The loop engine goes first and the index engine waits. Each owns its
+       words of a channel (0 to 5 and 6 to 11), so the order is free.
    * - a channel's frequency words
      - a loop engine NCO write, a host set-up write, the engine's write-back
-     - never meet: set-up writes of fields 1 to 5 are ignored while the
+     - They never meet. Set-up writes of fields 1 to 5 are ignored while the
        channel is enabled, loop writes to a disabled channel are dropped, and
-       the engine's write-back never writes the frequency words
+       the engine's write-back does not write the frequency words.
    * - the loop engine
      - dumps of many channels at once
-     - served round-robin over bands and channels, about 16 cycles each; a
-       faded band's dump waits behind the same channel index on a band that
-       is not faded; 12 channels at once are served in about 200 cycles,
-       within the 64-sample floor of the dump window, so no dump overruns
+     - Dumps are served round-robin over bands and channels, in about 16
+       cycles each. A faded band's dump waits behind the same channel index
+       on a band that is not faded. Twelve channels at once are served in
+       about 200 cycles, within the 64-sample floor of the dump window, and
+       no dump overruns.
    * - a dump register
      - a new dump and the loop engine's read of the old one
      - the read takes the earlier record, the new one waits for its own
@@ -679,17 +683,17 @@ see, except where the table says so.
      - the event wins and the bit stays set
    * - the SRAMs
      - a BIST run and SPI reads of the host buffers
-     - while ``STATUS.BIST_BUSY`` is 1 such reads return 0xDEADB157 and set
-       ``STATUS.BUFFER_BLOCKED``, with no macro access; registers answer as
-       usual
+     - While ``STATUS.BIST_BUSY`` is 1 such reads return 0xDEADB157 and set
+       ``STATUS.BUFFER_BLOCKED``, with no macro access. Registers answer as
+       usual.
    * - the SRAMs
      - a BIST run and the receiver
      - a start is refused unless ``CTRL.RX_RESET`` is 1, and the receiver
        reset stays in force until two cycles after ``A_BIST_EN`` falls
    * - an SPI word
      - a word that completes while the previous one is still being served
-     - only after a host buffer read has waited about 160 core cycles; the
-       word is dropped and ``STATUS.SPI_LATE`` is set
+     - This happens only after a host buffer read has waited about 160 core
+       cycles. The word is dropped and ``STATUS.SPI_LATE`` is set.
 
 Resets
 ------
@@ -703,8 +707,8 @@ Resets
      - what the ports answer while it is held
    * - chip reset (``rst_n`` low)
      - 250 ns
-     - a frame that it cuts is ignored to its end, with ``spi_miso`` low; the
-       next frame after ``spi_cs_n`` has risen is decoded
+     - A frame that it cuts is ignored to its end, with ``spi_miso`` low. The
+       next frame after ``spi_cs_n`` has risen is decoded.
      - ``spi_miso`` low while ``spi_cs_n`` is low and released while it is
        high, ``irq``, ``bist_done`` and ``bist_fail`` low, every sample
        dropped
@@ -715,14 +719,14 @@ Resets
      - ``STATUS.FIFO_OVERFLOW`` cleared, ``SAMPLE_COUNT`` held
    * - frame reset (``spi_cs_n`` high)
      - 50 ns between frames
-     - a word that has all 32 bits lands; a shorter word is discarded
-     - ``spi_miso`` released; registers keep their values
+     - a word that has all 32 bits lands, and a shorter word is discarded
+     - ``spi_miso`` released, registers keep their values
    * - receiver reset (``CTRL.RX_RESET``, or a BIST run)
      - one core cycle; any register write lasts longer
-     - dumps and services in flight are dropped; the first dump of every
+     - Dumps and services in flight are dropped. The first dump of every
        channel after the release is seeded from its set-up words, and every
-       index window starts anew
+       index window starts anew.
      - ``SAMPLE_COUNT``, ``ENGINE_BUSY``, ``LOCK_STATUS``, ``FADE_STATUS``,
-       ``FADE_SWITCH`` and ``WINDOW_COUNT`` read 0; registers and SPI answer as
-       usual; the host buffers hold their words, and the writer starts again
-       at buffer 0
+       ``FADE_SWITCH`` and ``WINDOW_COUNT`` read 0. Registers and SPI answer
+       as usual. The host buffers hold their words, and the writer starts
+       again at buffer 0.

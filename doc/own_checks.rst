@@ -2,12 +2,8 @@ Project sign-off checks
 =======================
 
 The sign-off command judges each level on its own. Eight scripts of the
-project cover the targets that it leaves out: the scan shift through every
-chain, the scan chain structure, the corner keep-out at both levels, the
-starting utilization, the chip's signal layers, the clock skew at the core's flip-flops with the SRAM
-clock lead, the timing of the chip with the core inside it, flat, and the
-chip testbench on that flat chip. Each
-script prints its progress, and its last line is ``NAME: PASS`` or
+project cover the targets that it leaves out, which the table below lists.
+Each script prints its progress, and its last line is ``NAME: PASS`` or
 ``NAME: FAIL`` with the reasons. A file that is missing, a report that
 cannot be read or a section that is not found makes the check fail.
 
@@ -102,7 +98,8 @@ files with the variables below, for example at a frozen layout of your own.
    * - ``FLAT_SIM_TESTS``
      - ``mbist index``
    * - ``FLAT_CORE_SPEF_slow``, ``_fast``, ``FLAT_CHIP_SPEF_slow``, ``_fast``
-     - both levels' sign-off parasitics; ``none`` reads no top parasitics and fails
+     - both levels' sign-off parasitics, where ``none`` reads no top
+       parasitics and fails
    * - ``FLAT_SDC_MODE``, ``FLAT_CORE_SDC_MODE``, with MODE one of ``func``, ``bist`` and ``shift``
      - ``flow/sdc/smr_chip*.sdc`` and ``flow/sdc/smr_core*.sdc`` of the mode
    * - ``THREADS``, ``OWN_BUILD``
@@ -199,8 +196,8 @@ which starts at the lowest and leftmost row of the core's DEF. In the chip it
 lies at the same offset from the origin of ``u_core``, turned with the
 instance. The check reads every instance with its LEF size and orientation,
 every routed wire piece and via of the signal nets (``NETS``, and any
-``SPECIALNETS`` net that is not a supply), and every signal pin shape. A shape that overlaps the square by any
-area fails, and so does an instance that is not placed. Supply nets may cross
+``SPECIALNETS`` net that is not a supply), and every signal pin shape. A
+shape that overlaps the square by any area fails, and so does an instance that is not placed. Supply nets may cross
 the square and are only counted. In the core's abstract the obstructions of
 each layer from Metal1 to Metal5 must cover the square together, and the
 abstract's size must be the core DEF's die, so that an abstract of another
@@ -248,16 +245,16 @@ constraints of the mode for their exceptions alone. The core's clocks,
 margins, case analysis, port delays and loads are left to the top's, and a
 clock that the core creates must exist at the top. An exception that names a
 core port binds the top's port of the same name, so its paths include the
-pad, and a bound there is tighter than the core's own. The session fails on any negative setup or hold
-slack, any unconstrained endpoint and any driver with no parasitics or with
+pad, and a bound there is tighter than the core's own. The session fails on
+any negative setup or hold slack, any unconstrained endpoint and any driver with no parasitics or with
 parasitics on only part of its net, and lists the worst path of each path
 group. An endpoint that no path reaches, such as ``spi_miso`` in ``shift``,
 where the flat-only constraints of ``flow/sdc/smr_chip_shift_flat.sdc`` cut
 the disabled MISO pad's data arc, is listed and left out. The top's
 parasitics come from two files read in order: the flow's, which holds every
 net of the top, and then the sign-off command's, which holds only the nets
-from the pads to the core and gives them per corner. Its reports stand in ``OWN_BUILD/flat/MODE_CORNER``. Without the top's
-parasitics the core's port nets are annotated only in part, so a run without
+from the pads to the core and gives them per corner. Its reports stand in
+``OWN_BUILD/flat/MODE_CORNER``. Without the top's parasitics the core's port nets are annotated only in part, so a run without
 them always fails.
 
 Flat simulation
@@ -388,7 +385,7 @@ check that stops early, or fails only for another reason, does not count.
 The table gives what the checks printed on the routed core of run route-1
 (the layout with the index sums one row above host buffer 1), except for the
 two chip rows of the keep-out, which need a routed chip and were seen on the
-first routed layout of ``smr_chip``, and the rows of the scan shift and the
+first routed layout of ``smr_chip`` (run chip-1), and the rows of the scan shift and the
 flat simulation, which were seen on the flat chip of run signoff-core-3.
 
 .. list-table::

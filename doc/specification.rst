@@ -10,8 +10,8 @@ records and a raw 1 kHz capture, over a mode 0 SPI slave. It is built in IHP
 SG13G2 with the kit's standard cells, I/O cells and seven single-port SRAMs,
 runs its core at 117.5 MHz, and carries memory BIST and four scan chains.
 
-The pins and registers are given in the interface description (``interface.rst``
-beside this file). Each unit's own section is included below.
+The pins and registers are given in the Jamnagar-SMR interface description.
+Each unit's own section is included below.
 
 Levels
 ------
@@ -51,7 +51,7 @@ Clocks and modes
      - modes
    * - ``clk_core``
      - ``clk_core``, south
-     - 8.51 ns (117.5 MHz); 40 ns in ``shift``
+     - 8.51 ns (117.5 MHz), 40 ns in ``shift``
      - ``func``, ``bist``, ``shift``
    * - ``smp_clk``
      - ``smp_clk``, west
@@ -213,7 +213,7 @@ Resets
    * - receiver reset
      - ``CTRL.RX_RESET``, or a BIST run
      - engines, loop and index engines, host writer, and the first-dump and
-       window-start flags; registers and SPI keep their state
+       window-start flags, but not the registers or the SPI slave
 
 The receiver reset also asserts the sample reset, so the FIFOs take no samples
 while the engines are held and the first sample processed after the release
@@ -279,7 +279,7 @@ cells and 542,270 um2 of macros, the core side is
 of core ring, 180 um of I/O cell, a 70 um bond pad and 70 um to the seal ring,
 760 um in all.
 
-The first synthesis at four channels has 12,943 flip-flops and 1,069,827 um2
+The first synthesis at four channels (run synth-1) has 12,943 flip-flops and 1,069,827 um2
 of cells without buffers. Counting every flip-flop at its scan twin adds
 188,269 um2, so the core's area is (1,258,096 + 542,269) / 0.53 =
 3,396,915 um2 and its side 1,844 um. The die side is then 2,604 um. These
@@ -287,13 +287,13 @@ sides stand in ``flow/size.tcl``, which the layout reads. The plan's estimate
 of 1,630 to 1,700 um assumed 31,000 cells, made of 10,000 to 12,000
 flip-flops at seven channels and about 20,000 other cells at about 11 um2.
 The netlist has 62,896 cells at four channels, and the placed core starts at
-55.7% with the placer's buffers. The RTL at its freeze (commit df51513)
-synthesizes to 62,916 cells and the seven macros, with the same 12,943
+55.7% with the placer's buffers (run place-2). The RTL at its freeze (commit
+df51513) synthesizes to 62,916 cells (run gatesim-1) and the seven macros, with the same 12,943
 flip-flops.
 
 The table splits a synthesis of the frozen RTL that keeps every unit as a
-module (run synth-units-1). No logic is then shared across unit boundaries, so its total is 2%
-above the flat netlist's. Areas are those of the cells before the scan swap,
+module (run synth-units-1). No logic is then shared across unit boundaries,
+and its total is 2% above the flat netlist's. Areas are those of the cells before the scan swap,
 without the macros.
 
 .. list-table::
@@ -383,7 +383,8 @@ limit of 20 ns after the SCK fall at the pins leaves about 14 ns from the
 partition's ``spi_sck`` pin to its ``spi_miso`` pin, after about 1.3 ns of
 input pad and 4.6 ns of output pad into 10 pF at the slow corner. The
 derivation of every budget, and the proof of the two ``spi_sck`` multicycle
-pairs from ``spi_cs_n``, is kept with the run records (``runs/port_budgets.rst``).
+pairs from ``spi_cs_n``, is kept in the run record on the port budgets of the
+core partition.
 
 Timing exceptions
 -----------------
@@ -485,27 +486,28 @@ changed.
    * - maximum delay of 8.51 ns, no hold check, between ``smp_clk`` and
        ``clk_core``
      - core, ``func`` and ``bist``
-     - asynchronous clocks; Gray pointers into two-flop synchronizers, and
-       FIFO words read only behind the synchronized pointer
+     - asynchronous clocks, with Gray pointers into two-flop synchronizers
+       and FIFO words read only behind the synchronized pointer
      - sign-off crossing check
    * - maximum delay of 8.51 ns, no hold check, between ``spi_sck`` and
        ``clk_core``
      - core, ``func`` and ``bist``
-     - asynchronous clocks; toggles into two-flop synchronizers, and the hold
-       register and read word held while the other side reads them
+     - asynchronous clocks, with toggles into two-flop synchronizers and the
+       hold register and read word held while the other side reads them
      - sign-off crossing check, RTL assertions ``request_only_when_answered``
        and ``read_data_held``
    * - maximum delay of 8.51 ns, no hold check, from ``rst_n``, ``pps``,
        ``test_spare`` and ``scan_in``
      - both, ``func`` and ``bist``
      - asynchronous pins into synchronizers, and ``rst_n`` also straight into
-       the SCK registers that a frame reset must not clear; ``scan_in`` only
-       shifts, which ``shift`` times
+       the SCK registers that a frame reset must not clear. ``scan_in`` only
+       shifts, which ``shift`` times.
      - sign-off crossing check, ``frame_hold``
    * - maximum delay (8.51 ns in the core, 15.0 ns at the chip), no hold
        check, to ``irq``, ``bist_done``, ``bist_fail`` and ``scan_out``
      - both, ``func`` and ``bist``
-     - register outputs that no board clock samples; ``scan_out`` only shifts
+     - register outputs that no board clock samples, and ``scan_out`` only
+       shifts
      - none needed, no clock captures them
    * - ``clk_core`` arc of the three clock multiplexers disabled
      - core, ``func`` and ``bist``
@@ -581,8 +583,8 @@ The partition has Metal1 rails, vertical TopMetal1 stripes, which are its
 supply pins, and horizontal Metal5 straps over the SRAMs, which cross the
 macros' upright Metal4 supply pins. The Metal5 straps stop at the macros,
 because over the rows they would run parallel to the rails, join nothing and
-block the rails' via stacks. The top adds a TopMetal1 and TopMetal2 core ring joined to the 12 core
-supply pads, and horizontal TopMetal2 stripes over the partition. The static
+block the rails' via stacks. The top adds a TopMetal1 and TopMetal2 core
+ring joined to the 12 core supply pads, and horizontal TopMetal2 stripes over the partition. The static
 drop is shared out as 1% at the top and 2% in the partition, within the 3% per
 rail, because the drops of the two levels add. Signals route on Metal1 to
 Metal5 at both levels.

@@ -5,10 +5,9 @@ Jamnagar-SMR carries two test structures. A memory BIST sequencer runs March
 C- on all seven SRAMs at once through their BIST ports, at speed on
 ``clk_core``, and is started and read over SPI. Every flip-flop of
 ``smr_core`` sits on one of four scan chains, which shift at 25 MHz on the
-``clk_core`` pad. This page gives both procedures, for a tester and for a
-host on the board. The pins and registers themselves are specified in the
-interface description, and the figures below name the run or build file that
-they come from.
+``clk_core`` pad. You can run the BIST from a tester or from a host on the
+board, and scan from a tester. The pins and registers themselves are
+specified in the interface description.
 
 Memory BIST
 -----------

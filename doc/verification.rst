@@ -20,8 +20,8 @@ frames, in mode 0: MOSI changes at the SCK fall and MISO is taken at the rise.
 ``spi_cs_n`` stays high for at least 60 ns between frames, or 50 ns where a test
 asks for the shortest gap. The sample pins change 10 ns after each ``smp_clk``
 rise, so they are valid from 51 ns before to 10 ns after the next one.
-``scan_en`` and ``scan_in`` are held at 0, and ``test_mode`` is raised only at the end of the registers run. ``rst_n`` is held
-low for 400 ns at power-up and pulsed for the specification's minimum of 250 ns
+``scan_en`` and ``scan_in`` are held at 0, and ``test_mode`` is raised only at
+the end of the registers run. ``rst_n`` is held low for 400 ns at power-up and pulsed for the specification's minimum of 250 ns
 everywhere else.
 
 The sample generator makes each band's samples from up to three satellites and
@@ -93,131 +93,162 @@ Runs
      - what it checks
      - covers
    * - ``+test=registers``
-     - a write as the first frame after reset with SCK idle; all 25 register
-       reset values in one burst; read-only, write-only and read-write bits
-       with bursts; ``TEST_WINDOW`` floors; set-up of three channels, refused
-       while enabled, with ``CODE_INIT`` widths and the words in use during the
-       receiver reset; unmapped addresses and the 15-bit address wrap; words
-       cut short; writes with ``spi_cs_n`` 5 ns after the last SCK rise at 12
-       phases of the core clock; ``rst_n`` pulsed for 250 ns before 30 of the
-       48 rises of a write frame (every command bit), each followed by a read
-       in the next frame; the core reset's release against a ``pps`` pulse
-       that ends 1 ns before and 1 ns after the third ``clk_core`` edge after
-       ``rst_n`` rises (lost, then seen); ``CARRIER_NOW`` of disabled channels
-       unchanged by ``CARRIER`` writes while the receiver runs, and copied at
-       the enable rise; test mode with ``scan_en`` low and ``CTRL`` at its
-       reset value, where ``STATUS`` is read with ``clk_core`` as SCK and must
-       show every FIFO overflowed, because the sample domain then runs on
-       ``clk_core`` with the sample hold masked
+     - * a write as the first frame after reset with SCK idle
+       * all 25 register reset values in one burst
+       * read-only, write-only and read-write bits with bursts
+       * ``TEST_WINDOW`` floors
+       * set-up of three channels, refused while enabled, with
+         ``CODE_INIT`` widths and the words in use during the receiver
+         reset
+       * unmapped addresses and the 15-bit address wrap
+       * words cut short
+       * writes with ``spi_cs_n`` 5 ns after the last SCK rise at 12 phases
+         of the core clock
+       * ``rst_n`` pulsed for 250 ns before 30 of the 48 rises of a write
+         frame (every command bit), each followed by a read in the next
+         frame
+       * the core reset's release against a ``pps`` pulse that ends 1 ns
+         before and 1 ns after the third ``clk_core`` edge after ``rst_n``
+         rises (lost, then seen)
+       * ``CARRIER_NOW`` of disabled channels unchanged by ``CARRIER``
+         writes while the receiver runs, and copied at the enable rise
+       * test mode with ``scan_en`` low and ``CTRL`` at its reset value,
+         where ``STATUS`` is read with ``clk_core`` as SCK and must show
+         every FIFO overflowed, because the sample domain then runs on
+         ``clk_core`` with the sample hold masked
      - R5, R6, clocks and resets, test mode
    * - ``+test=resets``
-     - each reset alone in mid-traffic (receiver, sample, frame, chip);
-       ``SAMPLE_COUNT`` held at 0 with ``smp_clk`` running and counting only
-       new samples after the release; frames during ``rst_n`` ignored; a write
-       starting one core cycle after ``rst_n`` rises; the chip reset released
-       at 8 phases of a sample period; chip reset pulses at 14 bits of a read
-       burst; chip, receiver and sample resets together; the receiver reset
-       asserted at 7 phases of a sample period, one core cycle apart, each
-       followed by a release and the first record of every band equal to the
-       model
+     - * each reset alone in mid-traffic (receiver, sample, frame, chip)
+       * ``SAMPLE_COUNT`` held at 0 with ``smp_clk`` running and counting
+         only new samples after the release
+       * frames during ``rst_n`` ignored
+       * a write starting one core cycle after ``rst_n`` rises
+       * the chip reset released at 8 phases of a sample period
+       * chip reset pulses at 14 bits of a read burst
+       * chip, receiver and sample resets together
+       * the receiver reset asserted at 7 phases of a sample period, one
+         core cycle apart, each followed by a release and the first record
+         of every band equal to the model
      - resets, R6
    * - ``+test=order``
-     - every channel enabled with a timed start, 64-sample dumps and a record
-       at every dump; after the first swap the first two rounds of 50 Hz
-       records, which the host writer takes in service order. Each round must
-       start with a channel 0, because a band's channel c dumps c cycles after
-       its channel 0, and each later record must be the next waiting flat
-       index above the previous one, wrapping to the lowest. No dump overruns.
-       The fade rule is not exercised here
+     - * every channel enabled with a timed start, 64-sample dumps and a
+         record at every dump
+       * after the first swap the first two rounds of 50 Hz records, which
+         the host writer takes in service order. Each round must start with
+         a channel 0, because a band's channel c dumps c cycles after its
+         channel 0, and each later record must be the next waiting flat
+         index above the previous one, wrapping to the lowest. No dump
+         overruns. The fade rule is not exercised here
      - loop engine service order
    * - ``+test=resets +quick +verilator+rand+reset+2``
      - the 250 ns chip reset from a random state, every register's reset
        value, and a first receiver start
      - resets
    * - ``+test=mbist``
-     - start refused with ``CTRL.RX_RESET`` at 0; a run with
-       ``STATUS.BIST_BUSY``, the receiver reset held with ``CTRL.RX_RESET``
-       cleared, a second start refused, host buffer reads blocked with
-       ``BUFFER_BLOCKED``; ``BIST_CYCLES`` against the core cycles counted
-       from the start write to ``bist_done``; ``BIST_CYCLES`` at 0 after a
-       refused start, counting up during a run, exactly 5,127 after each of
-       the four runs and unchanged while no run is busy; results on SPI and
-       pins; ``irq`` with masking and W1C; both host buffers read back zero;
-       three more runs with bursts right after the start write and across the
-       end
+     - * start refused with ``CTRL.RX_RESET`` at 0
+       * a run with ``STATUS.BIST_BUSY``, the receiver reset held with
+         ``CTRL.RX_RESET`` cleared, a second start refused, host buffer
+         reads blocked with ``BUFFER_BLOCKED``
+       * ``BIST_CYCLES`` against the core cycles counted from the start
+         write to ``bist_done``
+       * ``BIST_CYCLES`` at 0 after a refused start, counting up during a
+         run, exactly 5,127 after each of the four runs and unchanged while
+         no run is busy
+       * results on SPI and pins
+       * ``irq`` with masking and W1C
+       * both host buffers read back zero
+       * three more runs with bursts right after the start write and across
+         the end
      - R8, MBIST target
    * - ``+test=workload``
-     - every channel of every band in closed loop, three satellites a band,
-       64-sample dumps, records every 2 dumps and 8-record windows, the host
-       reading 8 records and releasing each buffer on ``irq``; ``ENGINE_BUSY``
-       over ``SAMPLE_COUNT`` across 4,000 samples; no FIFO overflow, no dump
-       overrun with every channel started on the same sample, no late SPI word
+     - * every channel of every band in closed loop, three satellites a
+         band, 64-sample dumps, records every 2 dumps and 8-record windows,
+         the host reading 8 records and releasing each buffer on ``irq``
+       * ``ENGINE_BUSY`` over ``SAMPLE_COUNT`` across 4,000 samples
+       * no FIFO overflow, no dump overrun with every channel started on
+         the same sample, no late SPI word
      - throughput, R9, power activity
    * - ``+test=correlation``
-     - open loop, three channels a band (right PRN and code phase, right PRN
-       40 samples late, absent PRN); every record intensity and captured prompt
-       value equal to the model; prompt power high only for the right channel;
-       sample index 0 found where the clock and reset section puts it; then,
-       with ``CTRL.TEST_WINDOW_EN`` at 0 and the raised code word, the buffer
-       fill read 150 samples before and 100 after each of three L1 epochs and
-       the first L5 epoch; three L1 captures, two L5 captures, the L1 record
-       at the 20th dump (intensity summed over 20 dumps) and the L2 record of
-       every dump, all equal to the model; 59 ``pps`` edges leave the index
-       window open and the 60th ends it, with one result of count 1 for L1
-       and for L2
+     - * open loop, three channels a band (right PRN and code phase, right
+         PRN 40 samples late, absent PRN)
+       * every record intensity and captured prompt value equal to the
+         model
+       * prompt power high only for the right channel
+       * sample index 0 found where the clock and reset section puts it
+       * then, with ``CTRL.TEST_WINDOW_EN`` at 0 and the raised code word,
+         the buffer fill read 150 samples before and 100 after each of
+         three L1 epochs and the first L5 epoch
+       * three L1 captures, two L5 captures, the L1 record at the 20th dump
+         (intensity summed over 20 dumps) and the L2 record of every dump,
+         all equal to the model
+       * 59 ``pps`` edges leave the index window open and the 60th ends it,
+         with one result of count 1 for L1 and for L2
      - correlator, code epochs, timed start, index window
    * - ``+test=tracking``
-     - the set-up words and words in use of every channel during the
-       receiver reset, with a pattern and its complement; the carrier and
-       code words of every channel's first closed-loop service equal to the
-       model (below); then closed loop on all bands with a Doppler offset and
-       a different non-zero
-       IF on each; first dumps equal to the model; ``LOCK_STATUS``;
-       ``CARRIER_NOW`` within 100 Hz of the signal; code words equal to the
-       carrier-aided word plus a whole DLL step, with early and late balanced;
-       after a receiver reset and after a disable and enable with a new PRN
-       at another Doppler, the carrier word after the first dump within one
-       loop correction of the set-up word
+     - * the set-up words and words in use of every channel during the
+         receiver reset, with a pattern and its complement
+       * the carrier and code words of every channel's first closed-loop
+         service equal to the model (below)
+       * then closed loop on all bands with a Doppler offset and a
+         different non-zero IF on each
+       * first dumps equal to the model
+       * ``LOCK_STATUS``
+       * ``CARRIER_NOW`` within 100 Hz of the signal
+       * code words equal to the carrier-aided word plus a whole DLL step,
+         with early and late balanced
+       * after a receiver reset and after a disable and enable with a new
+         PRN at another Doppler, the carrier word after the first dump
+         within one loop correction of the set-up word
      - R3, R7, early and late replicas
    * - ``+test=fade``
-     - one satellite on L1 and L5 (L2's channel disabled, so L1 is the only
-       source); L5 removed, ``FADE_STATUS``; four aided L5 carrier words and
-       four aided code words, each read with the L1 word between the same two
-       dumps, within 1 LSB; ``FADE_SWITCH``; ``CTRL.AIDING_EN`` cleared with
-       L5 faded, after which L5's carrier word leaves the aided value and
-       changes at its own services, and set again, after which L5 is aided
-       again; L5 captures at their period
-       during the fade; prompt power back within 4 dumps of the fade's end;
-       L1 and L5 faded together, each keeping its own loop
+     - * one satellite on L1 and L5 (L2's channel disabled, so L1 is the
+         only source)
+       * L5 removed, ``FADE_STATUS``
+       * four aided L5 carrier words and four aided code words, each read
+         with the L1 word between the same two dumps, within 1 LSB
+       * ``FADE_SWITCH``
+       * ``CTRL.AIDING_EN`` cleared with L5 faded, after which L5's carrier
+         word leaves the aided value and changes at its own services, and
+         set again, after which L5 is aided again
+       * L5 captures at their period during the fade
+       * prompt power back within 4 dumps of the fade's end
+       * L1 and L5 faded together, each keeping its own loop
      - R1, R3, R4, fade switch target
    * - ``+test=aiding``
-     - one satellite at -21 kHz on L1 (scaled on L2 and L5), each band in
-       turn the only one with its signal; every pair whose
-       faded band shows its fade flag, against the exact ratio (four of the
-       six pairs: L5 and L1 from each other, L1 and L5 from L2); the fade
-       switch within 27 cycles with two bands faded
+     - * one satellite at -21 kHz on L1 (scaled on L2 and L5), each band in
+         turn the only one with its signal
+       * every pair whose faded band shows its fade flag, against the exact
+         ratio (four of the six pairs: L5 and L1 from each other, L1 and L5
+         from L2)
+       * the fade switch within 27 cycles with two bands faded
      - R1, R2, R3
    * - ``+test=index``
-     - open loop, windows of 12 records of 2 dumps; S4 and sigma-phi of an
-       amplitude-stepped L1 channel and of a phase-stepped L5 channel equal
-       to the model; S4 of a second amplitude-stepped channel within bounds;
-       a channel enabled again mid-window with a quiet satellite gives a
-       partial count and a quiet S4; L5 channel 0 disabled late in window 3
-       and enabled again with a timed start gives a count of 3 or 4, without
-       the earlier records; the first window after a receiver reset
-       equals the model and counts only its own records; ``WINDOW_COUNT`` and
-       ``WINDOW_DONE``
+     - * open loop, windows of 12 records of 2 dumps
+       * S4 and sigma-phi of an amplitude-stepped L1 channel and of a
+         phase-stepped L5 channel equal to the model
+       * S4 of a second amplitude-stepped channel within bounds
+       * a channel enabled again mid-window with a quiet satellite gives a
+         partial count and a quiet S4
+       * L5 channel 0 disabled late in window 3 and enabled again with a
+         timed start gives a count of 3 or 4, without the earlier records
+       * the first window after a receiver reset equals the model and
+         counts only its own records
+       * ``WINDOW_COUNT`` and ``WINDOW_DONE``
      - R7, index engine
    * - ``+test=buffers``
-     - FIFO overflow with the core clock slowed to 20 ns, sticky and cleared
-       only by the sample reset; with the core clock at 100 ns a read whose
-       first word is 0xBAD05EAD and whose second is correct, and with it at
-       500 ns a write burst whose second word is dropped, each setting
-       ``STATUS.SPI_LATE``; ping-pong swaps with ``irq`` and
-       ``BUFFER_STATUS``; record sequence across buffers; captures of the
-       chosen channel only, and of a new one after ``CAPTURE_CTRL`` changes
-       between two dumps; while the host holds buffer 1 the queue overflow
-       counted exactly (below); the cause masked and then enabled
+     - * FIFO overflow with the core clock slowed to 20 ns, sticky and
+         cleared only by the sample reset
+       * with the core clock at 100 ns a read whose first word is
+         0xBAD05EAD and whose second is correct, and with it at 500 ns a
+         write burst whose second word is dropped, each setting
+         ``STATUS.SPI_LATE``
+       * ping-pong swaps with ``irq`` and ``BUFFER_STATUS``
+       * record sequence across buffers
+       * captures of the chosen channel only, and of a new one after
+         ``CAPTURE_CTRL`` changes between two dumps
+       * while the host holds buffer 1 the queue overflow counted exactly
+         (below)
+       * the cause masked and then enabled
      - host writer, FIFOs, SPI late word
 
 The host writer's queue is checked by counting records. Six channels start
@@ -449,9 +480,9 @@ What the bench does not check
 -----------------------------
 
 The last values above come from the sign-off command's bench check, in which
-all eleven runs passed, taking 16 to 19 s of simulator wall time together in two such runs. An earlier version of the bench
-was also run in the project's four-state simulator, where every run passed
-except ``+test=index``: there, with another noise realization, the first
+all eleven runs passed, taking 16 to 19 s of simulator wall time together in
+two such runs. An earlier version of the bench was also run in the project's four-state simulator, where every run passed
+except ``+test=index``. There, with another noise realization, the first
 window after the receiver reset gave an S4 of 0 where the model gives 0.221,
 while its sigma-phi matched. That window has record intensities of 0 to 4 and
 a trend of 0 to 2, where the ratio divides by almost nothing. The cause has
@@ -519,7 +550,7 @@ version. Each run checks only what its row says. In particular:
   than about -6 dB per sample are not generated. ``record_phase`` is compared
   only through sigma-phi, in open loop.
 * Host buffer reads during the receiver reset, and a reset released in every
-  core cycle of the SPI handshake, are not covered; the release is swept over
+  core cycle of the SPI handshake, are not covered. The release is swept over
   8 phases of a sample period and 14 bits of a read burst.
 * The 60 s timer and the 2 s without ``pps`` that end a normal index window
   are not reached. The 60th ``pps`` edge is reached once, on a window of one

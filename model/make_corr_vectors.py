@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the correlator engine test vectors, tests/cases/corr_*.hex."""
+"""Correlator engine test vectors"""
 
 import argparse
 import os

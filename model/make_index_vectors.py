@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the index engine test vectors: tests/cases/index_stimulus.hex and index_expected.hex."""
+"""Index engine test vectors"""
 
 import argparse
 import math

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the loop engine's unit test vectors, tests/cases/loop_*.hex."""
+"""Loop engine test vectors"""
 
 import math
 import random

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the core and die sides from the first synthesis of smr_core, as Tcl."""
+"""Core and die sides of smr_core"""
 
 import math
 import sys

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run make targets one after another, count them, and end with the totals."""
+"""Make targets in sequence"""
 
 import subprocess
 import sys

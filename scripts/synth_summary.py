@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summarize a synthesized netlist's cell report: cells, flip-flops and areas."""
+"""Synthesis cell summary"""
 
 import re
 import sys

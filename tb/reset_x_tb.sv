@@ -146,7 +146,7 @@ module smr_reset_x_tb;
     end
   end
 
-  // one SCK period; MOSI is set while SCK is low and MISO taken at the rise
+  // one SCK period, MOSI set while SCK is low and MISO taken at the rise
   logic sampled_miso;
 
   task automatic sck_cycle(input logic mosi_bit);

@@ -112,7 +112,7 @@ module smr_tb;
     $finish;
   end
 
-  // run selection; each run has its own process, which keeps every process small
+  // run selection, one process for each run to keep every process small
   string test_name;
   event  run_start;
 

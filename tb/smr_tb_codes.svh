@@ -94,7 +94,7 @@
     return xb;
   endfunction
 
-  // I5 chips from an XB state at chip 0; XA is short-cycled to 8190 chips
+  // I5 chips from an XB state at chip 0, with XA short-cycled to 8190 chips
   function automatic void l5_chips(input logic [12:0] xb_start, output bit [MAX_CODE_CHIPS-1:0] chips);
     logic [12:0] xa;
     logic [12:0] xb;

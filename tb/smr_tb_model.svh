@@ -172,7 +172,7 @@
     end
   endfunction
 
-  // apply one sample; returns 1 at a code epoch
+  // apply one sample, returning 1 at a code epoch
   function automatic bit model_sample(inout model_channel_t channel, input logic [3:0] sample);
     int i_level;
     int q_level;

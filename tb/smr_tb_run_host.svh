@@ -360,7 +360,7 @@
     @(negedge clk_core);
     rst_n = 1'b1;
 
-    // CTRL, STATUS and IRQ_ENABLE; the first word may come back late at this rate
+    // CTRL, STATUS and IRQ_ENABLE, whose first word may come back late at this rate
     core_clock_read(REG_CTRL, 3, words);
     spi_cs_n = 1'b1;
     wait_core(40);

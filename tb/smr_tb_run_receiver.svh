@@ -363,7 +363,7 @@
     return chosen.size();
   endfunction
 
-  // compare the records of a channel with the model at one index base; returns the matched
+  // count the records of a channel that match the model at one index base
   function automatic int model_matches(input record_t records[$], input int band, input int channel,
                                        input int dump_samples, input longint base, input int kind);
     record_t chosen[$];
@@ -544,7 +544,7 @@
     end
     reg_write(REG_CAPTURE_CTRL, capture_word(1'b1, 1'b1, BAND_L5, 0));
 
-    // L5 epochs at 10,240 samples; L1's 20th dump, L2's first and L5's second fall on one sample
+    // L5 epochs at 10,240 samples, with L1's 20th dump, L2's first and L5's second on one sample
     epoch = EPOCH_START + 10240 - 1;
     expect_fill(epoch - 150, 3, "150 samples before the first L5 epoch");
     expect_fill(epoch + 100, 4, "100 samples after the first L5 epoch");
@@ -726,7 +726,7 @@
                        what, near, samples, faded, moved, samples - 1));
     check(near <= 1, $sformatf("%s: band %0d takes no aided carrier word", what, faded));
 
-    // a seeded band would hold its word; its own loop moves it at almost every service
+    // a seeded band would hold its word, but its own loop moves it at almost every service
     check(moved >= samples - 2, $sformatf("%s: band %0d runs its own loop", what, faded));
   endtask
 
@@ -762,7 +762,7 @@
     power_on();
     bist_run_timed();
 
-    // one satellite on all bands; L2's channel stays disabled, so L1 is the only source
+    // one satellite on all bands, with L2's channel disabled so that L1 is the only source
     progress("fade: one satellite on L1, L2 and L5 at +3 kHz");
     reg_write(REG_TEST_WINDOW, {12'hFFF, 8'hFF, 12'd64});
     amplitude[BAND_L1] = 150;
@@ -901,7 +901,7 @@
   // largest carrier word step of one PLL service at the test window floor: a quarter cycle of error at the widest step
   localparam longint ONE_CORRECTION = 64'd16384 * 64'd14450 / 64'd256;
 
-  // DLL term of a code word, given the carrier word of the same service; -1000 when the two came from different services
+  // DLL term of a code word, given the carrier word of the same service, or -1000 when the two came from different services
   function automatic int dll_term(input int band, input logic [31:0] carrier, input logic [31:0] code);
     longint d;
     longint aided;
@@ -1002,7 +1002,7 @@
     end
   endtask
 
-  // set-up pattern of one field; the second pass writes its complement, so every bit is seen both ways
+  // set-up pattern of one field, whose complement the second pass writes so that every bit is seen both ways
   function automatic logic [31:0] setup_pattern(input int band, input int channel, input int field, input bit second);
     logic [31:0] value;
     value = 32'h9E37_79B9 * 32'(1 + field + 8 * channel + 64 * band);
@@ -1177,8 +1177,8 @@
     check_tracking(4100.0, 1'b1);
   endtask
 
-  // S4 and sigma-phi of a channel over some of its records, from the model's dumps in open loop; the second
-  // record of a channel seeds the Doppler estimate and adds nothing to the phase state
+  // S4 and sigma-phi of a channel over some of its records, from the model's dumps in open loop. The second
+  // record of a channel seeds the Doppler estimate and adds nothing to the phase state.
   task automatic model_window(input int band, input int channel, input int first_record, input int count,
                               input int record_dumps, output int s4, output int sigma_phi);
     model_channel_t channel_model;
@@ -1276,7 +1276,7 @@
     power_on();
     bist_run_timed();
 
-    // windows of 12 records of 2 dumps; open loop, so every dump follows the model
+    // windows of 12 records of 2 dumps, in open loop so that every dump follows the model
     progress("index: scintillating and quiet signals");
     reg_write(REG_TEST_WINDOW, {12'd12, 8'd2, 12'd64});
     reg_write(REG_CAPTURE_CTRL, capture_word(1'b0, 1'b0, 0, 0));
@@ -1327,8 +1327,8 @@
       fail("no window 1 result of L1 channel 1");
     end
     if (find_result(records, BAND_L5, 0, 1, result)) begin
-      // the window end lands between services of one dump, so this channel's window may start a record
-      // early or late against L1 channel 0's; the model must match at one of those starts
+      // The window end lands between services of one dump, so this channel's window may start a record
+      // early or late against L1 channel 0's. The model must match at one of those starts.
       found = 0;
       for (int first = 11; first <= 13; first++) begin
         model_window(BAND_L5, 0, first, int'(result.word2[27:16]), 2, expected_s4, expected_sigma);

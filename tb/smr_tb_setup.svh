@@ -40,7 +40,7 @@
   real power_on_ns = 400.0;
   int  workload_samples = 4000;
 
-  // chip reset pulse; the shortest the specification allows unless told otherwise
+  // chip reset pulse, by default the shortest that the specification allows
   real reset_min_ns;
 
   task automatic wait_core(input int cycles);
@@ -135,8 +135,8 @@
     spi_write_words(REG_IF_L1, words);
   endtask
 
-  // pps latches SAMPLE_COUNT; the latched count must be the sample index at the edge, within
-  // the pin synchronizer and the FIFO crossing
+  // The count that pps latches must be the sample index at the edge, within the
+  // delay of the pin synchronizer and the FIFO crossing.
   task automatic check_pps();
     longint at_edge;
     logic [31:0] latched;
@@ -177,8 +177,8 @@
     source[band][slot].chip_index = 0;
   endfunction
 
-  // write CTRL so that its last SCK rise falls 10 ns after a sample edge; a release of the
-  // sample hold then lands before the next edge, and sample index 0 is the second edge after it
+  // Write CTRL with its last SCK rise 10 ns after a sample edge. A release of the sample
+  // hold then lands before the next edge, and sample index 0 is the second edge after it.
   task automatic ctrl_write_aligned(input logic [31:0] value);
     real    to_last_rise;
     real    delay;
@@ -229,8 +229,7 @@
     end
   endtask
 
-  // CAPTURE_CTRL layout, which the interface description does not give: record enable in
-  // bit 8, capture channel in bits 5 to 3, capture band in bits 2 and 1, capture enable in bit 0
+  // CAPTURE_CTRL word
   function automatic logic [31:0] capture_word(input bit records_on, input bit capture_on, input int band, input int channel);
     return {23'h0, records_on, 2'b00, 3'(channel), 2'(band), capture_on};
   endfunction

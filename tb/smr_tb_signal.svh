@@ -113,7 +113,7 @@
     source[band][slot].enabled = 1'b1;
   endfunction
 
-  // chip of the transmitted stream; on L2 the CL slots carry a stand-in sequence
+  // chip of the transmitted stream, with a stand-in sequence in the L2 CL slots
   function automatic int source_chip(input int band, input int slot);
     int index;
     bit value;

@@ -32,7 +32,7 @@
 
   assign (weak0, weak1) spi_miso = miso_pull;
 
-  // claim the bus for one frame; no wait lies between the test and the set
+  // claim the bus for one frame, with no wait between the test and the set
   task automatic spi_claim();
     while (spi_in_use) begin
       #(spi_half_ns);
@@ -168,7 +168,7 @@
         end
       end
 
-      // write words; a cut stops after its data bits, an early end raises spi_cs_n after the last rise
+      // write words, where a cut stops after its data bits and an early end raises spi_cs_n after the last rise
       if (frame_request.kind == FRAME_WRITE) begin
         sent_bits = 0;
         for (int w = 0; w < frame_request.count; w++) begin
@@ -191,7 +191,7 @@
         end
       end
 
-      // dummy clocks, then read words; MISO must be known in every data bit
+      // dummy clocks, then read words with MISO known in every data bit
       if (frame_request.kind == FRAME_READ) begin
         for (int b = 0; b < 8; b++) begin
           sck_cycle(1'b0);

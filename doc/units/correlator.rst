@@ -438,12 +438,15 @@ Checks
 ------
 
 The reference model is ``model/smr_model/corr.py``. It checks its generators
-against a few published values: the first 10 chips of L1 PRNs 1 to 10 in
-IS-GPS-200, Table 3-Ia, built both from ``CODE_INIT`` and from the G2 phase
-taps of the same table; the initial and end states of L2 CM PRN 1 in
-IS-GPS-200, Table 3-IIa; and the XB advances and initial states of L5 PRNs 1
-and 2 and the XA short-cycle state in IS-GPS-705, section 3.2.1 and
-Table 3-Ia. The L2 end state confirms the feedback and the order of the
+against a few published values:
+
+* the first 10 chips of L1 PRNs 1 to 10 in IS-GPS-200, Table 3-Ia, built both
+  from ``CODE_INIT`` and from the G2 phase taps of the same table,
+* the initial and end states of L2 CM PRN 1 in IS-GPS-200, Table 3-IIa,
+* the XB advances and initial states of L5 PRNs 1 and 2 and the XA
+  short-cycle state in IS-GPS-705, section 3.2.1 and Table 3-Ia.
+
+The L2 end state confirms the feedback and the order of the
 stages. That the L2 chip is stage 27, and the L5 chip values themselves, were
 not compared with published chips.
 

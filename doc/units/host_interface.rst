@@ -125,8 +125,8 @@ one has been acknowledged and the acknowledge has passed its synchronizer
 edge that flips the request toggle and does not change again until the
 acknowledge has come back. The core samples it at the third core edge after
 the toggle, two edges after the first synchronizer flop caught it, so it has
-been still for at least two core periods. The core side takes a request only when no access is open (assertion
-``request_only_when_idle``). ``bus_rdata`` changes only in the cycle of
+been still for at least two core periods. The core side takes a request only
+when no access is open (assertion ``request_only_when_idle``). ``bus_rdata`` changes only in the cycle of
 ``bus_ack`` (assertion ``read_data_held``), one core cycle before the
 acknowledge toggle flips, and the SCK side reads it no sooner than two SCK
 rises after that toggle. It cannot change again before a new request, which
@@ -163,11 +163,11 @@ two rises ahead of the due rise, because it passes two SCK flops. The first
 word of a read frame is requested at rise 16 and due at rise 24, so the answer
 has 6 SCK periods, which is 300 ns or 35.2 core cycles at 20 MHz. Taking 4
 cycles for the request, 5 for the buffer read, 1 for the toggle and 1 for
-margin, a host buffer read can wait 24 cycles for its grant. The host writer writes a
-record in four cycles and queues at most four, so a full queue holds the
-buffer for 16 cycles. Only records that arrive while the queue drains can make
-the wait longer, and a word that misses is reported, never wrong. Every later word of a burst has 30 SCK periods, 176 core cycles. A
-write word needs its acknowledge before the next word completes, 30 SCK
+margin, a host buffer read can wait 24 cycles for its grant. The host writer
+writes a record in four cycles and queues at most four, so a full queue holds
+the buffer for 16 cycles. Only records that arrive while the queue drains can
+make the wait longer, and a word that misses is reported, never wrong. Every
+later word of a burst has 30 SCK periods, 176 core cycles. A write word needs its acknowledge before the next word completes, 30 SCK
 periods later, and a write takes 1 cycle.
 
 When the answer misses its rise, the word reads 0xBAD05EAD and the late toggle
@@ -324,8 +324,8 @@ Verification
 
 ``tb/unit/run_spi_regs.sh`` lints both units, builds the testbench with
 Verilator for 4, 6 and 7 channels and runs each build once for every seed it is
-given, from a random initial state. The testbench drives the SPI pins as a mode 0 host at 20 MHz and at
-slower rates, makes the frame reset as the specification gives it, and uses
+given, from a random initial state. The testbench drives the SPI pins as a
+mode 0 host at 20 MHz and at slower rates, makes the frame reset as the specification gives it, and uses
 stand-ins for the engines' set-up store, the two host buffers (grant and a
 three-cycle read), the MBIST sequencer and the engines' overrun flags.
 

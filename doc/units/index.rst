@@ -18,8 +18,9 @@ so up to 7 records can be in the engine. A record of a band or channel that
 does not exist is dropped without a trace. A record that finds the queue full
 is dropped and counted in ``records_lost``, a 16-bit counter that saturates at
 0xFFFF and is cleared by ``rst_n`` and ``rx_reset``. The engine has no port
-for it, so it is visible only in simulation. In the unit test, bursts of 18 records 24 to 44 cycles apart pass without a
-drop while the loop-state grant is withheld at random.
+for it, so it is visible only in simulation. In the unit test, bursts of 18
+records 24 to 44 cycles apart pass without a drop while the loop-state grant
+is withheld at random.
 
 Detrend
 ~~~~~~~
@@ -175,11 +176,12 @@ load step. Both chains start together and finish in the same cycle.
    * - output
      - format
    * - ``result_s4``
-     - unsigned Q2.14; 0xFFFF means 4.0 or more, or a zero ratio sum
+     - unsigned Q2.14, where 0xFFFF means 4.0 or more, or a zero ratio sum
    * - ``result_sigma_phi``
      - unsigned, 2^-12 cycle (0.0015 rad), so the largest value is 16 cycles
    * - ``result_count``
-     - records summed in the window, 1 to 4095; fewer than the window length marks a partial window
+     - records summed in the window, 1 to 4095, where fewer than the window
+       length marks a partial window
 
 ``result_valid`` pulses once for each result. After the last result
 ``window_done`` pulses once and ``window_count`` increments. A window with no

@@ -1,8 +1,8 @@
 Clocks, resets, sample FIFOs and memories
 =========================================
 
-This unit holds what every other unit leans on: the clock multiplexers and
-reset generation in ``smr_clock_reset``, the three sample FIFOs, the wrappers
+This unit contains the parts that every other unit uses: the clock
+multiplexers and reset generation in ``smr_clock_reset``, the three sample FIFOs, the wrappers
 of the seven SRAM macros with their BIST collars, and the March C- sequencer
 ``smr_mbist``. Synchronizers, clock gates and clock multiplexers are used only
 through ``smr_sync``, ``smr_clock_gate`` and ``smr_clock_mux``.
@@ -388,7 +388,7 @@ it there.
    * - run
      - what it covers
    * - ``bench``
-     - reset assertion and release counts, the frame reset with no SCK edge and a frame cut by a 250 ns chip reset, the test-mode bypass; FIFO streaming at the engine's rate and at one pop in 2 cycles, overflow at 16 read pointer positions (8 samples kept, then one gap), 48 sample holds of 3 to 40 cycles and 16 chip resets in mid-traffic, each checked for the first sample after release; random traffic on both masters of all seven wrappers against a model, with a write in the first cycle after reset; a full BIST run after random contents with dropped functional writes, the March C- sequence at the pins, busy against ``A_BIST_EN``, the cycle count, zero contents after the run, a stuck ``A_DOUT`` bit in each macro setting only that macro's bit, and a clean run clearing them
+     - Reset assertion and release counts, the frame reset with no SCK edge and a frame cut by a 250 ns chip reset, and the test-mode bypass. FIFO streaming at the engine's rate and at one pop in 2 cycles, overflow at 16 read pointer positions (8 samples kept, then one gap), 48 sample holds of 3 to 40 cycles and 16 chip resets in mid-traffic, each checked for the first sample after release. Random traffic on both masters of all seven wrappers against a model, with a write in the first cycle after reset. A full BIST run after random contents with dropped functional writes, checking the March C- sequence at the pins, busy against ``A_BIST_EN``, the cycle count, zero contents after the run, a stuck ``A_DOUT`` bit in each macro setting only that macro's bit, and a clean run clearing them.
    * - ``bad_bist_edge``
      - a host buffer read in S+1 must fire ``bist_switch_idle_check``
    * - ``skipped_sample``

@@ -239,12 +239,21 @@ Its mean is (20 rho + 1) / (rho + 1) for a per-dump signal-to-noise ratio
 ``rho`` = C/N0 x T. At 1 ms, NP = 40, 56 and 64 (ratios 5, 7 and 8) stand for
 24.3, 26.6 and 27.7 dB-Hz. At 20 ms the same ratios stand for 13 dB less.
 
-At a block end the band-channel's flags become:
+At a block end the band-channel's flags are set as follows.
 
-* ``lock``: NP >= ``LOCK_NP``;
-* ``fade``: NP < ``FADE_ENTER_NP`` when not faded, NP < ``FADE_EXIT_NP`` when faded;
-* strength: NP;
-* bandwidth step: 2 for NP >= ``STEP_WIDE_NP``, 1 for NP >= ``STEP_MEDIUM_NP``, otherwise 0.
+.. list-table::
+   :header-rows: 1
+
+   * - flag
+     - new value
+   * - ``lock``
+     - NP >= ``LOCK_NP``
+   * - ``fade``
+     - NP < ``FADE_ENTER_NP`` when not faded, NP < ``FADE_EXIT_NP`` when faded
+   * - strength
+     - NP
+   * - bandwidth step
+     - 2 for NP >= ``STEP_WIDE_NP``, 1 for NP >= ``STEP_MEDIUM_NP``, otherwise 0
 
 A band "holds lock" when its lock flag is set and its fade flag is clear. The
 flags are cleared by a chip or receiver reset, by ``enable_rise`` and while the

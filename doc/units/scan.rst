@@ -162,7 +162,7 @@ It prints each chain's expected length, the bits compared and wrong, and
 ``RESULT PASS`` or ``RESULT FAIL``, and exits with 1 on any wrong bit, a
 simulator failure, a missing verdict or a time-out. ``--seed`` changes the
 pattern. ``--break cut`` ties one SCD in the middle of chain 1 low, and
-``--break swap`` exchanges two neighbours of chain 1; both must fail, which
+``--break swap`` exchanges two neighbours of chain 1. Both must fail, which
 shows that the test sees a broken chain.
 
 The floorplan check (``make core-check``) traces the same chains in the placed

@@ -1,4 +1,4 @@
-"""Correlator engine reference model, exact to the bit at sample level."""
+"""Correlator engine reference model"""
 
 from dataclasses import dataclass, field
 

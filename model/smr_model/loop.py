@@ -1,4 +1,4 @@
-"""Loop engine reference model, bit-exact with smr_loop_engine."""
+"""Loop engine reference model"""
 
 from dataclasses import dataclass, field
 from fractions import Fraction

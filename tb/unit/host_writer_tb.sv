@@ -120,7 +120,7 @@ module host_writer_tb;
     #0;
   endtask
 
-  // one cycle of traffic; sources that fire together share the cycle
+  // one cycle of traffic, shared by sources that fire together
   task automatic traffic(input bit with_record, input bit with_result, input bit with_report,
                          input bit on_target);
     logic [31:0] phase;

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Infrastructure unit test: clocks, resets, sample FIFO, SRAM wrappers and MBIST
+# Infrastructure unit test
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Loop engine unit test: model vectors, then every case in the simulator
+# Loop engine unit test
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

@@ -1,11 +1,10 @@
 #!/bin/sh
-# Build and run the SPI slave and register block testbench
-# usage: tb/unit/run_spi_regs.sh [build folder] [seed...]
-# CHANNELS lists the channel counts to build, 4 6 7 unless set.
+# SPI slave and register block unit test
 
 set -e
 cd "$(dirname "$0")/../.."
 
+# take the build folder and seeds from the arguments
 build=${1:-build/spi}
 [ $# -gt 0 ] && shift
 seeds=${*:-1}
