@@ -1,8 +1,18 @@
 name,figure,value
+smr_core,bench_engine_cycles_per_sample,3.999
+smr_core,bench_fade_switch_cycles,18
+smr_core,bench_mbist_cycles,5127
 smr_core,cell_area_um2,1.41184e+06
 smr_core,core_area_um2,3.4027e+06
 smr_core,die_area_um2,3.42753e+06
+smr_core,excepted_endpoints,1204
+smr_core,exceptions,26
 smr_core,hold_slack_ns,0.044198
+smr_core,max_delays_ns,8.51
+smr_core,multicycles,3
 smr_core,period_ns,8.51
+smr_core,power_mw,56.7125
 smr_core,setup_slack_ns,0.90345
 smr_core,synth_cells,62916
+smr_core,timed_endpoints,99542
+smr_core,wire_length_um,4.85897e+06
