@@ -60,7 +60,6 @@ module smr_tb;
   `include "smr_tb_setup.svh"
   `include "smr_tb_run_host.svh"
   `include "smr_tb_run_receiver.svh"
-  `include "smr_tb_history.svh"
   `include "smr_tb_order.svh"
   `include "smr_tb_exceptions.svh"
 

@@ -1,1 +1,0 @@
-// History access checks
