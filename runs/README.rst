@@ -153,6 +153,14 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - 0
      - 0
      - 57.4% of 3.403 mm2
+   * - :doc:`signoff-clean-1`
+     - ``make signoff`` from an empty build folder: both levels to GDS, both sign-offs, own checks pass; fails only on the project's own lists (stale pending rows, record)
+     - 0.903 (core), 6.147 (chip)
+     - 0
+     - 0.044 (core, fast), 1.251 (chip)
+     - 0
+     - 0 (core main deck; chip main and extra rules with density)
+     - core 57.4% of 3.403 mm2, die 6.781 mm2
 
 Other notes in this folder:
 
