@@ -55,11 +55,17 @@ cannot be read or a section that is not found makes the check fail.
      - the ``mbist`` and ``index`` runs of the chip testbench end with
        ``BENCH PASS`` on the routed chip with the routed core inside it
      - both levels' routed netlists, the bench that ``design.json`` names
+   * - ``pad-list``
+     - ``scripts/pad_list.py``
+     - every pad on its side and in the interface's pad order, six core and
+       five I/O supply pairs, ``clk_core`` and ``rst_n`` mid-edge; writes the
+       pad list
+     - the chip's routed DEF, the interface
 
 Running the checks
 ------------------
 
-``make own-checks`` runs the eight checks one after another and ends with
+``make own-checks`` runs the nine checks one after another and ends with
 ``own-checks: PASS`` or a list of the checks that failed. ``make
 own-checks-bad`` runs each check on its bad input and passes only when every
 check fails there with its own verdict. Each check also has a target of its

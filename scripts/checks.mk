@@ -13,7 +13,7 @@ IO_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/plat
 .PHONY: scan-shift scan-balance keepout-check utilization-check chip-layers skew-check flat-timing flat-sim
 .PHONY: scan-shift-bad scan-balance-bad keepout-check-bad utilization-check-bad chip-layers-bad skew-check-bad flat-timing-bad flat-sim-bad
 
-OWN_CHECKS = scan-shift scan-balance keepout-check utilization-check chip-layers skew-check flat-timing flat-sim
+OWN_CHECKS = scan-shift scan-balance keepout-check utilization-check chip-layers skew-check flat-timing flat-sim pad-list
 own-checks:
 	@failed=; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; echo "own-checks: PASS"

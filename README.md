@@ -13,31 +13,36 @@ scan chains, as a hardened core (`smr_core`) inside a 56-pad ring (`smr_chip`).
 
 ## Status
 
-Neither level is signed off. Both levels have a routed, filled GDS. The
-whole sign-off command has run on the final core (run signoff-core-3), which
-fails only the core-level mutant check and the missing record row, and once
-on the chip with the first routed core (run signoff-chip-1); the chip's
-layout and timing groups have run on the final core's views. What is left
-stands in `signoff/pending` and under Open items below. The figures come
-from the runs named in the last column, made from the scripts of commit
-2fc0832 and the RTL of commit df51513.
+Neither level is signed off yet. Both levels have a routed, filled GDS with
+seal ring, and one `make signoff` from an empty build folder (run
+signoff-clean-1, commit 3cf2408, 143 minutes) rebuilt them unchanged, ran
+both sign-offs and passed every own check. Its sign-off verdicts failed
+only on the project's own lists: stale pending rows and missing record
+figures, both since mended. Open at the chip: the MISO pad's 10.25 pF
+(pending row), `levels` (waits for a core run that says PASS) and the
+chip's row in `runs/signoff.csv`. The figures below come from run
+signoff-clean-1 unless the last column names another run. The layouts are
+built from the scripts of commit 3cf2408 and the RTL of commit df51513.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.51 ns | `smr_core`: setup +0.903 ns in `func` and `bist`, +1.379 ns in `shift` (40 ns); hold +0.044 ns at fast | signoff-core-3 |
-| flat timing of both levels, every mode, slow and fast | no negative slack | `func` and `bist`: setup +0.868 ns, hold +0.044 ns; `shift`: setup +9.986 ns, hold +0.044 ns | own check `flat-timing`, signoff-core-3 |
-| sample data window | 20 ns before to 4 ns after `smp_clk` | met at both levels (`smr_chip` pad paths: worst setup +6.147 ns, hold +1.251 ns) | signoff-core-3 |
-| SPI set-up, hold, MISO | 10 ns, 5 ns, 20 ns into 10 pF | met at both levels; the MISO pad's load of 10.25 pF lies 2.5% past its Liberty tables | signoff-core-3 |
+| core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.51 ns | `smr_core`: setup +0.903 ns in `func` and `bist`, +1.379 ns in `shift` (40 ns); hold +0.044 ns at fast | signoff-clean-1 |
+| flat timing of both levels, every mode, slow and fast | no negative slack | `func` and `bist`: setup +0.868 ns, hold +0.044 ns; `shift`: setup +9.986 ns, hold +0.044 ns | own check `flat-timing`, signoff-clean-1 |
+| sample data window | 20 ns before to 4 ns after `smp_clk` | met at both levels (`smr_chip` pad paths: worst setup +6.147 ns, hold +1.251 ns) | signoff-clean-1 |
+| SPI set-up, hold, MISO | 10 ns, 5 ns, 20 ns into 10 pF | met at both levels; the MISO pad's load of 10.25 pF lies 2.5% past its Liberty tables | signoff-clean-1 |
 | engine cycles per sample | 7.0 | 3.999 (4 channels) | bench `workload` |
 | fade switch, dump to aided carrier word | 27 cycles | 18 | bench `fade` |
-| MBIST March C- on seven macros | 6,000 cycles | 5,127; every bench run also passes on the synthesized and the routed core netlist | bench `mbist`, signoff-core-3 (gatesim) |
-| scan chains within 10% | 4 chains | 3,235 to 3,236 flip-flops; all four shift correctly on the routed netlist | own checks `scan-balance`, `scan-shift` |
-| static IR drop | 3% per rail (2% core, 1% top) | core 0.046% at 56.7 mW (ideal supplies at its TopMetal1 pins); top 0.62% VDD, 0.41% VSS with an estimated core power | signoff-core-3, signoff-chip-1 |
+| MBIST March C- on seven macros | 6,000 cycles | 5,127 (5,132 from the start write to `bist_done`), also on the flat routed chip | bench `mbist`, own check `flat-sim` |
+| scan chains within 10% | 4 chains | 3,235 to 3,236 flip-flops; all four shift from the `scan_in` to the `scan_out` pads of the flat routed chip | own checks `scan-balance`, `scan-shift` |
+| static IR drop | 3% per rail (2% core, 1% top) | core 0.046%, top 0.304% VDD and 0.205% VSS, on the workload's 56.7 mW | signoff-clean-1 |
 | south-west keep-out | no cell, SRAM or signal wire in 200 um | none at either level; the abstract blocks Metal1 to Metal5 over it | own check `keepout-check` |
+| signal layers | Metal1 to Metal5 | every signal wire of both levels, pad nets included | signoff-clean-1, own check `chip-layers` |
 | starting utilization | 53% | 54.6% (placed 55.6%, routed 57.4%) | own check `utilization-check` |
 | SRAM clock lead over launch registers | 0.8 to 1.5 ns (flow's window) | 0.925 to 1.488 ns at slow | own check `skew-check` |
-| planned size | about 31,000 cells | 62,916 cells synthesized at 4 channels | signoff-core-3 |
-| DRC and LVS | clean | core: DRC and LVS clean (the kit's extra rules not run); chip: DRC not finished on its final GDS | signoff-core-3, signoff-chip-1 |
+| outline | core 3,435,000 um2, die 6,790,000 um2 | 3,427,530 and 6,780,800 um2 | signoff-clean-1 |
+| planned size | about 31,000 cells | 62,916 cells at 4 channels; the unit split is in the specification | synth-units-1 |
+| DRC and LVS | clean | core: clean (the kit's extra rules not run); chip: clean with the extra and density rules | signoff-clean-1 |
+| mutants | 26 of 30, 14 of 20 in control | core: 29 of 30 and 19 of 20; chip: passes | CORE_MUTANTS_RUN |
 
 The own checks are described in [doc/own_checks.rst](doc/own_checks.rst).
 
@@ -54,14 +59,17 @@ only place that names them.
 
 | command | what it does |
 |---|---|
-| `make` | builds both levels to GDS and writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/handoff/` |
+| `make` | builds both levels to GDS and writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and the pad list into `build/handoff/`, with a manifest of every file and the commit |
 | `make ci` | the test command: bench, coverage, mutant and design checks, the four-state reset check, synthesis, placement of `smr_core`, equivalence, early sign-off and the floorplan check |
 | `make synth` | synthesizes both levels into `build/synth/` |
 | `make core-place` | floorplan, grid, scan and placement of `smr_core` into `build/smr_core/` |
 | `make core-gds core-views` | the whole core flow: clock tree, routing, ECO, GDS with fill and the views |
 | `make chip` | the chip flow on the core's views: pad ring, grid, routing, GDS with seal ring and fill |
 | `make signoff` | rebuilds every level from a clean checkout, runs the sign-off command on `smr_core` and then `smr_chip`, and runs the own checks |
-| `make own-checks` | scan shift, chain balance, keep-out, utilization, skew and flat timing; `make own-checks-bad` shows each failing on its bad input |
+| `make own-checks` | scan shift from pad to pad, chain balance, keep-out, utilization, the chip's signal layers, skew, flat timing and the flat chip's simulation; `make own-checks-bad` shows each failing on its bad input |
+| `make formal` | the proofs behind the SPI timing exceptions; `make formal-bad` shows each failing on a changed copy of the RTL |
+| `make pad-list` | writes the pad list from the routed chip and checks it against the interface's pad order |
+| `make reports` | writes the timing and IR reports from the sign-off runs |
 | `make model` | runs the reference model's own tests |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the
@@ -75,32 +83,35 @@ committed files.
 - [doc/integration.rst](doc/integration.rst): how the top takes the hardened core
 - [doc/verification.rst](doc/verification.rst): the testbench runs
 - [doc/own_checks.rst](doc/own_checks.rst): the project's checks beside sign-off
+- [doc/test_procedures.rst](doc/test_procedures.rst): the MBIST and scan procedures for tester and host
+- [doc/pad_list.rst](doc/pad_list.rst): all 56 pads, generated from the routed chip
+- [doc/timing_report.rst](doc/timing_report.rst) and [doc/ir_report.rst](doc/ir_report.rst): timing and IR drop of the final layouts, generated
 - [runs/README.rst](runs/README.rst): the run table and run records
 
 ## Open items
 
-- `smr_core` mutants: 24 of 30 caught at the core's own level (80%, at
-  least 85%). The six survivors need better bench checks
-  (runs/signoff-core-3.rst). The chip's run, which draws over both levels,
-  passes.
-- `runs/signoff.csv` holds the core's figures, written by the sign-off
-  command from its placement, size and timing groups on the final core
-  (`--only placement,size,slack --record`). The chip has no row yet, and no
-  whole run of the core has compared against the file.
-- `smr_chip` has no whole sign-off run on the final core: its DRC, LVS,
-  power and IR ran only with the first routed core, its DRC did not finish,
-  and `levels` waits for a clean core run.
-- The MISO pad carries 10.25 pF, past its Liberty tables (pending row).
-- Port pins on the kit's bond pads reach TopMetal2, which the sign-off's
-  routing check counts as a signal above Metal5 (pending row, a fault of
-  the command).
-- The kit's extra DRC rules are not run at the core (`extra_rules = false`),
-  since they ran past the time-out, and the core's density is judged only by
-  its fill stage.
-- The keep-out square carries metal fill, which the specification does not
-  forbid.
-- The core is about twice the planned 31,000 cells; the loop engine
-  (about 17,000 cells) and the index engine (about 13,000) are the largest
-  units.
-- Four mutants survive the chip's bench with no effect found at the pins;
-  they are listed in doc/verification.rst.
+- `smr_chip`: the MISO pad carries 10.25 pF, the board's 10 pF and the
+  0.25 pF that the kit's Liberty gives the tristate pad's own pin, 2.5% past
+  its tables, which end at 10 pF (pending row with the cause). Every
+  tristate pad of the kit has tables that end at 10 pF.
+- CHIP_OPEN
+- One core mutant survives, the L2 history's request held high: it only
+  adds reads of address 0 that nothing uses, and a bench check that sees it
+  must reach inside the design, which the sign-off's design check refuses.
+  A control mutant of a 28-bit PPS silence counter needs 71 ms of silence,
+  beyond any short run.
+- The kit's extra DRC rules are not run at the core (`extra_rules = false`,
+  as at a release of over 10,000 cells); the chip runs them with the core as
+  a black box.
+- The core's GDS merge reads the three SRAM layouts into one library, so the
+  sub-cells that they share by name hold their shapes up to three times over
+  and three of them take the union of two versions' boundary layers. The
+  metal and device shapes are the same, so DRC and LVS are not affected.
+- The `scan_out` pads follow the chains' last flip-flops in functional use,
+  so they switch while the receiver runs; the capture cycle of scan
+  (`test_mode` high, `scan_en` low) is neither timed nor simulated.
+- The keep-out square carries the core's metal and Activ fill, which the
+  specification does not forbid; the integration notes say what the
+  monitor's owner must clear.
+- The core is about twice the planned 31,000 cells; the specification gives
+  the split by unit and where the estimate went wrong.
