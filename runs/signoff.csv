@@ -1,4 +1,20 @@
 name,figure,value
+smr_chip,bench_engine_cycles_per_sample,3.999
+smr_chip,bench_fade_switch_cycles,18
+smr_chip,bench_mbist_cycles,5127
+smr_chip,cell_area_um2,141.523
+smr_chip,core_area_um2,3.63972e+06
+smr_chip,die_area_um2,6.78082e+06
+smr_chip,excepted_endpoints,116
+smr_chip,exceptions,12
+smr_chip,hold_slack_ns,1.25143
+smr_chip,max_delays_ns,23.51
+smr_chip,multicycles,3
+smr_chip,period_ns,8.51
+smr_chip,setup_slack_ns,6.14735
+smr_chip,synth_cells,34
+smr_chip,timed_endpoints,97
+smr_chip,wire_length_um,14234.1
 smr_core,bench_engine_cycles_per_sample,3.999
 smr_core,bench_fade_switch_cycles,18
 smr_core,bench_mbist_cycles,5127
