@@ -161,6 +161,14 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - 0
      - 0 (core main deck; chip main and extra rules with density)
      - core 57.4% of 3.403 mm2, die 6.781 mm2
+   * - :doc:`signoff-core-4`
+     - whole sign-off of the final core with the new bench checks: SIGNOFF PASS (mutants 29 of 30 and 19 of 20)
+     - 0.903
+     - 0
+     - 0.044 (fast)
+     - 0
+     - 0
+     - 57.4% of 3.403 mm2
 
 Other notes in this folder:
 

@@ -11,6 +11,7 @@ smr_chip,hold_slack_ns,1.25143
 smr_chip,max_delays_ns,23.51
 smr_chip,multicycles,3
 smr_chip,period_ns,8.51
+smr_chip,power_mw,56.8263
 smr_chip,setup_slack_ns,6.14735
 smr_chip,synth_cells,34
 smr_chip,timed_endpoints,97
