@@ -169,9 +169,17 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - 0
      - 0
      - 57.4% of 3.403 mm2
+   * - :doc:`signoff-chip-2`
+     - whole sign-off of ``smr_chip`` on the final core: SIGNOFF OPEN, only the MISO pad's 10.25 pF open
+     - 6.147 (pad paths)
+     - 0
+     - 1.251
+     - 0
+     - 0 (main, extra and density rules)
+     - die 6.781 mm2
 
 Other notes in this folder:
 
 * :doc:`port_budgets` derives the partition's port budgets from the pin budgets.
 * :doc:`floorplan-size` derives the core and die sides from the first synthesis.
-* ``signoff.csv`` holds the main figures of the core as the sign-off command recorded them, and is written by that command.
+* ``signoff.csv`` holds the main figures of both levels as the sign-off command recorded them from the final layouts, and is written by that command.

@@ -13,20 +13,22 @@ scan chains, as a hardened core (`smr_core`) inside a 56-pad ring (`smr_chip`).
 
 ## Status
 
-Neither level is signed off yet. Both levels have a routed, filled GDS with
-seal ring, and one `make signoff` from an empty build folder (run
-signoff-clean-1, commit 3cf2408, 143 minutes) rebuilt them unchanged, ran
-both sign-offs and passed every own check. Its sign-off verdicts failed
-only on the project's own lists: stale pending rows and missing record
-figures, both since mended. Open at the chip: the MISO pad's 10.25 pF
-(pending row), `levels` (waits for a core run that says PASS) and the
-chip's row in `runs/signoff.csv`. The figures below come from run
-signoff-clean-1 unless the last column names another run. The layouts are
-built from the scripts of commit 3cf2408 and the RTL of commit df51513.
+`smr_core` is signed off: its whole sign-off run on the final layout says
+SIGNOFF PASS (run signoff-core-4, commit 8b5b649). `smr_chip` is not: its
+whole run on the final core says SIGNOFF OPEN (run signoff-chip-2, commit
+8666606), with one open item, the MISO pad's 10.25 pF, which stands in
+`signoff/pending` with its cause. Both levels have a routed, filled GDS with
+seal ring. One `make signoff` from an empty build folder (run
+signoff-clean-1, commit 3cf2408, 143 minutes) rebuilt both layouts exactly
+as they stand and passed every own check, but failed both sign-offs on
+stale pending rows and missing record figures, mended since; it has not yet
+been repeated on a commit with those fixes. The figures below come from
+those three runs and the own checks on their layouts, which are built from
+the scripts of commit 3cf2408 and the RTL of commit df51513.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.51 ns | `smr_core`: setup +0.903 ns in `func` and `bist`, +1.379 ns in `shift` (40 ns); hold +0.044 ns at fast | signoff-clean-1 |
+| core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.51 ns | `smr_core`: setup +0.903 ns in `func` and `bist`, +1.379 ns in `shift` (40 ns); hold +0.044 ns at fast | signoff-core-4 |
 | flat timing of both levels, every mode, slow and fast | no negative slack | `func` and `bist`: setup +0.868 ns, hold +0.044 ns; `shift`: setup +9.986 ns, hold +0.044 ns | own check `flat-timing`, signoff-clean-1 |
 | sample data window | 20 ns before to 4 ns after `smp_clk` | met at both levels (`smr_chip` pad paths: worst setup +6.147 ns, hold +1.251 ns) | signoff-clean-1 |
 | SPI set-up, hold, MISO | 10 ns, 5 ns, 20 ns into 10 pF | met at both levels; the MISO pad's load of 10.25 pF lies 2.5% past its Liberty tables | signoff-clean-1 |
@@ -41,8 +43,8 @@ built from the scripts of commit 3cf2408 and the RTL of commit df51513.
 | SRAM clock lead over launch registers | 0.8 to 1.5 ns (flow's window) | 0.925 to 1.488 ns at slow | own check `skew-check` |
 | outline | core 3,435,000 um2, die 6,790,000 um2 | 3,427,530 and 6,780,800 um2 | signoff-clean-1 |
 | planned size | about 31,000 cells | 62,916 cells at 4 channels; the unit split is in the specification | synth-units-1 |
-| DRC and LVS | clean | core: clean (the kit's extra rules not run); chip: clean with the extra and density rules | signoff-clean-1 |
-| mutants | 26 of 30, 14 of 20 in control | core: 29 of 30 and 19 of 20; chip: passes | CORE_MUTANTS_RUN |
+| DRC and LVS | clean | core: clean (the kit's extra rules not run); chip: clean with the extra and density rules | signoff-core-4, signoff-chip-2 |
+| mutants | 26 of 30, 14 of 20 in control | core: 29 of 30 and 19 of 20; chip: passes | signoff-core-4, signoff-chip-2 |
 
 The own checks are described in [doc/own_checks.rst](doc/own_checks.rst).
 
@@ -94,7 +96,9 @@ committed files.
   0.25 pF that the kit's Liberty gives the tristate pad's own pin, 2.5% past
   its tables, which end at 10 pF (pending row with the cause). Every
   tristate pad of the kit has tables that end at 10 pF.
-- CHIP_OPEN
+- Release: `make signoff` must run again from an empty build
+  folder on a commit with the fixes above, and a `--release` run has not
+  been made at either level; release 1.0 is not tagged.
 - One core mutant survives, the L2 history's request held high: it only
   adds reads of address 0 that nothing uses, and a bench check that sees it
   must reach inside the design, which the sign-off's design check refuses.
