@@ -143,15 +143,17 @@ handoff-manifest: handoff-copy
 
 # Rebuild both levels to GDS, then run the sign-off command on each, core
 # first, and the own checks. Every step runs even after a failure, and the
-# totals come last.
+# totals come last. RELEASE=1 holds both levels to the release bars, under
+# which nothing may be open.
+SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_STEPS = synth core-gds core-views chip signoff-core signoff-chip own-checks
 .PHONY: signoff-core signoff-chip
 signoff:
 	@$(PYTHON) scripts/run_steps.py --label=signoff $(MAKE) $(SIGNOFF_STEPS)
 signoff-core:
-	$(SIGNOFF) signoff/smr_core.toml --out $(SIGNOFF_BUILD)/smr_core
+	$(SIGNOFF) signoff/smr_core.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_BUILD)/smr_core
 signoff-chip:
-	$(SIGNOFF) signoff/smr_chip.toml --out $(SIGNOFF_BUILD)/smr_chip
+	$(SIGNOFF) signoff/smr_chip.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_BUILD)/smr_chip
 
 # Write the test vectors again from the reference model, in place, and fail
 # if any committed vector changed.

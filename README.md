@@ -67,7 +67,7 @@ only place that names them.
 | `make core-place` | floorplan, grid, scan and placement of `smr_core` into `build/smr_core/` |
 | `make core-gds core-views` | the whole core flow: clock tree, routing, ECO, GDS with fill and the views |
 | `make chip` | the chip flow on the core's views: pad ring, grid, routing, GDS with seal ring and fill |
-| `make signoff` | rebuilds every level from a clean checkout, runs the sign-off command on `smr_core` and then `smr_chip`, and runs the own checks |
+| `make signoff` | rebuilds every level from a clean checkout, runs the sign-off command on `smr_core` and then `smr_chip`, and runs the own checks; `RELEASE=1` holds both sign-offs to the release bars |
 | `make own-checks` | scan shift from pad to pad, chain balance, keep-out, utilization, the chip's signal layers, skew, flat timing and the flat chip's simulation; `make own-checks-bad` shows each failing on its bad input |
 | `make formal` | the proofs behind the SPI timing exceptions; `make formal-bad` shows each failing on a changed copy of the RTL |
 | `make pad-list` | writes the pad list from the routed chip and checks it against the interface's pad order |
