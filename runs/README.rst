@@ -177,6 +177,14 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - 0
      - 0 (main, extra and density rules)
      - die 6.781 mm2
+   * - :doc:`miso-pad-1`
+     - three other tristate pads of the kit at MISO, electrical and slack checks only: each over its 10 pF tables (best 10.17 pF)
+     - 6.147 (pad paths)
+     - ..
+     - 0.905 to 1.405
+     - ..
+     - ..
+     - ..
 
 Other notes in this folder:
 
