@@ -478,8 +478,9 @@ Resets
 The receiver reset holds and clears the engine synchronously. While it is
 asserted no dump is read and no NCO, history, state, report or record transfer
 is made. Services in flight are dropped, every first-dump flag is set, and
-flags, the round-robin pointer and ``FADE_SWITCH`` are cleared. One cycle of
-the receiver reset is enough. The chip reset does the same asynchronously.
+flags and ``FADE_SWITCH`` are cleared. The round-robin pointer is set to the
+last flat index, so that the first search after reset starts at index 0 (band
+0, channel 0). One cycle of the receiver reset is enough. The chip reset does the same asynchronously.
 
 Verification
 ------------
