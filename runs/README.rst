@@ -185,6 +185,14 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - ..
      - ..
      - ..
+   * - :doc:`density-core-1`
+     - the kit's density rules on the final core alone: every window passes; only the global TopMetal2 minimum fails, a layer that the chip's grid draws
+     - ..
+     - ..
+     - ..
+     - ..
+     - 1 (``TM2.c``, 0% against 25%)
+     - ..
 
 Other notes in this folder:
 
