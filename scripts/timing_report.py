@@ -93,7 +93,7 @@ class Run:
             self.report = json.loads(report.read_text())
         except json.JSONDecodeError as error:
             raise Missing(f"{label}: {report} can't be parsed: {error}")
-        for key in ("name", "verdict", "figures", "checks", "inputs", "not_run"):
+        for key in ("name", "verdict", "release", "figures", "checks", "inputs", "not_run"):
             need(key in self.report, f"{label}: {report} has no '{key}'")
         self.corners = corner_names(self.config, label)
         self.modes = mode_names(self.config, label)
@@ -549,10 +549,15 @@ def timing_page(core, chip, flat):
             rows.append(row)
     lines += table(header, rows)
     verdicts = sorted({verdict for verdict in flat.verdicts.values()})
+
+    def verdict(run):
+        # a run with --release holds every check to the release bars
+        bars = " (under the release bars)" if run.report["release"] else ""
+        return f"{run.report['name']} {run.report['verdict']}{bars}"
+
     lines += paragraph(
-        f"Sign-off verdicts of these runs: {core.run.report['name']} {core.run.report['verdict']}, "
-        f"{chip.run.report['name']} {chip.run.report['verdict']}. The flat timing gave "
-        f"{' and '.join(verdicts)} over its six modes and corners.")
+        f"Sign-off verdicts of these runs: {verdict(core.run)}, {verdict(chip.run)}. "
+        f"The flat timing gave {' and '.join(verdicts)} over its six modes and corners.")
 
     # each clock group
     lines += title("Path groups", "-")
