@@ -193,6 +193,14 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - ..
      - 1 (``TM2.c``, 0% against 25%)
      - ..
+   * - :doc:`signoff-release-1`
+     - ``make signoff RELEASE=1`` from an empty build folder, release 1.0: core SIGNOFF PASS; chip SIGNOFF FAIL on the MISO pad's open row alone (OPEN without ``--release``); own checks pass
+     - 0.903 core, 6.147 chip pad paths
+     - 0
+     - 0.044 (fast)
+     - 0
+     - 0 at both levels
+     - core 3.428 mm2, die 6.781 mm2
 
 Other notes in this folder:
 

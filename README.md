@@ -13,38 +13,43 @@ scan chains, as a hardened core (`smr_core`) inside a 56-pad ring (`smr_chip`).
 
 ## Status
 
-`smr_core` is signed off: its whole sign-off run on the final layout says
-SIGNOFF PASS (run signoff-core-4, commit 8b5b649). `smr_chip` is not: its
-whole run on the final core says SIGNOFF OPEN (run signoff-chip-2, commit
-8666606), with one open item, the MISO pad's 10.25 pF, which stands in
-`signoff/pending` with its cause. Both levels have a routed, filled GDS with
-seal ring. One `make signoff` from an empty build folder (run
-signoff-clean-1, commit 3cf2408, 143 minutes) rebuilt both layouts exactly
-as they stand and passed every own check, but failed both sign-offs on
-stale pending rows and missing record figures, mended since; it has not yet
-been repeated on a commit with those fixes. The figures below come from
-those three runs and the own checks on their layouts, which are built from
-the scripts of commit 3cf2408 and the RTL of commit df51513.
+Release 1.0 was built and judged by one `make signoff THREADS=8 RELEASE=1`
+from an empty build folder on commit 2c31471 (run signoff-release-1,
+2 h 52 min), which rebuilt both layouts exactly as they stand:
+
+- `smr_core` is signed off: SIGNOFF PASS under the release bars, 30 checks.
+- `smr_chip` is not: SIGNOFF FAIL under the release bars, and SIGNOFF OPEN in
+  its whole run without them on the same build, 30 checks passing in both.
+  Its one item is the MISO pad's 10.25 pF against tables that end at 10 pF:
+  the board's 10 pF plus the capacitance that the kit's Liberty gives the
+  tristate pad's own pin. Three other tristate pads of the kit were tried in
+  its place (run miso-pad-1) and each misses in the same way (best 10.17 pF),
+  so the row stands in `signoff/pending` with its figure and cause.
+- Every own check passes on the release layouts.
+
+The figures below come from that run and its own checks; the commits after
+2c31471 change only records, this README, the report generator and the
+pages it writes.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.51 ns | `smr_core`: setup +0.903 ns in `func` and `bist`, +1.379 ns in `shift` (40 ns); hold +0.044 ns at fast | signoff-core-4 |
-| flat timing of both levels, every mode, slow and fast | no negative slack | `func` and `bist`: setup +0.868 ns, hold +0.044 ns; `shift`: setup +9.986 ns, hold +0.044 ns | own check `flat-timing`, signoff-clean-1 |
-| sample data window | 20 ns before to 4 ns after `smp_clk` | met at both levels (`smr_chip` pad paths: worst setup +6.147 ns, hold +1.251 ns) | signoff-clean-1 |
-| SPI set-up, hold, MISO | 10 ns, 5 ns, 20 ns into 10 pF | met at both levels; the MISO pad's load of 10.25 pF lies 2.5% past its Liberty tables | signoff-clean-1 |
+| core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.51 ns | `smr_core`: setup +0.903 ns in `func` and `bist`, +1.379 ns in `shift` (40 ns); hold +0.044 ns at fast | signoff-release-1 |
+| flat timing of both levels, every mode, slow and fast | no negative slack | `func` and `bist`: setup +0.868 ns, hold +0.044 ns; `shift`: setup +9.986 ns, hold +0.044 ns | own check `flat-timing`, signoff-release-1 |
+| sample data window | 20 ns before to 4 ns after `smp_clk` | met at both levels (`smr_chip` pad paths: worst setup +6.147 ns, hold +1.251 ns) | signoff-release-1 |
+| SPI set-up, hold, MISO | 10 ns, 5 ns, 20 ns into 10 pF | met at both levels; the MISO pad's load of 10.25 pF lies 2.5% past its Liberty tables | signoff-release-1 |
 | engine cycles per sample | 7.0 | 3.999 (4 channels) | bench `workload` |
 | fade switch, dump to aided carrier word | 27 cycles | 18 | bench `fade` |
 | MBIST March C- on seven macros | 6,000 cycles | 5,127 (5,132 from the start write to `bist_done`), also on the flat routed chip | bench `mbist`, own check `flat-sim` |
 | scan chains within 10% | 4 chains | 3,235 to 3,236 flip-flops; all four shift from the `scan_in` to the `scan_out` pads of the flat routed chip | own checks `scan-balance`, `scan-shift` |
-| static IR drop | 3% per rail (2% core, 1% top) | core 0.046%, top 0.304% VDD and 0.205% VSS, on the workload's 56.7 mW | signoff-clean-1 |
+| static IR drop | 3% per rail (2% core, 1% top) | core 0.046%, top 0.304% VDD and 0.205% VSS, on the workload's 56.7 mW | signoff-release-1 |
 | south-west keep-out | no cell, SRAM or signal wire in 200 um | none at either level; the abstract blocks Metal1 to Metal5 over it | own check `keepout-check` |
-| signal layers | Metal1 to Metal5 | every signal wire of both levels, pad nets included | signoff-clean-1, own check `chip-layers` |
+| signal layers | Metal1 to Metal5 | every signal wire of both levels, pad nets included | signoff-release-1, own check `chip-layers` |
 | starting utilization | 53% | 54.6% (placed 55.6%, routed 57.4%) | own check `utilization-check` |
 | SRAM clock lead over launch registers | 0.8 to 1.5 ns (flow's window) | 0.925 to 1.488 ns at slow | own check `skew-check` |
-| outline | core 3,435,000 um2, die 6,790,000 um2 | 3,427,530 and 6,780,800 um2 | signoff-clean-1 |
+| outline | core 3,435,000 um2, die 6,790,000 um2 | 3,427,534 and 6,780,816 um2 | signoff-release-1 |
 | planned size | about 31,000 cells | 62,916 cells at 4 channels; the unit split is in the specification | synth-units-1 |
-| DRC and LVS | clean | core: clean (the kit's extra rules not run); chip: clean with the extra and density rules | signoff-core-4, signoff-chip-2 |
-| mutants | 26 of 30, 14 of 20 in control | core: 29 of 30 and 19 of 20; chip: passes | signoff-core-4, signoff-chip-2 |
+| DRC and LVS | clean | core: clean (the kit's extra rules not run); chip: clean with the extra and density rules | signoff-release-1 |
+| mutants | 26 of 30, 14 of 20 in control | core: 29 of 30 and 19 of 20; chip: passes | signoff-release-1 |
 
 The own checks are described in [doc/own_checks.rst](doc/own_checks.rst).
 
@@ -95,10 +100,10 @@ committed files.
 - `smr_chip`: the MISO pad carries 10.25 pF, the board's 10 pF and the
   0.25 pF that the kit's Liberty gives the tristate pad's own pin, 2.5% past
   its tables, which end at 10 pF (pending row with the cause). Every
-  tristate pad of the kit has tables that end at 10 pF.
-- Release: `make signoff` must run again from an empty build
-  folder on a commit with the fixes above, and a `--release` run has not
-  been made at either level; release 1.0 is not tagged.
+  tristate pad of the kit has tables that end at 10 pF; the 4 mA and 30 mA
+  tristate pads and the 4 mA bidirectional pad read 10.17, 10.35 and
+  10.21 pF there (run miso-pad-1). The release run therefore fails at the
+  chip on this item alone.
 - One core mutant survives, the L2 history's request held high: it only
   adds reads of address 0 that nothing uses, and a bench check that sees it
   must reach inside the design, which the sign-off's design check refuses.
@@ -106,7 +111,12 @@ committed files.
   beyond any short run.
 - The kit's extra DRC rules are not run at the core (`extra_rules = false`,
   as at a release of over 10,000 cells); the chip runs them with the core as
-  a black box.
+  a black box. Nor are the density rules: the chip takes the core as a black
+  box, so the fill inside it is judged by neither sign-off run. A probe with
+  the density rules on the core alone (run density-core-1) passed every
+  window and every layer the core draws (Activ 36.27% against 35%), and
+  failed only the global TopMetal2 minimum, a layer that only the chip's grid
+  draws.
 - The core's GDS merge reads the three SRAM layouts into one library, so the
   sub-cells that they share by name hold their shapes up to three times over
   and three of them take the union of two versions' boundary layers. The
