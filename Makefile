@@ -1,5 +1,9 @@
 # Jamnagar-SMR build
 
+# a bare make builds the hand-off views; the includes below bring targets of
+# their own, so the goal is named here
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/chip.mk
