@@ -135,6 +135,17 @@ The timing and IR report pages were generated again from this run
 (``make reports``); their figures are unchanged from runs signoff-core-4 and
 signoff-chip-2.
 
+What followed
+-------------
+
+A bare ``make`` in the same clone then ran only the tool version target of
+the first include and wrote no ``build/handoff``. With the hand-off views named
+as the default goal (commit 360d8bd, a change to the Makefile alone), ``make
+THREADS=8`` reused the layouts of this run and wrote the 17 hand-off files of
+both levels with their manifest: the chip's GDS, netlist, SPEF, SDCs and pad
+list, and the core's GDS, LEF, Liberty at slow, typical and fast, netlist,
+SPEF and SDCs.
+
 What was not run
 ----------------
 
