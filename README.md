@@ -30,7 +30,8 @@ from an empty build folder on commit 2c31471 (run signoff-release-1,
 The figures below come from that run and its own checks; the commits after
 2c31471 change only records, this README, the report generator and the
 pages it writes, and the Makefile's default goal (so that a bare `make`
-writes the hand-off views); none of them is read by `make signoff`.
+writes the hand-off views); none of them changes what `make signoff`
+builds or runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
