@@ -18,10 +18,10 @@ top_supply_layer = "TopMetal2"
 [decks]
 density = true
 
-# core clock, scan shift at 25 MHz on the same pad
+# core clock, scan shift and capture at 25 MHz on the same pad
 [[timing.clock]]
 name = "clk_core"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
@@ -78,10 +78,10 @@ modes = ["func", "bist"]
 output_ns = [0.0, 5.0]
 against = "pin"
 
-# tester timing in scan shift, on every port that the shift mode times
+# tester timing in scan shift and capture, on every port that these modes time
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [2.0, 10.0]
 output_ns = [0.0, 10.0]
 against = "pin"

@@ -13,10 +13,10 @@ ir_drop_pct = 2.0
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# core clock, scan shift at 25 MHz on the same pad
+# core clock, scan shift and capture at 25 MHz on the same pad
 [[timing.clock]]
 name = "clk_core"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
