@@ -985,13 +985,12 @@ def main():
         ir = ir_page(core_run, ir_run)
         say("IR page composed")
     except Missing as error:
-        say(f"FAIL {error}")
+        say(f"stopped, no page written: {error}")
         return 1
 
     for path, lines in ((arguments.timing_page, timing), (arguments.ir_page, ir)):
         Path(path).write_text("\n".join(lines).rstrip("\n") + "\n")
         say(f"wrote {path}")
-    say("PASS")
     return 0
 
 
