@@ -7,7 +7,7 @@ CHIP_MODES   ?= func bist shift
 CHIP_SDC_func  ?= flow/sdc/smr_chip.sdc
 CHIP_SDC_bist  ?= flow/sdc/smr_chip_bist.sdc
 CHIP_SDC_shift ?= flow/sdc/smr_chip_shift.sdc
-CHIP_SDC_ALL  = $(wildcard flow/sdc/smr_chip*.sdc)
+CHIP_SDC_ALL  = $(filter-out %_capture.sdc,$(wildcard flow/sdc/smr_chip*.sdc)) $(filter %_capture.sdc,$(foreach mode,$(CHIP_MODES),$(CHIP_SDC_$(mode))))
 
 # The routed core that the chip takes: its abstract and timing views, GDS,
 # netlist and parasitics, all as the core's own flow writes them.
