@@ -99,6 +99,12 @@ committed files.
 
 ## Open items
 
+- Release 1.0 power-up fault: the bench's `registers` run started with
+  `+verilator+rand+reset+2` fails at seeds 3, 4, 6 and 8 and passes at 1, 2,
+  5, 7 and 9 to 12. At seed 3 fields 1 to 7 of band 0 channel 0, band 1
+  channel 3 and band 2 channel 2 read random values after power-up, where
+  the interface gives 0 (19 failures). The sign-off's own bench starts pass.
+  Release 1.1 is to mend it.
 - `smr_chip`: the MISO pad carries 10.25 pF, the board's 10 pF and the
   0.25 pF that the kit's Liberty gives the tristate pad's own pin, 2.5% past
   its tables, which end at 10 pF (pending row with the cause). Every
