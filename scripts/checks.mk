@@ -121,7 +121,7 @@ skew-check-bad:
 	  $(foreach corner,$(TIMING_CORNERS),SKEW_SPEF_$(corner)=$(OWN_BUILD)/bad/core_$(corner).spef),skew-check,$(OWN_BUILD)/bad/skew.log,^skew-check: FAIL at slow: .*u_history_l1.u_macro/A_CLK lead (-|0\.[0-7]))
 
 # flat timing of the chip with the core inside, every mode and corner
-FLAT_MODES ?= func bist shift
+FLAT_MODES ?= func bist shift capture
 FLAT_CORE_NETLIST ?= $(SIGNOFF_CORE)/layout/final.v
 FLAT_CHIP_NETLIST ?= $(SIGNOFF_CHIP)/layout/final.v
 FLAT_CORE_SPEF_slow ?= $(SIGNOFF_CORE)/parasitics/$(CORNER_NAME_slow).spef
@@ -131,9 +131,11 @@ FLAT_CHIP_SPEF_fast ?= $(CHIP_BUILD)/views/smr_chip.spef $(SIGNOFF_CHIP)/parasit
 FLAT_SDC_func ?= flow/sdc/smr_chip.sdc
 FLAT_SDC_bist ?= flow/sdc/smr_chip_bist.sdc
 FLAT_SDC_shift ?= flow/sdc/smr_chip_shift.sdc flow/sdc/smr_chip_shift_flat.sdc
+FLAT_SDC_capture ?= flow/sdc/smr_chip_capture.sdc flow/sdc/smr_chip_shift_flat.sdc
 FLAT_CORE_SDC_func ?= flow/sdc/smr_core.sdc
 FLAT_CORE_SDC_bist ?= flow/sdc/smr_core_bist.sdc
 FLAT_CORE_SDC_shift ?= flow/sdc/smr_core_shift.sdc
+FLAT_CORE_SDC_capture ?= flow/sdc/smr_core_capture.sdc
 
 # one flat session: $(1) mode, $(2) corner
 define flat_session
@@ -165,3 +167,23 @@ flat-sim:
 flat-sim-bad:
 	$(call must_fail,$(FLAT_SIM) --tests mbist --break bist-enable --work $(OWN_BUILD)/bad/flat-sim-bist,flat-sim,$(OWN_BUILD)/bad/flat-sim-bist.log,^flat-sim: mbist: FAIL .*bist_fail low)
 	$(call must_fail,$(FLAT_SIM) --tests index --break sample-input --work $(OWN_BUILD)/bad/flat-sim-sample,flat-sim,$(OWN_BUILD)/bad/flat-sim-sample.log,^flat-sim: index: FAIL .*as the model)
+
+# clock and reset pins in test mode, on the routed netlist of each level
+.PHONY: test-mode-check test-mode-check-bad
+OWN_CHECKS += test-mode-check
+CELL_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+TEST_MODE_CORE_NETLIST ?= $(CORE_BUILD)/5_2_eco.v
+TEST_MODE_CHIP_NETLIST ?= $(CHIP_BUILD)/views/smr_chip.v
+TEST_MODE_CORE = $(PYTHON) scripts/test_mode_check.py --netlist $(TEST_MODE_CORE_NETLIST) --top smr_core \
+  --liberty $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,512x32 256x64 64x64,--liberty $(SRAM_LIBS)/RM_IHPSG13_1P_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+# The bond pads have no Liberty. Each only joins a port to its pad cell.
+TEST_MODE_CHIP = $(PYTHON) scripts/test_mode_check.py --netlist $(TEST_MODE_CHIP_NETLIST) --top smr_chip \
+  --liberty $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib --liberty $(IO_LIB_slow) \
+  --black-box smr_core:clk_core=clock,rst_n=reset,test_mode=mode --passive 'bondpad_*'
+test-mode-check:
+	@failed=; $(TEST_MODE_CORE) || failed="$$failed smr_core"; $(TEST_MODE_CHIP) || failed="$$failed smr_chip"; \
+	  if [ -n "$$failed" ]; then echo "test-mode-check: FAIL in$$failed"; exit 1; fi; echo "test-mode-check: PASS at both levels"
+test-mode-check-bad:
+	$(call must_fail,$(TEST_MODE_CORE) --break reset --work $(OWN_BUILD)/bad/test-mode-check,test-mode-check,$(OWN_BUILD)/bad/test-mode-check.log,^test-mode-check:   reset .*/RESET_B .*driven by register)
