@@ -518,14 +518,26 @@ changed.
      - with ``scan_en`` at 1 every scan flip-flop takes its scan input
      - scan shift check through every chain of the routed core
    * - data arc of the MISO pad disabled
-     - chip, ``shift``, flat timing
-     - ``spi_cs_n`` is held high in ``shift``, and the enable is its inverse
-       in every mode
+     - chip, ``shift`` and ``capture``, flat timing
+     - ``spi_cs_n`` is held high in ``shift`` and ``capture``, and the enable
+       is its inverse in every mode
      - ``miso_enable``
 
 Case analysis holds ``test_mode`` and ``scan_en`` at 0 in ``func`` and
-``bist`` and at 1 in ``shift``, where ``smp_clk`` and ``spi_sck`` are also held
-at 0 and ``spi_cs_n`` at 1. These values set the mode and are not exceptions.
+``bist``, both at 1 in ``shift``, and ``test_mode`` at 1 with ``scan_en`` at 0
+in ``capture``. In ``shift`` and ``capture`` the chip also holds ``smp_clk``
+and ``spi_sck`` at 0 and ``spi_cs_n`` at 1. These values set the mode and are
+not exceptions.
+
+``capture`` (release 1.1) has no exception of its own. Every
+register-to-register path is timed on ``clk_core`` with setup and hold, the
+paths that cross between clocks in ``func`` and ``bist`` among them, and so
+are the clock gates' enables. ``rst_n`` is timed as a tester input with the
+tester's window rather than held high by case analysis, because a constant on
+it would leave recovery and removal unchecked at every reset pin. The
+test-mode structural check backs the case analysis on ``test_mode``: with
+``test_mode`` at 1 it traces every clock pin of the routed core to
+``clk_core`` and every asynchronous reset pin to ``rst_n``.
 
 The bound from ``spi_cs`` leaves out both clock latencies. It keeps the 10 ns
 before the first SCK rise only while the ``spi_cs_n`` clock path to the arming

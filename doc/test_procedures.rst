@@ -346,6 +346,99 @@ so put one bit of no care at the start of their loads.
 132 clock gates through a buffer tree whose delay no mode times, which is why
 the capture step waits a whole period after each change.
 
+Timed capture
+~~~~~~~~~~~~~
+
+From release 1.1 the capture cycle is timed in the sign-off's ``capture``
+mode, at both levels and in the flat timing of the chip, at the slow and the
+fast corner. The mode holds the pins of the table above with ``scan_en`` at 0,
+and ``clk_core`` runs at 40 ns. Every register, including those of the sample
+and SCK domains and the flip-flop that arms the SPI frame, is then clocked by
+``clk_core``, so every path between two registers has a setup and a hold
+check, also where it crosses between clocks in use. The tester's window of
+``shift`` applies to every pin. Hold ``rst_n`` high during the capture. The
+constraints time it as an input in the same window all the same, so that
+recovery and removal are checked at every reset pin.
+
+Release 1.0 met ``capture`` with no miss (run capture-1). The worst slacks
+were the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup (ns)
+     - hold (ns)
+     - recovery (ns)
+     - removal (ns)
+   * - core, slow
+     - +1.378
+     - +0.246
+     - +7.832
+     - +1.643
+   * - core, fast
+     - +2.809
+     - +0.044
+     - +8.596
+     - +1.664
+   * - flat chip, slow
+     - +10.227
+     - +0.246
+     - +10.078
+     - +1.438
+   * - flat chip, fast
+     - +9.986
+     - +0.044
+     - +9.996
+     - +1.639
+
+Masked bits
+~~~~~~~~~~~
+
+The SRAMs' functional and BIST enables are driven by scan flip-flops, which
+take pattern bits while a pattern is loaded. A macro can therefore be read or
+written in any cycle of shift and capture, at any address, and also next to a
+change of ``A_BIST_EN``, which the macro's datasheet does not allow. Its
+contents and its ``DOUT`` at the capture edge are undefined. Mask in every
+unload the registers that take ``DOUT`` at the capture edge. No other register
+depends on ``DOUT`` within one cycle, since no logic stands between ``DOUT``
+and these registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - registers to mask
+     - bits
+   * - ``u_history_l1``, ``u_history_l2``, ``u_history_l5``
+     - ``u_history_l1.rdata[31:0]`` and so on
+     - 3 x 32
+   * - ``u_host_buffer0``, ``u_host_buffer1``
+     - ``u_host_buffer0.rdata[31:0]``, ``u_host_buffer1.rdata[31:0]``
+     - 2 x 32
+   * - ``u_loop_state``
+     - ``u_loop_state.rdata[63:0]``
+     - 64
+   * - ``u_index_sums``
+     - ``u_index_sums.rdata[63:0]``
+     - 64
+   * - total
+     -
+     - 288
+
+Take each register's place in its chain from the stitch report of the layout
+under test, as for the chain test.
+
+After a scan test
+~~~~~~~~~~~~~~~~~
+
+A scan test leaves pattern data in every register and undefined contents in
+every SRAM. Before the receiver starts, run MBIST, which leaves every macro
+cleared, or apply a chip reset, as after power-up. The chip reset sets the
+first-dump flags, so the loop engine writes the loop and detrend state of each
+channel at its first dump instead of reading it, and the window-start flag, so
+the index engine writes the first sums of its window.
+
 Chain test pattern
 ~~~~~~~~~~~~~~~~~~
 
@@ -399,10 +492,8 @@ What has not been checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * No ATPG patterns exist, and no capture cycle has been simulated.
-* No mode of the sign-off timing has ``test_mode`` high with ``scan_en`` low,
-  so the capture cycle is not timed. In particular the paths between
-  ``clk_core`` and the sample and SCK domains, which are asynchronous in
-  use and become one clock in test mode, have no setup or hold check there.
+* Release 1.0 was timed in ``capture`` only after its release (run
+  capture-1); its own sign-off has no such mode.
 * The delay of the ``scan_en`` tree has not been read.
 * The shift test has no delays, so a lock-up latch that is missing or on the
   wrong clock would still pass it. The hold margin across clock branches is
