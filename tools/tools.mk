@@ -13,10 +13,8 @@ PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 # simulator: a file list, a top and a seed follow
 SIM = poppy sim
 
-# Two-state builds of the bench use the open Verilator. poppy's Verilator
-# mode runs the bench's MISO check ahead of its frame-start process at each
-# spi_cs_n fall, an order that the standard allows, and every run then fails.
-SIM_VERILATE = verilator
+# two-state builds of the bench, with Verilator's options
+SIM_VERILATE = poppy verilate
 
 # simulator for netlists with the kit's cell models: no specify blocks, threads pinned
 SIM_NETLIST = $(SIM) -nospecify --threads $(THREADS) --build-threads $(THREADS)
@@ -34,4 +32,3 @@ tools-versions:
 	laypnr -version
 	poppy --version
 	eqcheck --version
-	$(SIM_VERILATE) --version
