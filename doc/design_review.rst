@@ -215,3 +215,50 @@ clock sections, and who worked the cases by hand from their figures.
      - open in the review, for want of the macro's fast figures
      - Sign-off times the macro's input hold at fast as well.
      - run signoff-core-2 (worst SRAM input hold +0.098 ns at fast)
+
+Review of the release 1.1 change
+--------------------------------
+
+Release 1.1 is an engineering change on the routed core of release 1.0 (see
+the release list). Its plan was reviewed once, with the requirements and the
+plan's section on the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - In shift with ``rst_n`` high, the frame-arming register is a scan
+       flip-flop. If it still drove the frame reset, a 0 shifted into it
+       would clear the frame logic's flip-flops mid-load. Shift was covered
+       in release 1.0, capture was not.
+     - serious
+     - In test mode every clock pin is reached from ``clk_core`` and every
+       asynchronous reset pin from ``rst_n`` alone. ``capture`` is timed with
+       recovery and removal.
+     - own check ``test-mode-check`` on both routed netlists, with its bad
+       input; run capture-1 (release 1.0) and the ``capture`` mode of the
+       release 1.1 sign-off runs
+   * - E2
+     - A capture hold miss, a toggling ``scan_out`` or the power-up fault
+       would pass a run that has only the modes and bench of release 1.0.
+     - serious
+     - The release 1.1 configurations add ``capture``, and the bench patch
+       adds the random starts and the ``scan_out`` assertion, which the bench
+       and gate-level checks judge.
+     - the release 1.1 sign-off runs; run power-up-1 (the assertion failing
+       on the routed core of release 1.0); own step ``bench-starts``
+   * - E3
+     - Collar and wrapper registers take pattern bits in shift and capture,
+       so an SRAM access can fall beside an ``A_BIST_EN`` edge, and ``DOUT``
+       is undefined at the capture edge.
+     - minor
+     - No gate. Patterns mask the 288 ``DOUT`` capture registers, and a
+       receiver start after a scan test follows MBIST or a chip reset.
+     - test procedures (Masked bits, After a scan test); run capture-1 (SRAM
+       input and output paths in ``capture``)

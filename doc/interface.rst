@@ -103,8 +103,7 @@ while it is not in use.
      - out
      - north
      - scan chain outputs
-     - changes with its flip-flop outside scan test, level not specified during
-       a chip reset
+     - low while ``test_mode`` is low, a chip reset included (release 1.1)
    * - ``bist_done``
      - out
      - north
@@ -121,11 +120,13 @@ while it is not in use.
      - read back in ``STATUS.TEST_SPARE``, for a board check
      - any level
 
-Each ``scan_out`` pin is driven in every mode by the last flip-flop of its
-chain. The chain order follows the placement, so which flip-flop that is
-depends on the layout. Outside scan test the pin changes with that flip-flop,
-and its level during a chip reset is not specified. You can leave the scan
-outputs unconnected in functional use.
+Each ``scan_out`` pin is driven by the last flip-flop of its chain through a
+2-input AND with ``test_mode``, so the four pins stay low in functional use
+and in MBIST, and their pads do not switch beside the RF front end. The chain
+order follows the placement, so which flip-flop that is depends on the
+layout. In release 1.0 the gates are absent, and each pin changes with its
+flip-flop outside scan test. You can leave the scan outputs unconnected in
+functional use.
 
 Pad order
 ~~~~~~~~~

@@ -323,6 +323,28 @@ progress with the simulated time, one ``FAIL`` line for each failed check and,
 at the end, the number of checks. Every run also fails on an unknown MISO bit
 in a read word and on a read word of 0xBAD05EAD that it does not expect.
 
+Random starts
+-------------
+
+A start state that the chip reset does not clear shows only in a run that
+begins from random values. From release 1.1 every run of the lists in
+``designs/smr_chip_eco1.json`` and ``designs/smr_core_eco1.json`` starts from
+its own random seed (``+verilator+rand+reset+2 +verilator+seed+N``, where the
+last seed on the line is the one taken). The sign-off's bench check takes at
+most twelve runs a level, and those lists use their twelve, so ``make
+bench-starts`` runs ``registers`` and ``resets +quick`` at seeds 1 to 8 beside
+the sign-off, 16 runs on the patched sources. It builds the bench once in the
+simulator's two-state mode, with the kit's SRAM models and logic-only pad
+models, and runs four at a time. Every run must end with ``BENCH PASS`` and
+print no failed check, error or assertion, and the step prints
+``bench-starts: PASS, 16 runs from random starts``. CI runs it.
+
+Its bad input, ``make bench-starts-bad``, is the bench and RTL of release 1.0
+with every bench patch of release 1.1 except the power-up fix. It must fail
+``registers`` at some seed. The seeds that show the fault belong to the
+simulator's random generator: seed 2 in this step, and seeds 3, 4, 6 and 8 in
+the sign-off's build (run power-up-1).
+
 Gate-level runs
 ---------------
 
