@@ -1,0 +1,106 @@
+# smr_core release 1.1 GDS, fill and picture
+
+source [file dirname [info script]]/settings.tcl
+set build $::env(ECO1_CORE_BUILD)
+set work $build/finish
+file mkdir $work
+set started [clock seconds]
+
+# take the core and the keep-out square from the routed design
+read_db $build/5_2_eco.odb
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set keepout_box [list $core_x0 $core_y0 [expr {$core_x0 + $keepout(side_um)}] [expr {$core_y0 + $keepout(side_um)}]]
+set die_box [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+
+# Give KLayout a run-time copy of the kit's technology that names every LEF,
+# because the copy it reads finds none beside the DEF and would drop the vias.
+set lefs [list $kit(platform)/lef/sg13g2_tech.lef $kit(platform)/lef/sg13g2_stdcell.lef]
+set gds_files [list $kit(platform)/gds/sg13g2_stdcell.gds]
+foreach macro $kit(macros) {
+  lappend lefs $kit(sram)/lef/$macro.lef
+}
+foreach macro $eco_finish(sram_order) {
+  lappend gds_files $kit(sram)/gds/$macro.gds
+}
+set file [open $kit(platform)/sg13g2.lyt]
+set technology [read $file]
+close $file
+set technology [string map [list \
+  "<lef-files></lef-files>" "<lef-files>[join $lefs {</lef-files><lef-files>}]</lef-files>" \
+  "<map-file>sg13g2.map</map-file>" "<map-file>$kit(platform)/sg13g2.map</map-file>"] $technology]
+set file [open $work/sg13g2.lyt w]
+puts -nonewline $file $technology
+close $file
+
+# merge the routed DEF with the cells' and SRAMs' GDS, each cell once
+puts "finish: merging $build/5_2_eco.def with [llength $gds_files] GDS files"
+exec klayout -zz -rd design_name=smr_core -rd in_def=$build/5_2_eco.def -rd in_files=[join $gds_files] \
+  -rd out_file=$work/merged.gds -rd tech_file=$work/sg13g2.lyt -rd layer_map=$kit(platform)/sg13g2.map \
+  -rd macros=$kit(macros) -rd allow_empty=$finish(empty_cells) -rd check_only=0 \
+  -r [file dirname [info script]]/merge.py >@ stdout 2>@ stderr
+puts "finish: merged into $work/merged.gds"
+
+# copy the pin shapes, fill every layer, check its density, draw the picture
+set rules {}
+set limits {}
+foreach layer [concat $finish(metal_layers) $finish(device_layers)] {
+  set boxes {}
+  foreach size [lrange $finish(fill_$layer) 2 end] {
+    lappend boxes "([join $size {, }])"
+  }
+  lappend rules "'$layer': ([lindex $finish(fill_$layer) 0], [lindex $finish(fill_$layer) 1], \[[join $boxes {, }]\])"
+  lappend limits "'$layer': ([join $finish(density_$layer) {, }])"
+}
+set options [list -rd properties=$kit(platform)/sg13g2.lyp -rd width=$finish(image_width) \
+  -rd rules=\{[join $rules {, }]\} -rd limits=\{[join $limits {, }]\} \
+  -rd metal_layers=$finish(metal_layers) -rd device_layers=$finish(device_layers) \
+  -rd over_macros=$finish(over_macros) -rd keepout_layers=$finish(keepout_free_layers) \
+  -rd fill_datatype=$finish(fill_datatype) -rd clearance=$finish(cell_clearance_um) \
+  -rd pin_datatypes=$finish(pin_datatypes) -rd keepout=$keepout_box -rd die=$die_box \
+  -rd window_um=$finish(density_window_um) \
+  -r [file dirname [info script]]/../smr_core/fill.py]
+
+# fill each metal layer, and the device layers together, in processes side
+# by side, a few at a time, since each holds the whole layout
+set groups {}
+foreach layer $finish(metal_layers) {
+  lappend groups $layer $layer
+}
+lappend groups devices $finish(device_layers)
+set fills {}
+set failures 0
+set batch [expr {2 * $finish(processes)}]
+for {set first 0} {$first < [llength $groups]} {incr first $batch} {
+  set channels {}
+  foreach {tag layers} [lrange $groups $first [expr {$first + $batch - 1}]] {
+    lappend fills $work/fill_$tag.gds
+    lappend channels [open "|klayout -zz -rd source=$work/merged.gds -rd target=$work/fill_$tag.gds \
+      -rd {group=$layers} -rd fills= -rd picture= $options 2>@1" r]
+  }
+  foreach channel $channels {
+    puts -nonewline [read $channel]
+    if {[catch {close $channel}]} {
+      incr failures
+    }
+  }
+}
+# join the fill to the layout, copy the pin shapes and draw the picture
+exec klayout -zz -rd source=$work/merged.gds -rd target=$build/smr_core.gds -rd group= \
+  -rd fills=$fills -rd picture=$build/smr_core.png {*}$options >@ stdout 2>@ stderr
+puts "finish: written $build/smr_core.gds after [expr {[clock seconds] - $started}] s"
+
+# check the written GDS again: each cell once, each SRAM as its own file
+exec klayout -zz -rd in_files=[join $gds_files] -rd out_file=$build/smr_core.gds -rd macros=$kit(macros) \
+  -rd allow_empty=$finish(empty_cells) -rd check_only=1 -r [file dirname [info script]]/merge.py >@ stdout 2>@ stderr
+
+# A group that misses the kit's density still writes its fill, so the GDS
+# is written for the decks to judge, and the stage fails after it.
+if {$failures > 0} {
+  puts "finish: ERROR $failures fill groups failed or missed the kit's density"
+  exit 1
+}
