@@ -320,6 +320,8 @@ def check_chains(settings, placed, flops, check):
     latches = {n for n, c in placed.components.items() if c["master"] == lockup}
     buffers = {n for n, c in placed.components.items() if re.match(r"sg13g2_(buf|dlygate)", c["master"])}
     inverters = {n for n, c in placed.components.items() if re.match(r"sg13g2_inv_", c["master"])}
+    # the AND with test_mode in front of each scan_out pin, from release 1.1
+    gates = {n for n, c in placed.components.items() if re.match(r"scan_out_gate_\d+$", n) and re.match(r"sg13g2_and2_", c["master"])}
     loads, driven_by, pins_of = {}, {}, {}
     for net, pins in placed.connections.items():
         for instance, pin in pins:
@@ -339,6 +341,8 @@ def check_chains(settings, placed, flops, check):
                     nets.append((pins_of[instance]["X"], inverted))
                 elif instance in inverters and pin == "A":
                     nets.append((pins_of[instance]["Y"], not inverted))
+                elif instance in gates and pin == "A":
+                    nets.append((pins_of[instance]["X"], inverted))
                 elif not inverted:
                     found.append((instance, pin))
         return found

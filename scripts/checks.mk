@@ -69,8 +69,9 @@ keepout-check-bad:
 	$(call must_fail,$(KEEPOUT) --break chip-wire,keepout-check,$(OWN_BUILD)/bad/keepout-chip-wire.log,^keepout-check: FAIL .*chip signal wire pieces in the square)
 
 # starting utilization against the target, placed and routed figures
+UTILIZATION_START ?= $(CORE_BUILD)
 UTILIZATION = $(PYTHON) scripts/utilization_check.py --settings $(CHECK_SETTINGS) --size $(CHECK_SIZE) \
-  --floorplan $(CORE_BUILD)/1_floorplan.def --placed $(CORE_BUILD)/3_place.def --routed $(CORE_BUILD)/5_2_eco.def
+  --floorplan $(UTILIZATION_START)/1_floorplan.def --placed $(UTILIZATION_START)/3_place.def --routed $(CORE_BUILD)/5_2_eco.def
 utilization-check:
 	$(UTILIZATION)
 utilization-check-bad:
@@ -160,8 +161,10 @@ flat-timing-bad:
 
 # chip testbench on the flat routed chip: the MBIST run and one receiver run
 FLAT_SIM_TESTS ?= mbist index
+FLAT_SIM_DESIGN ?= design.json
+FLAT_SIM_CELLS ?= tb/cells
 FLAT_SIM = $(PYTHON) scripts/flat_sim.py --core-netlist $(FLAT_CORE_NETLIST) --chip-netlist $(FLAT_CHIP_NETLIST) \
-  --simulator "$(SIM_NETLIST)"
+  --design $(FLAT_SIM_DESIGN) --own-cells $(FLAT_SIM_CELLS) --simulator "$(SIM_NETLIST)"
 flat-sim:
 	$(FLAT_SIM) --tests $(FLAT_SIM_TESTS) --work $(OWN_BUILD)/flat-sim
 flat-sim-bad:
