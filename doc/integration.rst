@@ -217,8 +217,12 @@ What the views do not model
   them with both levels' netlists and parasitics, as the flat timing section
   of the project's own checks describes, and met every mode in run
   signoff-core-3.
-* The views are written from the functional constraints only. The ``bist``
-  mode uses the same constraints, but in ``shift`` the clock multiplexers
+* The views are written from the functional constraints only, where
+  ``test_mode`` is 0. From release 1.1 the views therefore give each
+  ``scan_out`` pin as the constant 0, and the chip's ``shift`` and ``capture``
+  timing of the scan outputs comes from the flat timing check, not from the
+  views.
+* The ``bist`` mode uses the functional constraints, but in ``shift`` the clock multiplexers
   behind the ``smp_clk``, ``spi_sck`` and ``spi_cs_n`` pins put their
   registers on ``clk_core``, which no view shows. The chip's ``shift``
   constraints therefore hold ``smp_clk`` and ``spi_sck`` low and ``spi_cs_n``
@@ -236,3 +240,63 @@ What the views do not model
   layouts, which the top's DRC reads in full while the block's own DRC
   takes them as black boxes (run signoff-chip-1 lists the markers that this
   gives).
+
+Metal-only changes with the spare cells
+---------------------------------------
+
+From release 1.1 the block holds 594 spare gates in 33 clusters and one spare
+flip-flop for each of 8 units (see Spare cells in the specification), so that
+a fix that needs a few gates can be made in Metal1 to Metal5 alone and the
+base layers stay as they are.
+
+Every spare is named by its unit, cluster, cell and copy. For example
+``spare_loop_engine_2_nand2_1_0`` is the first NAND2 of the third cluster of
+the loop engine. A unit's flip-flop is ``spare_<unit>_flop_0``, with its ties
+``spare_<unit>_flop_0_tie_low`` on D and ``spare_<unit>_flop_0_tie_high`` on
+``RESET_B``. The ties of a cluster are ``spare_<unit>_<cluster>_tie_<n>`` and
+drive the nets ``spare_<unit>_<cluster>_low_<n>``. Take the cluster nearest the
+registers that the fix changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clusters
+   * - loop engine
+     - ``spare_loop_engine_0`` to ``_3``
+   * - registers
+     - ``spare_regs_0`` to ``_2``
+   * - SPI slave
+     - ``spare_spi_0``, ``_1``
+   * - MBIST sequencer
+     - ``spare_mbist_0``, ``_1``
+   * - L1, L2C and L5 engines
+     - ``spare_engine_l1_0`` to ``_5``, and likewise ``l2`` and ``l5``
+   * - index engine
+     - ``spare_index_engine_0`` to ``_3``
+
+A metal-only change is a script on the routed database of the release, as
+release 1.1 was made from release 1.0:
+
+#. Start an incremental global route.
+#. Take each input of the chosen spares off its tie net and join it to the
+   functional net, and join the spare's output to the net that it must
+   drive. A tie whose loads are all taken may stay with no load.
+#. Take the wires off every net whose pins changed, end the incremental
+   global route and route in detail.
+#. Check antennas. A diode would be a new cell, so mend an antenna with a
+   jumper on a higher layer instead.
+#. Extract and time every mode at the slow and fast corners.
+
+No cell is added, moved or removed, and no filler changes, so the change's
+sign-off configuration can keep ``base_layers`` in its [frozen] table, with
+the routed DEF of the release as its start.
+
+The spares are dont_touch, so repair commands leave them alone. Unset
+dont_touch only on the spares that a fix uses. Hold repair needs new buffers,
+so a fix that breaks hold is not metal-only. A register taken from a spare
+flip-flop is outside the scan chains and is clocked by ``clk_core`` only. Its
+``RESET_B`` can move from its tie to a reset net of the core, but not to
+``rst_n`` directly, which reaches the registers only through the reset
+synchronizers.
+

@@ -51,8 +51,8 @@ Clocks and modes
      - modes
    * - ``clk_core``
      - ``clk_core``, south
-     - 8.51 ns (117.5 MHz), 40 ns in ``shift``
-     - ``func``, ``bist``, ``shift``
+     - 8.51 ns (117.5 MHz), 40 ns in ``shift`` and ``capture``
+     - ``func``, ``bist``, ``shift``, ``capture``
    * - ``smp_clk``
      - ``smp_clk``, west
      - 61.09 ns (16.368 MHz)
@@ -86,10 +86,15 @@ stable while they are read.
      - 1
      - 1
      - scan shift at 25 MHz on the ``clk_core`` pad
+   * - ``capture``
+     - 1
+     - 0
+     - the scan capture cycle at 25 MHz on the ``clk_core`` pad (release 1.1)
 
-In ``shift`` the sample and SCK domains are switched onto ``clk_core`` by the
-clock multiplexers of the clock and reset unit, so every flip-flop shifts on
-one clock.
+In ``shift`` and ``capture`` the sample and SCK domains are switched onto
+``clk_core`` by the clock multiplexers of the clock and reset unit, so every
+flip-flop shifts and captures on one clock, and the reset synchronizers pass
+``rst_n`` straight through.
 
 Data flow
 ---------
@@ -704,6 +709,92 @@ registered broadcast to the seven collars. Each collar suppresses addresses
 beyond its depth, compares the capture register with the expected value after
 each read, and holds a sticky fail bit. Per-macro results stand in
 ``BIST_RESULT`` and on the ``bist_done`` and ``bist_fail`` pins.
+
+Spare cells
+-----------
+
+Release 1.1 places spare gates in the logic rows of ``smr_core``, so that a
+later fix can be made in metal alone. They are sized at 1% of the logic cells
+of release 1.0 and built in clusters of one mix beside the units most likely
+to change.
+
+The logic cells are the standard cells of the routed core of release 1.0 less
+those that carry no function of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of the routed core of release 1.0
+     - count
+   * - standard cells, fillers and SRAMs
+     - 205,182
+   * - fillers
+     - 128,894
+   * - SRAMs
+     - 7
+   * - tie cells
+     - 712
+   * - antenna diodes
+     - 3
+   * - clock tree
+     - 2,867
+   * - SRAM clock branch (macro clock, feed and launch buffers)
+     - 210
+   * - repair, hold and port buffers
+     - 13,425
+   * - logic cells
+     - 59,064
+
+One percent of 59,064 is 591 gates. A cluster holds 18 gates, so 33 clusters
+give 594 spare gates (1.01%). Every cluster has the same mix, so that a fix
+finds each kind of gate near any unit: four ``sg13g2_nand2_1`` and four
+``sg13g2_nor2_1`` for small functions, two each of ``sg13g2_inv_1`` and
+``sg13g2_inv_2`` for polarity, two each of ``sg13g2_buf_1`` and
+``sg13g2_buf_2`` as repeaters or delays, and two ``sg13g2_mux2_1`` for a
+select or a bypass. The 30 inputs of a cluster are tied low to four
+``sg13g2_tielo`` cells, at most 8 inputs each (the kit's fanout limit), and
+the outputs are open. Every spare gate and tie is named ``spare_*`` and is
+dont_touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - named cells
+     - clusters
+   * - loop engine (``u_loop_engine``)
+     - 1,583
+     - 4
+   * - registers (``u_regs``)
+     - 354
+     - 3
+   * - SPI slave (``u_spi_slave``)
+     - 197
+     - 2
+   * - MBIST sequencer (``u_mbist``)
+     - 65
+     - 2
+   * - L1, L2C and L5 correlator engines
+     - 2,536, 2,728 and 2,572
+     - 6 each
+   * - index engine (``u_index_engine``)
+     - 1,715
+     - 4
+
+Each unit gets 2 clusters, and the other 17 are shared out by the unit's count
+of named cells. A unit's cells are split along the longer side of their box
+into groups of equal count, one for each cluster, and each cluster is placed at
+its group's centroid on the nearest sites that fillers held. No cell of release
+1.0 moves, and no spare lies in the keep-out square or within 10 um of an
+SRAM.
+
+Each unit also has one spare flip-flop, ``sg13g2_dfrbpq_1``, 8 in all. It has
+no scan input, so it stays off the chains. Its clock pin is on a ``clk_core``
+leaf of the tree, so every mode times it as a register of ``clk_core``, and
+its D is tied low and ``RESET_B`` high. The leaf is the nearest one to the
+unit that drives fewer than 8 pins, carries no other spare, and whose
+registers keep at least 2.0 ns of setup and 0.1 ns of hold slack in ``func``,
+because the added pin delays the leaf by a few ps.
 
 Units
 -----
