@@ -11,11 +11,15 @@ ECO1_CHIP_VARS = CHIP_BUILD=$(ECO1_CHIP_BUILD) CORE_VIEWS=$(ECO1_CORE_BUILD) CHI
 # Take the routed top of release 1.0 as it is. The change keeps the core's
 # pins and outline, so no top wire moves; the top's database, timing views
 # and GDS are then written again around the changed core.
+# The rules below, by which the chip's own stages run in the change's
+# folder, name the start copy too; they never remake it.
+ifneq ($(CHIP_BUILD),$(ECO1_CHIP_BUILD))
 $(ECO1_CHIP_BUILD)/start.signature: layout-signatures $(CHIP_BUILD)/4_route.odb
 	$(call signature,$(CHIP_BUILD)/4_route.def,kit|chip,$(CHIP_FLOW)/settings.tcl)
 $(ECO1_CHIP_BUILD)/4_route.odb: $(ECO1_CHIP_BUILD)/start.signature
 	cp $(CHIP_BUILD)/4_route.def $(ECO1_CHIP_BUILD)/4_route.def
 	cp $(CHIP_BUILD)/4_route.odb $(ECO1_CHIP_BUILD)/4_route.odb
+endif
 
 # export, views of all four modes and GDS, by the chip's own rules
 eco1-chip: $(ECO1_CHIP_BUILD)/4_route.odb $(ECO1_CORE_BUILD)/smr_core.gds \

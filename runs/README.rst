@@ -201,6 +201,38 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - 0
      - 0 at both levels
      - core 3.428 mm2, die 6.781 mm2
+   * - :doc:`capture-1`
+     - release 1.0 timed in the new ``capture`` mode at both levels and flat, and the test-mode structural check: no miss anywhere
+     - 1.378 core, 10.227 flat
+     - 0
+     - 0.044 (fast)
+     - ..
+     - ..
+     - ..
+   * - :doc:`power-up-1`
+     - the ``registers`` failures of release 1.0 from random starts traced to the core reset synchronizer's start state in two-state simulation; bench patches for release 1.1
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+   * - :doc:`eco-cones-1`
+     - the cone generator on four trial patches (each proved by the sign-off's equivalence check) and on release 1.1's patches, which change no cone
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+   * - :doc:`bench-starts-1`
+     - RTL bench, ``registers`` and ``resets +quick`` at seeds 1 to 8 from random starts: 16 of 16 pass on the patched sources; the bad input fails
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
 
 Other notes in this folder:
 
