@@ -7,7 +7,10 @@
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/chip.mk
+-include flow/eco1.mk
+-include flow/eco1_chip.mk
 -include scripts/checks.mk
+-include scripts/bench_starts.mk
 -include scripts/handoff.mk
 -include scripts/reports.mk
 -include formal/formal.mk
@@ -83,6 +86,14 @@ bench-chip:
 bench-core:
 	$(SIGNOFF) signoff/smr_core.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/bench-smr_core
 
+# the same on the patched sources of release 1.1, which CI runs
+.PHONY: bench-eco1 bench-chip-eco1 bench-core-eco1
+bench-eco1: bench-chip-eco1 bench-core-eco1
+bench-chip-eco1: $(ECO1_SRC)/applied
+	$(SIGNOFF) signoff/smr_chip_eco1.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/bench-smr_chip-eco1
+bench-core-eco1: $(ECO1_SRC)/applied
+	$(SIGNOFF) signoff/smr_core_eco1.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/bench-smr_core-eco1
+
 # constraints before routing: the placed core, and the synthesized chip
 early: early-core early-chip
 
@@ -100,15 +111,18 @@ reset-x-bad:
 	SIM="$(SIM)" scripts/reset_x_check.sh --bad
 
 # the checks of every landing, each counted
-CI_STEPS = tools-versions bench-chip bench-core reset-x formal synth core-place equiv-place early-core early-chip core-check
+CI_STEPS = tools-versions bench-chip-eco1 bench-core-eco1 bench-starts reset-x formal synth core-place equiv-place early-core early-chip core-check
 ci:
 	@$(PYTHON) scripts/run_steps.py $(MAKE) $(CI_STEPS)
 
-# hand-off views of both levels: GDS, abstract, Liberty, netlist, parasitics
-# and the constraints of each mode, with the pad list and a manifest
+# Hand-off views of both levels of the latest release: GDS, abstract,
+# Liberty, netlist, parasitics and the constraints of each mode, with the pad
+# list and a manifest. Release 1.1 is built on release 1.0's layouts.
 HANDOFF ?= build/handoff
-handoff: core-gds core-views chip
-	@$(MAKE) --no-print-directory handoff-manifest
+ECO1_HANDOFF_VARS = CORE_BUILD=$(ECO1_CORE_BUILD) CHIP_BUILD=$(ECO1_CHIP_BUILD) \
+  CORE_MODES="func bist shift capture" CHIP_MODES="$(ECO1_CHIP_MODES)"
+handoff: core-gds core-views chip eco1-core eco1-chip
+	@$(MAKE) --no-print-directory $(ECO1_HANDOFF_VARS) handoff-manifest
 
 # Copy the views that the builds hold now, without rebuilding any of them.
 # The folder is emptied first, so that it holds no view of an older run.
@@ -145,19 +159,39 @@ handoff-manifest: handoff-copy
 	  mv MANIFEST.tsv.new MANIFEST.tsv; \
 	  echo "handoff: `tail -n +2 MANIFEST.tsv | wc -l` files of both levels in $(HANDOFF), listed in MANIFEST.tsv at $$commit"
 
-# Rebuild both levels to GDS, then run the sign-off command on each, core
-# first, and the own checks. Every step runs even after a failure, and the
-# totals come last. RELEASE=1 holds both levels to the release bars, under
-# which nothing may be open.
+# Rebuild both levels of release 1.0 to GDS and then the engineering change
+# of release 1.1 on them, run the sign-off command on all four
+# configurations, each core before its chip, and the own checks on the
+# changed layouts. Every step runs even after a failure, and the totals come
+# last. RELEASE=1 holds every run to the release bars, under which nothing
+# may be open.
 SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
-SIGNOFF_STEPS = synth core-gds core-views chip signoff-core signoff-chip own-checks
-.PHONY: signoff-core signoff-chip
+SIGNOFF_STEPS = synth core-gds core-views chip eco1-core eco1-chip \
+  signoff-core signoff-chip signoff-core-eco1 signoff-chip-eco1 own-checks-eco1
+.PHONY: signoff-core signoff-chip signoff-core-eco1 signoff-chip-eco1
 signoff:
 	@$(PYTHON) scripts/run_steps.py --label=signoff $(MAKE) $(SIGNOFF_STEPS)
 signoff-core:
 	$(SIGNOFF) signoff/smr_core.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_BUILD)/smr_core
 signoff-chip:
 	$(SIGNOFF) signoff/smr_chip.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_BUILD)/smr_chip
+signoff-core-eco1:
+	$(SIGNOFF) signoff/smr_core_eco1.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_BUILD)/smr_core-eco1
+signoff-chip-eco1:
+	$(SIGNOFF) signoff/smr_chip_eco1.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_BUILD)/smr_chip-eco1
+
+# The own checks on the layouts of release 1.1. The floorplan and placement
+# that the utilization check reads are release 1.0's, which the change keeps;
+# the flat simulation takes the patched bench.
+ECO1_OWN_VARS = CORE_BUILD=$(ECO1_CORE_BUILD) CHIP_BUILD=$(ECO1_CHIP_BUILD) \
+  SIGNOFF_CORE=$(SIGNOFF_BUILD)/smr_core-eco1 SIGNOFF_CHIP=$(SIGNOFF_BUILD)/smr_chip-eco1 \
+  OWN_BUILD=build/own-eco1 UTILIZATION_START=$(CORE_BUILD) \
+  FLAT_SIM_DESIGN=designs/smr_chip_eco1.json FLAT_SIM_CELLS=$(ECO1_SRC)/tb/cells
+.PHONY: own-checks-eco1 own-checks-eco1-bad
+own-checks-eco1: $(ECO1_SRC)/applied
+	@$(MAKE) --no-print-directory $(ECO1_OWN_VARS) own-checks
+own-checks-eco1-bad: $(ECO1_SRC)/applied
+	@$(MAKE) --no-print-directory $(ECO1_OWN_VARS) OWN_BUILD=build/own-eco1-bad own-checks-bad
 
 # Write the test vectors again from the reference model, in place, and fail
 # if any committed vector changed.
