@@ -45,7 +45,9 @@ ECO1_CORE_FLOW := flow/smr_core_eco1
 ECO1_CORE_MODES ?= func bist shift capture
 CORE_SDC_capture ?= flow/sdc/smr_core_capture.sdc
 ECO1_CORE_SDC = $(foreach mode,$(ECO1_CORE_MODES),$(CORE_SDC_$(mode)))
-ECO1_CORE_SDC_ALL = $(sort $(filter-out %_capture.sdc,$(wildcard flow/sdc/smr_core*.sdc)) $(ECO1_CORE_SDC))
+ECO1_CORE_SDC_ALL = $(sort $(filter-out %_capture.sdc %_views.sdc,$(wildcard flow/sdc/smr_core*.sdc)) $(ECO1_CORE_SDC))
+# the views keep the scan_out arcs, which the gates would make constant in func
+ECO1_VIEWS_SDC = flow/sdc/smr_core_views.sdc
 ECO1_CORE_SETTINGS = $(ECO1_CORE_FLOW)/settings.tcl $(CORE_FLOW)/settings.tcl
 
 # the generated edit of the reset fix's cones; an empty file is no change
@@ -93,9 +95,9 @@ $(ECO1_CORE_BUILD)/smr_core.gds: $(ECO1_CORE_BUILD)/gds.signature
 # corner in a session of its own
 eco1-core-views: $(ECO1_CORE_BUILD)/views/smr_core.lef $(foreach name,$(CORE_VIEW_CORNERS),$(ECO1_CORE_BUILD)/views/smr_core_$(name).lib)
 $(ECO1_CORE_BUILD)/views.signature: layout-signatures $(ECO1_CORE_BUILD)/5_2_eco.odb
-	$(call signature,$(ECO1_CORE_BUILD)/5_2_eco.def $(ECO1_CORE_BUILD)/5_2_eco.spef $(CORE_FLOW)/views.tcl $(ECO1_CORE_SDC_ALL),kit|corner|keepout|views,$(CORE_FLOW)/settings.tcl)
+	$(call signature,$(ECO1_CORE_BUILD)/5_2_eco.def $(ECO1_CORE_BUILD)/5_2_eco.spef $(CORE_FLOW)/views.tcl $(ECO1_CORE_SDC_ALL) $(ECO1_VIEWS_SDC),kit|corner|keepout|views,$(CORE_FLOW)/settings.tcl)
 $(ECO1_CORE_BUILD)/views/smr_core_%.lib: $(ECO1_CORE_BUILD)/views.signature
-	$(call layout_run,$(CORE_FLOW)/views.tcl,$(ECO1_CORE_BUILD)/views/$*.log,$(ECO1_CORE_ENV) CORE_BUILD=$(ECO1_CORE_BUILD) CORE_VIEW_CORNER=$*)
+	$(call layout_run,$(CORE_FLOW)/views.tcl,$(ECO1_CORE_BUILD)/views/$*.log,$(ECO1_CORE_ENV) CORE_BUILD=$(ECO1_CORE_BUILD) CORE_VIEW_CORNER=$* CORE_SDC=$(ECO1_VIEWS_SDC))
 	@grep -E '^views:' $(ECO1_CORE_BUILD)/views/$*.log || true
 $(ECO1_CORE_BUILD)/views/smr_core.lef: $(ECO1_CORE_BUILD)/views/smr_core_slow.lib
 

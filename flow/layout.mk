@@ -13,9 +13,9 @@ CORE_MODES   ?= func bist shift
 CORE_SDC_func ?= flow/sdc/smr_core.sdc
 CORE_SDC_bist ?= flow/sdc/smr_core_bist.sdc
 CORE_SDC_shift ?= flow/sdc/smr_core_shift.sdc
-# The capture constraints of release 1.1 stay out of release 1.0's stage
-# signatures, which its own modes' files and those they source make up.
-CORE_SDC_ALL  = $(filter-out %_capture.sdc,$(wildcard flow/sdc/smr_core*.sdc)) $(foreach mode,$(CORE_MODES),$(CORE_SDC_$(mode)))
+# The capture and view constraints of release 1.1 stay out of release 1.0's
+# stage signatures, which its own modes' files and those they source make up.
+CORE_SDC_ALL  = $(filter-out %_capture.sdc %_views.sdc,$(wildcard flow/sdc/smr_core*.sdc)) $(foreach mode,$(CORE_MODES),$(CORE_SDC_$(mode)))
 
 .PHONY: core-floorplan core-place core-check core-image
 .PHONY: layout-signatures
