@@ -94,14 +94,16 @@ bench-chip-eco1: $(ECO1_SRC)/applied
 bench-core-eco1: $(ECO1_SRC)/applied
 	$(SIGNOFF) signoff/smr_core_eco1.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/bench-smr_core-eco1
 
-# constraints before routing: the placed core, and the synthesized chip
+# Constraints before routing: the placed core, and the synthesized chip.
+# They are judged by the configurations of release 1.1, whose modes the
+# limits name; release 1.1 keeps release 1.0's placement.
 early: early-core early-chip
 
-early-core: $(CORE_PLACED_DEF)
-	$(SIGNOFF) signoff/smr_core.toml --early $(CORE_PLACED_DEF) --out $(SIGNOFF_BUILD)/early-smr_core
+early-core: $(CORE_PLACED_DEF) $(ECO1_SRC)/applied
+	$(SIGNOFF) signoff/smr_core_eco1.toml --early $(CORE_PLACED_DEF) --out $(SIGNOFF_BUILD)/early-smr_core
 
-early-chip: $(SYNTH_BUILD)/smr_chip.v
-	$(SIGNOFF) signoff/smr_chip.toml --early $(SYNTH_BUILD)/smr_chip.v --out $(SIGNOFF_BUILD)/early-smr_chip
+early-chip: $(SYNTH_BUILD)/smr_chip.v $(ECO1_SRC)/applied
+	$(SIGNOFF) signoff/smr_chip_eco1.toml --early $(SYNTH_BUILD)/smr_chip.v --out $(SIGNOFF_BUILD)/early-smr_chip
 
 # four-state reset check, and its bad input
 .PHONY: reset-x reset-x-bad
