@@ -16,6 +16,23 @@ smr_chip,setup_slack_ns,6.14735
 smr_chip,synth_cells,34
 smr_chip,timed_endpoints,97
 smr_chip,wire_length_um,14234.1
+smr_chip-eco1,bench_engine_cycles_per_sample,3.999
+smr_chip-eco1,bench_fade_switch_cycles,18
+smr_chip-eco1,bench_mbist_cycles,5127
+smr_chip-eco1,cell_area_um2,141.523
+smr_chip-eco1,core_area_um2,3.63972e+06
+smr_chip-eco1,die_area_um2,6.78082e+06
+smr_chip-eco1,excepted_endpoints,116
+smr_chip-eco1,exceptions,16
+smr_chip-eco1,hold_slack_ns,1.25143
+smr_chip-eco1,max_delays_ns,23.51
+smr_chip-eco1,multicycles,3
+smr_chip-eco1,period_ns,8.51
+smr_chip-eco1,power_mw,56.8032
+smr_chip-eco1,setup_slack_ns,6.10843
+smr_chip-eco1,synth_cells,34
+smr_chip-eco1,timed_endpoints,110
+smr_chip-eco1,wire_length_um,14234.1
 smr_core,bench_engine_cycles_per_sample,3.999
 smr_core,bench_fade_switch_cycles,18
 smr_core,bench_mbist_cycles,5127
@@ -33,3 +50,20 @@ smr_core,setup_slack_ns,0.90345
 smr_core,synth_cells,62916
 smr_core,timed_endpoints,99542
 smr_core,wire_length_um,4.85897e+06
+smr_core-eco1,bench_engine_cycles_per_sample,3.999
+smr_core-eco1,bench_fade_switch_cycles,18
+smr_core-eco1,bench_mbist_cycles,5127
+smr_core-eco1,cell_area_um2,1.41838e+06
+smr_core-eco1,core_area_um2,3.4027e+06
+smr_core-eco1,die_area_um2,3.42753e+06
+smr_core-eco1,excepted_endpoints,1188
+smr_core-eco1,exceptions,28
+smr_core-eco1,hold_slack_ns,0.044203
+smr_core-eco1,max_delays_ns,8.51
+smr_core-eco1,multicycles,3
+smr_core-eco1,period_ns,8.51
+smr_core-eco1,power_mw,56.6896
+smr_core-eco1,setup_slack_ns,0.903435
+smr_core-eco1,synth_cells,62916
+smr_core-eco1,timed_endpoints,137024
+smr_core-eco1,wire_length_um,4.86476e+06
