@@ -177,6 +177,7 @@ set partial 0
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 set inside 0
 set top {}
+set open 0
 set listing 0
 foreach line [split $annotation "\n"] {
   set pin [string trim $line]
@@ -187,13 +188,22 @@ foreach line [split $annotation "\n"] {
   if {!$listing || $pin eq ""} {
     continue
   }
+
+  # Leave out an output that joins no net, such as a spare gate's: it has
+  # no wire to annotate and drives nothing.
+  set object [get_pins -quiet $pin]
+  if {[llength $object] == 1 && [get_nets -quiet -of_objects $object] in {{} NULL}} {
+    incr open
+    continue
+  }
   if {[string match u_core/* $pin]} {
     incr inside
   } else {
     lappend top $pin
   }
 }
-say "parasitics: $unannotated drivers unannotated ($inside in u_core, [llength $top] at the top), $partial in part"
+set unannotated [expr {$unannotated - $open}]
+say "parasitics: $unannotated drivers unannotated ($inside in u_core, [llength $top] at the top), $partial in part, $open outputs on no net left out"
 if {$unannotated > 0} {
   lappend failures "$unannotated drivers without parasitics"
 }

@@ -58,12 +58,25 @@ set partial 0
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 say "parasitics: $unannotated drivers unannotated, $partial in part"
 set ports 0
+set open 0
 foreach line [split $annotation "\n"] {
   set pin [string trim $line]
-  if {$pin ne "" && ![string match Found* $pin] && [llength [get_ports -quiet $pin]] == 1} {
+  if {$pin eq "" || [string match Found* $pin]} {
+    continue
+  }
+  if {[llength [get_ports -quiet $pin]] == 1} {
+    incr ports
+    continue
+  }
+
+  # Leave out an output that joins no net, such as a spare gate's.
+  set object [get_pins -quiet $pin]
+  if {[llength $object] == 1 && [get_nets -quiet -of_objects $object] in {{} NULL}} {
+    incr open
     incr ports
   }
 }
+say "parasitics: $open outputs on no net left out"
 if {$unannotated > $ports} {
   lappend failures "[expr {$unannotated - $ports}] drivers inside the core have no parasitics"
 }
