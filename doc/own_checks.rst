@@ -1,7 +1,7 @@
 Project sign-off checks
 =======================
 
-The sign-off command judges each level on its own. Eight scripts of the
+The sign-off command judges each level on its own. Ten scripts of the
 project cover the targets that it leaves out, which the table below lists.
 Each script prints its progress, and its last line is ``NAME: PASS`` or
 ``NAME: FAIL`` with the reasons. A file that is missing, a report that
@@ -61,11 +61,24 @@ cannot be read or a section that is not found makes the check fail.
        five I/O supply pairs, ``clk_core`` and ``rst_n`` mid-edge; writes the
        pad list
      - the chip's routed DEF, the interface
+   * - ``test-mode-check``
+     - ``scripts/test_mode_check.py``
+     - with ``test_mode`` at 1, every register's clock pin is reached from
+       ``clk_core`` and every asynchronous reset pin from ``rst_n`` alone,
+       through buffers, inverters, clock gates and the test-mode
+       multiplexers, at both levels
+     - both levels' routed netlists, the kit's Liberty
+   * - ``bench-starts``
+     - ``scripts/bench_starts.py``
+     - the ``registers`` and ``resets +quick`` runs of the patched chip
+       testbench pass from 16 random starts (run in CI, not by
+       ``own-checks``)
+     - the RTL and bench of release 1.1
 
 Running the checks
 ------------------
 
-``make own-checks`` runs the nine checks one after another and ends with
+``make own-checks`` runs the ten checks from ``scan-shift`` to ``test-mode-check`` one after another and ends with
 ``own-checks: PASS`` or a list of the checks that failed. ``make
 own-checks-bad`` runs each check on its bad input and passes only when every
 check fails there with its own verdict. Each check also has a target of its
@@ -75,7 +88,10 @@ stops at the core's placement, so the chip's layers are held only here, on
 the routed chip. The chip cases of the keep-out need a routed
 chip DEF, since a wire cannot be moved into the square of an unrouted one.
 
-By default the checks read what ``make signoff`` leaves: the layout stages
+``make own-checks-eco1`` runs them on the layouts of release 1.1, which
+``make signoff`` does: the change's build folders and sign-off runs, release
+1.0's floorplan and placement for the utilization check, and the patched
+bench for the flat simulation. For release 1.0 the checks read, by default, the layout stages
 under ``build/smr_core`` and ``build/smr_chip``, and for the two timing
 checks and the two simulations the final netlists and extracted parasitics
 that the sign-off command writes under ``build/signoff/smr_core`` and
@@ -106,7 +122,7 @@ files with the variables below, for example at a frozen layout of your own.
    * - ``FLAT_CORE_SPEF_slow``, ``_fast``, ``FLAT_CHIP_SPEF_slow``, ``_fast``
      - both levels' sign-off parasitics, where ``none`` reads no top
        parasitics and fails
-   * - ``FLAT_SDC_MODE``, ``FLAT_CORE_SDC_MODE``, with MODE one of ``func``, ``bist`` and ``shift``
+   * - ``FLAT_SDC_MODE``, ``FLAT_CORE_SDC_MODE``, with MODE one of ``func``, ``bist``, ``shift`` and ``capture``
      - ``flow/sdc/smr_chip*.sdc`` and ``flow/sdc/smr_core*.sdc`` of the mode
    * - ``THREADS``, ``OWN_BUILD``
      - the tool settings' thread count, ``build/own``

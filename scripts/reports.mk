@@ -4,10 +4,13 @@ SIGNOFF_BUILD ?= build/signoff
 OWN_BUILD ?= build/own
 PYTHON ?= python3
 
-# sign-off runs of both levels, each named by its folder unless given
-REPORT_CORE ?= $(SIGNOFF_BUILD)/smr_core
+# sign-off runs of both levels of the latest release, each named by its
+# folder unless given, and their configurations
+REPORT_CORE_CONFIG ?= signoff/smr_core_eco1.toml
+REPORT_CHIP_CONFIG ?= signoff/smr_chip_eco1.toml
+REPORT_CORE ?= $(SIGNOFF_BUILD)/smr_core-eco1
 REPORT_CORE_RUN ?= $(notdir $(REPORT_CORE))
-REPORT_CHIP ?= $(SIGNOFF_BUILD)/smr_chip
+REPORT_CHIP ?= $(SIGNOFF_BUILD)/smr_chip-eco1
 REPORT_CHIP_RUN ?= $(notdir $(REPORT_CHIP))
 
 # The IR page takes the chip run above unless another one is named here,
@@ -17,7 +20,7 @@ REPORT_CHIP_IR_RUN ?= $(notdir $(REPORT_CHIP_IR))
 REPORT_CHIP_IR_COMMIT ?= $(REPORT_COMMIT)
 
 # flat timing logs of the own checks
-REPORT_FLAT ?= $(OWN_BUILD)/flat
+REPORT_FLAT ?= build/own-eco1/flat
 REPORT_FLAT_RUN ?= flat-timing
 
 # commit that the layouts were built from
@@ -30,4 +33,5 @@ reports:
 	  --chip $(REPORT_CHIP) --chip-run $(REPORT_CHIP_RUN) \
 	  $(if $(REPORT_CHIP_IR),--chip-ir $(REPORT_CHIP_IR) --chip-ir-run $(REPORT_CHIP_IR_RUN) --chip-ir-commit $(REPORT_CHIP_IR_COMMIT)) \
 	  --flat $(REPORT_FLAT) --flat-run $(REPORT_FLAT_RUN) --commit $(REPORT_COMMIT) \
+	  --core-config $(REPORT_CORE_CONFIG) --chip-config $(REPORT_CHIP_CONFIG) \
 	  --timing-page doc/timing_report.rst --ir-page doc/ir_report.rst

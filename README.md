@@ -13,37 +13,63 @@ scan chains, as a hardened core (`smr_core`) inside a 56-pad ring (`smr_chip`).
 
 ## Status
 
-Release 1.0 was built and judged by one `make signoff THREADS=8 RELEASE=1`
-from an empty build folder on commit 2c31471 (run signoff-release-1,
-2 h 52 min), which rebuilt both layouts exactly as they stand:
+Release 1.1 is an engineering change on the routed core of release 1.0. It
+mends four faults found after 1.0 was released, without moving any cell of
+1.0:
 
-- `smr_core` is signed off: SIGNOFF PASS under the release bars, 30 checks.
-- `smr_chip` is not: SIGNOFF FAIL under the release bars, and SIGNOFF OPEN in
-  its whole run without them on the same build, 30 checks passing in both.
-  Its one item is the MISO pad's 10.25 pF against tables that end at 10 pF:
-  the board's 10 pF plus the capacitance that the kit's Liberty gives the
-  tristate pad's own pin. Three other tristate pads of the kit were tried in
-  its place (run miso-pad-1) and each misses in the same way (best 10.17 pF),
-  so the row stands in `signoff/pending` with its figure and cause.
-- Every own check passes on the release layouts.
+- The bench's power-up fault: from some random start states, fields 1 to 7 of
+  one channel on each band read random values after power-up. The cause lies
+  in the bench and the simulator, not in the chip: the core reset
+  synchronizer can start low, so the two-state simulation gives the
+  asynchronous clear no edge, and the channel words behind closed clock gates
+  keep their start values (run power-up-1). The bench now passes its first
+  reset through the test-mode bypass, reads every channel word after a
+  minimum reset, and starts every listed run from its own random seed, and
+  `make bench-starts` runs `registers` and `resets +quick` from 16 more.
+- The `scan_out` pads switched in functional use. Each chain now reaches its
+  pin through a 2-input AND with `test_mode`, so the four pins are low in
+  `func` and `bist`.
+- The scan capture cycle was never timed. The `capture` mode now stands at
+  both levels and in the flat timing, and an own check traces every clock pin
+  to `clk_core` and every reset pin to `rst_n` with `test_mode` at 1.
+  Release 1.0 already met it (run capture-1).
+- No spare cells. 594 spare gates in 33 clusters and 8 spare flip-flops now
+  stand beside the loop engine, registers, SPI, MBIST and each engine.
 
-The figures below come from that run and its own checks; the commits after
-2c31471 change only records, this README, the report generator and the
-pages it writes, and the Makefile's default goal (so that a bare `make`
-writes the hand-off views); none of them changes what `make signoff`
-builds or runs.
+The change adds 755 cells and reroutes 348 nets, and its sign-off runs on the
+rebuilt layouts (run eco1-1, layouts of commit 1b18e2e) gave:
+
+- `smr_core-eco1`: SIGNOFF PASS, 30 checks, with slack equal to release 1.0
+  in every mode.
+- `smr_chip-eco1`: SIGNOFF OPEN, 30 checks passing. Its one item is the MISO
+  pad's 10.25 pF, as in release 1.0: the board's 10 pF plus the capacitance
+  that the kit's Liberty gives the tristate pad's own pin, against tables
+  that end at 10 pF. Three other tristate pads of the kit miss in the same
+  way (run miso-pad-1, best 10.17 pF), so the row stands in
+  `signoff/pending`, and the chip is not signed off.
+
+Release 1.0 still rebuilds exactly (run eco1-1 says how this was compared).
+Under the new limits its own configurations fail on the `capture` mode that
+they lack, which is what release 1.1 adds. The release list in
+[doc/releases.rst](doc/releases.rst) gives each release, its commit, the run
+that judged it and what is open. The release run of 1.1 (`make signoff
+RELEASE=1` from an empty build folder) is recorded there once it has been
+made.
+
+The figures below are release 1.1's from run eco1-1, except where the run
+column names another.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.51 ns | `smr_core`: setup +0.903 ns in `func` and `bist`, +1.379 ns in `shift` (40 ns); hold +0.044 ns at fast | signoff-release-1 |
-| flat timing of both levels, every mode, slow and fast | no negative slack | `func` and `bist`: setup +0.868 ns, hold +0.044 ns; `shift`: setup +9.986 ns, hold +0.044 ns | own check `flat-timing`, signoff-release-1 |
+| core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.51 ns | `smr_core-eco1`: setup +0.903 ns in `func` and `bist`, +1.379 ns in `shift` and +1.378 ns in `capture` (40 ns); hold +0.044 ns at fast in every mode | eco1-1 |
+| flat timing of both levels, every mode, slow and fast | no negative slack | `func` and `bist`: setup +0.868 ns, hold +0.044 ns; `shift` and `capture`: setup +9.986 ns, hold +0.044 ns | own check `flat-timing`, eco1-1 |
 | sample data window | 20 ns before to 4 ns after `smp_clk` | met at both levels (`smr_chip` pad paths: worst setup +6.147 ns, hold +1.251 ns) | signoff-release-1 |
 | SPI set-up, hold, MISO | 10 ns, 5 ns, 20 ns into 10 pF | met at both levels; the MISO pad's load of 10.25 pF lies 2.5% past its Liberty tables | signoff-release-1 |
 | engine cycles per sample | 7.0 | 3.999 (4 channels) | bench `workload` |
 | fade switch, dump to aided carrier word | 27 cycles | 18 | bench `fade` |
 | MBIST March C- on seven macros | 6,000 cycles | 5,127 (5,132 from the start write to `bist_done`), also on the flat routed chip | bench `mbist`, own check `flat-sim` |
 | scan chains within 10% | 4 chains | 3,235 to 3,236 flip-flops; all four shift from the `scan_in` to the `scan_out` pads of the flat routed chip | own checks `scan-balance`, `scan-shift` |
-| static IR drop | 3% per rail (2% core, 1% top) | core 0.046%, top 0.304% VDD and 0.205% VSS, on the workload's 56.7 mW | signoff-release-1 |
+| static IR drop | 3% per rail (2% core, 1% top) | core 0.045%, top 0.304%, on the workload's 56.7 mW | eco1-1 |
 | south-west keep-out | no cell, SRAM or signal wire in 200 um | none at either level; the abstract blocks Metal1 to Metal5 over it | own check `keepout-check` |
 | signal layers | Metal1 to Metal5 | every signal wire of both levels, pad nets included | signoff-release-1, own check `chip-layers` |
 | starting utilization | 53% | 54.6% (placed 55.6%, routed 57.4%) | own check `utilization-check` |
@@ -51,6 +77,9 @@ builds or runs.
 | outline | core 3,435,000 um2, die 6,790,000 um2 | 3,427,534 and 6,780,816 um2 | signoff-release-1 |
 | planned size | about 31,000 cells | 62,916 cells at 4 channels; the unit split is in the specification | synth-units-1 |
 | DRC and LVS | clean | core: clean (the kit's extra rules not run); chip: clean with the extra and density rules | signoff-release-1 |
+| test mode, clock and reset pins | every clock pin from `clk_core`, every reset pin from `rst_n` alone | both levels of release 1.1 | own check `test-mode-check`, eco1-1 |
+| `scan_out` in functional use | low while `test_mode` is low | bench assertion passes on the RTL and on the release 1.1 netlists, and failed on the routed core of 1.0 | eco1-1, power-up-1 |
+| spare cells | about 1% of the logic cells | 594 gates (1.01% of 59,064) in 33 clusters, 8 flip-flops | eco1-1 |
 | mutants | 26 of 30, 14 of 20 in control | core: 29 of 30 and 19 of 20; chip: passes | signoff-release-1 |
 
 The own checks are described in [doc/own_checks.rst](doc/own_checks.rst).
