@@ -97,14 +97,14 @@ only place that names them.
 
 | command | what it does |
 |---|---|
-| `make` | builds both levels to GDS and writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and the pad list into `build/handoff/`, with a manifest of every file and the commit |
-| `make ci` | the test command: bench, coverage, mutant and design checks, the four-state reset check, synthesis, placement of `smr_core`, equivalence, early sign-off and the floorplan check |
+| `make` | builds both levels of release 1.0 to GDS and the release 1.1 change on them, and writes release 1.1's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC of all four modes) and the pad list into `build/handoff/`, with a manifest of every file and the commit |
+| `make ci` | the test command: bench, coverage, mutant and design checks on the patched sources of release 1.1, the 16 random-start runs (`make bench-starts`), the four-state reset check, synthesis, placement of `smr_core`, equivalence, early sign-off and the floorplan check |
 | `make synth` | synthesizes both levels into `build/synth/` |
 | `make core-place` | floorplan, grid, scan and placement of `smr_core` into `build/smr_core/` |
 | `make core-gds core-views` | the whole core flow: clock tree, routing, ECO, GDS with fill and the views |
 | `make chip` | the chip flow on the core's views: pad ring, grid, routing, GDS with seal ring and fill |
-| `make signoff` | rebuilds every level from a clean checkout, runs the sign-off command on `smr_core` and then `smr_chip`, and runs the own checks; `RELEASE=1` holds both sign-offs to the release bars |
-| `make own-checks` | scan shift from pad to pad, chain balance, keep-out, utilization, the chip's signal layers, skew, flat timing and the flat chip's simulation; `make own-checks-bad` shows each failing on its bad input |
+| `make signoff` | rebuilds release 1.0 and the release 1.1 change from a clean checkout, runs the sign-off command on all four configurations (`smr_core`, `smr_chip`, `smr_core-eco1`, `smr_chip-eco1`) and the own checks on the changed layouts; `RELEASE=1` holds every sign-off to the release bars |
+| `make own-checks` | scan shift from pad to pad, chain balance, keep-out, utilization, the chip's signal layers, skew, flat timing in all four modes, the flat chip's simulation, the pad list and the test-mode structural check on release 1.0; `make own-checks-eco1` on release 1.1; `-bad` shows each failing on its bad input |
 | `make formal` | the proofs behind the SPI timing exceptions; `make formal-bad` shows each failing on a changed copy of the RTL |
 | `make pad-list` | writes the pad list from the routed chip and checks it against the interface's pad order |
 | `make reports` | writes the timing and IR reports from the sign-off runs |
@@ -115,10 +115,11 @@ committed files.
 
 ## Documents
 
+- [doc/releases.rst](doc/releases.rst): the releases, their commits, the runs that judged them and what is open
 - [doc/specification.rst](doc/specification.rst): the specification, with its floorplan, clocking and derived budgets
 - [doc/interface.rst](doc/interface.rst): pins, SPI frames and registers
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
-- [doc/integration.rst](doc/integration.rst): how the top takes the hardened core
+- [doc/integration.rst](doc/integration.rst): how the top takes the hardened core, and metal-only changes with the spare cells
 - [doc/verification.rst](doc/verification.rst): the testbench runs
 - [doc/own_checks.rst](doc/own_checks.rst): the project's checks beside sign-off
 - [doc/test_procedures.rst](doc/test_procedures.rst): the MBIST and scan procedures for tester and host
@@ -128,19 +129,16 @@ committed files.
 
 ## Open items
 
-- Release 1.0 power-up fault: the bench's `registers` run started with
-  `+verilator+rand+reset+2` fails at seeds 3, 4, 6 and 8 and passes at 1, 2,
-  5, 7 and 9 to 12. At seed 3 fields 1 to 7 of band 0 channel 0, band 1
-  channel 3 and band 2 channel 2 read random values after power-up, where
-  the interface gives 0 (19 failures). The sign-off's own bench starts pass.
-  Release 1.1 is to mend it.
 - `smr_chip`: the MISO pad carries 10.25 pF, the board's 10 pF and the
   0.25 pF that the kit's Liberty gives the tristate pad's own pin, 2.5% past
-  its tables, which end at 10 pF (pending row with the cause). Every
-  tristate pad of the kit has tables that end at 10 pF; the 4 mA and 30 mA
-  tristate pads and the 4 mA bidirectional pad read 10.17, 10.35 and
-  10.21 pF there (run miso-pad-1). The release run therefore fails at the
-  chip on this item alone.
+  its tables, which end at 10 pF (pending row with the cause, for both
+  releases). Every tristate pad of the kit has tables that end at 10 pF; the
+  4 mA and 30 mA tristate pads and the 4 mA bidirectional pad read 10.17,
+  10.35 and 10.21 pF there (run miso-pad-1). A release run therefore fails at
+  the chip on this item alone.
+- Release 1.0's configurations, kept as it was judged, fail under the current
+  limits on the `capture` mode that they lack (pending rows, run eco1-1).
+  Release 1.0's layouts meet `capture` (run capture-1).
 - One core mutant survives, the L2 history's request held high: it only
   adds reads of address 0 that nothing uses, and a bench check that sees it
   must reach inside the design, which the sign-off's design check refuses.
@@ -150,17 +148,29 @@ committed files.
   as at a release of over 10,000 cells); the chip runs them with the core as
   a black box. Nor are the density rules: the chip takes the core as a black
   box, so the fill inside it is judged by neither sign-off run. A probe with
-  the density rules on the core alone (run density-core-1) passed every
-  window and every layer the core draws (Activ 36.27% against 35%), and
-  failed only the global TopMetal2 minimum, a layer that only the chip's grid
-  draws.
-- The core's GDS merge reads the three SRAM layouts into one library, so the
-  sub-cells that they share by name hold their shapes up to three times over
-  and three of them take the union of two versions' boundary layers. The
-  metal and device shapes are the same, so DRC and LVS are not affected.
-- The `scan_out` pads follow the chains' last flip-flops in functional use,
-  so they switch while the receiver runs; the capture cycle of scan
-  (`test_mode` high, `scan_en` low) is neither timed nor simulated.
+  the density rules on the core of release 1.0 alone (run density-core-1)
+  passed every window and every layer the core draws (Activ 36.27% against
+  35%), and failed only the global TopMetal2 minimum, a layer that only the
+  chip's grid draws. The probe was not repeated on release 1.1.
+- No capture cycle is simulated and no ATPG patterns exist; the capture
+  cycle is timed only. The delay of the `scan_en` tree is timed in no mode.
+  The spare gates and flip-flops are not simulated.
+- The bench's power-up sequence raises `test_mode` around the first `rst_n`
+  fall, so that the two-state simulation gives every asynchronous reset an
+  edge. That step models the level-sensitive clear of the silicon and is not
+  part of the interface's power-up sequence. The sign-off's bench takes at
+  most twelve runs a level, so 16 of the random starts run in the own step
+  `bench-starts`, whose simulator shows the power-up fault of the old bench
+  at seed 2 alone (seeds 3, 4, 6 and 8 in the sign-off's build).
+- The chip's worst `func` setup path (+6.108 ns) now runs from the core's
+  `scan_out[3]` pin, 39 ps slower through the new gate, though the gate holds
+  the pin at 0 in `func`. The core's views keep that arc so that the chip
+  times its scan outputs in `shift` and `capture`.
+- Release 1.0's core GDS still holds the SRAMs' shared sub-cells up to three
+  times; release 1.1's GDS merges each cell once.
+- The bench of release 1.0 has a race between its MISO check and its frame
+  start at a `spi_cs_n` fall, which the simulator's own two-state mode runs
+  in the failing order; release 1.1's bench mends it.
 - The keep-out square carries the core's metal and Activ fill, which the
   specification does not forbid; the integration notes say what the
   monitor's owner must clear.
