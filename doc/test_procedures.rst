@@ -233,6 +233,11 @@ flip-flops at once. ``spi_cs_n`` then drives only the enable of the MISO pad.
    * - ``scan_out[3:0]``
      - valid in the last 10 ns before each rising edge
 
+Outside scan test, with ``test_mode`` low, each ``scan_out`` pin is held low by
+a 2-input AND with ``test_mode`` in front of its pad (release 1.1; in release
+1.0 the pins follow the chains' last flip-flops). A chain test therefore needs
+``test_mode`` high before the first strobe.
+
 These are the levels that the chip's ``shift`` constraints assume, so they are
 the ones that were timed. In run signoff-core-3 the core met ``shift`` with
 +1.379 ns of setup slack, and the flat check of both levels met it with
@@ -360,8 +365,9 @@ check, also where it crosses between clocks in use. The tester's window of
 constraints time it as an input in the same window all the same, so that
 recovery and removal are checked at every reset pin.
 
-Release 1.0 met ``capture`` with no miss (run capture-1). The worst slacks
-were the following.
+Release 1.0 met ``capture`` with no miss (run capture-1), and release 1.1,
+whose change left every path of the core in place, gave the same worst slacks
+to within 1 ps in its own sign-off and flat timing (run eco1-1).
 
 .. list-table::
    :header-rows: 1
