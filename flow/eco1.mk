@@ -57,7 +57,7 @@ ECO1_CORE_ENV = CORE_BUILD=$(CORE_BUILD) ECO1_CORE_BUILD=$(ECO1_CORE_BUILD) ECO1
   THREADS=$(THREADS) CORE_MODES="$(ECO1_CORE_MODES)" CORE_SDC="$(ECO1_CORE_SDC)"
 
 .PHONY: eco1-core eco1-core-edit eco1-core-route eco1-core-gds eco1-core-views
-eco1-core: eco1-core-edit eco1-core-route eco1-core-gds eco1-core-views
+eco1-core: eco1-core-edit eco1-core-route eco1-core-gds eco1-core-views eco1-core-picture
 
 # scan_out gates, spares, the cones and repair buffers, placed on free
 # sites and routed globally
@@ -111,3 +111,11 @@ $(ECO1_CONES): build/synth/smr_core.v $(ECO1_SYNTH)/smr_core.v $(CORE_BUILD)/5_2
 	@$(PYTHON) scripts/eco_cones.py $(wordlist 1,3,$^) -o $@ \
 	  > $(ECO1_BUILD)/cones.log 2>&1 || { tail -n 20 $(ECO1_BUILD)/cones.log; rm -f $@; exit 1; }
 	@grep -v '^eco_cones:   removed ' $(ECO1_BUILD)/cones.log | grep -E 'change|pins|register|summary|  [a-z]|empty|wrote'
+
+# picture of the changed core with its spare cells and scan_out gates
+.PHONY: eco1-core-picture
+eco1-core-picture: $(ECO1_CORE_BUILD)/5_2_eco.odb
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(ECO1_CORE_BUILD)/5_2_eco.def \
+	  --lef $(foreach macro,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
+	  --out doc/images/smr_core_spares.png
+SRAM_MASTERS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist

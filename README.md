@@ -11,6 +11,8 @@ scan chains, as a hardened core (`smr_core`) inside a 56-pad ring (`smr_chip`).
 
 ![smr_chip with its pad ring, seal ring and the routed smr_core, SRAMs in yellow](doc/images/smr_chip.png)
 
+![smr_core of release 1.1: the spare cells in red beside their units, the four scan_out gates in blue at the north edge, SRAMs in yellow](doc/images/smr_core_spares.png)
+
 ## Status
 
 Release 1.1 is an engineering change on the routed core of release 1.0. It
