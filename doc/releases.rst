@@ -25,3 +25,47 @@ is the record of what was released.
        ``scan_out`` pads switching in functional use, the capture cycle
        untimed, no spare cells, and the core GDS holding the SRAMs' shared
        sub-cells up to three times
+   * - 1.1
+     - see below
+     - run eco1-1 (change and sign-off on the rebuilt layouts); the release run is listed below once made
+     - an engineering change on the routed core of 1.0: ``scan_out`` held low
+       while ``test_mode`` is low, the ``capture`` mode at both levels and
+       flat, 594 spare gates and 8 spare flip-flops, a core GDS that merges
+       each SRAM cell once, and the bench's power-up sequence and random
+       starts; 755 cells added, none of 1.0 moved
+     - ``smr_chip-eco1`` is open on the MISO pad's 10.25 pF alone;
+       ``smr_core-eco1`` passes
+
+Layout digests
+--------------
+
+The SHA-256 of each DEF, whole, as ``make`` rebuilds it, so that a later
+build can be compared with a release. The routed chip of release 1.0 was
+compared so with run signoff-release-1, through the digest that its pad list
+names. No digest of release 1.0's core was kept then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEF
+     - release
+     - SHA-256 (first 16 digits)
+   * - ``build/smr_core/3_place.def``
+     - 1.0
+     - c532438274d5c4ff
+   * - ``build/smr_core/4_cts.def``
+     - 1.0
+     - 4282a20b505e8b90
+   * - ``build/smr_core/5_route.def``
+     - 1.0
+     - d80d40b01f7aa56c
+   * - ``build/smr_core/5_2_eco.def``
+     - 1.0
+     - 0671a69370b5681e
+   * - ``build/smr_chip/4_route.def``
+     - 1.0 and 1.1
+     - b23f0127d5d07610
+   * - ``build/smr_core_eco1/5_2_eco.def``
+     - 1.1
+     - d882e2c9f59972c1
+
