@@ -14,7 +14,7 @@ import tomllib
 from pathlib import Path
 
 SCRIPT = "scripts/timing_report.py"
-MODES = ("func", "bist", "shift")
+MODES = ("func", "bist", "shift", "capture")
 ROLES = ("slow", "typical", "fast")
 NS = "{:.3f}"
 
@@ -254,7 +254,7 @@ class Flat:
         self.netlists = (chip_netlist, core_netlist)
         if not self.same_layout:
             say(f"flat: WARNING the logs timed {chip_netlist} and {core_netlist}, not the layouts of the level runs")
-        say(f"flat: run {name} in {self.folder}, six logs read")
+        say(f"flat: run {name} in {self.folder}, {2 * len(MODES)} logs read")
 
     def read_log(self, mode, role):
         log = self.folder / f"{mode}_{role}.log"
@@ -378,8 +378,8 @@ PORT_ROWS = (
     ("sample inputs", ("smp_l*",), "input", ("func", "bist")),
     ("SPI inputs", ("spi_mosi", "spi_cs_n"), "input", ("func", "bist")),
     ("SPI output", ("spi_miso", "spi_miso_oe"), "output", ("func", "bist")),
-    ("scan inputs", ("scan_in",), "input", ("shift",)),
-    ("scan and BIST outputs", ("scan_out", "bist_done", "bist_fail"), "output", ("shift",)),
+    ("scan inputs", ("scan_in",), "input", ("shift", "capture")),
+    ("scan and BIST outputs", ("scan_out", "bist_done", "bist_fail"), "output", ("shift", "capture")),
 )
 
 
@@ -557,7 +557,7 @@ def timing_page(core, chip, flat):
 
     lines += paragraph(
         f"Sign-off verdicts of these runs: {verdict(core.run)}, {verdict(chip.run)}. "
-        f"The flat timing gave {' and '.join(verdicts)} over its six modes and corners.")
+        f"The flat timing gave {' and '.join(verdicts)} in its {len(MODES)} modes at the slow and fast corners.")
 
     # each clock group
     lines += title("Path groups", "-")
