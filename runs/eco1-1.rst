@@ -106,6 +106,26 @@ in release 1.0. The frozen check passed at both levels with the except list
 ``scan_out*`` and ``spare_*`` at the core, and none at the chip. Every goal of
 the change passed (13 at the core, 15 at the chip with the bench's).
 
+Own checks
+----------
+
+``make own-checks-eco1`` passed every check on the changed layouts and their
+sign-off runs, ``capture`` included in the flat timing::
+
+    flat-timing: PASS capture slow
+    flat-timing: PASS capture fast
+    test-mode-check: PASS at both levels
+    own-checks: PASS
+
+The first try failed the skew and flat timing checks on 602 drivers without
+parasitics: the outputs of the 594 spare gates and 8 spare flip-flops, which
+join no net. Both checks now leave out an output on no net and count it (602
+in every session). ``make own-checks-eco1-bad`` then failed every check on its
+bad input, the test-mode check on the changed core among them::
+
+    test-mode-check: FAIL smr_core: 1 pins not reached as test mode needs, in build/smr_core_eco1/5_2_eco.v
+    own-checks-bad: PASS, every check failed on its bad input
+
 What was not run
 ----------------
 
