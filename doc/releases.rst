@@ -26,15 +26,18 @@ is the record of what was released.
        untimed, no spare cells, and the core GDS holding the SRAMs' shared
        sub-cells up to three times
    * - 1.1
-     - see below
-     - run eco1-1 (change and sign-off on the rebuilt layouts); the release run is listed below once made
+     - layouts and sign-off from ddc5b22; records up to the commit that adds this row
+     - run signoff-release-2 (2 h 15 min, from an empty build folder), after run eco1-1
      - an engineering change on the routed core of 1.0: ``scan_out`` held low
        while ``test_mode`` is low, the ``capture`` mode at both levels and
        flat, 594 spare gates and 8 spare flip-flops, a core GDS that merges
        each SRAM cell once, and the bench's power-up sequence and random
        starts; 755 cells added, none of 1.0 moved
-     - ``smr_chip-eco1`` is open on the MISO pad's 10.25 pF alone;
-       ``smr_core-eco1`` passes
+     - ``smr_core-eco1`` SIGNOFF PASS under the release bars.
+       ``smr_chip-eco1`` fails under them on the MISO pad's 10.25 pF alone
+       (SIGNOFF OPEN without them). Every own check passes. Release 1.0's
+       configurations fail under the current limits on the missing
+       ``capture`` mode
 
 Layout digests
 --------------

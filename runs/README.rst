@@ -233,6 +233,22 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - ..
      - ..
      - ..
+   * - :doc:`eco1-1`
+     - release 1.0 rebuilt and the release 1.1 change made on it: ``smr_core-eco1`` SIGNOFF PASS, ``smr_chip-eco1`` SIGNOFF OPEN on the MISO pad alone, own checks pass; release 1.0's configurations fail on the missing ``capture`` mode
+     - 0.903 core, 6.108 chip
+     - 0
+     - 0.044 (fast)
+     - 0
+     - 0 at both levels
+     - 755 cells added, none moved
+   * - :doc:`signoff-release-2`
+     - ``make signoff RELEASE=1`` from an empty build folder, release 1.1: ``smr_core-eco1`` SIGNOFF PASS; ``smr_chip-eco1`` SIGNOFF FAIL on the MISO pad's open row alone; own checks pass
+     - 0.903 core, 6.108 chip
+     - 0
+     - 0.044 (fast)
+     - 0
+     - 0 at both levels
+     - core 3.428 mm2, die 6.781 mm2
 
 Other notes in this folder:
 

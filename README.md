@@ -38,51 +38,56 @@ mends four faults found after 1.0 was released, without moving any cell of
 - No spare cells. 594 spare gates in 33 clusters and 8 spare flip-flops now
   stand beside the loop engine, registers, SPI, MBIST and each engine.
 
-The change adds 755 cells and reroutes 348 nets, and its sign-off runs on the
-rebuilt layouts (run eco1-1, layouts of commit 1b18e2e) gave:
+The change adds 755 cells and reroutes 348 nets. Release 1.1 was built and
+judged by one `make signoff THREADS=8 RELEASE=1` from an empty build folder on
+commit ddc5b22 (run signoff-release-2, 2 h 15 min), which rebuilt release 1.0
+exactly and the change on it:
 
-- `smr_core-eco1`: SIGNOFF PASS, 30 checks, with slack equal to release 1.0
-  in every mode.
-- `smr_chip-eco1`: SIGNOFF OPEN, 30 checks passing. Its one item is the MISO
-  pad's 10.25 pF, as in release 1.0: the board's 10 pF plus the capacitance
-  that the kit's Liberty gives the tristate pad's own pin, against tables
-  that end at 10 pF. Three other tristate pads of the kit miss in the same
-  way (run miso-pad-1, best 10.17 pF), so the row stands in
-  `signoff/pending`, and the chip is not signed off.
+- `smr_core-eco1` is signed off: SIGNOFF PASS under the release bars, 31
+  checks, with slack equal to release 1.0 in every mode.
+- `smr_chip-eco1` is not: SIGNOFF FAIL under the release bars, with 31 checks
+  passing and one item, the MISO pad's 10.25 pF, as in release 1.0 (SIGNOFF
+  OPEN without the bars, run eco1-1). That is the board's 10 pF plus the
+  capacitance that the kit's Liberty gives the tristate pad's own pin,
+  against tables that end at 10 pF. Three other tristate pads of the kit miss
+  in the same way (run miso-pad-1, best 10.17 pF), so the row stands in
+  `signoff/pending`.
+- Every own check passes on the changed layouts.
+- Release 1.0's own configurations fail under the current limits on the
+  `capture` mode that they lack, which is what release 1.1 adds (pending
+  rows; release 1.0's layouts meet `capture`, run capture-1).
 
-Release 1.0 still rebuilds exactly (run eco1-1 says how this was compared).
-Under the new limits its own configurations fail on the `capture` mode that
-they lack, which is what release 1.1 adds. The release list in
-[doc/releases.rst](doc/releases.rst) gives each release, its commit, the run
-that judged it and what is open. The release run of 1.1 (`make signoff
-RELEASE=1` from an empty build folder) is recorded there once it has been
-made.
+The release list in [doc/releases.rst](doc/releases.rst) gives each release,
+its commit, the run that judged it and what is open. The commits after
+ddc5b22 change records, documents, the report generator and a picture rule,
+and none of them changes what `make signoff` builds or judges. CI passed on
+76c1151 (12 passed, 0 failed).
 
-The figures below are release 1.1's from run eco1-1, except where the run
-column names another.
+The figures below are release 1.1's. Runs signoff-release-2 and eco1-1 built
+equal layouts and gave the same figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.51 ns | `smr_core-eco1`: setup +0.903 ns in `func` and `bist`, +1.379 ns in `shift` and +1.378 ns in `capture` (40 ns); hold +0.044 ns at fast in every mode | eco1-1 |
-| flat timing of both levels, every mode, slow and fast | no negative slack | `func` and `bist`: setup +0.868 ns, hold +0.044 ns; `shift` and `capture`: setup +9.986 ns, hold +0.044 ns | own check `flat-timing`, eco1-1 |
-| sample data window | 20 ns before to 4 ns after `smp_clk` | met at both levels (`smr_chip` pad paths: worst setup +6.147 ns, hold +1.251 ns) | signoff-release-1 |
-| SPI set-up, hold, MISO | 10 ns, 5 ns, 20 ns into 10 pF | met at both levels; the MISO pad's load of 10.25 pF lies 2.5% past its Liberty tables | signoff-release-1 |
+| core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.51 ns | `smr_core-eco1`: setup +0.903 ns in `func` and `bist`, +1.379 ns in `shift` and +1.378 ns in `capture` (40 ns); hold +0.044 ns at fast in every mode | signoff-release-2 |
+| flat timing of both levels, every mode, slow and fast | no negative slack | `func` and `bist`: setup +0.868 ns, hold +0.044 ns; `shift` and `capture`: setup +9.986 ns, hold +0.044 ns | own check `flat-timing`, signoff-release-2 |
+| sample data window | 20 ns before to 4 ns after `smp_clk` | met at both levels, in every corner (port tables of the timing report) | signoff-release-2 |
+| SPI set-up, hold, MISO | 10 ns, 5 ns, 20 ns into 10 pF | met at both levels; the MISO pad's load of 10.25 pF lies 2.5% past its Liberty tables | signoff-release-2 |
 | engine cycles per sample | 7.0 | 3.999 (4 channels) | bench `workload` |
 | fade switch, dump to aided carrier word | 27 cycles | 18 | bench `fade` |
 | MBIST March C- on seven macros | 6,000 cycles | 5,127 (5,132 from the start write to `bist_done`), also on the flat routed chip | bench `mbist`, own check `flat-sim` |
 | scan chains within 10% | 4 chains | 3,235 to 3,236 flip-flops; all four shift from the `scan_in` to the `scan_out` pads of the flat routed chip | own checks `scan-balance`, `scan-shift` |
-| static IR drop | 3% per rail (2% core, 1% top) | core 0.045%, top 0.304%, on the workload's 56.7 mW | eco1-1 |
+| static IR drop | 3% per rail (2% core, 1% top) | core 0.045%, top 0.304%, on the workload's 56.7 mW | signoff-release-2 |
 | south-west keep-out | no cell, SRAM or signal wire in 200 um | none at either level; the abstract blocks Metal1 to Metal5 over it | own check `keepout-check` |
-| signal layers | Metal1 to Metal5 | every signal wire of both levels, pad nets included | signoff-release-1, own check `chip-layers` |
+| signal layers | Metal1 to Metal5 | every signal wire of both levels, pad nets included | signoff-release-2, own check `chip-layers` |
 | starting utilization | 53% | 54.6% (placed 55.6%, routed 57.4%) | own check `utilization-check` |
 | SRAM clock lead over launch registers | 0.8 to 1.5 ns (flow's window) | 0.925 to 1.488 ns at slow | own check `skew-check` |
-| outline | core 3,435,000 um2, die 6,790,000 um2 | 3,427,534 and 6,780,816 um2 | signoff-release-1 |
+| outline | core 3,435,000 um2, die 6,790,000 um2 | 3,427,534 and 6,780,816 um2 | signoff-release-2 |
 | planned size | about 31,000 cells | 62,916 cells at 4 channels; the unit split is in the specification | synth-units-1 |
-| DRC and LVS | clean | core: clean (the kit's extra rules not run); chip: clean with the extra and density rules | signoff-release-1 |
-| test mode, clock and reset pins | every clock pin from `clk_core`, every reset pin from `rst_n` alone | both levels of release 1.1 | own check `test-mode-check`, eco1-1 |
-| `scan_out` in functional use | low while `test_mode` is low | bench assertion passes on the RTL and on the release 1.1 netlists, and failed on the routed core of 1.0 | eco1-1, power-up-1 |
+| DRC and LVS | clean | core: clean (the kit's extra rules not run); chip: clean with the extra and density rules | signoff-release-2 |
+| test mode, clock and reset pins | every clock pin from `clk_core`, every reset pin from `rst_n` alone | both levels of release 1.1 | own check `test-mode-check`, signoff-release-2 |
+| `scan_out` in functional use | low while `test_mode` is low | bench assertion passes on the RTL and on the release 1.1 netlists, and failed on the routed core of 1.0 | signoff-release-2, power-up-1 |
 | spare cells | about 1% of the logic cells | 594 gates (1.01% of 59,064) in 33 clusters, 8 flip-flops | eco1-1 |
-| mutants | 26 of 30, 14 of 20 in control | core: 29 of 30 and 19 of 20; chip: passes | signoff-release-1 |
+| mutants | 26 of 30, 14 of 20 in control | core: 29 of 30 and 19 of 20; chip: passes | signoff-release-2 |
 
 The own checks are described in [doc/own_checks.rst](doc/own_checks.rst).
 
@@ -145,7 +150,12 @@ committed files.
   adds reads of address 0 that nothing uses, and a bench check that sees it
   must reach inside the design, which the sign-off's design check refuses.
   A control mutant of a 28-bit PPS silence counter needs 71 ms of silence,
-  beyond any short run.
+  beyond any short run. At the chip, whose draw covers both levels' RTL, four
+  mutants survive (28 of 30 and 18 of 20 caught, against bars of 26 and 14):
+  a dump-overrun term of the L2C engine held, the aiding enable of a faded
+  channel inverted, bit 0 of a channel's control write held low, and the
+  receiver reset's hold on the L5 FIFO pop lifted. They were the same in
+  release 1.0, and no better test has been written for them yet.
 - The kit's extra DRC rules are not run at the core (`extra_rules = false`,
   as at a release of over 10,000 cells); the chip runs them with the core as
   a black box. Nor are the density rules: the chip takes the core as a black
