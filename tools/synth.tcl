@@ -8,7 +8,8 @@ set_thread_count $threads
 # read the slow corner, macros last
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-if {$top eq "smr_chip"} {
+set is_chip [string match *_chip $top]
+if {$is_chip} {
     read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 }
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
@@ -22,7 +23,7 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach macro $macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
-if {$top eq "smr_chip"} {
+if {$is_chip} {
     read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
 }
 
@@ -39,8 +40,8 @@ set_reset_inputs rst_n
 set handle [open $file_list]
 set files [split [string trim [read $handle]] "\n"]
 close $handle
-if {$top eq "smr_chip"} {
-    read_rtl -top $top -blackbox smr_core {*}$files
+if {$is_chip} {
+    read_rtl -top $top -blackbox [regsub {_chip$} $top _core] {*}$files
 } else {
     read_rtl -top $top {*}$files
 }
