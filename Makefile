@@ -9,6 +9,7 @@ include tools/tools.mk
 -include flow/chip.mk
 -include flow/eco1.mk
 -include flow/eco1_chip.mk
+-include flow/smr6.mk
 -include scripts/checks.mk
 -include scripts/bench_starts.mk
 -include scripts/handoff.mk
@@ -162,17 +163,25 @@ handoff-manifest: handoff-copy
 	  echo "handoff: `tail -n +2 MANIFEST.tsv | wc -l` files of both levels in $(HANDOFF), listed in MANIFEST.tsv at $$commit"
 
 # Rebuild both levels of release 1.0 to GDS and then the engineering change
-# of release 1.1 on them, run the sign-off command on all four
-# configurations, each core before its chip, and the own checks on the
-# changed layouts. Every step runs even after a failure, and the totals come
-# last. RELEASE=1 holds every run to the release bars, under which nothing
-# may be open.
+# of release 1.1 on them, and the six-channel part of release 1.2, run the
+# sign-off command on every configuration, each core before its chip, and
+# the own checks on the layouts of 1.1 and 1.2. Every step runs even after a
+# failure, and the totals come last. RELEASE=1 holds every run to the
+# release bars, under which nothing may be open. PART takes one part alone:
+# smr (releases 1.0 and 1.1) or smr6 (release 1.2).
+PART ?= all
 SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
-SIGNOFF_STEPS = synth core-gds core-views chip eco1-core eco1-chip \
+SIGNOFF_STEPS_smr = synth core-gds core-views chip eco1-core eco1-chip \
   signoff-core signoff-chip signoff-core-eco1 signoff-chip-eco1 own-checks-eco1
-.PHONY: signoff-core signoff-chip signoff-core-eco1 signoff-chip-eco1
+SIGNOFF_STEPS_smr6 = smr6-synth smr6-core smr6-chip signoff-smr6-core signoff-smr6-chip own-checks-smr6
+SIGNOFF_STEPS = $(if $(filter all,$(PART)),$(SIGNOFF_STEPS_smr) $(SIGNOFF_STEPS_smr6),$(SIGNOFF_STEPS_$(PART)))
+.PHONY: signoff-core signoff-chip signoff-core-eco1 signoff-chip-eco1 signoff-smr6-core signoff-smr6-chip
 signoff:
 	@$(PYTHON) scripts/run_steps.py --label=signoff $(MAKE) $(SIGNOFF_STEPS)
+signoff-smr6-core:
+	$(SIGNOFF) signoff/smr6_core.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_BUILD)/smr6_core
+signoff-smr6-chip:
+	$(SIGNOFF) signoff/smr6_chip.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_BUILD)/smr6_chip
 signoff-core:
 	$(SIGNOFF) signoff/smr_core.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_BUILD)/smr_core
 signoff-chip:

@@ -85,7 +85,7 @@ $(ECO1_CORE_BUILD)/scan_chains.tsv: $(CORE_BUILD)/scan_chains.tsv
 # GDS with fill and picture, each SRAM cell merged once
 eco1-core-gds: $(ECO1_CORE_BUILD)/smr_core.gds
 $(ECO1_CORE_BUILD)/gds.signature: layout-signatures $(ECO1_CORE_BUILD)/5_2_eco.odb
-	$(call signature,$(ECO1_CORE_BUILD)/5_2_eco.def $(ECO1_CORE_SETTINGS) $(addprefix $(ECO1_CORE_FLOW)/,finish.tcl merge.py) \
+	$(call signature,$(ECO1_CORE_BUILD)/5_2_eco.def $(ECO1_CORE_SETTINGS) $(addprefix $(ECO1_CORE_FLOW)/,finish.tcl) $(CORE_FLOW)/merge.py \
 	  $(CORE_FLOW)/fill.py,eco_finish,$(ECO1_CORE_FLOW)/settings.tcl)
 $(ECO1_CORE_BUILD)/smr_core.gds: $(ECO1_CORE_BUILD)/gds.signature
 	$(call layout_run,$(ECO1_CORE_FLOW)/finish.tcl,$(ECO1_CORE_BUILD)/6_finish.log,$(ECO1_CORE_ENV))

@@ -23,6 +23,8 @@ pin_datatype, drawing_datatype = (int(value) for value in pin_datatypes.split())
 keepout = [float(value) for value in keepout.split()]
 die = [float(value) for value in die.split()]
 window_um = float(window_um)
+# fill cells take the level's name, so two parts' GDS can share one library
+cell_prefix = globals().get("cell_prefix", "smr_core")
 started = time.time()
 
 layout = pya.Layout()
@@ -81,7 +83,7 @@ def fill(name, room, blocking):
     # each smaller one in what the larger left. Every box keeps its space from
     # the blocking shapes and from the boxes around it.
     number, keep, sizes = rules[name]
-    holder = layout.create_cell(f"smr_core_fill_{name}")
+    holder = layout.create_cell(f"{cell_prefix}_fill_{name}")
     blocked = layer_shapes(blocking, name in over_macros)
     if name in device_layers:
         blocked += outlines
@@ -90,7 +92,7 @@ def fill(name, room, blocking):
     for width, height, space in sizes:
         if allowed.is_empty():
             break
-        cell = layout.create_cell(f"smr_core_fill_{name}_{width:g}x{height:g}")
+        cell = layout.create_cell(f"{cell_prefix}_fill_{name}_{width:g}x{height:g}")
         cell.shapes(layout.layer(number, fill_datatype)).insert(pya.Box(0, 0, um(width), um(height)))
         remaining = pya.Region()
         holder.fill_region(allowed, cell.cell_index(), pya.Box(0, 0, um(width), um(height)),
@@ -175,7 +177,7 @@ if group:
                 room -= macros.sized(um(clearance))
             blocking = [rules[name][0]]
         area = fill(name, room, blocking)
-        holders.append(layout.cell(f"smr_core_fill_{name}"))
+        holders.append(layout.cell(f"{cell_prefix}_fill_{name}"))
         number = rules[name][0]
         total, least, most = density_range(number)
         low, high, window_low, window_high = limits[name]
@@ -203,7 +205,7 @@ note(f"{added} pin shapes copied onto the drawing layers")
 for path in fills:
     layout.read(path)
 for name in metal_layers + device_layers:
-    holder = layout.cell(f"smr_core_fill_{name}")
+    holder = layout.cell(f"{cell_prefix}_fill_{name}")
     if holder is None:
         print(f"finish: ERROR no fill of {name}")
         sys.exit(1)

@@ -23,6 +23,8 @@ set lefs [list $kit(platform)/lef/sg13g2_tech.lef $kit(platform)/lef/sg13g2_stdc
 set gds_files [list $kit(platform)/gds/sg13g2_stdcell.gds]
 foreach macro $kit(macros) {
   lappend lefs $kit(sram)/lef/$macro.lef
+}
+foreach macro [expr {$finish(merge) eq "each_once" ? $finish(sram_order) : $kit(macros)}] {
   lappend gds_files $kit(sram)/gds/$macro.gds
 }
 set file [open $kit(platform)/sg13g2.lyt]
@@ -35,12 +37,21 @@ set file [open $work/sg13g2.lyt w]
 puts -nonewline $file $technology
 close $file
 
-# merge the routed DEF with the cells' and SRAMs' GDS
+# Merge the routed DEF with the cells' and SRAMs' GDS. The SRAMs' files
+# share their bit-cell kit's cells, which the stock merge copies once for
+# each file; the own merge writes every cell once.
 puts "finish: merging $build/5_2_eco.def with [llength $gds_files] GDS files"
-exec env GDS_ALLOW_EMPTY=$finish(empty_cells) klayout -zz \
-  -rd design_name=smr_core -rd in_def=$build/5_2_eco.def -rd in_files=[join $gds_files] \
-  -rd seal_file= -rd out_file=$work/merged.gds -rd tech_file=$work/sg13g2.lyt \
-  -rd layer_map=$kit(platform)/sg13g2.map -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+if {$finish(merge) eq "each_once"} {
+  exec klayout -zz -rd design_name=$part(design) -rd in_def=$build/5_2_eco.def -rd in_files=[join $gds_files] \
+    -rd out_file=$work/merged.gds -rd tech_file=$work/sg13g2.lyt -rd layer_map=$kit(platform)/sg13g2.map \
+    -rd macros=$kit(macros) -rd allow_empty=$finish(empty_cells) -rd check_only=0 \
+    -r [file dirname [info script]]/merge.py >@ stdout 2>@ stderr
+} else {
+  exec env GDS_ALLOW_EMPTY=$finish(empty_cells) klayout -zz \
+    -rd design_name=$part(design) -rd in_def=$build/5_2_eco.def -rd in_files=[join $gds_files] \
+    -rd seal_file= -rd out_file=$work/merged.gds -rd tech_file=$work/sg13g2.lyt \
+    -rd layer_map=$kit(platform)/sg13g2.map -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+}
 puts "finish: merged into $work/merged.gds"
 
 # copy the pin shapes, fill every layer, check its density, draw the picture
@@ -60,7 +71,7 @@ set options [list -rd properties=$kit(platform)/sg13g2.lyp -rd width=$finish(ima
   -rd over_macros=$finish(over_macros) -rd keepout_layers=$finish(keepout_free_layers) \
   -rd fill_datatype=$finish(fill_datatype) -rd clearance=$finish(cell_clearance_um) \
   -rd pin_datatypes=$finish(pin_datatypes) -rd keepout=$keepout_box -rd die=$die_box \
-  -rd window_um=$finish(density_window_um) \
+  -rd window_um=$finish(density_window_um) -rd cell_prefix=$part(design) \
   -r [file dirname [info script]]/fill.py]
 
 # fill each metal layer, and the device layers together, in processes side
@@ -88,9 +99,13 @@ for {set first 0} {$first < [llength $groups]} {incr first $batch} {
   }
 }
 # join the fill to the layout, copy the pin shapes and draw the picture
-exec klayout -zz -rd source=$work/merged.gds -rd target=$build/smr_core.gds -rd group= \
-  -rd fills=$fills -rd picture=$build/smr_core.png {*}$options >@ stdout 2>@ stderr
-puts "finish: written $build/smr_core.gds after [expr {[clock seconds] - $started}] s"
+exec klayout -zz -rd source=$work/merged.gds -rd target=$build/$part(design).gds -rd group= \
+  -rd fills=$fills -rd picture=$build/$part(design).png {*}$options >@ stdout 2>@ stderr
+puts "finish: written $build/$part(design).gds after [expr {[clock seconds] - $started}] s"
+if {$finish(merge) eq "each_once"} {
+  exec klayout -zz -rd in_files=[join $gds_files] -rd out_file=$build/$part(design).gds -rd macros=$kit(macros) \
+    -rd allow_empty=$finish(empty_cells) -rd check_only=1 -r [file dirname [info script]]/merge.py >@ stdout 2>@ stderr
+}
 
 # A group that misses the kit's density still writes its fill, so the GDS
 # is written for the decks to judge, and the stage fails after it.

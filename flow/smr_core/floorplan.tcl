@@ -15,7 +15,7 @@ foreach macro $kit(macros) {
   read_liberty $kit(sram)/lib/${macro}_$kit(corner).lib
 }
 read_verilog $::env(CORE_NETLIST)
-link_design smr_core
+link_design $part(design)
 puts "floorplan: [llength [get_cells *]] cells read from $::env(CORE_NETLIST)"
 
 # size the core from the first synthesis
@@ -39,15 +39,24 @@ set row_height [ord::dbu_to_microns [$site getHeight]]
 set site_units [expr {round($site_width * 100)}]
 set row_units [expr {round($row_height * 100)}]
 proc gcd {a b} { expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]} }
-set step [expr {$site_units * $row_units / [gcd $site_units $row_units] / 100.0}]
-set core_side [expr {round($core_side_um / $step) * $step}]
 set margin $floorplan(die_margin_um)
+if {$floorplan(snap) eq "common"} {
+  set step [expr {$site_units * $row_units / [gcd $site_units $row_units] / 100.0}]
+  set core_side [expr {round($core_side_um / $step) * $step}]
+  set core_height $core_side
+  puts [format "floorplan: core %.2f um square (steps of %.2f um), die %.2f um" $core_side $step [expr {$core_side + 2 * $margin}]]
+} else {
+  set core_side [expr {round($core_side_um / $site_width) * $site_width}]
+  set core_height [expr {round($core_side_um / $row_height) * $row_height}]
+  puts [format "floorplan: core %.2f by %.2f um (whole sites and rows), die %.2f by %.2f um" $core_side $core_height \
+    [expr {$core_side + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+}
 set die_side [expr {$core_side + 2 * $margin}]
-puts [format "floorplan: core %.2f um square (steps of %.2f um), die %.2f um" $core_side $step $die_side]
+set die_height [expr {$core_height + 2 * $margin}]
 
 initialize_floorplan -site $kit(site) \
-  -die_area [list 0 0 $die_side $die_side] \
-  -core_area [list $margin $margin [expr {$margin + $core_side}] [expr {$margin + $core_side}]]
+  -die_area [list 0 0 $die_side $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_side}] [expr {$margin + $core_height}]]
 
 # Start the rows at the margin. initialize_floorplan puts the first row a
 # whole number of rows above the die's edge, which here is a track above the
@@ -61,14 +70,14 @@ foreach row $rows {
 }
 set margin_units [ord::microns_to_dbu $margin]
 set site_count [expr {round($core_side / $site_width)}]
-set row_count [expr {round($core_side / $row_height)}]
+set row_count [expr {round($core_height / $row_height)}]
 for {set index 0} {$index < $row_count} {incr index} {
   set orient [expr {$index % 2 ? $second_orient : $first_orient}]
   odb::dbRow_create $block ROW_$index $site $margin_units \
     [expr {$margin_units + $index * [ord::microns_to_dbu $row_height]}] $orient HORIZONTAL $site_count [$site getWidth]
 }
-set core_units [expr {$margin_units + [ord::microns_to_dbu $core_side]}]
-$block setCoreArea [odb::Rect $margin_units $margin_units $core_units $core_units]
+$block setCoreArea [odb::Rect $margin_units $margin_units \
+  [expr {$margin_units + [ord::microns_to_dbu $core_side]}] [expr {$margin_units + [ord::microns_to_dbu $core_height]}]]
 set core [$block getCoreArea]
 puts [format "floorplan: %d rows of %d sites, core from %.2f %.2f to %.2f %.2f" $row_count $site_count \
   [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
@@ -94,7 +103,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set utilization [expr {$area / ($core_side * $core_side)}]
+set utilization [expr {$area / ($core_side * $core_height)}]
 puts [format "floorplan: starting utilization %.1f%%, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $floorplan(utilization)}]]
 if {abs($utilization - $floorplan(utilization)) > $floorplan(utilization_tolerance)} {
   puts "floorplan: the core is sized off the target, so the size file is missing or out of date"

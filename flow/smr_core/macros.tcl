@@ -53,17 +53,31 @@ proc fix_macro {inst x y orient} {
     [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
 
-# place the histories on the north edge, centred, pins down over the engines
-set north_width [expr {($macros(north_spacing_um)) * ([llength $macros(north)] - 1)}]
-foreach wrapper $macros(north) {
-  set north_width [expr {$north_width + [lindex [macro_size [find_macro $wrapper]] 0]}]
-}
-set x [snap_x [expr {($core_x0 + $core_x1 - $north_width) / 2.0}]]
-foreach wrapper $macros(north) {
-  set inst [find_macro $wrapper]
-  lassign [macro_size $inst] width height
-  fix_macro $inst $x [snap_y_down [expr {$core_y1 - $height}]] R0
-  set x [snap_x [expr {$x + $width + $macros(north_spacing_um)}]]
+# Place the histories on the north edge, pins down over the engines: as one
+# centred row with fixed gaps, or each centred over its engine column, the
+# columns sharing the core's width equally.
+if {$macros(north_centring) eq "columns"} {
+  set column_width [expr {($core_x1 - $core_x0) / [llength $macros(north)]}]
+  set column 0
+  foreach wrapper $macros(north) {
+    set inst [find_macro $wrapper]
+    lassign [macro_size $inst] width height
+    set x [snap_x [expr {$core_x0 + ($column + 0.5) * $column_width - $width / 2.0}]]
+    fix_macro $inst $x [snap_y_down [expr {$core_y1 - $height}]] R0
+    incr column
+  }
+} else {
+  set north_width [expr {($macros(north_spacing_um)) * ([llength $macros(north)] - 1)}]
+  foreach wrapper $macros(north) {
+    set north_width [expr {$north_width + [lindex [macro_size [find_macro $wrapper]] 0]}]
+  }
+  set x [snap_x [expr {($core_x0 + $core_x1 - $north_width) / 2.0}]]
+  foreach wrapper $macros(north) {
+    set inst [find_macro $wrapper]
+    lassign [macro_size $inst] width height
+    fix_macro $inst $x [snap_y_down [expr {$core_y1 - $height}]] R0
+    set x [snap_x [expr {$x + $width + $macros(north_spacing_um)}]]
+  }
 }
 
 # place the state macro beside the keep-out, pins up

@@ -72,6 +72,11 @@ if {$scan(stitched)} {
   source [file dirname [info script]]/scan_stitch.tcl
 }
 
+# spare cells, where the part has them
+if {$spare(percent) > 0} {
+  source [file dirname [info script]]/spares.tcl
+}
+
 # give the launch registers' other loads a buffer of their own
 set isolated [isolate_sram_nets $placement(sram_fanout_buffer)]
 puts "place: $isolated SRAM launch registers drive their other loads through a buffer"
@@ -124,5 +129,5 @@ write_verilog $build/3_place.v
 puts "place: written $build/3_place.odb"
 
 # abstract of the placed block for the top floorplan
-write_abstract_lef $build/smr_core.lef
-puts "place: written $build/smr_core.lef"
+write_abstract_lef $build/$part(design).lef
+puts "place: written $build/$part(design).lef"

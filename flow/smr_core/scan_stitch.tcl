@@ -162,9 +162,55 @@ set chain_units([lindex $by_x 1 0]) $west_south
 set chain_units([lindex $by_x 2 0]) $east_south
 set chain_units([lindex $by_x 3 0]) $east_north
 
+# The clock ports that reach a clock net, traced back through clock gates,
+# multiplexers, buffers and inverters by their clock and data pins
+proc clock_roots {net} {
+  set roots {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      lappend roots [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A A0 A1} && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $roots]
+}
+
+# the one clock of scan(separate_clocks) that reaches a clock net, if any
+proc separate_clock {net} {
+  global scan separate_of
+  if {![info exists separate_of($net)]} {
+    set separate_of($net) {}
+    foreach root [clock_roots $net] {
+      if {$root in $scan(separate_clocks)} {
+        set separate_of($net) $root
+      }
+    }
+  }
+  return $separate_of($net)
+}
+
 # Order each chain. Falling-edge flip-flops head it, then every clock net
 # takes one run in nearest-neighbour order, the next run starting at the
-# unit nearest to where the last one ended.
+# unit nearest to where the last one ended. A run on one of the separate
+# clocks never follows a run on another, since the chain would join two
+# clocks that the functional constraints leave unrelated; a run of another
+# clock goes between them.
 for {set chain 0} {$chain < 4} {incr chain} {
   lassign [pin_location "scan_in\[$chain\]"] x y
   set head {}
@@ -177,12 +223,28 @@ for {set chain 0} {$chain < 4} {incr chain} {
     }
   }
   set order [nearest_order $head $x $y]
+  set last_separate {}
   if {[llength $order] > 0} {
     lassign [lindex $order end] x y
+    set last_separate [separate_clock $clock_of([lindex $order end 2 0])]
   }
   while {[llength $rest] > 0} {
-    set nearest [lindex $rest [nearest_unit $rest $x $y]]
+    set candidates $rest
+    if {$last_separate ne ""} {
+      set allowed {}
+      foreach unit $rest {
+        set separate [separate_clock $clock_of([lindex $unit 2 0])]
+        if {$separate eq "" || $separate eq $last_separate} {
+          lappend allowed $unit
+        }
+      }
+      if {[llength $allowed] > 0} {
+        set candidates $allowed
+      }
+    }
+    set nearest [lindex $candidates [nearest_unit $candidates $x $y]]
     set clock $clock_of([lindex $nearest 2 0])
+    set last_separate [separate_clock $clock]
     set run {}
     set others {}
     foreach unit $rest {
@@ -243,6 +305,39 @@ proc port_net {name} {
     $bterm connect $net
   }
   return $net
+}
+
+# Gate a chain's end with test_mode beside its scan_out pin, so the pin
+# stays low in functional use. The four gates share one buffer of test_mode
+# placed at the pins' centre.
+proc scan_out_gate {chain chain_net} {
+  global scan
+  set block [ord::get_db_block]
+  set enable_net [$block findNet scan_out_enable]
+  if {$enable_net eq "NULL"} {
+    set x 0
+    set y 0
+    foreach index {0 1 2 3} {
+      lassign [pin_location "scan_out\[$index\]"] pin_x pin_y
+      incr x [expr {$pin_x / 4}]
+      incr y [expr {$pin_y / 4}]
+    }
+    set enable_net [odb::dbNet_create $block scan_out_enable]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan(out_enable_buffer)] scan_out_gate_enable]
+    [$buffer findITerm A] connect [port_net test_mode]
+    [$buffer findITerm X] connect $enable_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  lassign [pin_location "scan_out\[$chain\]"] x y
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan(out_gate)] scan_out_gate_$chain]
+  set output_net [odb::dbNet_create $block scan_out_gate_${chain}_out]
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm X] connect $output_net
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $output_net
 }
 
 # wire each chain from scan_in to scan_out, with a lock-up latch where the
@@ -310,12 +405,17 @@ for {set chain 0} {$chain < 4} {incr chain} {
     incr position
   }
 
-  # drive scan_out from the last flip-flop in place of its tie
+  # drive scan_out from the last flip-flop in place of its tie, through a
+  # gate with test_mode where the part has one
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$bterm getNet]
   $bterm disconnect
   remove_dead_net $old_net
-  $bterm connect $previous_net
+  if {$scan(out_gate) eq ""} {
+    $bterm connect $previous_net
+  } else {
+    $bterm connect [scan_out_gate $chain $previous_net]
+  }
 
   set flop_count [llength $chain_members($chain)]
   set lengths($chain) $flop_count

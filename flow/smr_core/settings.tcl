@@ -3,6 +3,9 @@
 # Each line is one setting of one stage, so that the make rules can tell
 # which stage a change touches.
 
+# part: the level's cell name, which make passes for the six-channel part
+set part(design) [expr {[info exists ::env(CORE_DESIGN)] ? $::env(CORE_DESIGN) : "smr_core"}]
+
 # kit
 set kit(platform) $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit(sram) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -15,6 +18,9 @@ set kit(threads) 8
 set floorplan(utilization) 0.53
 set floorplan(utilization_tolerance) 0.02
 set floorplan(default_core_side_um) 1650
+# snap the side to the common step of sites and rows, so the core is exactly
+# square, or to sites and rows each
+set floorplan(snap) common
 # whole tracks both ways, wide enough for the edge rails and their via stacks
 set floorplan(die_margin_um) 3.36
 set floorplan(track_pitch_x) 0.48
@@ -23,6 +29,7 @@ set floorplan(track_layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # macros
 set macros(north) {u_history_l1 u_history_l2 u_history_l5}
+set macros(north_centring) gaps
 set macros(north_spacing_um) 60
 set macros(keepout_to_loop_state_um) 40
 set macros(clock_gap_min_um) 80
@@ -49,6 +56,15 @@ set scan(tie_cell) sg13g2_tielo
 set scan(tie_pin) L_LO
 set scan(flops_per_tie) 4
 set scan(stitched) 1
+# a 2-input AND and its enable buffer between each chain's end and its
+# scan_out pin, or none
+set scan(out_gate) {}
+set scan(out_enable_buffer) sg13g2_buf_2
+# clocks whose runs a chain never joins directly, or none
+set scan(separate_clocks) {}
+
+# spares: a share of the logic cells as spare gates, none here
+set spare(percent) 0
 
 # grid
 set grid(rail_width_um) 0.44
@@ -84,6 +100,9 @@ set placement(slew_margin_pct) 10
 set placement(cap_margin_pct) 10
 set placement(corridor_box_um) {-120 -60 20 40}
 set placement(corridor_density_pct) 40
+# watched paths: the engines' state read into stage N, and the loop
+# engine's NCO words into the engines' in-use words
+set placement(watched_paths) {state_read {g_band*.u_engine.g_channel*.u_channel.*} {g_band*.u_engine.n_*} fade {u_loop_engine.nco_*} {g_band*.u_engine.g_channel*.u_channel.*_now*}}
 
 # timing corners: standard cell and SRAM Liberty of each
 set corner(slow) {slow_1p08V_125C slow_1p08V_125C}
@@ -155,6 +174,15 @@ set finish(density_Activ) {0.35 0.55 0.25 0.65}
 set finish(density_GatPoly) {0.15 1.0 0.0 1.0}
 set finish(cell_clearance_um) 1.2
 set finish(pin_datatypes) {2 0}
+# merge: the flow's stock merge, or each cell once (each_once) with the
+# SRAMs' GDS files in order of precedence for the cells they share
+set finish(merge) stock
+set finish(sram_order) {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 set finish(empty_cells) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 set finish(image_width) 800
 set finish(processes) 4
+
+# the part's own settings, read last
+if {[info exists ::env(PART_SETTINGS)] && $::env(PART_SETTINGS) ne ""} {
+  source $::env(PART_SETTINGS)
+}

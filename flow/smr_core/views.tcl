@@ -3,7 +3,8 @@
 source [file dirname [info script]]/settings.tcl
 set build $::env(CORE_BUILD)
 set name $::env(CORE_VIEW_CORNER)
-set sdc [lindex $::env(CORE_SDC) 0]
+# the views' own constraints where make gives them, else the func mode's
+set sdc [expr {[info exists ::env(CORE_VIEWS_SDC)] && $::env(CORE_VIEWS_SDC) ne "" ? $::env(CORE_VIEWS_SDC) : [lindex $::env(CORE_SDC) 0]}]
 set views $build/views
 set_thread_count $kit(threads)
 file mkdir $views
@@ -26,14 +27,14 @@ set_propagated_clock [all_clocks]
 read_spef $build/5_2_eco.spef
 puts "views: $name corner, cells at $cell_corner, SRAMs at $sram_corner, parasitics from $build/5_2_eco.spef"
 
-write_timing_model -library_name smr_core_$name -cell_name smr_core $views/smr_core_$name.lib
-puts "views: written $views/smr_core_$name.lib"
+write_timing_model -library_name $part(design)_$name -cell_name $part(design) $views/$part(design)_$name.lib
+puts "views: written $views/$part(design)_$name.lib"
 
 # the abstract is written once, from the slow session
 if {$name ne "slow"} {
   exit 0
 }
-write_abstract_lef $views/smr_core.lef
+write_abstract_lef $views/$part(design).lef
 
 # Add the keep-out square to the abstract's obstructions on every signal
 # layer, unless the abstract already covers it, so the top routes no signal
@@ -58,7 +59,7 @@ proc covers_keepout {lef layer x0 y0 x1 y1} {
   }
   return 0
 }
-set file [open $views/smr_core.lef]
+set file [open $views/$part(design).lef]
 set lef [read $file]
 close $file
 set added {}
@@ -72,10 +73,10 @@ if {$added ne ""} {
     set at [string first "\n  END\n" $lef [string first "  OBS\n" $lef]]
     set lef "[string range $lef 0 $at]$added[string range $lef [expr {$at + 1}] end]"
   } else {
-    set at [string last "END smr_core" $lef]
+    set at [string last "END $part(design)" $lef]
     set lef "[string range $lef 0 [expr {$at - 1}]]  OBS\n$added  END\n[string range $lef $at end]"
   }
-  set file [open $views/smr_core.lef w]
+  set file [open $views/$part(design).lef w]
   puts -nonewline $file $lef
   close $file
 }
@@ -88,5 +89,5 @@ foreach layer $keepout(layers) {
     incr failures
   }
 }
-puts "views: written $views/smr_core.lef, keep-out blocked on $keepout(layers)"
+puts "views: written $views/$part(design).lef, keep-out blocked on $keepout(layers)"
 exit [expr {$failures > 0}]

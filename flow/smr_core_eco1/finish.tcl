@@ -42,7 +42,7 @@ puts "finish: merging $build/5_2_eco.def with [llength $gds_files] GDS files"
 exec klayout -zz -rd design_name=smr_core -rd in_def=$build/5_2_eco.def -rd in_files=[join $gds_files] \
   -rd out_file=$work/merged.gds -rd tech_file=$work/sg13g2.lyt -rd layer_map=$kit(platform)/sg13g2.map \
   -rd macros=$kit(macros) -rd allow_empty=$finish(empty_cells) -rd check_only=0 \
-  -r [file dirname [info script]]/merge.py >@ stdout 2>@ stderr
+  -r [file dirname [info script]]/../smr_core/merge.py >@ stdout 2>@ stderr
 puts "finish: merged into $work/merged.gds"
 
 # copy the pin shapes, fill every layer, check its density, draw the picture
@@ -96,7 +96,7 @@ puts "finish: written $build/smr_core.gds after [expr {[clock seconds] - $starte
 
 # check the written GDS again: each cell once, each SRAM as its own file
 exec klayout -zz -rd in_files=[join $gds_files] -rd out_file=$build/smr_core.gds -rd macros=$kit(macros) \
-  -rd allow_empty=$finish(empty_cells) -rd check_only=1 -r [file dirname [info script]]/merge.py >@ stdout 2>@ stderr
+  -rd allow_empty=$finish(empty_cells) -rd check_only=1 -r [file dirname [info script]]/../smr_core/merge.py >@ stdout 2>@ stderr
 
 # A group that misses the kit's density still writes its fill, so the GDS
 # is written for the decks to judge, and the stage fails after it.
