@@ -1,7 +1,7 @@
 Project sign-off checks
 =======================
 
-The sign-off command judges each level on its own. Ten scripts of the
+The sign-off command judges each level on its own. Eleven scripts of the
 project cover the targets that it leaves out, which the table below lists.
 Each script prints its progress, and its last line is ``NAME: PASS`` or
 ``NAME: FAIL`` with the reasons. A file that is missing, a report that
@@ -58,8 +58,9 @@ cannot be read or a section that is not found makes the check fail.
    * - ``pad-list``
      - ``scripts/pad_list.py``
      - every pad on its side and in the interface's pad order, six core and
-       five I/O supply pairs, ``clk_core`` and ``rst_n`` mid-edge; writes the
-       pad list
+       five I/O supply pairs, ``clk_core`` and ``rst_n`` mid-edge, one pad for
+       each of the package's 56 pins; writes the pad list with each pin's
+       package side beside its pad's die side
      - the chip's routed DEF, the interface
    * - ``test-mode-check``
      - ``scripts/test_mode_check.py``
@@ -68,6 +69,12 @@ cannot be read or a section that is not found makes the check fail.
        through buffers, inverters, clock gates and the test-mode
        multiplexers, at both levels
      - both levels' routed netlists, the kit's Liberty
+   * - ``reset-x-check``
+     - ``scripts/reset_x_check.sh``
+     - no control output of the chip is unknown after a reset from an
+       all-unknown start (run by ``own-checks-smr6``, and in CI as
+       ``reset-x`` on the sources of release 1.0)
+     - a part's RTL and its ``tb/reset_x_tb.sv``
    * - ``bench-starts``
      - ``scripts/bench_starts.py``
      - the ``registers`` and ``resets +quick`` runs of the patched chip
@@ -131,6 +138,70 @@ The scan shift and the flat simulation run in the simulator with its
 netlist command (``SIM_NETLIST``), and the two timing checks in the layout
 tool, with the commands that ``tools/`` gives. A timing session reads one
 corner, as the sign-off command does.
+
+Six-channel part
+----------------
+
+``make own-checks-smr6`` runs the same checks on the layouts of the
+six-channel part, and ``make own-checks-smr6-bad`` runs their bad inputs.
+They read ``build/smr6_core``, ``build/smr6_chip`` and the sign-off runs
+under ``build/signoff/smr6_core`` and ``build/signoff/smr6_chip``, and write
+to ``build/own-smr6`` (``SMR6_OWN_BUILD``). The part differs from release
+1.1 in these settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - release 1.1
+     - six-channel part
+   * - ``CHECK_CORE_TOP``, ``CHECK_CHIP_TOP``
+     - ``smr_core``, ``smr_chip``
+     - ``smr6_core``, ``smr6_chip``, which also name the views
+   * - ``CHECK_PART_SETTINGS``, ``CHECK_SIZE``
+     - none, ``flow/size.tcl``
+     - ``flow/smr6/core.tcl``, read after the core's settings as the flow
+       reads it, and ``flow/smr6/size.tcl``
+   * - ``CHECK_SPARES``
+     - none
+     - ``spare_*``
+   * - ``FLAT_SDC_capture``, ``FLAT_CORE_SDC_capture``
+     - ``flow/sdc/smr_chip_capture.sdc``, ``flow/sdc/smr_core_capture.sdc``
+     - ``flow/sdc/smr6_chip_capture.sdc``, ``flow/sdc/smr6_core_capture.sdc``
+   * - ``FLAT_SIM_DESIGN``, ``FLAT_SIM_TESTS``
+     - ``designs/smr_chip_eco1.json``, ``mbist index``
+     - ``designs/smr6_chip.json``, ``mbist index registers``
+   * - pad list
+     - ``doc/pad_list.rst``
+     - ``doc/pad_list_smr6.rst``, also written by ``make pad-list-smr6``
+
+The spare flip-flops are the one exception to the rule that every
+flip-flop is on a chain. With ``CHECK_SPARES`` set, ``scan-shift`` and
+``scan-balance`` name every flip-flop that matches it, and ``scan-balance``
+fails on any other flip-flop that is on no chain. Its added bad input
+renames one spare flip-flop, which must then fail. The starting utilization
+counts the spare cells too. The flow creates them after global placement,
+so those that the floorplan DEF lacks are taken from the placed DEF. In
+``capture`` the flat timing reads the part's capture constraints, where
+``scan_en`` is a tester input on ``clk_core``, so the tree from its pad to
+every scan enable and clock-gate test enable is timed.
+
+The flat simulation adds the ``registers`` run, which reads every set-up
+word of channels 4 and 5. The ``mbist`` and ``index`` runs use channels 0
+and 1 alone, and they passed with the six-channel bench on a copy of the
+release 1.1 netlists renamed to ``smr6_core`` and ``smr6_chip``, where
+``registers`` failed on channels 4 and 5. The own checks also run the
+four-state reset check on the part's sources in ``build/smr6/src``.
+
+Both targets were run on that renamed copy of the release 1.1 layouts
+before the six-channel layouts existed. Every check passed there but two,
+which failed as they must on a four-channel layout: ``utilization-check``,
+because its die is not the size that ``flow/smr6/size.tcl`` gives, and
+``flat-sim``, on channels 4 and 5 in the ``registers`` run. Every check
+failed on its bad input. On a routed six-channel core of the flow still in
+progress, ``scan-balance``, ``utilization-check``, the core half of
+``test-mode-check`` and ``reset-x-check`` passed. The other checks need the
+part's chip and sign-off runs, which did not exist yet.
 
 Scan shift
 ----------
@@ -462,3 +533,24 @@ flat simulation, which were seen on the flat chip of run signoff-core-3.
        chip's netlist, ``index`` run
      - 4 checks failed, S4 and sigma-phi of the scintillating L1 channel
        and of the first window after a receiver reset differ from the model
+
+The bad inputs below were added with the six-channel part. The pad list
+case was seen on the release 1.1 chip, whose DEF matches the digest of the
+release list, the spare case on the copy of the release 1.1 core renamed to
+``smr6_core``, and the reset case on the six-channel sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result on the bad input
+   * - ``scan-balance``
+     - one spare flip-flop renamed, with ``CHECK_SPARES`` set
+     - 7 spares and 1 flip-flop not named as a spare off the chains
+   * - ``pad-list``
+     - ``test_spare`` taken out of both the DEF and the interface
+     - 55 pads for the 56 pins of the package
+   * - ``reset-x-check``
+     - the reset of ``irq`` removed from a copy of the RTL
+     - ``irq`` unknown at the end of the reset

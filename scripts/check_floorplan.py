@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""smr_core floorplan check"""
+"""Core floorplan check"""
 
 import argparse
+import fnmatch
 import os
 import re
 import shutil
@@ -43,15 +44,23 @@ class Check:
             self.failures += 1
 
 
-def read_settings(path):
+def read_settings(path, with_part=True):
     settings = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^set (\w+)\((\w+)\)\s+(.*)$", line.strip())
-            if match:
-                value = match.group(3).strip()
-                value = re.sub(r"\$::env\((\w+)\)", lambda m: os.environ.get(m.group(1), ""), value)
-                settings[f"{match.group(1)}({match.group(2)})"] = value.strip("{}")
+        text = handle.read()
+    for line in text.splitlines():
+        match = re.match(r"^set (\w+)\((\w+)\)\s+(.*)$", line.strip())
+        if match:
+            value = match.group(3).strip()
+            value = re.sub(r"\$::env\((\w+)\)", lambda m: os.environ.get(m.group(1), ""), value)
+            settings[f"{match.group(1)}({match.group(2)})"] = value.strip("{}")
+
+    # Read a part's own settings last, as the settings file sources them.
+    part = os.environ.get("PART_SETTINGS", "")
+    if with_part and part and "PART_SETTINGS" in text:
+        if not os.path.exists(part):
+            raise SystemExit(f"FAIL  read: part settings {part} (PART_SETTINGS) are missing")
+        settings.update(read_settings(part, with_part=False))
     return settings
 
 
@@ -175,7 +184,7 @@ def find_macro(design, wrapper):
     return found[0] if len(found) == 1 else None
 
 
-def check(settings, floorplan, placed, check):
+def check(settings, floorplan, placed, check, spares=None):
     margin = float(settings.get("floorplan(die_margin_um)", "0"))
     die = placed.die
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
@@ -243,8 +252,15 @@ def check(settings, floorplan, placed, check):
         row = core[3] - north[0][1] - (north[0][3] - north[0][1])
         check.result("macros north edge", all(core[3] - b[3] < 4.0 for b in north) and north[0][0] < north[1][0] < north[2][0],
                      f"histories west to east, top edges {', '.join(f'{core[3] - b[3]:.2f}' for b in north)} um below the core")
-        gaps = [north[1][0] - north[0][2], north[2][0] - north[1][2]]
-        check.result("macros north spacing", all(abs(g - NORTH_SPACING_UM) < 0.5 for g in gaps), f"{gaps[0]:.2f} and {gaps[1]:.2f} um")
+        if settings.get("macros(north_centring)", "gaps") == "columns":
+            # each history centred over its third of the core's width
+            width = (core[2] - core[0]) / 3
+            offsets = [(b[0] + b[2]) / 2 - (core[0] + (index + 0.5) * width) for index, b in enumerate(north)]
+            check.result("macros north columns", all(abs(o) < 0.5 for o in offsets),
+                         f"centres {', '.join(f'{o:+.2f}' for o in offsets)} um from the middles of the core's thirds")
+        else:
+            gaps = [north[1][0] - north[0][2], north[2][0] - north[1][2]]
+            check.result("macros north spacing", all(abs(g - NORTH_SPACING_UM) < 0.5 for g in gaps), f"{gaps[0]:.2f} and {gaps[1]:.2f} um")
         loop_state, buffer0, buffer1, sums = boxes["u_loop_state"], boxes["u_host_buffer0"], boxes["u_host_buffer1"], boxes["u_index_sums"]
         check.result("macros south edge", abs(loop_state[1] - core[1]) < 0.01 and abs(buffer0[1] - core[1]) < 0.01
                      and loop_state[0] >= keepout[2] and abs(buffer0[2] - core[2]) < 0.01,
@@ -304,17 +320,20 @@ def check(settings, floorplan, placed, check):
     high = [w for w in placed.nets if w[1] not in SIGNAL_LAYERS and not w[1].startswith("Via")]
     check.result("signal layers", not high, f"{len(placed.nets)} wire pieces, {len(high)} outside Metal1 to Metal5")
 
-    # scan flip-flops and chains
-    plain = [n for n, c in placed.components.items() if re.match(r"sg13g2_dfrbp", c["master"])]
+    # scan flip-flops and chains, the spare flip-flops aside
+    spare = {n for n, c in placed.components.items() if spares and re.match(r"sg13g2_s?df", c["master"]) and fnmatch.fnmatchcase(n, spares)}
+    if spares:
+        print(f"INFO  spare flip-flops: {len(spare)} named {spares}, off the chains", flush=True)
+    plain = [n for n, c in placed.components.items() if re.match(r"sg13g2_dfrbp", c["master"]) and n not in spare]
     check.result("scan flip-flops", not plain, f"{len(plain)} flip-flops without scan")
-    flops = {n for n, c in placed.components.items() if re.match(r"sg13g2_sdf", c["master"])}
+    flops = {n for n, c in placed.components.items() if re.match(r"sg13g2_sdf", c["master"]) and n not in spare}
     if settings.get("scan(stitched)", "0") != "1":
         print(f"SKIP  scan chains: not stitched in this flow yet (scan(stitched) is not 1), {len(flops)} scan flip-flops", flush=True)
         return
-    check_chains(settings, placed, flops, check)
+    check_chains(settings, placed, flops, check, spare)
 
 
-def check_chains(settings, placed, flops, check):
+def check_chains(settings, placed, flops, check, spares=()):
     lockup = settings.get("placement(scan_lockup_cell)", "")
     first_stage = re.compile(settings.get("placement(scan_sync_first)", r"\.stage1\b"))
     latches = {n for n, c in placed.components.items() if c["master"] == lockup}
@@ -420,8 +439,13 @@ def check_chains(settings, placed, flops, check):
     check.result("scan chains balance", balanced and sum(lengths) == len(flops) and flops <= on_chain,
                  f"lengths {lengths}, {sum(lengths)} of {len(flops)} flip-flops, within {100 * SCAN_BALANCE:.0f}%")
 
-    # every scan enable behind scan_en, through buffers only
-    enables = [(f, "SCE") for f in flops] + [(n, "SCE") for n, c in placed.components.items() if "SCE" in pins_of.get(n, {}) and n not in flops]
+    # Hold every scan enable behind scan_en, through buffers only. A spare
+    # flip-flop is left out, as its inputs are tied.
+    # Clock gates count by their cell, so that one whose pin lost its net
+    # still counts.
+    gate_masters = {c["master"] for n, c in placed.components.items() if "SCE" in pins_of.get(n, {}) and n not in flops}
+    enables = [(f, "SCE") for f in flops] + [(n, "SCE") for n, c in placed.components.items()
+                                             if c["master"] in gate_masters and n not in flops and n not in spares]
     port_net = next((n for n, pins in placed.connections.items() if ("PIN", "scan_en") in pins), None)
     served = set(reached(port_net)) if port_net else set()
     loose = [f"{n}/{p}" for n, p in enables if (n, p) not in served]
@@ -488,13 +512,14 @@ def run(arguments):
         if not os.path.exists(path):
             raise SystemExit(f"FAIL  read: {path} is missing")
     result = Check()
-    check(settings, Def(arguments.floorplan, sizes), Def(arguments.placed, sizes), result)
+    check(settings, Def(arguments.floorplan, sizes), Def(arguments.placed, sizes), result, arguments.spares)
     print(f"check: {result.failures} failed", flush=True)
     return result.failures
 
 
 # each mutation must make the check fail
 MUTATIONS = [
+    ("history moved 30 um east", lambda t: re.sub(r"(- u_history_l2\S* RM_IHPSG13\S+ \+ \w+ \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 30 * int(re.search(r"UNITS DISTANCE MICRONS (\d+)", t).group(1))), t, count=1)),
     ("macro turned", lambda t: re.sub(r"(u_history_l2\S* RM_IHPSG13\S+ \+ \w+ \( \S+ \S+ \)) N", r"\1 FS", t, count=1)),
     ("pin over a macro", lambda t: re.sub(r"(- clk_core .*?\+ (?:PLACED|FIXED) \( )(\S+)", lambda m: m.group(1) + str(400 * int(re.search(r"UNITS DISTANCE MICRONS (\d+)", t).group(1))), t, count=1, flags=re.S)),
     ("cell in the keep-out", lambda t: re.sub(r"(- \S+ sg13g2_\w+ \+ PLACED \( )\S+ \S+", r"\g<1>20000 20000", t, count=1)),
@@ -531,6 +556,7 @@ def self_test(arguments):
             with open(path, "w") as handle:
                 handle.write(mutated)
             command = [sys.executable, __file__, "--settings", arguments.settings, "--floorplan", arguments.floorplan, "--placed", path]
+            command += ["--spares", arguments.spares] if arguments.spares else []
             result = subprocess.run(command, capture_output=True, text=True)
             caught = mutated != text and result.returncode != 0
             lines = [l for l in result.stdout.splitlines() if l.startswith("FAIL")]
@@ -567,11 +593,12 @@ def self_test_chip(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds the placed smr_core and its layout settings to the floorplan targets.")
-    parser.add_argument("--settings", required=True, help="layout settings of smr_core")
+    parser = argparse.ArgumentParser(description="Holds the placed core and its layout settings to the floorplan targets.")
+    parser.add_argument("--settings", required=True, help="layout settings of the core")
     parser.add_argument("--floorplan", help="DEF after the floorplan stage, for the starting utilization")
     parser.add_argument("--placed", help="DEF after placement")
-    parser.add_argument("--chip-routed", help="routed DEF of smr_chip: check only that its signal wires stay on Metal1 to Metal5")
+    parser.add_argument("--chip-routed", help="routed DEF of the chip: check only that its signal wires stay on Metal1 to Metal5")
+    parser.add_argument("--spares", help="name pattern of the spare flip-flops, which stay off the chains")
     parser.add_argument("--break-top-metal", action="store_true", help="bad input: lift one chip wire to TopMetal1 first")
     parser.add_argument("--self-test", action="store_true", help="also show that mutated copies of the placed DEF fail")
     arguments = parser.parse_args()

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flat gate-level simulation of smr_chip"""
+"""Flat gate-level simulation of the chip"""
 
 import argparse
 import json
@@ -87,8 +87,8 @@ def break_bist_enable(core_text):
     return core_text[:block.start(1)] + body + core_text[block.end(1):]
 
 
-def break_sample_input(chip_text):
-    block = instance_block(chip_text, "smr_core", "u_core")
+def break_sample_input(chip_text, core_top):
+    block = instance_block(chip_text, core_top, "u_core")
     connection = re.search(rf"\.{BROKEN_PORT}\(\{{([^{{}}]*)\}}\)", block.group(1))
     if not connection:
         fail(f"u_core.{BROKEN_PORT} is not connected bit by bit in the chip netlist")
@@ -142,9 +142,11 @@ def run_test(name, command, work, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Runs the chip testbench on the routed smr_chip netlist with the routed smr_core inside it.")
-    parser.add_argument("--core-netlist", required=True, help="routed smr_core netlist")
-    parser.add_argument("--chip-netlist", required=True, help="routed smr_chip netlist, which holds u_core")
+    parser = argparse.ArgumentParser(description="Runs the chip testbench on the routed chip netlist with the routed core inside it.")
+    parser.add_argument("--core-netlist", required=True, help="routed core netlist")
+    parser.add_argument("--chip-netlist", required=True, help="routed chip netlist, which holds u_core")
+    parser.add_argument("--core-top", default="smr_core", help="module of the core")
+    parser.add_argument("--chip-top", default="smr_chip", help="module of the chip")
     parser.add_argument("--tests", nargs="+", default=["mbist", "index"], help="bench runs, each given as +test=NAME")
     parser.add_argument("--work", required=True, help="folder for the file list, the models and the logs")
     parser.add_argument("--simulator", default=os.environ.get("SIM_NETLIST", ""),
@@ -172,19 +174,19 @@ def main():
     say(f"bench {top} from {', '.join(bench)}")
 
     # both netlists, the core inside the chip
-    core_text = read_netlist(arguments.core_netlist, "smr_core")
-    chip_text = read_netlist(arguments.chip_netlist, "smr_chip")
-    instance_block(chip_text, "smr_core", "u_core")
-    say(f"smr_chip from {arguments.chip_netlist}, u_core from {arguments.core_netlist}")
+    core_text = read_netlist(arguments.core_netlist, arguments.core_top)
+    chip_text = read_netlist(arguments.chip_netlist, arguments.chip_top)
+    instance_block(chip_text, arguments.core_top, "u_core")
+    say(f"{arguments.chip_top} from {arguments.chip_netlist}, u_core from {arguments.core_netlist}")
     core_path, chip_path = arguments.core_netlist, arguments.chip_netlist
     if arguments.broken == "bist-enable":
         core_text = break_bist_enable(core_text)
-        core_path = os.path.join(arguments.work, "smr_core.v")
+        core_path = os.path.join(arguments.work, f"{arguments.core_top}.v")
         with open(core_path, "w") as handle:
             handle.write(core_text)
     if arguments.broken == "sample-input":
-        chip_text = break_sample_input(chip_text)
-        chip_path = os.path.join(arguments.work, "smr_chip.v")
+        chip_text = break_sample_input(chip_text, arguments.core_top)
+        chip_path = os.path.join(arguments.work, f"{arguments.chip_top}.v")
         with open(chip_path, "w") as handle:
             handle.write(chip_text)
 
@@ -205,7 +207,7 @@ def main():
         f"kit pad models; port-only {', '.join(stubs) or 'no bond pads'}")
 
     # every master of both netlists has a model
-    defined = {"smr_core"}
+    defined = {arguments.core_top}
     for path in models:
         defined |= modules_of(path)
     missing = sorted((masters_of(core_text) | masters_of(chip_text)) - defined)

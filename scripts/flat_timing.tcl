@@ -1,4 +1,4 @@
-# Flat timing of smr_chip with smr_core inside
+# Flat timing of the chip with the core inside
 
 proc say {text} {
   puts "flat-timing: $text"
@@ -50,21 +50,23 @@ read_liberty $::env(FLAT_IO_LIB)
 say "$mode $corner_name: cells $cell_corner, SRAMs $sram_corner, pads [file tail $::env(FLAT_IO_LIB)]"
 
 # both levels' netlists, linked at the top
+set chip_design [expr {[info exists ::env(FLAT_CHIP_DESIGN)] && $::env(FLAT_CHIP_DESIGN) ne "" ? $::env(FLAT_CHIP_DESIGN) : "smr_chip"}]
+set core_design [expr {[info exists ::env(FLAT_CORE_DESIGN)] && $::env(FLAT_CORE_DESIGN) ne "" ? $::env(FLAT_CORE_DESIGN) : "smr_core"}]
 read_verilog $::env(FLAT_CORE_NETLIST)
 read_verilog $::env(FLAT_CHIP_NETLIST)
-link_design smr_chip
+link_design $chip_design
 set core [get_cells -quiet u_core]
-if {[llength $core] != 1 || [get_property $core ref_name] ne "smr_core"} {
-  say "FAIL smr_chip has no u_core of smr_core"
+if {[llength $core] != 1 || [get_property $core ref_name] ne $core_design} {
+  say "FAIL $chip_design has no u_core of $core_design"
   exit 1
 }
-say "linked smr_chip from $::env(FLAT_CHIP_NETLIST) and smr_core from $::env(FLAT_CORE_NETLIST)"
+say "linked $chip_design from $::env(FLAT_CHIP_NETLIST) and $core_design from $::env(FLAT_CORE_NETLIST)"
 
 # parasitics of each level, the core's under its instance
 read_spef -path u_core $::env(FLAT_CORE_SPEF)
 say "core parasitics from $::env(FLAT_CORE_SPEF)"
 if {$::env(FLAT_CHIP_SPEF) eq "none"} {
-  say "no top parasitics read (none given), so the nets of smr_chip have no wires"
+  say "no top parasitics read (none given), so the nets of $chip_design have no wires"
   lappend failures "no top parasitics"
 } else {
   # Read the top's files in order, each over the last. Sign-off extracts

@@ -110,12 +110,13 @@ def judge(design, square, skip, label):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds both levels to the south-west keep-out of the core.")
-    parser.add_argument("--settings", required=True, help="layout settings of smr_core, for the kit")
-    parser.add_argument("--core-def", required=True, help="routed DEF of smr_core")
-    parser.add_argument("--core-lef", required=True, help="abstract of smr_core, which must obstruct the square")
-    parser.add_argument("--chip-def", help="routed DEF of smr_chip")
+    parser.add_argument("--settings", required=True, help="layout settings of the core, for the kit")
+    parser.add_argument("--core-def", required=True, help="routed DEF of the core")
+    parser.add_argument("--core-lef", required=True, help="abstract of the core, which must obstruct the square")
+    parser.add_argument("--core-cell", default="smr_core", help="the core's cell name in its abstract")
+    parser.add_argument("--chip-def", help="routed DEF of the chip")
     parser.add_argument("--chip-lefs", nargs="*", default=[], help="LEF files of the top's pads and bond pads")
-    parser.add_argument("--instance", default="u_core", help="instance of smr_core in smr_chip")
+    parser.add_argument("--instance", default="u_core", help="instance of the core in the chip")
     parser.add_argument("--break", dest="broken", choices=["cell", "wire", "chip-cell", "chip-wire"],
                         help="move one cell or one wire of the core DEF, or of the chip DEF, into the square, which must fail")
     arguments = parser.parse_args()
@@ -149,11 +150,11 @@ def main():
 
     # abstract of the core, in the block's own frame
     die = core["die"]
-    size = lef["sizes"].get("smr_core")
+    size = lef["sizes"].get(arguments.core_cell)
     if size is None or abs(size[0] - (die[2] - die[0])) > 0.01 or abs(size[1] - (die[3] - die[1])) > 0.01:
         failures.append(f"abstract size {size} is not the core DEF's die, so it comes from another layout")
     local = (square[0] - die[0], square[1] - die[1], square[2] - die[0], square[3] - die[1])
-    obstructions = lef["obstructions"].get("smr_core", {})
+    obstructions = lef["obstructions"].get(arguments.core_cell, {})
     for layer in SIGNAL_LAYERS:
         ok = covered(local, obstructions.get(layer, []))
         say(f"abstract: {layer} obstruction {'covers' if ok else 'does not cover'} the square, from {arguments.core_lef}")

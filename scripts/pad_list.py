@@ -1,17 +1,24 @@
 #!/usr/bin/env python3
-"""smr_chip pad list"""
+"""Chip pad list"""
 
 import argparse
 import hashlib
 import os
 import re
 import sys
+import textwrap
 
 from def_shapes import read_lef, statements, tokens, transform
 
 NAME = "pad-list"
 
 SIDES = ["west", "south", "east", "north"]
+
+# A 56-pin QFN has 14 leads a side. Pin 1 is at the north end of the west
+# side and the numbers rise counter-clockwise, as the pads are numbered, and
+# each pad is bonded to the lead of its own number.
+PACKAGE_LEADS = 56
+LEADS_PER_SIDE = PACKAGE_LEADS // 4
 
 # corners of each side, the first being where pin order starts along it
 CORNERS = {
@@ -189,6 +196,21 @@ def side_of(point, die):
     return min(distances, key=distances.get)
 
 
+def package_side(pin):
+    return SIDES[(pin - 1) // LEADS_PER_SIDE]
+
+
+def pin_ranges(pins):
+    # runs of consecutive pin numbers, as "15 to 17"
+    runs = []
+    for pin in sorted(pins):
+        if runs and pin == runs[-1][1] + 1:
+            runs[-1][1] = pin
+        else:
+            runs.append([pin, pin])
+    return [f"{first} to {last}" if last > first else str(first) for first, last in runs]
+
+
 def along(side, point):
     # sort key in pin order: west and north run backwards along their axis
     return {"west": -point[1], "south": point[0], "east": point[1], "north": -point[0]}[side]
@@ -282,6 +304,8 @@ def check(pins, order, pairs, pads, ring, die, layout):
     expected = sum(len(order[side]) for side in SIDES)
     if len(pads) != expected:
         faults.append(f"{len(pads)} pads in the layout, {expected} expected")
+    if len(pads) != PACKAGE_LEADS:
+        faults.append(f"{len(pads)} pads for the {PACKAGE_LEADS} pins of the package")
     by_net = {}
     for name, pad in pads.items():
         if pad["net"] is not None:
@@ -359,7 +383,7 @@ def check(pins, order, pairs, pads, ring, die, layout):
     return faults
 
 
-def write_list(path, pins, pairs, pads, ring, die, source, digest):
+def write_list(path, pins, pairs, pads, ring, die, source, digest, title, target):
     # user guide page with one table of every pad
     rows = []
     for side in SIDES:
@@ -370,30 +394,51 @@ def write_list(path, pins, pairs, pads, ring, die, source, digest):
                 direction, domain, state = "supply", "core" if net in ("VDD", "VSS") else "I/O", ""
             else:
                 direction, domain, state = pins[net]["direction"], "I/O", pins[net]["state"]
-            rows.append([str(pad["pin"]), side, str(pad["position"]), f"{pad['centre'][0]:.1f}", f"{pad['centre'][1]:.1f}",
-                         f"``{pad['cell']}``", f"``{net}``", direction, domain, state])
+            rows.append([str(pad["pin"]), side, package_side(pad["pin"]), str(pad["position"]), f"{pad['centre'][0]:.1f}",
+                         f"{pad['centre'][1]:.1f}", f"``{pad['cell']}``", f"``{net}``", direction, domain, state])
     first = {side: pads[ring[side][0]]["pin"] for side in SIDES}
     last = {side: pads[ring[side][-1]]["pin"] for side in SIDES}
     nets = {side: [pads[p]["net"] for p in ring[side]] for side in SIDES}
     core_pairs = sum(pairs[side]["VDD"] for side in SIDES)
     io_pairs = sum(pairs[side]["IOVDD"] for side in SIDES)
 
+    # bond wires that go round a corner, grouped by die side and package side
+    turns = {}
+    for name, pad in pads.items():
+        if package_side(pad["pin"]) != pad["side"]:
+            turns.setdefault((pad["side"], package_side(pad["pin"])), []).append(pad["pin"])
+    turn_text = [f"{' and '.join(pin_ranges(numbers))} from {die_side} pads to {lead_side} pins"
+                 for (die_side, lead_side), numbers in sorted(turns.items(), key=lambda item: min(item[1]))]
+    turn_count = sum(len(numbers) for numbers in turns.values())
+    if turn_text:
+        corner = (f"Bond wires therefore turn a corner of the die at {turn_count} pins: "
+                  + ", ".join(turn_text[:-1]) + (" and " if len(turn_text) > 1 else "") + turn_text[-1] + ".")
+    else:
+        corner = "No bond wire turns a corner of the die."
+    counts = [f"{len(ring[side])} on the {side}" for side in SIDES]
+    package = textwrap.wrap(
+        f"Each pad is bonded to the package pin of its own number. The package has {LEADS_PER_SIDE} pins on each side, "
+        f"with pin 1 at the north end of its west side, while the die has {', '.join(counts[:-1])} and {counts[-1]} side. "
+        f"{corner} The package side column gives the side of each pin, and the die side column that of its pad.", 78)
+
     text = [
-        "Jamnagar-SMR pad list",
-        "=====================",
+        title,
+        "=" * len(title),
         "",
         f"The die is {die[2] - die[0]:,.0f} um square and carries {len(pads)} pads, one for each pin of its",
-        "56-pin QFN. Pin 1 is the northernmost pad of the west side, and the numbers",
+        f"{PACKAGE_LEADS}-pin QFN. Pin 1 is the northernmost pad of the west side, and the numbers",
         "rise counter-clockwise seen from above. The position counts the pads of a side",
         "in the same direction. Bond pad centres are in um from the die's south-west",
         "corner.",
+        "",
+        *package,
         "",
         "Signal pads take their pad-side supply from IOVDD and IOVSS and meet the core",
         "at VDD and VSS. The state column gives what a pin does during a chip reset or",
         "while it is not in use, as the Pins section of the interface description",
         "gives it.",
         "",
-        "This page is generated by ``scripts/pad_list.py`` (``make pad-list``) from",
+        f"This page is generated by ``scripts/pad_list.py`` (``make {target}``) from",
         f"``{source}`` (SHA-256 {digest[:12]})",
         "and the interface description, so change the script, the layout or the",
         "interface, not this page. The script first checks the layout against the",
@@ -405,16 +450,21 @@ def write_list(path, pins, pairs, pads, ring, die, source, digest):
         "   :header-rows: 1",
         "",
     ]
-    summary = [["side", "pins", "signal pads", "core VDD/VSS pairs", "I/O VDD/VSS pairs"]]
+    summary = [["die side", "pins", "package sides", "signal pads", "core VDD/VSS pairs", "I/O VDD/VSS pairs"]]
     for side in SIDES:
         signals = sum(1 for n in nets[side] if n not in SUPPLY_CELLS)
-        summary.append([side, f"{first[side]} to {last[side]}", str(signals), str(nets[side].count("VDD")), str(nets[side].count("IOVDD"))])
+        lead_sides = []
+        for name in ring[side]:
+            if package_side(pads[name]["pin"]) not in lead_sides:
+                lead_sides.append(package_side(pads[name]["pin"]))
+        summary.append([side, f"{first[side]} to {last[side]}", ", ".join(lead_sides), str(signals),
+                        str(nets[side].count("VDD")), str(nets[side].count("IOVDD"))])
     for row in summary:
         text.append(f"   * - {row[0]}")
         text.extend(f"     - {cell}" for cell in row[1:])
     text += ["", "Pads", "----", "", ".. list-table::", "   :header-rows: 1", ""]
-    header = ["pin", "side", "position", "bond pad x (um)", "bond pad y (um)", "I/O cell", "net", "direction", "supply domain",
-              "reset or idle state"]
+    header = ["pin", "die side", "package side", "position", "bond pad x (um)", "bond pad y (um)", "I/O cell", "net", "direction",
+              "supply domain", "reset or idle state"]
     for row in [header] + rows:
         text.append(f"   * - {row[0]}")
         text.extend(f"     - {cell}".rstrip() for cell in row[1:])
@@ -449,10 +499,12 @@ def write_swapped(path, out, pads, first, second):
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the pad list of the routed chip and holds it to the interface and the pad order.")
-    parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of smr_chip")
+    parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the chip")
     parser.add_argument("--lefs", nargs="+", required=True, help="LEF files of the I/O cells and bond pads")
     parser.add_argument("--interface", required=True, help="interface description, for the pins' sides, cells and states and the pad order")
     parser.add_argument("--out", help="pad list to write when the layout passes")
+    parser.add_argument("--title", default="Jamnagar-SMR pad list", help="title of the pad list")
+    parser.add_argument("--target", default="pad-list", help="make target that writes the pad list, named on the page")
     parser.add_argument("--swap", nargs=2, metavar="PAD", help="write a copy of the DEF with these two pads swapped, and stop")
     parser.add_argument("--swapped-def", help="where --swap writes its copy")
     arguments = parser.parse_args()
@@ -482,6 +534,8 @@ def main():
         numbers = [pads[p]["pin"] for p in ring[side]]
         span = f"pins {numbers[0]} to {numbers[-1]}" if numbers else "no pins"
         say(f"{side}: {len(nets)} pads, {span}: {' '.join(nets)}")
+    turns = sorted(pads[p]["pin"] for p in pads if "pin" in pads[p] and package_side(pads[p]["pin"]) != pads[p]["side"])
+    say(f"package: {LEADS_PER_SIDE} pins a side, bond wires of pins {', '.join(pin_ranges(turns)) or 'none'} turn a corner")
     faults += check(pins, order, pairs, pads, ring, die, layout)
     missing = sorted(n for n in pins if not pins[n]["state"])
     if missing:
@@ -496,7 +550,7 @@ def main():
     if arguments.out:
         with open(arguments.def_path, "rb") as handle:
             digest = hashlib.sha256(handle.read()).hexdigest()
-        write_list(arguments.out, pins, pairs, pads, ring, die, arguments.def_path, digest)
+        write_list(arguments.out, pins, pairs, pads, ring, die, arguments.def_path, digest, arguments.title, arguments.target)
         say(f"wrote {arguments.out}")
     say(f"PASS {len(pads)} pads on their sides and in the pad order, {core_pairs} core and {io_pairs} I/O supply pairs")
 

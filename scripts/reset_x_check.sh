@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state reset check of smr_chip
+# Four-state reset check of the chip
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -7,6 +7,8 @@ out=${RESET_X_OUT:-$root/build/resetx}
 seed=1
 bad=0
 time_limit=300
+design=design.json
+src=.
 
 say() {
   echo "reset-x-check: $*"
@@ -22,7 +24,9 @@ while [ $# -gt 0 ]; do
   case $1 in
     --bad) bad=1 ;;
     --seed) seed=${2:?--seed needs a number}; shift ;;
-    *) fail "unknown option $1 (use --bad, --seed N)" ;;
+    --design) design=${2:?--design needs a design description}; shift ;;
+    --src) src=${2:?--src needs the folder that holds rtl and tb}; shift ;;
+    *) fail "unknown option $1 (use --bad, --seed N, --design FILE, --src DIR)" ;;
   esac
   shift
 done
@@ -43,17 +47,25 @@ for model in "${kit_models[@]}"; do
   [ -f "$model" ] || fail "kit model $model is missing"
 done
 
+# find the part's sources: the design's RTL list, and the bench and cell models beside it
+prefix=
+[ "$src" = . ] || prefix=${src%/}/
+[ -f "$design" ] || fail "no design description $design"
+[ -d "${prefix}rtl" ] && [ -d "${prefix}tb/cells" ] && [ -f "${prefix}tb/reset_x_tb.sv" ] || fail "no rtl, tb/cells or tb/reset_x_tb.sv in $src"
+say "RTL of $design, bench and cell models from ${prefix}tb"
+
 # copy the RTL for the bad input and take the reset off the irq register
-rtl_root=$root
+rtl_from=${prefix}rtl
+rtl_to=$root/$rtl_from
 work=$out
 if [ $bad -eq 1 ]; then
   work=$out/bad
-  rtl_root=$work
+  rtl_to=$work/rtl
   rm -rf "$work"
   mkdir -p "$work"
-  cp -r rtl "$work/rtl"
+  cp -r "$rtl_from" "$work/rtl"
   sed -i "/^ *irq *<= 1'b0;$/d" "$work/rtl/smr_regs.sv"
-  removed=$(diff rtl/smr_regs.sv "$work/rtl/smr_regs.sv" | grep -c '^<')
+  removed=$(diff "$rtl_from/smr_regs.sv" "$work/rtl/smr_regs.sv" | grep -c '^<')
   [ "$removed" -eq 1 ] || fail "the bad copy lost $removed lines of smr_regs.sv, not 1"
   say "bad input: reset of irq removed in $work/rtl/smr_regs.sv"
 fi
@@ -61,18 +73,21 @@ mkdir -p "$work"
 
 # write the file list: RTL, kit models, own cell models, testbench
 list=$work/reset_x.f
-rtl_files=$(python3 scripts/design_files.py design.json) || fail "design.json could not be read"
+rtl_files=$(python3 scripts/design_files.py "$design") || fail "$design could not be read"
 {
   echo "+define+FUNCTIONAL"
   for file in $rtl_files; do
     [ -f "$file" ] || fail "RTL file $file is missing"
-    echo "$rtl_root/$file"
+    case $file in
+      "$rtl_from"/*) echo "$rtl_to/${file#"$rtl_from"/}" ;;
+      *) fail "RTL file $file is not in $rtl_from" ;;
+    esac
   done
   printf '%s\n' "${kit_models[@]}"
-  for file in tb/cells/*.sv; do
+  for file in "${prefix}"tb/cells/*.sv; do
     echo "$root/$file"
   done
-  echo "$root/tb/reset_x_tb.sv"
+  echo "$root/${prefix}tb/reset_x_tb.sv"
 } > "$list" || exit 1
 say "$(grep -c . "$list") entries in $list"
 

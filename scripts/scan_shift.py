@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of smr_core and smr_chip"""
+"""Scan shift simulation of the core and the chip"""
 
 import argparse
+import fnmatch
 import os
 import random
 import re
@@ -197,10 +198,13 @@ def testbench(top, ports, chains, patterns, cycles, out_path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Shifts a random pattern through every scan chain of the placed or routed smr_core netlist, "
-                                                 "alone or inside the routed smr_chip.")
-    parser.add_argument("--netlist", required=True, help="smr_core netlist written by the layout after stitching")
-    parser.add_argument("--chip", help="routed smr_chip netlist; the chains are then shifted from its pads, with --netlist as u_core")
+    parser = argparse.ArgumentParser(description="Shifts a random pattern through every scan chain of the placed or routed core netlist, "
+                                                 "alone or inside the routed chip.")
+    parser.add_argument("--netlist", required=True, help="core netlist written by the layout after stitching")
+    parser.add_argument("--chip", help="routed chip netlist; the chains are then shifted from its pads, with --netlist as u_core")
+    parser.add_argument("--core-top", default="smr_core", help="module of the core")
+    parser.add_argument("--chip-top", default="smr_chip", help="module of the chip")
+    parser.add_argument("--spares", help="name pattern of the spare flip-flops, which are on no chain")
     parser.add_argument("--chains", required=True, help="stitch report of that layout (scan_chains.tsv)")
     parser.add_argument("--work", required=True, help="folder for the generated testbench and models")
     parser.add_argument("--simulator", default=os.environ.get("SIM_NETLIST", ""),
@@ -237,7 +241,11 @@ def main():
         fail(f"no netlist {arguments.netlist}")
     with open(arguments.netlist) as handle:
         text = handle.read()
-    scan_flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s", text, re.M))
+    instances = re.findall(r"^\s*(sg13g2_s?df\w+)\s+(\\\S+|\w+)\s*\(", text, re.M)
+    spares = sorted(name for _, name in instances if arguments.spares and fnmatch.fnmatchcase(name, arguments.spares))
+    if arguments.spares:
+        say(f"{len(spares)} spare flip-flops named {arguments.spares}, on no chain: {', '.join(spares) or 'none'}")
+    scan_flops = sum(1 for master, name in instances if master.startswith("sg13g2_sdf") and name not in spares)
     on_chains = sum(chain["flops"] for chain in chains)
     say(f"{scan_flops} scan flip-flops in {arguments.netlist}, {on_chains} on the chains")
     if scan_flops != on_chains:
@@ -246,7 +254,7 @@ def main():
     # netlist, models and testbench
     if arguments.broken:
         text = break_netlist(text, [chain["rows"] for chain in chains], arguments.broken)
-    netlist = os.path.join(arguments.work, "smr_core.v")
+    netlist = os.path.join(arguments.work, f"{arguments.core_top}.v")
     with open(netlist, "w") as handle:
         handle.write("`timescale 1ns/1ps\n" + text)
     own_cells = [os.path.join(arguments.own_cells, name) for name in sorted(os.listdir(arguments.own_cells))]
@@ -255,7 +263,7 @@ def main():
     masters = sram_stubs(text, arguments.kit_srams, os.path.join(arguments.work, "srams.v"))
     say(f"port-only models of {len(masters)} SRAM masters")
     files = [netlist, os.path.join(arguments.work, "srams.v")]
-    top, ports = "smr_core", read_ports(text, "smr_core")
+    top, ports = arguments.core_top, read_ports(text, arguments.core_top)
 
     # chip netlist around the core, with the kit's pad models
     if arguments.chip:
@@ -265,15 +273,15 @@ def main():
             fail(f"no pad models {arguments.kit_pads}")
         with open(arguments.chip) as handle:
             chip_text = handle.read()
-        if not re.search(r"^\s*smr_core\s+u_core\s*\(", chip_text, re.M):
-            fail(f"{arguments.chip} has no u_core of smr_core")
-        top, ports = "smr_chip", read_ports(chip_text, "smr_chip")
-        chip_netlist = os.path.join(arguments.work, "smr_chip.v")
+        if not re.search(rf"^\s*{arguments.core_top}\s+u_core\s*\(", chip_text, re.M):
+            fail(f"{arguments.chip} has no u_core of {arguments.core_top}")
+        top, ports = arguments.chip_top, read_ports(chip_text, arguments.chip_top)
+        chip_netlist = os.path.join(arguments.work, f"{arguments.chip_top}.v")
         with open(chip_netlist, "w") as handle:
             handle.write("`timescale 1ns/1ps\n" + chip_text)
         stubs = pad_stubs(chip_text, os.path.join(arguments.work, "bond_pads.v"))
         files += [chip_netlist, arguments.kit_pads, os.path.join(arguments.work, "bond_pads.v")]
-        say(f"smr_chip from {arguments.chip} with u_core from {arguments.netlist}, kit pad models, "
+        say(f"{top} from {arguments.chip} with u_core from {arguments.netlist}, kit pad models, "
             f"port-only {', '.join(stubs) or 'no bond pads'}")
     for name in ("scan_in", "scan_out", "clk_core", "rst_n"):
         if name not in ports:

@@ -1,4 +1,4 @@
-# Clock skew at the registers of smr_core
+# Clock skew at the core registers
 
 proc say {text} {
   puts "skew-check: $text"
@@ -37,11 +37,12 @@ foreach macro $kit(macros) {
   read_liberty $kit(sram)/lib/${macro}_$sram_corner.lib
 }
 read_verilog $::env(SKEW_NETLIST)
-link_design smr_core
+set design [expr {[info exists ::env(SKEW_DESIGN)] && $::env(SKEW_DESIGN) ne "" ? $::env(SKEW_DESIGN) : "smr_core"}]
+link_design $design
 read_spef $::env(SKEW_SPEF)
 read_sdc $::env(SKEW_SDC)
 set_propagated_clock [all_clocks]
-say "read $::env(SKEW_NETLIST), $::env(SKEW_SPEF) and $::env(SKEW_SDC)"
+say "read $design from $::env(SKEW_NETLIST), $::env(SKEW_SPEF) and $::env(SKEW_SDC)"
 set failures {}
 
 # Fail on nets without parasitics, because an unannotated clock net gives

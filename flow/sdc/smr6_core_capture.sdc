@@ -29,10 +29,11 @@ set_load 0.1 [all_outputs]
 
 # Time rst_n as a tester input. The tester holds it high, but case analysis
 # on it would leave recovery and removal at every reset pin untimed.
-# scan_en is a tester input too, not a constant. The tester lowers it after
-# the last shift edge and raises it after the capture edge, so its tree is
-# checked at every scan enable and clock-gate test enable, and both the
-# functional and the scan data pins of each flip-flop are timed.
+# Time scan_en as a tester input too, not as a constant. The tester lowers
+# it after the last shift edge and raises it after the capture edge, so its
+# tree is checked at every scan enable and clock-gate test enable. Each of
+# these paths takes one clk_core period, or half of one into the
+# falling-edge MISO register, and needs no exception.
 set tester_inputs [get_ports {rst_n scan_en smp_l* spi_cs_n spi_mosi pps test_spare scan_in*}]
 set_input_delay -clock clk_core -max 10.8 $tester_inputs
 set_input_delay -clock clk_core -min 1.9 $tester_inputs
