@@ -88,3 +88,26 @@ SMR6_CHIP_VARS = $(SMR6_CORE_VARS) CHIP_DESIGN=smr6_chip CHIP_BUILD=$(SMR6_CHIP_
 .PHONY: smr6-chip smr6-chip-floorplan smr6-chip-grid smr6-chip-place smr6-chip-route smr6-chip-odb smr6-chip-views smr6-chip-gds
 smr6-chip smr6-chip-floorplan smr6-chip-grid smr6-chip-place smr6-chip-route smr6-chip-odb smr6-chip-views smr6-chip-gds: $(SMR6_SYNTH)/smr6_chip.v
 	$(MAKE) --no-print-directory $(SMR6_CHIP_VARS) $(patsubst smr6-%,%,$@)
+
+# The part's checks of every landing: its bench, coverage and mutants,
+# equivalence of the placed core, the early sign-off of both levels on the
+# placed core and the synthesized chip, and the floorplan targets
+.PHONY: bench-smr6 bench-chip-smr6 bench-core-smr6 equiv-place-smr6 early-smr6 early-core-smr6 early-chip-smr6 core-check-smr6
+bench-smr6: bench-chip-smr6 bench-core-smr6
+bench-chip-smr6: $(SMR6_SRC)/applied
+	$(SIGNOFF) signoff/smr6_chip.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/bench-smr6_chip
+bench-core-smr6: $(SMR6_SRC)/applied
+	$(SIGNOFF) signoff/smr6_core.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/bench-smr6_core
+
+equiv-place-smr6: smr6-core-place
+	$(EQUIV_RUN) smr6_core $(SMR6_SYNTH)/smr6_core.f $(SMR6_CORE_BUILD)/3_place.v $(SMR6_SYNTH)/smr6_core_stages $(EQ_BUILD)/smr6-place
+
+early-smr6: early-core-smr6 early-chip-smr6
+early-core-smr6: smr6-core-place $(SMR6_SRC)/applied
+	$(SIGNOFF) signoff/smr6_core.toml --early $(SMR6_CORE_BUILD)/3_place.def --out $(SIGNOFF_BUILD)/early-smr6_core
+early-chip-smr6: $(SMR6_SYNTH)/smr6_chip.v $(SMR6_SRC)/applied
+	$(SIGNOFF) signoff/smr6_chip.toml --early $(SMR6_SYNTH)/smr6_chip.v --out $(SIGNOFF_BUILD)/early-smr6_chip
+
+core-check-smr6: smr6-core-place
+	PART_SETTINGS=flow/smr6/core.tcl python3 scripts/check_floorplan.py --settings $(CORE_FLOW)/settings.tcl \
+	  --floorplan $(SMR6_CORE_BUILD)/1_floorplan.def --placed $(SMR6_CORE_BUILD)/3_place.def --spares 'spare_*'

@@ -131,8 +131,9 @@ if {$unconstrained_count > 0} {
 puts [format "report: %s setup WNS %.3f ns TNS %.3f ns" $mode [sta::worst_slack -max] [sta::total_negative_slack -max]]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
 
-# the worst path of each watched group, from its start cells to its end cells
-foreach {label from to} $placement(watched_paths) {
+# the worst functional path of each watched group, from its start cells to
+# its end cells
+foreach {label from to} [expr {$mode eq "func" ? $placement(watched_paths) : {}}] {
   set paths [find_timing_paths -from [get_cells $from] -to [get_cells $to] -path_delay max -group_path_count 1]
   if {[llength $paths] == 0} {
     puts "report: ERROR no $label path from $from to $to"
