@@ -80,7 +80,7 @@
       "+test=aiding +verilator+rand+reset+2 +verilator+seed+27",
       "+test=index +verilator+rand+reset+2 +verilator+seed+28",
       "+test=buffers +verilator+rand+reset+2 +verilator+seed+29",
-      "+test=order +verilator+rand+reset+2 +verilator+seed+30"
+      "+test=service +verilator+rand+reset+2 +verilator+seed+30"
     ]
   },
   "spec": "doc/specification.rst",

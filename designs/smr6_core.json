@@ -81,7 +81,7 @@
       "+test=aiding +verilator+rand+reset+2 +verilator+seed+17",
       "+test=index +verilator+rand+reset+2 +verilator+seed+18",
       "+test=buffers +verilator+rand+reset+2 +verilator+seed+19",
-      "+test=order +verilator+rand+reset+2 +verilator+seed+20"
+      "+test=service +verilator+rand+reset+2 +verilator+seed+20"
     ]
   },
   "spec": "doc/specification.rst",

@@ -523,12 +523,12 @@ version. Each run checks only what its row says. In particular:
   run only the two host buffers are read back, because the other five macros
   have no SPI path. The ``A_BIST_EN`` rule at the macro pins is left to the
   wrappers' assertions.
-* A dump overrun cannot happen at the chip pins, because the engines need
-  ``NUM_CHANNELS`` cycles a sample and the loop engine serves every dump of a
-  floor-length window in time, even with the core clock slowed, since the
-  engines then pop fewer samples. ``DUMP_OVERRUN`` and its interrupt are seen
-  only to stay clear, with every channel started together at the floor. The
-  overrun logic is therefore not tested. In particular a mutant that flags an
+* The bench of releases 1.0 and 1.1 makes no dump overrun, since the loop
+  engine serves every dump of a floor-length window in time, so
+  ``DUMP_OVERRUN`` and its interrupt are seen only to stay clear and the
+  overrun logic is not tested there. The six-channel bench shows that an
+  overrun can be made at the pins, by leaving the test window for a few
+  samples (see the six-channel part below). In particular a mutant that flags an
   overrun when a dump and the loop engine's read of the same channel meet
   (L2 channel 2) survives, because that meeting needs a dump still unread a
   whole window later.
@@ -630,3 +630,283 @@ in one phase. It does not cover the receiver, sample and frame resets, test
 mode, a scan shift or a BIST run, and it does not look inside the design. In
 the RTL ``scan_out`` is tied to 0, so its check means something only on a
 netlist with stitched chains. The script does not yet run the netlists.
+
+Six-channel part
+----------------
+
+The six-channel part runs the same chip testbench with ``NUM_CHANNELS`` at 6,
+on the levels ``smr6_chip`` and ``smr6_core``. ``make smr6-sources`` copies
+``rtl/`` and ``tb/`` to ``build/smr6/src`` and applies the patches of release
+1.1 and then those in ``smr6/``, so the sources of both earlier releases stay
+as they are. The bench's changes are ``smr6/10-bench-registers.patch``,
+``smr6/11-bench-receiver-runs.patch``, ``smr6/12-bench-service.patch`` and
+``smr6/13-unit-loop-six-channels.patch``. The run lists are in
+``designs/smr6_chip.json`` and ``designs/smr6_core.json``, twelve runs each,
+every one from its own random start. ``+test=order`` gives way to
+``+test=service``, which runs the order checks and then the checks below.
+
+Runs at six channels
+~~~~~~~~~~~~~~~~~~~~
+
+Every loop of the bench runs over ``NUM_CHANNELS``, so channels 4 and 5 take
+part wherever the four-channel part's channels 0 to 3 did. The runs that
+changed are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+   * - ``registers``
+     - * all 48 words of every band, set-up and in use, read 0 after power-up
+       * set-up refused while enabled on L1 channels 0 and 4, L2 channel 5
+         and L5 channel 3
+       * on every channel, with the receiver running, ``CARRIER_NOW`` and
+         ``CODE_NOW`` take a pattern of the channel's own at the enable rise
+   * - ``workload``
+     - * a satellite on every channel, six a band
+       * the host reads 4 records a swap and pauses while the throughput
+         counters are read; no record may be dropped
+       * every L5 channel in lock
+       * every channel's carrier word in use moves across 13 or more dumps
+         in closed loop
+       * the loop engine stopped between two windows (test window off and
+         ``CTRL.LOOP_OPEN`` set, so no channel dumps for about 1 ms and no
+         service writes a word), and every faded channel with a band of its index in lock and
+         not faded holding that band's aided word within 1 LSB
+   * - ``index``
+     - the phase-stepped L5 satellite on channel 5, whose loop-state and
+       index-sums words are the highest in use (words 210 and 211, and 51 to
+       53), equal to the model
+   * - ``service``
+     - * the order checks, 18 services a round
+       * all 18 channels started together in closed loop at ``TEST_WINDOW``
+         0x00801040, every field at its floor, for 48 dumps: no bit of
+         ``DUMP_OVERRUN``, no overrun interrupt and ``irq`` low with the cause
+         enabled
+       * the dump service time (below)
+       * an overrun made at the pins (below), its interrupt, and its bits
+         sticky and cleared by writing 1
+
+``resets +quick`` already read all ``8 * NUM_CHANNELS`` words of each band
+after its minimum-length reset, and ``tracking`` compares the first closed-loop
+service of all 18 channels with the model, with three satellites and one
+absent PRN a band as before.
+
+The L1 lock flags are shown and not checked in the workload. Over a 64-sample
+dump the partial correlations of six C/A codes lie far above their
+full-period level, and L1 channels 0, 3 and 5 stay out of lock there. L2's
+lock flag does not follow its signal at this window, as at four channels.
+
+Dump service time
+~~~~~~~~~~~~~~~~~
+
+The service run measures how long the loop engine takes to serve the 18 dumps
+of one sample, from the pins. 50 Hz records come at every dump, the index
+window is at its longest, and nobody releases the host buffers. Once both
+buffers and the host writer's queue are full (260 records), every record is
+dropped as it arrives, so ``BUFFER_STATUS[31:16]`` counts the services of the
+present dump that have ended. One read is made every other dump, with its
+read request leaving the SCK side at a chosen time after the pin edge of the
+dump sample. The core takes the word at the third or fourth ``clk_core`` edge
+after that SCK rise, so 4 cycles are added to each time. A read at the pin
+edge gives the count before the dump. Ten coarse steps show the staircase, two
+searches find the first and the eighteenth record to half a cycle, and the
+reads one cycle either side must agree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - value
+     - bound
+   * - first record after the dump sample's pin edge
+     - ``service``
+     - within 30 cycles
+     - ..
+   * - all 18 records (``dump_service_cycles``)
+     - ``service``
+     - within 333 cycles
+     - 384 (64 samples at 6 cycles), and the 459 of the 64-sample floor
+   * - mean spacing of the 18 records
+     - ``service``
+     - 17.8 cycles
+     - ..
+
+The figure includes the sample FIFO's crossing. Services start at most every
+16 cycles, and the spacing is longer because dumps of an aided index wait up
+to 128 cycles behind their source. The engines apply samples in 6 cycles when
+the core falls behind, so 64 samples never take fewer than 384 cycles, and
+the 333 cycles leave 51. The bench fails the run above 384. On a copy of the
+RTL whose services start every 32 cycles the run failed its overrun checks
+(``DUMP_OVERRUN`` 0x003F3F3F) and its dropped-record counts.
+
+At this floor the index engine loses records by design (index section), and a
+window ends only on records of L1 channel 0, so ``WINDOW_COUNT`` is shown and
+not checked. It read 5 after 48 dumps.
+
+Dump overrun
+~~~~~~~~~~~~
+
+An overrun is made at the pins by leaving the test window for a few samples.
+The L1 channels get the raised code word of the correlation run and a timed
+start at index 638, so their first code epoch is sample 1661. The receiver
+runs with the test window off, and a ``CTRL`` write timed to the sample edges
+turns it on between sample 1661 and the window dump at 1663. The loop engine
+serves the L1 epoch dumps about 16 cycles apart, and the window dump comes 14
+cycles after the epoch, so L1 channel 0 is read in time and channels 2 to 5
+are still unread. Channel 1 is read about when the window dump comes, so its
+bit is not judged. The run expects bit 0 clear, bits 2 to 5 set, L2 and L5
+clear, ``IRQ_STATUS.DUMP_OVERRUN`` and ``irq``. ``DUMP_OVERRUN`` read
+0x0000003E. The bits stay set over three more windows and clear by writing 1,
+and no new overrun comes once every channel dumps on the window alone. On a
+copy of the RTL in which a dump never sets an overrun the run failed all
+three overrun checks.
+
+Figures
+~~~~~~~
+
+The figures come from runs bench6-1 and mutants6-1 (the sign-off command's
+bench check of both levels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - limit
+     - value
+   * - ``engine_cycles_per_sample``
+     - ``+test=workload``
+     - 6.0
+     - 6.00 (22,819 busy cycles over 3,803 samples)
+   * - ``fade_switch_cycles``
+     - ``+test=fade``
+     - 27
+     - 18
+   * - ``mbist_cycles``
+     - ``+test=mbist``
+     - 6,000
+     - 5,127
+   * - ``dump_service_cycles``
+     - ``+test=service``
+     - 384
+     - 333
+
+The throughput figure has two decimals. ``SAMPLE_COUNT`` and ``ENGINE_BUSY``
+are read one SPI frame apart at each end of the span, about 47 samples, so the
+ratio is known to about 11 cycles in 3,800 samples (0.003).
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's coverage and mutant checks on both configurations gave
+the figures below (run mutants6-1, its last round).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+   * - ``smr6_chip``
+     - 99.41% (2,017 of 2,029)
+     - 98.09% (874 of 891)
+     - 29 of 30
+     - 19 of 20
+   * - ``smr6_core``
+     - 99.41% (2,017 of 2,029)
+     - 98.09% (874 of 891)
+     - 29 of 30
+     - 19 of 20
+
+Three mutants that survived the release 1.1 bench at six channels now fail a
+run (run mutants6-1): the lost enable rise of L5 channel 2 fails
+``registers``, the lock flag of L5 channel 4 held at 0 and the inverted aiding
+condition of L2 channel 1 fail ``workload``. Four survive, each for the
+reason below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mutant
+     - change
+     - why no run fails
+   * - chip 0
+     - bit 4 of ``~read_hit`` stuck at 1 in the L2 engine's overrun term:
+       L2 channel 4 flags an overrun when its new dump and the loop engine's
+       read of the old one fall in the same cycle
+     - The pins show only whether a new dump came before or after the read
+       of the old one. The mutant moves that boundary by one cycle, which is
+       the same as a read one cycle later, and the specification fixes no
+       service at the pins to a cycle. The overrun run makes real overruns,
+       which both designs flag.
+   * - chip 99
+     - ``!rx_reset`` stuck at 1 in the L5 engine's FIFO pop
+     - The receiver reset also clears the sample FIFOs, which read empty
+       from the next cycle and clear their read pointers, and holds the write
+       side in the sample reset. The one pop that the mutant adds falls in the
+       first cycle of the reset, where the engine ignores the sample, and the
+       read pointer is cleared in the next cycle. In test mode the write side
+       keeps running, but the FIFO reads empty in the same way.
+   * - core 19
+     - ``u_history_l2`` requested in every cycle
+     - It adds only reads of address 0 that nothing uses. No port shows the
+       histories, and the bench may not reach inside the design.
+   * - core 92
+     - bit 23 of the ``pps`` silence counter held at 0, so the counter wraps
+       every 8.4 million cycles and never marks ``pps`` absent
+     - The mark is used only to end a normal index window on its 60 s timer,
+       7.05e9 core cycles. The bench simulates about 66,000 core cycles a
+       second, so such a run takes about 30 hours, and no run outside the
+       twelve can reach it either. The index engine's unit bench closes a
+       window by the timer with a 2,000-cycle second.
+
+Random starts
+~~~~~~~~~~~~~
+
+``make bench-starts-smr6`` runs ``registers`` and ``resets +quick`` at seeds 1
+to 8 on the six-channel sources, as ``make bench-starts`` does for release
+1.1, and prints ``bench-starts: PASS, 16 runs from random starts``. Both runs
+read every word of channels 4 and 5 after the power-up or minimum-length
+reset. ``make bench-starts-smr6-bad`` takes every patch but the power-up fix of
+release 1.1 and must fail ``registers`` at some seed. It failed ``registers``
+and ``resets +quick`` at seed 2 (154 and 126 failed checks, run bench6-1).
+
+Unit benches
+~~~~~~~~~~~~
+
+Of the unit benches only the loop engine's takes its channel count from the
+RTL package. The register bench is built at 4, 6 and 7 channels, the index
+bench at 6, and the correlator bench at the count in each vector file (6 for
+L1). ``model/make_loop_vectors.py --channels 6 --out tests/cases/smr6`` writes
+the six-channel vectors, which you must not edit by hand, and adds the case
+``upper``: the six aiding pairs on channels 3 to 5, whose state words and
+history addresses lie above all of a four-channel part's. In the patched
+sources ``tb/unit/run_loop_engine.sh`` writes the vectors again, stops if any
+differs from ``tests/cases/smr6``, and runs all eight cases:
+
+.. code-block:: text
+
+   CHECKOUT=$PWD sh build/smr6/src/tb/unit/run_loop_engine.sh
+
+Every case passed, with a fade switch of 19 cycles in ``upper``. The
+four-channel RTL failed ``upper`` with 1,468 errors, and a changed vector file
+stopped the script.
+
+Not checked at six channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The gate-level check, the four-state simulator and whole sign-off runs were
+  not run with this bench, and no netlist of the part was simulated.
+* The overrun that the mutant of chip 0 adds, when a dump and the read of the
+  same channel meet in one cycle.
+* L1 lock on every channel, and index windows at the shortest setting.
+* Aided words are compared only for the faded channels of the workload's own
+  fade state, in which every L2 channel was faded. The ``fade`` and
+  ``aiding`` runs still use channel 0 alone.
+* The records lost by the index engine at the floor are not counted, because
+  no port shows ``records_lost``.
