@@ -209,6 +209,7 @@ own-checks-eco1-bad: $(ECO1_SRC)/applied
 model:
 	$(PYTHON) model/make_corr_vectors.py
 	$(PYTHON) model/make_loop_vectors.py
+	$(PYTHON) model/make_loop_vectors.py --channels 6 --out tests/cases/smr6
 	$(PYTHON) model/make_index_vectors.py
 	git diff --stat --exit-code -- tests/cases
 
