@@ -1,4 +1,4 @@
-# smr_chip database for the open tools
+# Chip database for the open tools
 
 source [file dirname [info script]]/settings.tcl
 set build $::env(CHIP_BUILD)
@@ -11,5 +11,5 @@ read_lef $kit(platform)/lef/sg13g2_io.lef
 read_lef $kit(platform)/lef/$pads(bondpad).lef
 read_lef $::env(CORE_LEF)
 read_def $build/4_route.def
-write_db $build/smr_chip.odb
-puts "export: written $build/smr_chip.odb"
+write_db $build/$part(design).odb
+puts "export: written $build/$part(design).odb"

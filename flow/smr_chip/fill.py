@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""smr_chip fill and picture"""
+"""Chip fill and picture"""
 
 import argparse
 import json
@@ -27,6 +27,7 @@ with open(arguments.settings) as handle:
     settings = json.load(handle)
 rules = settings["rules"]
 fill_datatype = settings["fill_datatype"]
+design = settings["design"]
 
 layout = db.Layout()
 layout.read(arguments.source)
@@ -78,7 +79,7 @@ def fill(name, blocking, room, keep, patterns):
     # and let KLayout place fill cells on a grid common to the die; smaller
     # cells then go into what is left. Cells keep half their space from the
     # tile's edge, so that neighbouring tiles agree.
-    target = layout.create_cell(f"smr_chip_fill_{name}")
+    target = layout.create_cell(f"{design}_fill_{name}")
     indexes = [index for index in layout.layer_indexes() if layout.get_info(index).layer in blocking]
     die_box = die.bbox()
     tile = um(settings["tile"])
@@ -128,7 +129,7 @@ def report(name, number, cell):
 fill_cells = []
 for name in settings["metal_layers"]:
     number, keep, sizes = rules[name]
-    patterns = [box_cell(f"smr_chip_fill_{name}_{width}x{height}", [(number, (0, 0, width, height))], space)
+    patterns = [box_cell(f"{design}_fill_{name}_{width}x{height}", [(number, (0, 0, width, height))], space)
                 for width, height, space in sizes]
     cell = fill(name, [number] + settings["metal_blocking"], metal_room, keep, patterns)
     fill_cells.append(cell)
@@ -147,9 +148,9 @@ first = (height - count * stripe - (count - 1) * stripe_space) / 2
 shapes = [(activ, (0, 0, width, height))]
 shapes += [(poly, (-cap, first + index * (stripe + stripe_space), width + cap, first + index * (stripe + stripe_space) + stripe))
            for index in range(count)]
-patterns = [box_cell("smr_chip_fill_activ_poly", shapes, space)]
+patterns = [box_cell(f"{design}_fill_activ_poly", shapes, space)]
 poly_width, poly_height, poly_space = device["poly"]
-patterns.append(box_cell("smr_chip_fill_poly", [(poly, (0, 0, poly_width, poly_height))], poly_space))
+patterns.append(box_cell(f"{design}_fill_poly", [(poly, (0, 0, poly_width, poly_height))], poly_space))
 cell = fill("device", device["blocking"], device_room, device["keep"], patterns)
 fill_cells.append(cell)
 report("Activ", activ, cell)

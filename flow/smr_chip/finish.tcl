@@ -1,4 +1,4 @@
-# smr_chip GDS, seal ring, fill and picture
+# Chip GDS, seal ring, fill and picture
 
 source [file dirname [info script]]/settings.tcl
 set build $::env(CHIP_BUILD)
@@ -10,7 +10,9 @@ set started [clock seconds]
 read_db $build/4_route.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set core_box [[$block findInst u_core] getBBox]
+set core_inst [$block findInst u_core]
+set core_box [$core_inst getBBox]
+set core_name [[$core_inst getMaster] getName]
 proc microns {rect} {
   return [list [ord::dbu_to_microns [$rect xMin]] [ord::dbu_to_microns [$rect yMin]] \
     [ord::dbu_to_microns [$rect xMax]] [ord::dbu_to_microns [$rect yMax]]]
@@ -43,8 +45,8 @@ close $file
 
 # merge the routed DEF with the pads', cells' and block's GDS and the seal ring
 puts "finish: merging $build/4_route.def with [llength $gds_files] GDS files"
-exec env GDS_ALLOW_EMPTY=$finish(empty_cells) klayout -zz \
-  -rd design_name=smr_chip -rd in_def=$build/4_route.def -rd in_files=[join $gds_files] \
+exec env GDS_ALLOW_EMPTY=$finish(empty_cells)|${core_name}_fill_\\w+ klayout -zz \
+  -rd design_name=$part(design) -rd in_def=$build/4_route.def -rd in_files=[join $gds_files] \
   -rd seal_file=$work/sealring.gds -rd out_file=$work/merged.gds -rd tech_file=$work/sg13g2.lyt \
   -rd layer_map=$kit(platform)/sg13g2.map -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 puts "finish: merged into $work/merged.gds"
@@ -73,13 +75,14 @@ puts $file "  \"seal_margin\": $finish(seal_margin_um),"
 puts $file "  \"tile\": $finish(tile_um),"
 puts $file "  \"die\": \[[join $die_box {, }]\],"
 puts $file "  \"block\": \[[join $block_box {, }]\],"
-puts $file "  \"block_cell\": \"smr_core\","
+puts $file "  \"block_cell\": \"$core_name\","
+puts $file "  \"design\": \"$part(design)\","
 puts $file "  \"image_width\": $finish(image_width)"
 puts $file "}"
 close $file
 
 # fill the top around the block, and draw the picture
 exec $::env(PYTHON_EXE) [file dirname [info script]]/fill.py --settings $work/fill.json \
-  --source $work/merged.gds --target $build/smr_chip.gds \
-  --picture $build/smr_chip.png --properties $kit(platform)/sg13g2.lyp >@ stdout 2>@ stderr
-puts "finish: written $build/smr_chip.gds after [expr {[clock seconds] - $started}] s"
+  --source $work/merged.gds --target $build/$part(design).gds \
+  --picture $build/$part(design).png --properties $kit(platform)/sg13g2.lyp >@ stdout 2>@ stderr
+puts "finish: written $build/$part(design).gds after [expr {[clock seconds] - $started}] s"

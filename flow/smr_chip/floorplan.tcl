@@ -1,4 +1,4 @@
-# smr_chip floorplan
+# Chip floorplan
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/pads.tcl
@@ -14,13 +14,15 @@ read_lef $::env(CORE_LEF)
 read_liberty $kit(platform)/lib/sg13g2_stdcell_$kit(corner).lib
 read_liberty $kit(platform)/lib/sg13g2_io_$kit(io_corner).lib
 read_verilog $::env(CHIP_NETLIST)
-link_design smr_chip
+link_design $part(design)
 set_dont_use $chip(dont_use)
 set block [ord::get_db_block]
 
 # size the die around the core block
 set core_master [[$block findInst u_core] getMaster]
-set core_side [ord::dbu_to_microns [$core_master getWidth]]
+set core_width [ord::dbu_to_microns [$core_master getWidth]]
+set core_height [ord::dbu_to_microns [$core_master getHeight]]
+set core_side [expr {max($core_width, $core_height)}]
 set pad_ring [expr {$chip(seal_ring_um) + $chip(bondpad_um) + $chip(pad_length_um)}]
 if {[file exists $::env(CORE_SIZE)]} {
   source $::env(CORE_SIZE)
@@ -30,16 +32,25 @@ if {[file exists $::env(CORE_SIZE)]} {
   set die_side [expr {$core_side + 2 * ($chip(ring_um) + $pad_ring)}]
   puts "chip: no size file, die side $die_side um from the core block"
 }
-set die_side [expr {round($die_side / 0.48) * 0.48}]
-# Put the block's origin on both track grids, so that its pins lie on tracks.
-set core_x0 [expr {round(($die_side - $core_side) / 2.0 / $chip(origin_step_um)) * $chip(origin_step_um)}]
-set core_x1 [expr {$core_x0 + $core_side}]
+
+# Round the die up to a whole number of pad sites on the x track pitch.
+# The pad rows snap to the 1 um site, and a die edge between sites put the
+# ring's east side at the die's edge. Then put the block's origin on both
+# track grids, so that its pins lie on tracks. A block snapped to sites and
+# rows apart is not quite square, so it is centred each way on its own.
+set die_side [expr {int(ceil(double($die_side) / $chip(die_step_um) - 1e-6)) * $chip(die_step_um)}]
+set core_x0 [expr {round(($die_side - $core_width) / 2.0 / $chip(origin_step_um)) * $chip(origin_step_um)}]
+set core_y0 [expr {round(($die_side - $core_height) / 2.0 / $chip(origin_step_um)) * $chip(origin_step_um)}]
 set ring_room [expr {$ring(pad_offset_um) + 2 * $ring(width_um) + $ring(spacing_um)}]
-if {$core_x0 - $pad_ring < $ring_room} {
-  puts "chip: ERROR [expr {$core_x0 - $pad_ring}] um between the pads and the core block, less than the ring's $ring_room um"
-  exit 1
-}
 set inner [expr {$die_side - $pad_ring}]
+set gaps [dict create west [expr {$core_x0 - $pad_ring}] south [expr {$core_y0 - $pad_ring}] \
+  east [expr {$inner - $core_x0 - $core_width}] north [expr {$inner - $core_y0 - $core_height}]]
+dict for {side gap} $gaps {
+  if {$gap < $ring_room} {
+    puts [format "chip: ERROR %.2f um between the %s pads and the core block, less than the ring's %.2f um" $gap $side $ring_room]
+    exit 1
+  }
+}
 initialize_floorplan -site $kit(site) -die_area [list 0 0 $die_side $die_side] \
   -core_area [list $pad_ring $pad_ring $inner $inner]
 
@@ -51,10 +62,12 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 # place the core block in the middle
-place_macro -macro_name u_core -location [list $core_x0 $core_x0] -orientation R0 -exact
+place_macro -macro_name u_core -location [list $core_x0 $core_y0] -orientation R0 -exact
 [$block findInst u_core] setPlacementStatus FIRM
 cut_rows
-puts [format "chip: die %.2f um, u_core %.2f um square at %.2f %.2f" $die_side $core_side $core_x0 $core_x0]
+puts [format "chip: die %.2f um, u_core %.2f by %.2f um at %.2f %.2f" $die_side $core_width $core_height $core_x0 $core_y0]
+puts [format "chip: %.2f um from the pad ring to the block on the west, %.2f south, %.2f east, %.2f north" \
+  [dict get $gaps west] [dict get $gaps south] [dict get $gaps east] [dict get $gaps north]]
 
 # make the pad rows inside the seal ring and bond pads
 make_fake_io_site -name pad_site -width 1 -height $chip(pad_length_um)

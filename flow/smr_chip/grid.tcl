@@ -1,4 +1,4 @@
-# smr_chip core ring and top grid
+# Chip core ring and top grid
 
 source [file dirname [info script]]/settings.tcl
 set build $::env(CHIP_BUILD)

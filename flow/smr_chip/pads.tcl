@@ -1,4 +1,4 @@
-# smr_chip pad order
+# Chip pad order
 
 # Each side is listed from the corner that starts it: west and east from the
 # south, north and south from the west. Supply pads are spread so that no two

@@ -1,4 +1,4 @@
-# smr_chip placement
+# Chip placement
 
 source [file dirname [info script]]/settings.tcl
 set build $::env(CHIP_BUILD)

@@ -1,4 +1,4 @@
-# smr_chip routing
+# Chip routing
 
 source [file dirname [info script]]/settings.tcl
 set build $::env(CHIP_BUILD)
@@ -17,6 +17,17 @@ foreach layer $keepout(layers) {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     [expr {[$core_box xMin] + $strip}] [expr {[$core_box yMin] + $strip}] \
     [expr {[$core_box xMax] - $strip}] [expr {[$core_box yMax] - $strip}]
+}
+
+# Block the keep-out square too, edge strip included, because a pad net
+# from below it ran along the block's west edge inside the square. These
+# obstructions are taken off again before the layout is written, so that
+# the routed top of release 1.0, made without them, keeps its DEF.
+set side [ord::microns_to_dbu $keepout(side_um)]
+set keepout_obstructions {}
+foreach layer $keepout(layers) {
+  lappend keepout_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [$core_box xMin] [$core_box yMin] [expr {[$core_box xMin] + $side}] [expr {[$core_box yMin] + $side}]]
 }
 
 # route the pad nets between the ring and the block
@@ -49,8 +60,6 @@ puts "route: $antenna_nets nets over the antenna ratio"
 # No top signal wire may enter the keep-out square or run above the top
 # signal layer. The ports stand on the bond pads, whose pins reach
 # TopMetal2, so only wires are counted here.
-set core_box [[$block findInst u_core] getBBox]
-set side [ord::microns_to_dbu $keepout(side_um)]
 set x0 [$core_box xMin]
 set y0 [$core_box yMin]
 set x1 [expr {$x0 + $side}]
@@ -90,6 +99,11 @@ puts "route: $inside signal nets in the keep-out square, $above above [lindex [s
 # fail on any net left open
 set opens [check_wiring]
 puts "route: $opens wiring faults"
+
+# take the keep-out square's obstructions off again
+foreach obstruction $keepout_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # keep a failed route for a look, under its own name
 if {$violations > 0 || $antenna_nets > 0 || $inside > 0 || $above > 0 || $opens > 0} {

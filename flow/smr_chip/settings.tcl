@@ -1,7 +1,10 @@
-# smr_chip layout settings
+# Chip layout settings
 
 # Each line is one setting of one stage, so that the make rules can tell
 # which stage a change touches.
+
+# part: the level's cell name, which make passes for the six-channel part
+set part(design) [expr {[info exists ::env(CHIP_DESIGN)] ? $::env(CHIP_DESIGN) : "smr_chip"}]
 
 # kit
 set kit(platform) $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -19,6 +22,7 @@ set chip(track_pitch_x) 0.48
 set chip(track_pitch_y) 0.42
 set chip(track_layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
 set chip(origin_step_um) 3.36
+set chip(die_step_um) 12
 set chip(dont_use) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
 
 # pads
@@ -81,7 +85,12 @@ set finish(fill_datatype) 22
 set finish(clearance_um) 2.0
 set finish(seal_margin_um) 50
 set finish(tile_um) 100
-# the SRAMs' empty bit-cell views, and a fill cell of the core that is left
-# empty when its layer needs no fill
-set finish(empty_cells) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|smr_core_fill_\w+}
+# The SRAMs' empty bit-cell views. The core's fill cells, left empty where
+# a layer needs no fill, are added under the core's own name.
+set finish(empty_cells) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 set finish(image_width) 800
+
+# the part's own settings, read last
+if {[info exists ::env(PART_SETTINGS)] && $::env(PART_SETTINGS) ne ""} {
+  source $::env(PART_SETTINGS)
+}

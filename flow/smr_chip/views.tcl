@@ -1,4 +1,4 @@
-# smr_chip hand-off views
+# Chip hand-off views
 
 source [file dirname [info script]]/settings.tcl
 set build $::env(CHIP_BUILD)
@@ -25,13 +25,13 @@ report_checks -path_delay min_max -format full_clock_expanded -fields {slew cap 
 puts [format "views: %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns" $mode \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
-write_sdc -no_timestamp $views/smr_chip_$mode.sdc
-puts "views: written $views/smr_chip_$mode.sdc"
+write_sdc -no_timestamp $views/$part(design)_$mode.sdc
+puts "views: written $views/$part(design)_$mode.sdc"
 
 # the netlist and parasitics are written once, from the func session
 if {$mode ne "func"} {
   exit 0
 }
-write_verilog $views/smr_chip.v
-write_spef $views/smr_chip.spef
-puts "views: written $views/smr_chip.v and $views/smr_chip.spef"
+write_verilog $views/$part(design).v
+write_spef $views/$part(design).spef
+puts "views: written $views/$part(design).v and $views/$part(design).spef"
