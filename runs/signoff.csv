@@ -1,4 +1,22 @@
 name,figure,value
+smr6_core,bench_dump_service_cycles,333
+smr6_core,bench_engine_cycles_per_sample,6
+smr6_core,bench_fade_switch_cycles,18
+smr6_core,bench_mbist_cycles,5127
+smr6_core,cell_area_um2,1.73003e+06
+smr6_core,core_area_um2,3.92563e+06
+smr6_core,die_area_um2,3.9523e+06
+smr6_core,excepted_endpoints,1176
+smr6_core,exceptions,27
+smr6_core,hold_slack_ns,0.048222
+smr6_core,max_delays_ns,8.51
+smr6_core,multicycles,3
+smr6_core,period_ns,8.51
+smr6_core,power_mw,68.6868
+smr6_core,setup_slack_ns,0.263088
+smr6_core,synth_cells,72491
+smr6_core,timed_endpoints,191593
+smr6_core,wire_length_um,6.39765e+06
 smr_chip,bench_engine_cycles_per_sample,3.999
 smr_chip,bench_fade_switch_cycles,18
 smr_chip,bench_mbist_cycles,5127
