@@ -118,26 +118,38 @@ CI_STEPS = tools-versions bench-chip-eco1 bench-core-eco1 bench-starts reset-x f
 ci:
 	@$(PYTHON) scripts/run_steps.py $(MAKE) $(CI_STEPS)
 
-# Hand-off views of both levels of the latest release: GDS, abstract,
-# Liberty, netlist, parasitics and the constraints of each mode, with the pad
-# list and a manifest. Release 1.1 is built on release 1.0's layouts.
+# Hand-off views of both levels of each part's latest release: GDS,
+# abstract, Liberty, netlist, parasitics and the constraints of each mode,
+# with the pad list and a manifest. Release 1.1 is built on release 1.0's
+# layouts; the six-channel part of release 1.2 stands beside it.
 HANDOFF ?= build/handoff
 ECO1_HANDOFF_VARS = CORE_BUILD=$(ECO1_CORE_BUILD) CHIP_BUILD=$(ECO1_CHIP_BUILD) \
   CORE_MODES="func bist shift capture" CHIP_MODES="$(ECO1_CHIP_MODES)"
-handoff: core-gds core-views chip eco1-core eco1-chip
-	@$(MAKE) --no-print-directory $(ECO1_HANDOFF_VARS) handoff-manifest
+SMR6_HANDOFF_VARS = CORE_DESIGN=smr6_core CHIP_DESIGN=smr6_chip CORE_BUILD=$(SMR6_CORE_BUILD) CHIP_BUILD=$(SMR6_CHIP_BUILD) \
+  CORE_MODES="$(SMR6_CORE_MODES)" CORE_SDC_capture=$(SMR6_CORE_SDC_capture) CHIP_MODES="$(SMR6_CHIP_MODES)" $(SMR6_PAD_VARS)
+HANDOFF_PARTS_smr = handoff-eco1
+HANDOFF_PARTS_smr6 = handoff-smr6
+HANDOFF_PARTS = $(if $(filter all,$(PART)),$(HANDOFF_PARTS_smr) $(HANDOFF_PARTS_smr6),$(HANDOFF_PARTS_$(PART)))
+.PHONY: handoff-eco1 handoff-smr6
+handoff: $(HANDOFF_PARTS)
+	@$(MAKE) --no-print-directory handoff-manifest
+handoff-eco1: core-gds core-views chip eco1-core eco1-chip
+	@$(MAKE) --no-print-directory $(ECO1_HANDOFF_VARS) handoff-copy
+handoff-smr6: smr6-core smr6-chip
+	@$(MAKE) --no-print-directory $(SMR6_HANDOFF_VARS) handoff-copy
 
-# Copy the views that the builds hold now, without rebuilding any of them.
-# The folder is emptied first, so that it holds no view of an older run.
+# Copy one part's views that the builds hold now, without rebuilding any of
+# them. The part's folders are emptied first, so that they hold no view of
+# an older run.
 .PHONY: handoff-copy handoff-manifest
 handoff-copy: pad-list
-	rm -rf $(HANDOFF)/smr_core $(HANDOFF)/smr_chip $(HANDOFF)/MANIFEST.tsv
-	@mkdir -p $(HANDOFF)/smr_core $(HANDOFF)/smr_chip
-	cp $(CORE_BUILD)/smr_core.gds $(CORE_BUILD)/views/smr_core.lef \
-	  $(foreach name,$(CORE_VIEW_CORNERS),$(CORE_BUILD)/views/smr_core_$(name).lib) \
-	  $(CORE_BUILD)/5_2_eco.v $(CORE_BUILD)/5_2_eco.spef $(HANDOFF)/smr_core/
-	cp $(CHIP_BUILD)/smr_chip.gds $(CHIP_BUILD)/views/smr_chip.v $(CHIP_BUILD)/views/smr_chip.spef \
-	  $(foreach mode,$(CHIP_MODES),$(CHIP_BUILD)/views/smr_chip_$(mode).sdc) doc/pad_list.rst $(HANDOFF)/smr_chip/
+	rm -rf $(HANDOFF)/$(CORE_DESIGN) $(HANDOFF)/$(CHIP_DESIGN) $(HANDOFF)/MANIFEST.tsv
+	@mkdir -p $(HANDOFF)/$(CORE_DESIGN) $(HANDOFF)/$(CHIP_DESIGN)
+	cp $(CORE_BUILD)/$(CORE_DESIGN).gds $(CORE_BUILD)/views/$(CORE_DESIGN).lef \
+	  $(foreach name,$(CORE_VIEW_CORNERS),$(CORE_BUILD)/views/$(CORE_DESIGN)_$(name).lib) \
+	  $(CORE_BUILD)/5_2_eco.v $(CORE_BUILD)/5_2_eco.spef $(HANDOFF)/$(CORE_DESIGN)/
+	cp $(CHIP_BUILD)/$(CHIP_DESIGN).gds $(CHIP_BUILD)/views/$(CHIP_DESIGN).v $(CHIP_BUILD)/views/$(CHIP_DESIGN).spef \
+	  $(foreach mode,$(CHIP_MODES),$(CHIP_BUILD)/views/$(CHIP_DESIGN)_$(mode).sdc) $(PAD_OUT) $(HANDOFF)/$(CHIP_DESIGN)/
 
 # A core SDC that sources another by its path in the checkout gets that
 # file's text in place of the line, so that each hand-off SDC stands alone.
@@ -146,21 +158,21 @@ handoff-copy: pad-list
 	         file = $$2; while ((status = (getline line < file)) > 0) print line; close(file); \
 	         if (status < 0) { print "handoff: FAIL cannot read " file ", sourced by " FILENAME > "/dev/stderr"; exit 1 }; \
 	         print "handoff: " FILENAME " takes the text of " file > "/dev/stderr"; next } \
-	       { print }' $$sdc > $(HANDOFF)/smr_core/`basename $$sdc` || exit 1; \
+	       { print }' $$sdc > $(HANDOFF)/$(CORE_DESIGN)/`basename $$sdc` || exit 1; \
 	done
-	@if grep -Hn '^[[:space:]]*source[[:space:]]' $(HANDOFF)/smr_core/*.sdc $(HANDOFF)/smr_chip/*.sdc; then \
+	@if grep -Hn '^[[:space:]]*source[[:space:]]' $(HANDOFF)/$(CORE_DESIGN)/*.sdc $(HANDOFF)/$(CHIP_DESIGN)/*.sdc; then \
 	  echo "handoff: FAIL a hand-off SDC still sources another file"; exit 1; fi
 
 # list every file with its size, SHA-256 and the commit of the checkout
-handoff-manifest: handoff-copy
+handoff-manifest:
 	@set -e; commit=`git describe --always --dirty`; cd $(HANDOFF); \
 	  printf 'file\tbytes\tsha256\tcommit\n' > MANIFEST.tsv.new; \
-	  for file in `find smr_core smr_chip -type f | sort`; do \
+	  for file in `find . -mindepth 2 -type f | sed 's|^\./||' | sort`; do \
 	    sum=`sha256sum < $$file`; \
 	    printf '%s\t%s\t%s\t%s\n' $$file `stat -c %s $$file` $${sum%% *} $$commit >> MANIFEST.tsv.new; \
 	  done; \
 	  mv MANIFEST.tsv.new MANIFEST.tsv; \
-	  echo "handoff: `tail -n +2 MANIFEST.tsv | wc -l` files of both levels in $(HANDOFF), listed in MANIFEST.tsv at $$commit"
+	  echo "handoff: `tail -n +2 MANIFEST.tsv | wc -l` files in $(HANDOFF), listed in MANIFEST.tsv at $$commit"
 
 # Rebuild both levels of release 1.0 to GDS and then the engineering change
 # of release 1.1 on them, and the six-channel part of release 1.2, run the
@@ -203,6 +215,11 @@ own-checks-eco1: $(ECO1_SRC)/applied
 	@$(MAKE) --no-print-directory $(ECO1_OWN_VARS) own-checks
 own-checks-eco1-bad: $(ECO1_SRC)/applied
 	@$(MAKE) --no-print-directory $(ECO1_OWN_VARS) OWN_BUILD=build/own-eco1-bad own-checks-bad
+
+# The DEFs of releases 1.0 and 1.1 against the digests of the release list
+.PHONY: layout-digests
+layout-digests:
+	$(PYTHON) scripts/layout_digests.py --release-list doc/releases.rst --build build
 
 # Write the test vectors again from the reference model, in place, and fail
 # if any committed vector changed.

@@ -29,6 +29,7 @@ def main():
         if args.only not in path:
             continue
         local = Path(args.build) / Path(path).relative_to("build")
+        checked += 1
         if not local.exists():
             print(f"layout-digests: {path}: missing")
             failures += 1
@@ -37,9 +38,11 @@ def main():
         verdict = "equal" if found == digest else "DIFFERENT"
         print(f"layout-digests: {path}: {found} against {digest}, {verdict}")
         failures += found != digest
-        checked += 1
+    if checked == 0:
+        print("layout-digests: FAIL no DEF of the release list was checked")
+        return 1
     if failures:
-        print(f"layout-digests: FAIL {failures} of {checked + failures} DEFs missing or different")
+        print(f"layout-digests: FAIL {failures} of {checked} DEFs missing or different")
         return 1
     print(f"layout-digests: PASS {checked} DEFs equal to the release list")
     return 0
