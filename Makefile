@@ -133,9 +133,9 @@ HANDOFF_PARTS = $(if $(filter all,$(PART)),$(HANDOFF_PARTS_smr) $(HANDOFF_PARTS_
 .PHONY: handoff-eco1 handoff-smr6
 handoff: $(HANDOFF_PARTS)
 	@$(MAKE) --no-print-directory handoff-manifest
-handoff-eco1: core-gds core-views chip eco1-core eco1-chip
+handoff-eco1: synth core-gds core-views chip eco1-core eco1-chip
 	@$(MAKE) --no-print-directory $(ECO1_HANDOFF_VARS) handoff-copy
-handoff-smr6: smr6-core smr6-chip
+handoff-smr6: smr6-synth smr6-core smr6-chip
 	@$(MAKE) --no-print-directory $(SMR6_HANDOFF_VARS) handoff-copy
 
 # Copy one part's views that the builds hold now, without rebuilding any of
