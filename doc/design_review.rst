@@ -262,3 +262,72 @@ plan's section on the change.
        receiver start after a scan test follows MBIST or a chip reset.
      - test procedures (Masked bits, After a scan test); run capture-1 (SRAM
        input and output paths in ``capture``)
+
+Review of the six-channel part
+------------------------------
+
+Release 1.2 adds ``smr6``, the frozen RTL at six channels with its own
+outline and pad ring (see the specification's section on the six-channel
+part). Its plan was reviewed once, with the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The outline was locked 1% over the plan's formula side, while the
+       four-channel core came out 0.8% over its own formula and the spare
+       cells add about 0.4%, so a correct floorplan would have missed the
+       goal.
+     - serious
+     - The 53% counts the first synthesized netlist with scan twins,
+       macros and spares, and the goals allow 2% (core 3,990,000 um2, die
+       7,605,000 um2). Snapping the side to the common step of sites and
+       rows (30.24 um) would still give 4,010,246 um2, so the part snaps
+       its width to sites and its height to rows.
+     - run smr6-floorplan-1 (1,982 um from 2,081,975 um2 with 7,345 um2 of
+       spares; block 3,952,271 um2); the sign-off's outline goal of both
+       levels
+   * - D2
+     - Built from the frozen RTL, the part seemed to drop the power-up fix
+       of release 1.1, which in fact lay in the bench.
+     - serious
+     - The part takes the release 1.1 bench with its power-up sequence, and
+       the bench, model and random starts cover channels 4 and 5.
+     - run bench6-1 (``registers`` reads all 48 set-up words of every band
+       after power-up); own step ``bench-starts-smr6`` (16 random starts,
+       its bad input failing at seed 2)
+   * - D3
+     - An engine grows from about 0.22 to 0.30 mm2 while the core widens
+       7%, so the engine columns grow about a quarter taller, and the
+       state-read and fade paths grow with them.
+     - serious
+     - Column size from the six-channel synthesis: the columns reach down
+       to half the core's height. The state-read and fade paths are listed
+       at the first placement.
+     - run smr6-floorplan-1 (state read +5.50 ns, fade +5.63 ns, columns
+       at 52.8, 57.9 and 51.5%)
+   * - D4
+     - A spare flip-flop with a tied clock fails the test-mode check, and
+       every spare flip-flop breaks the rule that each flip-flop is on a
+       chain.
+     - serious
+     - Spare flip-flops hang on the ungated ``clk_core`` net, which the tree
+       takes to a leaf, and the core reset. They are the named exception
+       to the chain rule.
+     - own checks ``test-mode-check``, ``scan-balance`` (8 spares named)
+       and the floorplan check on the routed six-channel core
+   * - D5
+     - The dump service margin against the test window's floor was taken
+       from the fade latency; at about 24 cycles a dump, 18 dumps take 60
+       of the 64 samples.
+     - minor
+     - No margin is quoted in the plan. The service is measured at six
+       channels.
+     - bench run ``service`` (18 channels started together at the floor,
+       no overrun, served within 333 cycles against 384)
