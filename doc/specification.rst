@@ -796,6 +796,93 @@ unit that drives fewer than 8 pins, carries no other spare, and whose
 registers keep at least 2.0 ns of setup and 0.1 ns of hold slack in ``func``,
 because the added pin delays the leaf by a few ps.
 
+Six-channel part
+----------------
+
+Release 1.2 adds a second part, ``smr6``, which tracks six satellites a
+band, the planned count. It is the frozen RTL with ``NUM_CHANNELS`` at 6, so
+every engine applies a sample to its channels in 6 of the 7.18 core cycles.
+Its levels are ``smr6_core`` in ``smr6_chip``, and these are also the cell
+names in its netlist, LEF, Liberty and GDS, so that the views of both parts
+can stand in one library. Clocks, modes, port names and the 56 pads in their
+order and sides are those of release 1.1, so the part fits the same board
+footprint. The four-channel part stays as released.
+
+The part's sources are made by ``make smr6-sources``: a copy of the RTL and
+the bench, with the bench patches of release 1.1 and then the part's own
+patches in ``smr6/``, applied in name order. The first of these sets the
+channel count and the module names, and the others change only the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - four-channel part (1.1)
+     - six-channel part
+   * - engine cycles a sample
+     - 4 of 7.18
+     - 6 of 7.18
+   * - cells, flip-flops, clock gates (first synthesis)
+     - 62,923, 12,943, 132
+     - 72,498, 16,323, 198
+   * - SRAM words in use
+     - histories 256 of 512, loop state 144 of 256, index sums 36 of 64
+     - histories 384 of 512, loop state 216 of 256, index sums 54 of 64
+   * - core, die
+     - 1,844.64 um square, 2,604 um
+     - 1,981.92 by 1,980.72 um, 2,748 um
+   * - scan chains
+     - 3,235 to 3,236 flip-flops
+     - 4,080 to 4,081 flip-flops, 384 lock-up latches
+
+Size and floorplan
+~~~~~~~~~~~~~~~~~~
+
+The core is sized by the four-channel rule with the spare cells counted
+too: the first synthesis's cells without buffers (1,294,038 um2), 237,324
+um2 more for the scan twins of its flip-flops, the 542,269 um2 of macros and
+7,345 um2 of spares, at 53%, give a 1,982 um side (``flow/smr6/size.tcl``,
+written by ``make smr6-size``). The common step of sites and rows is
+30.24 um, and rounding the side to it would put the block 0.5% over its goal,
+so the part's width is whole sites and its height whole rows, and the block
+with its margins is 1,988.64 by 1,987.44 um. The die rounds the core's side
+plus 760 um up to the pad ring's 12 um step, 2,748 um.
+
+The floorplan is that of the four-channel part, scaled by the same scripts
+with the part's settings (``flow/smr6/core.tcl``). Each history is centred
+over a third of the core's width, the engine column beneath it. An engine of
+about 0.31 mm2 of scan cells at 60% needs 0.52 mm2 of rows, which over a
+third of the core's width is 790 um under its history, so the columns reach
+down to half the core's height. The south strip, the east stack, the clock
+entry gap and the keep-out are as in the four-channel part.
+
+Test and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+What release 1.1 added by its change is built in from the first placement.
+The scan stitch puts each chain's end through a 2-input AND with
+``test_mode`` beside its ``scan_out`` pin, one buffer of ``test_mode`` serving
+the four gates, with the names of release 1.1. A chain never runs from the
+sample clock's registers straight to the SCK registers or back, because the
+functional constraints leave those two clocks unrelated and the scan input
+would make a false functional path between them. ``capture`` is timed at
+both levels and in the flat timing, with ``scan_en`` a tester input on
+``clk_core``, so that its tree to every scan enable and clock-gate test
+enable is timed.
+
+The spare cells follow the rule of release 1.1, counted on the placed
+netlist: 72,216 logic cells ask for 722 gates, which 40 clusters of the same
+18-gate mix give as 738 (1.02%), with 172 ties. Each unit gets at least two
+clusters, placed at the centres of its cells. One spare flip-flop a unit, 8
+in all, hangs on the ungated ``clk_core`` net, which the clock tree then
+takes to a leaf, and on the core reset, which ``rst_n`` drives alone in test
+mode. They are the only flip-flops off the chains.
+
+The SRAM clock lead is derived again for the larger tree by the same flow
+step: each macro's clock branch starts on an early tap, and the slow corner
+gave leads of 1.12 to 1.40 ns over the launch registers with at least
+0.150 ns of input hold (run smr6-floorplan-1).
+
 Units
 -----
 

@@ -124,9 +124,9 @@ the ``clk_core`` net and the core reset, and 172 ties.
 Clock tree and global route
 ---------------------------
 
-The tree's SRAM branch clocks each macro 1.03 to 1.44 ns ahead of its
+The tree's SRAM branch clocks each macro 1.12 to 1.40 ns ahead of its
 launch registers at the slow corner, inside the flow's window of 0.8 to
-1.5 ns, with 0.16 to 0.40 ns of input hold to spare there. Global route
+1.5 ns, with 0.150 to 0.388 ns of input hold to spare there. Global route
 left 1 gcell edge over capacity after repair, and timing after its repair
 was +0.845 ns setup at slow and +0.057 ns hold at fast. Detailed routing
 followed, with 0 router and antenna violations, and the core's ECO stage
