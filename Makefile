@@ -114,7 +114,12 @@ reset-x-bad:
 	SIM="$(SIM)" scripts/reset_x_check.sh --bad
 
 # the checks of every landing, each counted
-CI_STEPS = tools-versions bench-chip-eco1 bench-core-eco1 bench-starts reset-x formal synth core-place equiv-place early-core early-chip core-check
+# The six-channel part of release 1.2 takes the bench's coverage and
+# mutants and the flow through placement; the four-channel part keeps its
+# bench, random starts and placement.
+CI_STEPS = tools-versions bench-chip-smr6 bench-core-smr6 bench-starts-smr6 reset-x-smr6 formal \
+  smr6-synth smr6-core-place equiv-place-smr6 early-core-smr6 early-chip-smr6 core-check-smr6 \
+  bench-core-eco1 bench-starts reset-x synth core-place core-check
 ci:
 	@$(PYTHON) scripts/run_steps.py $(MAKE) $(CI_STEPS)
 

@@ -111,3 +111,8 @@ early-chip-smr6: $(SMR6_SYNTH)/smr6_chip.v $(SMR6_SRC)/applied
 core-check-smr6: smr6-core-place
 	PART_SETTINGS=flow/smr6/core.tcl python3 scripts/check_floorplan.py --settings $(CORE_FLOW)/settings.tcl \
 	  --floorplan $(SMR6_CORE_BUILD)/1_floorplan.def --placed $(SMR6_CORE_BUILD)/3_place.def --spares 'spare_*'
+
+# four-state reset check of the part's sources
+.PHONY: reset-x-smr6
+reset-x-smr6: $(SMR6_SRC)/applied
+	@$(MAKE) --no-print-directory RESET_X_DESIGN=designs/smr6_chip.json RESET_X_SRC=$(SMR6_SRC) OWN_BUILD=build/own-smr6-ci reset-x-check
