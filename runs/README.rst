@@ -249,6 +249,30 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - 0
      - 0 at both levels
      - core 3.428 mm2, die 6.781 mm2
+   * - :doc:`smr6-floorplan-1`
+     - six-channel part: first synthesis (72,498 cells, 16,323 flip-flops), outline from it with spares, placement, global and detailed route of ``smr6_core``
+     - -0.051 at placement, 0.838 routed (flow's extraction)
+     - -0.051 at placement, 0 routed
+     - 0.061 (fast)
+     - 1 gcell edge at global route, 0 after detailed route
+     - 0
+     - core 1,981.92 by 1,980.72 um, 56.2% placed
+   * - :doc:`bench6-1`
+     - six-channel RTL bench: the release 1.1 bench fails ``workload`` on its host model; after the bench patches all twelve runs pass at both levels, with the 18-channel ``service`` run
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+   * - :doc:`mutants6-1`
+     - six-channel mutants, both levels: 29 of 30 and 19 of 20; three survivors of release 1.1 killed by new checks, four answered in writing
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
 
 Other notes in this folder:
 
