@@ -64,7 +64,7 @@ SMR6_CORE_MODES := func bist shift capture
 SMR6_CORE_SDC_capture ?= flow/sdc/smr6_core_capture.sdc
 SMR6_CORE_VARS = CORE_DESIGN=smr6_core CORE_BUILD=$(SMR6_CORE_BUILD) CORE_NETLIST=$(SMR6_SYNTH)/smr6_core.v \
   CORE_SIZE=flow/smr6/size.tcl PART_SETTINGS=flow/smr6/core.tcl CORE_MODES="$(SMR6_CORE_MODES)" \
-  CORE_SDC_capture=$(SMR6_CORE_SDC_capture) CORE_VIEWS_SDC=flow/sdc/smr_core_views.sdc
+  CORE_SDC_capture=$(SMR6_CORE_SDC_capture) CORE_VIEWS_SDC=flow/sdc/smr6_core_views.sdc
 
 .PHONY: smr6-core smr6-core-place smr6-core-cts smr6-core-groute smr6-core-route smr6-core-gds smr6-core-views
 smr6-core: smr6-core-gds smr6-core-views
