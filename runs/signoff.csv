@@ -1,4 +1,22 @@
 name,figure,value
+smr6_chip,bench_dump_service_cycles,333
+smr6_chip,bench_engine_cycles_per_sample,6
+smr6_chip,bench_fade_switch_cycles,18
+smr6_chip,bench_mbist_cycles,5127
+smr6_chip,cell_area_um2,141.523
+smr6_chip,core_area_um2,4.2093e+06
+smr6_chip,die_area_um2,7.5515e+06
+smr6_chip,excepted_endpoints,116
+smr6_chip,exceptions,15
+smr6_chip,hold_slack_ns,1.38273
+smr6_chip,max_delays_ns,23.51
+smr6_chip,multicycles,3
+smr6_chip,period_ns,8.51
+smr6_chip,power_mw,68.8467
+smr6_chip,setup_slack_ns,5.55344
+smr6_chip,synth_cells,34
+smr6_chip,timed_endpoints,106
+smr6_chip,wire_length_um,15010.9
 smr6_core,bench_dump_service_cycles,333
 smr6_core,bench_engine_cycles_per_sample,6
 smr6_core,bench_fade_switch_cycles,18
