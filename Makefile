@@ -221,7 +221,7 @@ own-checks-eco1: $(ECO1_SRC)/applied
 own-checks-eco1-bad: $(ECO1_SRC)/applied
 	@$(MAKE) --no-print-directory $(ECO1_OWN_VARS) OWN_BUILD=build/own-eco1-bad own-checks-bad
 
-# The DEFs of releases 1.0 and 1.1 against the digests of the release list
+# The DEFs of every release against the digests of the release list
 .PHONY: layout-digests
 layout-digests:
 	$(PYTHON) scripts/layout_digests.py --release-list doc/releases.rst --build build

@@ -38,6 +38,21 @@ is the record of what was released.
        (SIGNOFF OPEN without them). Every own check passes. Release 1.0's
        configurations fail under the current limits on the missing
        ``capture`` mode
+   * - 1.2
+     - 729c919 (the chip's record row from the next commit)
+     - run signoff-release-3 (88 min for the six-channel part from an
+       empty build folder), and a rebuild of the four-channel layouts to
+       their digests from commit 1058999
+     - a second part, ``smr6`` (``smr6_core`` in ``smr6_chip``), the frozen
+       RTL at six channels with its own outline and pad ring, and what 1.1
+       added by ECO designed in from the first placement: ``scan_out``
+       gates, spare gates and flip-flops, ``capture`` with ``scan_en`` timed,
+       a core GDS with each SRAM cell once; the six-channel bench with the
+       18-channel service run. The four-channel part is unchanged
+     - ``smr6_core`` SIGNOFF PASS under the release bars. ``smr6_chip``
+       fails under them on the MISO pad's row alone (SIGNOFF OPEN without
+       them). Every own check passes. Not run: the kit's extra DRC and
+       density rules on the six-channel core alone, as a probe
 
 Layout digests
 --------------
@@ -71,4 +86,19 @@ names. No digest of release 1.0's core was kept then.
    * - ``build/smr_core_eco1/5_2_eco.def``
      - 1.1
      - d882e2c9f59972c1
+   * - ``build/smr6_core/3_place.def``
+     - 1.2
+     - 359a45fd71cd33ae
+   * - ``build/smr6_core/4_cts.def``
+     - 1.2
+     - 5de8f2cb34b69657
+   * - ``build/smr6_core/5_route.def``
+     - 1.2
+     - 460f2083eafb210d
+   * - ``build/smr6_core/5_2_eco.def``
+     - 1.2
+     - f9f88bb5eb57efd0
+   * - ``build/smr6_chip/4_route.def``
+     - 1.2
+     - 9e3e32ee0c006050
 

@@ -273,6 +273,14 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - ..
      - ..
      - ..
+   * - :doc:`signoff-release-3`
+     - ``make signoff PART=smr6 RELEASE=1`` from an empty build folder, release 1.2: ``smr6_core`` SIGNOFF PASS; ``smr6_chip`` fails on the MISO pad's row (and on the record row that the clone lacked); own checks pass; the four-channel layouts rebuilt to their digests
+     - 0.263 core, 5.553 chip
+     - 0
+     - 0.048 (fast)
+     - 0
+     - 0 at both levels
+     - core 3.952 mm2, die 7.552 mm2
 
 Other notes in this folder:
 
