@@ -23,6 +23,9 @@ REPORT_CHIP_IR_COMMIT ?= $(REPORT_COMMIT)
 REPORT_FLAT ?= build/own-eco1/flat
 REPORT_FLAT_RUN ?= flat-timing
 
+# names of the levels and the pages written
+REPORT_PAGES ?= --timing-page doc/timing_report.rst --ir-page doc/ir_report.rst
+
 # commit that the layouts were built from
 REPORT_COMMIT ?= HEAD
 
@@ -34,4 +37,11 @@ reports:
 	  $(if $(REPORT_CHIP_IR),--chip-ir $(REPORT_CHIP_IR) --chip-ir-run $(REPORT_CHIP_IR_RUN) --chip-ir-commit $(REPORT_CHIP_IR_COMMIT)) \
 	  --flat $(REPORT_FLAT) --flat-run $(REPORT_FLAT_RUN) --commit $(REPORT_COMMIT) \
 	  --core-config $(REPORT_CORE_CONFIG) --chip-config $(REPORT_CHIP_CONFIG) \
-	  --timing-page doc/timing_report.rst --ir-page doc/ir_report.rst
+	  $(REPORT_PAGES)
+
+# the same pages of the six-channel part
+.PHONY: reports-smr6
+reports-smr6:
+	$(MAKE) --no-print-directory reports REPORT_CORE=$(SIGNOFF_BUILD)/smr6_core REPORT_CHIP=$(SIGNOFF_BUILD)/smr6_chip \
+	  REPORT_CORE_CONFIG=signoff/smr6_core.toml REPORT_CHIP_CONFIG=signoff/smr6_chip.toml REPORT_FLAT=build/own-smr6/flat \
+	  REPORT_PAGES="--core-name smr6_core --chip-name smr6_chip --timing-page doc/timing_report_smr6.rst --ir-page doc/ir_report_smr6.rst"

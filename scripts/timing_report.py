@@ -260,7 +260,7 @@ class Flat:
         log = self.folder / f"{mode}_{role}.log"
         text = read_text(log)
         lines = [line[len("flat-timing: "):] for line in text.split("\n") if line.startswith("flat-timing: ")]
-        linked = [re.match(r"linked smr_chip from (\S+) and smr_core from (\S+)$", line) for line in lines]
+        linked = [re.match(r"linked \w+_chip from (\S+) and \w+_core from (\S+)$", line) for line in lines]
         linked = [match for match in linked if match]
         need(len(linked) == 1, f"{log}: no line that names the linked netlists")
         self.sources.add(linked[0].groups())
@@ -506,11 +506,15 @@ def source_text(run):
     return f"run {run.name} (folder {literal(str(run.folder))}, layout commit {run.commit})"
 
 
+# cell names of the two levels, as the command line gives them
+LEVEL_NAMES = {"core": "smr_core", "chip": "smr_chip"}
+
+
 def timing_page(core, chip, flat):
     lines = title("Timing report", "=")
     lines += paragraph(
         "Jamnagar-SMR is timed at two levels and flat. The sign-off command times the core partition "
-        f"{literal('smr_core')} with its own parasitics and the top {literal('smr_chip')} with the partition "
+        f"{literal(LEVEL_NAMES['core'])} with its own parasitics and the top {literal(LEVEL_NAMES['chip'])} with the partition "
         "as its Liberty view, in every mode and corner. The project's flat timing links both routed netlists, "
         "reads both levels' parasitics and times the chip as one design at the slow and fast corners. Every "
         "slack below is in ns, and a negative slack is a violation.")
@@ -957,11 +961,14 @@ def main():
     parser.add_argument("--flat", default="build/own/flat")
     parser.add_argument("--flat-run", required=True)
     parser.add_argument("--commit", default="HEAD", help="commit that the layouts were built from")
+    parser.add_argument("--core-name", default="smr_core")
+    parser.add_argument("--chip-name", default="smr_chip")
     parser.add_argument("--core-config", default="signoff/smr_core.toml")
     parser.add_argument("--chip-config", default="signoff/smr_chip.toml")
     parser.add_argument("--timing-page", default="doc/timing_report.rst")
     parser.add_argument("--ir-page", default="doc/ir_report.rst")
     arguments = parser.parse_args()
+    LEVEL_NAMES.update(core=arguments.core_name, chip=arguments.chip_name)
 
     root = Path(__file__).resolve().parent.parent
     try:
