@@ -505,3 +505,78 @@ What has not been checked
   wrong clock would still pass it. The hold margin across clock branches is
   judged only by the ``shift`` mode of the sign-off timing.
 * The flat runs have no delays and start from X with one seed.
+
+Six-channel part
+----------------
+
+The six-channel part (``smr6_chip``) has the same pins, modes and MBIST
+sequence as the four-channel part. MBIST takes the same 5,127 cycles, since
+the macros are the same. Only the chains and the capture figures differ, and
+``scan_en`` is timed as a tester input in ``capture``, so that you may move
+it inside the tester's window of ``shift`` rather than hold it through the
+capture cycle. The figures come from the stitch report
+(``build/smr6_core/scan_chains.tsv``) of the layout that run
+signoff-release-3 judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flip-flops
+     - lock-up latches
+     - shift cycles
+     - first flip-flop, at ``scan_in``
+     - last flip-flop, at ``scan_out``
+   * - 0
+     - 4,081
+     - 124
+     - 4,081
+     - ``g_band[1].u_engine.g_channel[1].u_channel.acc[121]``
+     - ``g_band[1].u_engine.g_channel[0].u_channel.setup_code_phase[9]``
+   * - 1
+     - 4,081
+     - 71
+     - 4,081
+     - ``g_band[2].u_engine.g_channel[1].u_channel.code_now[12]``
+     - ``g_band[1].u_engine.g_channel[3].u_channel.setup_code[0]``
+   * - 2
+     - 4,081
+     - 68
+     - 4,080
+     - ``u_spi_slave.u_frame.spi_miso``
+     - ``u_clock_reset.u_sample_reset.u_sync.q``
+   * - 3
+     - 4,080
+     - 121
+     - 4,080
+     - ``u_history_l2.macro_men``
+     - ``g_band[0].u_fifo.store[7][0]``
+
+Every load and unload takes 4,081 cycles. Chains 2 and 3 are one cycle
+shorter, so put one bit of no care at the start of their loads. Each chain
+reaches its ``scan_out`` pin through the AND gate with ``test_mode``, so the
+pins are low while ``test_mode`` is low. The 8 spare flip-flops
+(``spare_*_flop_0``) are on no chain and capture their tied-low D pin, so
+mask nothing for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``capture``, run signoff-release-3
+     - setup (ns)
+     - hold (ns)
+   * - core, slow
+     - +1.006
+     - +0.153
+   * - core, fast
+     - +2.708
+     - +0.048
+   * - flat chip, slow
+     - +3.784
+     - +0.154
+   * - flat chip, fast
+     - +7.700
+     - +0.048
+
+The masked ``DOUT`` capture registers and the steps after a scan test are
+as for the four-channel part.
