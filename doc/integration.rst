@@ -300,3 +300,19 @@ flip-flop is outside the scan chains and is clocked by ``clk_core`` only. Its
 ``rst_n`` directly, which reaches the registers only through the reset
 synchronizers.
 
+
+Six-channel part
+----------------
+
+The six-channel part hands over ``smr6_core`` and ``smr6_chip`` in
+``build/handoff/smr6_core`` and ``build/handoff/smr6_chip``, beside the
+four-channel views, with one manifest for both. Every cell name of its GDS
+that is not the kit's starts with ``smr6_``, so both parts' views can stand
+in one library. The core block is 1,988.64 by 1,987.44 um, not square, and
+the die 2,748 um, with the same 56 pads in the same order and sides, so the
+part drops into the four-channel part's board footprint. Its views keep the
+``clk_core`` arcs of the ``scan_out`` pins, as in release 1.1, and hold
+``test_mode`` at 0 on every other load, so the chip times the scan outputs
+in ``shift`` and ``capture``. The spare cells follow the rules of the
+section above, with 738 gates in 40 clusters and 8 flip-flops on the
+``clk_core`` tree and the core reset.
