@@ -30,7 +30,9 @@ of their own.
   row (run signoff-release-2 on ddc5b22).
 - Every own check passes on the layouts of both parts.
 
-The release list in [doc/releases.rst](doc/releases.rst) gives the details.
+CI (`make ci`) passed in a clean clone with an empty `HOME` on 8d27ec7, 18
+steps in 12 min. The release list in [doc/releases.rst](doc/releases.rst)
+gives the details.
 
 ## Targets
 
