@@ -281,6 +281,14 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - 0
      - 0 at both levels
      - core 3.952 mm2, die 7.552 mm2
+   * - :doc:`density-smr6-1`
+     - the kit's density rules on the final six-channel core alone: only the global TopMetal2 minimum misses, a layer the chip draws
+     - ..
+     - ..
+     - ..
+     - ..
+     - 1 (TM2.c, global)
+     - ..
 
 Other notes in this folder:
 

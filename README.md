@@ -89,7 +89,7 @@ only place that names them. `build/` may be a link to a folder elsewhere.
 
 - Both chips: the MISO pad carries 10.25 pF, past its Liberty tables; every tristate pad of the kit misses likewise (run miso-pad-1), so the row stands in `signoff/pending`.
 - Release 1.0's configurations fail under the current limits on the `capture` mode they lack (pending rows; run capture-1 meets it).
-- The kit's extra DRC and density rules were not run on the six-channel core alone; the four-channel probe is run density-core-1.
+- The kit's extra DRC rules are not run at either core; the density probe on each core alone misses only the global TopMetal2 minimum, a chip layer (runs density-core-1, density-smr6-1).
 - Mutant survivors with written reasons: four at six channels (doc/verification.rst), two core and four chip at four channels.
 - No capture cycle, ATPG pattern or spare cell is simulated; the capture cycle is timed only.
 - The release 1.1 bench keeps a race in its `scan_out` check, mended for the six-channel part by a patch.
