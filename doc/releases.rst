@@ -51,8 +51,9 @@ is the record of what was released.
        18-channel service run. The four-channel part is unchanged
      - ``smr6_core`` SIGNOFF PASS under the release bars. ``smr6_chip``
        fails under them on the MISO pad's row alone (SIGNOFF OPEN without
-       them). Every own check passes. Not run: the kit's extra DRC and
-       density rules on the six-channel core alone, as a probe
+       them). Every own check passes. The density probe on the core
+       alone misses only the global TopMetal2 minimum (run density-smr6-1);
+       the kit's extra rules were not run on it
 
 Layout digests
 --------------

@@ -110,6 +110,5 @@ list.
 Not run
 -------
 
-The kit's extra DRC rules and density rules on the final six-channel core
-alone, which the issue asks for once as a probe, were not run in this
-session.
+The kit's extra DRC rules on the final six-channel core alone were not
+run. Its density rules ran afterwards as run density-smr6-1.
