@@ -37,3 +37,8 @@ set spare(register_masters) sg13g2_sdfrbp*
 
 # finish: every SRAM cell once in the GDS
 set finish(merge) each_once
+
+# finish: fill boxes keep the kit's filler space from each other (the
+# extra rules' MFil.b, which broke 325 times on Metal2 to Metal5 in the
+# probe run extra-smr6-1 with the passes of release 1.0)
+set finish(fill_spacing) apart

@@ -25,6 +25,14 @@ die = [float(value) for value in die.split()]
 window_um = float(window_um)
 # fill cells take the level's name, so two parts' GDS can share one library
 cell_prefix = globals().get("cell_prefix", "smr_core")
+# "apart": each fill pass drops its boxes that lie nearer than the layer's
+# least box space to another fill box, and the next pass fills what is left;
+# "as_released": the passes of releases 1.0 and 1.1, whose GDS stays as it was
+# released. Both count the fill spacings under that space after the last pass.
+fill_spacing = globals().get("fill_spacing", "as_released")
+if fill_spacing not in ("apart", "as_released"):
+    print(f"finish: ERROR unknown fill spacing {fill_spacing}")
+    sys.exit(1)
 started = time.time()
 
 layout = pya.Layout()
@@ -89,17 +97,63 @@ def fill(name, room, blocking):
         blocked += outlines
     allowed = room - blocked.sized(um(keep))
     note(f"{name} room for fill {allowed.area() * dbu * dbu / 1e6:.3f} mm2")
+    least_space = um(min(space for _, _, space in sizes))
+    fill_layer = layout.layer(number, fill_datatype)
+    kept = pya.Region()
+    dropped = 0
     for width, height, space in sizes:
         if allowed.is_empty():
             break
         cell = layout.create_cell(f"{cell_prefix}_fill_{name}_{width:g}x{height:g}")
-        cell.shapes(layout.layer(number, fill_datatype)).insert(pya.Box(0, 0, um(width), um(height)))
+        cell.shapes(fill_layer).insert(pya.Box(0, 0, um(width), um(height)))
         remaining = pya.Region()
-        holder.fill_region(allowed, cell.cell_index(), pya.Box(0, 0, um(width), um(height)),
-                           pya.Vector(um(width + space), 0), pya.Vector(0, um(height + space)),
-                           None, remaining, pya.Vector(um(space), um(space)), None)
-        allowed = remaining
-    area = pya.Region(holder.begin_shapes_rec(layout.layer(number, fill_datatype))).area()
+        if fill_spacing == "as_released":
+            holder.fill_region(allowed, cell.cell_index(), pya.Box(0, 0, um(width), um(height)),
+                               pya.Vector(um(width + space), 0), pya.Vector(0, um(height + space)),
+                               None, remaining, pya.Vector(um(space), um(space)), None)
+            allowed = remaining
+            continue
+        # klayout fills each polygon of the room on a raster of its own, so
+        # boxes of one pass in two neighbouring polygons can come nearer than
+        # the space. Fill a scratch cell, keep the boxes that keep the space
+        # from every box kept so far, and give the rest of the room, less the
+        # space around the kept boxes, to the next pass.
+        scratch = layout.create_cell(f"{cell_prefix}_fill_{name}_scratch")
+        scratch.fill_region(allowed, cell.cell_index(), pya.Box(0, 0, um(width), um(height)),
+                            pya.Vector(um(width + space), 0), pya.Vector(0, um(height + space)),
+                            None, remaining, pya.Vector(um(space), um(space)), None)
+        placed = []
+        for instance in scratch.each_inst():
+            for trans in instance.cell_inst.each_trans():
+                placed.append(pya.Box(0, 0, um(width), um(height)).transformed(trans))
+        layout.delete_cell(scratch.cell_index())
+        boxes = pya.Region()
+        for placed_box in placed:
+            boxes.insert(placed_box)
+        near = (kept + boxes).space_check(least_space).extents(1)
+        bad = pya.Region()
+        if not near.is_empty():
+            raw = pya.Region()
+            raw.merged_semantics = False
+            for placed_box in placed:
+                raw.insert(placed_box)
+            bad = raw.interacting(near)
+        bad_boxes = {(b.left, b.bottom, b.right, b.top) for b in (polygon.bbox() for polygon in bad.each())}
+        for placed_box in placed:
+            if (placed_box.left, placed_box.bottom, placed_box.right, placed_box.top) in bad_boxes:
+                dropped += 1
+                continue
+            holder.insert(pya.CellInstArray(cell.cell_index(), pya.Trans(pya.Vector(placed_box.left, placed_box.bottom))))
+            kept.insert(placed_box)
+        allowed = allowed - kept.sized(um(space))
+    fill_region = pya.Region(holder.begin_shapes_rec(fill_layer))
+    near = fill_region.space_check(least_space).count()
+    note(f"{name} fill spacings under {least_space * dbu:g} um: {near}"
+         + (f" after {dropped} boxes were dropped" if fill_spacing == "apart" else " (as released)"))
+    if fill_spacing == "apart" and near:
+        print(f"finish: ERROR {name} fill keeps {near} spacings under {least_space * dbu:g} um")
+        sys.exit(1)
+    area = fill_region.area()
     top.insert(pya.CellInstArray(holder.cell_index(), pya.Trans()))
     return area
 

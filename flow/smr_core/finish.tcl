@@ -71,7 +71,7 @@ set options [list -rd properties=$kit(platform)/sg13g2.lyp -rd width=$finish(ima
   -rd over_macros=$finish(over_macros) -rd keepout_layers=$finish(keepout_free_layers) \
   -rd fill_datatype=$finish(fill_datatype) -rd clearance=$finish(cell_clearance_um) \
   -rd pin_datatypes=$finish(pin_datatypes) -rd keepout=$keepout_box -rd die=$die_box \
-  -rd window_um=$finish(density_window_um) -rd cell_prefix=$part(design) \
+  -rd window_um=$finish(density_window_um) -rd cell_prefix=$part(design) -rd fill_spacing=$finish(fill_spacing) \
   -r [file dirname [info script]]/fill.py]
 
 # fill each metal layer, and the device layers together, in processes side

@@ -173,6 +173,10 @@ set finish(density_TopMetal1) {0.25 0.70 0.0 1.0}
 set finish(density_Activ) {0.35 0.55 0.25 0.65}
 set finish(density_GatPoly) {0.15 1.0 0.0 1.0}
 set finish(cell_clearance_um) 1.2
+# Fill boxes of one pass that come nearer to each other than the layer's
+# least box space are dropped ("apart"), or kept as in the GDS of releases
+# 1.0 and 1.1 ("as_released"); both count such spacings in the stage's log.
+set finish(fill_spacing) as_released
 set finish(pin_datatypes) {2 0}
 # merge: the flow's stock merge, or each cell once (each_once) with the
 # SRAMs' GDS files in order of precedence for the cells they share
