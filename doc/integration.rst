@@ -316,3 +316,10 @@ part drops into the four-channel part's board footprint. Its views keep the
 in ``shift`` and ``capture``. The spare cells follow the rules of the
 section above, with 738 gates in 40 clusters and 8 flip-flops on the
 ``clk_core`` tree and the core reset.
+
+The six-channel core's metal fill keeps at least 0.42 um between fill boxes
+on every layer, and the kit's extra and density rules pass on the core
+alone but for the global TopMetal2 minimum, a layer that the top draws (run
+extra-smr6-2). The four-channel core's fill, kept as released, has 258
+spacings under 0.42 um on Metal2 to Metal5, which a top that runs the kit's
+extra rules flat over the block would see as MFil.b markers.

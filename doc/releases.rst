@@ -23,8 +23,11 @@ is the record of what was released.
        alone (SIGNOFF OPEN without them); ``smr_core`` SIGNOFF PASS. Found
        after the release: the power-up fault in the channel set-up words,
        ``scan_out`` pads switching in functional use, the capture cycle
-       untimed, no spare cells, and the core GDS holding the SRAMs' shared
-       sub-cells up to three times
+       untimed, no spare cells, the core GDS holding the SRAMs' shared
+       sub-cells up to three times, and 258 fill spacings under 0.42 um on
+       Metal2 to Metal5 of the core, which the kit's extra rules (not run at
+       a release of this size) mark as MFil.b; the finish stage counts them
+       and the core keeps them, as does 1.1 (run extra-smr6-2)
    * - 1.1
      - layouts and sign-off from ddc5b22; records up to the commit that adds this row
      - run signoff-release-2 (2 h 15 min, from an empty build folder), after run eco1-1
@@ -39,21 +42,26 @@ is the record of what was released.
        configurations fail under the current limits on the missing
        ``capture`` mode
    * - 1.2
-     - 729c919 (the chip's record row from the next commit)
-     - run signoff-release-3 (88 min for the six-channel part from an
-       empty build folder), and a rebuild of the four-channel layouts to
-       their digests from commit 1058999
+     - 98a3c05; first judged on 729c919
+     - run signoff-release-4 (94 min for the six-channel part from an empty
+       build folder); the four-channel layouts rebuilt to their digests and
+       the core GDS to its last rebuild (run signoff-release-4); the kit's
+       extra and density rules on the core alone (run extra-smr6-2)
      - a second part, ``smr6`` (``smr6_core`` in ``smr6_chip``), the frozen
        RTL at six channels with its own outline and pad ring, and what 1.1
        added by ECO designed in from the first placement: ``scan_out``
        gates, spare gates and flip-flops, ``capture`` with ``scan_en`` timed,
        a core GDS with each SRAM cell once; the six-channel bench with the
-       18-channel service run. The four-channel part is unchanged
+       18-channel service run; a core fill whose boxes keep the kit's filler
+       spacing (run extra-smr6-1 found 325 markers with the passes of 1.0).
+       The four-channel part is unchanged
      - ``smr6_core`` SIGNOFF PASS under the release bars. ``smr6_chip``
-       fails under them on the MISO pad's row alone (SIGNOFF OPEN without
-       them). Every own check passes. The density probe on the core
-       alone misses only the global TopMetal2 minimum (run density-smr6-1);
-       the kit's extra rules were not run on it
+       fails under them on the MISO pad's row alone (its record check
+       passes). Every own check passes. The kit's extra and density rules
+       on the core alone miss only the global TopMetal2 minimum, a layer
+       that only the chip draws (run extra-smr6-2). An earlier release run
+       on 729c919 (signoff-release-3) gave the same verdicts but for the
+       chip's record row, which its clone lacked
 
 Layout digests
 --------------

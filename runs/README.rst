@@ -289,6 +289,30 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - ..
      - 1 (TM2.c, global)
      - ..
+   * - :doc:`extra-smr6-1`
+     - the kit's extra rules on the six-channel core of signoff-release-3: the core's own fill breaks the filler spacing (MFil.b) on Metal2 to Metal5
+     - ..
+     - ..
+     - ..
+     - ..
+     - 325 (M2Fil.b to M5Fil.b)
+     - ..
+   * - :doc:`extra-smr6-2`
+     - the kit's extra and density rules on the six-channel core with the mended fill (commit 98a3c05): only the global TopMetal2 minimum misses, a layer the chip draws
+     - ..
+     - ..
+     - ..
+     - ..
+     - 1 (TM2.c, global)
+     - ..
+   * - :doc:`signoff-release-4`
+     - ``make signoff PART=smr6 RELEASE=1`` from an empty build folder on 98a3c05 (mended fill), release 1.2: ``smr6_core`` SIGNOFF PASS; ``smr6_chip`` fails on the MISO pad's row alone, record passes; own checks pass
+     - 0.263 core, 5.553 chip
+     - 0
+     - 0.048 (fast)
+     - 0
+     - 0 at both levels
+     - core 3.952 mm2, die 7.552 mm2
 
 Other notes in this folder:
 

@@ -18,14 +18,14 @@ with the same pins and pad order: the four-channel part (`smr_core` in
 
 Release 1.2 adds the six-channel part. It was built and judged by
 `make signoff PART=smr6 RELEASE=1` from an empty build folder on commit
-729c919 (run signoff-release-3), and the four-channel layouts of releases
-1.0 and 1.1 were rebuilt to their DEF digests from commit 1058999 in a run
-of their own.
+98a3c05 (run signoff-release-4). In the working checkout of that commit the
+four-channel layouts of releases 1.0 and 1.1 rebuilt to their DEF digests,
+and the kit's extra and density rules ran once on the six-channel core
+alone (run extra-smr6-2).
 
 - `smr6_core` is signed off: SIGNOFF PASS under the release bars, 30 checks.
 - `smr6_chip` is not: it fails under the release bars on the MISO pad's
-  10.25 pF alone (SIGNOFF OPEN without them, 29 checks passing), as the
-  four-channel chip does.
+  10.25 pF alone (30 checks passing), as the four-channel chip does.
 - `smr_core-eco1` is signed off and `smr_chip-eco1` stands on the same MISO
   row (run signoff-release-2 on ddc5b22).
 - Every own check passes on the layouts of both parts.
@@ -37,8 +37,8 @@ gives the details.
 ## Targets
 
 Figures of the four-channel part are from run signoff-release-2 (commit
-ddc5b22), those of the six-channel part from run signoff-release-3 (commit
-729c919).
+ddc5b22), those of the six-channel part from run signoff-release-4 (commit
+98a3c05).
 
 | target | limit | four-channel (1.1) | six-channel (1.2) |
 |---|---|---|---|
@@ -89,7 +89,7 @@ only place that names them. `build/` may be a link to a folder elsewhere.
 
 - Both chips: the MISO pad carries 10.25 pF, past its Liberty tables; every tristate pad of the kit misses likewise (run miso-pad-1), so the row stands in `signoff/pending`.
 - Release 1.0's configurations fail under the current limits on the `capture` mode they lack (pending rows; run capture-1 meets it).
-- The kit's extra DRC rules are not run at either core; the density probe on each core alone misses only the global TopMetal2 minimum, a chip layer (runs density-core-1, density-smr6-1).
+- The six-channel core alone misses only the global TopMetal2 minimum (a chip layer) under the kit's extra and density rules (run extra-smr6-2); the four-channel core's released fill keeps 258 spacings that the extra rules mark, not run on it.
 - Mutant survivors with written reasons: four at six channels (doc/verification.rst), two core and four chip at four channels.
 - No capture cycle, ATPG pattern or spare cell is simulated; the capture cycle is timed only.
 - The release 1.1 bench keeps a race in its `scan_out` check, mended for the six-channel part by a patch.
