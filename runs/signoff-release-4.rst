@@ -85,3 +85,18 @@ it: ``make layout-digests`` then found all 11 DEFs of the release list
 equal, and KLayout's layout comparison found the core GDS equal to that of
 the rebuild from commit 1058999 (run signoff-release-3). The configurations
 of 1.0 and 1.1 were not judged again; their recorded verdicts stand.
+
+Noticed
+-------
+
+The flow's last slow-corner setup slack of ``smr6_core`` (+0.838 ns, eco
+stage) is 0.575 ns above sign-off's (+0.263 ns). Sign-off's worst path runs
+from ``u_index_engine.sums_fresh`` to ``sums_words[1][40]`` through four
+nets of 125 to 171 fF of wire, each driven by a buffer or inverter of the
+smallest size, with slews of 0.75 to 1.31 ns. A script read those four
+nets from both extractions: their capacitance agrees within 1%
+(``net2254`` 170.1 fF in the flow's SPEF, 170.7 in sign-off's), but
+sign-off's slow SPEF declares ``*C_UNIT 1.12 PF`` against the flow's 1 PF,
+so sign-off times every wire 12% heavier at the slow corner. The flow's
+repair margins allow for that load in slew and capacitance, but its own
+slack report does not. No change was made: the core passes at +0.263 ns.
