@@ -30,8 +30,8 @@ alone (run extra-smr6-2).
   row (run signoff-release-2 on ddc5b22).
 - Every own check passes on the layouts of both parts.
 
-CI (`make ci`) passed in a clean clone with an empty `HOME` on 8d27ec7, 18
-steps in 12 min. The release list in [doc/releases.rst](doc/releases.rst)
+CI (`make ci`) passed in a clean clone with an empty `HOME` on 3b4f53c, 18
+steps in 15 min. The release list in [doc/releases.rst](doc/releases.rst)
 gives the details.
 
 ## Targets
