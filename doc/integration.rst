@@ -320,6 +320,7 @@ section above, with 738 gates in 40 clusters and 8 flip-flops on the
 The six-channel core's metal fill keeps at least 0.42 um between fill boxes
 on every layer, and the kit's extra and density rules pass on the core
 alone but for the global TopMetal2 minimum, a layer that the top draws (run
-extra-smr6-2). The four-channel core's fill, kept as released, has 258
-spacings under 0.42 um on Metal2 to Metal5, which a top that runs the kit's
-extra rules flat over the block would see as MFil.b markers.
+extra-smr6-2). The four-channel core's fill, kept as released, is not
+spaced so: the kit's extra rules mark 259 filler spacings under 0.42 um on
+Metal2 to Metal5 in the core of release 1.1 (run extra-core-eco1-1), which a
+top that runs them flat over the block would see.

@@ -27,7 +27,8 @@ is the record of what was released.
        sub-cells up to three times, and 258 fill spacings under 0.42 um on
        Metal2 to Metal5 of the core, which the kit's extra rules (not run at
        a release of this size) mark as MFil.b; the finish stage counts them
-       and the core keeps them, as does 1.1 (run extra-smr6-2)
+       and the core keeps them. The core of 1.1 has 259 such markers (run
+       extra-core-eco1-1)
    * - 1.1
      - layouts and sign-off from ddc5b22; records up to the commit that adds this row
      - run signoff-release-2 (2 h 15 min, from an empty build folder), after run eco1-1

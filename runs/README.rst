@@ -313,6 +313,14 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - 0
      - 0 at both levels
      - core 3.952 mm2, die 7.552 mm2
+   * - :doc:`extra-core-eco1-1`
+     - the kit's extra and density rules on the four-channel core of release 1.1: the released fill breaks the filler spacing (MFil.b) 259 times on Metal2 to Metal5, besides the global TopMetal2 minimum
+     - ..
+     - ..
+     - ..
+     - ..
+     - 260 (259 MFil.b, 1 TM2.c)
+     - ..
 
 Other notes in this folder:
 

@@ -76,6 +76,7 @@ What was not run
 - The four-channel cores of releases 1.0 and 1.1 keep their released fill.
   Their finish log now counts 114, 124, 16 and 4 fill spacings under
   0.42 um on Metal2 to Metal5 (258 in all), which the kit's extra rules
-  would mark as MFil.b; the extra rules were not run on them. KLayout's
+  would mark as MFil.b; run extra-core-eco1-1 then ran the extra rules on
+  the core of release 1.1 and found 259 such markers. KLayout's
   layout comparison found the rebuilt four-channel core GDS equal to that
   of the rebuild from commit 1058999.

@@ -89,7 +89,7 @@ only place that names them. `build/` may be a link to a folder elsewhere.
 
 - Both chips: the MISO pad carries 10.25 pF, past its Liberty tables; every tristate pad of the kit misses likewise (run miso-pad-1), so the row stands in `signoff/pending`.
 - Release 1.0's configurations fail under the current limits on the `capture` mode they lack (pending rows; run capture-1 meets it).
-- The six-channel core alone misses only the global TopMetal2 minimum (a chip layer) under the kit's extra and density rules (run extra-smr6-2); the four-channel core's released fill keeps 258 spacings that the extra rules mark, not run on it.
+- The six-channel core alone misses only the global TopMetal2 minimum (a chip layer) under the kit's extra and density rules (run extra-smr6-2); the released four-channel core of 1.1 breaks their filler spacing 259 times (run extra-core-eco1-1), kept as released.
 - Mutant survivors with written reasons: four at six channels (doc/verification.rst), two core and four chip at four channels.
 - No capture cycle, ATPG pattern or spare cell is simulated; the capture cycle is timed only.
 - The release 1.1 bench keeps a race in its `scan_out` check, mended for the six-channel part by a patch.
