@@ -185,7 +185,17 @@ negative) and bit 0 the magnitude (1 is 3, 0 is 1), so ``2'b00`` is +1,
 rising edge writes one sample of each band into that band's FIFO. The FIFOs
 hold 8 samples. A FIFO that is full when a sample arrives drops the sample and
 sets its ``STATUS.FIFO_OVERFLOW`` bit, which stays set until the next sample
-reset.
+reset (a receiver or chip reset also asserts it).
+
+Each engine takes one sample from its FIFO every ``NUM_CHANNELS`` core cycles,
+so the FIFOs fill only while samples arrive faster than that: while
+``clk_core`` runs below ``NUM_CHANNELS`` times the sample rate (98.2 MHz on
+the six-channel part, 65.5 MHz on the four-channel part) or stops, or while
+``smp_clk`` runs above ``clk_core`` divided by ``NUM_CHANNELS``. The three
+FIFOs share ``smp_clk``, so in practice they fill and drop together. A
+dropped sample spoils the correlation of its epoch and the index window in
+progress, and from release 1.3 the six-channel part signals it by
+``IRQ_STATUS.SAMPLE_DROP``.
 
 SPI frames
 ----------
@@ -226,8 +236,8 @@ that you clear by writing 1 to it.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x534D5201
-     - chip identifier
+     - see below
+     - part and revision
    * - 0x0001
      - ``CTRL``
      - RW
@@ -352,6 +362,48 @@ that you clear by writing 1 to it.
 Bits that carry one bit for each channel use bit ``8 * band + channel``, with
 band 0 for L1, 1 for L2 and 2 for L5.
 
+ID
+~~
+
+From release 1.3 the six-channel part gives its channel count and revision in
+``ID``. Earlier releases of both parts read 0x534D5201, whose channel count
+field is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - function
+   * - 31 to 8
+     - 0x534D52, "SMR" in ASCII
+   * - 7 to 4
+     - channels a band, or 0 where the part predates the field
+   * - 3 to 0
+     - revision
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - releases
+     - ``ID``
+   * - four-channel
+     - 1.0, 1.1
+     - 0x534D5201
+   * - six-channel
+     - 1.2
+     - 0x534D5201, the same as the four-channel part (a fault of 1.2)
+   * - six-channel
+     - 1.3
+     - 0x534D5262, six channels at revision 2
+
+Release 1.2 cannot be told from the four-channel part by ``ID`` alone. When
+``ID`` reads 0x534D5201, write a non-zero word to ``START`` of L1 channel 4
+(0x0125) and read it back before you enable that channel, for example right
+after a chip reset. The six-channel part of release 1.2 returns the word,
+while the four-channel part returns 0, because its channel 4 is unmapped.
+Write 0 to the word again afterwards.
+
 CTRL
 ~~~~
 
@@ -461,8 +513,65 @@ IRQ_STATUS
    * - 4
      - ``RECORDS_DROPPED``
      - the host writer dropped a record because the host held its buffer
+   * - 5
+     - ``SAMPLE_DROP``
+     - a ``STATUS.FIFO_OVERFLOW`` bit is 1 and has not been acknowledged
+       since those bits were last clear (six-channel part, release 1.3)
 
-``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. It is a
+register on ``clk_core``, so it follows a change of either one core cycle
+later. Bits 0 to 4 are set by their events and cleared by writing 1, and
+``IRQ_ENABLE`` has one read/write bit for each ``IRQ_STATUS`` bit, reset to 0.
+On the four-channel part and on release 1.2, bit 5 of both registers reads 0
+and ignores writes.
+
+Bit 5 is not latched as bits 0 to 4 are. It is the OR of the three
+``STATUS.FIFO_OVERFLOW`` bits masked by an acknowledge, which writing 1 to
+bit 5 sets while those bits are set. Bit 5 then reads 0 and stays 0 while
+the overflow bits stay set, however many more samples are dropped. A sample,
+receiver or chip reset clears the overflow bits and with them bit 5 and its
+acknowledge, whether or not bit 5 was acknowledged, and the next drop sets
+bit 5 again. Writing 1 to bit 5 while no overflow bit is set does nothing.
+``STATUS.FIFO_OVERFLOW`` keeps telling which bands dropped samples until the
+reset.
+
+The table gives the timing in ``clk_core`` rising edges after each event. An
+edge that comes too close to the event for a synchronizer to resolve can add
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edge
+     - what changes
+   * - a sample dropped at an ``smp_clk`` rising edge
+     - second after it
+     - ``STATUS.FIFO_OVERFLOW`` and bit 5 read 1
+   * - the same
+     - third after it
+     - ``irq`` rises, where bit 5 is enabled
+   * - last SCK rise of a register write
+     - fourth after it
+     - the write takes effect
+   * - the same, a write to ``IRQ_ENABLE`` or ``IRQ_STATUS``
+     - fifth after it
+     - ``irq`` follows the write, for example falls after bit 5 is
+       acknowledged where no other enabled bit is set
+   * - the same, a write that asserts the sample or receiver reset
+     - sixth after it
+     - ``STATUS.FIFO_OVERFLOW`` and bit 5 read 0
+   * - the same
+     - seventh after it
+     - ``irq`` falls, where no other enabled bit is set
+
+A drop shortly before a sample or receiver reset takes effect therefore
+raises ``irq`` only until the reset clears the overflow bits. A drop in the
+last or second last core cycle before the reset takes effect gives a pulse
+of one or two core cycles (8.5 to 17 ns), and ``IRQ_STATUS`` reads 0 when
+you come to read it. A sample that arrives after the reset has taken effect
+is not dropped, because the FIFOs take no sample while it is held. Treat an
+interrupt whose ``IRQ_STATUS`` reads 0 as served.
 
 BIST
 ~~~~
@@ -540,7 +649,9 @@ Channel set-up
 ~~~~~~~~~~~~~~
 
 The words of channel ``c`` on band ``b`` start at ``0x0100 + 0x40 * b + 8 * c``.
-Writes to fields 1 to 5 are ignored while the channel is enabled.
+Channels from ``NUM_CHANNELS`` to 7 (4 to 7 on the four-channel part, 6 and 7
+on the six-channel part) are unmapped. Writes to fields 1 to 5 are ignored
+while the channel is enabled.
 
 .. list-table::
    :header-rows: 1
@@ -682,6 +793,15 @@ see, except where the table says so.
    * - a W1C bit
      - the event that sets it and a clearing write, in one cycle
      - the event wins and the bit stays set
+   * - ``IRQ_STATUS.SAMPLE_DROP``
+     - the overflow bits becoming 1 and a write of 1 to bit 5
+     - The write acknowledges the drop where bit 5 read 1 in the core cycle
+       before the write took effect. Where the overflow bits become 1 at the
+       edge at which the write takes effect, the drop wins and bit 5 stays 1.
+   * - ``IRQ_STATUS.SAMPLE_DROP``
+     - a drop and a sample or receiver reset
+     - the reset wins, and a drop in the two core cycles before it takes
+       effect gives the short ``irq`` pulse described with ``IRQ_STATUS``
    * - the SRAMs
      - a BIST run and SPI reads of the host buffers
      - While ``STATUS.BIST_BUSY`` is 1 such reads return 0xDEADB157 and set
@@ -712,12 +832,16 @@ Resets
        next frame after ``spi_cs_n`` has risen is decoded.
      - ``spi_miso`` low while ``spi_cs_n`` is low and released while it is
        high, ``irq``, ``bist_done`` and ``bist_fail`` low, every sample
-       dropped
+       dropped without setting ``STATUS.FIFO_OVERFLOW``. Every register
+       returns to its reset value, ``IRQ_ENABLE`` bit 5 and the acknowledge
+       of ``IRQ_STATUS.SAMPLE_DROP`` included (release 1.3).
    * - sample reset (``CTRL.SMP_RESET``, or the receiver reset)
      - 3 core cycles; any register write lasts longer
      - samples in the FIFOs are dropped, and the first sample processed after
        the release arrived after it
-     - ``STATUS.FIFO_OVERFLOW`` cleared, ``SAMPLE_COUNT`` held
+     - ``STATUS.FIFO_OVERFLOW`` cleared, and with it
+       ``IRQ_STATUS.SAMPLE_DROP`` and its acknowledge (release 1.3).
+       ``SAMPLE_COUNT`` held. ``IRQ_ENABLE`` keeps its value.
    * - frame reset (``spi_cs_n`` high)
      - 50 ns between frames
      - a word that has all 32 bits lands, and a shorter word is discarded
@@ -728,6 +852,8 @@ Resets
        channel after the release is seeded from its set-up words, and every
        index window starts anew.
      - ``SAMPLE_COUNT``, ``ENGINE_BUSY``, ``LOCK_STATUS``, ``FADE_STATUS``,
-       ``FADE_SWITCH`` and ``WINDOW_COUNT`` read 0. Registers and SPI answer
-       as usual. The host buffers hold their words, and the writer starts
-       again at buffer 0.
+       ``FADE_SWITCH`` and ``WINDOW_COUNT`` read 0. It asserts the sample
+       reset, which clears ``STATUS.FIFO_OVERFLOW`` and, from release 1.3,
+       ``IRQ_STATUS.SAMPLE_DROP``. Registers and SPI answer as usual. The
+       host buffers hold their words, and the writer starts again at
+       buffer 0.
