@@ -10,8 +10,11 @@ include tools/tools.mk
 -include flow/eco1.mk
 -include flow/eco1_chip.mk
 -include flow/smr6.mk
+-include flow/smr6_eco1.mk
+-include flow/smr6_eco1_chip.mk
 -include scripts/checks.mk
 -include scripts/bench_starts.mk
+-include scripts/smr6_eco1_checks.mk
 -include scripts/handoff.mk
 -include scripts/reports.mk
 -include formal/formal.mk
@@ -126,22 +129,35 @@ ci:
 # Hand-off views of both levels of each part's latest release: GDS,
 # abstract, Liberty, netlist, parasitics and the constraints of each mode,
 # with the pad list and a manifest. Release 1.1 is built on release 1.0's
-# layouts; the six-channel part of release 1.2 stands beside it.
+# layouts; the six-channel part of release 1.2 stands beside it, and release
+# 1.3, whose cells keep the names of 1.2, in a folder of its own.
 HANDOFF ?= build/handoff
 ECO1_HANDOFF_VARS = CORE_BUILD=$(ECO1_CORE_BUILD) CHIP_BUILD=$(ECO1_CHIP_BUILD) \
   CORE_MODES="func bist shift capture" CHIP_MODES="$(ECO1_CHIP_MODES)"
 SMR6_HANDOFF_VARS = CORE_DESIGN=smr6_core CHIP_DESIGN=smr6_chip CORE_BUILD=$(SMR6_CORE_BUILD) CHIP_BUILD=$(SMR6_CHIP_BUILD) \
   CORE_MODES="$(SMR6_CORE_MODES)" CORE_SDC_capture=$(SMR6_CORE_SDC_capture) CHIP_MODES="$(SMR6_CHIP_MODES)" $(SMR6_PAD_VARS)
+SMR6E_HANDOFF_VARS = CORE_DESIGN=smr6_core CHIP_DESIGN=smr6_chip CORE_BUILD=$(SMR6E_CORE_BUILD) CHIP_BUILD=$(SMR6E_CHIP_BUILD) \
+  CORE_MODES="$(SMR6_CORE_MODES)" CORE_SDC_capture=$(SMR6_CORE_SDC_capture) CHIP_MODES="$(SMR6E_CHIP_MODES)" \
+  HANDOFF=$(HANDOFF)/smr6_eco1 PAD_OUT=$(SMR6E_CHIP_BUILD)/pad_list_smr6.rst \
+  PAD_TITLE="Jamnagar-SMR six-channel pad list" PAD_TARGET=handoff-smr6-eco1
 HANDOFF_PARTS_smr = handoff-eco1
 HANDOFF_PARTS_smr6 = handoff-smr6
-HANDOFF_PARTS = $(if $(filter all,$(PART)),$(HANDOFF_PARTS_smr) $(HANDOFF_PARTS_smr6),$(HANDOFF_PARTS_$(PART)))
-.PHONY: handoff-eco1 handoff-smr6
+HANDOFF_PARTS_smr6-eco1 = handoff-smr6-eco1
+HANDOFF_PARTS = $(if $(filter all,$(PART)),$(HANDOFF_PARTS_smr) $(HANDOFF_PARTS_smr6) $(HANDOFF_PARTS_smr6-eco1),$(HANDOFF_PARTS_$(PART)))
+.PHONY: handoff-eco1 handoff-smr6 handoff-smr6-eco1 handoff-smr6-eco1-copy
 handoff: $(HANDOFF_PARTS)
 	@$(MAKE) --no-print-directory handoff-manifest
 handoff-eco1: synth core-gds core-views chip eco1-core eco1-chip
 	@$(MAKE) --no-print-directory $(ECO1_HANDOFF_VARS) handoff-copy
 handoff-smr6: smr6-synth smr6-core smr6-chip
 	@$(MAKE) --no-print-directory $(SMR6_HANDOFF_VARS) handoff-copy
+handoff-smr6-eco1: smr6-synth smr6-core smr6-chip smr6-eco1-core smr6-eco1-chip
+	@$(MAKE) --no-print-directory handoff-smr6-eco1-copy
+
+# The views of release 1.3 as its build folders hold them, with the core's
+# abstract held to that of release 1.2
+handoff-smr6-eco1-copy: smr6-eco1-lef-check
+	@$(MAKE) --no-print-directory $(SMR6E_HANDOFF_VARS) handoff-copy
 
 # Copy one part's views that the builds hold now, without rebuilding any of
 # them. The part's folders are emptied first, so that they hold no view of
@@ -180,19 +196,26 @@ handoff-manifest:
 	  echo "handoff: `tail -n +2 MANIFEST.tsv | wc -l` files in $(HANDOFF), listed in MANIFEST.tsv at $$commit"
 
 # Rebuild both levels of release 1.0 to GDS and then the engineering change
-# of release 1.1 on them, and the six-channel part of release 1.2, run the
-# sign-off command on every configuration, each core before its chip, and
-# the own checks on the layouts of 1.1 and 1.2. Every step runs even after a
-# failure, and the totals come last. RELEASE=1 holds every run to the
-# release bars, under which nothing may be open. PART takes one part alone:
-# smr (releases 1.0 and 1.1) or smr6 (release 1.2).
+# of release 1.1 on them, the six-channel part of release 1.2 and then the
+# metal-only change of release 1.3 on it, run the sign-off command on every
+# configuration, each core before its chip, the own checks on the layouts
+# of 1.1, 1.2 and 1.3, and compare the rebuilt DEFs with the release list.
+# Every step runs even after a failure, and the totals come last. RELEASE=1
+# holds every run to the release bars, under which nothing may be open.
+# PART takes one part alone: smr (releases 1.0 and 1.1), smr6 (release 1.2)
+# or smr6-eco1 (release 1.2 rebuilt, then release 1.3 judged).
 PART ?= all
 SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_STEPS_smr = synth core-gds core-views chip eco1-core eco1-chip \
   signoff-core signoff-chip signoff-core-eco1 signoff-chip-eco1 own-checks-eco1
 SIGNOFF_STEPS_smr6 = smr6-synth smr6-core smr6-chip signoff-smr6-core signoff-smr6-chip own-checks-smr6
-SIGNOFF_STEPS = $(if $(filter all,$(PART)),$(SIGNOFF_STEPS_smr) $(SIGNOFF_STEPS_smr6),$(SIGNOFF_STEPS_$(PART)))
+SIGNOFF_STEPS_smr6-eco1 = smr6-synth smr6-core smr6-chip smr6-eco1-synth smr6-eco1-core smr6-eco1-chip \
+  signoff-smr6-core-eco1 signoff-smr6-chip-eco1 own-checks-smr6-eco1 layout-digests-smr6
+SIGNOFF_STEPS_all = $(SIGNOFF_STEPS_smr) $(SIGNOFF_STEPS_smr6) \
+  $(filter-out $(SIGNOFF_STEPS_smr6) layout-digests-smr6,$(SIGNOFF_STEPS_smr6-eco1)) layout-digests
+SIGNOFF_STEPS = $(SIGNOFF_STEPS_$(PART))
 .PHONY: signoff-core signoff-chip signoff-core-eco1 signoff-chip-eco1 signoff-smr6-core signoff-smr6-chip
+.PHONY: signoff-smr6-core-eco1 signoff-smr6-chip-eco1
 signoff:
 	@$(PYTHON) scripts/run_steps.py --label=signoff $(MAKE) $(SIGNOFF_STEPS)
 signoff-smr6-core:
@@ -207,6 +230,10 @@ signoff-core-eco1:
 	$(SIGNOFF) signoff/smr_core_eco1.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_BUILD)/smr_core-eco1
 signoff-chip-eco1:
 	$(SIGNOFF) signoff/smr_chip_eco1.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_BUILD)/smr_chip-eco1
+signoff-smr6-core-eco1: $(SMR6E_SRC)/applied
+	$(SIGNOFF) signoff/smr6_core_eco1.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_BUILD)/smr6_core-eco1
+signoff-smr6-chip-eco1: $(SMR6E_SRC)/applied
+	$(SIGNOFF) signoff/smr6_chip_eco1.toml -D core=$(SMR6E_CORE_BUILD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_BUILD)/smr6_chip-eco1
 
 # The own checks on the layouts of release 1.1. The floorplan and placement
 # that the utilization check reads are release 1.0's, which the change keeps;
@@ -221,10 +248,65 @@ own-checks-eco1: $(ECO1_SRC)/applied
 own-checks-eco1-bad: $(ECO1_SRC)/applied
 	@$(MAKE) --no-print-directory $(ECO1_OWN_VARS) OWN_BUILD=build/own-eco1-bad own-checks-bad
 
-# The DEFs of every release against the digests of the release list
-.PHONY: layout-digests
+# The own checks on the layouts of release 1.3, with the six-channel part's
+# names, settings, size, spares, constraints and pad list. The chains are
+# held to release 1.2's stitch report, since the change leaves them as they
+# are, and the placement that the utilization check reads is 1.2's. The two
+# spare flip-flops that the change takes keep their names, so the chain
+# checks still count them as spares. The flat simulation and the four-state
+# reset check take the patched sources, and the pad list is written to the
+# checks' own folder.
+SMR6E_OWN_BUILD ?= build/own-smr6-eco1
+SMR6E_SIGNOFF_CORE ?= $(SIGNOFF_BUILD)/smr6_core-eco1
+SMR6E_SIGNOFF_CHIP ?= $(SIGNOFF_BUILD)/smr6_chip-eco1
+SMR6E_OWN_VARS = CORE_BUILD=$(SMR6E_CORE_BUILD) CHIP_BUILD=$(SMR6E_CHIP_BUILD) \
+  SIGNOFF_CORE=$(SMR6E_SIGNOFF_CORE) SIGNOFF_CHIP=$(SMR6E_SIGNOFF_CHIP) SCAN_CHAINS=$(SMR6_CORE_BUILD)/scan_chains.tsv \
+  CHECK_CORE_TOP=smr6_core CHECK_CHIP_TOP=smr6_chip CHECK_PART_SETTINGS=flow/smr6/core.tcl CHECK_SIZE=flow/smr6/size.tcl \
+  CHECK_SPARES='spare_*' UTILIZATION_START=$(SMR6_CORE_BUILD) \
+  FLAT_SDC_capture="flow/sdc/smr6_chip_capture.sdc flow/sdc/smr_chip_shift_flat.sdc" FLAT_CORE_SDC_capture=flow/sdc/smr6_core_capture.sdc \
+  FLAT_SIM_DESIGN=designs/smr6_chip_eco1.json FLAT_SIM_CELLS=$(SMR6E_SRC)/tb/cells FLAT_SIM_TESTS="mbist index registers drops" \
+  RESET_X_DESIGN=designs/smr6_chip_eco1.json RESET_X_SRC=$(SMR6E_SRC) \
+  PAD_TITLE="Jamnagar-SMR six-channel pad list" PAD_TARGET=own-checks-smr6-eco1 \
+  CHIP_FROZEN_START=$(SMR6_CHIP_BUILD) OWN_CHECKS="$(OWN_CHECKS) reset-x-check chip-frozen"
+.PHONY: own-checks-smr6-eco1 own-checks-smr6-eco1-bad
+own-checks-smr6-eco1: $(SMR6E_SRC)/applied
+	@mkdir -p $(SMR6E_OWN_BUILD)/padlist
+	@$(MAKE) --no-print-directory $(SMR6E_OWN_VARS) OWN_BUILD=$(SMR6E_OWN_BUILD) PAD_BUILD=$(SMR6E_OWN_BUILD)/padlist \
+	  PAD_OUT=$(SMR6E_OWN_BUILD)/padlist/pad_list_smr6.rst own-checks
+own-checks-smr6-eco1-bad: $(SMR6E_SRC)/applied
+	@$(MAKE) --no-print-directory $(SMR6E_OWN_VARS) OWN_BUILD=$(SMR6E_OWN_BUILD)-bad PAD_BUILD=$(SMR6E_OWN_BUILD)-bad/padlist \
+	  PAD_OUT=$(SMR6E_OWN_BUILD)-bad/padlist/pad_list_smr6.rst own-checks-bad
+
+# Release 1.3 takes release 1.2's routed top whole, so the chip's DEF and
+# database must equal 1.2's byte for byte. The sign-off's [frozen] check
+# refuses a start that equals the final database, which is the case here, and
+# this comparison stands in for it. The bad input is a copy of the DEF with
+# its first Metal4 wire moved to Metal5.
+CHIP_FROZEN_START ?= $(SMR6_CHIP_BUILD)
+CHIP_FROZEN_DEF ?= $(CHIP_BUILD)/4_route.def
+CHIP_FROZEN_ODB ?= $(CHIP_BUILD)/$(CHECK_CHIP_TOP).odb
+CHIP_FROZEN = for pair in "$(CHIP_FROZEN_DEF) $(CHIP_FROZEN_START)/4_route.def" "$(CHIP_FROZEN_ODB) $(CHIP_FROZEN_START)/$(CHECK_CHIP_TOP).odb"; do \
+    set -- $$pair; \
+    if [ ! -f $$1 ] || [ ! -f $$2 ]; then echo "chip-frozen: FAIL $$1 or $$2 is missing"; exit 1; fi; \
+    if cmp -s $$1 $$2; then echo "chip-frozen: $$1 equals $$2"; \
+    else echo "chip-frozen: FAIL $$1 differs from $$2 in `cmp -l $$1 $$2 | wc -l` bytes"; exit 1; fi; \
+  done; echo "chip-frozen: PASS the chip's DEF and database equal those of $(CHIP_FROZEN_START)"
+.PHONY: chip-frozen chip-frozen-bad
+chip-frozen:
+	@$(CHIP_FROZEN)
+chip-frozen-bad:
+	@mkdir -p $(OWN_BUILD)/bad
+	sed '0,/+ ROUTED Metal4 /s//+ ROUTED Metal5 /' $(CHIP_FROZEN_DEF) > $(OWN_BUILD)/bad/chip_frozen.def
+	@cmp -s $(CHIP_FROZEN_DEF) $(OWN_BUILD)/bad/chip_frozen.def && { echo "chip-frozen: no Metal4 wire to move in $(CHIP_FROZEN_DEF)"; exit 1; } || true
+	$(call must_fail,$(MAKE) --no-print-directory chip-frozen CHIP_FROZEN_DEF=$(OWN_BUILD)/bad/chip_frozen.def,chip-frozen,$(OWN_BUILD)/bad/chip-frozen.log,^chip-frozen: FAIL .*chip_frozen.def differs)
+
+# The DEFs of every release against the digests of the release list; the
+# six-channel part's alone where the four-channel part is not built
+.PHONY: layout-digests layout-digests-smr6
 layout-digests:
 	$(PYTHON) scripts/layout_digests.py --release-list doc/releases.rst --build build
+layout-digests-smr6:
+	$(PYTHON) scripts/layout_digests.py --release-list doc/releases.rst --build build --only smr6
 
 # Write the test vectors again from the reference model, in place, and fail
 # if any committed vector changed.
