@@ -209,7 +209,7 @@ SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_STEPS_smr = synth core-gds core-views chip eco1-core eco1-chip \
   signoff-core signoff-chip signoff-core-eco1 signoff-chip-eco1 own-checks-eco1
 SIGNOFF_STEPS_smr6 = smr6-synth smr6-core smr6-chip signoff-smr6-core signoff-smr6-chip own-checks-smr6
-SIGNOFF_STEPS_smr6-eco1 = smr6-synth smr6-core smr6-chip smr6-eco1-synth smr6-eco1-core smr6-eco1-chip \
+SIGNOFF_STEPS_smr6-eco1 = smr6-synth smr6-core smr6-chip smr6-eco1-synth smr6-eco1-diff smr6-eco1-core smr6-eco1-core-timing smr6-eco1-chip \
   signoff-smr6-core-eco1 signoff-smr6-chip-eco1 own-checks-smr6-eco1 layout-digests-smr6
 SIGNOFF_STEPS_all = $(SIGNOFF_STEPS_smr) $(SIGNOFF_STEPS_smr6) \
   $(filter-out $(SIGNOFF_STEPS_smr6) layout-digests-smr6,$(SIGNOFF_STEPS_smr6-eco1)) layout-digests

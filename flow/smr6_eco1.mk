@@ -55,12 +55,12 @@ endif
 SMR6E_FLOW := flow/smr6_eco1
 SMR6E_SETTINGS = $(SMR6E_FLOW)/settings.tcl $(CORE_FLOW)/settings.tcl flow/smr6/core.tcl
 SMR6E_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-SMR6E_SDC = $(foreach mode,$(SMR6_CORE_MODES),$(if $(CORE_SDC_$(mode)),$(CORE_SDC_$(mode)),$(SMR6_CORE_SDC_$(mode))))
+SMR6E_SDC = $(foreach mode,$(SMR6_CORE_MODES),$(if $(SMR6_CORE_SDC_$(mode)),$(SMR6_CORE_SDC_$(mode)),$(CORE_SDC_$(mode))))
 SMR6E_ENV = SMR6E_START=$(SMR6E_START) SMR6E_CORE_BUILD=$(SMR6E_CORE_BUILD) THREADS=$(THREADS) CORE_DESIGN=smr6_core \
   CORE_MODES="$(SMR6_CORE_MODES)" CORE_SDC="$(SMR6E_SDC)"
 
 .PHONY: smr6-eco1-core smr6-eco1-core-map smr6-eco1-core-edit smr6-eco1-core-route smr6-eco1-core-gds smr6-eco1-core-views
-smr6-eco1-core: smr6-eco1-core-route smr6-eco1-core-gds smr6-eco1-core-views smr6-eco1-core-picture
+smr6-eco1-core: smr6-eco1-core-route smr6-eco1-core-gds smr6-eco1-core-views
 
 # map the change onto the spares of u_regs and u_spi_slave
 smr6-eco1-core-map: $(SMR6E_CORE_BUILD)/edit.tcl

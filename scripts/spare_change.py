@@ -16,6 +16,9 @@ EXACT_LEAVES = 20
 MASK = (1 << PATTERNS) - 1
 REGISTER_ADDRESSES = (0x0, 0x1, 0x2, 0x3, 0x4, 0x5, 0x6, 0x7, 0x8, 0x10, 0x100, 0x4000)
 SPARE_CLUSTERS = ("spare_regs_", "spare_spi_")
+# registers of the slow reads, whose paths into the read word are its longest
+SLOW_READ = re.compile(r"^u_regs\.(setup_read_wait|buffer_read_pipe)")
+INJECTION_DEPTH = 3
 INTERCHANGEABLE = {"sg13g2_inv_1": ("sg13g2_inv_1", "sg13g2_inv_2")}
 TIE_NET = re.compile(r"^spare_\w+_low(_\d+)?$")
 
@@ -278,6 +281,72 @@ class Change:
         self.netlist.connect(instance, pin, net)
         self.pin_edits.append((instance, pin, net))
 
+    def injection(self, flop, values, want):
+        """The input pin nearest a register's D whose forcing by a select gives the wanted next state.
+
+        The pin's net must not read the slow reads, so that the spare mux
+        stays off the register's longest paths. values maps a forced value
+        (0 or 1) to the select under which it is forced; want is the next
+        state wanted for each value."""
+        netlist = self.netlist
+        simulation = self.simulation
+        d_net = netlist.pins[flop]["D"]
+        pins = []
+        depth = {d_net: 0}
+        frontier = [d_net]
+        for level in range(1, INJECTION_DEPTH + 1):
+            following = []
+            for net in frontier:
+                driver = netlist.driver.get(net)
+                if driver is None or driver[0] is None or netlist.cell_of(driver[0]).kind in ("state", "passive"):
+                    continue
+                instance = driver[0]
+                for pin in netlist.cell_of(instance).inputs:
+                    source = netlist.pins[instance].get(pin)
+                    if source is None or source.startswith("$"):
+                        continue
+                    pins.append((level, instance, pin, source))
+                    if source not in depth:
+                        depth[source] = level
+                        following.append(source)
+            frontier = following
+        for level, instance, pin, source in pins:
+            slow = [leaf for leaf in self.support(source)
+                    if netlist.driver.get(leaf) and netlist.driver[leaf][0] and SLOW_READ.match(netlist.driver[leaf][0])]
+            if slow:
+                continue
+            for forced, select in values.items():
+                override = (instance, pin, select, MASK if forced else 0)
+                if self.evaluate_with(d_net, override) == want[forced]:
+                    return instance, pin, source, forced
+        return None
+
+    def evaluate_with(self, net, override, memo=None):
+        """A net's value with one input pin forced under a select, the rest as simulated."""
+        memo = {} if memo is None else memo
+        if net in memo:
+            return memo[net]
+        netlist = self.netlist
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] is None or netlist.cell_of(driver[0]).kind in ("state", "passive"):
+            return self.simulation.values.get(net, 0)
+        instance, pin = driver
+        cell = netlist.cell_of(instance)
+        arguments = {}
+        for name in cell.inputs:
+            source = netlist.pins[instance].get(name)
+            value = self.evaluate_with(source, override, memo) if source and not source.startswith("$") else self.simulation.values.get(source, 0)
+            if (instance, name) == override[:2]:
+                select, forced = override[2], override[3]
+                value = (value & ~select & MASK) | (forced & select)
+            arguments[name] = value
+        if cell.name == "$assign":
+            result = arguments["A"]
+        else:
+            result = self.simulation.function(cell, pin)(**arguments)
+        memo[net] = result
+        return result
+
     def reserve(self, role, cell, near):
         """Take a spare for a role ahead of the others, where its delay counts most."""
         self.reserved[role] = self.take(cell, near)
@@ -290,6 +359,7 @@ class Change:
             if net is not None:
                 self.netlist.connect(instance, pin, net)
         self.netlist.connect(instance, self.netlist.cell_of(instance).outputs[0], output)
+        self.simulation.evaluate(instance)
         return instance
 
 
@@ -412,6 +482,9 @@ def apply_change(change):
     ack = new_net("sample_drop_ack")
     change.rewire(enable_flop, "Q", enable)
     change.rewire(ack_flop, "Q", ack)
+    generator = random.Random(7)
+    simulation.values[enable] = generator.getrandbits(PATTERNS)
+    simulation.values[ack] = generator.getrandbits(PATTERNS)
     enable_place = change.place(enable_flop)
     ack_place = change.place(ack_flop)
 
@@ -484,53 +557,64 @@ def apply_change(change):
     high = new_net("high")
     change.gate("constant 1 from a tie", "sg13g2_inv_1", {"A": None}, high, centre)
 
-    def read_data(bit):
-        flop = netlist.state_of[f"u_regs.bus_rdata[{bit}]"]
-        old = netlist.pins[flop]["D"]
-        new = new_net(f"bus_rdata_{bit}_next")
-        return flop, old, new
+    # Each changed bit of the read word takes a spare mux where its old
+    # next state is formed from the register words, off its slow reads.
+    values = simulation.values
+    access_id_values = request & targets["address ID"]
+    read_words = {}
+    high_value = MASK
 
-    flop, old, new = read_data(5)
-    id_net = access_id
+    def read_bit(bit, role, select_net, select_values, select_inverted, wanted):
+        flop = netlist.state_of[f"u_regs.bus_rdata[{bit}]"]
+        old = values[netlist.pins[flop]["D"]]
+        want = {forced: wanted(old) for forced in (0, 1)}
+        found = change.injection(flop, {forced: select_values for forced in (0, 1)}, want)
+        if found is None:
+            raise MappingError(f"no pin of bit {bit}'s next state off its slow reads can take the change")
+        instance, pin, source, forced = found
+        value = high if forced else None
+        inputs = {"A0": value, "A1": source, "S": select_net} if select_inverted else {"A0": source, "A1": value, "S": select_net}
+        new = new_net(f"bus_rdata_{bit}_{re.sub(chr(92) + 'W+', '_', pin.lower())}")
+        change.gate(role, "sg13g2_mux2_1", inputs, new, change.place(flop))
+        change.rewire(instance, pin, new)
+        read_words[bit] = (flop, old, instance)
+        say(f"bit {bit} of the read word: {instance}/{pin} forced to {forced} under the select")
+
     set5_n = new_net("read_5_set_n")
-    change.gate("bit 5 of the read word not set", "sg13g2_nor2_1", {"A": read5, "B": id_net}, set5_n, change.place(flop))
-    change.gate("bit 5 of the read word", "sg13g2_mux2_1", {"A0": high, "A1": old, "S": set5_n}, new, change.place(flop))
-    change.rewire(flop, "D", new)
-    read_words = {5: (old, new)}
-    for bit, value in ((0, None), (1, high), (6, high)):
-        flop, old, new = read_data(bit)
-        change.gate(f"bit {bit} of the read word with the new ID", "sg13g2_mux2_1", {"A0": old, "A1": value, "S": id_net}, new,
-                    change.place(flop))
-        change.rewire(flop, "D", new)
-        read_words[bit] = (old, new)
+    flop5 = netlist.state_of["u_regs.bus_rdata[5]"]
+    change.gate("bit 5 of the read word not set", "sg13g2_nor2_1", {"A": read5, "B": access_id}, set5_n, change.place(flop5))
+    set5 = ~values[set5_n] & MASK
+    read_bit(5, "bit 5 of the read word", set5_n, set5, True, lambda old: old | set5)
+    for bit, forced_value in ((0, 0), (1, 1), (6, 1)):
+        read_bit(bit, f"bit {bit} of the read word with the new ID", access_id, access_id_values, False,
+                 (lambda old, forced_value=forced_value: (old | access_id_values) if forced_value else (old & ~access_id_values & MASK)))
 
     change.new_nets = new_nets
     change.flops = {enable_flop: ("u_regs.irq_enable[5]", enable_next), ack_flop: ("u_regs.sample_drop_ack", ack_next)}
     say(f"{len(change.gates)} spare gates and 2 spare flip-flops take the change, {len(new_nets)} nets added")
 
-    # simulate the rewired gates and compare each changed next state with the change's equations
+    # compare each changed next state, simulated through the rewired gates, with the change's equations
     values = simulation.values
-    generator = random.Random(7)
-    values[enable] = generator.getrandbits(PATTERNS)
-    values[ack] = generator.getrandbits(PATTERNS)
     old_irq = values[irq_d]
-    for role, instance, cell, inputs, output in change.gates:
-        simulation.evaluate(instance)
-    simulation.evaluate(driver)
+    fresh = (None, None, 0, 0)
+
+    def next_state(flop):
+        return change.evaluate_with(netlist.pins[flop]["D"], fresh)
+
     drop = values[overflow[0]] | values[overflow[1]] | values[overflow[2]]
     status_value = drop & ~values[ack] & MASK
     k0 = request & targets["address ID"]
     expected = {
-        "irq next state": (values[irq_d], old_irq | (status_value & values[enable])),
-        "acknowledge next state": (values[ack_next], drop & (values[ack] | (targets["write IRQ_STATUS"] & targets["write data bit 5"]))),
-        "enable next state": (values[enable_next], (targets["write IRQ_ENABLE"] & targets["write data bit 5"])
+        "irq next state": (next_state(irq), old_irq | (status_value & values[enable])),
+        "acknowledge next state": (next_state(ack_flop), drop & (values[ack] | (targets["write IRQ_STATUS"] & targets["write data bit 5"]))),
+        "enable next state": (next_state(enable_flop), (targets["write IRQ_ENABLE"] & targets["write data bit 5"])
                               | (~targets["write IRQ_ENABLE"] & MASK & values[enable])),
-        "read word bit 5": (values[read_words[5][1]], values[read_words[5][0]] | k0
+        "read word bit 5": (next_state(read_words[5][0]), read_words[5][1] | k0
                             | (request & targets["address IRQ_ENABLE"] & values[enable])
                             | (request & targets["address IRQ_STATUS"] & status_value)),
-        "read word bit 0": (values[read_words[0][1]], values[read_words[0][0]] & ~k0 & MASK),
-        "read word bit 1": (values[read_words[1][1]], values[read_words[1][0]] | k0),
-        "read word bit 6": (values[read_words[6][1]], values[read_words[6][0]] | k0),
+        "read word bit 0": (next_state(read_words[0][0]), read_words[0][1] & ~k0 & MASK),
+        "read word bit 1": (next_state(read_words[1][0]), read_words[1][1] | k0),
+        "read word bit 6": (next_state(read_words[6][0]), read_words[6][1] | k0),
     }
     for name, (got, want) in expected.items():
         if got != want:
