@@ -331,3 +331,129 @@ part). Its plan was reviewed once, with the requirements and the plan.
        channels.
      - bench run ``service`` (18 channels started together at the floor,
        no overrun, served within 333 cycles against 384)
+
+Review of the release 1.3 change
+--------------------------------
+
+Release 1.3 gives the six-channel part its own ``ID`` and the sample-drop
+interrupt, made in metal alone with the spare cells of release 1.2 (see the
+specification's section on release 1.3). Its plan was reviewed once, with
+the requirements and the plan's section on the change. Several rows are
+covered by the sign-off of ``smr6_core-eco1`` and the own checks on the
+changed layouts, which the release run signoff-release-5 makes. That run has
+not been made yet, so those rows are not yet covered, and each says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - As first planned, ``IRQ_STATUS`` bit 5 was the level of the overflow
+       bits, and writing 1 to it did nothing. A driver that writes all ones
+       to ``IRQ_ENABLE`` and writes the status that it read back saw ``irq``
+       stay high. A level-sensitive host then re-entered its handler without
+       end, and an edge-sensitive one saw no edge for a later
+       ``BUFFER_SWAP`` and lost records. Only a sample reset or masking the
+       bit got the host out.
+     - serious
+     - Writing 1 to bit 5 acknowledges it. A second state bit holds the
+       acknowledge while the overflow bits stay set (``ack <= drop & (ack |
+       clear5)``, bit 5 = ``drop & ~ack``), in the spare flip-flop of
+       ``u_spi_slave``.
+     - bench run ``drops`` (run bench13-1: ``irq`` rose at the third
+       ``clk_core`` edge after every drop and fell at the fifth after the
+       last SCK rise of the acknowledge, and a buffer swap 460 samples
+       after the acknowledge raised ``irq`` with ``IRQ_STATUS`` reading
+       0x00000001); own step
+       ``bench-starts-smr6-eco1`` (``drops +quick`` at seeds 1 to 8). On the
+       routed netlist, the gate-level check and the flat simulation's
+       ``drops`` run belong to signoff-release-5, not yet run
+   * - C2
+     - Renaming the spare flip-flop to the RTL register's name makes the
+       [frozen] placement check see one cell removed and one added against
+       goals of 0, changes the clock tree's sink list, and makes the chain
+       check report a flip-flop off the chains that is not named as a
+       spare, which is that check's own bad input.
+     - serious
+     - The spares keep their instance names, and the specification maps
+       each spare to its register. The sign-off's equivalence check matches
+       the two spare flip-flops to the renamed registers. A trial of
+       ``equiv`` and ``frozen`` on the changed core passed before the
+       release run.
+     - the [frozen] check and goals of ``smr6_core-eco1`` and the own check
+       ``scan-balance`` (spares named by ``spare_*``) on the changed DEF,
+       both in signoff-release-5, not yet run
+   * - C3
+     - A drop one or two core cycles before a host-written receiver or
+       sample reset takes effect gives an ``irq`` pulse of 8.5 to 17 ns,
+       after which ``IRQ_STATUS`` reads 0. The bench found the same for
+       any drop during the frame that writes the reset, with a longer
+       pulse.
+     - minor
+     - None in metal, because a latched event would need a third flip-flop
+       out of reach. The interface states the pulse and tells you to treat
+       an interrupt whose ``IRQ_STATUS`` reads 0 as served.
+     - bench run ``drops`` (run bench13-1: a drop in each core cycle around
+       each reset write gave pulses of 1 to 4 core cycles for the four
+       cycles before the reset takes effect and 10 cycles (85.10 ns) for a
+       drop one SCK period before the write ends, with ``IRQ_STATUS`` and
+       ``STATUS.FIFO_OVERFLOW`` reading 0 after each, and no pulse after it)
+   * - C4
+     - With no decode net reused, the change needed about 35 two-input
+       gates against 30 usable gates in the three clusters of ``u_regs``.
+     - minor
+     - The clusters and the spare flip-flop of ``u_spi_slave`` are in reach
+       too, existing decode nets of the register block are reused, and the
+       change script prints the spares that it takes from each cluster.
+     - run eco13-1 (28 spare gates and 2 spare flip-flops: 15 gates from
+       the clusters of ``u_regs``, 13 from those of ``u_spi_slave``, and 62
+       gates left in the five clusters)
+   * - C5
+     - The four-state reset check typed in 0x534D5201, and the main bench
+       compared ``ID`` with the package constant, so a wrong constant in
+       the patch would pass.
+     - minor
+     - Both take 0x534D5262, typed in from the interface.
+     - own check ``reset-x-smr6-eco1`` (run bench13-1: ``ID`` read as
+       534d5262, and ``RESET-X FAIL ID`` on the RTL of release 1.2); bench
+       run ``registers`` at both levels on the RTL and on the flat
+       synthesized netlist (run bench13-1). On the routed netlist it
+       belongs to signoff-release-5, not yet run
+   * - C6
+     - One ``smp_clk`` feeds all three FIFOs, so they overflow in the same
+       cycle, and a fault that takes one band's bit alone passes the
+       chip-level testbench.
+     - minor
+     - The register block's unit bench drives the bands one at a time.
+     - own check ``unit-regs-smr6-eco1`` (run bench13-1: 941 checks at each
+       of seeds 1 to 4, failing on copies that take the L1, L2 or L5 bit
+       alone). The mutant draw of run bench13-1 hit no changed line, so the
+       faults of the changed lines were given by hand there
+   * - C7
+     - The two spare flip-flops are off the chains and hold whatever shift
+       left, and ``u_regs.irq`` and ``u_regs.bus_rdata[5]`` capture values
+       that depend on them.
+     - minor
+     - The test procedures mask those two registers in scan capture.
+     - test procedures (six-channel part, Release 1.3). The ``capture``
+       figures of the changed layouts belong to signoff-release-5, not yet
+       run
+   * - C8
+     - With ``base_layers`` alone in the [frozen] table, a change that
+       rerouted on TopMetal1 or TopMetal2 would pass, and the count of
+       changed masks would rest on words.
+     - minor
+     - The [frozen] table of ``smr6_core-eco1`` holds TopMetal1, TopMetal2,
+       TopVia1 and TopVia2, and that of ``smr6_chip-eco1`` every metal and
+       via layer of the top. The change touches Metal1 to Metal5 and Via1
+       to Via4, nine masks. Metal4 and Metal5 could not be held, because
+       the branches of the three overflow nets and of five decode nets meet
+       their old wires there, and the router took them for some new nets.
+     - run eco13-1 (the masks counted from the DEFs before and after); the
+       [frozen] check of both configurations in signoff-release-5, not yet
+       run

@@ -314,7 +314,7 @@ part drops into the four-channel part's board footprint. Its views keep the
 ``clk_core`` arcs of the ``scan_out`` pins, as in release 1.1, and hold
 ``test_mode`` at 0 on every other load, so the chip times the scan outputs
 in ``shift`` and ``capture``. The spare cells follow the rules of the
-section above, with 738 gates in 40 clusters and 8 flip-flops on the
+section above, with 738 gates in 41 clusters and 8 flip-flops on the
 ``clk_core`` tree and the core reset.
 
 The six-channel core's metal fill keeps at least 0.42 um between fill boxes
@@ -324,3 +324,119 @@ extra-smr6-2). The four-channel core's fill, kept as released, is not
 spaced so: the kit's extra rules mark 259 filler spacings under 0.42 um on
 Metal2 to Metal5 in the core of release 1.1 (run extra-core-eco1-1), which a
 top that runs them flat over the block would see.
+
+Release 1.3
+-----------
+
+Release 1.3 is the six-channel part with its own ``ID`` and a sample-drop
+interrupt, changed in metal alone on the routed core of release 1.2. The
+chip takes the routed top of release 1.2 whole, with the changed core's
+views and GDS, so the pads, the pad ring and the board footprint are those
+of release 1.2. Its views stand in ``build/handoff/smr6_eco1`` beside those
+of the earlier releases, with the cell names ``smr6_core`` and ``smr6_chip``.
+Before they are copied, ``make`` compares the core's abstract with that of
+release 1.2 and fails on any change of outline or pins.
+
+Reading the part and revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read ``ID`` (address 0x0000) with a read frame: the command 0x8000, 8 dummy
+SCK periods, then 32 bits on ``spi_miso``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``ID``
+     - field
+     - what you do with it
+   * - 31 to 8
+     - 0x534D52 on every part
+     - any other value means that the read failed or that no Jamnagar-SMR
+       part answers
+   * - 7 to 4
+     - channels a band, 0 on parts that predate the field
+     - the channels that you may program on each band, counted from 0
+   * - 3 to 0
+     - revision
+     - the part's revision, which is not the release number (release 1.3
+       reads 2)
+
+The six-channel part of release 1.3 reads 0x534D5262. Where bits 7 to 4 read
+0, ``ID`` reads 0x534D5201, and the part is either the four-channel part
+(releases 1.0 and 1.1) or the six-channel part of release 1.2, which reads
+the same ``ID`` by a fault of that release. Tell these two apart as the
+interface description gives in its section on ``ID``, before you enable any
+channel.
+
+Serving SAMPLE_DROP
+~~~~~~~~~~~~~~~~~~~
+
+A sample that arrives at a full FIFO is dropped, which spoils the
+correlation of its epoch and the index window in progress. On release 1.3
+the drop sets ``IRQ_STATUS.SAMPLE_DROP``, so a host that is driven by
+``irq`` learns of it without polling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - address
+     - bits used
+   * - ``CTRL``
+     - 0x0001
+     - bit 0 ``RX_RESET``, bit 1 ``SMP_RESET``
+   * - ``STATUS``
+     - 0x0002
+     - bits 8 to 10 ``FIFO_OVERFLOW`` (L1, L2, L5), read only
+   * - ``IRQ_ENABLE``
+     - 0x0003
+     - bit 5, read/write, reset 0
+   * - ``IRQ_STATUS``
+     - 0x0004
+     - bit 5 ``SAMPLE_DROP``, acknowledged by writing 1
+
+#. Enable the source by setting ``IRQ_ENABLE`` bit 5 with the other sources
+   that you serve, for example 0x00000021 for ``BUFFER_SWAP`` and
+   ``SAMPLE_DROP``. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
+   zero.
+#. When ``irq`` rises, read ``IRQ_STATUS``. Where bit 5 is 1, read
+   ``STATUS``, whose bits 8 to 10 give the bands that dropped samples since
+   the last sample reset. The epoch and the index window in progress on
+   those bands are spoiled.
+#. Acknowledge by writing 1 to bit 5, as for bits 0 to 4. Writing back the
+   status that you read acknowledges every source in it. Where no other
+   enabled bit is set, ``irq`` falls at the fifth ``clk_core`` edge after
+   the last SCK rise of the write.
+#. Bit 5 then reads 0 and stays 0 while the overflow bits stay set, however
+   many more samples are dropped, and ``STATUS.FIFO_OVERFLOW`` is then the
+   only sign of later drops. A later ``BUFFER_SWAP`` or any other enabled
+   source still raises ``irq``.
+#. Bit 5 is armed again only when the overflow bits clear, by a sample
+   reset, a receiver reset or a chip reset. The next drop after that sets it
+   again. Writing 1 to bit 5 while no overflow bit is set does nothing, so
+   the source cannot be acknowledged ahead of a drop.
+
+For a sample reset alone, set ``CTRL.SMP_RESET`` and clear it again with the
+other bits of ``CTRL`` as they were, for example 0x0000000A and then
+0x00000008 while the receiver runs with aiding on. The samples in the FIFOs
+are lost, and so are those that arrive while the reset is held. The receiver
+reset, which comes before every start of the receiver and which a BIST run
+holds, clears the overflow bits too, so bit 5 is armed whenever the
+receiver starts.
+
+A drop shortly before a sample or receiver reset takes effect raises
+``irq`` only until the reset clears the overflow bits, and ``IRQ_STATUS``
+then reads 0 when you come to read it. The interface gives a pulse of one or
+two core cycles (8.5 to 17 ns) for a drop in the last two core cycles
+before the reset. By the same timing, any drop after your last read of
+``IRQ_STATUS`` and before the reset takes effect ends so: run bench13-1
+saw pulses of 1 to 10 core cycles, each ending at the seventh ``clk_core``
+edge after the last SCK rise of the reset write. Treat an interrupt whose
+``IRQ_STATUS`` reads 0 as served. Whether your ``irq`` input sees a pulse
+as short as 8.5 ns depends on the input, and a missed pulse does no harm,
+because the reset has already cleared its cause.
+
+On the four-channel part and on release 1.2, bit 5 of ``IRQ_ENABLE`` and
+``IRQ_STATUS`` reads 0 and ignores writes. A driver may therefore set it on
+every part, and on those parts it learns of a drop only by polling
+``STATUS.FIFO_OVERFLOW``.

@@ -871,7 +871,7 @@ both levels and in the flat timing, with ``scan_en`` a tester input on
 enable is timed.
 
 The spare cells follow the rule of release 1.1, counted on the placed
-netlist: 72,216 logic cells ask for 722 gates, which 40 clusters of the same
+netlist: 72,216 logic cells ask for 722 gates, which 41 clusters of the same
 18-gate mix give as 738 (1.02%), with 172 ties. Each unit gets at least two
 clusters, placed at the centres of its cells. One spare flip-flop a unit, 8
 in all, hangs on the ungated ``clk_core`` net, which the clock tree then
@@ -882,6 +882,157 @@ The SRAM clock lead is derived again for the larger tree by the same flow
 step: each macro's clock branch starts on an early tap, and the slow corner
 gave leads of 1.12 to 1.40 ns over the launch registers with at least
 0.150 ns of input hold (run smr6-floorplan-1).
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 gives the part its own ``ID`` (0x534D5262) and the interrupt
+source ``IRQ_STATUS.SAMPLE_DROP`` with its enable, ``IRQ_ENABLE`` bit 5, as
+the interface describes them. It is made in metal alone on the routed core
+of release 1.2, which ``make`` still rebuilds to the digests in the release
+list. The patched RTL is synthesized, and the logic that differs from the
+netlist of 1.2 is mapped onto spare cells of ``u_regs`` and ``u_spi_slave``,
+reusing the register block's existing decode nets where the netlist has
+them. Each spare is taken off its tie and wired in, the changed nets alone
+are routed again, and no cell is added, removed, moved or resized.
+
+The two new state bits are spare flip-flops. Both already hang on the
+ungated ``clk_core`` net and the core reset, so they reset to 0 as the RTL
+registers do. They stay off the chains. Every spare keeps its instance name,
+so the placement, clock-tree and chain checks still see it as a spare, and
+the table below maps each one to its function. The change stage's spare
+mapping (``scripts/spare_change.py``) writes this list to
+``build/smr6_core_eco1/spares.tsv``, and the table was taken from that file
+of run eco13-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - function in release 1.3
+   * - ``spare_regs_flop_0``
+     - ``sg13g2_dfrbpq_1``
+     - ``IRQ_ENABLE`` bit 5 (``u_regs.irq_enable[5]``)
+   * - ``spare_spi_flop_0``
+     - ``sg13g2_dfrbpq_1``
+     - acknowledge of ``SAMPLE_DROP`` (``u_regs.sample_drop_ack``)
+   * - ``spare_regs_2_nor2_1_1``
+     - ``sg13g2_nor2_1``
+     - NOR of the L1 and L2 overflow bits
+   * - ``spare_regs_2_inv_1_0``
+     - ``sg13g2_inv_1``
+     - OR of the L1 and L2 overflow bits
+   * - ``spare_regs_2_nor2_1_2``
+     - ``sg13g2_nor2_1``
+     - no overflow bit set
+   * - ``spare_regs_2_nor2_1_3``
+     - ``sg13g2_nor2_1``
+     - ``IRQ_STATUS`` bit 5, a drop not acknowledged
+   * - ``spare_spi_0_inv_1_1``
+     - ``sg13g2_inv_1``
+     - write of ``IRQ_STATUS``, from its existing decode net
+   * - ``spare_regs_2_inv_1_1``
+     - ``sg13g2_inv_1``
+     - write data bit 5, from an existing net
+   * - ``spare_spi_0_nand2_1_2``
+     - ``sg13g2_nand2_1``
+     - no acknowledge written
+   * - ``spare_spi_1_mux2_1_0``
+     - ``sg13g2_mux2_1``
+     - neither acknowledged nor acknowledging
+   * - ``spare_spi_0_nor2_1_3``
+     - ``sg13g2_nor2_1``
+     - next state of the acknowledge
+   * - ``spare_regs_1_mux2_1_0``
+     - ``sg13g2_mux2_1``
+     - next state of ``IRQ_ENABLE`` bit 5
+   * - ``spare_regs_2_nand2_1_0``
+     - ``sg13g2_nand2_1``
+     - bit 5 not raising ``irq``
+   * - ``spare_regs_1_mux2_1_1``
+     - ``sg13g2_mux2_1``
+     - sources 4 and 5 not raising ``irq``, into the existing ``irq`` logic
+   * - ``spare_regs_2_inv_2_0``
+     - ``sg13g2_inv_2``
+     - address of ``ID``, from its existing decode net
+   * - ``spare_regs_2_nand2_1_1``
+     - ``sg13g2_nand2_1``
+     - no access to ``ID``
+   * - ``spare_regs_2_inv_2_1``
+     - ``sg13g2_inv_2``
+     - access to ``ID``
+   * - ``spare_regs_2_nand2_1_2``
+     - ``sg13g2_nand2_1``
+     - no access to ``IRQ_ENABLE``
+   * - ``spare_spi_0_inv_2_1``
+     - ``sg13g2_inv_2``
+     - access to ``IRQ_ENABLE``
+   * - ``spare_regs_2_nand2_1_3``
+     - ``sg13g2_nand2_1``
+     - no access to ``IRQ_STATUS``
+   * - ``spare_spi_0_inv_2_0``
+     - ``sg13g2_inv_2``
+     - access to ``IRQ_STATUS``
+   * - ``spare_spi_0_nand2_1_3``
+     - ``sg13g2_nand2_1``
+     - ``IRQ_ENABLE`` bit 5 not read
+   * - ``spare_spi_0_nand2_1_1``
+     - ``sg13g2_nand2_1``
+     - ``IRQ_STATUS`` bit 5 not read
+   * - ``spare_spi_0_nand2_1_0``
+     - ``sg13g2_nand2_1``
+     - bit 5 read from ``IRQ_ENABLE`` or ``IRQ_STATUS``
+   * - ``spare_spi_0_inv_1_0``
+     - ``sg13g2_inv_1``
+     - constant 1, its input left on its tie
+   * - ``spare_spi_0_nor2_1_0``
+     - ``sg13g2_nor2_1``
+     - bit 5 of the read word not set
+   * - ``spare_spi_0_mux2_1_0``
+     - ``sg13g2_mux2_1``
+     - bit 5 of the read word (``u_regs.bus_rdata[5]``)
+   * - ``spare_regs_2_mux2_1_0``
+     - ``sg13g2_mux2_1``
+     - bit 0 of the read word, 0 in the new ``ID``
+   * - ``spare_regs_2_mux2_1_1``
+     - ``sg13g2_mux2_1``
+     - bit 1 of the read word, 1 in the new ``ID``
+   * - ``spare_spi_0_mux2_1_1``
+     - ``sg13g2_mux2_1``
+     - bit 6 of the read word, 1 in the new ``ID``
+
+The change takes 28 spare gates and 2 spare flip-flops. The gates left
+in the five clusters in reach stay tied, and the other units' clusters are
+untouched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - gates taken
+     - gates left
+   * - ``spare_regs_0``
+     - 0
+     - 18
+   * - ``spare_regs_1``
+     - 2
+     - 16
+   * - ``spare_regs_2``
+     - 13
+     - 5
+   * - ``spare_spi_0``
+     - 12
+     - 6
+   * - ``spare_spi_1``
+     - 1
+     - 17
+   * - ``spare_regs_flop_0``, ``spare_spi_flop_0``
+     - both flip-flops
+     - none
+
+The registers that capture the two spare flip-flops' values in scan
+capture are masked, as the test procedures give.
 
 Units
 -----

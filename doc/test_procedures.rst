@@ -580,3 +580,53 @@ mask nothing for them.
 
 The masked ``DOUT`` capture registers and the steps after a scan test are
 as for the four-channel part.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 changes the six-channel core in metal alone and keeps its
+chains. The stitch report, chain lengths, lock-up latches and shift cycles
+are those of release 1.2 in the tables above, and the own check
+``scan-balance`` traces that report in the changed DEF. MBIST is unchanged.
+
+Two spare flip-flops now hold register bits: ``spare_regs_flop_0`` holds
+``IRQ_ENABLE`` bit 5 and ``spare_spi_flop_0`` the acknowledge of
+``IRQ_STATUS.SAMPLE_DROP`` (see the specification's section on release
+1.3). They have no scan input, but ``clk_core`` clocks them in every shift
+cycle, so at the capture edge they hold whatever the shift left, which no
+pattern sets. Two scan registers capture values that depend on them. Mask
+these in every unload of release 1.3, together with the 288 ``DOUT``
+capture registers, 290 bits in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register to mask
+     - chain
+     - position in the stitch report
+     - depends on the spares through
+   * - ``u_regs.irq``
+     - 2
+     - 679
+     - ``IRQ_STATUS`` bit 5 and ``IRQ_ENABLE`` bit 5
+   * - ``u_regs.bus_rdata[5]``
+     - 2
+     - 686
+     - bit 5 of a read of ``IRQ_ENABLE`` or ``IRQ_STATUS``
+
+Positions count from ``scan_in`` with the MISO register at 0, as in the
+stitch report of release 1.2 (``build/smr6_core/scan_chains.tsv``). The other
+six spare flip-flops still capture their tied-low D pin and need no mask. A
+chip reset after the test returns both flip-flops in use to 0, as after
+power-up.
+
+Masking the two registers also hides from scan the logic in front of
+them: the ``irq`` term of all six interrupt sources, and bit 5 of the read
+word of every register. The gates that feed only the two spare flip-flops
+cannot be observed by scan at all. Only the functional runs of the bench
+(``drops``, ``registers``) exercise this logic, and they measure no fault
+coverage.
+
+No ``capture`` figure of release 1.3 exists yet. Its sign-off and flat
+timing, and the shift test with the chain lengths of release 1.2, are part
+of the release run signoff-release-5, which has not been made.
