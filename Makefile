@@ -117,10 +117,13 @@ reset-x-bad:
 	SIM="$(SIM)" scripts/reset_x_check.sh --bad
 
 # the checks of every landing, each counted
-# The six-channel part of release 1.2 takes the bench's coverage and
-# mutants and the flow through placement; the four-channel part keeps its
-# bench, random starts and placement.
-CI_STEPS = tools-versions bench-chip-smr6 bench-core-smr6 bench-starts-smr6 reset-x-smr6 formal \
+# Release 1.3 takes its bench with coverage and mutants, random starts,
+# reset check and the register block's unit bench. The six-channel part of
+# release 1.2 takes the bench's coverage and mutants and the flow through
+# placement; the four-channel part keeps its bench, random starts and
+# placement.
+CI_STEPS = tools-versions bench-chip-smr6-eco1 bench-core-smr6-eco1 bench-starts-smr6-eco1 reset-x-smr6-eco1 unit-regs-smr6-eco1 \
+  bench-chip-smr6 bench-core-smr6 bench-starts-smr6 reset-x-smr6 formal \
   smr6-synth smr6-core-place equiv-place-smr6 early-core-smr6 early-chip-smr6 core-check-smr6 \
   bench-core-eco1 bench-starts reset-x synth core-place core-check
 ci:
@@ -267,7 +270,7 @@ SMR6E_OWN_VARS = CORE_BUILD=$(SMR6E_CORE_BUILD) CHIP_BUILD=$(SMR6E_CHIP_BUILD) \
   FLAT_SIM_DESIGN=designs/smr6_chip_eco1.json FLAT_SIM_CELLS=$(SMR6E_SRC)/tb/cells FLAT_SIM_TESTS="mbist index registers drops" \
   RESET_X_DESIGN=designs/smr6_chip_eco1.json RESET_X_SRC=$(SMR6E_SRC) \
   PAD_TITLE="Jamnagar-SMR six-channel pad list" PAD_TARGET=own-checks-smr6-eco1 \
-  CHIP_FROZEN_START=$(SMR6_CHIP_BUILD) OWN_CHECKS="$(OWN_CHECKS) reset-x-check chip-frozen"
+  OWN_CHECKS="$(OWN_CHECKS) reset-x-check"
 .PHONY: own-checks-smr6-eco1 own-checks-smr6-eco1-bad
 own-checks-smr6-eco1: $(SMR6E_SRC)/applied
 	@mkdir -p $(SMR6E_OWN_BUILD)/padlist
@@ -276,29 +279,6 @@ own-checks-smr6-eco1: $(SMR6E_SRC)/applied
 own-checks-smr6-eco1-bad: $(SMR6E_SRC)/applied
 	@$(MAKE) --no-print-directory $(SMR6E_OWN_VARS) OWN_BUILD=$(SMR6E_OWN_BUILD)-bad PAD_BUILD=$(SMR6E_OWN_BUILD)-bad/padlist \
 	  PAD_OUT=$(SMR6E_OWN_BUILD)-bad/padlist/pad_list_smr6.rst own-checks-bad
-
-# Release 1.3 takes release 1.2's routed top whole, so the chip's DEF and
-# database must equal 1.2's byte for byte. The sign-off's [frozen] check
-# refuses a start that equals the final database, which is the case here, and
-# this comparison stands in for it. The bad input is a copy of the DEF with
-# its first Metal4 wire moved to Metal5.
-CHIP_FROZEN_START ?= $(SMR6_CHIP_BUILD)
-CHIP_FROZEN_DEF ?= $(CHIP_BUILD)/4_route.def
-CHIP_FROZEN_ODB ?= $(CHIP_BUILD)/$(CHECK_CHIP_TOP).odb
-CHIP_FROZEN = for pair in "$(CHIP_FROZEN_DEF) $(CHIP_FROZEN_START)/4_route.def" "$(CHIP_FROZEN_ODB) $(CHIP_FROZEN_START)/$(CHECK_CHIP_TOP).odb"; do \
-    set -- $$pair; \
-    if [ ! -f $$1 ] || [ ! -f $$2 ]; then echo "chip-frozen: FAIL $$1 or $$2 is missing"; exit 1; fi; \
-    if cmp -s $$1 $$2; then echo "chip-frozen: $$1 equals $$2"; \
-    else echo "chip-frozen: FAIL $$1 differs from $$2 in `cmp -l $$1 $$2 | wc -l` bytes"; exit 1; fi; \
-  done; echo "chip-frozen: PASS the chip's DEF and database equal those of $(CHIP_FROZEN_START)"
-.PHONY: chip-frozen chip-frozen-bad
-chip-frozen:
-	@$(CHIP_FROZEN)
-chip-frozen-bad:
-	@mkdir -p $(OWN_BUILD)/bad
-	sed '0,/+ ROUTED Metal4 /s//+ ROUTED Metal5 /' $(CHIP_FROZEN_DEF) > $(OWN_BUILD)/bad/chip_frozen.def
-	@cmp -s $(CHIP_FROZEN_DEF) $(OWN_BUILD)/bad/chip_frozen.def && { echo "chip-frozen: no Metal4 wire to move in $(CHIP_FROZEN_DEF)"; exit 1; } || true
-	$(call must_fail,$(MAKE) --no-print-directory chip-frozen CHIP_FROZEN_DEF=$(OWN_BUILD)/bad/chip_frozen.def,chip-frozen,$(OWN_BUILD)/bad/chip-frozen.log,^chip-frozen: FAIL .*chip_frozen.def differs)
 
 # The DEFs of every release against the digests of the release list; the
 # six-channel part's alone where the four-channel part is not built

@@ -17,6 +17,26 @@ smr6_chip,setup_slack_ns,5.55344
 smr6_chip,synth_cells,34
 smr6_chip,timed_endpoints,106
 smr6_chip,wire_length_um,15010.9
+smr6_chip-eco1,bench_dump_service_cycles,333
+smr6_chip-eco1,bench_engine_cycles_per_sample,6
+smr6_chip-eco1,bench_fade_switch_cycles,18
+smr6_chip-eco1,bench_mbist_cycles,5127
+smr6_chip-eco1,bench_sample_drop_ack_edges,5
+smr6_chip-eco1,bench_sample_drop_irq_edges,3
+smr6_chip-eco1,cell_area_um2,141.523
+smr6_chip-eco1,core_area_um2,4.2093e+06
+smr6_chip-eco1,die_area_um2,7.5515e+06
+smr6_chip-eco1,excepted_endpoints,116
+smr6_chip-eco1,exceptions,15
+smr6_chip-eco1,hold_slack_ns,1.38273
+smr6_chip-eco1,max_delays_ns,23.51
+smr6_chip-eco1,multicycles,3
+smr6_chip-eco1,period_ns,8.51
+smr6_chip-eco1,power_mw,68.8474
+smr6_chip-eco1,setup_slack_ns,5.54699
+smr6_chip-eco1,synth_cells,34
+smr6_chip-eco1,timed_endpoints,106
+smr6_chip-eco1,wire_length_um,15010.9
 smr6_core,bench_dump_service_cycles,333
 smr6_core,bench_engine_cycles_per_sample,6
 smr6_core,bench_fade_switch_cycles,18
@@ -35,6 +55,26 @@ smr6_core,setup_slack_ns,0.263088
 smr6_core,synth_cells,72491
 smr6_core,timed_endpoints,191593
 smr6_core,wire_length_um,6.39765e+06
+smr6_core-eco1,bench_dump_service_cycles,333
+smr6_core-eco1,bench_engine_cycles_per_sample,6
+smr6_core-eco1,bench_fade_switch_cycles,18
+smr6_core-eco1,bench_mbist_cycles,5127
+smr6_core-eco1,bench_sample_drop_ack_edges,5
+smr6_core-eco1,bench_sample_drop_irq_edges,3
+smr6_core-eco1,cell_area_um2,1.73003e+06
+smr6_core-eco1,core_area_um2,3.92563e+06
+smr6_core-eco1,die_area_um2,3.9523e+06
+smr6_core-eco1,excepted_endpoints,1176
+smr6_core-eco1,exceptions,27
+smr6_core-eco1,hold_slack_ns,0.048222
+smr6_core-eco1,max_delays_ns,8.51
+smr6_core-eco1,multicycles,3
+smr6_core-eco1,period_ns,8.51
+smr6_core-eco1,power_mw,68.6876
+smr6_core-eco1,setup_slack_ns,0.263089
+smr6_core-eco1,synth_cells,72791
+smr6_core-eco1,timed_endpoints,191601
+smr6_core-eco1,wire_length_um,6.40147e+06
 smr_chip,bench_engine_cycles_per_sample,3.999
 smr_chip,bench_fade_switch_cycles,18
 smr_chip,bench_mbist_cycles,5127

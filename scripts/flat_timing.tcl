@@ -180,6 +180,7 @@ regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 set inside 0
 set top {}
 set open 0
+set loadless 0
 set listing 0
 foreach line [split $annotation "\n"] {
   set pin [string trim $line]
@@ -198,14 +199,22 @@ foreach line [split $annotation "\n"] {
     incr open
     continue
   }
+
+  # Leave out a driver whose net reaches no other pin, such as a tie whose
+  # spare inputs a metal-only change took: that net has no wire either.
+  if {[llength $object] == 1 && [llength [get_pins -quiet -of_objects [get_nets -of_objects $object]]] == 1
+      && [llength [get_ports -quiet -of_objects [get_nets -of_objects $object]]] == 0} {
+    incr loadless
+    continue
+  }
   if {[string match u_core/* $pin]} {
     incr inside
   } else {
     lappend top $pin
   }
 }
-set unannotated [expr {$unannotated - $open}]
-say "parasitics: $unannotated drivers unannotated ($inside in u_core, [llength $top] at the top), $partial in part, $open outputs on no net left out"
+set unannotated [expr {$unannotated - $open - $loadless}]
+say "parasitics: $unannotated drivers unannotated ($inside in u_core, [llength $top] at the top), $partial in part, $open outputs on no net and $loadless drivers of no load left out"
 if {$unannotated > 0} {
   lappend failures "$unannotated drivers without parasitics"
 }

@@ -60,6 +60,7 @@ regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 say "parasitics: $unannotated drivers unannotated, $partial in part"
 set ports 0
 set open 0
+set loadless 0
 foreach line [split $annotation "\n"] {
   set pin [string trim $line]
   if {$pin eq "" || [string match Found* $pin]} {
@@ -75,9 +76,18 @@ foreach line [split $annotation "\n"] {
   if {[llength $object] == 1 && [get_nets -quiet -of_objects $object] in {{} NULL}} {
     incr open
     incr ports
+    continue
+  }
+
+  # Leave out a driver whose net reaches no other pin, such as a tie whose
+  # spare inputs a metal-only change took: that net has no wire either.
+  if {[llength $object] == 1 && [llength [get_pins -quiet -of_objects [get_nets -of_objects $object]]] == 1
+      && [llength [get_ports -quiet -of_objects [get_nets -of_objects $object]]] == 0} {
+    incr loadless
+    incr ports
   }
 }
-say "parasitics: $open outputs on no net left out"
+say "parasitics: $open outputs on no net and $loadless drivers of no load left out"
 if {$unannotated > $ports} {
   lappend failures "[expr {$unannotated - $ports}] drivers inside the core have no parasitics"
 }

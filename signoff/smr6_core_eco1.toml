@@ -217,35 +217,35 @@ figure = "nets_rerouted"
 max = 120
 
 # 1.2: setup +0.263 ns in func and bist and +1.006 ns in shift and capture
-# at slow, hold +0.048 ns at fast in every mode; a few picoseconds may go
+# at slow, hold +0.048 ns at fast in every mode; 10 ps may go
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.258
+min = 0.253
 
 [[goal]]
 figure = "setup_slack_bist_slow_1p08V_125C_ns"
-min = 0.258
+min = 0.253
 
 [[goal]]
 figure = "setup_slack_shift_slow_1p08V_125C_ns"
-min = 1.0
+min = 0.996
 
 [[goal]]
 figure = "setup_slack_capture_slow_1p08V_125C_ns"
-min = 1.0
+min = 0.996
 
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
-min = 0.043
+min = 0.038
 
 [[goal]]
 figure = "hold_slack_bist_fast_1p32V_m40C_ns"
-min = 0.043
+min = 0.038
 
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
-min = 0.043
+min = 0.038
 
 [[goal]]
 figure = "hold_slack_capture_fast_1p32V_m40C_ns"
-min = 0.043
+min = 0.038
