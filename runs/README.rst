@@ -321,6 +321,38 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - ..
      - 260 (259 MFil.b, 1 TM2.c)
      - ..
+   * - :doc:`bench13-1`
+     - the bench of release 1.3 on the patched RTL: ``ID`` typed in, the ``drops`` run at the pins, a drop around each reset, the three bands one at a time in the register block's unit bench; 17 of 17 runs at both levels, coverage 99.4% and 98.1%, mutants 29 of 30 and 19 of 20
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+   * - :doc:`digests-smr6-1`
+     - release 1.2's DEFs against the release list, and a changed copy of the chip's DEF failing the check
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+   * - :doc:`fill-spacing-bad-1`
+     - the fill stage's spacing count in the six-channel setting, failing on a copy whose drop step is taken out (171 spacings on Metal3)
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+   * - :doc:`eco13-1`
+     - release 1.3's metal-only change on the routed core of 1.2: 28 spare gates and 2 spare flip-flops rewired, 57 nets routed with every other net held, nine masks; ``smr6_core-eco1`` passes every check but the record row it lacked
+     - 0.263 core
+     - 0
+     - 0.048 (fast)
+     - 0
+     - 0
+     - core 3.952 mm2, no cell added or moved
 
 Other notes in this folder:
 
