@@ -224,7 +224,16 @@ The flat simulation of the routed chip passed ``mbist``, ``index``,
 ``registers`` and ``drops``. The skew check and the flat timing first failed
 on four tie cells whose spare inputs the change took, so that their nets
 reach no pin and have no wire: both checks now leave out a driver of no
-load, as they leave out an output on no net, and print the count.
+load, as they leave out an output on no net, and print the count. A copy
+of the sign-off's slow SPEF with the parasitics of one loaded net
+(``eco13_sample_drop_status``) taken out still fails both:
+
+.. code-block:: text
+
+   skew-check: parasitics: 716 outputs on no net and 4 drivers of no load left out
+   skew-check: FAIL at slow: 1 drivers inside the core have no parasitics
+   flat-timing: parasitics: 1 drivers unannotated (1 in u_core, 0 at the top), 0 in part, 716 outputs on no net and 4 drivers of no load left out
+   flat-timing: FAIL func slow: 1 drivers without parasitics
 
 What failed or went unchecked
 -----------------------------
