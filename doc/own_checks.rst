@@ -554,3 +554,44 @@ release list, the spare case on the copy of the release 1.1 core renamed to
    * - ``reset-x-check``
      - the reset of ``irq`` removed from a copy of the RTL
      - ``irq`` unknown at the end of the reset
+
+Release 1.3
+-----------
+
+``make own-checks-smr6-eco1`` runs the same checks on the layouts of the
+metal-only change, in ``build/smr6_core_eco1`` and ``build/smr6_chip_eco1``,
+with the sign-off runs under ``build/signoff/smr6_core-eco1`` and
+``build/signoff/smr6_chip-eco1``, and writes to ``build/own-smr6-eco1``.
+``make own-checks-smr6-eco1-bad`` runs their bad inputs. The settings are the
+six-channel part's, with these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - six-channel part (1.2)
+     - release 1.3
+   * - ``SCAN_CHAINS``
+     - the core's own stitch report
+     - release 1.2's stitch report, whose chains the change keeps
+   * - ``UTILIZATION_START``
+     - the core's own build
+     - release 1.2's core build, whose floorplan and placement the change keeps
+   * - ``FLAT_SIM_DESIGN``, ``FLAT_SIM_TESTS``
+     - ``designs/smr6_chip.json``, ``mbist index registers``
+     - ``designs/smr6_chip_eco1.json``, ``mbist index registers drops``
+   * - ``RESET_X_DESIGN``, ``RESET_X_SRC``
+     - ``designs/smr6_chip.json``, ``build/smr6/src``
+     - ``designs/smr6_chip_eco1.json``, ``build/smr6_eco1/src``
+
+The two spare flip-flops that the change takes keep their names, so
+``scan-shift`` and ``scan-balance`` still name them as spares off the
+chains. The pad list is written into the checks' own folder, so that the
+committed pad list of release 1.2 stays as it is.
+
+The change leaves four tie cells whose every spare input it took, so their
+nets reach no other pin and have no wire. ``skew-check`` and
+``flat-timing`` leave out such a driver of no load, as they leave out an
+output on no net, and print both counts. A driver with loads and no
+parasitics still fails both checks (run eco13-1).
+

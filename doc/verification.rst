@@ -910,3 +910,42 @@ Not checked at six channels
   ``aiding`` runs still use channel 0 alone.
 * The records lost by the index engine at the floor are not counted, because
   no port shows ``records_lost``.
+
+Release 1.3
+-----------
+
+The bench of release 1.3 is the six-channel bench with three more patches
+(``smr6_eco1/1*-*.patch``), written from the interface's rows for ``ID`` and
+``SAMPLE_DROP`` (run bench13-1). ``registers``, ``resets`` and the four-state
+reset check compare ``ID`` with 0x534D5262 typed into the bench. The new run
+``drops`` makes sample drops at the pins and checks ``irq`` and
+``IRQ_STATUS`` bit 5 through masking, acknowledge, re-arm after a sample
+reset, a later buffer swap, and a drop in each core cycle around a reset
+write. At both levels ``drops`` takes the place of ``resets +quick`` among
+the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it runs
+   * - ``make bench-smr6-eco1``
+     - the sign-off's bench at both levels, with coverage and mutants at the
+       chip
+   * - ``make bench-starts-smr6-eco1``
+     - ``registers``, ``resets +quick`` and ``drops +quick`` at seeds 1 to 8
+   * - ``make reset-x-smr6-eco1``
+     - the four-state reset check on the 1.3 sources
+   * - ``make unit-regs-smr6-eco1``
+     - the register block's unit bench, which drives the three bands'
+       overflow bits one at a time, since one ``smp_clk`` makes them
+       overflow together at the pins
+   * - ``make smr6-eco1-bench-checks-bad``
+     - the bad inputs: the 1.3 bench on release 1.2's RTL, and the unit
+       bench with the OR cut to one band
+
+The default draw of mutants puts none on the changed lines. Of eight faults
+planted by hand on them, the chip bench caught six, and the unit bench the
+two others (one band alone, and an acknowledge set with no overflow bit).
+The routed chip runs ``drops`` in the own checks' flat simulation.
+
