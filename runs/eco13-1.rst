@@ -145,6 +145,12 @@ detailed route left them, and holding the new wires to Metal1 to Metal3
 made the router strip the old Metal4 and Metal5 wires of the nets that gain
 a pin, which touches the same masks. The count was not brought lower.
 
+.. image:: ../doc/images/smr6_core_eco1_change.png
+   :alt: the changed region of smr6_core: new and changed wires by layer, removed wires in grey, spares used and left, changed registers outlined
+
+The picture (``make smr6-eco1-core-picture``) shows the region of the
+change, with the clusters ``regs_2`` and ``spi_0`` in its detail.
+
 The fill is release 1.2's, less the boxes that a changed wire comes nearer
 than the fill's keep distance: 8, 145, 251, 34 and 205 boxes on Metal1 to
 Metal5, none on TopMetal1, Activ and GatPoly. No fill is added. Every layer
