@@ -339,9 +339,9 @@ Release 1.3 gives the six-channel part its own ``ID`` and the sample-drop
 interrupt, made in metal alone with the spare cells of release 1.2 (see the
 specification's section on release 1.3). Its plan was reviewed once, with
 the requirements and the plan's section on the change. Several rows are
-covered by the sign-off of ``smr6_core-eco1`` and the own checks on the
-changed layouts, which the release run signoff-release-5 makes. That run has
-not been made yet, so those rows are not yet covered, and each says so.
+covered by the sign-off of ``smr6_core-eco1`` and ``smr6_chip-eco1`` and the
+own checks on the changed layouts, which the release run signoff-release-5
+made.
 
 .. list-table::
    :header-rows: 1
@@ -371,8 +371,9 @@ not been made yet, so those rows are not yet covered, and each says so.
        after the acknowledge raised ``irq`` with ``IRQ_STATUS`` reading
        0x00000001); own step
        ``bench-starts-smr6-eco1`` (``drops +quick`` at seeds 1 to 8). On the
-       routed netlist, the gate-level check and the flat simulation's
-       ``drops`` run belong to signoff-release-5, not yet run
+       routed netlist, the sign-off's gate-level check (24 of 24) and the
+       flat simulation's ``drops`` run on the routed chip passed in
+       signoff-release-5
    * - C2
      - Renaming the spare flip-flop to the RTL register's name makes the
        [frozen] placement check see one cell removed and one added against
@@ -382,12 +383,12 @@ not been made yet, so those rows are not yet covered, and each says so.
      - serious
      - The spares keep their instance names, and the specification maps
        each spare to its register. The sign-off's equivalence check matches
-       the two spare flip-flops to the renamed registers. A trial of
-       ``equiv`` and ``frozen`` on the changed core passed before the
-       release run.
+       the two spare flip-flops to the renamed registers. The sign-off's
+       ``equiv`` passed with the two spare flip-flops matched.
      - the [frozen] check and goals of ``smr6_core-eco1`` and the own check
        ``scan-balance`` (spares named by ``spare_*``) on the changed DEF,
-       both in signoff-release-5, not yet run
+       both passing in signoff-release-5 (no cell added, removed, moved or
+       resized; 57 nets rerouted)
    * - C3
      - A drop one or two core cycles before a host-written receiver or
        sample reset takes effect gives an ``irq`` pulse of 8.5 to 17 ns,
@@ -422,8 +423,9 @@ not been made yet, so those rows are not yet covered, and each says so.
      - own check ``reset-x-smr6-eco1`` (run bench13-1: ``ID`` read as
        534d5262, and ``RESET-X FAIL ID`` on the RTL of release 1.2); bench
        run ``registers`` at both levels on the RTL and on the flat
-       synthesized netlist (run bench13-1). On the routed netlist it
-       belongs to signoff-release-5, not yet run
+       synthesized netlist (run bench13-1). On the routed chip the
+       flat simulation's ``registers`` run and the four-state reset check
+       passed in signoff-release-5
    * - C6
      - One ``smp_clk`` feeds all three FIFOs, so they overflow in the same
        cycle, and a fault that takes one band's bit alone passes the
@@ -440,9 +442,9 @@ not been made yet, so those rows are not yet covered, and each says so.
        that depend on them.
      - minor
      - The test procedures mask those two registers in scan capture.
-     - test procedures (six-channel part, Release 1.3). The ``capture``
-       figures of the changed layouts belong to signoff-release-5, not yet
-       run
+     - test procedures (six-channel part, Release 1.3). ``capture`` was
+       timed at both levels and flat in signoff-release-5 (core setup
+       +1.006 ns at slow)
    * - C8
      - With ``base_layers`` alone in the [frozen] table, a change that
        rerouted on TopMetal1 or TopMetal2 would pass, and the count of
@@ -451,9 +453,9 @@ not been made yet, so those rows are not yet covered, and each says so.
      - The [frozen] table of ``smr6_core-eco1`` holds TopMetal1, TopMetal2,
        TopVia1 and TopVia2, and that of ``smr6_chip-eco1`` every metal and
        via layer of the top. The change touches Metal1 to Metal5 and Via1
-       to Via4, nine masks. Metal4 and Metal5 could not be held, because
-       the branches of the three overflow nets and of five decode nets meet
-       their old wires there, and the router took them for some new nets.
+       to Via4, nine masks. Metal4 and Metal5 were not held: the router
+       took them for 18 of the 57 nets, among them branches of old nets
+       whose wires run there, and holding new wires below them made it
+       strip those old wires (run eco13-1).
      - run eco13-1 (the masks counted from the DEFs before and after); the
-       [frozen] check of both configurations in signoff-release-5, not yet
-       run
+       [frozen] check of both configurations passed in signoff-release-5

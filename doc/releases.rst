@@ -63,6 +63,23 @@ is the record of what was released.
        that only the chip draws (run extra-smr6-2). An earlier release run
        on 729c919 (signoff-release-3) gave the same verdicts but for the
        chip's record row, which its clone lacked
+   * - 1.3
+     - 04f020d
+     - run signoff-release-5 (123 min from an empty build folder, 1.2
+       rebuilt to its digests, then the change), after run eco13-1
+     - a metal-only change on the routed ``smr6_core`` of 1.2: ``ID``
+       0x534D5262 and ``IRQ_STATUS`` bit 5 ``SAMPLE_DROP`` with its enable
+       and acknowledge, made with 28 spare gates and the two spare
+       flip-flops of ``u_regs`` and ``u_spi_slave``; no cell added, removed,
+       moved or resized, 57 nets rerouted. Masks changed: nine, Metal1 to
+       Metal5 and Via1 to Via4; base layers, TopMetal1, TopMetal2, TopVia1
+       and TopVia2 kept. The chip takes 1.2's routed top whole
+     - ``smr6_core-eco1`` SIGNOFF PASS under the release bars.
+       ``smr6_chip-eco1`` fails under them on the MISO pad's row alone.
+       Every own check passes. The core's abstract differs from 1.2's in 15
+       lines of Metal2 obstructions, which new wires fill, and in the order
+       of the supply pins. The kit's extra rules were not run on the
+       changed core
 
 Layout digests
 --------------
@@ -111,4 +128,7 @@ names. No digest of release 1.0's core was kept then.
    * - ``build/smr6_chip/4_route.def``
      - 1.2
      - 9e3e32ee0c006050
+   * - ``build/smr6_core_eco1/5_2_eco.def``
+     - 1.3
+     - 6875b97cf6a98d79
 

@@ -627,6 +627,7 @@ cannot be observed by scan at all. Only the functional runs of the bench
 (``drops``, ``registers``) exercise this logic, and they measure no fault
 coverage.
 
-No ``capture`` figure of release 1.3 exists yet. Its sign-off and flat
-timing, and the shift test with the chain lengths of release 1.2, are part
-of the release run signoff-release-5, which has not been made.
+In release run signoff-release-5 the sign-off timed ``capture`` at both
+levels (core setup +1.006 ns at slow, hold +0.048 ns at fast), the flat
+timing met it at slow and fast, and the shift test passed pad to pad on all
+four chains with the chain lengths of release 1.2.

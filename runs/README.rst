@@ -353,6 +353,14 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - 0
      - 0
      - core 3.952 mm2, no cell added or moved
+   * - :doc:`signoff-release-5`
+     - ``make signoff PART=smr6-eco1 RELEASE=1`` from an empty build folder on 04f020d, release 1.3: 1.2 rebuilt to its digests, ``smr6_core-eco1`` SIGNOFF PASS; ``smr6_chip-eco1`` fails on the MISO pad's row alone; own checks pass
+     - 0.263 core, 5.547 chip
+     - 0
+     - 0.048 (fast)
+     - 0
+     - 0 at both levels
+     - core 3.952 mm2, die 7.552 mm2
 
 Other notes in this folder:
 
