@@ -98,6 +98,11 @@ four-state reset check read ``ID`` as 534d5262, and the flat timing met all
 four modes at slow and fast. Keep-out, signal layers, pad list, test-mode
 check, skew and utilization passed.
 
+In the working checkout of 8ec17aa, ``make layout-digests`` found all 12
+DEFs of the release list equal, those of releases 1.0 and 1.1 included. The
+release 1.1 change stage ran again there (its edit signature had changed on
+the working build) and gave its DEF digest d882e2c9f59972c1 once more.
+
 Not run in this release run: the sign-off of release 1.2's configurations
 (judged by run signoff-release-4, whose layouts these rebuilt to their
 digests), the four-channel part, and the kit's extra DRC rules on the
