@@ -13,7 +13,9 @@ CORE_FLOW    := flow/smr_core
 CORE_NETLIST ?= build/synth/smr_core.v
 CORE_SIZE    ?= flow/size.tcl
 PART_SETTINGS ?=
-CORE_SETTINGS = $(CORE_FLOW)/settings.tcl $(PART_SETTINGS)
+# a settings file that the part's own sources first, for its signatures
+PART_BASE_SETTINGS ?=
+CORE_SETTINGS = $(CORE_FLOW)/settings.tcl $(PART_BASE_SETTINGS) $(PART_SETTINGS)
 CORE_MODES   ?= func bist shift
 CORE_SDC_func ?= flow/sdc/smr_core.sdc
 CORE_SDC_bist ?= flow/sdc/smr_core_bist.sdc

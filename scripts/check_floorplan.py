@@ -49,6 +49,13 @@ def read_settings(path, with_part=True):
     with open(path) as handle:
         text = handle.read()
     for line in text.splitlines():
+        # a part's settings file may source another part's first
+        sourced = re.match(r"^source\s+(\S+)$", line.strip())
+        if sourced and not with_part:
+            if not os.path.exists(sourced.group(1)):
+                raise SystemExit(f"FAIL  read: settings {sourced.group(1)}, sourced by {path}, are missing")
+            settings.update(read_settings(sourced.group(1), with_part=False))
+            continue
         match = re.match(r"^set (\w+)\((\w+)\)\s+(.*)$", line.strip())
         if match:
             value = match.group(3).strip()

@@ -20,13 +20,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--release-list", default="doc/releases.rst")
     parser.add_argument("--build", default="build", help="the folder that stands for build/ in the list")
-    parser.add_argument("--only", default="", help="check only DEFs whose path holds this text")
+    parser.add_argument("--only", default="", help="check only DEFs of the part whose build folders begin with this name and '_'")
     args = parser.parse_args()
 
     failures = 0
     checked = 0
     for path, digest in listed_digests(args.release_list).items():
-        if args.only not in path:
+        if args.only and not Path(path).parts[1].startswith(args.only + "_"):
             continue
         local = Path(args.build) / Path(path).relative_to("build")
         checked += 1
