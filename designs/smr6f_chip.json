@@ -89,7 +89,7 @@
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "smr6_core"
+    "smr6f_core"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
