@@ -67,13 +67,13 @@ $(CORE_BUILD)/2_grid.odb: $(CORE_BUILD)/grid.signature
 
 # smr_core global and detailed placement
 $(CORE_BUILD)/place.signature: layout-signatures $(CORE_BUILD)/2_grid.odb
-	$(call signature,$(CORE_BUILD)/2_grid.def $(CORE_FLOW)/place.tcl $(CORE_FLOW)/scan_stitch.tcl $(CORE_FLOW)/spares.tcl $(CORE_FLOW)/sram_nets.tcl $(CORE_FLOW)/columns.tcl $(CORE_SDC_ALL),kit|macros|placement|scan|part|spare,$(CORE_SETTINGS))
+	$(call signature,$(CORE_BUILD)/2_grid.def $(CORE_FLOW)/place.tcl $(CORE_FLOW)/parasitics.tcl $(CORE_FLOW)/scan_stitch.tcl $(CORE_FLOW)/spares.tcl $(CORE_FLOW)/sram_nets.tcl $(CORE_FLOW)/columns.tcl $(CORE_SDC_ALL),kit|corner|macros|placement|scan|part|spare,$(CORE_SETTINGS))
 $(CORE_BUILD)/3_place.odb: $(CORE_BUILD)/place.signature
 	$(call layout_run,$(CORE_FLOW)/place.tcl,$(CORE_BUILD)/3_place.log,$(CORE_ENV))
 
 # smr_core placement report, one for each mode
 $(CORE_BUILD)/report_%.signature: layout-signatures $(CORE_BUILD)/3_place.odb
-	$(call signature,$(CORE_BUILD)/3_place.def $(CORE_FLOW)/report.tcl $(CORE_FLOW)/columns.tcl $(CORE_SDC_ALL),kit|macros|placement|part,$(CORE_SETTINGS))
+	$(call signature,$(CORE_BUILD)/3_place.def $(CORE_FLOW)/report.tcl $(CORE_FLOW)/parasitics.tcl $(CORE_FLOW)/columns.tcl $(CORE_SDC_ALL),kit|corner|macros|placement|part,$(CORE_SETTINGS))
 $(CORE_BUILD)/3_place_%.ok: $(CORE_BUILD)/report_%.signature
 	$(call layout_run,$(CORE_FLOW)/report.tcl,$(CORE_BUILD)/3_place_$*.log,$(CORE_ENV) CORE_MODE=$* CORE_SDC=$(CORE_SDC_$*))
 	@touch $@
@@ -95,7 +95,7 @@ layout-signatures:
 .PHONY: core-cts core-groute core-route core-gds core-views
 core-cts: $(CORE_BUILD)/4_cts.odb
 $(CORE_BUILD)/cts.signature: layout-signatures $(CORE_BUILD)/3_place.odb
-	$(call signature,$(CORE_BUILD)/3_place.def $(CORE_FLOW)/cts.tcl $(CORE_FLOW)/sram_nets.tcl $(CORE_FLOW)/modes.tcl $(CORE_SDC_ALL),kit|corner|placement|cts|part,$(CORE_SETTINGS))
+	$(call signature,$(CORE_BUILD)/3_place.def $(CORE_FLOW)/cts.tcl $(CORE_FLOW)/parasitics.tcl $(CORE_FLOW)/sram_nets.tcl $(CORE_FLOW)/modes.tcl $(CORE_SDC_ALL),kit|corner|placement|cts|part,$(CORE_SETTINGS))
 $(CORE_BUILD)/4_cts.odb: $(CORE_BUILD)/cts.signature
 	$(call layout_run,$(CORE_FLOW)/cts.tcl,$(CORE_BUILD)/4_cts.log,$(CORE_ENV))
 	@grep -E '^cts:' $(CORE_BUILD)/4_cts.log || true
@@ -103,7 +103,7 @@ $(CORE_BUILD)/4_cts.odb: $(CORE_BUILD)/cts.signature
 # smr_core global route, judged before any detailed routing
 core-groute: $(CORE_BUILD)/5_1_groute.odb
 $(CORE_BUILD)/groute.signature: layout-signatures $(CORE_BUILD)/4_cts.odb
-	$(call signature,$(CORE_BUILD)/4_cts.def $(CORE_FLOW)/route.tcl $(CORE_FLOW)/sram_nets.tcl $(CORE_FLOW)/modes.tcl $(CORE_SDC_ALL),kit|corner|placement|cts|route|part,$(CORE_SETTINGS))
+	$(call signature,$(CORE_BUILD)/4_cts.def $(CORE_FLOW)/route.tcl $(CORE_FLOW)/parasitics.tcl $(CORE_FLOW)/sram_nets.tcl $(CORE_FLOW)/modes.tcl $(CORE_SDC_ALL),kit|corner|placement|cts|route|part,$(CORE_SETTINGS))
 $(CORE_BUILD)/5_1_groute.odb: $(CORE_BUILD)/groute.signature
 	$(call layout_run,$(CORE_FLOW)/route.tcl,$(CORE_BUILD)/5_1_groute.log,$(CORE_ENV) CORE_ROUTE_STEP=global)
 	@grep -E '^route:' $(CORE_BUILD)/5_1_groute.log || true
@@ -111,7 +111,7 @@ $(CORE_BUILD)/5_1_groute.odb: $(CORE_BUILD)/groute.signature
 # smr_core detailed route, antenna repair and filler cells
 core-route: $(CORE_BUILD)/5_route.odb
 $(CORE_BUILD)/route.signature: layout-signatures $(CORE_BUILD)/5_1_groute.odb
-	$(call signature,$(CORE_BUILD)/5_1_groute.def $(CORE_FLOW)/route.tcl $(CORE_FLOW)/sram_nets.tcl $(CORE_FLOW)/modes.tcl $(CORE_SDC_ALL),kit|corner|placement|cts|route|part,$(CORE_SETTINGS))
+	$(call signature,$(CORE_BUILD)/5_1_groute.def $(CORE_FLOW)/route.tcl $(CORE_FLOW)/parasitics.tcl $(CORE_FLOW)/sram_nets.tcl $(CORE_FLOW)/modes.tcl $(CORE_SDC_ALL),kit|corner|placement|cts|route|part,$(CORE_SETTINGS))
 $(CORE_BUILD)/5_route.odb: $(CORE_BUILD)/route.signature
 	$(call layout_run,$(CORE_FLOW)/route.tcl,$(CORE_BUILD)/5_route.log,$(CORE_ENV) CORE_ROUTE_STEP=detail)
 	@grep -E '^route:' $(CORE_BUILD)/5_route.log || true
@@ -121,7 +121,7 @@ $(CORE_BUILD)/5_route.odb: $(CORE_BUILD)/route.signature
 .PHONY: core-eco
 core-eco: $(CORE_BUILD)/5_2_eco.odb
 $(CORE_BUILD)/eco.signature: layout-signatures $(CORE_BUILD)/5_route.odb
-	$(call signature,$(CORE_BUILD)/5_route.def $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/sram_nets.tcl $(CORE_FLOW)/modes.tcl $(CORE_SDC_ALL),kit|corner|placement|route|part,$(CORE_SETTINGS))
+	$(call signature,$(CORE_BUILD)/5_route.def $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/parasitics.tcl $(CORE_FLOW)/sram_nets.tcl $(CORE_FLOW)/modes.tcl $(CORE_SDC_ALL),kit|corner|placement|route|part,$(CORE_SETTINGS))
 $(CORE_BUILD)/5_2_eco.odb: $(CORE_BUILD)/eco.signature
 	$(call layout_run,$(CORE_FLOW)/eco.tcl,$(CORE_BUILD)/5_2_eco.log,$(CORE_ENV))
 	@grep -E '^eco:' $(CORE_BUILD)/5_2_eco.log || true
@@ -140,7 +140,7 @@ $(CORE_BUILD)/$(CORE_DESIGN).gds: $(CORE_BUILD)/gds.signature
 CORE_VIEW_CORNERS = slow typical fast
 core-views: $(CORE_BUILD)/views/$(CORE_DESIGN).lef $(foreach name,$(CORE_VIEW_CORNERS),$(CORE_BUILD)/views/$(CORE_DESIGN)_$(name).lib)
 $(CORE_BUILD)/views.signature: layout-signatures $(CORE_BUILD)/5_2_eco.odb
-	$(call signature,$(CORE_BUILD)/5_2_eco.def $(CORE_FLOW)/views.tcl $(CORE_SDC_ALL) $(CORE_VIEWS_SDC),kit|corner|keepout|views|part,$(CORE_SETTINGS))
+	$(call signature,$(CORE_BUILD)/5_2_eco.def $(CORE_FLOW)/views.tcl $(CORE_FLOW)/parasitics.tcl $(CORE_SDC_ALL) $(CORE_VIEWS_SDC),kit|corner|keepout|views|part,$(CORE_SETTINGS))
 $(CORE_BUILD)/views/$(CORE_DESIGN)_%.lib: $(CORE_BUILD)/views.signature
 	$(call layout_run,$(CORE_FLOW)/views.tcl,$(CORE_BUILD)/views/$*.log,$(CORE_ENV) CORE_VIEW_CORNER=$*)
 	@grep -E '^views:' $(CORE_BUILD)/views/$*.log || true

@@ -2,3 +2,43 @@
 # clk_core at 7.636 ns. The six-channel part's settings are read first and
 # those below take their place where they differ.
 source flow/smr6/core.tcl
+
+# Placement repair. At 7.636 ns every path of 1.3 under 0.874 ns of slack
+# fails, and 1.2's worst path ran through nets of 125 to 171 fF driven by
+# the smallest buffers and inverters, at 0.75 to 1.31 ns of slew. A slew of
+# 1 ns at a scan flip-flop's D raises its setup time from 0.37 to 0.6 ns,
+# and every such edge costs its load 0.2 to 0.5 ns over a sharp one, so
+# repair holds every net to 0.75 ns, a tenth of the period, in place of the
+# kit's 2.5 ns. The trial layout of run smr6f-trial-1 had 3,296 pins over
+# 0.75 ns and 877 over 1 ns.
+set placement(max_slew_ns) 0.75
+
+# Driver sizing. Repair may not use the size-1 buffer and inverter, which
+# took 40 to 100 fF of routed wire on 1.2's worst path and on trial 1's
+# (rebuffer8411, 0.8 ns). The tree builder and the spare cells name their
+# cells themselves.
+set placement(dont_use) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1 sg13g2_buf_1 sg13g2_inv_1}
+
+# The capacitance margins stay as in the six-channel part: the load limit
+# of 0.3 pF a pin already lies beyond where the slew limit above binds for
+# every size-2 driver, so it rarely decides. The fanout limit stays at the
+# Liberty's 8, which the clock tree also keeps; a lower one would add a
+# buffer level, about 0.15 ns, to every wide enable tree, where the slew
+# limit already splits the long ones.
+
+# Parasitics: the wire capacitance of each corner as the sign-off's SPEF
+# files declare it (1.12 pF a unit at slow, 0.88 at fast), and the technology
+# LEF's via resistance in extraction, where the platform's estimate file
+# would leave 2 ohms a cut on Via1 to Via4 against the LEF's 20. On 1.2's
+# routed core the flow then read slow setup 40 ps under the sign-off's and
+# fast hold 2 ps over it, against 575 and 12 ps before (run correlation-1).
+set corner(cap_scale) {slow 1.12 typical 1.0 fast 0.88}
+set route(via_resistance) lef
+
+# Routing repair margins. The six-channel part's 20% of slew and 25% of
+# load covered the sign-off's 12% heavier slow wires as well as detailed
+# routes that run longer than their global routes. The scaling above
+# now puts the 12% into every figure, so the margins keep only the part for
+# the detailed routes.
+set route(slew_margin_pct) 10
+set route(cap_margin_pct) 15

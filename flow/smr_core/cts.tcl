@@ -11,6 +11,8 @@ source [file dirname [info script]]/modes.tcl
 source [file dirname [info script]]/sram_nets.tcl
 read_modes 0
 source $kit(platform)/setRC.tcl
+source [file dirname [info script]]/parasitics.tcl
+scale_estimates
 set_dont_use $placement(dont_use)
 set block [ord::get_db_block]
 

@@ -12,8 +12,10 @@ source [file dirname [info script]]/sram_nets.tcl
 set ::clock_tree_built 1
 read_modes 1
 source $kit(platform)/setRC.tcl
+source [file dirname [info script]]/parasitics.tcl
+scale_estimates
 set_dont_use $placement(dont_use)
-read_spef $build/5_route.spef
+read_scaled_spef $build/5_route.spef
 set block [ord::get_db_block]
 report_slack "eco: extracted"
 
@@ -148,9 +150,8 @@ write_db $build/5_2_eco.odb
 write_def $build/5_2_eco.def
 write_verilog $build/5_2_eco.v
 if {$repaired} {
-  extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
-  write_spef $build/5_2_eco.spef
-  read_spef $build/5_2_eco.spef
+  extract_routed $build/5_2_eco.spef
+  read_scaled_spef $build/5_2_eco.spef
 } else {
   file copy -force $build/5_route.spef $build/5_2_eco.spef
 }

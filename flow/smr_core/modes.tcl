@@ -16,13 +16,17 @@ foreach name {slow fast} {
 # the func ones whole, so bist needs no scene of its own.
 set mode_scenes {}
 proc read_modes {propagated} {
-  global corner kit mode_scenes
+  global corner kit mode_scenes placement
   set first [lindex $corner(modes) 0]
   foreach mode $::env(CORE_MODES) sdc $::env(CORE_SDC) {
     if {$mode ni $corner(modes)} {
       continue
     }
     read_sdc -mode $mode $sdc
+    if {[info exists placement(max_slew_ns)]} {
+      set_mode $mode
+      set_max_transition $placement(max_slew_ns) [current_design]
+    }
     if {$mode ne $first && $mode ni $mode_scenes} {
       lappend mode_scenes $mode
       foreach name {slow fast} {

@@ -11,7 +11,12 @@ foreach macro $kit(macros) {
   read_liberty $kit(sram)/lib/${macro}_$kit(corner).lib
 }
 read_sdc [lindex $::env(CORE_SDC) 0]
+if {[info exists placement(max_slew_ns)]} {
+  set_max_transition $placement(max_slew_ns) [current_design]
+}
 source $kit(platform)/setRC.tcl
+source [file dirname [info script]]/parasitics.tcl
+scale_estimates slow
 set_dont_use $placement(dont_use)
 set block [ord::get_db_block]
 source [file dirname [info script]]/columns.tcl

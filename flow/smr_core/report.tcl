@@ -27,6 +27,8 @@ foreach line [split $sdc_messages "\n"] {
 puts "report: $mode constraints read from $::env(CORE_SDC)"
 
 source $kit(platform)/setRC.tcl
+source [file dirname [info script]]/parasitics.tcl
+scale_estimates slow
 estimate_parasitics -placement
 
 # utilization of cells and macros over the core

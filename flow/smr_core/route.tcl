@@ -17,6 +17,8 @@ source [file dirname [info script]]/sram_nets.tcl
 set ::clock_tree_built 1
 read_modes 1
 source $kit(platform)/setRC.tcl
+source [file dirname [info script]]/parasitics.tcl
+scale_estimates
 set_dont_use $placement(dont_use)
 set block [ord::get_db_block]
 
@@ -123,9 +125,8 @@ write_verilog $build/5_route.v
 puts "route: written $build/5_route.odb after [expr {[clock seconds] - $started}] s"
 
 # time the extracted design at both corners
-extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
-write_spef $build/5_route.spef
-read_spef $build/5_route.spef
+extract_routed $build/5_route.spef
+read_scaled_spef $build/5_route.spef
 report_slack "route: extracted"
 set touched [count_changed_sram_nets route]
 foreach name [timing_scenes] {

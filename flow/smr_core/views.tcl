@@ -24,7 +24,8 @@ set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $build/5_2_eco.spef
+source [file dirname [info script]]/parasitics.tcl
+read_scaled_spef $build/5_2_eco.spef $name
 puts "views: $name corner, cells at $cell_corner, SRAMs at $sram_corner, parasitics from $build/5_2_eco.spef"
 
 write_timing_model -library_name $part(design)_$name -cell_name $part(design) $views/$part(design)_$name.lib
