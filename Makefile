@@ -12,9 +12,13 @@ include tools/tools.mk
 -include flow/smr6.mk
 -include flow/smr6_eco1.mk
 -include flow/smr6_eco1_chip.mk
+-include flow/smr6f.mk
+-include flow/smr6f_correlate.mk
 -include scripts/checks.mk
 -include scripts/bench_starts.mk
 -include scripts/smr6_eco1_checks.mk
+-include scripts/unit_regs_released.mk
+-include scripts/smr6f_checks.mk
 -include scripts/handoff.mk
 -include scripts/reports.mk
 -include formal/formal.mk
@@ -146,8 +150,9 @@ SMR6E_HANDOFF_VARS = CORE_DESIGN=smr6_core CHIP_DESIGN=smr6_chip CORE_BUILD=$(SM
 HANDOFF_PARTS_smr = handoff-eco1
 HANDOFF_PARTS_smr6 = handoff-smr6
 HANDOFF_PARTS_smr6-eco1 = handoff-smr6-eco1
-HANDOFF_PARTS = $(if $(filter all,$(PART)),$(HANDOFF_PARTS_smr) $(HANDOFF_PARTS_smr6) $(HANDOFF_PARTS_smr6-eco1),$(HANDOFF_PARTS_$(PART)))
-.PHONY: handoff-eco1 handoff-smr6 handoff-smr6-eco1 handoff-smr6-eco1-copy
+HANDOFF_PARTS_smr6f = handoff-smr6f
+HANDOFF_PARTS = $(if $(filter all,$(PART)),$(HANDOFF_PARTS_smr) $(HANDOFF_PARTS_smr6) $(HANDOFF_PARTS_smr6-eco1) $(HANDOFF_PARTS_smr6f),$(HANDOFF_PARTS_$(PART)))
+.PHONY: handoff-eco1 handoff-smr6 handoff-smr6-eco1 handoff-smr6-eco1-copy handoff-smr6f
 handoff: $(HANDOFF_PARTS)
 	@$(MAKE) --no-print-directory handoff-manifest
 handoff-eco1: synth core-gds core-views chip eco1-core eco1-chip
@@ -156,6 +161,15 @@ handoff-smr6: smr6-synth smr6-core smr6-chip
 	@$(MAKE) --no-print-directory $(SMR6_HANDOFF_VARS) handoff-copy
 handoff-smr6-eco1: smr6-synth smr6-core smr6-chip smr6-eco1-core smr6-eco1-chip
 	@$(MAKE) --no-print-directory handoff-smr6-eco1-copy
+
+# the fast grade of release 1.4, under its own cell names, in a folder of its own
+SMR6F_HANDOFF_VARS = CORE_DESIGN=smr6f_core CHIP_DESIGN=smr6f_chip CORE_BUILD=$(SMR6F_CORE_BUILD) CHIP_BUILD=$(SMR6F_CHIP_BUILD) \
+  CORE_MODES="$(SMR6F_CORE_MODES)" CORE_SDC_func=$(SMR6F_CORE_SDC_func) CORE_SDC_bist=$(SMR6F_CORE_SDC_bist) \
+  CORE_SDC_capture=$(SMR6F_CORE_SDC_capture) CHIP_MODES="$(SMR6F_CHIP_MODES)" \
+  HANDOFF=$(HANDOFF)/smr6f PAD_OUT=$(SMR6F_CHIP_BUILD)/pad_list_smr6f.rst \
+  PAD_TITLE="Jamnagar-SMR fast grade pad list" PAD_TARGET=handoff-smr6f
+handoff-smr6f: smr6f-synth smr6f-core smr6f-chip
+	@$(MAKE) --no-print-directory $(SMR6F_HANDOFF_VARS) handoff-copy
 
 # The views of release 1.3 as its build folders hold them, with the core's
 # abstract held to that of release 1.2
@@ -214,8 +228,10 @@ SIGNOFF_STEPS_smr = synth core-gds core-views chip eco1-core eco1-chip \
 SIGNOFF_STEPS_smr6 = smr6-synth smr6-core smr6-chip signoff-smr6-core signoff-smr6-chip own-checks-smr6
 SIGNOFF_STEPS_smr6-eco1 = smr6-synth smr6-core smr6-chip smr6-eco1-synth smr6-eco1-diff smr6-eco1-core smr6-eco1-core-timing smr6-eco1-chip \
   signoff-smr6-core-eco1 signoff-smr6-chip-eco1 own-checks-smr6-eco1 layout-digests-smr6
+SIGNOFF_STEPS_smr6f = smr6f-synth smr6f-core smr6f-chip signoff-smr6f-core signoff-smr6f-chip own-checks-smr6f layout-digests-smr6f
 SIGNOFF_STEPS_all = $(SIGNOFF_STEPS_smr) $(SIGNOFF_STEPS_smr6) \
-  $(filter-out $(SIGNOFF_STEPS_smr6) layout-digests-smr6,$(SIGNOFF_STEPS_smr6-eco1)) layout-digests
+  $(filter-out $(SIGNOFF_STEPS_smr6) layout-digests-smr6,$(SIGNOFF_STEPS_smr6-eco1)) \
+  $(filter-out layout-digests-smr6f,$(SIGNOFF_STEPS_smr6f)) layout-digests
 SIGNOFF_STEPS = $(SIGNOFF_STEPS_$(PART))
 .PHONY: signoff-core signoff-chip signoff-core-eco1 signoff-chip-eco1 signoff-smr6-core signoff-smr6-chip
 .PHONY: signoff-smr6-core-eco1 signoff-smr6-chip-eco1
@@ -282,11 +298,13 @@ own-checks-smr6-eco1-bad: $(SMR6E_SRC)/applied
 
 # The DEFs of every release against the digests of the release list; the
 # six-channel part's alone where the four-channel part is not built
-.PHONY: layout-digests layout-digests-smr6
+.PHONY: layout-digests layout-digests-smr6 layout-digests-smr6f
 layout-digests:
 	$(PYTHON) scripts/layout_digests.py --release-list doc/releases.rst --build build
 layout-digests-smr6:
 	$(PYTHON) scripts/layout_digests.py --release-list doc/releases.rst --build build --only smr6
+layout-digests-smr6f:
+	$(PYTHON) scripts/layout_digests.py --release-list doc/releases.rst --build build --only smr6f
 
 # Write the test vectors again from the reference model, in place, and fail
 # if any committed vector changed.
