@@ -120,16 +120,20 @@ reset-x:
 reset-x-bad:
 	SIM="$(SIM)" scripts/reset_x_check.sh --bad
 
-# the checks of every landing, each counted
-# Release 1.3 takes its bench with coverage and mutants, random starts,
-# reset check and the register block's unit bench. The six-channel part of
-# release 1.2 takes the bench's coverage and mutants and the flow through
-# placement; the four-channel part keeps its bench, random starts and
-# placement.
-CI_STEPS = tools-versions bench-chip-smr6-eco1 bench-core-smr6-eco1 bench-starts-smr6-eco1 reset-x-smr6-eco1 unit-regs-smr6-eco1 \
-  bench-chip-smr6 bench-core-smr6 bench-starts-smr6 reset-x-smr6 formal \
-  smr6-synth smr6-core-place equiv-place-smr6 early-core-smr6 early-chip-smr6 core-check-smr6 \
-  bench-core-eco1 bench-starts reset-x synth core-place core-check
+# The checks of every landing, each counted. The fast grade of release 1.4,
+# the part under work, takes its bench with coverage and mutants, its bench
+# checks, synthesis, placement, equivalence of the placed core, the early
+# sign-off of both levels and the floorplan targets. The released parts'
+# RTL and bench are locked, so their coverage and mutants cannot move: each
+# keeps its twelve bench runs on the core's configuration and its quick
+# checks, which catch a change to the shared bench scripts. Their coverage,
+# mutants, placement and layouts run in `make signoff`, which rebuilds every
+# release to its DEF digests.
+CI_STEPS = tools-versions formal \
+  bench-chip-smr6f bench-core-smr6f bench-starts-smr6f reset-x-smr6f unit-regs-smr6f index-timer-smr6f \
+  smr6f-synth smr6f-core-place equiv-place-smr6f early-core-smr6f early-chip-smr6f core-check-smr6f \
+  bench-core-smr6-eco1 bench-starts-smr6-eco1 reset-x-smr6-eco1 unit-regs-smr6-eco1 \
+  bench-core-smr6 reset-x-smr6 bench-core-eco1 bench-starts reset-x
 ci:
 	@$(PYTHON) scripts/run_steps.py $(MAKE) $(CI_STEPS)
 

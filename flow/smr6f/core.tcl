@@ -42,3 +42,10 @@ set route(via_resistance) lef
 # the detailed routes.
 set route(slew_margin_pct) 10
 set route(cap_margin_pct) 15
+
+# ECO hold repair. Trial 3's routed core came out with 11 ps of fast hold on
+# scan data paths (u_index_engine.sums_words[2][63] SCD) after global
+# routing had left 70 ps. The ECO stage repairs hold again on the extracted,
+# scaled wires, to 50 ps, which also covers the 4 to 6 ps that a block's
+# hold can lose in flat timing at the top.
+set route(eco_hold_margin_ns) 0.05

@@ -77,6 +77,12 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design -slew_margin $route(slew_margin_pct) -cap_margin $route(cap_margin_pct)
+
+# Repair hold on the extracted wires where the part asks for it. Detailed
+# routes take hold slack that global routes promised, on short scan paths.
+if {[info exists route(eco_hold_margin_ns)]} {
+  repair_timing -hold -hold_margin $route(eco_hold_margin_ns)
+}
 if {[clear_sram_nets] < 0} {
   exit 1
 }
