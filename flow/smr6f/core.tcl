@@ -49,3 +49,12 @@ set route(cap_margin_pct) 15
 # scaled wires, to 50 ps, which also covers the 4 to 6 ps that a block's
 # hold can lose in flat timing at the top.
 set route(eco_hold_margin_ns) 0.05
+
+# ECO clock leaves. Trials 2 and 3 put the leaf buffer of u_host_buffer1's
+# read registers above u_index_sums, 290 um and two macros away from its
+# sinks, and its 1.7 mm route gave them 219 to 242 ps of clock slew at the
+# typical corner, over the 150 ps that the specification allows. The ECO
+# stage splits off every sink over 150 ps at the slow corner, where slews
+# run about a fifth higher than at typical, behind a buffer at the sinks.
+set route(eco_leaf_slew_ns) 0.15
+set route(eco_leaf_buffer) sg13g2_buf_8

@@ -83,6 +83,36 @@ repair_design -slew_margin $route(slew_margin_pct) -cap_margin $route(cap_margin
 if {[info exists route(eco_hold_margin_ns)]} {
   repair_timing -hold -hold_margin $route(eco_hold_margin_ns)
 }
+
+# Split a clock leaf whose far sinks see a slow edge. Legalization can put a
+# leaf buffer on the other side of a macro from some of its sinks, and the
+# route round the macro then runs a millimetre or more.
+if {[info exists route(eco_leaf_slew_ns)]} {
+  set far {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $route(eco_leaf_slew_ns)} {
+      dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set index 0
+  dict for {net sinks} $far {
+    set x 0
+    set y 0
+    foreach pin $sinks {
+      set location [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+      set x [expr {$x + [lindex $location 0]}]
+      set y [expr {$y + [lindex $location 1]}]
+    }
+    set name clock_leaf_split_$index
+    set buffer [insert_buffer -buffer_cell $route(eco_leaf_buffer) -load_pins $sinks -buffer_name $name -net_name ${name}_net]
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $inst setPlacementStatus PLACED
+    puts [format "eco: clock net %s split, %d sinks over %.3f ns of slew behind %s" $net [llength $sinks] $route(eco_leaf_slew_ns) $name]
+    incr index
+  }
+}
 if {[clear_sram_nets] < 0} {
   exit 1
 }
