@@ -222,8 +222,9 @@ to them or to read-only fields are ignored.
 Registers
 ---------
 
-Every register is 32 bits wide. Bits not listed read as 0. W1C marks a bit
-that you clear by writing 1 to it.
+Every register is 32 bits wide. W1C marks a bit that you clear by writing 1
+to it. Bits that have no function read as 0, and a write to them is not
+stored. The table under Unassigned bits lists them.
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +362,63 @@ that you clear by writing 1 to it.
 
 Bits that carry one bit for each channel use bit ``8 * band + channel``, with
 band 0 for L1, 1 for L2 and 2 for L5.
+
+Unassigned bits
+~~~~~~~~~~~~~~~
+
+The bits below read as 0 in every release, except where a row names
+releases. Every other register and set-up field uses all 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits that read 0
+     - note
+   * - ``CTRL``
+     - 31:5
+     -
+   * - ``STATUS``
+     - 31:15, 11, 7:6
+     -
+   * - ``IRQ_ENABLE``, ``IRQ_STATUS``
+     - 31:6 on the six-channel part from release 1.3, 31:5 on the others
+     -
+   * - ``BIST_CTRL``, ``BUFFER_RELEASE``
+     - 31:0
+     - write-only
+   * - ``BIST_RESULT``
+     - 31:11, 7
+     -
+   * - ``BIST_CYCLES``
+     - 31:16
+     - the count is in bits 15:0
+   * - ``LOOP_CONFIG1``
+     - 31:24
+     - the fields are in bits 23:0
+   * - ``BUFFER_STATUS``
+     - 15:12
+     -
+   * - ``CAPTURE_CTRL``
+     - 31:9, 7:6
+     -
+   * - ``DUMP_OVERRUN``, ``LOCK_STATUS``, ``FADE_STATUS``
+     - 31:24, and the bits of channels ``NUM_CHANNELS`` to 7 in each band's
+       byte
+     - 7:4, 15:12 and 23:20 on the four-channel part, 7:6, 15:14 and 23:22
+       on the six-channel part
+   * - ``FADE_SWITCH``
+     - 31:16
+     - the last value in bits 7:0, the largest in bits 15:8
+   * - ``WINDOW_COUNT``
+     - 31:16
+     - the count is in bits 15:0
+   * - ``CH_CTRL`` of a channel
+     - 31:2
+     -
+   * - ``CODE_INIT`` of a channel
+     - 31:10 on L1, 31:27 on L2, 31:13 on L5
+     - the bits above the code generator's state
 
 ID
 ~~
@@ -522,8 +580,6 @@ IRQ_STATUS
 register on ``clk_core``, so it follows a change of either one core cycle
 later. Bits 0 to 4 are set by their events and cleared by writing 1, and
 ``IRQ_ENABLE`` has one read/write bit for each ``IRQ_STATUS`` bit, reset to 0.
-On the four-channel part and on release 1.2, bit 5 of both registers reads 0
-and ignores writes.
 
 Bit 5 is not latched as bits 0 to 4 are. It is the OR of the three
 ``STATUS.FIFO_OVERFLOW`` bits masked by an acknowledge, which writing 1 to

@@ -28,7 +28,8 @@ is the record of what was released.
        Metal2 to Metal5 of the core, which the kit's extra rules (not run at
        a release of this size) mark as MFil.b; the finish stage counts them
        and the core keeps them. The core of 1.1 has 259 such markers (run
-       extra-core-eco1-1)
+       extra-core-eco1-1). The register unit bench fails on
+       ``LOOP_CONFIG1`` (see Bench faults)
    * - 1.1
      - layouts and sign-off from ddc5b22; records up to the commit that adds this row
      - run signoff-release-2 (2 h 15 min, from an empty build folder), after run eco1-1
@@ -41,7 +42,8 @@ is the record of what was released.
        ``smr_chip-eco1`` fails under them on the MISO pad's 10.25 pF alone
        (SIGNOFF OPEN without them). Every own check passes. Release 1.0's
        configurations fail under the current limits on the missing
-       ``capture`` mode
+       ``capture`` mode. The register unit bench fails on ``LOOP_CONFIG1``
+       (see Bench faults)
    * - 1.2
      - 98a3c05; first judged on 729c919
      - run signoff-release-4 (94 min for the six-channel part from an empty
@@ -62,11 +64,14 @@ is the record of what was released.
        on the core alone miss only the global TopMetal2 minimum, a layer
        that only the chip draws (run extra-smr6-2). An earlier release run
        on 729c919 (signoff-release-3) gave the same verdicts but for the
-       chip's record row, which its clone lacked
+       chip's record row, which its clone lacked. The register unit bench
+       fails on ``LOOP_CONFIG1`` (see Bench faults)
    * - 1.3
      - 04f020d
      - run signoff-release-5 (123 min from an empty build folder, 1.2
-       rebuilt to its digests, then the change), after run eco13-1
+       rebuilt to its digests, then the change), after run eco13-1, and
+       the kit's extra and density rules on the core alone (run
+       extra-smr6-3)
      - a metal-only change on the routed ``smr6_core`` of 1.2: ``ID``
        0x534D5262 and ``IRQ_STATUS`` bit 5 ``SAMPLE_DROP`` with its enable
        and acknowledge, made with 28 spare gates and the two spare
@@ -78,8 +83,23 @@ is the record of what was released.
        ``smr6_chip-eco1`` fails under them on the MISO pad's row alone.
        Every own check passes. The core's abstract differs from 1.2's in 15
        lines of Metal2 obstructions, which new wires fill, and in the order
-       of the supply pins. The kit's extra rules were not run on the
-       changed core
+       of the supply pins. The kit's extra and density rules on the core
+       alone miss only the global TopMetal2 minimum, as on 1.2 (run
+       extra-smr6-3)
+
+Bench faults
+------------
+
+The register unit bench of releases 1.0 to 1.2 (``tb/unit/spi_regs_tb.sv``)
+writes 0x01234567 to ``LOOP_CONFIG1`` and expects to read it back. Bits 31:24
+of that register have no function, and the RTL of all three releases reads
+0x00234567, as the interface gives it. The bench therefore fails 2 of its 844
+checks on each of them (``make unit-regs-released``). No target ran the bench
+on these releases, so the fault was not seen when they were judged. The bench
+is locked and stays as it is. In release 1.3 the patch
+``smr6_eco1/12-unit-regs-sample-drop.patch`` corrects the two checks to
+0x00234567, and the patched bench passes on the RTL of 1.3 (``make
+unit-regs-smr6-eco1``).
 
 Layout digests
 --------------

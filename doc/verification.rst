@@ -943,9 +943,34 @@ the twelve runs.
    * - ``make smr6-eco1-bench-checks-bad``
      - the bad inputs: the 1.3 bench on release 1.2's RTL, and the unit
        bench with the OR cut to one band
+   * - ``make unit-regs-released``
+     - the register unit bench as released, on the RTL of releases 1.0 to
+       1.2, which fails (see below)
 
 The default draw of mutants puts none on the changed lines. Of eight faults
 planted by hand on them, the chip bench caught six, and the unit bench the
 two others (one band alone, and an acknowledge set with no overflow bit).
 The routed chip runs ``drops`` in the own checks' flat simulation.
 
+Register unit bench of releases 1.0 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released register unit bench has a fault. It writes 0x01234567 to
+``LOOP_CONFIG1`` and expects to read it back, but bits 31:24 of that
+register have no function and read 0. ``make unit-regs-released`` runs the
+bench unchanged, at seed 1, on the RTL of releases 1.0 and 1.1 at four
+channels and of release 1.2 at six. It fails on each release with the same
+two checks, and the other 842 pass:
+
+.. code-block:: text
+
+   FAIL  65118.03 ns: LOOP_CONFIG1 read 0x00234567, expected 0x01234567
+   FAIL  65118.03 ns: loop_config1 output read 0x00234567, expected 0x01234567
+   spi_regs_tb: 844 checks, 2 errors
+   unit-regs-released: FAIL, failed releases: 1.0 1.1 1.2
+
+The bench is locked, so this stays a listed bench fault of releases 1.0 to
+1.2. Release 1.3's patch ``smr6_eco1/12-unit-regs-sample-drop.patch`` sets
+both checks to 0x00234567 beside its ``SAMPLE_DROP`` tests, and ``make
+unit-regs-smr6-eco1`` passes with it (941 checks at each of seeds 1 to 4).
+Other seeds and channel counts were not run on releases 1.0 to 1.2.

@@ -361,6 +361,14 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - 0
      - 0 at both levels
      - core 3.952 mm2, die 7.552 mm2
+   * - :doc:`extra-smr6-3`
+     - the kit's extra and density rules on the core of release 1.3: only the global TopMetal2 minimum misses, as on 1.2, and the filler spacing holds beside the new wires
+     - ..
+     - ..
+     - ..
+     - ..
+     - 1 (TM2.c, global)
+     - ..
 
 Other notes in this folder:
 

@@ -118,8 +118,19 @@ watched paths had ample margin.
 
 The engine columns were at 52.8%, 57.9% and 51.5% density against the
 limit of 65%, and the core at 56.2% with the placement's buffers. The spare
-step put 738 gates in 40 clusters at the units' centres, 8 flip-flops on
+step put 738 gates in 41 clusters at the units' centres, 8 flip-flops on
 the ``clk_core`` net and the core reset, and 172 ties.
+
+Correction: this record first said 40 clusters, which is the target that
+the spare step prints in its last line (722 gates wanted, in clusters of 18).
+The units then get 5, 3, 2, 2, 8, 8, 8 and 5 clusters (loop engine,
+registers, SPI slave, MBIST, engines L1, L2 and L5, index engine), because
+each gets at least two and its share is rounded, so 41 were placed, and 738
+gates are 41 clusters of 18. The count of 41 was taken from the routed
+netlist of release 1.2 (``build/smr6_core/5_2_eco.v``, whose DEF has the
+digest f9f88bb5eb57efd0 of the release list) by the distinct
+``spare_<unit>_<cluster>`` names, each with 18 gates and 4 ties, and the
+DEF gives the same.
 
 Clock tree and global route
 ---------------------------
