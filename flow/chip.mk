@@ -43,21 +43,23 @@ $(CHIP_BUILD)/floorplan.signature: layout-signatures $(CORE_LEF)
 $(CHIP_BUILD)/1_floorplan.odb: $(CHIP_BUILD)/floorplan.signature
 	$(call layout_run,$(CHIP_FLOW)/floorplan.tcl,$(CHIP_BUILD)/1_floorplan.log,$(CHIP_ENV))
 
-# core ring and top grid
+# Core ring and top grid. This stage and the two after it read the core's
+# abstract too, whose obstructions can change while its outline and pins,
+# and so the floorplan, stay as they were.
 $(CHIP_BUILD)/grid.signature: layout-signatures $(CHIP_BUILD)/1_floorplan.odb
-	$(call signature,$(CHIP_BUILD)/1_floorplan.def $(CHIP_FLOW)/grid.tcl,kit|chip|ring|grid|part,$(CHIP_SETTINGS))
+	$(call signature,$(CHIP_BUILD)/1_floorplan.def $(CORE_LEF) $(CHIP_FLOW)/grid.tcl,kit|chip|ring|grid|part,$(CHIP_SETTINGS))
 $(CHIP_BUILD)/2_grid.odb: $(CHIP_BUILD)/grid.signature
 	$(call layout_run,$(CHIP_FLOW)/grid.tcl,$(CHIP_BUILD)/2_grid.log,$(CHIP_ENV))
 
 # antenna diodes at the block's inputs
 $(CHIP_BUILD)/place.signature: layout-signatures $(CHIP_BUILD)/2_grid.odb
-	$(call signature,$(CHIP_BUILD)/2_grid.def $(CHIP_FLOW)/place.tcl,kit|chip|placement|part,$(CHIP_SETTINGS))
+	$(call signature,$(CHIP_BUILD)/2_grid.def $(CORE_LEF) $(CHIP_FLOW)/place.tcl,kit|chip|placement|part,$(CHIP_SETTINGS))
 $(CHIP_BUILD)/3_place.odb: $(CHIP_BUILD)/place.signature
 	$(call layout_run,$(CHIP_FLOW)/place.tcl,$(CHIP_BUILD)/3_place.log,$(CHIP_ENV))
 
 # routing of the pad nets
 $(CHIP_BUILD)/route.signature: layout-signatures $(CHIP_BUILD)/3_place.odb
-	$(call signature,$(CHIP_BUILD)/3_place.def $(CHIP_FLOW)/route.tcl,kit|chip|keepout|route|part,$(CHIP_SETTINGS))
+	$(call signature,$(CHIP_BUILD)/3_place.def $(CORE_LEF) $(CHIP_FLOW)/route.tcl,kit|chip|keepout|route|part,$(CHIP_SETTINGS))
 $(CHIP_BUILD)/4_route.odb: $(CHIP_BUILD)/route.signature
 	$(call layout_run,$(CHIP_FLOW)/route.tcl,$(CHIP_BUILD)/4_route.log,$(CHIP_ENV))
 	@grep -E '^route:' $(CHIP_BUILD)/4_route.log || true

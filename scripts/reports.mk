@@ -65,3 +65,13 @@ reports-smr6-eco1:
 	  REPORT_CORE_CONFIG=signoff/smr6_core_eco1.toml REPORT_CHIP_CONFIG=signoff/smr6_chip_eco1.toml \
 	  REPORT_FLAT=build/own-smr6-eco1/flat \
 	  REPORT_PAGES="--core-name smr6_core --chip-name smr6_chip --timing-page doc/timing_report_smr6.rst --ir-page doc/ir_report_smr6.rst"
+
+# The fast grade's pages of release 1.4, written from its release run in the
+# same way as those of release 1.3
+.PHONY: reports-smr6f
+reports-smr6f:
+	$(MAKE) --no-print-directory reports REPORT_TARGET=$@ \
+	  REPORT_CORE=$(SIGNOFF_BUILD)/smr6f_core REPORT_CHIP=$(SIGNOFF_BUILD)/smr6f_chip \
+	  REPORT_CORE_CONFIG=signoff/smr6f_core.toml REPORT_CHIP_CONFIG=signoff/smr6f_chip.toml \
+	  REPORT_FLAT=build/own-smr6f/flat \
+	  REPORT_PAGES="--core-name smr6f_core --chip-name smr6f_chip --timing-page doc/timing_report_smr6f.rst --ir-page doc/ir_report_smr6f.rst"
