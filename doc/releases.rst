@@ -151,4 +151,19 @@ names. No digest of release 1.0's core was kept then.
    * - ``build/smr6_core_eco1/5_2_eco.def``
      - 1.3
      - 6875b97cf6a98d79
+   * - ``build/smr6f_core/3_place.def``
+     - 1.4
+     - 6f28f056aea134d8
+   * - ``build/smr6f_core/4_cts.def``
+     - 1.4
+     - 7dc3a41616f6b016
+   * - ``build/smr6f_core/5_route.def``
+     - 1.4
+     - d2b0f879e8695f7f
+   * - ``build/smr6f_core/5_2_eco.def``
+     - 1.4
+     - c3c11883b2f21fc6
+   * - ``build/smr6f_chip/4_route.def``
+     - 1.4
+     - ca29bb41055a7d3e
 
