@@ -459,3 +459,73 @@ made.
        strip those old wires (run eco13-1).
      - run eco13-1 (the masks counted from the DEFs before and after); the
        [frozen] check of both configurations passed in signoff-release-5
+
+Review of the fast grade
+------------------------
+
+Release 1.4 is the fast grade of the six-channel part, specified at
+130.944 MHz (see the specification's section on the fast grade). Its plan
+was reviewed once, with the requirements and the plan's section on the
+grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The plan ran release 1.3's twelve bench runs at 7.636 ns and again
+       at 8.51 ns. 1.3's twelve took 32.8 s alone and 38.9 s in a loaded
+       sign-off run, against the sign-off's guidance of 40 s. Each run lasts
+       a fixed simulated time, so at 7.636 ns it has 1.114 times the core
+       clock edges, about 36.6 s for the twelve, and a second pass would
+       double that. The locked bench cannot be shortened.
+     - serious
+     - The configurations run the twelve runs once, at 7.636 ns, and the
+       plan claims no second pass. The two runs with slow stretches return
+       to 8.51 ns after them, as the verification document's section on the
+       fast grade states.
+     - run bench14-1 (41.8 s and 38.5 s for the chip's twelve runs in
+       loaded sign-off runs, 34.7 s for the core's, 32.5 s in the rerun
+       after its fixes); the twelve runs in signoff-smr6f-1 (27.9 s at
+       the chip, 31.0 s at the core)
+   * - F2
+     - ``CYCLES_PER_SECOND`` was 117,500,000, so at 130.944 MHz the no-PPS
+       window would end after 53.8 s (about 2,692 of 3,000 records) and
+       PPS would be declared lost after 1.8 s. No bench run sees it, since
+       the unit bench sets its own figure and the chip bench ends its
+       windows in the test-window mode or by ``pps``.
+     - serious
+     - The grade's RTL patch sets 130,944,000, which gives 7,856,640,000
+       cycles a window in the 33-bit timer and 261,888,000 cycles of
+       time-out in the 28-bit timer. The interface gives both in cycles and
+       seconds for each grade and on a slower clock, and the grade is
+       specified at 130.944 MHz.
+     - own check ``index-timer-smr6f`` (run bench14-1: the elaborated
+       figures and both timer widths, in the elaborated core and in the
+       synthesized netlist; it fails on 1.3's sources, on a window timer one
+       bit short and on a netlist with 32 timer bits); the interface's table
+       of index window timers. A wrong figure passes all twelve bench runs
+       (run bench14-1)
+   * - F3
+     - Both grades fit one board. A die of release 1.3 on a 130.944 MHz
+       board would read the same ``ID`` as a fast die, start, and then miss
+       timing when hot (1.3's worst path by about 0.61 ns at 7.636 ns),
+       with the short window of F2 as well.
+     - serious
+     - The fast grade reads 0x534D5263 (revision 3). Its bench patch
+       renames the chip and sets the expected ``ID``, typed in from the
+       interface, in the chip bench, the register block's unit bench and
+       the four-state reset check.
+     - bench run ``registers`` at both levels (run bench14-1; 1.3's RTL
+       under the grade's names fails it at seed 1 on ``ID`` alone); own
+       check ``reset-x-smr6f`` (``ID read as 534d5263``, and ``RESET-X FAIL
+       ID`` on 1.3's RTL); own check ``unit-regs-smr6f`` (941 checks at
+       each of seeds 1 to 4 in the rerun of bench14-1). On the routed
+       core the sign-off's gate-level check passed 24 of 24 in
+       signoff-smr6f-1, ``registers`` among its runs on the synthesized and
+       the final netlist, and so did the chip's on its pad ring

@@ -440,3 +440,103 @@ On the four-channel part and on release 1.2, bit 5 of ``IRQ_ENABLE`` and
 ``IRQ_STATUS`` reads 0 and ignores writes. A driver may therefore set it on
 every part, and on those parts it learns of a drop only by polling
 ``STATUS.FIFO_OVERFLOW``.
+
+Release 1.4, the fast grade
+---------------------------
+
+Release 1.4 is the fast grade of the six-channel part, specified with
+``clk_core`` at 130.944 MHz (7.636 ns), eight periods of the 16.368 MHz
+sample clock, so that a board can make both clocks from the front end's
+reference. Its function, registers, pins, pads and their order and sides,
+block and die outline, package and test procedures are those of release
+1.3, and the part drops into the same board footprint. Its cell names are
+``smr6f_core`` and ``smr6f_chip``, in the netlist, LEF, Liberty and GDS, so
+that its views can stand in one library beside those of release 1.3. The
+grade's LEF abstract has the outline, signal pins and supply pins of the
+six-channel core's abstract, shape for shape.
+
+The grade was placed and routed anew on the six-channel floorplan with its
+own flow settings. It therefore shares none of release 1.3's masks, and a
+mask set of release 1.3 cannot be changed into the fast grade by a metal
+change.
+
+Clock and index windows
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is timed at 130.944 MHz in the functional and BIST modes, and at
+25 MHz in scan shift and capture, as every part is. It also runs on a slower
+core clock, but it counts the no-PPS window and the PPS time-out in core
+cycles at 130,944,000 a second. On a slower clock both last longer in
+proportion, so on a 117.5 MHz board the no-PPS window is 66.9 s and the PPS
+time-out 2.23 s. The interface description gives the cycles and seconds of
+each grade in its section on the index window timers. While ``pps`` arrives,
+a window ends at the 60th edge on any clock.
+
+Telling the fast grade from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read ``ID`` as for release 1.3. The fast grade reads 0x534D5263, six
+channels at revision 3, and release 1.3 reads 0x534D5262. Nothing else in
+the registers differs, so software that serves release 1.3 serves the fast
+grade once it has checked the revision. On a board whose core clock is
+above 117.5 MHz, software must not start the receiver on a die whose
+revision is below 3, since those dies are not timed there.
+
+Power
+~~~~~
+
+Run signoff-smr6f-1 measured the grade's core on the bench's workload at
+the typical corner, with ``clk_core`` at 7.636 ns. Its total is the figure
+that the top's IR drop analysis needs. The static drop is that of the block
+alone, from ideal supplies at its TopMetal1 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (signoff-release-5)
+     - fast grade (signoff-smr6f-1)
+   * - ``clk_core`` on the workload
+     - 8.51 ns
+     - 7.636 ns
+   * - total power
+     - 68.69 mW
+     - 75.01 mW
+   * - clock tree
+     - 19.28 mW
+     - 21.52 mW
+   * - sequential cells
+     - 42.43 mW
+     - 45.88 mW
+   * - combinational cells
+     - 6.04 mW
+     - 6.73 mW
+   * - SRAMs
+     - 0.94 mW
+     - 0.88 mW
+   * - static drop in the block, VDD and VSS
+     - 0.085% and 0.041%
+     - 0.048% and 0.077%
+
+The activity comes from a simulation without cell delays, so glitch power
+is left out. At the top the chip's run of signoff-smr6f-1 found 75.17 mW
+with the pads, and a drop from the pads to the block's pins of 0.344% on VDD
+and 0.264% on VSS, against the top's share of 1%.
+
+Views
+~~~~~
+
+``make handoff PART=smr6f`` builds both levels of the grade and copies
+their views into ``build/handoff/smr6f``, in the folders ``smr6f_core`` and
+``smr6f_chip``, with the pad list and the manifest. The core's views are
+its GDS, LEF abstract, the Liberty views of the slow, typical and fast
+corners, the routed netlist and its parasitics, and the constraints of each
+mode, in which the functional and BIST clocks are at 7.636 ns. The chip's
+are its GDS, netlist, parasitics and constraints by mode. The grade's views
+had not been copied there when run signoff-smr6f-1 was made.
+
+Each Liberty view of the grade's core reads the extraction with its
+capacitance scaled to the corner, as the sign-off's SPEF files declare it
+(1.12 at slow, 0.88 at fast). The SPEF that is handed over is the single
+extraction at 1 pF a unit, so a flat timing of the chip must scale it in
+the same way at each corner.

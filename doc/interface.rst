@@ -77,7 +77,7 @@ while it is not in use.
    * - ``clk_core``
      - in
      - south
-     - core clock, 117.5 MHz, or 25 MHz in scan shift
+     - core clock at the grade's rate (see ID), or 25 MHz in scan shift
      - running in use, with no edge needed while ``rst_n`` is low
    * - ``rst_n``
      - in
@@ -425,7 +425,8 @@ ID
 
 From release 1.3 the six-channel part gives its channel count and revision in
 ``ID``. Earlier releases of both parts read 0x534D5201, whose channel count
-field is 0.
+field is 0. Release 1.4 is the fast grade of the six-channel part, which is
+specified at a higher core clock and reads its own revision.
 
 .. list-table::
    :header-rows: 1
@@ -444,16 +445,24 @@ field is 0.
 
    * - part
      - releases
+     - ``clk_core``
      - ``ID``
    * - four-channel
      - 1.0, 1.1
+     - 117.5 MHz
      - 0x534D5201
    * - six-channel
      - 1.2
+     - 117.5 MHz
      - 0x534D5201, the same as the four-channel part (a fault of 1.2)
    * - six-channel
      - 1.3
+     - 117.5 MHz
      - 0x534D5262, six channels at revision 2
+   * - six-channel, fast grade
+     - 1.4
+     - 130.944 MHz, eight periods of ``smp_clk``
+     - 0x534D5263, six channels at revision 3
 
 Release 1.2 cannot be told from the four-channel part by ``ID`` alone. When
 ``ID`` reads 0x534D5201, write a non-zero word to ``START`` of L1 channel 4
@@ -461,6 +470,47 @@ Release 1.2 cannot be told from the four-channel part by ``ID`` alone. When
 after a chip reset. The six-channel part of release 1.2 returns the word,
 while the four-channel part returns 0, because its channel 4 is unmapped.
 Write 0 to the word again afterwards.
+
+The fast grade has the function, pins and registers of release 1.3, so
+``ID`` alone tells the two apart: revision 2 is the 117.5 MHz die and
+revision 3 the fast grade. A die of release 1.3 must not be clocked above
+117.5 MHz. It is not timed there, and at 130.944 MHz its no-PPS window
+(below) would end after 53.8 s.
+
+Index window timers
+~~~~~~~~~~~~~~~~~~~
+
+A normal index window ends at the 60th ``pps`` edge. Once no ``pps`` edge
+has arrived for the PPS time-out, the window ends instead when the window
+timer has counted the no-PPS window since the last window end. Both are
+counted in ``clk_core`` cycles, with a number of cycles a second fixed in
+each grade, so they last 60 s and 2 s only at the grade's own clock. On a
+slower clock of f Hz the fast grade's no-PPS window lasts 7,856,640,000 / f
+seconds and its time-out 261,888,000 / f seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - cycles a second
+     - no-PPS window
+     - PPS time-out
+     - window timer, time-out timer
+   * - 117.5 MHz parts (releases 1.0 to 1.3), at 117.5 MHz
+     - 117,500,000
+     - 7,050,000,000 cycles, 60 s
+     - 235,000,000 cycles, 2 s
+     - 33 bits, 28 bits
+   * - fast grade (release 1.4), at 130.944 MHz
+     - 130,944,000
+     - 7,856,640,000 cycles, 60 s
+     - 261,888,000 cycles, 2 s
+     - 33 bits, 28 bits
+   * - fast grade (release 1.4), at 117.5 MHz
+     - 130,944,000
+     - 7,856,640,000 cycles, 66.9 s
+     - 261,888,000 cycles, 2.23 s
+     - 33 bits, 28 bits
 
 CTRL
 ~~~~

@@ -1034,6 +1034,130 @@ untouched.
 The registers that capture the two spare flip-flops' values in scan
 capture are masked, as the test procedures give.
 
+Fast grade
+----------
+
+Release 1.4 is a second speed grade of the six-channel part, specified with
+``clk_core`` at 7.636 ns (130.944 MHz), eight periods of the sample clock,
+for boards that make the core clock from the front end's reference. It has
+the function, pins, pad ring, package, outline and test of release 1.3. Its
+levels are ``smr6f_core`` in ``smr6f_chip``, which are also the cell names
+in its netlist, LEF, Liberty and GDS, so that its views can stand in one
+library beside those of release 1.3. ``func`` and ``bist`` are timed at
+7.636 ns, ``shift`` and ``capture`` at 40 ns, and every other target is that
+of release 1.2. Release 1.3 stays as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - fast grade
+   * - ``clk_core`` in ``func`` and ``bist``
+     - 8.51 ns (117.5 MHz)
+     - 7.636 ns (130.944 MHz)
+   * - core cycles a sample
+     - 7.18, of which the engines use 6
+     - 8.00, of which the engines use 6
+   * - ``ID``
+     - 0x534D5262
+     - 0x534D5263 (revision 3)
+   * - ``CYCLES_PER_SECOND`` of the index engine
+     - 117,500,000
+     - 130,944,000
+   * - layout
+     - metal change on the routed core of release 1.2
+     - placed and routed anew on the floorplan of release 1.2
+   * - block, die
+     - 1,988.64 by 1,987.44 um, 2,748 um
+     - the same
+
+``CYCLES_PER_SECOND`` keeps the no-PPS window at 60 s and the PPS time-out
+at 2 s at the grade's own clock. The interface description gives both in
+cycles and seconds for each grade, in its section on ``ID``.
+
+Sources and constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make smr6f-sources`` copies ``rtl/`` and ``tb/`` to ``build/smr6f/src`` and
+applies the patches of releases 1.1 to 1.3 and then those in ``smr6f/``, in
+name order. ``smr6f/01-fast-grade.patch`` renames the levels and sets ``ID``
+and ``CYCLES_PER_SECOND``. ``smr6f/10-bench-fast-grade.patch`` renames the
+chip in the bench and sets the expected ``ID``, typed in from the interface,
+in the chip bench, the register block's unit bench and the four-state reset
+check. No other RTL change was needed, because no path group failed at
+placement or at sign-off (run smr6f-trial-3).
+
+``flow/sdc/smr6f_core.sdc`` and ``flow/sdc/smr6f_chip.sdc`` are the
+six-channel part's functional constraints with ``clk_core`` at 7.636 ns.
+Every bound of one core period follows it, so the bounds of 8.51 ns in the
+table of timing exceptions are 7.636 ns in the grade. The chip's bound to
+the asynchronous outputs keeps the output pad's 6.49 ns above the period, so
+14.1 ns. ``bist`` takes the functional constraints whole, ``shift`` and
+``capture`` use those of the six-channel part, and the timing views take
+``flow/sdc/smr6f_core_views.sdc``. The sign-off configurations are
+``signoff/smr6f_core.toml`` and ``signoff/smr6f_chip.toml``.
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+The floorplan, macro placement, grid, pins and keep-out are those of the
+six-channel part, so the grade's abstract has the outline, signal pins and
+supply pins of release 1.2. The core flow reads the six-channel part's
+settings and then ``flow/smr6f/core.tcl``, which gives each of the
+following with its reason.
+
+* The wire capacitance of each corner is scaled as the sign-off's SPEF files
+  declare it (1.12 at slow, 0.88 at fast), and extraction takes the
+  technology LEF's via resistance, so that repair and the stage reports see
+  the sign-off's wires (run correlation-1).
+* Repair holds every net to 0.75 ns of slew, a tenth of the period, in place
+  of the kit's 2.5 ns, because a slow edge raises a scan flip-flop's setup
+  and delays every load of its net (run smr6f-trial-1).
+* Repair may not use ``sg13g2_buf_1`` or ``sg13g2_inv_1``, which drove 40 to
+  100 fF of routed wire on the worst paths of release 1.2 and of the first
+  trial.
+* The routing margins are 10% of slew and 15% of load, down from 20% and
+  25%, since the 12% heavier slow wires that they also covered are now in
+  the figures.
+* The ECO stage repairs hold on the extracted wires to 50 ps, which also
+  covers the few picoseconds that a block can lose in flat timing.
+* The ECO stage splits off every clock sink with over 150 ps of slew at the
+  slow corner behind a ``sg13g2_buf_8`` at the sinks (run smr6f-trial-2).
+
+The capacitance and fanout limits stay as in the six-channel part.
+
+SRAM clock lead at 7.636 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With balanced clocks the 512x32 read path from DOUT to the capture register
+has 7.636 - 0.25 - 1.05 x 6.45 - 0.3 = 0.314 ns for wire and skew at the
+slow corner. The lead of the macro's clock over the capture registers, which
+is its lead over the launch registers less their 0.24 ns, adds to that, so
+the path has 0.87 ns at the flow's floor of 0.8 ns. The input hold of about
+0.93 ns on ``A_ADDR`` and ``A_DIN`` at slow still sets that floor, and the
+flow keeps the range of 0.8 to 1.5 ns with at least 0.15 ns of input hold.
+No cell was added to the SRAMs' functional address, data or enable paths.
+
+The clock tree stage gave the seven macros leads of 1.175 to 1.475 ns over
+their launch registers, with 0.163 to 0.329 ns of input hold at slow. The
+sign-off measured the least read slack, +1.162 ns at slow, from the DOUT
+pins of ``u_history_l1`` (lead 1.177 ns), and the least SRAM input hold,
++0.145 ns at fast, on the same macro's ``A_BIST_DIN[31]`` (runs
+smr6f-trial-3 and signoff-smr6f-1).
+
+Test and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The spare cells follow the rule of release 1.1, counted on the grade's
+placed netlist. Its 72,825 logic cells ask for 728 gates, which 41 clusters
+of the 18-gate mix give as 738 (1.01%), with 172 ties and one spare
+flip-flop for each of the 8 units. The four chains hold 4,081 to 4,082
+flip-flops, with 296 lock-up latches. After layout the core holds
+96,789 placed cells, of which the sign-off counts 69,243 as logic cells, and
+16,325 flip-flops, and the cells and macros cover 60.4% of the core (run
+signoff-smr6f-1).
+
 Units
 -----
 

@@ -974,3 +974,137 @@ The bench is locked, so this stays a listed bench fault of releases 1.0 to
 both checks to 0x00234567 beside its ``SAMPLE_DROP`` tests, and ``make
 unit-regs-smr6-eco1`` passes with it (941 checks at each of seeds 1 to 4).
 Other seeds and channel counts were not run on releases 1.0 to 1.2.
+
+Fast grade
+----------
+
+The fast grade of release 1.4 runs release 1.3's bench on its own sources
+(run bench14-1). ``make smr6f-sources`` applies the patches of releases 1.1
+to 1.3 and then ``smr6f/10-bench-fast-grade.patch``, which renames the chip
+to ``smr6f_chip`` and sets the expected ``ID`` to 0x534D5263 in the chip
+bench, the register block's unit bench and the four-state reset check, and
+changes nothing else. The run lists in ``designs/smr6f_chip.json`` and
+``designs/smr6f_core.json`` are those of release 1.3, twelve runs each,
+every one from its own random start, and the sign-off adds
+``+period_ns=7.636``.
+
+Core clock of the runs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Ten runs keep ``clk_core`` at 7.636 ns throughout. ``buffers`` and
+``drops`` slow it for a stretch (20, 100 and 500 ns in ``buffers``, 12 ns in
+``drops``) and then set it to 8.51 ns, not back to ``+period_ns``, so the
+rest of those two runs is at 8.51 ns. The sign-off's clock item shows it
+(``the runs applied 7.636, 8.093, 8.427 ns``). The four-state reset check
+has its own period and runs wholly at 8.51 ns. The bench is locked, so these
+stay as they are.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - the chip's twelve runs, simulator wall time
+     - 41.8 s and 38.5 s in loaded sign-off runs, 32.5 s after the fixes,
+       against the sign-off's guidance of 40 s
+     - bench14-1 and its rerun
+   * - the chip's twelve runs in the grade's sign-off
+     - 27.9 s
+     - signoff-smr6f-1
+   * - the core's twelve runs
+     - 34.7 s, and 31.0 s in the core's sign-off
+     - bench14-1, signoff-smr6f-1
+   * - lines covered
+     - 99.41% (2,019 of 2,031)
+     - bench14-1
+   * - branches covered
+     - 98.09% (874 of 891)
+     - bench14-1
+   * - mutants, all and control
+     - 29 of 30, 19 of 20 (26 of 30 and 17 of 20 at ``--seed 2``)
+     - bench14-1
+   * - ``dump_service_cycles``
+     - 334, against 333 on release 1.3 and the bound of 384
+     - bench14-1
+   * - ``mbist_cycles``, ``fade_switch_cycles``, ``engine_cycles_per_sample``
+     - 5,127, 18, 6.0
+     - bench14-1
+
+Every run passed at both levels. The list of lines not covered equals 1.3's
+file for file, and both mutant draws equal 1.3's mutant for mutant, with
+the same survivors, which lie in units that the grade leaves alone. No drawn
+mutant fell on a changed line, so the grade has no second bench patch. By
+hand, the ``ID`` of release 1.3 failed ``registers`` and the four-state
+reset check, and a module left unrenamed does not elaborate.
+
+The grade's sign-off, run signoff-smr6f-1, ran the same twelve runs at
+both levels. The core's gate-level check passed all 24 items, each of the
+twelve runs on the synthesized and on the final netlist from three random
+starts and from all ones, and the chip's passed its 24 on the pad ring. The
+chip's mutant draw gave 29 of 30 and 19 of 20 with survivors 0 and 99, as
+in run bench14-1. The core's gave the same scores and left mutants 19 and
+92, the core survivors of release 1.2, whose reasons stand in the
+six-channel part's table above. For mutant 92 the grade's window is
+7,856,640,000 core cycles.
+
+Index timer check
+~~~~~~~~~~~~~~~~~
+
+A wrong ``CYCLES_PER_SECOND`` passes every bench run, because the bench
+ends its windows in the test-window mode, which holds the window timer at
+zero, or with 60 ``pps`` edges, and may not reach inside the design. ``make
+index-timer-smr6f`` (``scripts/index_timer_check.py``) stands in for it. It
+elaborates ``smr6f_core`` in the simulator, prints the index engine's
+figures from the elaborated hierarchy, counts the timer registers in the
+synthesized netlist, and compares each with the figures of review row F2,
+typed into the script, which the interface's table of index window timers
+also gives. It passed in run bench14-1 with 130,944,000 cycles a second,
+7,856,640,000 window cycles in 33 bits and 261,888,000 time-out cycles in
+28 bits. ``make index-timer-smr6f-bad`` gives it three bad inputs, each of
+which failed: 1.3's sources (117,500,000), a copy with the window timer one
+bit short, and a netlist with ``window_timer[32]`` renamed.
+
+Other checks
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it runs
+     - result (run bench14-1)
+   * - ``make bench-starts-smr6f``
+     - ``registers``, ``resets +quick`` and ``drops +quick`` at seeds 1 to 8,
+       at 7.636 ns
+     - 24 of 24 passed. Its bad input, 1.3's RTL under the grade's names,
+       failed ``registers`` at seed 1 on ``ID`` alone
+   * - ``make reset-x-smr6f``
+     - the four-state reset check on the grade's sources
+     - passed, ``ID read as 534d5263``, 399 output checks. 1.3's RTL failed
+       with ``RESET-X FAIL ID``
+   * - ``make unit-regs-smr6f``
+     - the register block's unit bench, seeds 1 to 4
+     - 941 checks at each seed in the rerun. Before the bench patch set its
+       ``ID``, it failed 7 checks at every seed, all on ``ID``. Its bad
+       input, ``SAMPLE_DROP`` from one band alone, failed
+   * - ``make smr6f-bench-checks-bad``
+     - the bad inputs above
+     - 4 of 4 failed as they must. They were not run again after the fixes
+
+Not checked on the fast grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The rest of ``buffers`` and ``drops`` after their slow stretches, and the
+  whole four-state reset check, run at 8.51 ns rather than 7.636 ns.
+* ``CYCLES_PER_SECOND`` is checked only by the index timer check, whose
+  expected figures are typed in. No run reaches the end of a 60 s window or
+  a 2 s PPS time-out.
+* The twelve runs' wall time was measured on a loaded machine, and the
+  figures spread over 9 s between passes of one release, so the 11% that the
+  grade adds was not measured.
+* The flat simulation of the own checks on the routed chip, and the
+  four-state reset check on a netlist, were not run on the grade.

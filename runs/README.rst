@@ -369,6 +369,46 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - ..
      - 1 (TM2.c, global)
      - ..
+   * - :doc:`smr6f-trial-1`
+     - fast grade at 7.636 ns on the six-channel part's settings, routed to the ECO stage; sign-off timing alone passes every item, the worst path through four routed nets on small drivers
+     - 0.065 at placement (ideal clocks), 0.766 flow, 0.522 sign-off
+     - 0
+     - 0.070 (fast, sign-off)
+     - 0 gcell edges
+     - not checked
+     - 56.2% placed
+   * - :doc:`bench14-1`
+     - the locked bench on the fast grade's RTL at 7.636 ns: twelve runs pass at both levels, 41.8 s and 38.5 s loaded against the 40 s, coverage 99.41% and 98.09%, mutants 29 of 30 and 19 of 20; the index timer check passes; unit bench and chip design check fail, mended and passing in the rerun
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+   * - :doc:`smr6f-trial-2`
+     - fast grade with a 0.75 ns slew limit and no size-1 repair cells: sign-off timing passes every slack item, fails the clock check on 219 ps of typical slew at ``u_host_buffer1``'s read registers
+     - 0.817 flow, 0.544 sign-off
+     - 0
+     - 0.082 (fast, sign-off)
+     - ..
+     - not checked
+     - ..
+   * - :doc:`correlation-1`
+     - the flow's parasitics against the sign-off's on release 1.2's routed core at 8.51 ns: with the grade's settings the flow reads setup 40 ps under and hold 2 ps over the sign-off
+     - 0.223 flow, 0.263 sign-off
+     - 0
+     - 0.051 flow, 0.048 sign-off (fast)
+     - ..
+     - ..
+     - ..
+   * - :doc:`smr6f-trial-3`
+     - fast grade on its committed flow, both levels to GDS; core sign-off signoff-smr6f-1 fails on its missing record row alone, 29 checks passing, gate-level 24 of 24; chip fails on the core's verdict and its own record row and is open on the MISO pad's row alone; flow 68 ps under the sign-off at setup
+     - 0.776 core flow, 0.844 core sign-off, 4.795 chip
+     - 0
+     - 0.099 (fast), 1.336 chip
+     - 1 gcell edge at global route, 0 after detailed route
+     - 0 at both levels
+     - core 60.4% of 3.926 mm2 with macros, die 7.552 mm2
 
 Other notes in this folder:
 

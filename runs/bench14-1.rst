@@ -358,3 +358,53 @@ What failed or was not checked
 * Only the sign-off groups lock, design, bench, coverage and mutants were
   run. No netlist of the grade was simulated (``gatesim``), because no
   routed layout of the grade existed when this run was made.
+
+Fixes and rerun
+---------------
+
+Both failures were mended in the commit that recorded this run.
+``smr6f/10-bench-fast-grade.patch`` now also sets ``ID_VALUE`` in
+``tb/unit/spi_regs_tb.sv`` to 0x534D5263, and ``designs/smr6f_chip.json``
+names ``smr6f_core`` as its macro. The two failing targets were then run
+again on the patched sources::
+
+    make unit-regs-smr6f
+    spi_regs_tb: seed 1, 6 channels
+    spi_regs_tb: 941 checks, 0 errors
+    ...
+    spi_regs_tb: seed 4, 6 channels
+    spi_regs_tb: 941 checks, 0 errors
+    spi_regs_tb: all runs passed
+    unit-regs: PASS
+    make bench-chip-smr6f
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  coverage     3 of 3 items passed, 114 s
+    PASS  bench        17 of 17 items passed, 123 s
+    PASS  mutants      2 of 2 items passed, 620 s
+    SIGNOFF PARTIAL smr6f_chip (not signed off): 5 passed; ...
+
+The chip's twelve runs took 32.5 s together in the rerun (the sign-off's
+``rtl_simulation_s``), and the sign-off printed no note on the 40 s. The
+load on the machine was not recorded. Coverage (99.41% of lines, 98.09% of
+branches), the mutant scores (29 of 30, 19 of 20), the two survivors and the
+bench figures equal those above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - this run
+     - rerun
+   * - ``unit-regs-smr6f``
+     - FAIL, 7 of 941 checks on ``ID`` at each seed
+     - PASS, 941 checks at each of seeds 1 to 4
+   * - ``bench-chip-smr6f``
+     - FAIL on ``design`` (13 of 14)
+     - SIGNOFF PARTIAL with lock, design, bench, coverage and mutants passing
+   * - chip's twelve runs, wall time
+     - 41.8 s and 38.5 s
+     - 32.5 s
+
+The other targets of ``smr6f-bench-checks`` and the bad inputs of
+``smr6f-bench-checks-bad`` were not run again after the fixes.
