@@ -142,8 +142,14 @@ foreach check {setup hold} {
   }
 }
 
-# SRAM clock lead over each macro's launch registers
-lassign $cts(sram_lead_window_ns) lead_min lead_max
+# SRAM clock lead over each macro's launch registers, held to the part's own
+# range where its specification gives one, else to the clock tree's
+if {[info exists skew(sram_lead_window_ns)]} {
+  lassign $skew(sram_lead_window_ns) lead_min lead_max
+} else {
+  lassign $cts(sram_lead_window_ns) lead_min lead_max
+}
+say [format "SRAM clock leads held to %.2f to %.2f ns" $lead_min $lead_max]
 set srams [get_cells -filter "ref_name =~ RM_*"]
 if {[llength $srams] == 0} {
   lappend failures "no SRAM in the netlist"

@@ -58,3 +58,13 @@ set route(eco_hold_margin_ns) 0.05
 # run about a fifth higher than at typical, behind a buffer at the sinks.
 set route(eco_leaf_slew_ns) 0.15
 set route(eco_leaf_buffer) sg13g2_buf_8
+
+# SRAM clock lead range of the own skew check. The clock tree stage still
+# aims every lead at 0.8 to 1.5 ns on estimated wires, and routing added
+# 0.10 to 0.14 ns, so u_host_buffer0 reached 1.615 ns at slow on trial 3.
+# The upper end guards the capture registers' hold from DOUT at fast and
+# the macros' input setup at slow. At 1.615 ns those kept 1.577 and 4.75 ns,
+# and the least DOUT hold of any macro was 1.158 ns, so a lead of up to 1.8 ns
+# leaves over 0.8 ns on both at 7.636 ns. The floor stays at 0.8 ns, where
+# the 512x32 macro's input hold of about 0.93 ns at slow binds.
+set skew(sram_lead_window_ns) {0.8 1.8}
