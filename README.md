@@ -7,10 +7,11 @@ with per-channel NCOs, code generators and early/prompt/late correlators,
 closes third-order PLLs and DLLs with cross-band aiding through fades, and
 reports the phase index and S4 over 60 s windows to the host over SPI. It is
 built in IHP SG13G2 at 117.5 MHz with seven SRAM macros, memory BIST and four
-scan chains, as a hardened core inside a 56-pad ring. There are two parts
+scan chains, as a hardened core inside a 56-pad ring. There are three parts
 with the same pins and pad order: the four-channel part (`smr_core` in
-`smr_chip`, releases 1.0 and 1.1) and the six-channel part (`smr6_core` in
-`smr6_chip`, releases 1.2 and 1.3).
+`smr_chip`, releases 1.0 and 1.1), the six-channel part (`smr6_core` in
+`smr6_chip`, releases 1.2 and 1.3) and its fast grade at 130.944 MHz
+(`smr6f_core` in `smr6f_chip`, release 1.4).
 
 ![smr6_chip: pad ring, seal ring and the routed six-channel core, SRAMs in yellow](doc/images/smr6_chip.png)
 
