@@ -1146,6 +1146,16 @@ pins of ``u_history_l1`` (lead 1.177 ns), and the least SRAM input hold,
 +0.145 ns at fast, on the same macro's ``A_BIST_DIN[31]`` (runs
 smr6f-trial-3 and signoff-smr6f-1).
 
+Routing adds 0.10 to 0.14 ns to the leads that the clock tree stage
+estimates, so the routed leads at slow were 1.219 to 1.615 ns, and
+``u_host_buffer0`` passed the six-channel part's upper end of 1.5 ns. That
+end guards two paths, and at 7.636 ns both keep ample time. At a lead of
+1.615 ns the capture registers' hold from DOUT at fast had 1.577 ns and the
+macro's input setup at slow 4.75 ns, and the least DOUT hold of any macro
+was 1.158 ns. The grade's range is therefore 0.8 to 1.8 ns, which leaves
+over 0.8 ns on both, and the own skew check holds every macro to it at
+both corners. The clock tree stage still aims at 0.8 to 1.5 ns.
+
 Test and spare cells
 ~~~~~~~~~~~~~~~~~~~~
 

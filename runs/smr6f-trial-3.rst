@@ -193,6 +193,14 @@ with this trial's core GDS. The outline and pins are the same, and DRC and
 LVS of the merged chip passed, but the chip's figures above are not those
 of a top routed beside this core.
 
+After commit 22240b3 the chip's grid, placement and routing ran again beside
+this core. The routed DEF then equalled that of a clean rebuild
+(``build/smr6f_chip/4_route.def``, ca29bb41055a7d3e; before, 3736783668c175e8,
+which differed in a few Metal1 and Metal2 segments of one net). Sign-off's
+``--record`` run on the rebuilt chip (bench, placement, size, exceptions,
+constrained, slack, power and routing) gave the same figures as above: pad
+paths +4.795 ns of setup and +1.336 ns of hold, 75.175 mW.
+
 .. list-table::
    :header-rows: 1
 
@@ -404,9 +412,15 @@ What failed or was not checked
 * This trial's placement was not timed on its own.
 * The core is not signed off until the sign-off has run with ``--record``
   and its row in ``runs/signoff.csv`` is committed.
-* The own checks were not run on either level of this layout.
-* The chip's sign-off judged a top routed beside an earlier core abstract,
-  as described above.
+* The own checks ran on this layout with the stale top's sign-off netlist
+  (the same netlist, rerouted in one net) and passed but for the skew
+  check: ``u_host_buffer0`` reached a lead of 1.615 ns at slow, over the
+  six-channel part's 1.5 ns. The upper end was derived again at 7.636 ns
+  (see the specification's section on the fast grade) and the check holds
+  the grade to 0.8 to 1.8 ns since. The clock tree stage still aims at 0.8
+  to 1.5 ns, and routing added 0.10 to 0.14 ns to its estimated leads.
+* The chip's full sign-off judged a top routed beside an earlier core
+  abstract, as described above; only the record run saw the rebuilt top.
 * The spare step prints ``738 spare gates in 40 clusters``, but 738 gates are
   41 clusters of 18, its own per-unit counts add up to 41, and the routed
   DEF holds 41 clusters.
