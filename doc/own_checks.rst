@@ -323,8 +323,11 @@ registers, so neither figure is judged.
 The lead of an SRAM clock pin (``A_CLK`` and ``A_BIST_CLK``) is the earliest
 clock arrival at the launch registers of that macro's address, data and
 enable pins less the arrival at the pin, as the clock tree stage measures
-it. At the slow corner every lead must lie in the flow's window,
-``cts(sram_lead_window_ns)``. The fast corner's leads are reported only,
+it. At the slow corner every lead must lie in the part's range,
+``skew(sram_lead_window_ns)`` where the part's settings give one (the fast
+grade, 0.8 to 1.8 ns, derived in the specification's section on the fast
+grade), else the flow's window ``cts(sram_lead_window_ns)``. The fast
+corner's leads are reported only,
 because they shrink with the cell delays. Any driver of the core without
 parasitics fails the check.
 
