@@ -409,6 +409,14 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - 1 gcell edge at global route, 0 after detailed route
      - 0 at both levels
      - core 60.4% of 3.926 mm2 with macros, die 7.552 mm2
+   * - :doc:`digests-smr6f-1`
+     - releases 1.0 to 1.3 rebuilt in a clean clone with the fast grade's stage scripts: all 12 DEFs equal to the release list
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
 
 Other notes in this folder:
 
