@@ -417,6 +417,14 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - ..
      - ..
      - ..
+   * - :doc:`extra-smr6f-1`
+     - the kit's extra and density rules on the fast grade's core (equal to the release run's): only the global TopMetal2 minimum misses, as on 1.2 and 1.3
+     - ..
+     - ..
+     - ..
+     - ..
+     - 1 (TM2.c, global)
+     - ..
 
 Other notes in this folder:
 
