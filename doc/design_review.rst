@@ -492,7 +492,8 @@ grade.
      - run bench14-1 (41.8 s and 38.5 s for the chip's twelve runs in
        loaded sign-off runs, 34.7 s for the core's, 32.5 s in the rerun
        after its fixes); the twelve runs in signoff-smr6f-1 (27.9 s at
-       the chip, 31.0 s at the core)
+       the chip, 31.0 s at the core) and in release run signoff-release-6
+       (24.2 s at the chip, 24.9 s at the core)
    * - F2
      - ``CYCLES_PER_SECOND`` was 117,500,000, so at 130.944 MHz the no-PPS
        window would end after 53.8 s (about 2,692 of 3,000 records) and
@@ -527,5 +528,6 @@ grade.
        ID`` on 1.3's RTL); own check ``unit-regs-smr6f`` (941 checks at
        each of seeds 1 to 4 in the rerun of bench14-1). On the routed
        core the sign-off's gate-level check passed 24 of 24 in
-       signoff-smr6f-1, ``registers`` among its runs on the synthesized and
-       the final netlist, and so did the chip's on its pad ring
+       signoff-smr6f-1 and in signoff-release-6, ``registers`` among its
+       runs on the synthesized and the final netlist, and so did the chip's
+       on its pad ring

@@ -485,8 +485,9 @@ revision is below 3, since those dies are not timed there.
 Power
 ~~~~~
 
-Run signoff-smr6f-1 measured the grade's core on the bench's workload at
-the typical corner, with ``clk_core`` at 7.636 ns. Its total is the figure
+Runs signoff-smr6f-1 and signoff-release-6 measured the grade's core on the
+bench's workload at the typical corner, with ``clk_core`` at 7.636 ns, and
+gave the same figures. Its total is the figure
 that the top's IR drop analysis needs. The static drop is that of the block
 alone, from ideal supplies at its TopMetal1 pins.
 
@@ -532,8 +533,8 @@ their views into ``build/handoff/smr6f``, in the folders ``smr6f_core`` and
 its GDS, LEF abstract, the Liberty views of the slow, typical and fast
 corners, the routed netlist and its parasitics, and the constraints of each
 mode, in which the functional and BIST clocks are at 7.636 ns. The chip's
-are its GDS, netlist, parasitics and constraints by mode. The grade's views
-had not been copied there when run signoff-smr6f-1 was made.
+are its GDS, netlist, parasitics and constraints by mode. Release run
+signoff-release-6 wrote the 19 files and their manifest at 424996e.
 
 Each Liberty view of the grade's core reads the extraction with its
 capacitance scaled to the corner, as the sign-off's SPEF files declare it

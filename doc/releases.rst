@@ -86,6 +86,27 @@ is the record of what was released.
        of the supply pins. The kit's extra and density rules on the core
        alone miss only the global TopMetal2 minimum, as on 1.2 (run
        extra-smr6-3)
+   * - 1.4
+     - 424996e
+     - run signoff-release-6 (from an empty build folder), after runs
+       smr6f-trial-1 to smr6f-trial-3 and correlation-1, and the kit's
+       extra and density rules on the core alone (run extra-smr6f-1)
+     - the fast grade of the six-channel part, ``smr6f_core`` in
+       ``smr6f_chip``, signed off with ``clk_core`` at 7.636 ns
+       (130.944 MHz) in ``func`` and ``bist``: ``ID`` 0x534D5263 and
+       ``CYCLES_PER_SECOND`` 130,944,000, no other RTL change; placed and
+       routed anew on 1.2's floorplan and outline, with the flow's
+       parasitics scaled to sign-off's, a 0.75 ns slew limit, no size-1
+       repair cells, and an ECO stage that repairs hold and splits long
+       clock leaves. Pins, pads, pad ring, outline and test are 1.3's; no
+       mask is shared with 1.3
+     - ``smr6f_core`` SIGNOFF PASS under the release bars.
+       ``smr6f_chip`` fails under them on the MISO pad's row alone. Every
+       own check passes, and the five DEFs equal their digests. The kit's
+       extra and density rules on the core alone miss only the global
+       TopMetal2 minimum (run extra-smr6f-1). On the grade's own core the
+       flow reads setup 68 ps under sign-off's (run smr6f-trial-3). The
+       twelve bench runs took 24.9 s and 24.2 s of the 40 s guidance
 
 Bench faults
 ------------

@@ -1041,8 +1041,10 @@ mutant fell on a changed line, so the grade has no second bench patch. By
 hand, the ``ID`` of release 1.3 failed ``registers`` and the four-state
 reset check, and a module left unrenamed does not elaborate.
 
-The grade's sign-off, run signoff-smr6f-1, ran the same twelve runs at
-both levels. The core's gate-level check passed all 24 items, each of the
+The grade's sign-off, run signoff-smr6f-1 and release run
+signoff-release-6, ran the same twelve runs at both levels, in 24.9 s at
+the core and 24.2 s at the chip in the release run, under the 40 s
+guidance. The core's gate-level check passed all 24 items, each of the
 twelve runs on the synthesized and on the final netlist from three random
 starts and from all ones, and the chip's passed its 24 on the pad ring. The
 chip's mutant draw gave 29 of 30 and 19 of 20 with survivors 0 and 99, as

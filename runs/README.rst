@@ -425,6 +425,14 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - ..
      - 1 (TM2.c, global)
      - ..
+   * - :doc:`signoff-release-6`
+     - ``make signoff PART=smr6f RELEASE=1`` from an empty build folder on 424996e, release 1.4: ``smr6f_core`` SIGNOFF PASS; ``smr6f_chip`` fails on the MISO pad's row alone; own checks pass; the five DEFs equal their digests
+     - 0.844 core, 4.795 chip, 0.452 flat
+     - 0
+     - 0.099 (fast)
+     - 0
+     - 0 at both levels
+     - core 3.952 mm2, die 7.552 mm2
 
 Other notes in this folder:
 
