@@ -23,6 +23,19 @@ layout-digests``::
     layout-digests: build/smr6_core_eco1/5_2_eco.def: 6875b97cf6a98d79 against 6875b97cf6a98d79, equal
     layout-digests: PASS 12 DEFs equal to the release list
 
+A third pass on commit ad5c761, after the chip flow's grid, placement and
+routing stages took the core's abstract into their signatures (commit
+22240b3), ran those stages of the chips of 1.0 and 1.2 again. All 12 DEFs
+of releases 1.0 to 1.3 were equal again; the check failed only on the five
+DEFs of release 1.4, which that clone did not build::
+
+    layout-digests: build/smr_chip/4_route.def: b23f0127d5d07610 against b23f0127d5d07610, equal
+    layout-digests: build/smr6_chip/4_route.def: 9e3e32ee0c006050 against 9e3e32ee0c006050, equal
+    layout-digests: build/smr6f_core/3_place.def: missing
+    layout-digests: FAIL 5 of 17 DEFs missing or different
+
+Release run signoff-release-6 holds the five DEFs of 1.4 to the list.
+
 The first pass's GDS step of release 1.0's core was stopped by hand before
 it ended, so no GDS of 1.0 was compared. The chip stages past routing, the
 sign-off and the own checks of the earlier releases were not run.
