@@ -27,7 +27,9 @@ while it is not in use.
      - in
      - west
      - forwarded sample clock, 16.368 MHz
-     - running, its samples dropped during a chip reset
+     - running or stopped at either level. Its samples are dropped during a
+       chip reset, and while it is stopped no sample is taken and nothing is
+       flagged.
    * - ``smp_l1_i[1:0]``, ``smp_l1_q[1:0]``
      - in
      - west
@@ -72,12 +74,16 @@ while it is not in use.
    * - ``pps``
      - in
      - east
-     - pulse per second, asynchronous, rising edge counts
+     - pulse per second, asynchronous. It must stay high and low for at least
+       two ``clk_core`` periods each, and every rising edge counts.
      - any level
    * - ``clk_core``
      - in
      - south
-     - core clock at the grade's rate (see ID), or 25 MHz in scan shift
+     - core clock at any rate up to the grade's (see ID), or 25 MHz in scan
+       shift. Below ``NUM_CHANNELS`` times the sample rate, samples are
+       dropped (see Sample input), and a slow clock can make SPI words late
+       (see SPI frames).
      - running in use, with no edge needed while ``rst_n`` is low
    * - ``rst_n``
      - in
@@ -191,11 +197,13 @@ Each engine takes one sample from its FIFO every ``NUM_CHANNELS`` core cycles,
 so the FIFOs fill only while samples arrive faster than that: while
 ``clk_core`` runs below ``NUM_CHANNELS`` times the sample rate (98.2 MHz on
 the six-channel part, 65.5 MHz on the four-channel part) or stops, or while
-``smp_clk`` runs above ``clk_core`` divided by ``NUM_CHANNELS``. The three
-FIFOs share ``smp_clk``, so in practice they fill and drop together. A
-dropped sample spoils the correlation of its epoch and the index window in
-progress, and from release 1.3 the six-channel part signals it by
-``IRQ_STATUS.SAMPLE_DROP``.
+``smp_clk`` runs above ``clk_core`` divided by ``NUM_CHANNELS``. A stop of
+``clk_core`` of up to 5 sample periods (about 300 ns) loses no sample, and a
+stop of 6 periods or more can, because the read pointer reaches the write side
+through a synchronizer. The three FIFOs share ``smp_clk``, so in practice they
+fill and drop together. A dropped sample spoils the correlation of its epoch
+and the index window in progress, and from release 1.3 the six-channel part
+signals it by ``IRQ_STATUS.SAMPLE_DROP``.
 
 SPI frames
 ----------
@@ -801,10 +809,13 @@ while the channel is enabled.
      - code word in use
 
 When the enable bit rises, the channel starts at chip 0 of its code with the
-set-up words, a carrier phase of 0 and the set-up code phase. Without a timed
-start it begins at the next sample, and with one at the sample whose
-``SAMPLE_COUNT`` equals ``START``. The L1 and L5 codes repeat every 1 ms and
-the L2 CM code every 20 ms, so a timed start reaches every code phase.
+set-up words, a carrier phase of 0 and the set-up code phase. Until it starts,
+the channel reads bit 1 at every sample. With the bit at 0 it begins at the
+next sample, and with the bit at 1 at the sample whose ``SAMPLE_COUNT`` equals
+``START``. Clearing bit 1 while the channel waits (a write of 1 to
+``CH_CTRL``) therefore starts it at the next sample. The L1 and L5 codes
+repeat every 1 ms and the L2 CM code every 20 ms, so a timed start reaches
+every code phase.
 
 LOOP_CONFIG0 and LOOP_CONFIG1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -943,8 +954,12 @@ Resets
        of ``IRQ_STATUS.SAMPLE_DROP`` included (release 1.3).
    * - sample reset (``CTRL.SMP_RESET``, or the receiver reset)
      - 3 core cycles; any register write lasts longer
-     - samples in the FIFOs are dropped, and the first sample processed after
-       the release arrived after it
+     - Samples in the FIFOs are dropped, and the first sample processed after
+       the release arrived after it. The bands' write pointers reach their
+       engines up to one cycle apart, so a sample reset alone can shift the
+       count of the L2 or L5 engine by one sample against ``SAMPLE_COUNT``.
+       A timed ``START`` on those bands is met at the engine's own count.
+       Make timed starts after a receiver reset, which aligns the counts.
      - ``STATUS.FIFO_OVERFLOW`` cleared, and with it
        ``IRQ_STATUS.SAMPLE_DROP`` and its acknowledge (release 1.3).
        ``SAMPLE_COUNT`` held. ``IRQ_ENABLE`` keeps its value.

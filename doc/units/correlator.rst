@@ -309,11 +309,17 @@ dump register, the accumulators are cleared, and ``dump_valid`` of the channel
 is set. The generator restarts from ``CODE_INIT`` at the same boundary.
 
 While ``test_window_en`` is 1, code epochs still restart the generator but no
-longer dump. Instead one counter in the engine counts samples from the end of
-the receiver reset, and every ``dump_samples``-th sample (indices
-``dump_samples`` - 1, 2 ``dump_samples`` - 1 and so on, with 0 counting as
-4096) dumps every running channel in the same way. ``test_window_en`` is
+longer dump. Instead a 12-bit counter in the engine counts samples from the end
+of the receiver reset, also while ``test_window_en`` is 0. The sample at which
+it reaches ``dump_samples`` - 1 dumps every running channel in the same way,
+and the counter restarts at 0 with the next sample. ``test_window_en`` is
 sampled when a sample is popped, so all channels treat one sample alike.
+
+The counter is compared with ``dump_samples`` at every sample, so a new value
+also applies to the period in progress, counted from the last dump. A value
+above the count already reached ends that period at the new length. A value at
+or below it is met only after the counter wraps at 4,096, and that period then
+lasts 4,096 samples plus the new value.
 
 A dump that finds ``dump_valid`` still set overwrites the record and sets the
 channel's sticky ``dump_overrun``. A one-cycle ``overrun_clear`` bit clears

@@ -68,16 +68,17 @@ Intensity is divided by its own low-pass trend (pole 1 - 2^-6, corner
 .. code-block:: text
 
    trend = trend + ((intensity * 256 - trend) >> 6)
-   ratio = floor(intensity * 2^14 / (trend >> 8)), or 0xFFFF if that is 4.0 or more
+   ratio = floor(intensity * 2^14 / (trend >> 8))
+           or 0xFFFF if that is 4.0 or more, or if trend is below 256 (trend >> 8 = 0)
 
 Shifts are arithmetic and round towards minus infinity. The SRAMs are never
 cleared, so the engine keeps a first-record flag for each band-channel in
 flip-flops. The flag is set by ``rst_n``, ``rx_reset`` and ``enable_rise``. On
 a flagged record the words are not read. The record sets the previous phase,
 a zero Doppler and phase state, and a trend equal to its own intensity, and
-gives a phase of 0 and a ratio of 16384. The second record seeds the Doppler
-estimate with its own phase difference, so a channel starts without a phase
-transient.
+gives a phase of 0 and a ratio of 16384 (0xFFFF for a zero intensity). The
+second record seeds the Doppler estimate with its own phase difference, so a
+channel starts without a phase transient.
 
 Sums
 ~~~~

@@ -122,11 +122,12 @@ and ``L_Q`` as signed 16-bit values from bit 95 down.
 
 The phase error ``e`` is atan(``P_Q`` / ``P_I``) in units of 2^-16 cycle,
 within a quarter cycle, so a data bit flip leaves it unchanged. A vector with
-``P_I`` negative is first negated. Both values then get two guard bits, and 12
-vectoring CORDIC iterations follow, in which iteration ``k`` rotates towards
-zero by the table angle round(atan(2^-k) / 2 pi x 2^16) (8192, 4836, 2555,
-1297, 651, 326, 163, 81, 41, 20, 10, 5), taking ``y >= 0`` as positive. Shifts
-are arithmetic. A dump with ``P_I`` and ``P_Q`` both zero gives ``e = 0``.
+``P_I`` negative is first negated. Both values are then shifted left by two
+bits into 20-bit signed values, which puts two guard bits below the point.
+Twelve vectoring CORDIC iterations follow, in which iteration ``k`` rotates
+towards zero by the table angle round(atan(2^-k) / 2 pi x 2^16) (8192, 4836,
+2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5), taking ``y >= 0`` as positive.
+Shifts are arithmetic. A dump with ``P_I`` and ``P_Q`` both zero gives ``e = 0``.
 
 The code error ``q`` is the normalized early-minus-late envelope in units of
 2^-8. The envelope of a complex value is max + min/4 + min/8 of the magnitudes
