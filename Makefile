@@ -19,6 +19,7 @@ include tools/tools.mk
 -include scripts/smr6_eco1_checks.mk
 -include scripts/unit_regs_released.mk
 -include scripts/smr6f_checks.mk
+-include scripts/smr6f_units.mk
 -include scripts/handoff.mk
 -include scripts/reports.mk
 -include formal/formal.mk
@@ -130,7 +131,7 @@ reset-x-bad:
 # mutants, placement and layouts run in `make signoff`, which rebuilds every
 # release to its DEF digests.
 CI_STEPS = tools-versions formal \
-  bench-chip-smr6f bench-core-smr6f bench-starts-smr6f reset-x-smr6f unit-regs-smr6f index-timer-smr6f \
+  bench-chip-smr6f bench-core-smr6f bench-starts-smr6f reset-x-smr6f unit-regs-smr6f unit-engines-smr6f index-timer-smr6f \
   smr6f-synth smr6f-core-place equiv-place-smr6f early-core-smr6f early-chip-smr6f core-check-smr6f \
   bench-core-smr6-eco1 bench-starts-smr6-eco1 reset-x-smr6-eco1 unit-regs-smr6-eco1 \
   bench-core-smr6 reset-x-smr6 bench-core-eco1 bench-starts reset-x

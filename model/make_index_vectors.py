@@ -22,6 +22,21 @@ OP_IDLE = 7
 
 MARKER_BAND = 0xF
 
+# Result pass timing in the unit testbench, used only for the mended vectors,
+# in which a record that arrives during a pass falls in the closing window
+# while its band-channel is still pending. A result takes 97 cycles when the
+# sums port is free, and a record's sums step can hold the next one back by up
+# to 12. In the testbench's run on the mended RTL a record reached the sums
+# stage 14 to 49 cycles after its command, and a test window ended 4 cycles
+# after the last sums step. The bounds below add a margin to both.
+RESULT_CYCLES = 97
+SUMS_DELAY = 12
+RECORD_LATENCY = (10, 60)
+APPLY_DELAY = 8
+
+# cycles that each command takes in the testbench after its gap
+COMMAND_CYCLES = {OP_RECORD: 1, OP_ENABLE: 1, OP_PPS: 6}
+
 
 class Satellite:
     """Synthetic phase and intensity of one band-channel."""
@@ -52,9 +67,13 @@ class Satellite:
 
 
 class Writer:
-    def __init__(self, num_channels, seed):
+    def __init__(self, num_channels, seed, mended=False):
         self.rng = random.Random(seed)
-        self.model = IndexModel(num_channels)
+        self.model = IndexModel(num_channels, mended)
+        self.mended = mended
+        self.time = 0
+        self.last_record = 0
+        self.open_pass = None
         self.num_channels = num_channels
         self.commands = []
         self.expected = []
@@ -76,8 +95,17 @@ class Writer:
         word = (op << 92) | (band << 88) | (channel << 84) | ((gap & 0xFFFFF) << 64)
         word |= (phase << 32) | intensity
         self.commands.append("%024x" % word)
+        self.time += gap + (phase if op == OP_RX_RESET else COMMAND_CYCLES.get(op, 0))
+        if self.open_pass is not None:
+            if op == OP_WAIT_WINDOW:
+                self.finish_pass()
+            elif op == OP_RX_RESET:
+                sys.exit("make_index_vectors: a receiver reset during a result pass is not modelled")
 
-    def close_window(self):
+    def close_window(self, waited=True):
+        if self.mended:
+            self.start_pass(waited)
+            return
         number, results = self.model.window_end()
         for band, channel, s4, sigma_phi, count in results:
             word = (self.global_window << 80) | (number << 64) | (band << 60) | (channel << 56)
@@ -88,10 +116,95 @@ class Writer:
         self.expected.append("%024x" % marker)
         self.global_window += 1
 
+    def start_pass(self, waited):
+        """Mended window end: the pass reads the pending band-channels later."""
+        if self.open_pass is not None:
+            sys.exit("make_index_vectors: a window ends while the last result pass runs")
+        number, count = self.model.window_end()
+        self.open_pass = {
+            "window": self.global_window,
+            "number": number,
+            "count": count,
+            "order": list(self.model.pending),
+            "apply": (self.last_record + RECORD_LATENCY[0],
+                      self.last_record + RECORD_LATENCY[1] + APPLY_DELAY),
+            "results": [],
+            "forced": [],
+            "summed": 0,
+            "free": 0,
+        }
+        self.global_window += 1
+        if waited:
+            self.finish_pass()
+
+    def finish_pass(self):
+        found = self.open_pass
+        self.open_pass = None
+        results = found["results"] + self.model.pass_end()
+        assert len(results) == found["count"]
+        for band, channel, s4, sigma_phi, count in results:
+            word = (found["window"] << 80) | (found["number"] << 64) | (band << 60) | (channel << 56)
+            word |= (count << 44) | (s4 << 16) | sigma_phi
+            self.expected.append("%024x" % word)
+        marker = (found["window"] << 80) | (found["number"] << 64) | (MARKER_BAND << 60)
+        marker |= len(results) << 44
+        self.expected.append("%024x" % marker)
+
+    def pass_timing(self, index, send):
+        """For a record of a pending band-channel sent in cycle send, "closing"
+        when it surely reaches the sums stage before the pass reads the
+        band-channel, "read" when surely after, or None."""
+        found = self.open_pass
+        arrival = (send + RECORD_LATENCY[0], max(send, found["free"]) + RECORD_LATENCY[1])
+        lower = sum(1 for other in found["order"] if other < index)
+        jumped = sum(1 for other in found["forced"] if other > index)
+        read_first = found["apply"][0] + 1 + RESULT_CYCLES * lower
+        read_last = found["apply"][1] + 1 + RESULT_CYCLES * (lower + jumped) + SUMS_DELAY * found["summed"]
+        if arrival[1] < read_first:
+            return "closing"
+        if arrival[0] > read_last:
+            return "read"
+        return None
+
+    def pass_record(self, index, send):
+        """Read in the model what the pass has read before this record."""
+        found = self.open_pass
+        if index in self.model.pending and self.model.window_start[index]:
+            # the record waits for its band-channel, which the pass reads next
+            found["forced"].append(index)
+            found["free"] = max(send, found["free"]) + RECORD_LATENCY[1] + RESULT_CYCLES + 2 * SUMS_DELAY
+        elif index in self.model.pending:
+            timing = self.pass_timing(index, send)
+            if timing is None:
+                band, channel = divmod(index, self.num_channels)
+                sys.exit("make_index_vectors: the record of band %d channel %d in cycle %d may meet the "
+                         "pass that reads it" % (band, channel, send))
+            if timing == "read":
+                while index in self.model.pending:
+                    found["results"].append(self.model.pass_read())
+        found["summed"] += 1
+
     def record(self, band, channel, gap):
         phase, intensity = self.satellites[(band, channel)].next()
         self.command(OP_RECORD, band, channel, gap, phase, intensity)
-        self.model.record(band, channel, phase, intensity)
+        self.last_record = self.time - 1
+        if self.open_pass is not None:
+            self.pass_record(self.model.slot(band, channel), self.last_record)
+        found = self.model.record(band, channel, phase, intensity)
+        if self.open_pass is not None:
+            self.open_pass["results"] += found[2]
+
+    def pass_round(self, gap, lead):
+        """During a pass, one record of each band-channel, highest first,
+        leaving out those whose window the pass timing cannot tell."""
+        wait = lead
+        for index in reversed(range(self.model.size)):
+            send = self.time + wait
+            if index in self.model.pending and self.pass_timing(index, send) is None:
+                wait += gap + 1
+                continue
+            self.record(*divmod(index, self.num_channels), wait)
+            wait = gap
 
     def burst(self, slots=None, gap_low=24, gap_high=44, lead=300, wait=True):
         """One record of each band-channel, L1 channel 0 last.
@@ -113,7 +226,7 @@ class Writer:
         if closed:
             if wait:
                 self.command(OP_WAIT_WINDOW)
-            self.close_window()
+            self.close_window(waited=wait)
         return closed
 
     def mode(self, test_mode, window_records):
@@ -145,9 +258,12 @@ def main():
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--channels", type=int, default=6)
     parser.add_argument("--seed", type=int, default=2)
+    parser.add_argument("--mended", action="store_true",
+                        help="records of a pending band-channel sum on into the closing window, "
+                             "and a first record's ratio is 16384")
     args = parser.parse_args()
 
-    writer = Writer(args.channels, args.seed)
+    writer = Writer(args.channels, args.seed, args.mended)
     n = args.channels
 
     # start in test mode with short windows
@@ -179,6 +295,24 @@ def main():
     for _ in range(9):
         writer.burst()
 
+    if args.mended:
+        # a pending band-channel enabled again during a pass: its record waits for the read
+        while not writer.burst(wait=False):
+            pass
+        writer.enable(2, n - 1)
+        writer.record(2, n - 1, 30)
+        writer.record(1, min(4, n - 1), 300)
+        writer.record(0, 0, 40)
+        writer.command(OP_WAIT_WINDOW)
+
+        # records of every band-channel during a pass, some before and some after its read
+        while not writer.burst(wait=False):
+            pass
+        writer.pass_round(40, 60)
+        writer.command(OP_WAIT_WINDOW)
+        for _ in range(8):
+            writer.burst()
+
     # PPS edges in test-window mode must not count towards the next normal window
     assert writer.pps(70, 40) == 0
 
@@ -204,7 +338,8 @@ def main():
     writer.command(OP_END)
 
     os.makedirs(args.out, exist_ok=True)
-    header = "// generated by model/make_index_vectors.py --seed %d --channels %d\n" % (args.seed, n)
+    header = "// generated by model/make_index_vectors.py --seed %d --channels %d%s\n" % (
+        args.seed, n, " --mended" if args.mended else "")
     with open(os.path.join(args.out, "index_stimulus.hex"), "w") as handle:
         handle.write(header)
         handle.write("\n".join(writer.commands) + "\n")

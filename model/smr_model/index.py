@@ -43,10 +43,22 @@ def divide16(dividend, divisor):
     return dividend // divisor
 
 
+def first_ratio(intensity, mended=False):
+    """Ratio of a first record, whose trend is its own intensity.
+
+    Released, the record is divided by itself, so an intensity of 0 gives all
+    ones. Mended, the ratio is 16384 without a division.
+    """
+    if mended:
+        return RATIO_ONE
+    return divide16(intensity << 14, intensity)
+
+
 class Detrend:
     """Filter state of one band-channel (loop-state words 6 and 7)."""
 
-    def __init__(self):
+    def __init__(self, mended=False):
+        self.mended = mended
         self.previous_phase = 0
         self.doppler = 0
         self.phi = 0
@@ -63,7 +75,7 @@ class Detrend:
             self.trend = intensity << 8
             self.first = False
             self.seed = True
-            return 0, divide16(intensity << 14, self.trend >> 8)
+            return 0, first_ratio(intensity, self.mended)
 
         # phase difference, clamped to 24 bits
         difference = saturate(to_signed(phase - self.previous_phase, 32), 24)
@@ -119,11 +131,21 @@ def window_result(sums):
 
 
 class IndexModel:
-    """Record-level model: records, channel enables, resets and window ends."""
+    """Record-level model: records, channel enables, resets and window ends.
 
-    def __init__(self, num_channels):
+    Released, a window end gives every result at once, because a record of a
+    band-channel whose result is pending waits for it. Mended, the window
+    end marks band-channels pending, and a pending band-channel sums on into
+    its closing window until the result pass reads it, lowest band-channel
+    first. The pass is cycle-timed, so the caller says which band-channels
+    it has read before a record (pass_read), and takes the results from
+    pass_read and pass_end.
+    """
+
+    def __init__(self, num_channels, mended=False):
         self.num_channels = num_channels
         self.size = 3 * num_channels
+        self.mended = mended
         self.test_mode = False
         self.rx_reset()
 
@@ -131,10 +153,11 @@ class IndexModel:
         return band * self.num_channels + channel
 
     def rx_reset(self):
-        self.detrend = [Detrend() for _ in range(self.size)]
+        self.detrend = [Detrend(self.mended) for _ in range(self.size)]
         self.sums = [Sums() for _ in range(self.size)]
         self.window_start = [True] * self.size
         self.has_record = [False] * self.size
+        self.pending = []
         self.l1_count = 0
         self.pps_count = 0
         self.window_count = 0
@@ -154,25 +177,52 @@ class IndexModel:
 
     def enable(self, band, channel):
         index = self.slot(band, channel)
-        self.detrend[index] = Detrend()
+        self.detrend[index] = Detrend(self.mended)
         self.window_start[index] = True
         self.has_record[index] = False
 
     def record(self, band, channel, phase, intensity):
+        """Sum one record; return its phi and ratio, and mended, the results
+        that the pass had to read first."""
         index = self.slot(band, channel)
         phi, ratio = self.detrend[index].step(phase, intensity)
+        read = []
+        closing = False
+        if index in self.pending:
+            if self.window_start[index]:
+                read.append(self.pass_read(index))
+            else:
+                closing = True
         if self.window_start[index]:
             self.sums[index].start(phi, ratio)
             self.window_start[index] = False
         else:
             self.sums[index].add(phi, ratio)
         self.has_record[index] = True
-        if index == 0 and self.l1_count < COUNT_MAX:
+        if index == 0 and not closing and self.l1_count < COUNT_MAX:
             self.l1_count += 1
+        if self.mended:
+            return phi, ratio, read
         return phi, ratio
 
     def window_end(self):
-        """Close the window; return its window number and results."""
+        """Close the window; return its window number and results.
+
+        Mended, the results are left to the pass, and the second item is the
+        number of band-channels that it will read.
+        """
+        if self.pending:
+            raise ValueError("a window ends before the result pass of the last one has ended")
+        if self.mended:
+            self.pending = [index for index in range(self.size) if self.has_record[index]]
+            for index in range(self.size):
+                if not self.has_record[index]:
+                    self.window_start[index] = True
+            self.l1_count = 0
+            self.pps_count = 0
+            number = self.window_count
+            self.window_count = (self.window_count + 1) & 0xFFFF
+            return number, len(self.pending)
         results = []
         for index in range(self.size):
             if self.has_record[index]:
@@ -185,3 +235,18 @@ class IndexModel:
         number = self.window_count
         self.window_count = (self.window_count + 1) & 0xFFFF
         return number, results
+
+    def pass_read(self, index=None):
+        """Read one pending band-channel, the lowest unless given, and open its
+        next window; return its result."""
+        if index is None:
+            index = self.pending[0]
+        self.pending.remove(index)
+        self.window_start[index] = True
+        self.has_record[index] = False
+        band, channel = divmod(index, self.num_channels)
+        return (band, channel) + window_result(self.sums[index])
+
+    def pass_end(self):
+        """Read every band-channel still pending; return their results."""
+        return [self.pass_read() for _ in list(self.pending)]

@@ -543,9 +543,36 @@ SERVICE_INTERVAL = 16
 HOLD_CYCLES = 128
 WAIT_LIMIT = 255
 
+# mended hold: age of each band-channel's last dump rise and the interval
+# between its last two rises, 22 bits, where all ones is unknown
+AGE_MAX = (1 << 22) - 1
+DUE_EARLY = 64
+DUE_LATE = 64
 
-def eligible(pending, rise, cycle, flags, config, num_channels):
-    """Flat indices that may start in this cycle; rise holds each pending dump's rise cycle."""
+
+def next_age(age, interval, rising, enabling):
+    """Age and interval of one band-channel's dump rises in the next cycle."""
+    if rising:
+        return 1, age
+    if enabling:
+        return AGE_MAX, interval
+    return min(age + 1, AGE_MAX), interval
+
+
+def dump_due(age, interval):
+    """Due in the next cycle, from DUE_EARLY cycles before to DUE_LATE cycles
+    after the rise that the interval predicts; age and interval are this
+    cycle's, because the flag is registered."""
+    return interval != AGE_MAX and age + DUE_EARLY + 1 >= interval and age < interval + DUE_LATE
+
+
+def eligible(pending, rise, cycle, flags, config, num_channels, mended=False, due=()):
+    """Flat indices that may start in this cycle; rise holds each pending dump's rise cycle.
+
+    Released, a band other than the aiding source is held for HOLD_CYCLES
+    after its dump rose. Mended, it is held while the source's dump of its
+    channel index is pending or in due, the band-channels due in this cycle.
+    """
     chosen = []
     for band in range(NUM_BANDS):
         for channel in range(num_channels):
@@ -555,8 +582,12 @@ def eligible(pending, rise, cycle, flags, config, num_channels):
                 (other, channel) in pending and not flags.flags[other][channel].fade
                 for other in range(NUM_BANDS) if other != band)
             source = aiding_source(channel, flags, config)
-            held = source is not None and source != band \
-                and cycle - rise[(band, channel)] < HOLD_CYCLES
+            if mended:
+                held = source is not None and source != band \
+                    and ((source, channel) in pending or (source, channel) in due)
+            else:
+                held = source is not None and source != band \
+                    and cycle - rise[(band, channel)] < HOLD_CYCLES
             if not waits and not held:
                 chosen.append(band * num_channels + channel)
     return chosen
