@@ -99,9 +99,22 @@ class Case:
         interval = dict.fromkeys(keys, loop.AGE_MAX)
         due = set()
 
+        # flags as the engine shows them, a service's own from its cycle 16,
+        # and whether each band-channel was the source when its dump rose
+        shown = loop.LoopFlags(num_channels=NUM_CHANNELS)
+        commit = None
+        source_at_rise = dict.fromkeys(keys, False)
+        last_start = None
+        last_key = None
+        self.stale = []
+
         while cycle < end:
             rising = set()
             enabling = set()
+            # show the last service's flags from its cycle 16
+            if commit is not None and cycle == commit[0]:
+                loop.apply_flags(shown, *commit[1:])
+                commit = None
             # apply port writes that land by this cycle
             # a word at the port in this cycle is in the record of a dump started now
             for write_cycle, band, channel, carrier, code in nco_writes:
@@ -118,14 +131,22 @@ class Case:
                     if (band, channel) not in pending:
                         rise[(band, channel)] = cycle
                         rising.add((band, channel))
+                        source_at_rise[(band, channel)] = loop.strongest(band, channel, shown)
                     pending[(band, channel)] = event
                 else:
                     flags.enable_rise(band, channel)
+                    shown.enable_rise(band, channel)
                     enabling.add((band, channel))
                     nco[(band, channel)] = [event[4], event[5]]
                 stim.append(event)
+
+            # hold behind the source's service and behind a young dump
+            serving = None
+            if last_start is not None and 1 <= cycle - last_start <= loop.SOURCE_SERVICE_HOLD:
+                serving = last_key
+            young = {key for key in pending if key in rising or age[key] < loop.RISE_HOLD}
             candidates = loop.eligible(pending, rise, cycle, flags, self.config, NUM_CHANNELS,
-                                       mended=MENDED, due=due)
+                                       mended=MENDED, due=due, serving=serving, young=young)
             if cycle >= hold_until and candidates:
                 chosen = loop.arbitrate(candidates, pointer, NUM_BANDS * NUM_CHANNELS)
                 pointer = chosen
@@ -139,8 +160,20 @@ class Case:
                                          late[0], late[1])
                 first = flags.first[band][channel]
                 state = words.get((band, channel), [STATE_PATTERN] * 6)
-                result = loop.serve_dump(band, channel, record, state, first, flags, self.config)
+                aid = not MENDED or source_at_rise[(band, channel)]
+
+                # note an aided band that starts before its aided carrier word is at the port
+                if loop.is_aided(band, channel, flags, self.config):
+                    late = [w for w in nco_writes if w[1:3] == (band, channel) and w[3] is not None
+                            and w[0] > cycle]
+                    if late:
+                        self.stale.append((cycle, band, channel, late[0][0]))
+
+                result = loop.serve_dump(band, channel, record, state, first, flags, self.config,
+                                         aid=aid)
                 loop.apply_flags(flags, band, channel, result)
+                commit = (cycle + loop.SERVICE_INTERVAL, band, channel, result)
+                last_start, last_key = cycle, (band, channel)
                 words[(band, channel)] = result.words
                 event_record = record.pack()
                 stim[stim.index(event)] = (event[0], STIM_DUMP, band, channel, event_record)
@@ -219,6 +252,15 @@ class Case:
                 f.write(f"{value:032x}\n")
         print(f"loop_{self.name}: {len(self.stim)} stimuli, {self.services} services, "
               f"{len(self.expected)} expected events")
+
+    def check_stale(self):
+        """Stop if an aided band's record would hold the previous aided carrier word."""
+        for start, band, channel, landing in self.stale:
+            print(f"loop_{self.name}: STALE aided band {band} channel {channel} started in cycle {start}, "
+                  f"its aided carrier word reaches the port in cycle {landing}")
+        if self.stale:
+            sys.exit(f"make_loop_vectors: loop_{self.name}: {len(self.stale)} aided services read "
+                     f"a stale carrier word, no vectors written")
 
 
 def setup_words(if_words, doppler, channels, bands=range(NUM_BANDS)):
@@ -375,6 +417,49 @@ def case_source_jitter():
     return case
 
 
+def wobble(case, spread):
+    """A phase offset in turns, within plus or minus spread."""
+    return spread * (2 * case.rng.random() - 1)
+
+
+def case_source_change():
+    """L2 faded under L1 and L5, which both hold lock and take turns as the
+    stronger band, each at its own block end, with the other band's dump and
+    L2's on the same sample."""
+    config = loop.LoopConfig(if_word=IF_WORDS)
+    doppler = {3: 1600.0}
+    case = Case("source_change", config, setup_words(IF_WORDS, doppler, 4))
+
+    # phase spread of each 20-dump block, L1's blocks from epoch 0, L5's from 10
+    l1_spread = (0.0, 0.17, 0.06, 0.06)
+    l5_spread = (0.08, 0.22, 0.22, 0.22)
+    for epoch in range(64):
+        base = 300 + epoch * 600
+        case.dump(base, L1, 3, case.signal(9500, 0.02 + wobble(case, l1_spread[epoch // 20])))
+        case.dump(base, L2, 3, case.noise(250))
+        if epoch >= 10:
+            case.dump(base, L5, 3, case.signal(9500, -0.03 + wobble(case, l5_spread[(epoch - 10) // 20])))
+    return case
+
+
+def case_wrong_prediction():
+    """L1 faded under a locked L5 whose dump moves by 200 cycles now and then,
+    so its last interval predicts the wrong rise twice in a row, with L1's
+    dump rising 1 or 2 cycles before L5's."""
+    config = loop.LoopConfig(if_word=IF_WORDS)
+    doppler = {4: -900.0}
+    case = Case("wrong_prediction", config, setup_words(IF_WORDS, doppler, 5))
+    shift = 0
+    for epoch in range(64):
+        base = 300 + epoch * 600
+        if epoch >= 22 and epoch % 3 == 1:
+            shift = 200 - shift
+        lead = 1 + epoch % 2 if epoch >= 22 else 0
+        case.dump(base + shift, L5, 4, case.signal(10000, 0.01))
+        case.dump(base + shift - lead, L1, 4, case.noise(230))
+    return case
+
+
 def main():
     global NUM_CHANNELS, OUTPUT, HEADER, MENDED
     parser = argparse.ArgumentParser(description=__doc__)
@@ -392,13 +477,14 @@ def main():
             cases.append(case_upper)
     if MENDED:
         HEADER = f"// generated by model/make_loop_vectors.py --channels {NUM_CHANNELS} --mended\n"
-        cases += [case_source_late, case_source_jitter]
+        cases += [case_source_late, case_source_jitter, case_source_change, case_wrong_prediction]
     if args.out is not None:
         OUTPUT = args.out
     print(f"make_loop_vectors: {NUM_CHANNELS} channels a band, vectors in {OUTPUT}")
     for make in cases:
         case = make()
         case.run()
+        case.check_stale()
         case.write()
 
 

@@ -442,8 +442,12 @@ class ServiceResult:
     code_error: int
 
 
-def serve_dump(band, channel, record, words, first, flags, config):
-    """One dump's service: NCO writes, new state words, history, report, record, flags."""
+def serve_dump(band, channel, record, words, first, flags, config, aid=True):
+    """One dump's service: NCO writes, new state words, history, report, record, flags.
+
+    Aided words are written only with aid set. Mended, aid is set when the
+    band was already the source as its dump rose.
+    """
     state = LoopState() if first else LoopState.unpack(words)
     shift = config.gain_shift(band)
     if_word = config.if_word[band]
@@ -481,7 +485,7 @@ def serve_dump(band, channel, record, words, first, flags, config):
         code = None
 
     # aiding of faded bands
-    targets = aiding_targets(band, channel, flags, config) if write_own else []
+    targets = aiding_targets(band, channel, flags, config) if write_own and aid else []
     for target in targets:
         writes.append(NcoWrite(target, channel,
                                carrier=aided_carrier(carrier, if_word, target, band,
@@ -549,6 +553,12 @@ AGE_MAX = (1 << 22) - 1
 DUE_EARLY = 64
 DUE_LATE = 64
 
+# The mended hold lasts through cycle 18 of the source's service, because the
+# second faded band's aided carrier word reaches the port in cycle 19 and a
+# dump reads the port in its start cycle.
+SOURCE_SERVICE_HOLD = 18
+RISE_HOLD = 3
+
 
 def next_age(age, interval, rising, enabling):
     """Age and interval of one band-channel's dump rises in the next cycle."""
@@ -566,12 +576,16 @@ def dump_due(age, interval):
     return interval != AGE_MAX and age + DUE_EARLY + 1 >= interval and age < interval + DUE_LATE
 
 
-def eligible(pending, rise, cycle, flags, config, num_channels, mended=False, due=()):
+def eligible(pending, rise, cycle, flags, config, num_channels, mended=False, due=(),
+             serving=None, young=()):
     """Flat indices that may start in this cycle; rise holds each pending dump's rise cycle.
 
     Released, a band other than the aiding source is held for HOLD_CYCLES
     after its dump rose. Mended, it is held while the source's dump of its
-    channel index is pending or in due, the band-channels due in this cycle.
+    channel index is pending or in due (the band-channels due in this cycle),
+    while serving (the band-channel of the service in its cycles 1 to
+    SOURCE_SERVICE_HOLD) is the source's, and while its own dump is in young
+    (rising now or risen less than RISE_HOLD cycles ago).
     """
     chosen = []
     for band in range(NUM_BANDS):
@@ -584,7 +598,8 @@ def eligible(pending, rise, cycle, flags, config, num_channels, mended=False, du
             source = aiding_source(channel, flags, config)
             if mended:
                 held = source is not None and source != band \
-                    and ((source, channel) in pending or (source, channel) in due)
+                    and ((source, channel) in pending or (source, channel) in due
+                         or serving == (source, channel) or (band, channel) in young)
             else:
                 held = source is not None and source != band \
                     and cycle - rise[(band, channel)] < HOLD_CYCLES
