@@ -68,3 +68,11 @@ set route(eco_leaf_buffer) sg13g2_buf_8
 # leaves over 0.8 ns on both at 7.636 ns. The floor stays at 0.8 ns, where
 # the 512x32 macro's input hold of about 0.93 ns at slow binds.
 set skew(sram_lead_window_ns) {0.8 1.8}
+
+# Metal2 and Metal3 fill. With the engine mends the core's cells start at
+# 57.8% of its area, and the fill of the six-channel part's boxes reached
+# 34.1% and 34.3% of global density on these layers, under the kit's 35%.
+# More box shapes, of 1 to 5 um as before, fill the narrow room between the
+# wires: 36.1% and 36.9% on the same routed core (run engine-mends-1).
+set finish(fill_Metal2) {10 0.42 {2.0 5.0 0.42} {1.0 5.0 0.42} {5.0 2.0 0.42} {5.0 1.0 0.42} {2.0 2.0 0.42} {1.0 3.0 0.42} {3.0 1.0 0.42} {1.0 2.0 0.42} {2.0 1.0 0.42} {1.0 1.5 0.42} {1.5 1.0 0.42} {1.0 1.0 0.42}}
+set finish(fill_Metal3) {30 0.42 {5.0 2.0 0.42} {2.0 5.0 0.42} {5.0 1.0 0.42} {1.0 5.0 0.42} {2.0 2.0 0.42} {3.0 1.0 0.42} {1.0 3.0 0.42} {2.0 1.0 0.42} {1.0 2.0 0.42} {1.5 1.0 0.42} {1.0 1.5 0.42} {1.0 1.0 0.42}}
