@@ -531,3 +531,98 @@ grade.
        signoff-smr6f-1 and in signoff-release-6, ``registers`` among its
        runs on the synthesized and the final netlist, and so did the chip's
        on its pad ring
+
+Review of the release 1.5 engine mends
+--------------------------------------
+
+Release 1.5 mends four faults of the loop and index engines in the fast
+grade (see the specification's section on the fast grade). The plan, with the
+loop and index engine pages as first changed, was reviewed once, by hand and
+without the RTL. The loop engine's rules and the pages were then changed as
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - L1 is the source and L5 holds lock, both dumps on one sample. L1 is
+       served first, its block end in cycle 15 makes L5 the source, and L5
+       starts at 16 and aids at 34 and 35. ``FADE_SWITCH`` reads 34 with no
+       other index pending. Release 1.4 does the same.
+     - serious
+     - A band aids only if it was the source when its dump rose, so L5
+       aids from its next dump, which is served first (18 cycles).
+     - the loop engine's unit case for a source change (run
+       engine-mends-1)
+   * - G2
+     - A wrong prediction of the source's rise: the test window switched
+       on or off and a ``DUMP_SAMPLES`` write each give two, and a sample
+       reset or an ``smp_clk`` stop of more than 8 samples gives one. A
+       faded band's dump one cycle ahead of the source's on the same sample
+       is then served first, for a fade switch of 33, or 34 for a second
+       faded band. The plan listed one wrong prediction and 33.
+     - serious
+     - Every held dump is also held for the cycle it rises and the 2 after,
+       which serves the source first on the same sample. The loop engine's
+       limits give the rest: a source dump 3 to 15 cycles behind, once or
+       twice per such event, up to 33 and 34 cycles.
+     - the loop engine's unit case for a wrong prediction (run
+       engine-mends-1); the loop engine's Limits section
+   * - G3
+     - The index engine's Sums section still set the window-start flag at
+       every window end, which would overwrite a pending band-channel's
+       sums, and the plan gave no order between a record's read-add-write
+       of the sums and the result pass's read of the same band-channel.
+     - serious
+     - The Sums section gives when the flag is set, and that the pass reads
+       only while the sums stage is idle, so a record falls wholly in one
+       window. The RTL already did both.
+     - the index engine's unit run with records during a pass and the
+       bench's record-stream checks (run engine-mends-1)
+   * - G4
+     - A band-channel enabled again while its result is pending holds its
+       first record in the sums stage for up to one result, and the 7
+       places behind it fill at one record every 16 cycles.
+     - minor
+     - none; the index engine's limits give it, since it needs an enable
+       during a pass at the test-window floor with many band-channels
+     - the index engine's Limits section
+   * - G5
+     - A held faded band started 16 cycles after its source and read its
+       carrier word one cycle before the aided word was in use, so its
+       record depended on contention.
+     - minor
+     - The hold lasts until the source's service reaches cycle 19. A first
+       try that ended it at cycle 18 still let the second faded band, whose
+       aided word is at the port in cycle 19, read the old word; the model
+       of the mended engine found it.
+     - the loop engine's unit cases (run engine-mends-1)
+   * - G6
+     - All records of zero intensity (L2 at a 64-sample dump) give the
+       first ratio 16384 and then 0xFFFF, so the first window's S4 reads
+       about 0.27 and later ones 0.
+     - minor
+     - none; the ratio of a zero trend is the specification's 0xFFFF, and
+       the index engine's limits give the case
+     - the index engine's Limits section
+   * - G7
+     - Figures left from earlier releases: the fade budget of 17 against
+       the schedule's 18 and 19, a service of 17 cycles, twelve channels in
+       200 cycles, the test window's 3,676 cycles at 117.5 MHz alone, and
+       the fast grade's "no other RTL change".
+     - minor
+     - each figure given again
+     - the pages
+   * - G8
+     - Release 1.5 reads the same ``ID`` as release 1.4, so a host cannot
+       tell a mended die from a 1.4 die.
+     - minor
+     - none; the change was asked for without a new feature, and the
+       release list gives what each release carries
+     - the release list

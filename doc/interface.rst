@@ -735,9 +735,13 @@ TEST_WINDOW
 These lengths apply while ``CTRL.TEST_WINDOW_EN`` is 1. A value below the floor
 acts as, and reads back as, the floor. The dump floor of 64 samples is above
 the time in which the loop engine serves all 21 channels (about 50 samples),
-and the window floor of 8 records of 64 samples (3,676 core cycles) is above
-the index engine's result pass for all 21 channels (under 3,000 cycles), so a
-short window never overruns by itself.
+and the window floor of 8 records of 64 samples (3,676 core cycles at
+117.5 MHz, 4,096 at 130.944 MHz) is above the index engine's result pass for
+all 21 channels (under 3,000 cycles), so a short window never overruns by
+itself. From release 1.5 every record is
+summed at every setting that the register accepts, because the index engine
+takes a record as fast as the loop engine sends one and a result pass holds no
+record back (see the index engine's Records and Results sections).
 
 .. list-table::
    :header-rows: 1
@@ -898,10 +902,12 @@ see, except where the table says so.
        the engine's write-back does not write the frequency words.
    * - the loop engine
      - dumps of many channels at once
-     - Dumps are served round-robin over bands and channels, in about 16
-       cycles each. A faded band's dump waits behind the same channel index
-       on a band that is not faded. Twelve channels at once are served in
-       about 200 cycles, within the 64-sample floor of the dump window, and
+     - Dumps are served round-robin over bands and channels, one every 16
+       cycles. A faded band's dump waits behind the same channel index on a
+       band that is not faded, and with aiding every other band's dump waits
+       for the source's (see the loop engine's Service section), so records
+       and captures come in that order. 18 channels at once are served in
+       about 300 cycles (302 in the bench's service run), within the 64-sample floor of the dump window, and
        no dump overruns.
    * - a dump register
      - a new dump and the loop engine's read of the old one

@@ -108,6 +108,47 @@ is the record of what was released.
        flow reads setup 68 ps under sign-off's (run smr6f-trial-3). The
        twelve bench runs took 24.9 s and 24.2 s of the 40 s guidance
 
+Design faults
+-------------
+
+Releases 1.0 to 1.4 carry these faults of the loop and index engines, which
+release 1.5 mends on the fast grade alone (``smr6f/02-engine-mends.patch``).
+They come from the frozen RTL that every part is built from. The fade run
+of releases 1.1 to 1.3, with the skewed source dumps that
+``eco/04-bench-fade-skew.patch`` adds, gives 34 cycles (run fade-skew-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - fault
+     - what is seen at the pins
+     - when
+   * - the hold of a non-source band's dump ends after a fixed 128 cycles
+     - ``FADE_SWITCH`` reads 28 to 33 cycles, against the specification's 27
+     - a source dump that rises 129 to 134 cycles after another band's dump
+       of its channel index, with no other index pending
+   * - no band is held behind the source while none is faded
+     - ``FADE_SWITCH`` reads 34 cycles
+     - a band that fades at its own block end, served before the source
+       that then aids it
+   * - the index engine's detrend stage takes about 32 cycles a record while
+       the loop engine serves back to back, against one record every 16
+     - records dropped, ``result_count`` short and S4 and sigma-phi of what
+       was left
+     - ten or more band-channels recording on one dump
+   * - a record of a band-channel whose result is pending waits for the
+       result pass, and the records behind it fill the queue
+     - records dropped in the windows after a window end, S4 and sigma-phi
+       that fit no run of the band-channel's records
+     - record intervals shorter than the result pass, such as test windows
+       near the ``DUMP_SAMPLES`` floor with nine band-channels
+   * - a first record's ratio is divided by its own intensity, and 0 / 0
+       reads as an overflow
+     - a first ratio of 0xFFFF and an S4 of 0 in that band-channel's first
+       window
+     - a first record of zero intensity
+
 Bench faults
 ------------
 

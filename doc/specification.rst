@@ -675,6 +675,10 @@ it.
    * - total
      - 17
 
+The loop engine's schedule, which came after this budget, puts the first faded
+band's aided word at the NCO port 18 cycles after the source's dump rises, and
+the second's at 19.
+
 MBIST
 ~~~~~
 
@@ -687,9 +691,9 @@ Throughput
 ~~~~~~~~~~
 
 An engine spends ``NUM_CHANNELS`` cycles on each sample, at most 7 of the 7.18
-available, and nothing else takes an engine cycle. The loop engine serves a
-dump in about 17 cycles, so all 21 channels of a 7-channel die dumping on one
-sample are served in about 360 cycles, or 50 samples. The test window register
+available, and nothing else takes an engine cycle. The loop engine starts a
+dump every 16 cycles, so all 21 channels of a 7-channel die dumping on one
+sample are served in 342 cycles, or 48 samples. The test window register
 therefore has a floor of 64 samples.
 
 Test
@@ -1085,8 +1089,18 @@ name order. ``smr6f/01-fast-grade.patch`` renames the levels and sets ``ID``
 and ``CYCLES_PER_SECOND``. ``smr6f/10-bench-fast-grade.patch`` renames the
 chip in the bench and sets the expected ``ID``, typed in from the interface,
 in the chip bench, the register block's unit bench and the four-state reset
-check. No other RTL change was needed, because no path group failed at
-placement or at sign-off (run smr6f-trial-3).
+check. Release 1.4 needed no other RTL change, because no path group failed
+at placement or at sign-off (run smr6f-trial-3).
+
+Release 1.5 adds ``smr6f/02-engine-mends.patch``, which mends four faults of
+the loop and index engines that every part carries: the fade hold, the index
+engine's record rate, records held behind a result pass, and the ratio of a
+first record of zero intensity (see the loop engine's Service section and the
+index engine's Records and Results sections). Its bench patches add the checks
+of these cases. The first synthesis has 81,053 cells and 17,212 flip-flops,
+against 73,065 and 16,325 for release 1.4, so the core starts at 57.8% of the
+outline that the limits hold, outside the 53% plus or minus 2 points of the
+floorplan check (run engine-mends-1).
 
 ``flow/sdc/smr6f_core.sdc`` and ``flow/sdc/smr6f_chip.sdc`` are the
 six-channel part's functional constraints with ``clk_core`` at 7.636 ns.

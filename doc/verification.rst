@@ -213,6 +213,12 @@ Runs
        * L5 captures at their period during the fade
        * prompt power back within 4 dumps of the fade's end
        * L1 and L5 faded together, each keeping its own loop
+       * from release 1.1 (``eco/04-bench-fade-skew.patch``): on each channel
+         index with a signal, an L1 channel without signal and an L5 channel
+         timed 18 samples later; once L1 has faded under L5, code-epoch dumps
+         with the core clock stepped from 8.524 to 8.206 ns, so that each
+         L5 dump rises 129 to 134 cycles after its L1 dump, and
+         ``FADE_SWITCH`` read after each
      - R1, R3, R4, fade switch target
    * - ``+test=aiding``
      - * one satellite at -21 kHz on L1 (scaled on L2 and L5), each band in
@@ -464,7 +470,8 @@ Figures
      - 3.999 at ``NUM_CHANNELS`` = 4
    * - ``fade_switch_cycles``
      - ``+test=fade``
-     - ``FADE_SWITCH``, the largest of its byte fields, after the L5 fade
+     - ``FADE_SWITCH``, the largest of its byte fields, after the L5 fade;
+       from release 1.1 the largest that it held in the run
      - 27
      - 18
    * - ``mbist_cycles``
@@ -564,10 +571,12 @@ version. Each run checks only what its row says. In particular:
   therefore used only as an aiding source, and the L2-faded pairs (L2 from L1
   and from L5) are not reached. The L2 records of the correlation run equal
   the model but are too small to show the power contrast clearly.
-* The fade switch was once seen at 35 cycles (``FADE_SWITCH`` 0x2312) in an
-  earlier version of the aiding run in which L2 kept its lock, above the 27
-  of the specification. The loop section lists a case of up to 32 cycles.
-  The present run does not reach that case.
+* The fade switch exceeds the specification's 27 cycles on releases 1.1 to
+  1.3 (the largest in the run is 34, run fade-skew-1): 33 to 28 cycles for a
+  source dump 129 to 134 cycles after a held dump of its index, and 34 where
+  L1 fades at its own block end while L5, the source, waits behind L1's
+  service. Release 1.0's bench reads ``FADE_SWITCH`` before either case.
+  The fast grade of release 1.5 reads 18 in both (see Engine mends).
 * Navigation data, the Neuman-Hofman code, the CL code and signals weaker
   than about -6 dB per sample are not generated. ``record_phase`` is compared
   only through sigma-phi, in open loop.
@@ -908,8 +917,9 @@ Not checked at six channels
 * Aided words are compared only for the faded channels of the workload's own
   fade state, in which every L2 channel was faded. The ``fade`` and
   ``aiding`` runs still use channel 0 alone.
-* The records lost by the index engine at the floor are not counted, because
-  no port shows ``records_lost``.
+* The records lost by the index engine at the floor are not counted on the
+  six-channel part, because no port shows ``records_lost``. The fast grade's
+  bench checks the record stream instead (see Engine mends).
 
 Release 1.3
 -----------
@@ -1110,3 +1120,61 @@ Not checked on the fast grade
   grade adds was not measured.
 * The flat simulation of the own checks on the routed chip, and the
   four-state reset check on a netlist, were not run on the grade.
+
+Engine mends (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds two bench patches to the fast grade's chain.
+``eco/04-bench-fade-skew.patch`` goes into every part from release 1.1 and
+adds no check: it drives the skewed source dumps of the ``fade`` run (see the
+table of runs) and makes the run's figure the largest ``FADE_SWITCH`` of the
+run. ``smr6f/11-bench-engine-mends.patch`` adds the checks below, each of
+which failed on the grade's sources without ``smr6f/02-engine-mends.patch``
+and passed with it (run engine-mends-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - check
+     - without the RTL patch
+   * - ``fade``
+     - ``FADE_SWITCH`` at most 27 after every source dump 129 to 134 cycles
+       after a held dump of its index, with L1 faded, L5 in lock and L1
+       holding L5's aided word
+     - 33, 28, 31, 30, 32 and 29 cycles
+   * - ``index``
+     - 16 band-channels recording on one dump, 450 samples a dump, windows of
+       8 records: each band-channel's results tile its record stream, each
+       window starting where the one before ended, with S4 and sigma-phi
+       equal to the bench model over it and ``result_count`` its length
+     - four band-channels keep only their first record, and no window 1
+       result
+   * - ``service``
+     - the same for 9 band-channels at the 64-sample floor, with ``clk_core``
+       at 8.51 ns
+     - two band-channels miss the model in windows 1 and 2
+   * - ``service``
+     - an L2 channel whose first record has zero intensity, then a strong
+       signal: S4 and sigma-phi of its first window equal the model's with a
+       first ratio of 16384
+     - S4 0x0000 against the model's 0x1184
+
+The floor round runs at 8.51 ns because at 7.636 ns the unmended engine
+dropped records only at some start times, none of them the run's, while at
+117.5 MHz, a board clock that the integration notes allow, it dropped 26 to
+59 records at every start time tried.
+
+``make unit-engines-smr6f`` runs the locked loop and index unit benches on
+the grade's sources against the mended model's vectors in
+``tests/cases/smr6f`` (see the loop and index engine pages). It is part of
+``make ci``.
+
+Not checked for the mends:
+
+* The chip bench's skewed source dumps lie beyond the 64-cycle due window,
+  so the held band is served at once; the prediction's edges, a source
+  change and a wrong prediction are covered by the loop engine's unit cases
+  alone.
+* Each skew of 129 to 134 cycles is driven once, in one epoch of one slot.
+* A record lost at the very end of the last window read would not show.

@@ -7,15 +7,26 @@ each window. It detrends phase and intensity record by record, keeps the sums
 of each window in ``u_index_sums``, and at the end of the window computes the
 two indices on two bit-serial chains, one for phase and one for intensity. The
 reference model is ``model/smr_model/index.py``, and the engine matches it bit
-for bit.
+for bit. Its ``mended`` option gives the window close and first ratio of the
+fast grade from release 1.5, which this page describes; releases 1.0 to 1.4
+hold a pending band-channel's record until the pass reads its sums, and divide
+a first record's intensity by itself (see the release list).
 
 Records
 -------
 
 A record (``record_valid``) enters a queue of 4 entries and passes three
-stages in turn: detrend, intensity ratio and sums. Each stage holds one record,
-so up to 7 records can be in the engine. A record of a band or channel that
-does not exist is dropped without a trace. A record that finds the queue full
+stages in turn: detrend, intensity ratio and sums. The detrend stage has a
+reader and a writer of one record each, and the other two stages hold one
+record each, so up to 8 records can be in the engine. The reader reads a
+record's two state words and computes while the writer writes back the words
+of the record before it. The four loop-state accesses of a record fit the four
+cycles in 16 that back-to-back loop services leave free (cycles 7, 8, 9 and 14
+of the loop engine's schedule), the ratio takes two quotient bits a cycle and
+the sums stage about 11 cycles, so the engine takes a record every 16 cycles,
+as fast as the loop engine sends them. A round of dumps with a record in every
+service therefore leaves at most one record in the queue. A record of a band
+or channel that does not exist is dropped without a trace. A record that finds the queue full
 is dropped and counted in ``records_lost``, a 16-bit counter that saturates at
 0xFFFF and is cleared by ``rst_n`` and ``rx_reset``. The engine has no port
 for it, so it is visible only in simulation. In the unit test, bursts of 18
@@ -27,8 +38,10 @@ Detrend
 
 The detrend state of band ``b``, channel ``c`` sits in loop-state words
 ``(b * NUM_CHANNELS + c) * 12 + 6`` and ``+ 7``. Words 8 to 11 are unused.
-The engine reads the two words, computes, and writes them back, each access
-through the request and grant of the loop-state port.
+The reader reads the two words and computes, and the writer writes them back,
+each access through the request and grant of the loop-state port. Writes have
+the port first, and a reader waits while the writer still holds the words of
+its band-channel.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +89,8 @@ cleared, so the engine keeps a first-record flag for each band-channel in
 flip-flops. The flag is set by ``rst_n``, ``rx_reset`` and ``enable_rise``. On
 a flagged record the words are not read. The record sets the previous phase,
 a zero Doppler and phase state, and a trend equal to its own intensity, and
-gives a phase of 0 and a ratio of 16384 (0xFFFF for a zero intensity). The
-second record seeds the Doppler estimate with its own phase difference, so a
+gives a phase of 0 and a ratio of 16384 without a division, also at zero
+intensity. The second record seeds the Doppler estimate with its own phase difference, so a
 channel starts without a phase transient.
 
 Sums
@@ -110,9 +123,13 @@ Each band-channel has three words in ``u_index_sums`` at
 
 Unused bits are written as 0. The first record of a window is written, not
 added. A window-start flag for each band-channel selects this, and it is set
-by ``rst_n``, ``rx_reset``, ``enable_rise`` and every window end. A window
-holds at most 4095 records of a band-channel, and later ones are left out of
-the sums.
+by ``rst_n``, ``rx_reset`` and ``enable_rise``, at a window end for a
+band-channel with no record in the ended window, and otherwise when the result
+pass reads the band-channel's sums. A record's read, add and write of the three
+words are one step of the sums stage, and the result pass reads only while
+that stage is idle, so a record falls wholly in the window before the read or
+the window after it. A window holds at most 4095 records of a band-channel,
+and later ones are left out of the sums.
 
 Window end
 ----------
@@ -127,14 +144,16 @@ A window ends when one of these holds:
    * - normal
      - the 60th synchronized ``pps`` rising edge since the last window end
    * - normal, no ``pps`` edge for 2 s
-     - 60 s of core cycles (7,050,000,000) since the last window end
+     - 60 s of core cycles (7,050,000,000, or 7,856,640,000 in the fast grade)
+       since the last window end
    * - ``test_window_en``
      - ``window_records`` records of L1 channel 0 since the last window end
 
 The engine applies the end at the first cycle in which the queue and all three
-stages are empty, so a record always falls wholly in one window. Records taken
-in that cycle or later belong to the next window. A condition met while the
-results of the previous window are still being computed waits for them.
+stages are empty, so a record always falls wholly in one window. From that
+cycle a band-channel's records belong to the next window once the result pass
+has read its sums (see Results). A condition met while the results of the
+previous window are still being computed waits for them.
 
 While ``test_window_en`` is 1 the PPS edge count and the 60 s timer are held
 at zero. A normal window therefore counts its 60 edges, or its 60 s, from the
@@ -150,9 +169,12 @@ Results
 
 At a window end every band-channel that summed a record in the window is
 marked pending, and the engine computes its results one band-channel at a
-time. A record of a pending band-channel waits in the sums stage until that
-band-channel's sums are read, and that band-channel is served next. Otherwise
-the order is ascending ``band * NUM_CHANNELS + channel``. With n the count,
+time, in ascending ``band * NUM_CHANNELS + channel``. A pending band-channel's
+window closes when the pass reads its sums. Its records summed until then
+belong to the closing window, and its next record opens the new one, so no
+record waits for a result. Only a record that opens a window on sums that are
+still pending, after an enable pulse of its band-channel, waits in the sums
+stage, and that band-channel is served next. With n the count,
 the results are as follows.
 
 .. code-block:: text
@@ -181,8 +203,13 @@ load step. Both chains start together and finish in the same cycle.
    * - ``result_sigma_phi``
      - unsigned, 2^-12 cycle (0.0015 rad), so the largest value is 16 cycles
    * - ``result_count``
-     - records summed in the window, 1 to 4095, where fewer than the window
-       length marks a partial window
+     - records summed in the window, 1 to 4095. In a test window L1 channel 0
+       counts ``WINDOW_RECORDS``. Another band-channel counts
+       ``WINDOW_RECORDS``, or one record more or fewer, depending on where its
+       records fall against the window end and the read of its sums. Its first
+       window after an enable or receiver reset also holds the records that
+       arrive between the window end and that read. Only a count below
+       ``WINDOW_RECORDS`` minus one marks a partial window.
 
 ``result_valid`` pulses once for each result. After the last result
 ``window_done`` pulses once and ``window_count`` increments. A window with no
@@ -191,22 +218,16 @@ port is free, so 18 band-channels take 1,747 cycles in the run of
 ``tb/unit/run_index_engine.sh``, and 21 take about 2,040 cycles. The pass
 for 21 band-channels must end within 3,000 cycles. The registers clamp
 ``WINDOW_RECORDS`` to at least 8 records, so a test window at the shortest
-dumps (64 samples) lasts at least 3,676 cycles and never ends while the pass
+dumps (64 samples) lasts at least 3,676 cycles at 117.5 MHz (4,096 at
+130.944 MHz, 3,072 at six cycles a sample) and never ends while the pass
 of the previous window still runs.
 
-Records that arrive during a pass are not held up unless their band-channel
-is still pending. Such a record waits in the sums stage until the result pass
-has read its band-channel, which is served next, and the records behind it
-wait in the queue. With one record every 20 ms per band-channel at most one
-record per band-channel arrives during a pass, but up to 97 cycles can pass
-for each pending band-channel that a record waits for, and the queue holds 4.
-Records can therefore be lost when many band-channels deliver their records
-together just after a window end, and at the test-window floor, where every
-band-channel delivers a record every 460 cycles during a pass of about 2,000
-cycles, records are lost in every window. Set ``RECORD_DUMPS`` and
-``DUMP_SAMPLES`` so that a record interval exceeds the pass (at least 3,000
-cycles, about 420 samples) when you need complete test windows, and read
-``records_lost`` in simulation.
+Records that arrive during a pass are summed as they come, into the closing
+window of a band-channel still pending and into the new window of one already
+read, so a pass holds no record back and no setting that ``TEST_WINDOW``
+accepts loses records. ``records_lost`` stays in the engine as a guard, and
+the bench's runs at the register floors and with 18 band-channels recording on
+one sample find every record summed.
 
 Resets and enables
 ------------------
@@ -242,3 +263,18 @@ condition, and on a PPS count that kept counting in test-window mode (the
 window closed at the mode change with one record). It does not cover 7
 channels, a full queue, ``records_lost``, records arriving at the test-window
 floor during a pass, or ``window_records`` of 4,096 records or more.
+
+Limits and known gaps
+---------------------
+
+* A band-channel enabled again while its result is still pending opens its
+  new window only after the pass has read the old sums, so its first record
+  waits in the sums stage for up to one result (about 100 cycles). The queue,
+  reader, writer and ratio stage hold 7 records behind it, which is 112
+  cycles of records at one every 16, so at the test-window floor with many
+  band-channels a record can be lost and counted in ``records_lost``.
+* A first record of zero intensity gives the ratio 16384 and a zero trend, and
+  every later record gives 0xFFFF until the trend reaches 256. A band-channel
+  whose records all have zero intensity, such as L2 at a 64-sample dump, whose
+  prompt values are 0 or -1, therefore reads an S4 of about 0.27 in its first
+  window and 0 in later ones.

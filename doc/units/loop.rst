@@ -12,7 +12,10 @@ words, scaled from its own Doppler. Every dump also feeds a C/N0 estimate, the
 lock and fade flags, and the 50 Hz record for the index engine.
 
 The reference model is ``model/smr_model/loop.py``. It is bit-exact with the
-RTL, and every rule below is written there as one function.
+RTL, and every rule below is written there as one function. Its ``mended``
+option gives the service rules of the fast grade from release 1.5, which this
+page describes; without it the model follows releases 1.0 to 1.4, whose hold
+is a fixed 128 cycles from a dump's rise (see the release list).
 
 Service
 -------
@@ -20,9 +23,9 @@ Service
 A dump is started when its ``dump_valid`` bit is set, at least 16 cycles after
 the previous start. The engine therefore serves one dump every 16 cycles at
 most. At 7 channels, 21 dumps that land on the same sample are served within
-20 x 16 + 22 = 342 cycles, or 128 + 14 x 16 + 22 = 374 cycles when 14 of
-them are held as described below, inside the 460 cycles of the 64-sample test
-window.
+20 x 16 + 22 = 342 cycles, and up to 3 cycles more for each channel index
+whose held band waits for the end of its source's service with nothing else to
+serve, inside the 460 cycles of the 64-sample test window.
 
 Dumps are chosen round-robin over the flat index ``band * NUM_CHANNELS +
 channel``, starting after the last index served. Two rules hold a dump back,
@@ -30,31 +33,48 @@ so that the source band's aiding is computed first:
 
 * A dump of a faded band is not eligible while a dump of the same channel
   index is pending on a band that is not faded.
-* On a channel index with a source band (a band whose service writes aided
-  words, see Aiding), every other band's dump is not eligible until it has been
-  pending for 128 cycles. The age is counted from the rise of ``dump_valid``.
+* With ``AIDING_EN`` set and ``LOOP_OPEN`` clear, on a channel index with a
+  source band (the strongest band that holds lock, see Aiding), every other
+  band's dump is not eligible while the source's dump is pending or due,
+  while the source's service is in its cycles 1 to 18, and in the cycle it
+  rises and the 2 cycles after. This holds also while no band of the index
+  is faded, so a band that fades at its own block end has not gone ahead of
+  the source that then aids it.
 
-The hold covers the skew between one satellite's dumps on two bands. Each
+For every band-channel the engine counts the cycles since its ``dump_valid``
+last rose and keeps the interval between its last two rises, both 22 bits
+wide and saturating (2^22 - 1 cycles is 32 ms at 130.944 MHz). An enable rise
+sets the count to all ones, so the first interval after it reads as unknown.
+The source's dump is due from 64 cycles before to 64 cycles after the rise
+that its last known interval predicts. The due flag is registered, so it
+follows the count one cycle late.
+
+A held dump therefore starts only when the source's dump is neither pending
+nor due within 64 cycles, and its service has ended before that dump rises.
+While the prediction holds, a source dump never waits behind a held service of
+its own channel index, whatever the skew between the bands. A held band starts
+no earlier than cycle 19 of the source's service, so its dump is read after
+both aided carrier words are in use. A dump is held at most until the source's
+service has reached its cycle 19, or 64 cycles past the predicted rise if the
+source's dump does not come. The 3-cycle hold after a rise serves the source
+first when both dumps end on the same sample and the prediction is wrong.
+
+The prediction needs the source's interval to repeat within 64 cycles. Each
 FIFO's write pointer reaches its engine through a two-flop synchronizer, so a
-sample is seen 2 or 3 core cycles after its sample clock edge, at most one
-cycle apart between bands. An engine pops when it is idle or in its last
-channel's cycle, which adds at most one more cycle at 7 channels, and a
-channel's dump rises a fixed number of cycles after the pop. Dumps that end on
-the same sample therefore rise at most 2 cycles apart, and dumps k samples
-apart rise 7.18 k plus or minus 2 cycles apart, where k comes from the
-difference in group delay between the bands (ionosphere and front end).
-
-A held dump that has started delays a source dump that rises D cycles after it
-to a fade switch of 34 + 128 - D cycles, which is within 27 only from
-D = 135. Any hold leaves such a window of six cycles above it. A hold just
-above the 2-cycle skew would put the window on dumps one sample apart (5 to
-10 cycles), so the hold is set at 128 cycles, which covers 17 samples
-(1.04 us) of differential group delay. The cost is a later service of the held
-band, whose own service writes no NCO word.
+sample is seen 2 or 3 core cycles after its sample clock edge, and an engine
+pops when it is idle or in its last channel's cycle, which adds at most one
+more cycle at 7 channels. A channel's dump rises a fixed number of cycles
+after the pop, at the end of a whole sample, so its interval moves by one
+sample (8 cycles at 130.944 MHz) and these 2 cycles from dump to dump. Dumps
+of one satellite that end on the same sample on two bands rise at most 2
+cycles apart, and dumps k samples apart rise 8 k plus or minus 2 cycles apart
+at 130.944 MHz, where k comes from the difference in group delay between the
+bands (ionosphere and front end).
 
 Each service follows a fixed schedule, counted in cycles from the start cycle
-(cycle 0, in which ``dump_valid`` can rise). No resource is used over more than
-15 cycles of a service, so two services in flight never meet.
+(cycle 0, in which ``dump_valid`` can rise). The twelve loop-state accesses of
+a service fall on twelve different cycles modulo 16, and every other resource
+is used over at most 15 cycles, so two services 16 cycles apart never meet.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +284,11 @@ Aiding
 ------
 
 A service of band ``b``, channel ``c`` aids when ``AIDING_EN`` is set,
-``LOOP_OPEN`` is clear, ``b`` holds lock, and no other band of ``c`` that holds
-lock is stronger (on equal strength the lower band index wins). It then also
+``LOOP_OPEN`` is clear, ``b`` holds lock, no other band of ``c`` that holds
+lock is stronger (on equal strength the lower band index wins), and ``b`` was
+already the source when its dump rose. A band that becomes the source at
+another band's block end, with its own dump already pending, aids from its
+next dump, so its late service never sets the fade switch. It then also
 writes, for every other band ``f`` of ``c`` with its fade flag set, lowest band
 first:
 
@@ -481,7 +504,10 @@ asserted no dump is read and no NCO, history, state, report or record transfer
 is made. Services in flight are dropped, every first-dump flag is set, and
 flags and ``FADE_SWITCH`` are cleared. The round-robin pointer is set to the
 last flat index, so that the first search after reset starts at index 0 (band
-0, channel 0). One cycle of the receiver reset is enough. The chip reset does the same asynchronously.
+0, channel 0). One cycle of the receiver reset is enough. Neither reset clears
+the counts and intervals of the dump rises, nor the flag that marks a band as
+the source at its rise. They hold no dump until a band holds lock, which takes
+a block of 20 dumps that renews them. The chip reset does the same asynchronously.
 
 Verification
 ------------
@@ -533,10 +559,13 @@ engine.
 Limits and known gaps
 ---------------------
 
-* A source dump that rises 129 to 134 cycles after another dump of its channel
-  index that is held for its source gets a fade switch of 28 to 33 cycles. That
-  needs 18 samples (1.1 us) of differential group delay between the bands. No
-  case places a dump there.
+* The due window rests on the source's last interval. Switching the test
+  window on or off, a ``DUMP_SAMPLES`` write, a step in the core clock's
+  rate, a sample reset or a stop of ``smp_clk`` of more than 8 samples can
+  each move the next one or two rises by more than 64 cycles. A source dump
+  that rises 3 to 15 cycles after a held dump of its index in such an
+  interval waits behind it, for a fade switch of up to 33 cycles (34 for a
+  second faded band).
 * The hold also applies to a band that holds lock but is not the strongest, so
   that a third band's dump cannot delay the source. No case has three bands in
   lock on one channel index.
