@@ -413,6 +413,17 @@ def aiding_source(channel, flags, config):
     return None
 
 
+def index_source(channel, flags, config):
+    """Band that the other bands of a channel index wait for, mended: the
+    strongest that holds lock, while aiding is on and the loop closed."""
+    if config.loop_open or not config.aiding_en:
+        return None
+    for band in range(NUM_BANDS):
+        if strongest(band, channel, flags):
+            return band
+    return None
+
+
 def is_aided(band, channel, flags, config):
     if not config.aiding_en or not flags.flags[band][channel].fade:
         return False
@@ -581,7 +592,8 @@ def eligible(pending, rise, cycle, flags, config, num_channels, mended=False, du
     """Flat indices that may start in this cycle; rise holds each pending dump's rise cycle.
 
     Released, a band other than the aiding source is held for HOLD_CYCLES
-    after its dump rose. Mended, it is held while the source's dump of its
+    after its dump rose. Mended, a band other than the index source, also
+    before any band has faded, is held while the source's dump of its
     channel index is pending or in due (the band-channels due in this cycle),
     while serving (the band-channel of the service in its cycles 1 to
     SOURCE_SERVICE_HOLD) is the source's, and while its own dump is in young
@@ -595,12 +607,13 @@ def eligible(pending, rise, cycle, flags, config, num_channels, mended=False, du
             waits = flags.flags[band][channel].fade and any(
                 (other, channel) in pending and not flags.flags[other][channel].fade
                 for other in range(NUM_BANDS) if other != band)
-            source = aiding_source(channel, flags, config)
             if mended:
+                source = index_source(channel, flags, config)
                 held = source is not None and source != band \
                     and ((source, channel) in pending or (source, channel) in due
                          or serving == (source, channel) or (band, channel) in young)
             else:
+                source = aiding_source(channel, flags, config)
                 held = source is not None and source != band \
                     and cycle - rise[(band, channel)] < HOLD_CYCLES
             if not waits and not held:
