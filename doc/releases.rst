@@ -169,7 +169,11 @@ Layout digests
 The SHA-256 of each DEF, whole, as ``make`` rebuilds it, so that a later
 build can be compared with a release. The routed chip of release 1.0 was
 compared so with run signoff-release-1, through the digest that its pad list
-names. No digest of release 1.0's core was kept then.
+names. No digest of release 1.0's core was kept then. The fast grade's DEFs
+below are those of release 1.5. Release 1.4's, which commit 424996e
+rebuilds, were 6f28f056aea134d8, 7dc3a41616f6b016, d2b0f879e8695f7f and
+c3c11883b2f21fc6 for the core's placement, tree, route and ECO stages, and
+ca29bb41055a7d3e for the chip.
 
 .. list-table::
    :header-rows: 1
@@ -214,18 +218,18 @@ names. No digest of release 1.0's core was kept then.
      - 1.3
      - 6875b97cf6a98d79
    * - ``build/smr6f_core/3_place.def``
-     - 1.4
-     - 6f28f056aea134d8
+     - 1.5
+     - 0d3f80dd01f63095
    * - ``build/smr6f_core/4_cts.def``
-     - 1.4
-     - 7dc3a41616f6b016
+     - 1.5
+     - 7e26640677bcdcbe
    * - ``build/smr6f_core/5_route.def``
-     - 1.4
-     - d2b0f879e8695f7f
+     - 1.5
+     - 083b764a0124c57f
    * - ``build/smr6f_core/5_2_eco.def``
-     - 1.4
-     - c3c11883b2f21fc6
+     - 1.5
+     - 6eafed828eae7870
    * - ``build/smr6f_chip/4_route.def``
-     - 1.4
-     - ca29bb41055a7d3e
+     - 1.5
+     - a1362569fadcfbc4
 

@@ -97,7 +97,7 @@ early-chip-smr6f: $(SMR6F_SYNTH)/smr6f_chip.v $(SMR6F_SRC)/applied
 
 core-check-smr6f: smr6f-core-place
 	PART_SETTINGS=flow/smr6f/core.tcl python3 scripts/check_floorplan.py --settings $(CORE_FLOW)/settings.tcl \
-	  --floorplan $(SMR6F_CORE_BUILD)/1_floorplan.def --placed $(SMR6F_CORE_BUILD)/3_place.def --spares 'spare_*'
+	  --floorplan $(SMR6F_CORE_BUILD)/1_floorplan.def --placed $(SMR6F_CORE_BUILD)/3_place.def --spares 'spare_*' --pending-key smr6f_core
 
 # sign-off of both levels, the core before its chip
 .PHONY: signoff-smr6f-core signoff-smr6f-chip

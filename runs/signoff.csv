@@ -95,26 +95,26 @@ smr6f_chip,setup_slack_ns,4.79515
 smr6f_chip,synth_cells,34
 smr6f_chip,timed_endpoints,106
 smr6f_chip,wire_length_um,15010.9
-smr6f_core,bench_dump_service_cycles,334
+smr6f_core,bench_dump_service_cycles,302
 smr6f_core,bench_engine_cycles_per_sample,6
 smr6f_core,bench_fade_switch_cycles,18
 smr6f_core,bench_mbist_cycles,5127
 smr6f_core,bench_sample_drop_ack_edges,5
 smr6f_core,bench_sample_drop_irq_edges,3
-smr6f_core,cell_area_um2,1.8283e+06
+smr6f_core,cell_area_um2,1.9621e+06
 smr6f_core,core_area_um2,3.92563e+06
 smr6f_core,die_area_um2,3.9523e+06
-smr6f_core,excepted_endpoints,1160
+smr6f_core,excepted_endpoints,1184
 smr6f_core,exceptions,27
-smr6f_core,hold_slack_ns,0.099357
+smr6f_core,hold_slack_ns,0.070949
 smr6f_core,max_delays_ns,7.636
 smr6f_core,multicycles,3
 smr6f_core,period_ns,7.636
-smr6f_core,power_mw,75.0146
-smr6f_core,setup_slack_ns,0.843583
-smr6f_core,synth_cells,73058
-smr6f_core,timed_endpoints,191265
-smr6f_core,wire_length_um,6.28564e+06
+smr6f_core,power_mw,83.0142
+smr6f_core,setup_slack_ns,0.7327
+smr6f_core,synth_cells,81087
+smr6f_core,timed_endpoints,199717
+smr6f_core,wire_length_um,6.73343e+06
 smr_chip,bench_engine_cycles_per_sample,3.999
 smr_chip,bench_fade_switch_cycles,18
 smr_chip,bench_mbist_cycles,5127

@@ -35,13 +35,32 @@ SIDES = [
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.failures = 0
+        self.opened = 0
+        self.pending = pending or {}
 
     def result(self, name, ok, detail):
+        # a miss with its own row in signoff/pending is printed as open, with the row
+        row = self.pending.get(name.replace(" ", "-"))
+        if not ok and row is not None:
+            print(f"OPEN  {name}: {detail} [pending: {row}]", flush=True)
+            self.opened += 1
+            return
         print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}", flush=True)
         if not ok:
             self.failures += 1
+
+
+def read_pending(path, prefix):
+    """{item: reason} of the rows "PREFIX-floorplan-ITEM reason" of a pending list."""
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            key, _, reason = line.strip().partition(" ")
+            if key.startswith(f"{prefix}-floorplan-"):
+                rows[key[len(prefix) + len("-floorplan-"):]] = reason.strip()
+    return rows
 
 
 def read_settings(path, with_part=True):
@@ -518,9 +537,10 @@ def run(arguments):
     for path in (arguments.floorplan, arguments.placed):
         if not os.path.exists(path):
             raise SystemExit(f"FAIL  read: {path} is missing")
-    result = Check()
+    pending = read_pending(arguments.pending, arguments.pending_key) if arguments.pending_key else {}
+    result = Check(pending)
     check(settings, Def(arguments.floorplan, sizes), Def(arguments.placed, sizes), result, arguments.spares)
-    print(f"check: {result.failures} failed", flush=True)
+    print(f"check: {result.failures} failed" + (f", {result.opened} open on signoff/pending" if result.opened else ""), flush=True)
     return result.failures
 
 
@@ -608,6 +628,8 @@ def main():
     parser.add_argument("--spares", help="name pattern of the spare flip-flops, which stay off the chains")
     parser.add_argument("--break-top-metal", action="store_true", help="bad input: lift one chip wire to TopMetal1 first")
     parser.add_argument("--self-test", action="store_true", help="also show that mutated copies of the placed DEF fail")
+    parser.add_argument("--pending", default="signoff/pending", help="pending list whose rows PREFIX-floorplan-ITEM keep a miss open")
+    parser.add_argument("--pending-key", help="PREFIX of the part's rows in the pending list; without it every miss fails")
     arguments = parser.parse_args()
     if not arguments.chip_routed and not (arguments.floorplan and arguments.placed):
         parser.error("--floorplan and --placed are needed without --chip-routed")

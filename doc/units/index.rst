@@ -264,6 +264,17 @@ window closed at the mode change with one record). It does not cover 7
 channels, a full queue, ``records_lost``, records arriving at the test-window
 floor during a pass, or ``window_records`` of 4,096 records or more.
 
+The fast grade from release 1.5 runs the same bench on its own sources with
+the mended model's vectors (``model/make_index_vectors.py --mended``, in
+``tests/cases/smr6f``), through ``make unit-engines-smr6f``. The mended
+stimulus adds a pending band-channel enabled again during a pass with a record
+after it, and one record of every band-channel during a pass. All 216 results
+of its 12 windows match the model (run engine-mends-1). The generator times
+each record against the pass from bounds taken in one run of the bench and
+stops if a record could meet the read of its own band-channel. The chip
+bench's ``index`` and ``service`` runs check the record stream at 16
+band-channels and at the test-window floor (see the verification page).
+
 Limits and known gaps
 ---------------------
 

@@ -556,6 +556,48 @@ case, and with the 128-cycle hold taken out of the RTL the ``skew`` case was
 seen to fail. The four-state simulator has not been run on this version of the
 engine.
 
+The fast grade from release 1.5 runs the same bench on its own sources with
+the mended model's vectors (``model/make_loop_vectors.py --channels 6
+--mended``, written to ``tests/cases/smr6f``), through ``make
+unit-engines-smr6f``, which also runs the index engine's bench. The mended
+generator adds five cases and stops, writing nothing, if a held band would
+start before an aided carrier word meant for it is at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it exercises
+     - fade switch, cycles
+   * - ``source_late``
+     - L1 faded under L5, L5's dump 129 to 134, 63 to 66, 0, 1, -1, -64,
+       -65, 128, 135 and 200 cycles after L1's
+     - 18
+   * - ``source_jitter``
+     - L5's dump 24 to 30 cycles early or 63 to 80 cycles late against its
+       own interval, marked as contention
+     - 33, not held to the limit
+   * - ``source_change``
+     - L1 and L5 in lock taking turns as the source at their block ends,
+       with L2 faded and all dumps on one sample
+     - 18
+   * - ``wrong_prediction``
+     - L5's dump moved by 200 cycles every third epoch, L1's dump 1 or 2
+       cycles before it
+     - 18
+   * - ``fade_onset``
+     - L1 and L5 in lock with L5 the stronger, L1 fading at its own block
+       end, its dump on the same cycle as L5's or one cycle earlier
+     - 18
+
+All 14 loop and index cases passed (run engine-mends-1), with a fade switch of
+19 in ``aiding``, ``skew`` and ``upper`` and 58 in ``contention``. Copies of
+the RTL with one rule taken out failed: without the 3-cycle hold,
+``wrong_prediction`` at 33 cycles; without the source-at-rise condition,
+``source_change`` at 34; with the source's service hold ending at cycle 17,
+``aiding``, ``skew`` and ``upper`` on the carrier word in use; with the old
+follower condition, ``fade_onset`` at 34.
+
 Limits and known gaps
 ---------------------
 
