@@ -75,7 +75,7 @@ smr6_core-eco1,setup_slack_ns,0.263089
 smr6_core-eco1,synth_cells,72791
 smr6_core-eco1,timed_endpoints,191601
 smr6_core-eco1,wire_length_um,6.40147e+06
-smr6f_chip,bench_dump_service_cycles,334
+smr6f_chip,bench_dump_service_cycles,302
 smr6f_chip,bench_engine_cycles_per_sample,6
 smr6f_chip,bench_fade_switch_cycles,18
 smr6f_chip,bench_mbist_cycles,5127
@@ -86,14 +86,14 @@ smr6f_chip,core_area_um2,4.2093e+06
 smr6f_chip,die_area_um2,7.5515e+06
 smr6f_chip,excepted_endpoints,116
 smr6f_chip,exceptions,15
-smr6f_chip,hold_slack_ns,1.33573
+smr6f_chip,hold_slack_ns,1.30312
 smr6f_chip,max_delays_ns,21.736
 smr6f_chip,multicycles,3
 smr6f_chip,period_ns,7.636
-smr6f_chip,power_mw,75.1746
-smr6f_chip,setup_slack_ns,4.79515
+smr6f_chip,power_mw,83.1748
+smr6f_chip,setup_slack_ns,3.88078
 smr6f_chip,synth_cells,34
-smr6f_chip,timed_endpoints,106
+smr6f_chip,timed_endpoints,108
 smr6f_chip,wire_length_um,15010.9
 smr6f_core,bench_dump_service_cycles,302
 smr6f_core,bench_engine_cycles_per_sample,6
