@@ -107,6 +107,30 @@ is the record of what was released.
        TopMetal2 minimum (run extra-smr6f-1). On the grade's own core the
        flow reads setup 68 ps under sign-off's (run smr6f-trial-3). The
        twelve bench runs took 24.9 s and 24.2 s of the 40 s guidance
+   * - 1.5
+     - fa2b5cc (layouts from 19759a6)
+     - run signoff-release-7 (layouts from an empty build folder on
+       19759a6; the core's figures recorded on its layouts, then the core
+       judged on e4d89fd; the chip's figures recorded, then the chip judged
+       with the own checks and digests on fa2b5cc), after run
+       engine-mends-1
+     - the fast grade with ``smr6f/02-engine-mends.patch``: the loop
+       engine's hold follows the source's predicted dump and service and
+       applies before any band fades, a band aids only if it was the source
+       at its dump's rise; the index engine's detrend reader and writer
+       overlap, its ratio takes two bits a cycle, a pending band-channel
+       sums on into its closing window, and a first record's ratio is
+       16384. The bench patches ``eco/04-bench-fade-skew.patch`` and
+       ``smr6f/11-bench-engine-mends.patch``. Pins, pads, outline, ``ID``
+       and test are 1.4's; placed and routed anew, with more fill shapes on
+       Metal2 and Metal3
+     - ``smr6f_core`` SIGNOFF PASS under the release bars, setup +0.733 ns
+       and hold +0.071 ns. ``smr6f_chip`` fails under them on the MISO pad's
+       row alone. Every own check passes but the starting utilization,
+       58.0% against 53% within 2 points (pending rows), and the five DEFs
+       equal their digests. The core's power is 83.0 mW against 75.0. The
+       kit's extra rules were not run on this core. The chip's twelve bench
+       runs took 46.4 s beside the sign-off's other checks
 
 Design faults
 -------------

@@ -433,6 +433,30 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - 0
      - 0 at both levels
      - core 3.952 mm2, die 7.552 mm2
+   * - :doc:`engine-mends-1`
+     - the fast grade with the engine mends: RTL patch, mended model and unit benches (14 passed), bench patches failing without the patch and passing with it, trials to GDS; fill shapes on Metal2 and Metal3 and the views' scan_out enables mended; starting utilization 58.0%, a listed miss
+     - 0.879 core flow (trial before the last rule)
+     - 0
+     - 0.101 (fast)
+     - 1 gcell edge at global route, 0 after detailed route
+     - 0 at both levels
+     - core 63.4% of 3.926 mm2 with macros at route, die 7.552 mm2
+   * - :doc:`fade-skew-1`
+     - the fade run with skewed source dumps on releases 1.1, 1.2 and 1.3: 34 cycles each, pending rows
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+   * - :doc:`signoff-release-7`
+     - release 1.5: layouts from an empty build folder on 19759a6, figures recorded, then ``smr6f_core`` SIGNOFF PASS on e4d89fd and ``smr6f_chip`` failing on the MISO pad's row alone on fa2b5cc; own checks pass but the starting utilization (open); the five DEFs equal their digests
+     - 0.733 core, 3.881 chip, 0.171 flat
+     - 0
+     - 0.071 (fast)
+     - 0
+     - 0 at both levels
+     - core 3.952 mm2, die 7.552 mm2
 
 Other notes in this folder:
 

@@ -165,7 +165,8 @@ Layout
      - 810 in 45 clusters, 8 flip-flops
    * - flow setup at slow, hold at fast, after the ECO stage
      - +0.776, +0.099 ns
-     - +0.879, +0.101 ns
+     - +0.879, +0.101 ns before the last hold rule; +0.650, +0.073 ns on
+       the final RTL (run signoff-release-7)
    * - router and antenna violations
      - 0, 0
      - 0, 0

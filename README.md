@@ -17,64 +17,76 @@ with the same pins and pad order: the four-channel part (`smr_core` in
 
 ## Status
 
-Release 1.4 is the fast grade of the six-channel part, `smr6f_core` in
-`smr6f_chip`: release 1.3's function, pins, pad ring, outline and test,
-placed and routed anew and signed off with `clk_core` at 7.636 ns
-(130.944 MHz) in `func` and `bist`. It reads `ID` 0x534D5263 and counts its
-60 s index window in 130,944,000 cycles a second. 7.636 ns was met with no
-RTL change beyond the grade's first patch (runs smr6f-trial-1 to -3). The
-flow now scales its parasitics to sign-off's per corner (run
-correlation-1), holds repair to a 0.75 ns slew limit without size-1
-drivers, and repairs hold and long clock leaves in its ECO stage.
+Release 1.5 is the fast grade of the six-channel part, `smr6f_core` in
+`smr6f_chip` at 130.944 MHz, with one RTL patch that mends four faults of
+the loop and index engines that every part takes from the frozen RTL
+(`smr6f/02-engine-mends.patch`, see the release list): a source band's dump
+no longer waits behind a held dump of its channel index, so the fade switch
+is 18 cycles at every skew between the bands; the index engine takes a
+record every 16 cycles and no record waits for a result pass, so every record
+is summed at every `TEST_WINDOW` setting; and a first record of zero
+intensity gives the ratio 16384. Pins, pads, outline, `ID` 0x534D5263 and
+test are those of release 1.4; the core was placed and routed anew.
 
-It was built and judged by `make signoff PART=smr6f RELEASE=1` from an
-empty build folder and an empty `HOME` on commit 424996e (run
-signoff-release-6, 85.5 min), and its hand-off is 19 files with a manifest.
+It was judged by run signoff-release-7: `make signoff PART=smr6f RELEASE=1`
+built both levels to GDS from an empty build folder and an empty `HOME` on
+commit 19759a6, and after the sign-off's figures were recorded on those
+layouts (the command records only in a run of its own), its remaining steps
+ran in the same build folder, which they did not rebuild, on e4d89fd (the
+core) and fa2b5cc (the chip, own checks and digests). Its hand-off is 19
+files with a manifest at fa2b5cc.
 
 - `smr6f_core` is signed off: SIGNOFF PASS under the release bars, 29
-  checks, setup +0.844 ns at slow and hold +0.099 ns at fast.
+  checks, setup +0.733 ns at slow and hold +0.071 ns at fast.
 - `smr6f_chip` is not: it fails under the release bars on the MISO pad's
   10.25 pF alone (29 checks passing), as every chip of the project does.
-- Every own check passes on the grade's layouts, and its five DEFs equal
-  the release list's digests.
-- Release 1.3 (`smr6_core-eco1` PASS, run signoff-release-5 on 04f020d),
-  release 1.2 (`smr6_core` PASS, run signoff-release-4 on 98a3c05) and
-  release 1.1 (`smr_core-eco1` PASS, run signoff-release-2 on ddc5b22) stand
-  on the same MISO row at the chip. All twelve DEFs of releases 1.0 to 1.3
-  rebuild to their digests with the grade's flow scripts (run
-  digests-smr6f-1).
+- Every own check passes on the grade's layouts but the floorplan's starting
+  utilization, 58.0% against 53% within 2 points, which the mends' cells
+  raise in the locked outline and which stands in `signoff/pending`. Flat
+  timing meets every mode at slow and fast; the five DEFs equal the release
+  list's digests.
+- The fade run of every part from release 1.1 now includes source dumps 129
+  to 134 cycles after a held dump of their index. Releases 1.1 to 1.3 read
+  34 cycles there (run fade-skew-1) and carry it as pending rows; they and
+  1.0 and 1.4 keep the engine faults that the release list names. Their
+  sign-off runs of record are signoff-release-2 (1.1, ddc5b22),
+  signoff-release-4 (1.2, 98a3c05), signoff-release-5 (1.3, 04f020d) and
+  signoff-release-6 (1.4, 424996e); the layout of release 1.4, which 1.5
+  replaces, rebuilds at 424996e. The new layout uses none of the ECO or
+  metal-change scripts of releases 1.1 and 1.3, which build only those
+  releases.
 
-CI (`make ci`) passed in a clean clone with an empty `HOME` on a49cd0c, 23
-steps in 15.8 min (19.5 min on 0aad23d, beside a sign-off run). The release
-list in [doc/releases.rst](doc/releases.rst) gives the details.
+CI (`make ci`) passed in a clean clone with an empty `HOME` on e4d89fd, 24 steps in 20.6 min (later commits change only records, the README and pages). The release list in [doc/releases.rst](doc/releases.rst) gives the details.
 
 ## Targets
 
 Figures of the four-channel part are from run signoff-release-2 (commit
 ddc5b22), those of the six-channel part from run signoff-release-5 (release
-1.3, commit 04f020d), and those of the fast grade from run signoff-release-6 (release 1.4, commit 424996e); the bench
-figures of 1.3 are from run bench13-1 and those of 1.4 from run bench14-1.
+1.3, commit 04f020d), and those of the fast grade from run signoff-release-7
+(release 1.5, commit fa2b5cc). The fade switch of releases 1.1 and 1.3 is
+from run fade-skew-1, and the bench figures of 1.3 from run bench13-1.
 
-| target | limit | four-channel (1.1) | six-channel (1.3) | fast grade (1.4) |
+| target | limit | four-channel (1.1) | six-channel (1.3) | fast grade (1.5) |
 |---|---|---|---|---|
-| core clock, slow, 5% OCV, 250 ps uncertainty | 8.51 ns; 7.636 ns for 1.4 | setup +0.903 ns, hold +0.044 ns (fast) | setup +0.263 ns, hold +0.048 ns (fast) | setup +0.844 ns, hold +0.099 ns (fast) |
-| shift and capture at 40 ns | met | setup +1.379 ns | setup +1.006 ns | setup +0.847 ns |
-| flat timing of both levels, all modes, slow and fast | no negative slack | met, hold +0.044 ns | met in all four modes | met in all four modes, func setup +0.452 ns at slow |
+| core clock, slow, 5% OCV, 250 ps uncertainty | 8.51 ns; 7.636 ns for the fast grade | setup +0.903 ns, hold +0.044 ns (fast) | setup +0.263 ns, hold +0.048 ns (fast) | setup +0.733 ns, hold +0.071 ns (fast) |
+| shift and capture at 40 ns | met | setup +1.379 ns | setup +1.006 ns | setup +7.451 ns flat (capture), +9.778 ns (shift) |
+| flat timing of both levels, all modes, slow and fast | no negative slack | met, hold +0.044 ns | met in all four modes | met in all four modes, func setup +0.171 ns at slow |
 | engine cycles per sample | 7.0 (four), 6.0 (six) | 3.999 | 6.00 of 7.18 | 6.00 of 8.00 |
-| fade switch | 27 cycles | 18 | 18 | 18 |
-| 18 dumps at the test window's floor | no overrun | .. | served within 333 cycles, no overrun | 334 cycles, no overrun |
+| fade switch, with source dumps 129 to 134 cycles after a held dump | 27 cycles | **34, missed** (pending row) | **34, missed** (pending row) | 18 |
+| 18 dumps at the test window's floor | no overrun | .. | served within 333 cycles, no overrun | 302 cycles, no overrun |
+| records at the index engine's limits (16 band-channels on one dump, 9 at the 64-sample floor) | every record summed | not met (release list) | not met (release list) | every record summed (bench) |
 | MBIST March C- | 6,000 cycles | 5,127 | 5,127 | 5,127 |
-| scan chains within 10% | 4 chains | 3,235 to 3,236 | 4,080 to 4,081 (as 1.2); all shift pad to pad | 4,081 to 4,082; all shift pad to pad |
-| static IR drop | 2% core, 1% top | 0.045%, 0.304% | 0.085%, 0.315% | 0.077%, 0.344% |
+| scan chains within 10% | 4 chains | 3,235 to 3,236 | 4,080 to 4,081 (as 1.2); all shift pad to pad | 4,307 to 4,308; all shift pad to pad |
+| static IR drop | 2% core, 1% top | 0.045%, 0.304% | 0.085%, 0.315% | 0.051%, 0.381% |
 | outline, core and die | 3.435 / 6.790 mm2; 3.990 / 7.605 mm2 | 3.428 / 6.781 mm2 | 3.952 / 7.552 mm2 | 3.952 / 7.552 mm2 |
-| starting utilization | 53% | 54.6% | 54.8% with spares | 54.9% with spares |
-| spare cells | about 1% of logic | 594 gates, 8 flip-flops | 738 gates, 8 flip-flops; 1.3 took 28 and 2 | 738 gates (1.01%), 8 flip-flops |
+| starting utilization | 53% within 2 points | 54.6% | 54.8% with spares | **58.0% with spares, missed** (pending row) |
+| spare cells | about 1% of logic | 594 gates, 8 flip-flops | 738 gates, 8 flip-flops; 1.3 took 28 and 2 | 810 gates, 8 flip-flops |
 | metal-only change (1.3) | no cell touched, few masks | .. | 0 cells touched, 57 nets rerouted, 9 masks | .. |
-| power on the workload | .. | 56.7 mW | 68.7 mW core, 68.8 mW chip | 75.0 mW core, 75.2 mW chip at 130.944 MHz |
+| power on the workload | .. | 56.7 mW | 68.7 mW core, 68.8 mW chip | 83.0 mW core, 83.2 mW chip at 130.944 MHz |
 | DRC, LVS, keep-out, signal layers | clean | clean | clean | clean |
-| coverage, mutants | 90%; 85% and 70% | met | 99.4% lines, 98.1% branches; 29 of 30, 19 of 20 | 99.4% lines, 98.1% branches; 29 of 30, 19 of 20 |
+| coverage, mutants | 90%; 85% and 70% | met | 99.4% lines, 98.1% branches; 29 of 30, 19 of 20 | 99.3% lines, 97.9% branches; 29 of 30 at both levels, 18 of 20 core and 19 of 20 chip |
 | `irq` after a sample drop | .. | .. | 3 `clk_core` edges; acknowledged within 5 | 3 edges; acknowledged within 5 |
-| bench's twelve runs | 40 s guidance | .. | 32.8 s alone | 24.9 s core, 24.2 s chip (run signoff-release-6) |
+| bench's twelve runs | 40 s guidance | .. | 32.8 s alone | 34.7 s core, 46.4 s chip beside the sign-off's other checks (run signoff-release-7) |
 | no-PPS window, PPS time-out | 60 s, 2 s | 7,050,000,000 and 235,000,000 cycles | as four-channel | 7,856,640,000 and 261,888,000 cycles |
 
 ## Using the repository
@@ -111,15 +123,19 @@ builds them all.
 ## Open items
 
 - Every chip: the MISO pad carries 10.25 pF, past its Liberty tables; every tristate pad of the kit misses likewise (run miso-pad-1), so the row stands in `signoff/pending`.
-- Release 1.4: the flat timing's worst func path at slow (+0.452 ns, from a scan lock-up latch on the clock's falling edge) reads 0.39 ns under the core alone (+0.844 ns); not traced, likely the clock's duty cycle through its pad.
-- Release 1.4: on the grade's own routed core the flow reads setup 68 ps under sign-off's (hold within 1 ps), outside the 50 ps that run correlation-1 met on 1.2's core; the flow's extraction reads short nets heavier than sign-off's.
-- Release 1.4: routing adds 0.10 to 0.14 ns to the SRAM clock leads that the clock tree stage estimates; `u_host_buffer0` reached 1.615 ns at slow, inside the grade's range of 0.8 to 1.8 ns, which was derived again at 7.636 ns after the six-channel part's 1.5 ns upper end failed the own skew check on it.
-- Release 1.4: the bench's twelve runs are near the sign-off's 40 s guidance (run bench14-1 saw 41.8 s once in a loaded run); `CYCLES_PER_SECOND` is seen by the index-timer check alone, not by any bench run.
+- Releases 1.1 to 1.3 read a fade switch of 34 cycles, over the specification's 27, in their fade run with skewed source dumps (run fade-skew-1): 28 to 33 cycles for a source dump 129 to 134 cycles after a held dump of its index, and 34 where a band fades at its own block end. Their chip configurations carry the figure as pending rows. With the index engine's faults listed in the release list, releases 1.0 to 1.4 keep these faults as released; only the fast grade of 1.5 mends them.
+- Release 1.5: the engine mends add 905 flip-flops and about 7,800 cells in the locked outline, so the core starts at 58.0% with spares, outside the floorplan target of 53% within 2 points (pending rows of the own utilization check and CI's floorplan check), and the grade's power rose from 75.0 to 83.0 mW, most of it in the clocks of the loop engine's 22-bit ages and intervals, which count every cycle.
+- Release 1.5: the loop engine's hold rests on a prediction of the source's next dump. After the source's interval moves by more than 64 cycles (a `DUMP_SAMPLES` write, the test window switched, a sample reset, an `smp_clk` stop, a step in the core clock) a source dump 3 to 15 cycles behind another band's can still wait, once or twice, for up to 33 cycles (34 for a second faded band); the loop engine's page lists it. The chip bench drives its skewed dumps beyond the due window, so the prediction's edges are tested by the unit benches alone.
+- Release 1.5: a band-channel enabled again while its result is pending can lose a record at the test-window floor with many band-channels, and a band-channel whose records all have zero intensity reads an S4 of about 0.27 in its first window (index engine page).
+- Release 1.5 keeps the `ID` of release 1.4, so a host cannot tell the two dies apart.
+- Release 1.5: core mutant 93, the age of a dump restarted at 0 rather than 1, survives the chip bench, which holds `FADE_SWITCH` only to the 27-cycle limit; the grade's loop unit bench (`make unit-engines-smr6f`, in CI) fails on it in the cases `contention` and `source_jitter`.
+- Release 1.5's chip bench took up to 44 s of wall time beside other runs, over the sign-off's 40 s guidance (34.7 s at the core in run signoff-release-7).
+- Release 1.5: the flat timing's worst func path at slow (+0.171 ns, from a scan lock-up latch on the clock's falling edge) reads 0.56 ns under the core alone (+0.733 ns), as on release 1.4 (+0.452 against +0.844); not traced.
 - The register unit bench of releases 1.0 to 1.2 fails on `LOOP_CONFIG1` bits 31:24 (`make unit-regs-released`), a bench fault corrected in 1.3's patch; the locked bench stays as it is.
 - Release 1.3 changes nine masks (Metal1 to Metal5, Via1 to Via4): the router took Metal4 and Metal5 for 18 of the 57 nets (run eco13-1).
 - Release 1.3's core abstract differs from 1.2's in 15 lines of Metal2 obstructions and the supply pins' order; outline and pins are equal.
 - Release 1.0's configurations fail under the current limits on the `capture` mode they lack (pending rows; run capture-1 meets it).
-- The kit's extra rules miss only the global TopMetal2 minimum on the cores of 1.2, 1.3 and 1.4 (runs extra-smr6-2, extra-smr6-3 and extra-smr6f-1), a layer only the chip draws; they are not run on the chips. The released core of 1.1 breaks their filler spacing 259 times (run extra-core-eco1-1), kept as released.
+- The kit's extra rules miss only the global TopMetal2 minimum on the cores of 1.2, 1.3 and 1.4 (runs extra-smr6-2, extra-smr6-3 and extra-smr6f-1), a layer only the chip draws; they were not run on 1.5's core or on any chip. The released core of 1.1 breaks their filler spacing 259 times (run extra-core-eco1-1), kept as released.
 - Mutant survivors with written reasons: four at six channels, the same in the fast grade (doc/verification.rst), two core and four chip at four channels; 1.3's changed lines were faulted by hand (run bench13-1).
 - No capture cycle or ATPG pattern is simulated; in 1.3 the capture of `irq` and `bus_rdata[5]` must be masked, and the logic behind the two spare flip-flops has no scan coverage.
 - The release 1.1 bench keeps a race in its `scan_out` check, mended for the six-channel part by a patch.
