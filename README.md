@@ -11,7 +11,7 @@ scan chains, as a hardened core inside a 56-pad ring. There are three parts
 with the same pins and pad order: the four-channel part (`smr_core` in
 `smr_chip`, releases 1.0 and 1.1), the six-channel part (`smr6_core` in
 `smr6_chip`, releases 1.2 and 1.3) and its fast grade at 130.944 MHz
-(`smr6f_core` in `smr6f_chip`, release 1.4).
+(`smr6f_core` in `smr6f_chip`, releases 1.4 and 1.5).
 
 ![smr6f_chip: pad ring, seal ring and the routed core of the fast grade, SRAMs in yellow](doc/images/smr6f_chip.png)
 
@@ -96,15 +96,15 @@ SG13G2 kit under `$PDK_ROOT`, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), which is the
 only place that names them. `build/` may be a link to a folder elsewhere.
 `PART=smr`, `PART=smr6`, `PART=smr6-eco1` (release 1.2 rebuilt, then release
-1.3) or `PART=smr6f` (release 1.4) takes one part alone where a command
+1.3) or `PART=smr6f` (release 1.5) takes one part alone where a command
 builds them all.
 
 | command | what it does |
 |---|---|
-| `make` | builds every part to GDS (release 1.0 with the release 1.1 change on it, release 1.2 with the release 1.3 change on it, and the fast grade of 1.4) and writes their hand-off views and pad lists into `build/handoff/` (1.3 in `build/handoff/smr6_eco1/`, 1.4 in `build/handoff/smr6f/`), with one manifest |
+| `make` | builds every part to GDS (release 1.0 with the release 1.1 change on it, release 1.2 with the release 1.3 change on it, and the fast grade of 1.5) and writes their hand-off views and pad lists into `build/handoff/` (1.3 in `build/handoff/smr6_eco1/`, 1.5 in `build/handoff/smr6f/`), with one manifest |
 | `make ci` | the test command, about 20 min: the fast grade's bench with coverage and mutants, random starts, reset check, register unit bench and index-timer check, its synthesis, placement, equivalence, early sign-off and floorplan check; the released parts' twelve bench runs and quick checks. The released parts' coverage, mutants and layouts run in `make signoff` |
 | `make signoff` | rebuilds every release from a clean checkout, runs the sign-off command on every configuration and the own checks; `RELEASE=1` holds it to the release bars |
-| `make smr6f-core`, `make smr6f-chip` | release 1.4: the fast grade's core and chip flows; `make smr6f-correlate` compares the flow's parasitics with sign-off's (run correlation-1), `make index-timer-smr6f` checks the window timers |
+| `make smr6f-core`, `make smr6f-chip` | release 1.5: the fast grade's core and chip flows; `make unit-engines-smr6f` runs the loop and index unit benches on the grade's mended RTL; `make smr6f-correlate` compares the flow's parasitics with sign-off's (run correlation-1), `make index-timer-smr6f` checks the window timers |
 | `make smr6-core`, `make smr6-chip` | the six-channel core and chip flows; `make core-gds core-views chip` those of release 1.0 |
 | `make smr6-eco1-core`, `make smr6-eco1-chip` | release 1.3: the spare-cell change on the routed core of 1.2, and 1.2's chip around it; `make smr6-eco1-core-timing` times it on the sign-off's parasitics, `make smr6-eco1-diff` lists the logic difference |
 | `make own-checks-smr6f`, `make own-checks-smr6-eco1`, `make own-checks-smr6`, `make own-checks-eco1` | the project's own checks on a release's layouts; `-bad` shows each failing on its bad input |
