@@ -25,13 +25,21 @@ MARKER_BAND = 0xF
 # Result pass timing in the unit testbench, used only for the mended vectors,
 # in which a record that arrives during a pass falls in the closing window
 # while its band-channel is still pending. A result takes 97 cycles when the
-# sums port is free, and a record's sums step can hold the next one back by up
-# to 12. In the testbench's run on the mended RTL a record reached the sums
-# stage 14 to 49 cycles after its command, and a test window ended 4 cycles
-# after the last sums step. The bounds below add a margin to both.
+# sums port is free. A record's sums step can hold the pass back by up to
+# SUMS_DELAY, and by MOVE_DELAY more when it moves pending sums, and the read
+# of a moved band-channel waits for loop-state grants. A record reaches the
+# sums stage no later than RECORD_STEP after the one before it. In runs of
+# the testbench on the mended RTL with the vectors of seeds 2 to 13, a record
+# reached the sums stage 10 to 55 cycles after its command, a sums step took
+# up to 11 cycles, or 13 with a move, a moved read took up to 11 cycles where
+# a read takes 4, and queued records reached the sums stage at most 25 cycles
+# apart. The bounds below add a margin to these.
 RESULT_CYCLES = 97
 SUMS_DELAY = 12
-RECORD_LATENCY = (10, 60)
+MOVE_DELAY = 16
+MOVED_READ_DELAY = 16
+RECORD_STEP = 32
+RECORD_LATENCY = (10, 70)
 APPLY_DELAY = 8
 
 # cycles that each command takes in the testbench after its gap
@@ -81,6 +89,10 @@ class Writer:
         self.test_mode = False
         self.window_records = 0
         self.satellites = {}
+        self.sent = [0] * self.model.size
+        self.reported = [0] * self.model.size
+        self.discarded = [0] * self.model.size
+        self.last_arrival = [0] * self.model.size
         for band in range(3):
             for channel in range(num_channels):
                 self.new_satellite(band, channel)
@@ -111,6 +123,7 @@ class Writer:
             word = (self.global_window << 80) | (number << 64) | (band << 60) | (channel << 56)
             word |= (count << 44) | (s4 << 16) | sigma_phi
             self.expected.append("%024x" % word)
+            self.reported[self.model.slot(band, channel)] += count
         marker = (self.global_window << 80) | (number << 64) | (MARKER_BAND << 60)
         marker |= len(results) << 44
         self.expected.append("%024x" % marker)
@@ -129,9 +142,10 @@ class Writer:
             "apply": (self.last_record + RECORD_LATENCY[0],
                       self.last_record + RECORD_LATENCY[1] + APPLY_DELAY),
             "results": [],
-            "forced": [],
             "summed": 0,
-            "free": 0,
+            "moves": 0,
+            "moved": set(),
+            "queue": 0,
         }
         self.global_window += 1
         if waited:
@@ -146,61 +160,82 @@ class Writer:
             word = (found["window"] << 80) | (found["number"] << 64) | (band << 60) | (channel << 56)
             word |= (count << 44) | (s4 << 16) | sigma_phi
             self.expected.append("%024x" % word)
+            self.reported[self.model.slot(band, channel)] += count
         marker = (found["window"] << 80) | (found["number"] << 64) | (MARKER_BAND << 60)
         marker |= len(results) << 44
         self.expected.append("%024x" % marker)
+
+    def arrival(self, send):
+        """Earliest and latest cycle in which a record sent in cycle send
+        during a pass reaches the sums stage."""
+        found = self.open_pass
+        return send + RECORD_LATENCY[0], max(send + RECORD_LATENCY[1], found["queue"] + RECORD_STEP)
 
     def pass_timing(self, index, send):
         """For a record of a pending band-channel sent in cycle send, "closing"
         when it surely reaches the sums stage before the pass reads the
         band-channel, "read" when surely after, or None."""
         found = self.open_pass
-        arrival = (send + RECORD_LATENCY[0], max(send, found["free"]) + RECORD_LATENCY[1])
-        lower = sum(1 for other in found["order"] if other < index)
-        jumped = sum(1 for other in found["forced"] if other > index)
-        read_first = found["apply"][0] + 1 + RESULT_CYCLES * lower
-        read_last = found["apply"][1] + 1 + RESULT_CYCLES * (lower + jumped) + SUMS_DELAY * found["summed"]
-        if arrival[1] < read_first:
+        first, last = self.arrival(send)
+        lower = [other for other in found["order"] if other < index]
+        moved = sum(1 for other in lower if other in found["moved"])
+        read_first = found["apply"][0] + 1 + RESULT_CYCLES * len(lower)
+        read_last = (found["apply"][1] + 1 + RESULT_CYCLES * len(lower) + SUMS_DELAY * found["summed"]
+                     + MOVE_DELAY * found["moves"] + MOVED_READ_DELAY * moved)
+        if last < read_first:
             return "closing"
-        if arrival[0] > read_last:
+        if first > read_last:
             return "read"
         return None
 
     def pass_record(self, index, send):
         """Read in the model what the pass has read before this record."""
         found = self.open_pass
+        band, channel = divmod(index, self.num_channels)
+        if send <= found["apply"][1]:
+            sys.exit("make_index_vectors: the record of band %d channel %d in cycle %d may come before "
+                     "the window end" % (band, channel, send))
         if index in self.model.pending and self.model.window_start[index]:
-            # the record waits for its band-channel, which the pass reads next
-            found["forced"].append(index)
-            found["free"] = max(send, found["free"]) + RECORD_LATENCY[1] + RESULT_CYCLES + 2 * SUMS_DELAY
-        elif index in self.model.pending:
+            # the record opens a window on pending sums, which the pass must not have read yet
+            if self.pass_timing(index, send) != "closing":
+                sys.exit("make_index_vectors: the record of band %d channel %d in cycle %d may come "
+                         "after the pass reads its pending sums" % (band, channel, send))
+            if index not in self.model.moved:
+                found["moves"] += 1
+                found["moved"].add(index)
+        elif index in self.model.pending and index not in self.model.moved:
             timing = self.pass_timing(index, send)
             if timing is None:
-                band, channel = divmod(index, self.num_channels)
                 sys.exit("make_index_vectors: the record of band %d channel %d in cycle %d may meet the "
                          "pass that reads it" % (band, channel, send))
-            if timing == "read":
+            elif timing == "read":
                 while index in self.model.pending:
                     found["results"].append(self.model.pass_read())
         found["summed"] += 1
+        found["queue"] = self.arrival(send)[1]
+        self.last_arrival[index] = found["queue"]
 
     def record(self, band, channel, gap):
         phase, intensity = self.satellites[(band, channel)].next()
         self.command(OP_RECORD, band, channel, gap, phase, intensity)
         self.last_record = self.time - 1
+        index = self.model.slot(band, channel)
+        self.sent[index] += 1
         if self.open_pass is not None:
-            self.pass_record(self.model.slot(band, channel), self.last_record)
-        found = self.model.record(band, channel, phase, intensity)
-        if self.open_pass is not None:
-            self.open_pass["results"] += found[2]
+            self.pass_record(index, self.last_record)
+        self.model.record(band, channel, phase, intensity)
 
-    def pass_round(self, gap, lead):
-        """During a pass, one record of each band-channel, highest first,
-        leaving out those whose window the pass timing cannot tell."""
+    def pass_round(self, gap, lead, order=None):
+        """During a pass, one record of each band-channel, highest first
+        unless an order is given, leaving out those whose window the pass
+        timing cannot tell."""
         wait = lead
-        for index in reversed(range(self.model.size)):
+        if order is None:
+            order = list(reversed(range(self.model.size)))
+        for index in order:
             send = self.time + wait
-            if index in self.model.pending and self.pass_timing(index, send) is None:
+            if (index in self.model.pending and index not in self.model.moved
+                    and not self.model.window_start[index] and self.pass_timing(index, send) is None):
                 wait += gap + 1
                 continue
             self.record(*divmod(index, self.num_channels), wait)
@@ -235,14 +270,46 @@ class Writer:
         self.window_records = window_records
         self.command(OP_MODE, phase=int(test_mode), intensity=window_records)
 
-    def enable(self, band, channel):
-        self.command(OP_ENABLE, band, channel, gap=200)
+    def open_count(self, index):
+        """Records of a band-channel in its open window, which no pass has
+        taken yet."""
+        model = self.model
+        if model.has_record[index] and not (index in model.pending and index not in model.moved):
+            return model.sums[index].count
+        return 0
+
+    def enable(self, band, channel, gap=200):
+        """Enable a band-channel again; during a pass, a gap of None waits
+        until no record of it can be on its way."""
+        index = self.model.slot(band, channel)
+        if self.open_pass is not None:
+            # a record still on its way would take the new satellite's first-record flag
+            clear = max(self.open_pass["apply"][1], self.last_arrival[index] + MOVE_DELAY) + 1
+            if gap is None:
+                gap = max(2, clear - self.time)
+            if self.time + gap < clear:
+                sys.exit("make_index_vectors: the enable of band %d channel %d in cycle %d may meet a "
+                         "record or the window end" % (band, channel, self.time + gap))
+        self.command(OP_ENABLE, band, channel, gap=gap)
+        self.discarded[index] += self.open_count(index)
         self.model.enable(band, channel)
         self.new_satellite(band, channel)
 
     def rx_reset(self):
         self.command(OP_RX_RESET, gap=200, phase=4)
+        for index in range(self.model.size):
+            self.discarded[index] += self.open_count(index)
         self.model.rx_reset()
+
+    def check_records(self):
+        """Every record sent is in a result, in a window that an enable or a
+        receiver reset discarded, or in the window still open."""
+        for index in range(self.model.size):
+            summed = self.reported[index] + self.discarded[index] + self.open_count(index)
+            if summed != self.sent[index]:
+                band, channel = divmod(index, self.num_channels)
+                sys.exit("make_index_vectors: band %d channel %d sent %d records, the model accounts for %d"
+                         % (band, channel, self.sent[index], summed))
 
     def pps(self, count, spacing):
         """Send PPS edges; return how many of them made a window due."""
@@ -296,7 +363,7 @@ def main():
         writer.burst()
 
     if args.mended:
-        # a pending band-channel enabled again during a pass: its record waits for the read
+        # a pending band-channel enabled again during a pass: its record moves the pending sums
         while not writer.burst(wait=False):
             pass
         writer.enable(2, n - 1)
@@ -308,9 +375,38 @@ def main():
         # records of every band-channel during a pass, some before and some after its read
         while not writer.burst(wait=False):
             pass
-        writer.pass_round(40, 60)
+        writer.pass_round(40, 80)
         writer.command(OP_WAIT_WINDOW)
         for _ in range(8):
+            writer.burst()
+
+        # enable pulses of several band-channels during a pass, then records 16 cycles apart,
+        # those of the enabled band-channels first, before the pass reaches them, and again
+        # at the end into their new windows
+        discarded = sum(writer.discarded)
+        while not writer.burst(wait=False):
+            pass
+        size = 3 * n
+        first = [size - 1, size - 4, size - 5, size - 7]
+        rest = [index for index in reversed(range(1, size)) if index not in first]
+        for index in first:
+            writer.enable(*divmod(index, n), gap=None)
+        writer.pass_round(15, 2, order=first + rest + first)
+
+        # two more enabled after their record in the closing window, each followed by a record
+        second = [size - 2, size - 3]
+        for index in second:
+            writer.enable(*divmod(index, n), gap=None)
+        writer.pass_round(15, 2, order=second + [index for index in rest if index not in second] + first)
+        if sum(writer.discarded) != discarded:
+            sys.exit("make_index_vectors: an enable pulse during the pass discarded records")
+
+        # a moved band-channel enabled a second time: its new window starts again and its
+        # moved sums stay for the pass
+        writer.enable(*divmod(first[0], n), gap=None)
+        writer.pass_round(15, 30, order=[first[0]])
+        writer.command(OP_WAIT_WINDOW)
+        for _ in range(4):
             writer.burst()
 
     # PPS edges in test-window mode must not count towards the next normal window
@@ -336,6 +432,7 @@ def main():
     writer.close_window()
 
     writer.command(OP_END)
+    writer.check_records()
 
     os.makedirs(args.out, exist_ok=True)
     header = "// generated by model/make_index_vectors.py --seed %d --channels %d%s\n" % (

@@ -137,9 +137,10 @@ class IndexModel:
     band-channel whose result is pending waits for it. Mended, the window
     end marks band-channels pending, and a pending band-channel sums on into
     its closing window until the result pass reads it, lowest band-channel
-    first. The pass is cycle-timed, so the caller says which band-channels
-    it has read before a record (pass_read), and takes the results from
-    pass_read and pass_end.
+    first. A record that opens a new window on pending sums, after an enable
+    pulse, moves those sums aside, where the pass reads them later. The pass
+    is cycle-timed, so the caller says which band-channels it has read before
+    a record (pass_read), and takes the results from pass_read and pass_end.
     """
 
     def __init__(self, num_channels, mended=False):
@@ -158,6 +159,7 @@ class IndexModel:
         self.window_start = [True] * self.size
         self.has_record = [False] * self.size
         self.pending = []
+        self.moved = {}
         self.l1_count = 0
         self.pps_count = 0
         self.window_count = 0
@@ -182,15 +184,14 @@ class IndexModel:
         self.has_record[index] = False
 
     def record(self, band, channel, phase, intensity):
-        """Sum one record; return its phi and ratio, and mended, the results
-        that the pass had to read first."""
+        """Sum one record; return its phi and ratio."""
         index = self.slot(band, channel)
         phi, ratio = self.detrend[index].step(phase, intensity)
-        read = []
         closing = False
-        if index in self.pending:
+        if index in self.pending and index not in self.moved:
             if self.window_start[index]:
-                read.append(self.pass_read(index))
+                self.moved[index] = self.sums[index]
+                self.sums[index] = Sums()
             else:
                 closing = True
         if self.window_start[index]:
@@ -201,8 +202,6 @@ class IndexModel:
         self.has_record[index] = True
         if index == 0 and not closing and self.l1_count < COUNT_MAX:
             self.l1_count += 1
-        if self.mended:
-            return phi, ratio, read
         return phi, ratio
 
     def window_end(self):
@@ -238,14 +237,18 @@ class IndexModel:
 
     def pass_read(self, index=None):
         """Read one pending band-channel, the lowest unless given, and open its
-        next window; return its result."""
+        next window unless a move has opened it; return its result."""
         if index is None:
             index = self.pending[0]
         self.pending.remove(index)
-        self.window_start[index] = True
-        self.has_record[index] = False
+        if index in self.moved:
+            sums = self.moved.pop(index)
+        else:
+            sums = self.sums[index]
+            self.window_start[index] = True
+            self.has_record[index] = False
         band, channel = divmod(index, self.num_channels)
-        return (band, channel) + window_result(self.sums[index])
+        return (band, channel) + window_result(sums)
 
     def pass_end(self):
         """Read every band-channel still pending; return their results."""

@@ -558,11 +558,9 @@ SERVICE_INTERVAL = 16
 HOLD_CYCLES = 128
 WAIT_LIMIT = 255
 
-# mended hold: age of each band-channel's last dump rise and the interval
-# between its last two rises, 22 bits, where all ones is unknown
-AGE_MAX = (1 << 22) - 1
-DUE_EARLY = 64
-DUE_LATE = 64
+# mended hold: the age of each band-channel's last dump rise, 8 bits, which
+# restarts at 1 and saturates
+AGE_MAX = 255
 
 # The mended hold lasts through cycle 18 of the source's service, because the
 # second faded band's aided carrier word reaches the port in cycle 19 and a
@@ -571,33 +569,25 @@ SOURCE_SERVICE_HOLD = 18
 RISE_HOLD = 3
 
 
-def next_age(age, interval, rising, enabling):
-    """Age and interval of one band-channel's dump rises in the next cycle."""
+def next_age(age, rising):
+    """Age of one band-channel's dump rise in the next cycle."""
     if rising:
-        return 1, age
-    if enabling:
-        return AGE_MAX, interval
-    return min(age + 1, AGE_MAX), interval
+        return 1
+    return min(age + 1, AGE_MAX)
 
 
-def dump_due(age, interval):
-    """Due in the next cycle, from DUE_EARLY cycles before to DUE_LATE cycles
-    after the rise that the interval predicts; age and interval are this
-    cycle's, because the flag is registered."""
-    return interval != AGE_MAX and age + DUE_EARLY + 1 >= interval and age < interval + DUE_LATE
-
-
-def eligible(pending, rise, cycle, flags, config, num_channels, mended=False, due=(),
+def eligible(pending, rise, cycle, flags, config, num_channels, mended=False, soon=(),
              serving=None, young=()):
     """Flat indices that may start in this cycle; rise holds each pending dump's rise cycle.
 
     Released, a band other than the aiding source is held for HOLD_CYCLES
     after its dump rose. Mended, a band other than the index source, also
     before any band has faded, is held while the source's dump of its
-    channel index is pending or in due (the band-channels due in this cycle),
-    while serving (the band-channel of the service in its cycles 1 to
-    SOURCE_SERVICE_HOLD) is the source's, and while its own dump is in young
-    (rising now or risen less than RISE_HOLD cycles ago).
+    channel index is pending or its dump_soon is set (soon, the band-channels
+    with notice in this cycle), while serving (the band-channel of the
+    service in its cycles 1 to SOURCE_SERVICE_HOLD) is the source's, and
+    while its own dump is in young (rising now or risen less than RISE_HOLD
+    cycles ago).
     """
     chosen = []
     for band in range(NUM_BANDS):
@@ -610,7 +600,7 @@ def eligible(pending, rise, cycle, flags, config, num_channels, mended=False, du
             if mended:
                 source = index_source(channel, flags, config)
                 held = source is not None and source != band \
-                    and ((source, channel) in pending or (source, channel) in due
+                    and ((source, channel) in pending or (source, channel) in soon
                          or serving == (source, channel) or (band, channel) in young)
             else:
                 source = aiding_source(channel, flags, config)
