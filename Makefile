@@ -12,6 +12,8 @@ include tools/tools.mk
 -include flow/smr6.mk
 -include flow/smr6_eco1.mk
 -include flow/smr6_eco1_chip.mk
+-include flow/smr_mend.mk
+-include flow/smr6_mend.mk
 -include flow/smr6f.mk
 -include flow/smr6f_correlate.mk
 -include scripts/checks.mk
@@ -19,7 +21,7 @@ include tools/tools.mk
 -include scripts/smr6_eco1_checks.mk
 -include scripts/unit_regs_released.mk
 -include scripts/smr6f_checks.mk
--include scripts/smr6f_units.mk
+-include scripts/units.mk
 -include scripts/handoff.mk
 -include scripts/reports.mk
 -include formal/formal.mk
@@ -31,6 +33,10 @@ SYNTH_BUILD ?= build/synth
 EQ_BUILD ?= build/eq
 SIGNOFF_BUILD ?= build/signoff
 SIGNOFF = signoff run -j $(THREADS)
+
+# One part alone where a command builds them all. It is set here, ahead of
+# the hand-off rule, whose list of parts make expands as it reads the rule.
+PART ?= all
 
 CORE_FILES := $(shell $(PYTHON) scripts/design_files.py designs/smr_core.json)
 CHIP_FILES := $(shell $(PYTHON) scripts/design_files.py design.json)
@@ -121,28 +127,34 @@ reset-x:
 reset-x-bad:
 	SIM="$(SIM)" scripts/reset_x_check.sh --bad
 
-# The checks of every landing, each counted. The fast grade of release 1.4,
-# the part under work, takes its bench with coverage and mutants, its bench
+# The checks of every landing, each counted, on the three current parts.
+# The fast grade takes its bench with coverage and mutants, its bench
 # checks, synthesis, placement, equivalence of the placed core, the early
-# sign-off of both levels and the floorplan targets. The released parts'
-# RTL and bench are locked, so their coverage and mutants cannot move: each
-# keeps its twelve bench runs on the core's configuration and its quick
-# checks, which catch a change to the shared bench scripts. Their coverage,
-# mutants, placement and layouts run in `make signoff`, which rebuilds every
-# release to its DEF digests.
+# sign-off of both levels and the floorplan targets. The four-channel and
+# six-channel parts take the twelve bench runs on the core's configuration,
+# the random starts, the reset check, their engine unit benches, synthesis,
+# placement, the early sign-off of both levels and the floorplan targets.
+# Coverage and mutants take about 11 min a part, so to keep CI near half an
+# hour these two parts leave them, and the equivalence of the placed core
+# (make equiv-place-smr-mend, equiv-place-smr6-mend), to `make signoff`. The
+# older releases keep their own targets and run in none of these.
 CI_STEPS = tools-versions formal \
-  bench-chip-smr6f bench-core-smr6f bench-starts-smr6f reset-x-smr6f unit-regs-smr6f unit-engines-smr6f index-timer-smr6f \
+  bench-chip-smr6f bench-core-smr6f bench-starts-smr6f reset-x-smr6f unit-regs-smr6f unit-engines-smr6f index-timer-smr6f corr-soon \
   smr6f-synth smr6f-core-place equiv-place-smr6f early-core-smr6f early-chip-smr6f core-check-smr6f \
-  bench-core-smr6-eco1 bench-starts-smr6-eco1 reset-x-smr6-eco1 unit-regs-smr6-eco1 \
-  bench-core-smr6 reset-x-smr6 bench-core-eco1 bench-starts reset-x
+  bench-core-smr-mend bench-starts-smr-mend reset-x-smr-mend unit-engines-smr-mend \
+  smr-mend-synth smr-mend-core-place early-core-smr-mend early-chip-smr-mend core-check-smr-mend \
+  bench-core-smr6-mend bench-starts-smr6-mend reset-x-smr6-mend unit-engines-smr6-mend \
+  smr6-mend-synth smr6-mend-core-place early-core-smr6-mend early-chip-smr6-mend core-check-smr6-mend
 ci:
 	@$(PYTHON) scripts/run_steps.py $(MAKE) $(CI_STEPS)
 
-# Hand-off views of both levels of each part's latest release: GDS,
-# abstract, Liberty, netlist, parasitics and the constraints of each mode,
-# with the pad list and a manifest. Release 1.1 is built on release 1.0's
-# layouts; the six-channel part of release 1.2 stands beside it, and release
-# 1.3, whose cells keep the names of 1.2, in a folder of its own.
+# Hand-off views of both levels of each current part: GDS, abstract,
+# Liberty, netlist, parasitics and the constraints of each mode, with the
+# pad list and a manifest. The four-channel part of release 1.6, the
+# six-channel part of release 1.7 and the fast grade of release 1.8 each
+# stand in a folder of their own, since the first two keep the cell names
+# of releases 1.0 to 1.3. PART=smr, smr6 or smr6-eco1 writes an older
+# release's views at commit 806e65f (see the signoff target).
 HANDOFF ?= build/handoff
 ECO1_HANDOFF_VARS = CORE_BUILD=$(ECO1_CORE_BUILD) CHIP_BUILD=$(ECO1_CHIP_BUILD) \
   CORE_MODES="func bist shift capture" CHIP_MODES="$(ECO1_CHIP_MODES)"
@@ -156,8 +168,10 @@ HANDOFF_PARTS_smr = handoff-eco1
 HANDOFF_PARTS_smr6 = handoff-smr6
 HANDOFF_PARTS_smr6-eco1 = handoff-smr6-eco1
 HANDOFF_PARTS_smr6f = handoff-smr6f
-HANDOFF_PARTS = $(if $(filter all,$(PART)),$(HANDOFF_PARTS_smr) $(HANDOFF_PARTS_smr6) $(HANDOFF_PARTS_smr6-eco1) $(HANDOFF_PARTS_smr6f),$(HANDOFF_PARTS_$(PART)))
-.PHONY: handoff-eco1 handoff-smr6 handoff-smr6-eco1 handoff-smr6-eco1-copy handoff-smr6f
+HANDOFF_PARTS_smr-mend = handoff-smr-mend
+HANDOFF_PARTS_smr6-mend = handoff-smr6-mend
+HANDOFF_PARTS = $(if $(filter all,$(PART)),$(HANDOFF_PARTS_smr-mend) $(HANDOFF_PARTS_smr6-mend) $(HANDOFF_PARTS_smr6f),$(HANDOFF_PARTS_$(PART)))
+.PHONY: handoff-eco1 handoff-smr6 handoff-smr6-eco1 handoff-smr6-eco1-copy handoff-smr6f handoff-smr-mend handoff-smr6-mend
 handoff: $(HANDOFF_PARTS)
 	@$(MAKE) --no-print-directory handoff-manifest
 handoff-eco1: synth core-gds core-views chip eco1-core eco1-chip
@@ -167,7 +181,7 @@ handoff-smr6: smr6-synth smr6-core smr6-chip
 handoff-smr6-eco1: smr6-synth smr6-core smr6-chip smr6-eco1-core smr6-eco1-chip
 	@$(MAKE) --no-print-directory handoff-smr6-eco1-copy
 
-# the fast grade of release 1.4, under its own cell names, in a folder of its own
+# the fast grade, under its own cell names
 SMR6F_HANDOFF_VARS = CORE_DESIGN=smr6f_core CHIP_DESIGN=smr6f_chip CORE_BUILD=$(SMR6F_CORE_BUILD) CHIP_BUILD=$(SMR6F_CHIP_BUILD) \
   CORE_MODES="$(SMR6F_CORE_MODES)" CORE_SDC_func=$(SMR6F_CORE_SDC_func) CORE_SDC_bist=$(SMR6F_CORE_SDC_bist) \
   CORE_SDC_capture=$(SMR6F_CORE_SDC_capture) CHIP_MODES="$(SMR6F_CHIP_MODES)" \
@@ -175,6 +189,20 @@ SMR6F_HANDOFF_VARS = CORE_DESIGN=smr6f_core CHIP_DESIGN=smr6f_chip CORE_BUILD=$(
   PAD_TITLE="Jamnagar-SMR fast grade pad list" PAD_TARGET=handoff-smr6f
 handoff-smr6f: smr6f-synth smr6f-core smr6f-chip
 	@$(MAKE) --no-print-directory $(SMR6F_HANDOFF_VARS) handoff-copy
+
+# the mended four-channel and six-channel parts, each pad list beside its chip
+SMR_MEND_HANDOFF_VARS = CORE_DESIGN=smr_core CHIP_DESIGN=smr_chip CORE_BUILD=$(SMR_MEND_CORE_BUILD) CHIP_BUILD=$(SMR_MEND_CHIP_BUILD) \
+  CORE_MODES="$(SMR_MEND_CORE_MODES)" CORE_SDC_capture=$(SMR_MEND_CORE_SDC_capture) CHIP_MODES="$(SMR_MEND_CHIP_MODES)" \
+  HANDOFF=$(HANDOFF)/smr_mend PAD_OUT=$(SMR_MEND_CHIP_BUILD)/pad_list.rst \
+  PAD_TITLE="Jamnagar-SMR pad list" PAD_TARGET=handoff-smr-mend
+handoff-smr-mend: smr-mend-synth smr-mend-core smr-mend-chip
+	@$(MAKE) --no-print-directory $(SMR_MEND_HANDOFF_VARS) handoff-copy
+SMR6_MEND_HANDOFF_VARS = CORE_DESIGN=smr6_core CHIP_DESIGN=smr6_chip CORE_BUILD=$(SMR6_MEND_CORE_BUILD) CHIP_BUILD=$(SMR6_MEND_CHIP_BUILD) \
+  CORE_MODES="$(SMR6_MEND_CORE_MODES)" CORE_SDC_capture=$(SMR6_CORE_SDC_capture) CHIP_MODES="$(SMR6_MEND_CHIP_MODES)" \
+  HANDOFF=$(HANDOFF)/smr6_mend PAD_OUT=$(SMR6_MEND_CHIP_BUILD)/pad_list_smr6.rst \
+  PAD_TITLE="Jamnagar-SMR six-channel pad list" PAD_TARGET=handoff-smr6-mend
+handoff-smr6-mend: smr6-mend-synth smr6-mend-core smr6-mend-chip
+	@$(MAKE) --no-print-directory $(SMR6_MEND_HANDOFF_VARS) handoff-copy
 
 # The views of release 1.3 as its build folders hold them, with the core's
 # abstract held to that of release 1.2
@@ -217,16 +245,17 @@ handoff-manifest:
 	  mv MANIFEST.tsv.new MANIFEST.tsv; \
 	  echo "handoff: `tail -n +2 MANIFEST.tsv | wc -l` files in $(HANDOFF), listed in MANIFEST.tsv at $$commit"
 
-# Rebuild both levels of release 1.0 to GDS and then the engineering change
-# of release 1.1 on them, the six-channel part of release 1.2 and then the
-# metal-only change of release 1.3 on it, run the sign-off command on every
-# configuration, each core before its chip, the own checks on the layouts
-# of 1.1, 1.2 and 1.3, and compare the rebuilt DEFs with the release list.
-# Every step runs even after a failure, and the totals come last. RELEASE=1
-# holds every run to the release bars, under which nothing may be open.
-# PART takes one part alone: smr (releases 1.0 and 1.1), smr6 (release 1.2)
-# or smr6-eco1 (release 1.2 rebuilt, then release 1.3 judged).
-PART ?= all
+# Rebuild both levels of the three current parts to GDS, run the sign-off
+# command on their six configurations, each core before its chip, and the
+# own checks on their layouts, and compare the rebuilt DEFs with the
+# release list. Every step runs even after a failure, and the totals come
+# last. RELEASE=1 holds every run to the release bars, under which nothing
+# may be open. PART takes one part alone: smr-mend (release 1.6), smr6-mend
+# (release 1.7) or smr6f (release 1.8). The older releases' flows and
+# change scripts stay in the tree under PART=smr (releases 1.0 and 1.1), smr6
+# (release 1.2) and smr6-eco1 (release 1.2 rebuilt, then release 1.3), but
+# rebuild their layouts to the release list's digests only at commit 806e65f,
+# since the floorplan settings of the current parts changed after it.
 SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_STEPS_smr = synth core-gds core-views chip eco1-core eco1-chip \
   signoff-core signoff-chip signoff-core-eco1 signoff-chip-eco1 own-checks-eco1
@@ -234,9 +263,12 @@ SIGNOFF_STEPS_smr6 = smr6-synth smr6-core smr6-chip signoff-smr6-core signoff-sm
 SIGNOFF_STEPS_smr6-eco1 = smr6-synth smr6-core smr6-chip smr6-eco1-synth smr6-eco1-diff smr6-eco1-core smr6-eco1-core-timing smr6-eco1-chip \
   signoff-smr6-core-eco1 signoff-smr6-chip-eco1 own-checks-smr6-eco1 layout-digests-smr6
 SIGNOFF_STEPS_smr6f = smr6f-synth smr6f-core smr6f-chip signoff-smr6f-core signoff-smr6f-chip own-checks-smr6f layout-digests-smr6f
-SIGNOFF_STEPS_all = $(SIGNOFF_STEPS_smr) $(SIGNOFF_STEPS_smr6) \
-  $(filter-out $(SIGNOFF_STEPS_smr6) layout-digests-smr6,$(SIGNOFF_STEPS_smr6-eco1)) \
-  $(filter-out layout-digests-smr6f,$(SIGNOFF_STEPS_smr6f)) layout-digests
+SIGNOFF_STEPS_smr-mend = smr-mend-synth smr-mend-core smr-mend-chip signoff-smr-mend-core signoff-smr-mend-chip \
+  own-checks-smr-mend layout-digests-smr-mend
+SIGNOFF_STEPS_smr6-mend = smr6-mend-synth smr6-mend-core smr6-mend-chip signoff-smr6-mend-core signoff-smr6-mend-chip \
+  own-checks-smr6-mend layout-digests-smr6-mend
+SIGNOFF_STEPS_all = $(filter-out layout-digests-%,$(SIGNOFF_STEPS_smr-mend) $(SIGNOFF_STEPS_smr6-mend) $(SIGNOFF_STEPS_smr6f)) \
+  layout-digests
 SIGNOFF_STEPS = $(SIGNOFF_STEPS_$(PART))
 .PHONY: signoff-core signoff-chip signoff-core-eco1 signoff-chip-eco1 signoff-smr6-core signoff-smr6-chip
 .PHONY: signoff-smr6-core-eco1 signoff-smr6-chip-eco1
@@ -301,11 +333,21 @@ own-checks-smr6-eco1-bad: $(SMR6E_SRC)/applied
 	@$(MAKE) --no-print-directory $(SMR6E_OWN_VARS) OWN_BUILD=$(SMR6E_OWN_BUILD)-bad PAD_BUILD=$(SMR6E_OWN_BUILD)-bad/padlist \
 	  PAD_OUT=$(SMR6E_OWN_BUILD)-bad/padlist/pad_list_smr6.rst own-checks-bad
 
-# The DEFs of every release against the digests of the release list; the
-# six-channel part's alone where the four-channel part is not built
-.PHONY: layout-digests layout-digests-smr6 layout-digests-smr6f
+# The DEFs of the three current parts against the digests of the release
+# list, each part's alone, and those of every release. A part's folders are
+# told apart by the beginning of their names, so the six-channel release
+# 1.2 (smr6) also takes the DEFs of release 1.7 that the list names.
+.PHONY: layout-digests layout-digests-all layout-digests-smr6 layout-digests-smr6f layout-digests-smr-mend layout-digests-smr6-mend
 layout-digests:
+	@failed=; for part in smr_mend smr6_mend smr6f; do \
+	  $(PYTHON) scripts/layout_digests.py --release-list doc/releases.rst --build build --only $$part || failed="$$failed $$part"; done; \
+	  if [ -n "$$failed" ]; then echo "layout-digests: FAIL in$$failed"; exit 1; fi; echo "layout-digests: PASS on the three current parts"
+layout-digests-all:
 	$(PYTHON) scripts/layout_digests.py --release-list doc/releases.rst --build build
+layout-digests-smr-mend:
+	$(PYTHON) scripts/layout_digests.py --release-list doc/releases.rst --build build --only smr_mend
+layout-digests-smr6-mend:
+	$(PYTHON) scripts/layout_digests.py --release-list doc/releases.rst --build build --only smr6_mend
 layout-digests-smr6:
 	$(PYTHON) scripts/layout_digests.py --release-list doc/releases.rst --build build --only smr6
 layout-digests-smr6f:

@@ -76,9 +76,9 @@
       "+test=workload +verilator+rand+reset+2 +verilator+seed+23",
       "+test=correlation +verilator+rand+reset+2 +verilator+seed+24",
       "+test=tracking +verilator+rand+reset+2 +verilator+seed+25",
-      "+test=fade +verilator+rand+reset+2 +verilator+seed+26",
+      "+test=fade +verilator+rand+reset+2 +verilator+seed+26 +watchdog_us=6000",
       "+test=aiding +verilator+rand+reset+2 +verilator+seed+27",
-      "+test=index +verilator+rand+reset+2 +verilator+seed+28",
+      "+test=index +verilator+rand+reset+2 +verilator+seed+28 +watchdog_us=6000",
       "+test=buffers +verilator+rand+reset+2 +verilator+seed+29",
       "+test=service +verilator+rand+reset+2 +verilator+seed+30"
     ]

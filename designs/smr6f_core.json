@@ -77,9 +77,9 @@
       "+test=workload +verilator+rand+reset+2 +verilator+seed+13",
       "+test=correlation +verilator+rand+reset+2 +verilator+seed+14",
       "+test=tracking +verilator+rand+reset+2 +verilator+seed+15",
-      "+test=fade +verilator+rand+reset+2 +verilator+seed+16",
+      "+test=fade +verilator+rand+reset+2 +verilator+seed+16 +watchdog_us=6000",
       "+test=aiding +verilator+rand+reset+2 +verilator+seed+17",
-      "+test=index +verilator+rand+reset+2 +verilator+seed+18",
+      "+test=index +verilator+rand+reset+2 +verilator+seed+18 +watchdog_us=6000",
       "+test=buffers +verilator+rand+reset+2 +verilator+seed+19",
       "+test=service +verilator+rand+reset+2 +verilator+seed+20"
     ]

@@ -121,19 +121,20 @@ $(CORE_BUILD)/5_route.odb: $(CORE_BUILD)/route.signature
 .PHONY: core-eco
 core-eco: $(CORE_BUILD)/5_2_eco.odb
 $(CORE_BUILD)/eco.signature: layout-signatures $(CORE_BUILD)/5_route.odb
-	$(call signature,$(CORE_BUILD)/5_route.def $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/parasitics.tcl $(CORE_FLOW)/sram_nets.tcl $(CORE_FLOW)/modes.tcl $(CORE_SDC_ALL),kit|corner|placement|route|part,$(CORE_SETTINGS))
+	$(call signature,$(CORE_BUILD)/5_route.def $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/parasitics.tcl $(CORE_FLOW)/sram_nets.tcl $(CORE_FLOW)/modes.tcl $(CORE_SDC_ALL),kit|corner|placement|route|part|eco,$(CORE_SETTINGS))
 $(CORE_BUILD)/5_2_eco.odb: $(CORE_BUILD)/eco.signature
 	$(call layout_run,$(CORE_FLOW)/eco.tcl,$(CORE_BUILD)/5_2_eco.log,$(CORE_ENV))
 	@grep -E '^eco:' $(CORE_BUILD)/5_2_eco.log || true
 
 # smr_core GDS with fill, and its picture
+CORE_IMAGE ?= doc/images/$(CORE_DESIGN).png
 core-gds: $(CORE_BUILD)/$(CORE_DESIGN).gds
 $(CORE_BUILD)/gds.signature: layout-signatures $(CORE_BUILD)/5_2_eco.odb
 	$(call signature,$(CORE_BUILD)/5_2_eco.def $(CORE_FLOW)/finish.tcl $(CORE_FLOW)/fill.py $(CORE_FLOW)/merge.py,kit|keepout|finish|part,$(CORE_SETTINGS))
 $(CORE_BUILD)/$(CORE_DESIGN).gds: $(CORE_BUILD)/gds.signature
 	$(call layout_run,$(CORE_FLOW)/finish.tcl,$(CORE_BUILD)/6_finish.log,$(CORE_ENV))
 	@grep -E '^finish:' $(CORE_BUILD)/6_finish.log || true
-	python3 $(CORE_FLOW)/image_palette.py $(CORE_BUILD)/$(CORE_DESIGN).png doc/images/$(CORE_DESIGN).png
+	python3 $(CORE_FLOW)/image_palette.py $(CORE_BUILD)/$(CORE_DESIGN).png $(CORE_IMAGE)
 
 # smr_core abstract and timing views, each corner in a session of its own;
 # the slow session writes the abstract too

@@ -1,26 +1,31 @@
-# Release 1.4: the fast grade of the six-channel part, smr6f_core in
+# Release 1.8: the fast grade of the six-channel part, smr6f_core in
 # smr6f_chip, with clk_core at 7.636 ns in func and bist
 
 SMR6F_BUILD ?= build/smr6f
 SMR6F_SRC   := $(SMR6F_BUILD)/src
-SMR6F_PATCHES := $(sort $(wildcard smr6f/*.patch))
 SMR6F_SYNTH := $(SMR6F_BUILD)/synth
+# The grade's own patches. Release 1.5's engine mends, which the mends
+# common to every part replace, lie in a folder below, out of this list.
+SMR6F_PATCHES := $(sort $(wildcard smr6f/*.patch))
+SMR6F_MEND_PATCHES := $(sort $(wildcard smr6f_mend/*.patch))
 
 .PHONY: smr6f-sources smr6f-synth smr6f-synth-core smr6f-synth-chip
 
-# Copy the frozen sources and apply the patches of releases 1.1 to 1.3 and
-# then the grade's own, in name order. The copy is made again only when a
-# source or patch changes by content.
+# Copy the frozen sources and apply the patches of releases 1.1 to 1.3,
+# the grade's own, then the mends common to every part and the grade's bench
+# patches of the mends, each folder in name order. The copy is made again
+# only when a source or patch changes by content.
 smr6f-sources: $(SMR6F_SRC)/applied
 $(SMR6F_BUILD)/sources.signature: layout-signatures
 	@mkdir -p $(@D)
-	@{ md5sum rtl/*.sv tb/*.sv tb/*.svh tb/unit/*.sv $(ECO1_PATCHES) $(SMR6_PATCHES) $(SMR6E_PATCHES) $(SMR6F_PATCHES) /dev/null; } > $@.new || { rm -f $@.new; exit 1; }
+	@{ md5sum rtl/*.sv tb/*.sv tb/*.svh tb/unit/*.sv $(ECO1_PATCHES) $(SMR6_PATCHES) $(SMR6E_PATCHES) $(SMR6F_PATCHES) \
+	  $(MEND_PATCHES) $(SMR6F_MEND_PATCHES) /dev/null; } > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "smr6f: sources or patches changed"; fi
 $(SMR6F_SRC)/applied: $(SMR6F_BUILD)/sources.signature
 	rm -rf $(SMR6F_SRC)
 	@mkdir -p $(SMR6F_SRC)
 	cp -r rtl tb $(SMR6F_SRC)/
-	@for patch in $(ECO1_PATCHES) $(SMR6_PATCHES) $(SMR6E_PATCHES) $(SMR6F_PATCHES); do \
+	@for patch in $(ECO1_PATCHES) $(SMR6_PATCHES) $(SMR6E_PATCHES) $(SMR6F_PATCHES) $(MEND_PATCHES) $(SMR6F_MEND_PATCHES); do \
 	  echo "smr6f: applying $$patch"; \
 	  patch -p1 -s -d $(SMR6F_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done

@@ -25,13 +25,15 @@ IO_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/plat
 .PHONY: scan-shift-bad scan-balance-bad keepout-check-bad utilization-check-bad chip-layers-bad skew-check-bad flat-timing-bad flat-sim-bad
 
 OWN_CHECKS = scan-shift scan-balance keepout-check utilization-check chip-layers skew-check flat-timing flat-sim pad-list
-# A failing check with a row "<core>-<check>" in signoff/pending is a listed
+# A failing check with a row "<key>-<check>" in signoff/pending is a listed
 # miss: it is printed as open with its row, and the step ends open, as the
-# sign-off does with its own pending rows.
+# sign-off does with its own pending rows. The key is the core's cell name,
+# or the core configuration's name where releases share a cell name.
+OWN_PENDING_KEY ?= $(CHECK_CORE_TOP)
 own-checks:
 	@failed=; opened=; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { \
-	    if grep -q "^$(CHECK_CORE_TOP)-$$check " signoff/pending; then opened="$$opened $$check"; \
-	      grep "^$(CHECK_CORE_TOP)-$$check " signoff/pending | sed 's/^/own-checks: open: /'; \
+	    if grep -q "^$(OWN_PENDING_KEY)-$$check " signoff/pending; then opened="$$opened $$check"; \
+	      grep "^$(OWN_PENDING_KEY)-$$check " signoff/pending | sed 's/^/own-checks: open: /'; \
 	    else failed="$$failed $$check"; fi; }; done; \
 	  if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
 	  if [ -n "$$opened" ]; then echo "own-checks: OPEN$$opened"; else echo "own-checks: PASS"; fi

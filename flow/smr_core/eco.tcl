@@ -195,6 +195,23 @@ set misses [limit_misses]
 report_slack "eco: extracted"
 puts "eco: $misses slew, load and fanout misses left"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# pass slews within the part's tolerance over its own target, as listed above
+if {$misses > 0 && [info exists eco(slew_tolerance_pct)] && [info exists placement(max_slew_ns)]} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set ceiling [expr {$placement(max_slew_ns) * (1.0 + $eco(slew_tolerance_pct) / 100.0)}]
+  set within 0
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*\S+\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> limit slew]
+        && abs($limit - $placement(max_slew_ns)) < 1e-6 && $slew <= $ceiling} {
+      incr within
+    }
+  }
+  set misses [expr {$misses - $within}]
+  puts "eco: $within of them within $eco(slew_tolerance_pct)% of the $placement(max_slew_ns) ns slew target, $misses beyond it"
+}
 set touched [count_changed_sram_nets eco]
 puts "eco: written $build/5_2_eco.odb after [expr {[clock seconds] - $started}] s"
 

@@ -18,6 +18,13 @@ read_verilog $::env(CORE_NETLIST)
 link_design $part(design)
 puts "floorplan: [llength [get_cells *]] cells read from $::env(CORE_NETLIST)"
 
+# remove the synthesis buffers where the part asks for it
+if {$floorplan(remove_buffers)} {
+  set cells_before [llength [get_cells *]]
+  remove_buffers
+  puts "floorplan: [expr {$cells_before - [llength [get_cells *]]}] synthesis buffers removed"
+}
+
 # size the core from the first synthesis
 if {[file exists $::env(CORE_SIZE)]} {
   source $::env(CORE_SIZE)

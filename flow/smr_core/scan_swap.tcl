@@ -2,7 +2,8 @@
 
 # Chains are stitched by location after the first global placement. Until
 # then SCD and SCE are tied low, a few flip-flops to each tie cell so that no
-# tie drives more pins than the library's fanout limit.
+# tie drives more pins than the library's fanout limit, or left open where
+# the part sets no flip-flops a tie, since the stitching connects both.
 
 set db [ord::get_db]
 array set scan_master_of $scan(masters)
@@ -33,6 +34,10 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 
+  if {$scan(flops_per_tie) == 0} {
+    continue
+  }
+
   # start a new tie cell when the last one is full
   if {$tie_net eq "NULL" || $tie_load >= $scan(flops_per_tie)} {
     set tie [odb::dbInst_create $block $tie_master scan_tie_$ties]
@@ -53,4 +58,8 @@ foreach inst [$block getInsts] {
     exit 1
   }
 }
-puts "scan: $swapped flip-flops swapped to scan masters, SCD and SCE tied low by $ties tie cells"
+if {$scan(flops_per_tie) == 0} {
+  puts "scan: $swapped flip-flops swapped to scan masters, SCD and SCE open until the stitching"
+} else {
+  puts "scan: $swapped flip-flops swapped to scan masters, SCD and SCE tied low by $ties tie cells"
+}

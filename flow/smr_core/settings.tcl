@@ -26,6 +26,10 @@ set floorplan(die_margin_um) 3.36
 set floorplan(track_pitch_x) 0.48
 set floorplan(track_pitch_y) 0.42
 set floorplan(track_layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
+# Take the synthesis buffers out before the floorplan, so that it holds the
+# cells that the core was sized for and placement repair buffers the placed
+# wires. Releases 1.0 to 1.5 kept them.
+set floorplan(remove_buffers) 1
 
 # macros
 set macros(north) {u_history_l1 u_history_l2 u_history_l5}
@@ -54,7 +58,11 @@ set pins(east_span_um) 240
 set scan(masters) {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set scan(tie_cell) sg13g2_tielo
 set scan(tie_pin) L_LO
-set scan(flops_per_tie) 4
+# SCD and SCE stay open from the swap to the stitching, which connects both.
+# Releases 1.0 to 1.5 tied them low through a tie cell for every 4
+# flip-flops, which the stitching removed, and counted those in the starting
+# utilization (0.7 to 0.8 points).
+set scan(flops_per_tie) 0
 set scan(stitched) 1
 # a 2-input AND and its enable buffer between each chain's end and its
 # scan_out pin, or none
