@@ -75,3 +75,17 @@ reports-smr6f:
 	  REPORT_CORE_CONFIG=signoff/smr6f_core.toml REPORT_CHIP_CONFIG=signoff/smr6f_chip.toml \
 	  REPORT_FLAT=build/own-smr6f/flat \
 	  REPORT_PAGES="--core-name smr6f_core --chip-name smr6f_chip --timing-page doc/timing_report_smr6f.rst --ir-page doc/ir_report_smr6f.rst"
+
+# The pages of releases 1.6 and 1.7, which replace those of 1.1 and 1.3
+.PHONY: reports-smr-mend reports-smr6-mend
+reports-smr-mend:
+	$(MAKE) --no-print-directory reports REPORT_TARGET=$@ \
+	  REPORT_CORE=$(SIGNOFF_BUILD)/smr_core-mend REPORT_CHIP=$(SIGNOFF_BUILD)/smr_chip-mend \
+	  REPORT_CORE_CONFIG=signoff/smr_core_mend.toml REPORT_CHIP_CONFIG=signoff/smr_chip_mend.toml \
+	  REPORT_FLAT=build/own-smr-mend/flat
+reports-smr6-mend:
+	$(MAKE) --no-print-directory reports REPORT_TARGET=$@ \
+	  REPORT_CORE=$(SIGNOFF_BUILD)/smr6_core-mend REPORT_CHIP=$(SIGNOFF_BUILD)/smr6_chip-mend \
+	  REPORT_CORE_CONFIG=signoff/smr6_core_mend.toml REPORT_CHIP_CONFIG=signoff/smr6_chip_mend.toml \
+	  REPORT_FLAT=build/own-smr6-mend/flat \
+	  REPORT_PAGES="--core-name smr6_core --chip-name smr6_chip --timing-page doc/timing_report_smr6.rst --ir-page doc/ir_report_smr6.rst"
