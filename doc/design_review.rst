@@ -626,3 +626,8 @@ below.
      - none; the change was asked for without a new feature, and the
        release list gives what each release carries
      - the release list
+
+Releases 1.6 to 1.8 replace the prediction of G2 with the correlator's
+notice of a coming dump, so the wrong predictions and their limits are gone,
+and mend G4 by moving a pending band-channel's sums, so no first record waits
+for the pass (see the loop and index engine pages).

@@ -738,10 +738,13 @@ the time in which the loop engine serves all 21 channels (about 50 samples),
 and the window floor of 8 records of 64 samples (3,676 core cycles at
 117.5 MHz, 4,096 at 130.944 MHz) is above the index engine's result pass for
 all 21 channels (under 3,000 cycles), so a short window never overruns by
-itself. From release 1.5 every record is
-summed at every setting that the register accepts, because the index engine
-takes a record as fast as the loop engine sends one and a result pass holds no
-record back (see the index engine's Records and Results sections).
+itself. From release 1.6 every record is summed at every setting that the
+register accepts, also when channels are enabled again during a result pass,
+because the index engine takes a record as fast as the loop engine sends one
+and a result pass holds no record back (see the index engine's Records and
+Results sections). Releases 1.0 to 1.4 can lose records at short intervals
+and with many band-channels recording, and release 1.5 after an enable pulse
+during a result pass (see the release list).
 
 .. list-table::
    :header-rows: 1

@@ -1084,23 +1084,28 @@ Sources and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make smr6f-sources`` copies ``rtl/`` and ``tb/`` to ``build/smr6f/src`` and
-applies the patches of releases 1.1 to 1.3 and then those in ``smr6f/``, in
-name order. ``smr6f/01-fast-grade.patch`` renames the levels and sets ``ID``
+applies the patches of releases 1.1 to 1.3, then those in ``smr6f/``, then
+the engine mends in ``mends/`` and the grade's bench patches in
+``smr6f_mend/``, each folder in name order. ``smr6f/01-fast-grade.patch`` renames the levels and sets ``ID``
 and ``CYCLES_PER_SECOND``. ``smr6f/10-bench-fast-grade.patch`` renames the
 chip in the bench and sets the expected ``ID``, typed in from the interface,
 in the chip bench, the register block's unit bench and the four-state reset
 check. Release 1.4 needed no other RTL change, because no path group failed
 at placement or at sign-off (run smr6f-trial-3).
 
-Release 1.5 adds ``smr6f/02-engine-mends.patch``, which mends four faults of
-the loop and index engines that every part carries: the fade hold, the index
-engine's record rate, records held behind a result pass, and the ratio of a
-first record of zero intensity (see the loop engine's Service section and the
-index engine's Records and Results sections). Its bench patches add the checks
-of these cases. The first synthesis has 81,053 cells and 17,212 flip-flops,
-against 73,065 and 16,325 for release 1.4, so the core starts at 57.8% of the
-outline that the limits hold, outside the 53% plus or minus 2 points of the
-floorplan check (run engine-mends-1).
+Release 1.8 takes the engine mends that every current part takes from
+release 1.6 on (``mends/01-engine-mends.patch``, applied after the part's own
+patches): the loop engine holds the other bands of a source's channel index
+on the correlator's notice of the source's dump, and the index engine takes a
+record every 16 cycles, holds none back for a result pass, moves the pending
+sums of a band-channel enabled again during a pass, and gives a first record
+of zero intensity the ratio 16384 (see the loop engine's Service section and
+the index engine's Records and Results sections). Release 1.5 mended the
+fast grade alone, with a prediction of the source's dump in place of the
+notice (``smr6f/release-1.5/02-engine-mends.patch``). The first synthesis of
+release 1.8 has 76,963 cells and 16,893 flip-flops, against 73,065 and
+16,325 for release 1.4 and 80,838 and 17,230 for release 1.5, and the core
+starts at 54.8% with spares (run engine-mends-2).
 
 ``flow/sdc/smr6f_core.sdc`` and ``flow/sdc/smr6f_chip.sdc`` are the
 six-channel part's functional constraints with ``clk_core`` at 7.636 ns.
@@ -1198,3 +1203,64 @@ Units
 .. include:: units/host_interface.rst
 
 .. include:: units/scan.rst
+
+Engine mends
+------------
+
+From releases 1.6 to 1.8 every current part takes one RTL change,
+``mends/01-engine-mends.patch``, made against the frozen RTL and applied after
+the part's own patches, and is placed and routed anew with it. The change
+mends the loop and index engine faults that the release list names (see the
+loop engine's Service section, the correlator's Dump rules and the index
+engine's Records and Results sections). The other patches in ``mends/`` change
+only the unit benches, and each part's chip-bench patches stand in a folder
+of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release
+     - sources (``make ...-sources``)
+     - patches after the frozen RTL and bench
+   * - four-channel, ``smr_core`` in ``smr_chip``
+     - 1.6
+     - ``build/smr_mend/src``
+     - ``eco/``, ``mends/``, ``smr_mend/``
+   * - six-channel, ``smr6_core`` in ``smr6_chip``
+     - 1.7
+     - ``build/smr6_mend/src``
+     - ``eco/``, ``smr6/``, ``smr6_eco1/``, ``mends/``, ``smr6_mend/``
+   * - fast grade, ``smr6f_core`` in ``smr6f_chip``
+     - 1.8
+     - ``build/smr6f/src``
+     - ``eco/``, ``smr6/``, ``smr6_eco1/``, ``smr6f/``, ``mends/``,
+       ``smr6f_mend/``
+
+The six-channel part keeps the ``ID`` and sample-drop interrupt of release
+1.3, designed in rather than made by a metal change. Each part keeps its
+outline, pins, pad ring and ``ID``. The floorplan of the three parts holds
+the cells that the size file was written from: the synthesis buffers are
+removed before it, and the scan swap leaves ``SCD`` and ``SCE`` open until
+the stitching connects them. The first synthesis and the starting
+utilization with spares are below (run engine-mends-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells (without buffers)
+     - flip-flops
+     - starting utilization
+   * - four-channel
+     - 66,990 (63,139)
+     - 13,493
+     - 55.0%
+   * - six-channel
+     - 76,380 (72,086)
+     - 16,893
+     - 54.7%
+   * - fast grade
+     - 76,963 (72,859)
+     - 16,893
+     - 54.8%

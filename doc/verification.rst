@@ -219,6 +219,12 @@ Runs
          with the core clock stepped from 8.524 to 8.206 ns, so that each
          L5 dump rises 129 to 134 cycles after its L1 dump, and
          ``FADE_SWITCH`` read after each
+       * from release 1.6 (each part's ``12-bench-engine-faults.patch``): on
+         every channel index an L1 channel without signal and an L5 channel
+         timed one sample later, half of them with their first closed-loop
+         epoch before a 37-sample stop of ``smp_clk`` and half after it;
+         ``FADE_SWITCH`` bits 7:0 within 17 to 27 and bits 15:8 at most 27
+         after each epoch, and each L1 word within 1 LSB of its aided value
      - R1, R3, R4, fade switch target
    * - ``+test=aiding``
      - * one satellite at -21 kHz on L1 (scaled on L2 and L5), each band in
@@ -576,7 +582,8 @@ version. Each run checks only what its row says. In particular:
   source dump 129 to 134 cycles after a held dump of its index, and 34 where
   L1 fades at its own block end while L5, the source, waits behind L1's
   service. Release 1.0's bench reads ``FADE_SWITCH`` before either case.
-  The fast grade of release 1.5 reads 18 in both (see Engine mends).
+  Releases 1.6 to 1.8 read 18 in both and in the case one sample behind
+  across an ``smp_clk`` stop, where release 1.5 reads 29 (see Engine mends).
 * Navigation data, the Neuman-Hofman code, the CL code and signals weaker
   than about -6 dB per sample are not generated. ``record_phase`` is compared
   only through sigma-phi, in open loop.
@@ -1121,60 +1128,81 @@ Not checked on the fast grade
 * The flat simulation of the own checks on the routed chip, and the
   four-state reset check on a netlist, were not run on the grade.
 
-Engine mends (release 1.5)
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Engine mends
+~~~~~~~~~~~~
 
-Release 1.5 adds two bench patches to the fast grade's chain.
 ``eco/04-bench-fade-skew.patch`` goes into every part from release 1.1 and
-adds no check: it drives the skewed source dumps of the ``fade`` run (see the
-table of runs) and makes the run's figure the largest ``FADE_SWITCH`` of the
-run. ``smr6f/11-bench-engine-mends.patch`` adds the checks below, each of
-which failed on the grade's sources without ``smr6f/02-engine-mends.patch``
-and passed with it (run engine-mends-1).
+adds no check: it drives the skewed source dumps of the ``fade`` run and
+makes the run's figure the largest ``FADE_SWITCH`` of the run. The checks of
+the engine mends come in each current part's own bench patches, and each
+failed on the part's released RTL and passed with
+``mends/01-engine-mends.patch`` (run engine-mends-2). The fast grade took
+the first four in release 1.5 (``smr6f/11-bench-engine-mends.patch``), and
+the four-channel and six-channel parts take them in
+``smr_mend/11-bench-engine-mends.patch`` and
+``smr6_mend/11-bench-engine-mends.patch``. The last two are in each part's
+``12-bench-engine-faults.patch``.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - check
-     - without the RTL patch
+     - on the released RTL
    * - ``fade``
      - ``FADE_SWITCH`` at most 27 after every source dump 129 to 134 cycles
        after a held dump of its index, with L1 faded, L5 in lock and L1
        holding L5's aided word
-     - 33, 28, 31, 30, 32 and 29 cycles
+     - 33, 28, 31, 30, 32 and 29 cycles (1.3), 33, 28, 31 (1.1)
    * - ``index``
-     - 16 band-channels recording on one dump, 450 samples a dump, windows of
-       8 records: each band-channel's results tile its record stream, each
-       window starting where the one before ended, with S4 and sigma-phi
-       equal to the bench model over it and ``result_count`` its length
-     - four band-channels keep only their first record, and no window 1
-       result
-   * - ``service``
+     - every band-channel recording on one dump (16 on the six-channel parts,
+       12 on the four-channel part), 450 samples a dump, windows of 8
+       records: each band-channel's results tile its record stream, with S4
+       and sigma-phi equal to the bench model over it and ``result_count``
+       its length
+     - band-channels keep only their first record
+   * - ``service`` (``order`` on the four-channel part)
      - the same for 9 band-channels at the 64-sample floor, with ``clk_core``
-       at 8.51 ns
-     - two band-channels miss the model in windows 1 and 2
-   * - ``service``
-     - an L2 channel whose first record has zero intensity, then a strong
-       signal: S4 and sigma-phi of its first window equal the model's with a
-       first ratio of 16384
-     - S4 0x0000 against the model's 0x1184
+       at 8.51 ns, and an L2 channel whose first record has zero intensity:
+       S4 and sigma-phi of its first window equal the model's with a first
+       ratio of 16384
+     - windows that miss the model, S4 0x0000 against the model's 0x1184
+   * - ``fade``
+     - the source one sample behind a held dump of its index before and
+       after a 37-sample ``smp_clk`` stop (see the table of runs)
+     - 29 on every channel index after the stop (1.5); 18 on 1.1 and 1.3,
+       whose fixed hold covers one sample
+   * - ``index``
+     - every band-channel recording at ``DUMP_SAMPLES`` 64 to 72, one value
+       a window, windows of 56 records; at ten window ends the two highest
+       L5 channels are disabled about 300 samples before the end and enabled
+       again with a timed start 102 to 115 samples after it, before the
+       result pass reaches them; every result equals the bench model over
+       the next run of its band-channel's records (S4 and sigma-phi exactly,
+       L1 channel 0's count exactly, the others' within the window end and
+       the 3,000-cycle pass)
+     - L2 records lost in windows 1 to 10 (1.5); records lost on 1.1 and 1.3
 
-The floor round runs at 8.51 ns because at 7.636 ns the unmended engine
-dropped records only at some start times, none of them the run's, while at
-117.5 MHz, a board clock that the integration notes allow, it dropped 26 to
-59 records at every start time tried.
+The ``DUMP_SAMPLES`` write of the last case lands about 56 samples into a
+dump, after the loop engine has served the round before it, because a
+service takes the ``DUMP_SAMPLES`` in force when it runs (see the loop engine
+page). The floor rounds run at 8.51 ns because at 7.636 ns the unmended
+engine dropped records only at some start times.
 
-``make unit-engines-smr6f`` runs the locked loop and index unit benches on
-the grade's sources against the mended model's vectors in
-``tests/cases/smr6f`` (see the loop and index engine pages). It is part of
-``make ci``.
+``make unit-engines`` runs the locked loop and index unit benches on each
+part's sources against the mended model's vectors, and ``make corr-soon``
+checks the correlator's notice (see the loop and index engine pages). Both
+are part of ``make ci``.
 
 Not checked for the mends:
 
-* The chip bench's skewed source dumps lie beyond the 64-cycle due window,
-  so the held band is served at once; the prediction's edges, a source
-  change and a wrong prediction are covered by the loop engine's unit cases
-  alone.
+* Each pair of the stop case is checked at one epoch, half before and half
+  after a single stop of 37 samples at the low level, about 68 samples before
+  the next epoch; stops inside the notice are left to the loop engine's unit
+  cases.
 * Each skew of 129 to 134 cycles is driven once, in one epoch of one slot.
-* A record lost at the very end of the last window read would not show.
+* A record lost at the very end of the last window read would not show, and
+  the counts of band-channels other than L1 channel 0 are checked within
+  bounds only; S4 and sigma-phi carry the check, and at 64 to 72 samples an
+  L2 record has zero intensity, so only sigma-phi informs there.
+* The order of results within a pass is not checked.

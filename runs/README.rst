@@ -457,6 +457,14 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - 0
      - 0 at both levels
      - core 3.952 mm2, die 7.552 mm2
+   * - :doc:`engine-mends-2`
+     - the engine mends on every current part: the loop engine's hold on the correlator's notice, moved sums and a queue of 8 in the index engine, unit, floor and chip benches failing before and passing after; the three parts laid out anew with a floorplan without synthesis buffers or scan ties, starting at 55.0%, 54.7% and 54.8% with spares
+     - 0.782 four-channel, 0.728 six-channel, 0.636 fast grade (flow, ECO stage)
+     - 0
+     - 0.100, 0.095, 0.086 (fast)
+     - 0
+     - 0 at both levels
+     - cores 3.403 and 3.926 mm2
 
 Other notes in this folder:
 

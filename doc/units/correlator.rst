@@ -325,6 +325,18 @@ A dump that finds ``dump_valid`` still set overwrites the record and sets the
 channel's sticky ``dump_overrun``. A one-cycle ``overrun_clear`` bit clears
 it.
 
+From releases 1.6 to 1.8 each channel also gives the loop engine notice of
+its next dump. In stage A of every sample of a running channel, ``dump_soon``
+is set when either rule would dump within the next 4 samples, in either mode,
+and cleared otherwise, at the dump sample itself, and when the channel is
+enabled, disabled or the receiver reset comes. For the code epoch, stage N
+forms the number of chip boundaries (slots on L2) that the next 4 code phase
+adds cross, floor((code phase + 4 x code word) / 2^32), which stage M
+compares with the boundaries left in the period. For the counter, the sample
+is popped with ``dump_samples`` - 1 - count between 1 and 4. The loop engine
+holds the other bands of a source's channel index on it (see the loop
+engine's Service).
+
 Loop engine reads
 -----------------
 
@@ -431,7 +443,7 @@ risen, without an ``enable_rise`` pulse.
      - 0
    * - ``nco_we``
      - ignored
-   * - ``dump_valid``, ``dump_overrun``
+   * - ``dump_valid``, ``dump_overrun``, ``dump_soon``
      - 0
    * - ``dump_read``, ``overrun_clear``
      - ignored

@@ -7,18 +7,19 @@ each window. It detrends phase and intensity record by record, keeps the sums
 of each window in ``u_index_sums``, and at the end of the window computes the
 two indices on two bit-serial chains, one for phase and one for intensity. The
 reference model is ``model/smr_model/index.py``, and the engine matches it bit
-for bit. Its ``mended`` option gives the window close and first ratio of the
-fast grade from release 1.5, which this page describes; releases 1.0 to 1.4
-hold a pending band-channel's record until the pass reads its sums, and divide
-a first record's intensity by itself (see the release list).
+for bit. Its ``mended`` option gives the engine of releases 1.6 to 1.8, which this
+page describes. Releases 1.0 to 1.4 hold a pending band-channel's record until
+the pass reads its sums and divide a first record's intensity by itself, and
+release 1.5 holds the first record of a band-channel enabled again during a
+pass (see the release list).
 
 Records
 -------
 
-A record (``record_valid``) enters a queue of 4 entries and passes three
+A record (``record_valid``) enters a queue of 8 entries and passes three
 stages in turn: detrend, intensity ratio and sums. The detrend stage has a
 reader and a writer of one record each, and the other two stages hold one
-record each, so up to 8 records can be in the engine. The reader reads a
+record each, so up to 12 records can be in the engine. The reader reads a
 record's two state words and computes while the writer writes back the words
 of the record before it. The four loop-state accesses of a record fit the four
 cycles in 16 that back-to-back loop services leave free (cycles 7, 8, 9 and 14
@@ -37,11 +38,13 @@ Detrend
 ~~~~~~~
 
 The detrend state of band ``b``, channel ``c`` sits in loop-state words
-``(b * NUM_CHANNELS + c) * 12 + 6`` and ``+ 7``. Words 8 to 11 are unused.
-The reader reads the two words and computes, and the writer writes them back,
-each access through the request and grant of the loop-state port. Writes have
-the port first, and a reader waits while the writer still holds the words of
-its band-channel.
+``(b * NUM_CHANNELS + c) * 12 + 6`` and ``+ 7``. Words 8 to 10 hold moved
+sums (see Results), and word 11 is unused. The reader reads the two words
+and computes, and the writer writes them back, each access through the
+request and grant of the loop-state port. The port serves the writer first,
+then the writes of a move, then the result pass's reads of moved sums, and
+the reader last. A reader waits while the writer still holds the words of its
+band-channel.
 
 .. list-table::
    :header-rows: 1
@@ -172,10 +175,17 @@ marked pending, and the engine computes its results one band-channel at a
 time, in ascending ``band * NUM_CHANNELS + channel``. A pending band-channel's
 window closes when the pass reads its sums. Its records summed until then
 belong to the closing window, and its next record opens the new one, so no
-record waits for a result. Only a record that opens a window on sums that are
-still pending, after an enable pulse of its band-channel, waits in the sums
-stage, and that band-channel is served next. With n the count,
-the results are as follows.
+record waits for a result.
+
+A record that opens a window on sums that are still pending, after an enable
+pulse of its band-channel, moves them. In its sums step it reads the three
+old words, writes its own first sums in their place, and goes on. The old
+words then go out to the band-channel's loop-state words 8 to 10 behind it,
+and the next record reads each sums word only after that word has gone out.
+The band-channel is marked moved, the pass reads its sums from the loop-state
+words, and its new window stays open. A band-channel moves at most once in a
+window, and the receiver reset clears the marks. With n the count, the
+results are as follows.
 
 .. code-block:: text
 
@@ -204,12 +214,15 @@ load step. Both chains start together and finish in the same cycle.
      - unsigned, 2^-12 cycle (0.0015 rad), so the largest value is 16 cycles
    * - ``result_count``
      - records summed in the window, 1 to 4095. In a test window L1 channel 0
-       counts ``WINDOW_RECORDS``. Another band-channel counts
-       ``WINDOW_RECORDS``, or one record more or fewer, depending on where its
-       records fall against the window end and the read of its sums. Its first
-       window after an enable or receiver reset also holds the records that
-       arrive between the window end and that read. Only a count below
-       ``WINDOW_RECORDS`` minus one marks a partial window.
+       counts ``WINDOW_RECORDS``. Another band-channel counts about
+       ``WINDOW_RECORDS``, depending on where its records fall against the
+       window end and the read of its sums. Reads of moved sums lengthen a
+       pass, so the read of a band-channel late in the pass can move by more
+       than a round of records from one pass to the next (10 records in a
+       window of 8 in the floor bench). Its first window after an enable or
+       receiver reset also holds the records that arrive between the window
+       end and that read. The count always equals the records in the sums,
+       but only L1 channel 0's count tells a full window from a partial one.
 
 ``result_valid`` pulses once for each result. After the last result
 ``window_done`` pulses once and ``window_count`` increments. A window with no
@@ -223,11 +236,12 @@ dumps (64 samples) lasts at least 3,676 cycles at 117.5 MHz (4,096 at
 of the previous window still runs.
 
 Records that arrive during a pass are summed as they come, into the closing
-window of a band-channel still pending and into the new window of one already
-read, so a pass holds no record back and no setting that ``TEST_WINDOW``
-accepts loses records. ``records_lost`` stays in the engine as a guard, and
-the bench's runs at the register floors and with 18 band-channels recording on
-one sample find every record summed.
+window of a band-channel still pending, into the new window of one already
+read, and into the new window of one that moved, so a pass holds no record
+back. The queue holds 8 records because at the test-window floor the detrend
+stage needs every free loop-state cycle, and the moves' writes and the pass's
+reads of moved sums put records behind it. ``records_lost`` stays in the
+engine as a guard.
 
 Resets and enables
 ------------------
@@ -264,26 +278,59 @@ window closed at the mode change with one record). It does not cover 7
 channels, a full queue, ``records_lost``, records arriving at the test-window
 floor during a pass, or ``window_records`` of 4,096 records or more.
 
-The fast grade from release 1.5 runs the same bench on its own sources with
-the mended model's vectors (``model/make_index_vectors.py --mended``, in
-``tests/cases/smr6f``), through ``make unit-engines-smr6f``. The mended
-stimulus adds a pending band-channel enabled again during a pass with a record
-after it, and one record of every band-channel during a pass. All 216 results
-of its 12 windows match the model (run engine-mends-1). The generator times
-each record against the pass from bounds taken in one run of the bench and
-stops if a record could meet the read of its own band-channel. The chip
-bench's ``index`` and ``service`` runs check the record stream at 16
-band-channels and at the test-window floor (see the verification page).
+Releases 1.6 to 1.8 run the same bench on each part's sources with the
+mended model's vectors (``model/make_index_vectors.py --seed 2 --channels 6
+--mended``, in ``tests/cases/smr_mend``, ``smr6_mend`` and ``smr6f``),
+through ``make unit-engines``. The bench sets its own engine to six channels,
+so the four-channel part takes the six-channel vectors. The mended stimulus
+adds enable pulses of four band-channels during one pass, with records of
+every band-channel 16 cycles apart after them, the re-enabled ones first,
+two more band-channels enabled after their record went into the closing
+window, and a moved band-channel enabled a second time. The generator checks
+that every record it sends ends in a compared result, in a window that an
+enable or receiver reset discards, or in the open window. All 234 results of
+its 13 windows match the model on each part, and the bench fails on release
+1.5's engine (records lost, run engine-mends-2).
 
+The locked bench grants the loop-state port at random, not in the loop
+engine's free cycles, so the floor bench (``tb/unit/index_floor_tb.sv``,
+``make index-floor``) drives the engine as the test-window floor does: the
+port is granted only in cycles 7, 8, 9 and 14 of each 16-cycle service, and
+every band-channel records in rounds of 384, 459 and 512 cycles with windows
+of 8 records. Its 63 runs a part pulse the enables of the 4 highest
+band-channels, of all but L1 channel 0, of those with a receiver reset in a
+pass, and at random (seeds 1 to 6), and each run checks that no record is
+lost, every record sent is in a result, a discarded window or the open
+window, each result's count equals its sums, moved words read back as they
+were written, accesses stay in words 6 to 10, and a pass ends within a
+window. All runs passed on the three parts, with at most 7 of the 8 queue
+entries in use at six channels and 5 at four, and the longest pass 2,170
+cycles. ``make index-floor-bad`` fails on release 1.5's engine (61 of 63
+runs lose records) and on the mended engine with a queue of 4 (51 of 63).
+The bench checks counts and records, not S4 and sigma-phi, which the locked
+bench compares with the model. Three mutants survive both benches: the
+record handed on a cycle early, and the pass or the add not waiting for the
+move's writes. The read-clear interlock and the port's priority keep the
+same order, so they are taken as equivalent, without a proof.
 Limits and known gaps
 ---------------------
 
-* A band-channel enabled again while its result is still pending opens its
-  new window only after the pass has read the old sums, so its first record
-  waits in the sums stage for up to one result (about 100 cycles). The queue,
-  reader, writer and ratio stage hold 7 records behind it, which is 112
-  cycles of records at one every 16, so at the test-window floor with many
-  band-channels a record can be lost and counted in ``records_lost``.
+* The queue's depth was measured, not derived. The floor bench (see
+  Verification) fills at most 7 of its 8 entries, one entry short of a loss,
+  and 6 entries lost a record in 1 of 720 random runs of the probe it came
+  from. Rounds shorter than the 64-sample floor, with services back to back,
+  were not run. Enable pulses of many
+  band-channels within one or two rounds of dumps at the floor, together with
+  the pass's reads of moved sums, could still fill it, and a lost record is
+  counted in ``records_lost``.
+* A pass with moved band-channels reads them through the loop-state port,
+  behind the detrend stage. With 17 moves at rounds of 384 cycles a pass
+  took up to 2,425 cycles in the probe, against 1,782 without moves, under the
+  3,072 cycles of the shortest window. The bound of 3,000 cycles for 21
+  band-channels is not checked with moves.
+* An enable pulse that comes while a record of the same band-channel is still
+  in the engine can undo that band-channel's new window start. The benches keep
+  records clear of enable pulses.
 * A first record of zero intensity gives the ratio 16384 and a zero trend, and
   every later record gives 0xFFFF until the trend reaches 256. A band-channel
   whose records all have zero intensity, such as L2 at a 64-sample dump, whose

@@ -13,9 +13,10 @@ lock and fade flags, and the 50 Hz record for the index engine.
 
 The reference model is ``model/smr_model/loop.py``. It is bit-exact with the
 RTL, and every rule below is written there as one function. Its ``mended``
-option gives the service rules of the fast grade from release 1.5, which this
-page describes; without it the model follows releases 1.0 to 1.4, whose hold
-is a fixed 128 cycles from a dump's rise (see the release list).
+option gives the service rules of releases 1.6 to 1.8, which this page
+describes. Without it the model follows releases 1.0 to 1.4, whose hold is a
+fixed 128 cycles from a dump's rise. Release 1.5 held a dump by a prediction
+of the source's next rise (see the release list).
 
 Service
 -------
@@ -35,39 +36,39 @@ so that the source band's aiding is computed first:
   index is pending on a band that is not faded.
 * With ``AIDING_EN`` set and ``LOOP_OPEN`` clear, on a channel index with a
   source band (the strongest band that holds lock, see Aiding), every other
-  band's dump is not eligible while the source's dump is pending or due,
-  while the source's service is in its cycles 1 to 18, and in the cycle it
-  rises and the 2 cycles after. This holds also while no band of the index
-  is faded, so a band that fades at its own block end has not gone ahead of
-  the source that then aids it.
+  band's dump is not eligible while the source's dump is pending, while the
+  source's correlator gives notice of a dump (``dump_soon``), while the
+  source's service is in its cycles 1 to 18, and in the cycle it rises and
+  the 2 cycles after. This holds also while no band of the index is faded,
+  so a band that fades at its own block end has not gone ahead of the
+  source that then aids it.
 
-For every band-channel the engine counts the cycles since its ``dump_valid``
-last rose and keeps the interval between its last two rises, both 22 bits
-wide and saturating (2^22 - 1 cycles is 32 ms at 130.944 MHz). An enable rise
-sets the count to all ones, so the first interval after it reads as unknown.
-The source's dump is due from 64 cycles before to 64 cycles after the rise
-that its last known interval predicts. The due flag is registered, so it
-follows the count one cycle late.
+Each correlator engine raises ``dump_soon`` of a running channel when that
+channel will dump within its next 4 samples, by either dump rule (the code
+epoch at the code word in use, or the test window's sample counter against
+``DUMP_SAMPLES``), in any mode. The flag is renewed at every sample of the
+channel and falls in the cycle in which ``dump_valid`` rises (see the
+correlator's Dump rules). Four samples are at least 28 cycles at 7.18 cycles
+a sample, and at least 16 cycles while a FIFO drains at one sample every 4
+cycles, so a held dump never starts within 16 cycles before a source dump
+rises. The notice counts samples, not cycles, so it holds across a stop of
+``smp_clk``, a sample reset, a step in the core clock's rate and a switch of
+the test window. A notice under the rule that is not in force, such as a
+code epoch in the test window, holds the other bands of the index for up to
+4 samples more and has no other effect.
 
 A held dump therefore starts only when the source's dump is neither pending
-nor due within 64 cycles, and its service has ended before that dump rises.
-While the prediction holds, a source dump never waits behind a held service of
-its own channel index, whatever the skew between the bands. A held band starts
-no earlier than cycle 19 of the source's service, so its dump is read after
-both aided carrier words are in use. A dump is held at most until the source's
-service has reached its cycle 19, or 64 cycles past the predicted rise if the
-source's dump does not come. The 3-cycle hold after a rise serves the source
-first when both dumps end on the same sample and the prediction is wrong.
-
-The prediction needs the source's interval to repeat within 64 cycles. Each
-FIFO's write pointer reaches its engine through a two-flop synchronizer, so a
-sample is seen 2 or 3 core cycles after its sample clock edge, and an engine
-pops when it is idle or in its last channel's cycle, which adds at most one
-more cycle at 7 channels. A channel's dump rises a fixed number of cycles
-after the pop, at the end of a whole sample, so its interval moves by one
-sample (8 cycles at 130.944 MHz) and these 2 cycles from dump to dump. Dumps
-of one satellite that end on the same sample on two bands rise at most 2
-cycles apart, and dumps k samples apart rise 8 k plus or minus 2 cycles apart
+nor 4 samples away, and a source dump never waits behind a held service of
+its own channel index, whatever the skew between the bands. A held band
+starts no earlier than cycle 19 of the source's service, so its dump is read
+after both aided carrier words are in use. A dump is held at most 4 samples
+plus the source's wait and 19 cycles. The 3-cycle hold after a rise covers a
+source dump on the same sample that a ``DUMP_SAMPLES`` write brought forward
+without notice: dumps of one satellite that end on the same sample on two
+bands rise at most 2 cycles apart, since each FIFO's write pointer reaches
+its engine through a two-flop synchronizer (2 or 3 core cycles after the
+sample clock edge) and an engine pops when it is idle or in its last
+channel's cycle. Dumps k samples apart rise 8 k plus or minus 2 cycles apart
 at 130.944 MHz, where k comes from the difference in group delay between the
 bands (ionosphere and front end).
 
@@ -389,7 +390,9 @@ Each band-channel keeps a phase accumulator of 54 bits in units of 2^-32
 cycle, modulo 2^54. Every dump adds (carrier word in use - IF) x N, with the
 difference taken as signed 32 bits and N the samples of a dump in the band
 table (``dump_samples``, the ``TEST_WINDOW.DUMP_SAMPLES`` value, in the test
-window). A record is sent at every 20th dump on L1 and
+window). N is the value in force when the dump is served, so a dump served
+after a ``DUMP_SAMPLES`` write takes the new value even if it ended before
+the write. A record is sent at every 20th dump on L1 and
 L5, every dump on L2, and every ``RECORD_DUMPS`` dumps in the test window,
 counted from the first dump.
 
@@ -505,9 +508,9 @@ is made. Services in flight are dropped, every first-dump flag is set, and
 flags and ``FADE_SWITCH`` are cleared. The round-robin pointer is set to the
 last flat index, so that the first search after reset starts at index 0 (band
 0, channel 0). One cycle of the receiver reset is enough. Neither reset clears
-the counts and intervals of the dump rises, nor the flag that marks a band as
-the source at its rise. They hold no dump until a band holds lock, which takes
-a block of 20 dumps that renews them. The chip reset does the same asynchronously.
+the ages of the dump rises nor the flag that marks a band as the source at
+its rise. They hold no dump until a band holds lock, which takes a block of
+20 dumps that renews them. The chip reset does the same asynchronously.
 
 Verification
 ------------
@@ -556,12 +559,16 @@ case, and with the 128-cycle hold taken out of the RTL the ``skew`` case was
 seen to fail. The four-state simulator has not been run on this version of the
 engine.
 
-The fast grade from release 1.5 runs the same bench on its own sources with
-the mended model's vectors (``model/make_loop_vectors.py --channels 6
---mended``, written to ``tests/cases/smr6f``), through ``make
-unit-engines-smr6f``, which also runs the index engine's bench. The mended
-generator adds five cases and stops, writing nothing, if a held band would
-start before an aided carrier word meant for it is at the port.
+Releases 1.6 to 1.8 run the same bench on each part's sources with the
+mended model's vectors (``model/make_loop_vectors.py --mended``, at 4
+channels in ``tests/cases/smr_mend`` and at 6 in ``tests/cases/smr6_mend``
+and ``tests/cases/smr6f``), through ``make unit-engines``, which also runs the
+index engine's bench. A bench patch (``mends/13-unit-loop-dump-soon.patch``)
+drives ``dump_soon`` from notice events in the stimulus, each ending at its
+dump's rise, 28 to 32 cycles long unless a case sets another, and checks each
+case's largest fade switch against the model's. The mended generator stops,
+writing nothing, if a held band would start before an aided carrier word
+meant for it is at the port.
 
 .. list-table::
    :header-rows: 1
@@ -575,39 +582,83 @@ start before an aided carrier word meant for it is at the port.
      - 18
    * - ``source_jitter``
      - L5's dump 24 to 30 cycles early or 63 to 80 cycles late against its
-       own interval, marked as contention
-     - 33, not held to the limit
+       own interval, each with its notice
+     - 18
    * - ``source_change``
      - L1 and L5 in lock taking turns as the source at their block ends,
        with L2 faded and all dumps on one sample
      - 18
    * - ``wrong_prediction``
-     - L5's dump moved by 200 cycles every third epoch, L1's dump 1 or 2
-       cycles before it
+     - L5's dump moved by 200 cycles every third epoch without notice, L1's
+       dump 1 or 2 cycles before it
      - 18
    * - ``fade_onset``
      - L1 and L5 in lock with L5 the stronger, L1 fading at its own block
        end, its dump on the same cycle as L5's or one cycle earlier
      - 18
+   * - ``behind_stop``
+     - the source one sample (6 to 10 cycles) behind held dumps of its
+       index, with ``smp_clk`` stops of 10 to 60 samples between rounds,
+       inside the notices, and between held and source dumps
+     - 18, 19 for a second faded band
+   * - ``behind_write``
+     - as ``behind_stop`` with the dump timing of ``DUMP_SAMPLES`` writes:
+       notices of 0 to 3 samples, and notices cut with no dump
+     - 18, 19
+   * - ``behind_switch``
+     - as ``behind_stop`` with the test window switched on and off, and
+       notices from the rule not in force with no dump
+     - 18, 19
+   * - ``zero_lead``
+     - dumps on the same sample without notice, held bands 0 to 2 cycles
+       ahead of the source or behind it
+     - 18, 19
+   * - ``notice_edge``
+     - notices of 8 to 32 cycles with the held dump just before or after
+       the notice rises
+     - 18
+   * - ``other_notice``
+     - notices of bands that are not the source, which hold nothing
+     - 19
+   * - ``contention_lock``
+     - a weaker band in lock queued beside its source, marked as contention
+     - 43, not held to the limit
 
-All 14 loop and index cases passed (run engine-mends-1), with a fade switch of
-19 in ``aiding``, ``skew`` and ``upper`` and 58 in ``contention``. Copies of
-the RTL with one rule taken out failed: without the 3-cycle hold,
-``wrong_prediction`` at 33 cycles; without the source-at-rise condition,
-``source_change`` at 34; with the source's service hold ending at cycle 17,
-``aiding``, ``skew`` and ``upper`` on the carrier word in use; with the old
-follower condition, ``fade_onset`` at 34.
+Every case of the three parts passed (21 at six channels and 20 at four,
+which has no ``upper``), with a fade switch of 19 in ``aiding``, ``skew`` and
+``upper`` and 58 in ``contention`` (run engine-mends-2). The same cases
+passed in the four-state simulator on the fast grade's sources. ``make
+unit-engines-bad`` fails on each part's sources without the mends
+(``source_late`` at 33 cycles) and on the fast grade with release 1.5's
+engine mends in their place (``behind_stop`` at 32). Copies of the RTL with
+one rule taken out each failed: without ``dump_soon`` in the hold,
+``behind_stop`` and ``zero_lead`` at 32; without the source's pending dump,
+``contention_lock``; ``dump_soon`` a cycle late, ``notice_edge``; a notice of
+any band holding, ``other_notice``; without the 3-cycle hold,
+``wrong_prediction`` at 33 and ``zero_lead`` at 34; without the
+source-at-rise condition, ``source_change`` at 34; with the source's service
+hold ending at cycle 17, ``aiding``, ``skew`` and ``upper``; with the old
+follower condition, ``fade_onset`` at 37. The bench compares each case's
+largest fade switch, not every aided word's delay.
+
+The correlator's notice has a check of its own (``make corr-soon``, a bench
+patch of the correlator's unit bench, ``mends/14-unit-corr-dump-soon.patch``):
+at every cycle of the four correlator cases, ``dump_soon`` of each channel
+equals a dump by either rule within the next 4 samples, worked out by the
+bench from the code word, code phase, ``DUMP_SAMPLES`` and test-window count
+that it drives, and it is set in the cycle before every dump of a channel that
+ran 4 samples in one mode. It passed on all three parts and failed on four bad
+copies of the engine (a lookahead of 3 samples on either rule, the L2 slot
+count without its CL bit, the counter's notice a sample late). The vectors
+never change ``DUMP_SAMPLES`` or the mode while samples flow.
 
 Limits and known gaps
 ---------------------
 
-* The due window rests on the source's last interval. Switching the test
-  window on or off, a ``DUMP_SAMPLES`` write, a step in the core clock's
-  rate, a sample reset or a stop of ``smp_clk`` of more than 8 samples can
-  each move the next one or two rises by more than 64 cycles. A source dump
-  that rises 3 to 15 cycles after a held dump of its index in such an
-  interval waits behind it, for a fade switch of up to 33 cycles (34 for a
-  second faded band).
+* The 3-cycle hold after a rise covers a source dump that a ``DUMP_SAMPLES``
+  write brings to the same sample without notice only while the bands'
+  engines apply a sample within 2 cycles of each other, as the Service
+  section gives them.
 * The hold also applies to a band that holds lock but is not the strongest, so
   that a third band's dump cannot delay the source. No case has three bands in
   lock on one channel index.
