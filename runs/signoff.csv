@@ -37,6 +37,25 @@ smr6_chip-eco1,setup_slack_ns,5.54699
 smr6_chip-eco1,synth_cells,34
 smr6_chip-eco1,timed_endpoints,106
 smr6_chip-eco1,wire_length_um,15010.9
+smr6_chip-mend,bench_dump_service_cycles,301
+smr6_chip-mend,bench_engine_cycles_per_sample,6
+smr6_chip-mend,bench_fade_switch_cycles,18
+smr6_chip-mend,bench_mbist_cycles,5127
+smr6_chip-mend,bench_sample_drop_ack_edges,5
+smr6_chip-mend,bench_sample_drop_irq_edges,3
+smr6_chip-mend,cell_area_um2,141.523
+smr6_chip-mend,core_area_um2,4.2093e+06
+smr6_chip-mend,die_area_um2,7.5515e+06
+smr6_chip-mend,excepted_endpoints,116
+smr6_chip-mend,exceptions,15
+smr6_chip-mend,hold_slack_ns,1.49659
+smr6_chip-mend,max_delays_ns,23.51
+smr6_chip-mend,multicycles,3
+smr6_chip-mend,period_ns,8.51
+smr6_chip-mend,setup_slack_ns,5.41522
+smr6_chip-mend,synth_cells,34
+smr6_chip-mend,timed_endpoints,106
+smr6_chip-mend,wire_length_um,15010.9
 smr6_core,bench_dump_service_cycles,333
 smr6_core,bench_engine_cycles_per_sample,6
 smr6_core,bench_fade_switch_cycles,18
@@ -75,6 +94,12 @@ smr6_core-eco1,setup_slack_ns,0.263089
 smr6_core-eco1,synth_cells,72791
 smr6_core-eco1,timed_endpoints,191601
 smr6_core-eco1,wire_length_um,6.40147e+06
+smr6_core-mend,bench_dump_service_cycles,301
+smr6_core-mend,bench_engine_cycles_per_sample,6
+smr6_core-mend,bench_fade_switch_cycles,18
+smr6_core-mend,bench_mbist_cycles,5127
+smr6_core-mend,bench_sample_drop_ack_edges,5
+smr6_core-mend,bench_sample_drop_irq_edges,3
 smr6_core-mend,cell_area_um2,1.82315e+06
 smr6_core-mend,core_area_um2,3.92563e+06
 smr6_core-mend,die_area_um2,3.9523e+06
@@ -100,15 +125,15 @@ smr6f_chip,core_area_um2,4.2093e+06
 smr6f_chip,die_area_um2,7.5515e+06
 smr6f_chip,excepted_endpoints,116
 smr6f_chip,exceptions,15
-smr6f_chip,hold_slack_ns,1.30312
+smr6f_chip,hold_slack_ns,1.3048
 smr6f_chip,max_delays_ns,21.736
 smr6f_chip,multicycles,3
 smr6f_chip,period_ns,7.636
 smr6f_chip,power_mw,83.1748
-smr6f_chip,setup_slack_ns,3.88078
+smr6f_chip,setup_slack_ns,4.64646
 smr6f_chip,synth_cells,34
 smr6f_chip,timed_endpoints,108
-smr6f_chip,wire_length_um,15010.9
+smr6f_chip,wire_length_um,15013.2
 smr6f_core,bench_dump_service_cycles,302
 smr6f_core,bench_engine_cycles_per_sample,6
 smr6f_core,bench_fade_switch_cycles,18
@@ -163,6 +188,22 @@ smr_chip-eco1,setup_slack_ns,6.10843
 smr_chip-eco1,synth_cells,34
 smr_chip-eco1,timed_endpoints,110
 smr_chip-eco1,wire_length_um,14234.1
+smr_chip-mend,bench_engine_cycles_per_sample,4.002
+smr_chip-mend,bench_fade_switch_cycles,18
+smr_chip-mend,bench_mbist_cycles,5127
+smr_chip-mend,cell_area_um2,141.523
+smr_chip-mend,core_area_um2,3.63972e+06
+smr_chip-mend,die_area_um2,6.78082e+06
+smr_chip-mend,excepted_endpoints,116
+smr_chip-mend,exceptions,16
+smr_chip-mend,hold_slack_ns,1.27207
+smr_chip-mend,max_delays_ns,23.51
+smr_chip-mend,multicycles,3
+smr_chip-mend,period_ns,8.51
+smr_chip-mend,setup_slack_ns,5.54525
+smr_chip-mend,synth_cells,34
+smr_chip-mend,timed_endpoints,108
+smr_chip-mend,wire_length_um,14233.9
 smr_core,bench_engine_cycles_per_sample,3.999
 smr_core,bench_fade_switch_cycles,18
 smr_core,bench_mbist_cycles,5127
@@ -197,6 +238,9 @@ smr_core-eco1,setup_slack_ns,0.903435
 smr_core-eco1,synth_cells,62916
 smr_core-eco1,timed_endpoints,137024
 smr_core-eco1,wire_length_um,4.86476e+06
+smr_core-mend,bench_engine_cycles_per_sample,4.002
+smr_core-mend,bench_fade_switch_cycles,18
+smr_core-mend,bench_mbist_cycles,5127
 smr_core-mend,cell_area_um2,1.4862e+06
 smr_core-mend,core_area_um2,3.4027e+06
 smr_core-mend,die_area_um2,3.42753e+06
