@@ -100,12 +100,23 @@ def break_sample_input(chip_text, core_top):
     return chip_text[:start] + ", ".join(bits) + chip_text[end:]
 
 
-def run_test(name, command, work, timeout):
+def run_options(path, name):
+    # the bench's own options of a run, such as its watchdog, less the two-state simulator's
+    with open(path) as handle:
+        runs = json.load(handle).get("bench", {}).get("plusargs", [])
+    for run in runs:
+        words = run.split()
+        if words and words[0] == f"+test={name}":
+            return [word for word in words[1:] if word.startswith("+") and not word.startswith("+verilator")]
+    return []
+
+
+def run_test(name, command, work, timeout, options=()):
     log_path = os.path.join(work, f"{name}.log")
-    say(f"{name}: simulating, log in {log_path}")
+    say(f"{name}: simulating, log in {log_path}" + (f", with {' '.join(options)}" if options else ""))
     started = time.monotonic()
     try:
-        result = subprocess.run(command + [f"+test={name}"], capture_output=True, text=True, timeout=timeout)
+        result = subprocess.run(command + [f"+test={name}"] + list(options), capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
         return [f"{name}: ran past {timeout} s"]
     except OSError as error:
@@ -233,7 +244,7 @@ def main():
     say(f"runs {', '.join(arguments.tests)}, seed {arguments.seed}: {' '.join(command)} +test=NAME")
     problems = []
     for name in arguments.tests:
-        problems += run_test(name, command, arguments.work, arguments.timeout)
+        problems += run_test(name, command, arguments.work, arguments.timeout, run_options(arguments.design, name))
     if problems:
         fail("; ".join(problems))
     say(f"PASS {', '.join(arguments.tests)} on the flat routed chip")
