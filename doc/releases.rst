@@ -131,15 +131,66 @@ is the record of what was released.
        equal their digests. The core's power is 83.0 mW against 75.0. The
        kit's extra rules were not run on this core. The chip's twelve bench
        runs took 46.4 s beside the sign-off's other checks
+   * - 1.6
+     - not yet judged; layouts of 60ab33b
+     - run signoff-release-8, after run engine-mends-2
+     - the four-channel part, ``smr_core`` in ``smr_chip``, with the engine
+       mends that every current part takes (``mends/01-engine-mends.patch``):
+       the loop engine holds the other bands of a source's channel index on
+       the correlator's notice of the source's dump (``dump_soon``) and on
+       its pending dump and service, and a band aids only if it was the
+       source at its dump's rise; the index engine takes a record every 16
+       cycles, sums a pending band-channel's records into its closing
+       window, moves the pending sums of a band-channel enabled again during
+       a pass to its loop-state words 8 to 10, keeps 8 records in its queue
+       and gives a first record of zero intensity the ratio 16384. The bench
+       patches ``smr_mend/11`` and ``12``. Placed and routed anew on 1.0's
+       outline and pad ring, with the flow of the six-channel parts:
+       ``scan_out`` gates, spares, ``capture`` timed from placement, and a
+       floorplan without synthesis buffers or the scan swap's ties. Pins,
+       pads, ``ID`` and test are 1.1's
+     - the core's first release run passed 29 checks and failed the record
+       check on its unrecorded bench figures; its second run and the
+       chip's are under way (run signoff-release-8). Starting utilization
+       55.0% with spares, power 60.9 mW
+   * - 1.7
+     - not yet judged; layouts of 60ab33b
+     - run signoff-release-8, after run engine-mends-2
+     - the six-channel part, ``smr6_core`` in ``smr6_chip``, with release
+       1.3's ``ID`` and sample-drop interrupt designed in and the engine
+       mends of 1.6. The bench patches ``smr6_mend/11`` and ``12``. Placed
+       and routed anew on 1.2's outline and pad ring, with the flow of 1.6.
+       Pins, pads, ``ID`` and test are 1.3's
+     - the core's first release run was stopped by the machine for memory
+       after every check it reached had passed; its second run and the
+       chip's are under way (run signoff-release-8). Starting utilization
+       54.7% with spares, power 73.1 mW
+   * - 1.8
+     - 5b84238 (layouts of 60ab33b; the core judged on dd7490a, the chip on 7985751)
+     - run signoff-release-8, after run engine-mends-2
+     - the fast grade with the engine mends of 1.6 in place of release
+       1.5's (the prediction of the source's dump and the first record held
+       behind a pass are gone). The bench patch ``smr6f_mend/12``. Placed and
+       routed anew, with the floorplan of 1.6 and an ECO stage that passes
+       slews up to 2% over the grade's own 0.75 ns target. Pins, pads,
+       outline, ``ID`` and test are 1.5's
+     - ``smr6f_core`` SIGNOFF PASS under the release bars, setup +0.706 ns
+       and hold +0.084 ns. ``smr6f_chip`` fails under them on the MISO pad's
+       row alone. Every own check passes, with the starting utilization at
+       54.8% with spares, and the five DEFs equal their digests. The core's
+       power is 80.3 mW (83.0 in 1.5). The kit's extra rules were not run on
+       this core
 
 Design faults
 -------------
 
-Releases 1.0 to 1.4 carry these faults of the loop and index engines, which
-release 1.5 mends on the fast grade alone (``smr6f/02-engine-mends.patch``).
-They come from the frozen RTL that every part is built from. The fade run
-of releases 1.1 to 1.3, with the skewed source dumps that
-``eco/04-bench-fade-skew.patch`` adds, gives 34 cycles (run fade-skew-1).
+Releases 1.0 to 1.4 carry the first five faults below, which come from the
+frozen RTL that every part is built from. The fade run of releases 1.1 to
+1.3, with the skewed source dumps that ``eco/04-bench-fade-skew.patch``
+adds, gives 34 cycles (run fade-skew-1). Release 1.5 mends them on the fast
+grade alone (``smr6f/release-1.5/02-engine-mends.patch``) and carries the last
+two. Releases 1.6 to 1.8 mend all seven on every current part (run
+engine-mends-2).
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +223,20 @@ of releases 1.1 to 1.3, with the skewed source dumps that
      - a first ratio of 0xFFFF and an S4 of 0 in that band-channel's first
        window
      - a first record of zero intensity
+   * - release 1.5: the hold rests on a prediction of the source's next dump
+       from its last interval
+     - ``FADE_SWITCH`` reads 29 for two epochs, and up to 33 (34 for a second
+       faded band) after other changes of the interval
+     - a source dump one sample behind a held dump of its index after an
+       ``smp_clk`` stop, a ``DUMP_SAMPLES`` write, a test-window switch, a
+       sample reset or a step of the core clock
+   * - release 1.5: the first record of a band-channel enabled again while
+       its result is pending waits for the pass, and the records behind it
+       fill the queue
+     - a record of another band-channel dropped, and its next result's
+       sigma-phi 1 to 5 LSB off
+     - enable pulses during a result pass at the test-window floor with every
+       band-channel recording
 
 Bench faults
 ------------
@@ -194,10 +259,15 @@ The SHA-256 of each DEF, whole, as ``make`` rebuilds it, so that a later
 build can be compared with a release. The routed chip of release 1.0 was
 compared so with run signoff-release-1, through the digest that its pad list
 names. No digest of release 1.0's core was kept then. The fast grade's DEFs
-below are those of release 1.5. Release 1.4's, which commit 424996e
-rebuilds, were 6f28f056aea134d8, 7dc3a41616f6b016, d2b0f879e8695f7f and
-c3c11883b2f21fc6 for the core's placement, tree, route and ECO stages, and
-ca29bb41055a7d3e for the chip.
+below are those of release 1.8. Release 1.5's, which commit 806e65f
+rebuilds, were 0d3f80dd01f63095, 7e26640677bcdcbe, 083b764a0124c57f and
+6eafed828eae7870 for the core's placement, tree, route and ECO stages, and
+a1362569fadcfbc4 for the chip, and release 1.4's, which commit 424996e
+rebuilds, 6f28f056aea134d8, 7dc3a41616f6b016, d2b0f879e8695f7f,
+c3c11883b2f21fc6 and ca29bb41055a7d3e. The releases before 1.6 rebuild to
+their digests at commit 806e65f. Release 1.7's chip DEF equals 1.2's, since
+the top's routing sees only the core's abstract, which keeps its outline and
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -241,19 +311,49 @@ ca29bb41055a7d3e for the chip.
    * - ``build/smr6_core_eco1/5_2_eco.def``
      - 1.3
      - 6875b97cf6a98d79
+   * - ``build/smr_mend_core/3_place.def``
+     - 1.6
+     - 09bb92101bad8166
+   * - ``build/smr_mend_core/4_cts.def``
+     - 1.6
+     - 5ed73101a170c86a
+   * - ``build/smr_mend_core/5_route.def``
+     - 1.6
+     - 11cb2acbe3ccf07a
+   * - ``build/smr_mend_core/5_2_eco.def``
+     - 1.6
+     - 96d3a29a0b294a38
+   * - ``build/smr_mend_chip/4_route.def``
+     - 1.6
+     - 8314fde9faffda94
+   * - ``build/smr6_mend_core/3_place.def``
+     - 1.7
+     - f885bdf8dcedc525
+   * - ``build/smr6_mend_core/4_cts.def``
+     - 1.7
+     - 677da3fa11698d5c
+   * - ``build/smr6_mend_core/5_route.def``
+     - 1.7
+     - 9c9e388f7ba0036b
+   * - ``build/smr6_mend_core/5_2_eco.def``
+     - 1.7
+     - 6ab380616adf3334
+   * - ``build/smr6_mend_chip/4_route.def``
+     - 1.7
+     - 9e3e32ee0c006050
    * - ``build/smr6f_core/3_place.def``
-     - 1.5
-     - 0d3f80dd01f63095
+     - 1.8
+     - 0acef6648a0ec04c
    * - ``build/smr6f_core/4_cts.def``
-     - 1.5
-     - 7e26640677bcdcbe
+     - 1.8
+     - 319425fab1a31d60
    * - ``build/smr6f_core/5_route.def``
-     - 1.5
-     - 083b764a0124c57f
+     - 1.8
+     - 2ddce09fb7d3573f
    * - ``build/smr6f_core/5_2_eco.def``
-     - 1.5
-     - 6eafed828eae7870
+     - 1.8
+     - 0f3aeabe025abac1
    * - ``build/smr6f_chip/4_route.def``
-     - 1.5
-     - a1362569fadcfbc4
+     - 1.8
+     - f262263a70b1cd3c
 

@@ -9,84 +9,82 @@ reports the phase index and S4 over 60 s windows to the host over SPI. It is
 built in IHP SG13G2 at 117.5 MHz with seven SRAM macros, memory BIST and four
 scan chains, as a hardened core inside a 56-pad ring. There are three parts
 with the same pins and pad order: the four-channel part (`smr_core` in
-`smr_chip`, releases 1.0 and 1.1), the six-channel part (`smr6_core` in
-`smr6_chip`, releases 1.2 and 1.3) and its fast grade at 130.944 MHz
-(`smr6f_core` in `smr6f_chip`, releases 1.4 and 1.5).
+`smr_chip`, releases 1.0, 1.1 and 1.6), the six-channel part (`smr6_core` in
+`smr6_chip`, releases 1.2, 1.3 and 1.7) and its fast grade at 130.944 MHz
+(`smr6f_core` in `smr6f_chip`, releases 1.4, 1.5 and 1.8).
 
 ![smr6f_chip: pad ring, seal ring and the routed core of the fast grade, SRAMs in yellow](doc/images/smr6f_chip.png)
 
 ## Status
 
-Release 1.5 is the fast grade of the six-channel part, `smr6f_core` in
-`smr6f_chip` at 130.944 MHz, with one RTL patch that mends four faults of
-the loop and index engines that every part takes from the frozen RTL
-(`smr6f/02-engine-mends.patch`, see the release list): a source band's dump
-no longer waits behind a held dump of its channel index, so the fade switch
-is 18 cycles at every skew between the bands; the index engine takes a
-record every 16 cycles and no record waits for a result pass, so every record
-is summed at every `TEST_WINDOW` setting; and a first record of zero
-intensity gives the ratio 16384. Pins, pads, outline, `ID` 0x534D5263 and
-test are those of release 1.4; the core was placed and routed anew.
+Releases 1.6, 1.7 and 1.8 are the three current parts, each laid out anew
+with one RTL change that mends the loop and index engine faults of every
+earlier release (`mends/01-engine-mends.patch`, see the release list): the
+four-channel part `smr_core` in `smr_chip` (1.6), the six-channel part
+`smr6_core` in `smr6_chip` with release 1.3's `ID` and sample-drop interrupt
+(1.7), and the fast grade `smr6f_core` in `smr6f_chip` at 130.944 MHz (1.8).
+The loop engine holds the other bands of a source's channel index on the
+correlator's notice of the source's coming dump, so a source dump never waits
+behind a held dump of its index at any skew or after any change of the dump
+interval, and the fade switch is 18 cycles (19 for a second faded band) in
+every part's fade run, the case one sample behind across an `smp_clk` stop
+included. The index engine takes a record every 16 cycles, holds none back
+for a result pass and moves the pending sums of a band-channel enabled again
+during a pass, so every record is summed at every `TEST_WINDOW` setting, and
+a first record of zero intensity gives the ratio 16384. Pins, pads, outlines,
+`ID`s and test are those of releases 1.1, 1.3 and 1.5.
 
-It was judged by run signoff-release-7: `make signoff PART=smr6f RELEASE=1`
-built both levels to GDS from an empty build folder and an empty `HOME` on
-commit 19759a6, and after the sign-off's figures were recorded on those
-layouts (the command records only in a run of its own), its remaining steps
-ran in the same build folder, which they did not rebuild, on e4d89fd (the
-core) and fa2b5cc (the chip, own checks and digests). Its hand-off is 19
-files with a manifest at fa2b5cc.
+They are judged by run signoff-release-8 (runs/signoff-release-8.rst): each
+part was laid out by `make` in the working build folder on the RTL and flow
+of commit 60ab33b, its figures were recorded in runs of their own, and each
+level is judged by its own `make signoff-...` step with `RELEASE=1`. This
+is not a release run from an empty build folder.
 
-- `smr6f_core` is signed off: SIGNOFF PASS under the release bars, 29
-  checks, setup +0.733 ns at slow and hold +0.071 ns at fast.
-- `smr6f_chip` is not: it fails under the release bars on the MISO pad's
-  10.25 pF alone (29 checks passing), as every chip of the project does.
-- Every own check passes on the grade's layouts but the floorplan's starting
-  utilization, 58.0% against 53% within 2 points, which the mends' cells
-  raise in the locked outline and which stands in `signoff/pending`. Flat
-  timing meets every mode at slow and fast; the five DEFs equal the release
-  list's digests.
-- The fade run of every part from release 1.1 now includes source dumps 129
-  to 134 cycles after a held dump of their index. Releases 1.1 to 1.3 read
-  34 cycles there (run fade-skew-1) and carry it as pending rows; they and
-  1.0 and 1.4 keep the engine faults that the release list names. Their
-  sign-off runs of record are signoff-release-2 (1.1, ddc5b22),
-  signoff-release-4 (1.2, 98a3c05), signoff-release-5 (1.3, 04f020d) and
-  signoff-release-6 (1.4, 424996e); the layout of release 1.4, which 1.5
-  replaces, rebuilds at 424996e. The new layout uses none of the ECO or
-  metal-change scripts of releases 1.1 and 1.3, which build only those
-  releases.
+- `smr6f_core` (1.8) is signed off: SIGNOFF PASS under the release bars on
+  commit dd7490a, 30 checks, setup +0.706 ns at slow and hold +0.084 ns at
+  fast. `smr6f_chip` is not: it fails under the release bars on the MISO
+  pad's 10.25 pF alone (30 checks passing, on 7985751), as every chip of
+  the project does. Every own check of the grade passes (on the next commit,
+  whose flat simulation passes each run's watchdog), flat timing meets every
+  mode at slow and fast, and the five DEFs equal the release list's
+  digests.
+- `smr_core` of 1.6 passed 29 of its 30 checks in a first release run on
+  fe92171's RTL and failed the record check, because its bench figures had
+  not been recorded; they are now, and its second release run, and then its
+  chip's, are under way at this commit. The same holds for `smr6_core` of
+  1.7, whose first release run the machine stopped for memory. Until those
+  runs land, releases 1.6 and 1.7 are not signed off.
+- Releases 1.0 to 1.5 are kept as released, with their runs of record
+  (signoff-release-2, -4, -5, -6 and -7); their layouts rebuild at 806e65f.
 
-CI (`make ci`) passed in a clean clone with an empty `HOME` on e4d89fd, 24 steps in 20.6 min (later commits change only records, the README and pages). The release list in [doc/releases.rst](doc/releases.rst) gives the details.
+CI (`make ci`) passed in a clean clone with an empty `HOME` on dd7490a, 38 steps in about 40 min beside the sign-off runs (later commits change a bench patch of the four-channel part, the flat simulation's run options, records, the README and pages). The release list in [doc/releases.rst](doc/releases.rst) gives the details.
 
 ## Targets
 
-Figures of the four-channel part are from run signoff-release-2 (commit
-ddc5b22), those of the six-channel part from run signoff-release-5 (release
-1.3, commit 04f020d), and those of the fast grade from run signoff-release-7
-(release 1.5, commit fa2b5cc). The fade switch of releases 1.1 and 1.3 is
-from run fade-skew-1, and the bench figures of 1.3 from run bench13-1.
+Figures of releases 1.6, 1.7 and 1.8 are from run signoff-release-8 and run
+engine-mends-2 (layouts of commit 60ab33b). The four-channel part's
+``order`` run has no service figure.
 
-| target | limit | four-channel (1.1) | six-channel (1.3) | fast grade (1.5) |
+| target | limit | four-channel (1.6) | six-channel (1.7) | fast grade (1.8) |
 |---|---|---|---|---|
-| core clock, slow, 5% OCV, 250 ps uncertainty | 8.51 ns; 7.636 ns for the fast grade | setup +0.903 ns, hold +0.044 ns (fast) | setup +0.263 ns, hold +0.048 ns (fast) | setup +0.733 ns, hold +0.071 ns (fast) |
-| shift and capture at 40 ns | met | setup +1.379 ns | setup +1.006 ns | setup +7.451 ns flat (capture), +9.778 ns (shift) |
-| flat timing of both levels, all modes, slow and fast | no negative slack | met, hold +0.044 ns | met in all four modes | met in all four modes, func setup +0.171 ns at slow |
-| engine cycles per sample | 7.0 (four), 6.0 (six) | 3.999 | 6.00 of 7.18 | 6.00 of 8.00 |
-| fade switch, with source dumps 129 to 134 cycles after a held dump | 27 cycles | **34, missed** (pending row) | **34, missed** (pending row) | 18 |
-| 18 dumps at the test window's floor | no overrun | .. | served within 333 cycles, no overrun | 302 cycles, no overrun |
-| records at the index engine's limits (16 band-channels on one dump, 9 at the 64-sample floor) | every record summed | not met (release list) | not met (release list) | every record summed (bench) |
+| core clock, slow, 5% OCV, 250 ps uncertainty | 8.51 ns; 7.636 ns for the fast grade | setup +0.741 ns, hold +0.100 ns (fast) | setup +0.707 ns, hold +0.095 ns (fast) | setup +0.706 ns, hold +0.084 ns (fast) |
+| shift and capture at 40 ns | met | setup +0.823 ns at the core | setup +0.964 ns at the core | setup +1.230 ns at the core |
+| flat timing of both levels, all modes, slow and fast | no negative slack | .. (own checks follow the chip's run) | .. | met in all four modes, func setup +0.434 ns and hold +0.195 ns |
+| engine cycles per sample | 7.0 (four), 6.0 (six) | 4.002 | 6.00 of 7.18 | 6.00 of 8.00 |
+| fade switch, with source dumps 129 to 134 cycles after a held dump and one sample behind across an `smp_clk` stop | 27 cycles | 18 | 18 | 18 |
+| 18 dumps at the test window's floor | no overrun | .. | served within 301 cycles | 302 cycles |
+| records at the index engine's limits, and enable pulses during result passes at the floor | every record summed | every record summed (bench) | every record summed (bench) | every record summed (bench) |
 | MBIST March C- | 6,000 cycles | 5,127 | 5,127 | 5,127 |
-| scan chains within 10% | 4 chains | 3,235 to 3,236 | 4,080 to 4,081 (as 1.2); all shift pad to pad | 4,307 to 4,308; all shift pad to pad |
-| static IR drop | 2% core, 1% top | 0.045%, 0.304% | 0.085%, 0.315% | 0.051%, 0.381% |
-| outline, core and die | 3.435 / 6.790 mm2; 3.990 / 7.605 mm2 | 3.428 / 6.781 mm2 | 3.952 / 7.552 mm2 | 3.952 / 7.552 mm2 |
-| starting utilization | 53% within 2 points | 54.6% | 54.8% with spares | **58.0% with spares, missed** (pending row) |
-| spare cells | about 1% of logic | 594 gates, 8 flip-flops | 738 gates, 8 flip-flops; 1.3 took 28 and 2 | 810 gates, 8 flip-flops |
-| metal-only change (1.3) | no cell touched, few masks | .. | 0 cells touched, 57 nets rerouted, 9 masks | .. |
-| power on the workload | .. | 56.7 mW | 68.7 mW core, 68.8 mW chip | 83.0 mW core, 83.2 mW chip at 130.944 MHz |
-| DRC, LVS, keep-out, signal layers | clean | clean | clean | clean |
-| coverage, mutants | 90%; 85% and 70% | met | 99.4% lines, 98.1% branches; 29 of 30, 19 of 20 | 99.3% lines, 97.9% branches; 29 of 30 at both levels, 18 of 20 core and 19 of 20 chip |
-| `irq` after a sample drop | .. | .. | 3 `clk_core` edges; acknowledged within 5 | 3 edges; acknowledged within 5 |
-| bench's twelve runs | 40 s guidance | .. | 32.8 s alone | 34.7 s core, 46.4 s chip beside the sign-off's other checks (run signoff-release-7) |
+| scan chains within 10% | 4 chains | 3,373 to 3,374 | 4,223 to 4,224 | 4,223 to 4,224 |
+| static IR drop | 2% core, 1% top | .. | .. | 0.055% core, 0.369% top |
+| outline, core and die | 3.435 / 6.790 mm2; 3.990 / 7.605 mm2 | 3.403 / 6.781 mm2 | 3.926 / 7.552 mm2 | 3.926 / 7.552 mm2 |
+| starting utilization | 53% within 2 points | 55.0% with spares | 54.7% with spares | 54.8% with spares |
+| spare cells | about 1% of logic | 666 gates, 8 flip-flops | 756 gates, 8 flip-flops | 756 gates, 8 flip-flops |
+| power on the workload | .. | 60.9 mW | 73.1 mW | 80.3 mW core, 80.5 mW chip |
+| DRC, LVS, keep-out, signal layers | clean | clean at the core (first release run) | clean at the core (first release run) | clean |
+| coverage, mutants | 90%; 85% and 70% | .. | .. | 99.3% lines, 98.0% branches; 28 of 30, 18 of 20 core and 29 of 30, 16 of 20 chip |
+| `irq` after a sample drop | .. | .. | 3 edges; acknowledged within 5 | 3 edges; acknowledged within 5 |
+| bench's twelve runs | 40 s guidance | 44 s (run engine-mends-2) | 52 s (run engine-mends-2) | 59 s core, 45 s chip beside other runs |
 | no-PPS window, PPS time-out | 60 s, 2 s | 7,050,000,000 and 235,000,000 cycles | as four-channel | 7,856,640,000 and 261,888,000 cycles |
 
 ## Using the repository
@@ -95,21 +93,27 @@ You need the installed `signoff` command (the project's sign-off), the IHP
 SG13G2 kit under `$PDK_ROOT`, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), which is the
 only place that names them. `build/` may be a link to a folder elsewhere.
-`PART=smr`, `PART=smr6`, `PART=smr6-eco1` (release 1.2 rebuilt, then release
-1.3) or `PART=smr6f` (release 1.5) takes one part alone where a command
+`PART=smr-mend` (release 1.6), `PART=smr6-mend` (release 1.7) or
+`PART=smr6f` (release 1.8) takes one current part alone where a command
 builds them all.
 
 | command | what it does |
 |---|---|
-| `make` | builds every part to GDS (release 1.0 with the release 1.1 change on it, release 1.2 with the release 1.3 change on it, and the fast grade of 1.5) and writes their hand-off views and pad lists into `build/handoff/` (1.3 in `build/handoff/smr6_eco1/`, 1.5 in `build/handoff/smr6f/`), with one manifest |
-| `make ci` | the test command, about 20 min: the fast grade's bench with coverage and mutants, random starts, reset check, register unit bench and index-timer check, its synthesis, placement, equivalence, early sign-off and floorplan check; the released parts' twelve bench runs and quick checks. The released parts' coverage, mutants and layouts run in `make signoff` |
-| `make signoff` | rebuilds every release from a clean checkout, runs the sign-off command on every configuration and the own checks; `RELEASE=1` holds it to the release bars |
-| `make smr6f-core`, `make smr6f-chip` | release 1.5: the fast grade's core and chip flows; `make unit-engines-smr6f` runs the loop and index unit benches on the grade's mended RTL; `make smr6f-correlate` compares the flow's parasitics with sign-off's (run correlation-1), `make index-timer-smr6f` checks the window timers |
-| `make smr6-core`, `make smr6-chip` | the six-channel core and chip flows; `make core-gds core-views chip` those of release 1.0 |
-| `make smr6-eco1-core`, `make smr6-eco1-chip` | release 1.3: the spare-cell change on the routed core of 1.2, and 1.2's chip around it; `make smr6-eco1-core-timing` times it on the sign-off's parasitics, `make smr6-eco1-diff` lists the logic difference |
-| `make own-checks-smr6f`, `make own-checks-smr6-eco1`, `make own-checks-smr6`, `make own-checks-eco1` | the project's own checks on a release's layouts; `-bad` shows each failing on its bad input |
-| `make layout-digests` | holds the layouts of every release to the digests of the release list (`layout-digests-smr6` and `layout-digests-smr6f` for one part alone) |
+| `make` | builds the three current parts to GDS and writes their hand-off views and pad lists into `build/handoff/` (1.6 in `smr_mend/`, 1.7 in `smr6_mend/`, 1.8 in `smr6f/`), with one manifest |
+| `make ci` | the test command, about 40 min: the fast grade's bench with coverage and mutants, random starts, reset check, register and engine unit benches, index floor bench, index-timer check, its synthesis, placement, equivalence, early sign-off and floorplan check; the correlator notice check of all three parts; the other two parts' twelve bench runs, random starts, reset check, unit and floor benches, synthesis, placement, early sign-off and floorplan check. Their coverage, mutants and equivalence run in `make signoff` |
+| `make signoff` | rebuilds the three current parts from a clean checkout, runs the sign-off command on their six configurations and the own checks, and holds the DEFs to the release list's digests; `RELEASE=1` holds it to the release bars |
+| `make smr-mend-core`, `make smr-mend-chip`, and the same with `smr6-mend` and `smr6f` | each current part's core and chip flows; `make smr6f-correlate` compares the flow's parasitics with sign-off's (run correlation-1) |
+| `make unit-engines`, `make index-floor`, `make corr-soon` | the loop and index unit benches, the index engine's floor bench and the correlator's notice check on each current part; `-bad` shows each failing on its bad inputs |
+| `make own-checks-smr-mend`, `make own-checks-smr6-mend`, `make own-checks-smr6f` | the project's own checks on a part's layouts; `-bad` shows each failing on its bad input |
+| `make layout-digests` | holds the current parts' layouts to the digests of the release list (`layout-digests-smr-mend`, `-smr6-mend`, `-smr6f` for one part alone) |
 | `make reports`, `make pad-list` | timing and IR pages and the pad list from the sign-off runs |
+
+The flows and change scripts of releases 1.0 to 1.5 stay in the tree under
+`PART=smr` (1.0 and 1.1), `PART=smr6` (1.2) and `PART=smr6-eco1` (1.2, then
+1.3), outside `make`, `make signoff` and CI, and release 1.5's RTL patch
+stands in `smr6f/release-1.5/`. They rebuild releases 1.0 to 1.5 to their
+digests at commit 806e65f, the last before the current parts' floorplan
+settings changed.
 
 ## Documents
 
@@ -122,21 +126,20 @@ builds them all.
 
 ## Open items
 
+- Releases 1.6 and 1.7 are not signed off at this commit: their cores' second release runs and their chips' runs, and their own checks, are under way (see Status).
+- Release 1.8's mutant draws left, at the core, survivor 0 (the correlator's notice of L2 channel 5 set by the receiver reset, which the channel's running flag masks until its first sample renews it), 92 (the loop engine's age restarted at 0, which the loop unit bench fails on in `contention`, `contention_lock` and `notice_edge`), 19 and 95 as in earlier releases; at the chip, survivor 101 (the move's read-clear comparison inverted, which `make index-floor` fails on in 52 of 63 runs), 0, 90, 99 and 108.
 - Every chip: the MISO pad carries 10.25 pF, past its Liberty tables; every tristate pad of the kit misses likewise (run miso-pad-1), so the row stands in `signoff/pending`.
-- Releases 1.1 to 1.3 read a fade switch of 34 cycles, over the specification's 27, in their fade run with skewed source dumps (run fade-skew-1): 28 to 33 cycles for a source dump 129 to 134 cycles after a held dump of its index, and 34 where a band fades at its own block end. Their chip configurations carry the figure as pending rows. With the index engine's faults listed in the release list, releases 1.0 to 1.4 keep these faults as released; only the fast grade of 1.5 mends them.
-- Release 1.5: the engine mends add 905 flip-flops and about 7,800 cells in the locked outline, so the core starts at 58.0% with spares, outside the floorplan target of 53% within 2 points (pending rows of the own utilization check and CI's floorplan check), and the grade's power rose from 75.0 to 83.0 mW, most of it in the clocks of the loop engine's 22-bit ages and intervals, which count every cycle.
-- Release 1.5: the loop engine's hold rests on a prediction of the source's next dump. After the source's interval moves by more than 64 cycles (a `DUMP_SAMPLES` write, the test window switched, a sample reset, an `smp_clk` stop, a step in the core clock) a source dump 3 to 15 cycles behind another band's can still wait, once or twice, for up to 33 cycles (34 for a second faded band); the loop engine's page lists it. The chip bench drives its skewed dumps beyond the due window, so the prediction's edges are tested by the unit benches alone.
-- Release 1.5: a band-channel enabled again while its result is pending can lose a record at the test-window floor with many band-channels, and a band-channel whose records all have zero intensity reads an S4 of about 0.27 in its first window (index engine page).
-- Release 1.5 keeps the `ID` of release 1.4, so a host cannot tell the two dies apart.
-- Release 1.5: core mutant 93, the age of a dump restarted at 0 rather than 1, survives the chip bench, which holds `FADE_SWITCH` only to the 27-cycle limit; the grade's loop unit bench (`make unit-engines-smr6f`, in CI) fails on it in the cases `contention` and `source_jitter`.
-- Release 1.5's chip bench took up to 44 s of wall time beside other runs, over the sign-off's 40 s guidance (34.7 s at the core in run signoff-release-7).
-- Release 1.5: the flat timing's worst func path at slow (+0.171 ns, from a scan lock-up latch on the clock's falling edge) reads 0.56 ns under the core alone (+0.733 ns), as on release 1.4 (+0.452 against +0.844); not traced.
-- The register unit bench of releases 1.0 to 1.2 fails on `LOOP_CONFIG1` bits 31:24 (`make unit-regs-released`), a bench fault corrected in 1.3's patch; the locked bench stays as it is.
-- Release 1.3 changes nine masks (Metal1 to Metal5, Via1 to Via4): the router took Metal4 and Metal5 for 18 of the 57 nets (run eco13-1).
-- Release 1.3's core abstract differs from 1.2's in 15 lines of Metal2 obstructions and the supply pins' order; outline and pins are equal.
-- Release 1.0's configurations fail under the current limits on the `capture` mode they lack (pending rows; run capture-1 meets it).
-- The kit's extra rules miss only the global TopMetal2 minimum on the cores of 1.2, 1.3 and 1.4 (runs extra-smr6-2, extra-smr6-3 and extra-smr6f-1), a layer only the chip draws; they were not run on 1.5's core or on any chip. The released core of 1.1 breaks their filler spacing 259 times (run extra-core-eco1-1), kept as released.
-- Mutant survivors with written reasons: four at six channels, the same in the fast grade (doc/verification.rst), two core and four chip at four channels; 1.3's changed lines were faulted by hand (run bench13-1).
-- No capture cycle or ATPG pattern is simulated; in 1.3 the capture of `irq` and `bus_rdata[5]` must be masked, and the logic behind the two spare flip-flops has no scan coverage.
-- The release 1.1 bench keeps a race in its `scan_out` check, mended for the six-channel part by a patch.
+- Releases 1.6 to 1.8 keep the `ID` of 1.1, 1.3 and 1.4 (the change was asked for without a new feature), so a host cannot tell a mended die from the release before it.
+- The four-channel part starts at 55.0% with spares, at the edge of the floorplan target of 53% within 2 points; the index engine's queue of 8 records and the moves take 0.7 points of it (run engine-mends-2).
+- The index engine's queue depth of 8 was measured in the floor bench (at most 7 in use at six channels), not derived; enable pulses of many band-channels in one or two rounds at the test-window floor could still fill it, and rounds shorter than the floor were not run (index engine page).
+- A band-channel's `result_count` other than L1 channel 0's can differ from `WINDOW_RECORDS` by more than one record when moves lengthen a pass (10 of 8 in the floor bench), so only L1 channel 0's count tells a full window from a partial one.
+- An enable pulse that comes while a record of the same band-channel is still in the index engine can undo that band-channel's new window start; the benches keep records clear of enable pulses. A band-channel whose records all have zero intensity reads an S4 of about 0.27 in its first window.
+- Three mutants of the index engine's move survive both index benches and are taken as equivalent without a proof (index engine page).
+- The 3-cycle hold covers a source dump that a `DUMP_SAMPLES` write brings to the same sample without notice only while the bands' engines apply a sample within 2 cycles of each other (loop engine page). The chip bench's stop case checks each pair at one epoch around a single 37-sample stop.
+- The fast grade's power is 80.3 mW against release 1.4's 75.0 mW (83.0 in 1.5).
+- The chip benches' twelve runs take 44 to 70 s of wall time on a loaded machine, over the sign-off's 40 s guidance.
+- The fast grade's ECO passes slews up to 2% over its own 0.75 ns target (two pins at 0.76 ns); the sign-off holds the kit's limits.
+- The kit's extra rules were not run on the cores of 1.5 to 1.8 or on any chip; on 1.2 to 1.4 they missed only the global TopMetal2 minimum, a layer only the chip draws.
+- No capture cycle or ATPG pattern is simulated, and the logic behind the spare flip-flops has no scan coverage.
 - The keep-out square carries fill; the cores are about twice the planned 31,000 cells.
+- Releases 1.0 to 1.5, as released, keep the faults that the release list names, with pending rows for the fade switch of 1.1 to 1.3 (34 cycles, run fade-skew-1) and the missing `capture` mode of 1.0; the register unit bench of 1.0 to 1.2 fails on `LOOP_CONFIG1` bits 31:24, a locked bench fault.
