@@ -52,6 +52,7 @@ smr6_chip-mend,hold_slack_ns,1.49659
 smr6_chip-mend,max_delays_ns,23.51
 smr6_chip-mend,multicycles,3
 smr6_chip-mend,period_ns,8.51
+smr6_chip-mend,power_mw,73.2142
 smr6_chip-mend,setup_slack_ns,5.41522
 smr6_chip-mend,synth_cells,34
 smr6_chip-mend,timed_endpoints,106
