@@ -201,6 +201,7 @@ smr_chip-mend,hold_slack_ns,1.27207
 smr_chip-mend,max_delays_ns,23.51
 smr_chip-mend,multicycles,3
 smr_chip-mend,period_ns,8.51
+smr_chip-mend,power_mw,61.0496
 smr_chip-mend,setup_slack_ns,5.54525
 smr_chip-mend,synth_cells,34
 smr_chip-mend,timed_endpoints,108
