@@ -132,7 +132,7 @@ is the record of what was released.
        kit's extra rules were not run on this core. The chip's twelve bench
        runs took 46.4 s beside the sign-off's other checks
    * - 1.6
-     - not yet judged; layouts of 60ab33b
+     - fdc8c80 (layouts of 60ab33b; the core judged on fe92171, the chip on fdc8c80)
      - run signoff-release-8, after run engine-mends-2
      - the four-channel part, ``smr_core`` in ``smr_chip``, with the engine
        mends that every current part takes (``mends/01-engine-mends.patch``):
@@ -149,22 +149,28 @@ is the record of what was released.
        ``scan_out`` gates, spares, ``capture`` timed from placement, and a
        floorplan without synthesis buffers or the scan swap's ties. Pins,
        pads, ``ID`` and test are 1.1's
-     - the core's first release run passed 29 checks and failed the record
-       check on its unrecorded bench figures; its second run and the
-       chip's are under way (run signoff-release-8). Starting utilization
-       55.0% with spares, power 60.9 mW
+     - ``smr_core-mend`` SIGNOFF PASS under the release bars, setup
+       +0.741 ns and hold +0.100 ns, after a first run that failed
+       ``gatesim`` on the bench's ``scan_out`` race and a second that failed
+       ``record`` on unrecorded bench figures. ``smr_chip-mend`` fails under
+       the bars on the MISO pad's row alone. Every own check passes, and the
+       five DEFs equal their digests. Starting utilization 55.0% with
+       spares, power 60.9 mW
    * - 1.7
-     - not yet judged; layouts of 60ab33b
+     - dbfe293 (layouts of 60ab33b; the core judged on cce6c70, the chip on dbfe293)
      - run signoff-release-8, after run engine-mends-2
      - the six-channel part, ``smr6_core`` in ``smr6_chip``, with release
        1.3's ``ID`` and sample-drop interrupt designed in and the engine
        mends of 1.6. The bench patches ``smr6_mend/11`` and ``12``. Placed
        and routed anew on 1.2's outline and pad ring, with the flow of 1.6.
        Pins, pads, ``ID`` and test are 1.3's
-     - the core's first release run was stopped by the machine for memory
-       after every check it reached had passed; its second run and the
-       chip's are under way (run signoff-release-8). Starting utilization
-       54.7% with spares, power 73.1 mW
+     - ``smr6_core-mend`` SIGNOFF PASS under the release bars, setup
+       +0.707 ns and hold +0.095 ns, after a first run that the machine
+       stopped for memory. ``smr6_chip-mend`` fails under the bars on the
+       MISO pad's row alone. Every own check passes, with the SRAM clock
+       leads held to 0.8 to 1.8 ns (host buffers at 1.687 ns), and the five
+       DEFs equal their digests. Starting utilization 54.7% with spares,
+       power 73.1 mW
    * - 1.8
      - 5b84238 (layouts of 60ab33b; the core judged on dd7490a, the chip on 7985751)
      - run signoff-release-8, after run engine-mends-2

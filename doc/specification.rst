@@ -1242,8 +1242,11 @@ The six-channel part keeps the ``ID`` and sample-drop interrupt of release
 outline, pins, pad ring and ``ID``. The floorplan of the three parts holds
 the cells that the size file was written from: the synthesis buffers are
 removed before it, and the scan swap leaves ``SCD`` and ``SCE`` open until
-the stitching connects them. The first synthesis and the starting
-utilization with spares are below (run engine-mends-2).
+the stitching connects them. The own skew check holds the SRAM clock leads
+of the three parts to the fast grade's range of 0.8 to 1.8 ns (see Layout
+settings of the fast grade); the six-channel part's host buffers reach
+1.687 ns at slow (run signoff-release-8). The first synthesis and the
+starting utilization with spares are below (run engine-mends-2).
 
 .. list-table::
    :header-rows: 1

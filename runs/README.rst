@@ -466,10 +466,10 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - 0 at both levels
      - cores 3.403 and 3.926 mm2
    * - :doc:`signoff-release-8`
-     - releases 1.6, 1.7 and 1.8: layouts of 60ab33b, figures recorded; ``smr6f_core`` SIGNOFF PASS on dd7490a and ``smr6f_chip`` failing on the MISO pad's row alone on 7985751, own checks and digests pass; the cores of 1.6 and 1.7 judged again after a missing record and a run stopped for memory, under way
-     - 0.706 core, 4.646 chip, 0.434 flat (fast grade)
+     - releases 1.6, 1.7 and 1.8: layouts of 60ab33b, figures recorded; the three cores SIGNOFF PASS (fe92171, cce6c70, dd7490a) after a bench race, a missing record and a run stopped for memory; the three chips failing on the MISO pad's row alone; own checks and digests pass
+     - 0.741, 0.707 and 0.706 core; 0.742, 0.519 and 0.434 flat
      - 0
-     - 0.084 (fast)
+     - 0.100, 0.095 and 0.084 (fast)
      - 0
      - 0 at both levels
      - cores 3.403 and 3.926 mm2

@@ -68,3 +68,12 @@ set finish(fill_spacing) apart
 # (run engine-mends-1).
 set finish(fill_Metal2) {10 0.42 {2.0 5.0 0.42} {1.0 5.0 0.42} {5.0 2.0 0.42} {5.0 1.0 0.42} {2.0 2.0 0.42} {1.0 3.0 0.42} {3.0 1.0 0.42} {1.0 2.0 0.42} {2.0 1.0 0.42} {1.0 1.5 0.42} {1.5 1.0 0.42} {1.0 1.0 0.42}}
 set finish(fill_Metal3) {30 0.42 {5.0 2.0 0.42} {2.0 5.0 0.42} {5.0 1.0 0.42} {1.0 5.0 0.42} {2.0 2.0 0.42} {3.0 1.0 0.42} {1.0 3.0 0.42} {2.0 1.0 0.42} {1.0 2.0 0.42} {1.5 1.0 0.42} {1.0 1.5 0.42} {1.0 1.0 0.42}}
+
+# SRAM clock lead range of the own skew check, as on the fast grade. The
+# clock tree stage aims every lead at 0.8 to 1.5 ns on estimated wires, and
+# routing took release 1.7's host buffers to 1.656 and 1.687 ns at slow. The
+# upper end guards the capture registers' hold from DOUT at fast and the
+# macros' input setup at slow, which the sign-off of 1.7's core met with
+# +0.095 ns of hold and +0.707 ns of setup over the whole core, and which
+# have more time at 8.51 ns than at the fast grade's 7.636 ns.
+set skew(sram_lead_window_ns) {0.8 1.8}

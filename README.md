@@ -34,26 +34,30 @@ during a pass, so every record is summed at every `TEST_WINDOW` setting, and
 a first record of zero intensity gives the ratio 16384. Pins, pads, outlines,
 `ID`s and test are those of releases 1.1, 1.3 and 1.5.
 
-They are judged by run signoff-release-8 (runs/signoff-release-8.rst): each
-part was laid out by `make` in the working build folder on the RTL and flow
-of commit 60ab33b, its figures were recorded in runs of their own, and each
-level is judged by its own `make signoff-...` step with `RELEASE=1`. This
-is not a release run from an empty build folder.
+They were judged by run signoff-release-8 (runs/signoff-release-8.rst):
+each part was laid out by `make` in the working build folder on the RTL and
+flow of commit 60ab33b, its figures were recorded in runs of their own, and
+each level was judged by its own `make signoff-...` step with `RELEASE=1`.
+This is not a release run from an empty build folder.
 
-- `smr6f_core` (1.8) is signed off: SIGNOFF PASS under the release bars on
-  commit dd7490a, 30 checks, setup +0.706 ns at slow and hold +0.084 ns at
-  fast. `smr6f_chip` is not: it fails under the release bars on the MISO
-  pad's 10.25 pF alone (30 checks passing, on 7985751), as every chip of
-  the project does. Every own check of the grade passes (on the next commit,
-  whose flat simulation passes each run's watchdog), flat timing meets every
-  mode at slow and fast, and the five DEFs equal the release list's
+- The three cores are signed off: SIGNOFF PASS under the release bars, 30
+  checks each. `smr_core` (1.6) setup +0.741 ns at slow and hold +0.100 ns
+  at fast, on fe92171; `smr6_core` (1.7) +0.707 and +0.095 ns, on cce6c70;
+  `smr6f_core` (1.8) +0.706 and +0.084 ns, on dd7490a.
+- The three chips are not: each fails under the release bars on the MISO
+  pad's 10.25 pF alone (30 checks passing), as every chip of the project
+  does.
+- Every own check passes on the three parts' layouts, with the six-channel
+  part's SRAM clock leads held to the fast grade's range of 0.8 to 1.8 ns
+  (its host buffers reach 1.687 ns at slow, outside the 1.5 ns of the flow's
+  aim); flat timing meets every mode at slow and fast, scan shifts pad to pad
+  through all four chains, and the fifteen DEFs equal the release list's
   digests.
-- `smr_core` of 1.6 passed 29 of its 30 checks in a first release run on
-  fe92171's RTL and failed the record check, because its bench figures had
-  not been recorded; they are now, and its second release run, and then its
-  chip's, are under way at this commit. The same holds for `smr6_core` of
-  1.7, whose first release run the machine stopped for memory. Until those
-  runs land, releases 1.6 and 1.7 are not signed off.
+- The first release runs of the four- and six-channel cores did not stand:
+  one failed `gatesim` on the four-channel bench's `scan_out` race, which a
+  bench patch now mends as the six-channel bench did, and then `record` on
+  bench figures that had not been recorded; the machine stopped the other
+  for memory.
 - Releases 1.0 to 1.5 are kept as released, with their runs of record
   (signoff-release-2, -4, -5, -6 and -7); their layouts rebuild at 806e65f.
 
@@ -69,20 +73,20 @@ engine-mends-2 (layouts of commit 60ab33b). The four-channel part's
 |---|---|---|---|---|
 | core clock, slow, 5% OCV, 250 ps uncertainty | 8.51 ns; 7.636 ns for the fast grade | setup +0.741 ns, hold +0.100 ns (fast) | setup +0.707 ns, hold +0.095 ns (fast) | setup +0.706 ns, hold +0.084 ns (fast) |
 | shift and capture at 40 ns | met | setup +0.823 ns at the core | setup +0.964 ns at the core | setup +1.230 ns at the core |
-| flat timing of both levels, all modes, slow and fast | no negative slack | .. (own checks follow the chip's run) | .. | met in all four modes, func setup +0.434 ns and hold +0.195 ns |
+| flat timing of both levels, all modes, slow and fast | no negative slack | met in all four modes, func setup +0.742 ns at slow, hold +0.100 ns at fast | met in all four modes, func setup +0.519 ns, hold +0.095 ns | met in all four modes, func setup +0.434 ns, hold +0.195 ns |
 | engine cycles per sample | 7.0 (four), 6.0 (six) | 4.002 | 6.00 of 7.18 | 6.00 of 8.00 |
 | fade switch, with source dumps 129 to 134 cycles after a held dump and one sample behind across an `smp_clk` stop | 27 cycles | 18 | 18 | 18 |
 | 18 dumps at the test window's floor | no overrun | .. | served within 301 cycles | 302 cycles |
 | records at the index engine's limits, and enable pulses during result passes at the floor | every record summed | every record summed (bench) | every record summed (bench) | every record summed (bench) |
 | MBIST March C- | 6,000 cycles | 5,127 | 5,127 | 5,127 |
 | scan chains within 10% | 4 chains | 3,373 to 3,374 | 4,223 to 4,224 | 4,223 to 4,224 |
-| static IR drop | 2% core, 1% top | .. | .. | 0.055% core, 0.369% top |
+| static IR drop | 2% core, 1% top | 0.043% core, 0.327% top | 0.058% core, 0.335% top | 0.055% core, 0.369% top |
 | outline, core and die | 3.435 / 6.790 mm2; 3.990 / 7.605 mm2 | 3.403 / 6.781 mm2 | 3.926 / 7.552 mm2 | 3.926 / 7.552 mm2 |
 | starting utilization | 53% within 2 points | 55.0% with spares | 54.7% with spares | 54.8% with spares |
 | spare cells | about 1% of logic | 666 gates, 8 flip-flops | 756 gates, 8 flip-flops | 756 gates, 8 flip-flops |
-| power on the workload | .. | 60.9 mW | 73.1 mW | 80.3 mW core, 80.5 mW chip |
-| DRC, LVS, keep-out, signal layers | clean | clean at the core (first release run) | clean at the core (first release run) | clean |
-| coverage, mutants | 90%; 85% and 70% | .. | .. | 99.3% lines, 98.0% branches; 28 of 30, 18 of 20 core and 29 of 30, 16 of 20 chip |
+| power on the workload | .. | 60.9 mW core, 61.0 mW chip | 73.1 mW core, 73.2 mW chip | 80.3 mW core, 80.5 mW chip |
+| DRC, LVS, keep-out, signal layers | clean | clean | clean | clean |
+| coverage, mutants | 90%; 85% and 70% | 99.3% lines, 98.0% branches; 28 of 30, 19 of 20 core and 28 of 30, 17 of 20 chip | 99.3% lines, 98.0% branches; 28 of 30, 18 of 20 core and 29 of 30, 16 of 20 chip | 99.3% lines, 98.0% branches; 28 of 30, 18 of 20 core and 29 of 30, 16 of 20 chip |
 | `irq` after a sample drop | .. | .. | 3 edges; acknowledged within 5 | 3 edges; acknowledged within 5 |
 | bench's twelve runs | 40 s guidance | 44 s (run engine-mends-2) | 52 s (run engine-mends-2) | 59 s core, 45 s chip beside other runs |
 | no-PPS window, PPS time-out | 60 s, 2 s | 7,050,000,000 and 235,000,000 cycles | as four-channel | 7,856,640,000 and 261,888,000 cycles |
@@ -126,8 +130,7 @@ settings changed.
 
 ## Open items
 
-- Releases 1.6 and 1.7 are not signed off at this commit: their cores' second release runs and their chips' runs, and their own checks, are under way (see Status).
-- Release 1.8's mutant draws left, at the core, survivor 0 (the correlator's notice of L2 channel 5 set by the receiver reset, which the channel's running flag masks until its first sample renews it), 92 (the loop engine's age restarted at 0, which the loop unit bench fails on in `contention`, `contention_lock` and `notice_edge`), 19 and 95 as in earlier releases; at the chip, survivor 101 (the move's read-clear comparison inverted, which `make index-floor` fails on in 52 of 63 runs), 0, 90, 99 and 108.
+- The mutant draws of releases 1.6 to 1.8 left, at each core, survivor 0 (the correlator's notice of an L2 channel set by the receiver reset, which the channel's running flag masks until its first sample renews it) and 19 of earlier releases, with 92 (the loop engine's age restarted at 0, which the loop unit bench fails on in `contention`, `contention_lock` and `notice_edge`) and 95 at six channels and 94 at four; at each chip, survivor 101 (the move's read-clear comparison inverted, which `make index-floor` fails on in 52 of 63 runs) with 0, 3, 90, 99 and 108 of earlier releases (verification page).
 - Every chip: the MISO pad carries 10.25 pF, past its Liberty tables; every tristate pad of the kit misses likewise (run miso-pad-1), so the row stands in `signoff/pending`.
 - Releases 1.6 to 1.8 keep the `ID` of 1.1, 1.3 and 1.4 (the change was asked for without a new feature), so a host cannot tell a mended die from the release before it.
 - The four-channel part starts at 55.0% with spares, at the edge of the floorplan target of 53% within 2 points; the index engine's queue of 8 records and the moves take 0.7 points of it (run engine-mends-2).
@@ -138,7 +141,7 @@ settings changed.
 - The 3-cycle hold covers a source dump that a `DUMP_SAMPLES` write brings to the same sample without notice only while the bands' engines apply a sample within 2 cycles of each other (loop engine page). The chip bench's stop case checks each pair at one epoch around a single 37-sample stop.
 - The fast grade's power is 80.3 mW against release 1.4's 75.0 mW (83.0 in 1.5).
 - The chip benches' twelve runs take 44 to 70 s of wall time on a loaded machine, over the sign-off's 40 s guidance.
-- The fast grade's ECO passes slews up to 2% over its own 0.75 ns target (two pins at 0.76 ns); the sign-off holds the kit's limits.
+- The fast grade's ECO passes slews up to 2% over its own 0.75 ns target (two pins at 0.76 ns), and the own skew check holds the mended parts' SRAM clock leads to 0.8 to 1.8 ns while the clock tree stage aims at 1.5 ns; the sign-off holds the kit's limits and the paths that those bounds guard.
 - The kit's extra rules were not run on the cores of 1.5 to 1.8 or on any chip; on 1.2 to 1.4 they missed only the global TopMetal2 minimum, a layer only the chip draws.
 - No capture cycle or ATPG pattern is simulated, and the logic behind the spare flip-flops has no scan coverage.
 - The keep-out square carries fill; the cores are about twice the planned 31,000 cells.
