@@ -35,7 +35,8 @@ unit-engines-smr-mend: $(SMR_MEND_SRC)/applied
 # mends in their place must fail on a source behind its held dump across an
 # smp_clk stop. A copy of the vectors with a released loop file must fail
 # the comparison with the generator before any bench runs.
-UNITS_MENDS = mends/01-engine-mends.patch
+# The mend of enable pulses lies on the engine mends, so it comes out first.
+UNITS_MENDS = mends/02-enable-records.patch mends/01-engine-mends.patch
 UNITS_RELEASE_15 = smr6f/release-1.5/02-engine-mends.patch
 UNITS_LATE = loop case source_late FAIL, fade_switch_cycles (2[89]|3[0-9])
 UNITS_STOP = loop case behind_stop FAIL, fade_switch_cycles (29|3[0-9])
@@ -43,12 +44,12 @@ UNITS_RELEASED = differ from the generator.s: loop_aiding_stim.hex$$
 
 unit-engines-smr6f-bad: $(SMR6F_SRC)/applied
 	$(call must_fail,$(UNIT_ENGINES) --name unit-engines-smr6f --channels 6 --index-options "$(UNITS_INDEX_smr6f)" \
-	  --src $(SMR6F_SRC) --without $(UNITS_MENDS) --cases tests/cases/smr6f \
+	  --src $(SMR6F_SRC) --without "$(UNITS_MENDS)" --cases tests/cases/smr6f \
 	  --work $(UNITS_BUILD)/smr6f-bad/unmended,unit-engines-smr6f,$(UNITS_BUILD)/smr6f-bad/unmended.log,$(UNITS_LATE))
 	@grep -q 'index bench FAIL' $(UNITS_BUILD)/smr6f-bad/unmended.log \
 	  || { echo "unit-engines-smr6f-bad: the index bench passed on the unmended sources"; exit 1; }
 	$(call must_fail,$(UNIT_ENGINES) --name unit-engines-smr6f --channels 6 --index-options "$(UNITS_INDEX_smr6f)" \
-	  --src $(SMR6F_SRC) --without $(UNITS_MENDS) --with $(UNITS_RELEASE_15) --cases tests/cases/smr6f \
+	  --src $(SMR6F_SRC) --without "$(UNITS_MENDS)" --with $(UNITS_RELEASE_15) --cases tests/cases/smr6f \
 	  --work $(UNITS_BUILD)/smr6f-bad/release-1.5,unit-engines-smr6f,$(UNITS_BUILD)/smr6f-bad/release-1.5.log,$(UNITS_STOP))
 	@rm -rf $(UNITS_BUILD)/smr6f-bad/cases-released
 	@mkdir -p $(UNITS_BUILD)/smr6f-bad/cases-released
@@ -61,7 +62,7 @@ unit-engines-smr6f-bad: $(SMR6F_SRC)/applied
 
 unit-engines-smr6-mend-bad: $(SMR6_MEND_SRC)/applied
 	$(call must_fail,$(UNIT_ENGINES) --name unit-engines-smr6-mend --channels 6 --index-options "$(UNITS_INDEX_smr6-mend)" \
-	  --src $(SMR6_MEND_SRC) --without $(UNITS_MENDS) --cases tests/cases/smr6_mend \
+	  --src $(SMR6_MEND_SRC) --without "$(UNITS_MENDS)" --cases tests/cases/smr6_mend \
 	  --work $(UNITS_BUILD)/smr6-mend-bad/unmended,unit-engines-smr6-mend,$(UNITS_BUILD)/smr6-mend-bad/unmended.log,$(UNITS_LATE))
 	@grep -q 'index bench FAIL' $(UNITS_BUILD)/smr6-mend-bad/unmended.log \
 	  || { echo "unit-engines-smr6-mend-bad: the index bench passed on the unmended sources"; exit 1; }
@@ -76,7 +77,7 @@ unit-engines-smr6-mend-bad: $(SMR6_MEND_SRC)/applied
 
 unit-engines-smr-mend-bad: $(SMR_MEND_SRC)/applied
 	$(call must_fail,$(UNIT_ENGINES) --name unit-engines-smr-mend --channels 4 --index-options "$(UNITS_INDEX_smr-mend)" \
-	  --src $(SMR_MEND_SRC) --without $(UNITS_MENDS) --cases tests/cases/smr_mend \
+	  --src $(SMR_MEND_SRC) --without "$(UNITS_MENDS)" --cases tests/cases/smr_mend \
 	  --work $(UNITS_BUILD)/smr-mend-bad/unmended,unit-engines-smr-mend,$(UNITS_BUILD)/smr-mend-bad/unmended.log,$(UNITS_LATE))
 	@grep -q 'index bench FAIL' $(UNITS_BUILD)/smr-mend-bad/unmended.log \
 	  || { echo "unit-engines-smr-mend-bad: the index bench passed on the unmended sources"; exit 1; }

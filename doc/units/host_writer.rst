@@ -78,7 +78,7 @@ The sources are as follows.
    * - type
      - written when
    * - 50 Hz record
-     - ``record_valid`` while ``record_en`` is 1
+     - ``record_valid`` while ``record_en`` is 1 (the loop engine sends none for a service during which the band-channel was enabled again)
    * - capture
      - ``report_valid`` for ``capture_band`` and ``capture_channel`` while ``capture_en`` is 1, one record for each dump (1 kHz on L1 and L5, 50 Hz on L2)
    * - result

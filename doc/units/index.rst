@@ -11,7 +11,9 @@ for bit. Its ``mended`` option gives the engine of releases 1.6 to 1.8, which th
 page describes. Releases 1.0 to 1.4 hold a pending band-channel's record until
 the pass reads its sums and divide a first record's intensity by itself, and
 release 1.5 holds the first record of a band-channel enabled again during a
-pass (see the release list).
+pass. Releases 1.0 to 1.5 also let a record that is still in the engine when
+its band-channel is enabled again enter the new window (see the release
+list).
 
 Records
 -------
@@ -255,8 +257,18 @@ discarded. The engine needs one cycle of ``rx_reset`` (the unit test applies
 4). The first record after the reset is taken normally.
 
 ``enable_rise`` sets the band-channel's first-record and window-start flags
-and discards the records it summed in the open window, so the next window of
-that band-channel holds only records of the new satellite. A result that is
+and discards the records it summed in the open window. It also voids every
+record of that band-channel that is still in the engine, in the queue, the
+detrend reader or writer, the ratio stage, or waiting for or inside the sums
+step, and a record offered in the same cycle. A void record passes the stages
+in its turn, so their order and port timing stay as they were, but it changes
+no flag, sum or count. The first record after the pulse is therefore
+detrended as a first record, and void records of L1 channel 0 do not count
+towards ``WINDOW_RECORDS``. A move of pending sums that a record began before
+the pulse still completes, because the pass reads the ended window's sums
+from the moved words. The loop engine sends no record of a service during
+which the band-channel's enable rose, so the next window of the band-channel
+holds exactly the records of dumps served after the pulse. A result that is
 pending when the pulse comes still belongs to the ended window and is given.
 
 Verification
@@ -328,9 +340,6 @@ Limits and known gaps
   took up to 2,425 cycles in the probe, against 1,782 without moves, under the
   3,072 cycles of the shortest window. The bound of 3,000 cycles for 21
   band-channels is not checked with moves.
-* An enable pulse that comes while a record of the same band-channel is still
-  in the engine can undo that band-channel's new window start. The benches keep
-  records clear of enable pulses.
 * A first record of zero intensity gives the ratio 16384 and a zero trend, and
   every later record gives 0xFFFF until the trend reaches 256. A band-channel
   whose records all have zero intensity, such as L2 at a 64-sample dump, whose

@@ -375,9 +375,12 @@ reset, the receiver reset and ``enable_rise``. A service whose flag is set
 ignores the state words that it reads and starts from zero sums and counts,
 epoch 0, bandwidth step 2 and the seed above. The flag is cleared when the
 service starts, unless ``enable_rise`` comes in the same cycle. A service that
-was in flight when ``enable_rise`` came does not commit flags. Its NCO words
-reach a channel that is still disabled, because a set-up write takes far longer
-than the 22 cycles of a service, so the engine drops them.
+was in flight when ``enable_rise`` came does not commit flags, and if the rise
+comes in its cycles 1 to 12 it sends no record, because the record belongs to
+the old satellite and the index engine would take it as the new satellite's
+first. The correlator serves a dump that a channel made before it was
+disabled, so such a service can run a few hundred cycles after the disabling
+write and meet the enabling one.
 
 History, reports and records
 ----------------------------
@@ -667,4 +670,11 @@ Limits and known gaps
 * Doppler words beyond signed 26 bits (128 kHz) saturate, and the 1 LSB bound
   of the aided word holds below 2^24.
 * The PLL rate and velocity wrap rather than saturate.
+* The own NCO words of a service that is in flight when its band-channel's
+  ``enable_rise`` comes reach the channel, which is enabled from the write
+  on, and take the place of the set-up words that the enable copied into
+  use. The new satellite then starts from the old one's carrier and code
+  words. This needs the enabling write to land within about 20 cycles of the
+  start of the old satellite's last service and was found by reading the
+  RTL, not in a run.
 * The engine has not been placed or timed after layout on its own.
