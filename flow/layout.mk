@@ -123,7 +123,9 @@ core-eco: $(CORE_BUILD)/5_2_eco.odb
 $(CORE_BUILD)/eco.signature: layout-signatures $(CORE_BUILD)/5_route.odb
 	$(call signature,$(CORE_BUILD)/5_route.def $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/parasitics.tcl $(CORE_FLOW)/sram_nets.tcl $(CORE_FLOW)/modes.tcl $(CORE_SDC_ALL),kit|corner|placement|route|part|eco,$(CORE_SETTINGS))
 $(CORE_BUILD)/5_2_eco.odb: $(CORE_BUILD)/eco.signature
-	$(call layout_run,$(CORE_FLOW)/eco.tcl,$(CORE_BUILD)/5_2_eco.log,$(CORE_ENV))
+	$(call layout_run,$(CORE_FLOW)/eco.tcl,$(CORE_BUILD)/5_2_eco_first.log,$(CORE_ENV) ECO_FROM=5_route ECO_TO=5_2_eco_first ECO_ROUND=first)
+	@grep -E '^eco:' $(CORE_BUILD)/5_2_eco_first.log || true
+	$(call layout_run,$(CORE_FLOW)/eco.tcl,$(CORE_BUILD)/5_2_eco.log,$(CORE_ENV) ECO_FROM=5_2_eco_first ECO_TO=5_2_eco ECO_ROUND=last)
 	@grep -E '^eco:' $(CORE_BUILD)/5_2_eco.log || true
 
 # smr_core GDS with fill, and its picture

@@ -84,3 +84,10 @@ set finish(fill_Metal3) {30 0.42 {5.0 2.0 0.42} {2.0 5.0 0.42} {5.0 1.0 0.42} {1
 # patches. Slews up to 2% over this target pass the stage and are listed.
 # The sign-off holds the kit's own limits.
 set eco(slew_tolerance_pct) 2
+
+# ECO slew margin. The nets that the ECO's own repair splits are estimated,
+# not extracted, and in run enable-records-1 a buffer it placed on a
+# 0.23 pF net of u_host_buffer1's read data came out of detailed routing at
+# 0.79 ns against the 0.75 ns target, 17% over what the 10% margin allowed.
+# The ECO repairs to 20% under the target.
+set eco(slew_margin_pct) 20

@@ -2,11 +2,17 @@
 
 source [file dirname [info script]]/settings.tcl
 set build $::env(CORE_BUILD)
+
+# The stage runs in two rounds, the first from the routed design and the
+# second from the first's result, and only the second must leave no miss.
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+set last_round [expr {$::env(ECO_ROUND) eq "last"}]
 set_thread_count $route(threads)
 set started [clock seconds]
 
 # read the routed design, every repaired mode and the route's extraction
-read_db $build/5_route.odb
+read_db $build/$from.odb
 source [file dirname [info script]]/modes.tcl
 source [file dirname [info script]]/sram_nets.tcl
 set ::clock_tree_built 1
@@ -15,7 +21,7 @@ source $kit(platform)/setRC.tcl
 source [file dirname [info script]]/parasitics.tcl
 scale_estimates
 set_dont_use $placement(dont_use)
-read_scaled_spef $build/5_route.spef
+read_scaled_spef $build/$from.spef
 set block [ord::get_db_block]
 report_slack "eco: extracted"
 
@@ -52,9 +58,12 @@ proc cell_places {} {
   return $places
 }
 
-# Repair once on the extracted wires and route the changes. A second round
-# would start from a database that extraction has stripped of the router's
-# patches, so a miss that is left fails the stage.
+# Repair on the extracted wires and route the changes. A net that the
+# repair splits is estimated, not extracted, and can route far longer, round
+# a macro, than its estimate. One of 1.6 mm came out at 1.12 ns of slew on
+# the six-channel part in run enable-records-1. Such a miss is repaired again
+# in the second round, on that round's own extraction, in a session of its
+# own, because extraction strips the router's patches from the database.
 set markers 0
 set repaired 0
 set_routing_layers -signal $route(signal_layers)
@@ -76,13 +85,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-repair_design -slew_margin $route(slew_margin_pct) -cap_margin $route(cap_margin_pct)
-
-# Repair hold on the extracted wires where the part asks for it. Detailed
-# routes take hold slack that global routes promised, on short scan paths.
-if {[info exists route(eco_hold_margin_ns)]} {
-  repair_timing -hold -hold_margin $route(eco_hold_margin_ns)
+if {![info exists eco(slew_margin_pct)]} {
+  set eco(slew_margin_pct) $route(slew_margin_pct)
 }
+repair_design -slew_margin $eco(slew_margin_pct) -cap_margin $route(cap_margin_pct)
 
 # Split a clock leaf whose far sinks see a slow edge. Legalization can put a
 # leaf buffer on the other side of a macro from some of its sinks, and the
@@ -113,21 +119,36 @@ if {[info exists route(eco_leaf_slew_ns)]} {
     incr index
   }
 }
+
+# Legalize the split buffers and the repair's cells before hold repair,
+# because a split buffer that legalization moves far from its sinks delays
+# their clock. One moved 55 um on the fast grade and took 64 ps of hold from
+# a host writer register after hold had been repaired.
+proc legalize_changes {places_before} {
+  set block [ord::get_db_block]
+  dict for {name place} [cell_places] {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+      set inst [$block findInst $name]
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+  detailed_placement
+}
+legalize_changes $places_before
+
+# Repair hold on the extracted wires where the part asks for it. Detailed
+# routes take hold slack that global routes promised, on short scan paths.
+if {[info exists route(eco_hold_margin_ns)]} {
+  repair_timing -hold -hold_margin $route(eco_hold_margin_ns)
+}
+
 if {[clear_sram_nets] < 0} {
   exit 1
 }
 hold_sram_nets
-set changed {}
-dict for {name place} [cell_places] {
-  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-    dict set changed $name 1
-    set inst [$block findInst $name]
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-}
-detailed_placement
+legalize_changes $places_before
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -172,24 +193,24 @@ global_route -end_incremental
 filler_placement $route(fill_cells)
 set repaired [expr {$rerouted > 0}]
 if {$repaired} {
-  file delete -force $build/5_2_eco_drc.rpt
-  detailed_route -output_drc $build/5_2_eco_drc.rpt -verbose 1
-  set report [open $build/5_2_eco_drc.rpt]
+  file delete -force $build/${to}_drc.rpt
+  detailed_route -output_drc $build/${to}_drc.rpt -verbose 1
+  set report [open $build/${to}_drc.rpt]
   set markers [regexp -all -line {^violation type:} [read $report]]
   close $report
 }
-set antennas [check_antennas -report_file $build/5_2_eco_antenna.rpt]
+set antennas [check_antennas -report_file $build/${to}_antenna.rpt]
 puts "eco: $markers router violations, $antennas antenna violations"
 
 # write the design before extraction, which drops the router's patches
-write_db $build/5_2_eco.odb
-write_def $build/5_2_eco.def
-write_verilog $build/5_2_eco.v
+write_db $build/$to.odb
+write_def $build/$to.def
+write_verilog $build/$to.v
 if {$repaired} {
-  extract_routed $build/5_2_eco.spef
-  read_scaled_spef $build/5_2_eco.spef
+  extract_routed $build/$to.spef
+  read_scaled_spef $build/$to.spef
 } else {
-  file copy -force $build/5_route.spef $build/5_2_eco.spef
+  file copy -force $build/$from.spef $build/$to.spef
 }
 set misses [limit_misses]
 report_slack "eco: extracted"
@@ -213,13 +234,17 @@ if {$misses > 0 && [info exists eco(slew_tolerance_pct)] && [info exists placeme
   puts "eco: $within of them within $eco(slew_tolerance_pct)% of the $placement(max_slew_ns) ns slew target, $misses beyond it"
 }
 set touched [count_changed_sram_nets eco]
-puts "eco: written $build/5_2_eco.odb after [expr {[clock seconds] - $started}] s"
+puts "eco: written $build/$to.odb after [expr {[clock seconds] - $started}] s"
 
 # keep a failed repair under another name, so that no later stage takes it
+if {!$last_round && $misses > 0} {
+  puts "eco: $misses limit misses left to the second round"
+  set misses 0
+}
 if {$markers > 0 || $antennas > 0 || $touched > 0 || $misses > 0} {
   puts "eco: failed with $markers router violations, $antennas antenna violations, $touched changed SRAM nets and $misses limit misses"
   foreach suffix {odb def v spef} {
-    file rename -force $build/5_2_eco.$suffix $build/5_2_eco_failed.$suffix
+    file rename -force $build/$to.$suffix $build/${to}_failed.$suffix
   }
   exit 1
 }

@@ -60,6 +60,21 @@ set corridor [list [expr {$sums_x0 + $left}] [expr {[ord::dbu_to_microns [$sums_
 create_blockage -region $corridor -max_density $placement(corridor_density_pct)
 puts "place: cells held to $placement(corridor_density_pct)% in $corridor"
 
+# Keep the timing repairs of global placement off each synchronizer's
+# first-stage net, because a buffer there hides the second stage from the
+# scan stitching. The nets are freed again for the stitching.
+set sync_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp $placement(scan_sync_first) [$inst getName]]} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend sync_nets $net
+    }
+  }
+}
+puts "place: [llength $sync_nets] synchronizer first-stage nets held unbuffered"
+
 # place for timing
 global_placement -timing_driven -density $placement(density) -random_seed $placement(seed)
 
@@ -73,6 +88,9 @@ set moved [place_launch_registers $macros(halo_um)]
 puts "place: $moved SRAM launch registers moved to their pins"
 
 # stitch the scan chains by the first placement
+foreach net $sync_nets {
+  $net setDoNotTouch 0
+}
 if {$scan(stitched)} {
   source [file dirname [info script]]/scan_stitch.tcl
 }

@@ -39,11 +39,26 @@ set spare(register_masters) sg13g2_sdfrbp*
 set corner(cap_scale) {slow 1.12 typical 1.0 fast 0.88}
 set route(via_resistance) lef
 
+# Placement repair. In run enable-records-1 the routed
+# four-channel core missed setup by 0.57 ns at slow on a path from the host
+# writer into u_host_buffer0's data registers, through nets of 0.14 to
+# 0.24 pF driven by size-1 cells at 0.9 to 1.2 ns of slew. Repair holds every
+# net to a tenth of the 8.51 ns period, in place of the kit's 2.5 ns, and
+# may not use the size-1 buffer and inverter, as on the fast grade.
+set placement(max_slew_ns) 0.85
+set placement(dont_use) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1 sg13g2_buf_1 sg13g2_inv_1}
+
 # Routing repair margins. The scaling above already holds sign-off's
 # heavier slow wires, so the margins cover only detailed routes that run
 # longer than their global routes.
 set route(slew_margin_pct) 10
 set route(cap_margin_pct) 15
+
+# ECO stage slew margin. The nets that the ECO's own repair splits are
+# estimated, not extracted, and in run enable-records-1 one of them came out
+# of detailed routing at 0.89 ns against the 0.85 ns target above. The ECO
+# repairs to 20% under the target, as on the fast grade.
+set eco(slew_margin_pct) 20
 
 # ECO stage: hold repaired again on the extracted wires, to 50 ps, which
 # also covers what a block's hold can lose in flat timing at the top
