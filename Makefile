@@ -23,6 +23,7 @@ include tools/tools.mk
 -include scripts/smr6f_checks.mk
 -include scripts/units.mk
 -include scripts/index_floor.mk
+-include scripts/bench_enable.mk
 -include scripts/handoff.mk
 -include scripts/reports.mk
 -include formal/formal.mk
@@ -138,14 +139,16 @@ reset-x-bad:
 # Coverage and mutants take about 11 min a part, so to keep CI near half an
 # hour these two parts leave them, and the equivalence of the placed core
 # (make equiv-place-smr-mend, equiv-place-smr6-mend), to `make signoff`. The
-# older releases keep their own targets and run in none of these.
+# older releases keep their own targets and run in none of these. The chip
+# bench's enable run, with its bad inputs, runs on all three parts.
 CI_STEPS = tools-versions formal \
   bench-chip-smr6f bench-core-smr6f bench-starts-smr6f reset-x-smr6f unit-regs-smr6f unit-engines-smr6f index-floor-smr6f index-timer-smr6f corr-soon \
   smr6f-synth smr6f-core-place equiv-place-smr6f early-core-smr6f early-chip-smr6f core-check-smr6f \
   bench-core-smr-mend bench-starts-smr-mend reset-x-smr-mend unit-engines-smr-mend index-floor-smr-mend \
   smr-mend-synth smr-mend-core-place early-core-smr-mend early-chip-smr-mend core-check-smr-mend \
   bench-core-smr6-mend bench-starts-smr6-mend reset-x-smr6-mend unit-engines-smr6-mend index-floor-smr6-mend index-floor-bad \
-  smr6-mend-synth smr6-mend-core-place early-core-smr6-mend early-chip-smr6-mend core-check-smr6-mend
+  smr6-mend-synth smr6-mend-core-place early-core-smr6-mend early-chip-smr6-mend core-check-smr6-mend \
+  bench-enable bench-enable-bad
 ci:
 	@$(PYTHON) scripts/run_steps.py $(MAKE) $(CI_STEPS)
 
