@@ -101,20 +101,20 @@ smr6_core-mend,bench_fade_switch_cycles,18
 smr6_core-mend,bench_mbist_cycles,5127
 smr6_core-mend,bench_sample_drop_ack_edges,5
 smr6_core-mend,bench_sample_drop_irq_edges,3
-smr6_core-mend,cell_area_um2,1.82315e+06
+smr6_core-mend,cell_area_um2,1.89686e+06
 smr6_core-mend,core_area_um2,3.92563e+06
 smr6_core-mend,die_area_um2,3.9523e+06
-smr6_core-mend,excepted_endpoints,1176
+smr6_core-mend,excepted_endpoints,1180
 smr6_core-mend,exceptions,27
-smr6_core-mend,hold_slack_ns,0.094565
+smr6_core-mend,hold_slack_ns,0.098826
 smr6_core-mend,max_delays_ns,8.51
 smr6_core-mend,multicycles,3
 smr6_core-mend,period_ns,8.51
-smr6_core-mend,power_mw,73.0516
-smr6_core-mend,setup_slack_ns,0.706628
-smr6_core-mend,synth_cells,76373
-smr6_core-mend,timed_endpoints,196841
-smr6_core-mend,wire_length_um,6.7117e+06
+smr6_core-mend,power_mw,73.4612
+smr6_core-mend,setup_slack_ns,0.336005
+smr6_core-mend,synth_cells,77679
+smr6_core-mend,timed_endpoints,196921
+smr6_core-mend,wire_length_um,6.63992e+06
 smr6f_chip,bench_dump_service_cycles,302
 smr6f_chip,bench_engine_cycles_per_sample,6
 smr6f_chip,bench_fade_switch_cycles,18
@@ -141,20 +141,20 @@ smr6f_core,bench_fade_switch_cycles,18
 smr6f_core,bench_mbist_cycles,5127
 smr6f_core,bench_sample_drop_ack_edges,5
 smr6f_core,bench_sample_drop_irq_edges,3
-smr6f_core,cell_area_um2,1.87535e+06
+smr6f_core,cell_area_um2,1.89506e+06
 smr6f_core,core_area_um2,3.92563e+06
 smr6f_core,die_area_um2,3.9523e+06
-smr6f_core,excepted_endpoints,1180
+smr6f_core,excepted_endpoints,1176
 smr6f_core,exceptions,27
-smr6f_core,hold_slack_ns,0.084244
+smr6f_core,hold_slack_ns,0.093624
 smr6f_core,max_delays_ns,7.636
 smr6f_core,multicycles,3
 smr6f_core,period_ns,7.636
-smr6f_core,power_mw,80.2903
-smr6f_core,setup_slack_ns,0.705697
-smr6f_core,synth_cells,76956
-smr6f_core,timed_endpoints,196781
-smr6f_core,wire_length_um,6.65031e+06
+smr6f_core,power_mw,80.5566
+smr6f_core,setup_slack_ns,0.840468
+smr6f_core,synth_cells,78191
+smr6f_core,timed_endpoints,197033
+smr6f_core,wire_length_um,6.8463e+06
 smr_chip,bench_engine_cycles_per_sample,3.999
 smr_chip,bench_fade_switch_cycles,18
 smr_chip,bench_mbist_cycles,5127
@@ -243,17 +243,17 @@ smr_core-eco1,wire_length_um,4.86476e+06
 smr_core-mend,bench_engine_cycles_per_sample,4.002
 smr_core-mend,bench_fade_switch_cycles,18
 smr_core-mend,bench_mbist_cycles,5127
-smr_core-mend,cell_area_um2,1.4862e+06
+smr_core-mend,cell_area_um2,1.54566e+06
 smr_core-mend,core_area_um2,3.4027e+06
 smr_core-mend,die_area_um2,3.42753e+06
-smr_core-mend,excepted_endpoints,1176
+smr_core-mend,excepted_endpoints,1168
 smr_core-mend,exceptions,28
-smr_core-mend,hold_slack_ns,0.099561
+smr_core-mend,hold_slack_ns,0.104246
 smr_core-mend,max_delays_ns,8.51
 smr_core-mend,multicycles,3
 smr_core-mend,period_ns,8.51
-smr_core-mend,power_mw,60.9328
-smr_core-mend,setup_slack_ns,0.741056
-smr_core-mend,synth_cells,66983
-smr_core-mend,timed_endpoints,141914
-smr_core-mend,wire_length_um,5.21648e+06
+smr_core-mend,power_mw,63.0845
+smr_core-mend,setup_slack_ns,0.907526
+smr_core-mend,synth_cells,67423
+smr_core-mend,timed_endpoints,142049
+smr_core-mend,wire_length_um,5.36224e+06
