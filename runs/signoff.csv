@@ -48,15 +48,15 @@ smr6_chip-mend,core_area_um2,4.2093e+06
 smr6_chip-mend,die_area_um2,7.5515e+06
 smr6_chip-mend,excepted_endpoints,116
 smr6_chip-mend,exceptions,15
-smr6_chip-mend,hold_slack_ns,1.49659
+smr6_chip-mend,hold_slack_ns,1.38457
 smr6_chip-mend,max_delays_ns,23.51
 smr6_chip-mend,multicycles,3
 smr6_chip-mend,period_ns,8.51
 smr6_chip-mend,power_mw,73.2142
-smr6_chip-mend,setup_slack_ns,5.41522
+smr6_chip-mend,setup_slack_ns,5.0735
 smr6_chip-mend,synth_cells,34
 smr6_chip-mend,timed_endpoints,106
-smr6_chip-mend,wire_length_um,15010.9
+smr6_chip-mend,wire_length_um,15013.1
 smr6_core,bench_dump_service_cycles,333
 smr6_core,bench_engine_cycles_per_sample,6
 smr6_core,bench_fade_switch_cycles,18
@@ -126,15 +126,15 @@ smr6f_chip,core_area_um2,4.2093e+06
 smr6f_chip,die_area_um2,7.5515e+06
 smr6f_chip,excepted_endpoints,116
 smr6f_chip,exceptions,15
-smr6f_chip,hold_slack_ns,1.3048
+smr6f_chip,hold_slack_ns,1.45691
 smr6f_chip,max_delays_ns,21.736
 smr6f_chip,multicycles,3
 smr6f_chip,period_ns,7.636
 smr6f_chip,power_mw,80.4523
-smr6f_chip,setup_slack_ns,4.64646
+smr6f_chip,setup_slack_ns,5.70047
 smr6f_chip,synth_cells,34
-smr6f_chip,timed_endpoints,108
-smr6f_chip,wire_length_um,15013.2
+smr6f_chip,timed_endpoints,106
+smr6f_chip,wire_length_um,15011.3
 smr6f_core,bench_dump_service_cycles,302
 smr6f_core,bench_engine_cycles_per_sample,6
 smr6f_core,bench_fade_switch_cycles,18
@@ -197,12 +197,12 @@ smr_chip-mend,core_area_um2,3.63972e+06
 smr_chip-mend,die_area_um2,6.78082e+06
 smr_chip-mend,excepted_endpoints,116
 smr_chip-mend,exceptions,16
-smr_chip-mend,hold_slack_ns,1.27207
+smr_chip-mend,hold_slack_ns,1.13973
 smr_chip-mend,max_delays_ns,23.51
 smr_chip-mend,multicycles,3
 smr_chip-mend,period_ns,8.51
-smr_chip-mend,power_mw,61.0496
-smr_chip-mend,setup_slack_ns,5.54525
+smr_chip-mend,power_mw,63.2015
+smr_chip-mend,setup_slack_ns,5.93773
 smr_chip-mend,synth_cells,34
 smr_chip-mend,timed_endpoints,108
 smr_chip-mend,wire_length_um,14233.9
