@@ -91,3 +91,10 @@ set eco(slew_tolerance_pct) 2
 # 0.79 ns against the 0.75 ns target, 17% over what the 10% margin allowed.
 # The ECO repairs to 20% under the target.
 set eco(slew_margin_pct) 20
+
+# ECO leaf split groups. In run signoff-release-9 a leaf's two far sinks
+# lay on both sides of u_index_sums, the split buffer between them was moved
+# 57 um to the south side, and the north sink's 934 um route round the macro
+# gave it 235 ps of clock slew at typical against 150 ps. Far sinks over
+# 50 um apart now get a buffer each.
+set route(eco_leaf_group_um) 50

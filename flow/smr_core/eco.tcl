@@ -101,21 +101,57 @@ if {[info exists route(eco_leaf_slew_ns)]} {
       dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
-  set index 0
+  # Where the part asks for it, far sinks more than eco_leaf_group_um apart
+  # get a buffer each, since sinks on both sides of a macro would put the
+  # buffer between them, on the macro, and legalization then moves it to
+  # one side.
+  set groups {}
   dict for {net sinks} $far {
-    set x 0
-    set y 0
+    set placed {}
     foreach pin $sinks {
       set location [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+      set joined 0
+      if {[info exists route(eco_leaf_group_um)]} {
+        set reach [ord::microns_to_dbu $route(eco_leaf_group_um)]
+        for {set k 0} {$k < [llength $placed]} {incr k} {
+          lassign [lindex $placed $k] first members
+          if {abs([lindex $first 0] - [lindex $location 0]) + abs([lindex $first 1] - [lindex $location 1]) <= $reach} {
+            lset placed $k [list $first [concat $members [list [list $pin $location]]]]
+            set joined 1
+            break
+          }
+        }
+      } elseif {[llength $placed] > 0} {
+        lassign [lindex $placed 0] first members
+        lset placed 0 [list $first [concat $members [list [list $pin $location]]]]
+        set joined 1
+      }
+      if {!$joined} {
+        lappend placed [list $location [list [list $pin $location]]]
+      }
+    }
+    foreach group $placed {
+      lappend groups [list $net [lindex $group 1]]
+    }
+  }
+  set index 0
+  foreach group $groups {
+    lassign $group net members
+    set x 0
+    set y 0
+    set loads {}
+    foreach member $members {
+      lassign $member pin location
+      lappend loads $pin
       set x [expr {$x + [lindex $location 0]}]
       set y [expr {$y + [lindex $location 1]}]
     }
     set name clock_leaf_split_$index
-    set buffer [insert_buffer -buffer_cell $route(eco_leaf_buffer) -load_pins $sinks -buffer_name $name -net_name ${name}_net]
+    set buffer [insert_buffer -buffer_cell $route(eco_leaf_buffer) -load_pins $loads -buffer_name $name -net_name ${name}_net]
     set inst [$block findInst [get_full_name $buffer]]
-    $inst setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
     $inst setPlacementStatus PLACED
-    puts [format "eco: clock net %s split, %d sinks over %.3f ns of slew behind %s" $net [llength $sinks] $route(eco_leaf_slew_ns) $name]
+    puts [format "eco: clock net %s split, %d sinks over %.3f ns of slew behind %s" $net [llength $loads] $route(eco_leaf_slew_ns) $name]
     incr index
   }
 }
