@@ -52,7 +52,7 @@ smr6_chip-mend,hold_slack_ns,1.38457
 smr6_chip-mend,max_delays_ns,23.51
 smr6_chip-mend,multicycles,3
 smr6_chip-mend,period_ns,8.51
-smr6_chip-mend,power_mw,73.2142
+smr6_chip-mend,power_mw,73.6201
 smr6_chip-mend,setup_slack_ns,5.0735
 smr6_chip-mend,synth_cells,34
 smr6_chip-mend,timed_endpoints,106
@@ -126,12 +126,12 @@ smr6f_chip,core_area_um2,4.2093e+06
 smr6f_chip,die_area_um2,7.5515e+06
 smr6f_chip,excepted_endpoints,116
 smr6f_chip,exceptions,15
-smr6f_chip,hold_slack_ns,1.45691
+smr6f_chip,hold_slack_ns,1.44592
 smr6f_chip,max_delays_ns,21.736
 smr6f_chip,multicycles,3
 smr6f_chip,period_ns,7.636
 smr6f_chip,power_mw,80.4523
-smr6f_chip,setup_slack_ns,5.70047
+smr6f_chip,setup_slack_ns,5.70308
 smr6f_chip,synth_cells,34
 smr6f_chip,timed_endpoints,106
 smr6f_chip,wire_length_um,15011.3
