@@ -824,6 +824,14 @@ next sample, and with the bit at 1 at the sample whose ``SAMPLE_COUNT`` equals
 repeat every 1 ms and the L2 CM code every 20 ms, so a timed start reaches
 every code phase.
 
+A channel's dumps from before it was disabled are still served, so its old
+satellite can have a record in the engines when the enable bit rises again.
+In releases 1.6 to 1.8 such a record is not sent if its service is under way,
+and is discarded if it is already in the index engine, so the channel's next
+window holds only records dumped after the write. The own NCO words of a
+service under way at the write still replace the set-up words (see the loop
+engine's Limits).
+
 LOOP_CONFIG0 and LOOP_CONFIG1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1207,14 +1207,16 @@ Units
 Engine mends
 ------------
 
-From releases 1.6 to 1.8 every current part takes one RTL change,
-``mends/01-engine-mends.patch``, made against the frozen RTL and applied after
-the part's own patches, and is placed and routed anew with it. The change
-mends the loop and index engine faults that the release list names (see the
-loop engine's Service section, the correlator's Dump rules and the index
-engine's Records and Results sections). The other patches in ``mends/`` change
-only the unit benches, and each part's chip-bench patches stand in a folder
-of their own.
+From releases 1.6 to 1.8 every current part takes two RTL changes, made
+against the frozen RTL and applied after the part's own patches, and is placed
+and routed anew with them. ``mends/01-engine-mends.patch`` mends the loop and
+index engine faults that the release list names (see the loop engine's
+Service section, the correlator's Dump rules and the index engine's Records
+and Results sections). ``mends/02-enable-records.patch`` voids the records of
+a band-channel still in the engines when it is enabled again (see the index
+engine's Resets and enables section). The other patches in ``mends/`` change
+only the unit and floor benches, and each part's chip-bench patches stand in
+a folder of their own.
 
 .. list-table::
    :header-rows: 1
@@ -1246,7 +1248,10 @@ the stitching connects them. The own skew check holds the SRAM clock leads
 of the three parts to the fast grade's range of 0.8 to 1.8 ns (see Layout
 settings of the fast grade); the six-channel part's host buffers reach
 1.687 ns at slow (run signoff-release-8). The first synthesis and the
-starting utilization with spares are below (run engine-mends-2).
+starting utilization with spares are below (run enable-records-1, and the
+own checks of run signoff-release-9). Before the
+second change they were 66,990, 76,380 and 76,963 cells and 55.0%, 54.7% and
+54.8% (run engine-mends-2).
 
 .. list-table::
    :header-rows: 1
@@ -1256,14 +1261,14 @@ starting utilization with spares are below (run engine-mends-2).
      - flip-flops
      - starting utilization
    * - four-channel
-     - 66,990 (63,139)
-     - 13,493
-     - 55.0%
+     - 67,430 (63,669)
+     - 13,506
+     - 55.1%, over the target
    * - six-channel
-     - 76,380 (72,086)
-     - 16,893
-     - 54.7%
+     - 77,686 (73,058)
+     - 16,906
+     - 54.9%
    * - fast grade
-     - 76,963 (72,859)
-     - 16,893
-     - 54.8%
+     - 78,198 (74,054)
+     - 16,906
+     - 54.9%

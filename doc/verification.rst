@@ -1206,3 +1206,78 @@ Not checked for the mends:
   bounds only; S4 and sigma-phi carry the check, and at 64 to 72 samples an
   L2 record has zero intensity, so only sigma-phi informs there.
 * The order of results within a pass is not checked.
+
+Enable pulses during a record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``enable`` run (``smr_mend/14``, ``smr6_mend/13`` and
+``smr6f_mend/13-bench-enable-records.patch``, ``make bench-enable``) is not
+one of the twelve runs. Every band-channel records in open loop in the test
+window, with ``DUMP_SAMPLES`` 530 (546 at four channels), one dump a record
+and windows of 8 records, and ``CAPTURE_CTRL`` captures the last L5 channel,
+which is served last in each round. In every window that channel's
+``CH_CTRL`` is written 0 and then 1 in back-to-back frames just after its
+third dump, and the landing moves one core cycle later each window, from 14
+cycles before the record is due to 50 after. The captures after each pulse
+fix the sample at which the channel started again, and every result of every
+band-channel is checked against the bench's record streams: the pulsed
+channel's window holds only the records dumped after the enable, with S4 and
+sigma-phi over those and the first detrended as a first record. The run also
+checks that no sample, host record or dump is lost.
+
+Each part runs at its grade's clock and at ``NUM_CHANNELS`` times the
+bench's sample rate (15.272 ns on the four-channel part, 10.18 ns on the
+six-channel parts; 10.182 ns, one picosecond of half period slower,
+overflowed the FIFOs). At clocks slower than 8.51 ns the receiver is started
+at 8.51 ns and the run then goes on at its own clock, because the bench finds
+sample 0 only when the ``CTRL`` write takes effect within a sample. A probe
+bound into scratch copies of the engines, not part of the bench, showed
+where the record was at each enable (run enable-records-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part and clock
+     - pulses
+     - the record at the enable
+     - failed without ``mends/02``
+   * - four-channel, 8.51 ns
+     - 4
+     - gone from the engine 101 to 105 cycles before
+     - 0
+   * - four-channel, 15.272 ns
+     - 65
+     - loop service cycles 5 to 12, offered, queue, reader, writer, ratio, sums
+     - 50
+   * - six-channel, 8.51 ns
+     - 47
+     - queue, reader, writer, ratio, sums
+     - 34
+   * - six-channel, 10.18 ns
+     - 65
+     - loop service cycles 4 to 12, offered, queue, reader, writer, ratio, sums
+     - 51
+   * - fast grade, 7.636 ns
+     - 14
+     - sums step
+     - 3
+   * - fast grade, 10.18 ns
+     - 65
+     - loop service cycles 4 to 12, offered, queue, reader, writer, ratio, sums
+     - 51
+
+Every window of every run matched with the mend. Without it, exactly the
+pulses that met the record before the sums step's add failed, and
+``make bench-enable-bad`` requires the five runs that can meet the record to
+fail on the pulsed channel's window. At 117.5 MHz on the four-channel part
+the second frame lands after the record has left the index engine, so that
+run checks results but meets no stage. The runs used seed 1 only, and no
+pulse landed before service cycle 4.
+
+The mutant draws of run signoff-release-9 left one survivor that the earlier
+draws did not have: the detrend writer's load condition stuck at 1 in the
+logic of ``write_slot`` alone (core survivor 91 on the four- and
+six-channel parts). The register then follows ``detrend_slot`` while the
+writer is idle, but it is read only outside the idle state, and both designs
+load it in the cycle the writer leaves idle. The mutant is taken as
+equivalent by that reasoning, without a proof.

@@ -319,8 +319,33 @@ window. All runs passed on the three parts, with at most 7 of the 8 queue
 entries in use at six channels and 5 at four, and the longest pass 2,170
 cycles. ``make index-floor-bad`` fails on release 1.5's engine (61 of 63
 runs lose records) and on the mended engine with a queue of 4 (51 of 63).
-The bench checks counts and records, not S4 and sigma-phi, which the locked
-bench compares with the model. Three mutants survive both benches: the
+These floor cases check counts and records, not S4 and sigma-phi, which the
+locked bench compares with the model.
+
+The bench's sweep cases (``mends/15-index-floor-enable-records.patch``)
+pulse enables that meet a record. In every window of 8 records the highest
+band-channel is pulsed 0 to 47 cycles after its record is offered, one
+offset a window, and the next band-channel down is pulsed once at the window
+end and again 0 to 47 cycles after the record that moves its pending sums.
+A probe of the engine's state names the stage the record is in at each
+pulse, and every stage must be met: offered in the pulse's cycle, queue,
+reader, writer, ratio, waiting for the sums step, in it, and in a move. The
+cases run at rounds of 384, 459 and 512 cycles, and of 256 on the
+four-channel part (the lowest core clocks that drop no sample give 256 and
+384), in order and shuffled. A reference in the bench, a port of the index
+model, checks S4, sigma-phi and count of every result, with the window
+after each pulse holding only the records sent after it. All 8 cases pass on
+the four-channel part (768 pulses, of which 678 met a record) and all 6 on
+each six-channel part (576 pulses, 500 met a record), and ``make
+index-floor-bad`` fails every sweep case on each part's engine without
+``mends/02-enable-records.patch``, with 655 and 486 windows unlike the
+reference (run enable-records-1). L1 channel 0 is never pulsed, so a void
+record's place in the ``WINDOW_RECORDS`` count is not checked, and no
+receiver reset falls in a sweep case. Pulses on a band-channel whose record
+is in its sums write during a pass, with its sums pending, are left out,
+because the bench's check of moved words reads them before that write.
+
+Three mutants survive both benches: the
 record handed on a cycle early, and the pass or the add not waiting for the
 move's writes. The read-clear interlock and the port's priority keep the
 same order, so they are taken as equivalent, without a proof.
