@@ -473,6 +473,22 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - 0
      - 0 at both levels
      - cores 3.403 and 3.926 mm2
+   * - :doc:`enable-records-1`
+     - the enable mend on every current part: an enable pulse voids its band-channel's records still in the engines; floor-bench sweep cases and the chip bench's ``enable`` run failing before and passing after; the three parts laid out anew (synchronizer nets held in placement, nets held to 0.85 ns on the four- and six-channel parts, the ECO in two rounds), and the fast grade's ECO once more with far sinks split per side
+     - 0.845 four-channel, 1.397 six-channel, 0.793 fast grade (flow, ECO stage)
+     - 0
+     - 0.104, 0.098, 0.093 (fast)
+     - 0
+     - 0 at both levels
+     - cores 3.403 and 3.926 mm2
+   * - :doc:`signoff-release-9`
+     - releases 1.6, 1.7 and 1.8 with the enable mend: layouts of 234dc8f (the fast grade's ECO of abde765), figures recorded; cores of 1.6 and 1.7 SIGNOFF PASS (adbc7d5, 4e5679f), their chips failing on the MISO pad's row alone; the fast grade judged in the same run (see the record)
+     - 0.908 and 1.469 core; 0.907 and 0.837 flat
+     - 0
+     - 0.104 and 0.099 (fast)
+     - 0
+     - 0 at both levels
+     - cores 3.403 and 3.926 mm2
 
 Other notes in this folder:
 
