@@ -132,8 +132,8 @@ is the record of what was released.
        kit's extra rules were not run on this core. The chip's twelve bench
        runs took 46.4 s beside the sign-off's other checks
    * - 1.6
-     - fdc8c80 (layouts of 60ab33b; the core judged on fe92171, the chip on fdc8c80)
-     - run signoff-release-8, after run engine-mends-2
+     - the commit that adds this row (layouts of 234dc8f; the core judged on adbc7d5, the chip on a19a19a)
+     - run signoff-release-9, after run enable-records-1
      - the four-channel part, ``smr_core`` in ``smr_chip``, with the engine
        mends that every current part takes (``mends/01-engine-mends.patch``):
        the loop engine holds the other bands of a source's channel index on
@@ -143,49 +143,54 @@ is the record of what was released.
        cycles, sums a pending band-channel's records into its closing
        window, moves the pending sums of a band-channel enabled again during
        a pass to its loop-state words 8 to 10, keeps 8 records in its queue
-       and gives a first record of zero intensity the ratio 16384. The bench
-       patches ``smr_mend/11`` and ``12``. Placed and routed anew on 1.0's
-       outline and pad ring, with the flow of the six-channel parts:
-       ``scan_out`` gates, spares, ``capture`` timed from placement, and a
-       floorplan without synthesis buffers or the scan swap's ties. Pins,
-       pads, ``ID`` and test are 1.1's
+       and gives a first record of zero intensity the ratio 16384. The enable
+       mend (``mends/02-enable-records.patch``): an enable pulse voids the
+       records of its band-channel still in the index engine, and the loop
+       engine sends no record of a service during which the band-channel's
+       enable rose. The bench patches ``smr_mend/11``, ``12``, ``13`` and
+       ``14``. Placed and routed anew on 1.0's outline and pad ring, with
+       the flow of the six-channel parts (``scan_out`` gates, spares,
+       ``capture`` timed from placement, a floorplan without synthesis
+       buffers or the scan swap's ties), nets held to 0.85 ns of slew
+       without size-1 buffers and inverters, and an ECO in two rounds. Pins,
+       pads, ``ID`` and test are 1.1's. The first layout, without the enable
+       mend (60ab33b, run signoff-release-8: setup +0.741 ns, hold +0.100 ns,
+       60.9 mW, 55.0% with spares), is superseded
      - ``smr_core-mend`` SIGNOFF PASS under the release bars, setup
-       +0.741 ns and hold +0.100 ns, after a first run that failed
-       ``gatesim`` on the bench's ``scan_out`` race and a second that failed
-       ``record`` on unrecorded bench figures. ``smr_chip-mend`` fails under
-       the bars on the MISO pad's row alone. Every own check passes, and the
-       five DEFs equal their digests. Starting utilization 55.0% with
-       spares, power 60.9 mW
+       +0.908 ns and hold +0.104 ns. ``smr_chip-mend`` fails under the bars
+       on the MISO pad's row alone. Every own check passes but the starting
+       utilization, 55.1% with spares against 53% within 2 points, and the
+       five DEFs equal their digests. Power 63.1 mW
    * - 1.7
-     - dbfe293 (layouts of 60ab33b; the core judged on cce6c70, the chip on dbfe293)
-     - run signoff-release-8, after run engine-mends-2
+     - the commit that adds this row (layouts of 234dc8f; the core judged on 4e5679f, the chip on 0337d1d)
+     - run signoff-release-9, after run enable-records-1
      - the six-channel part, ``smr6_core`` in ``smr6_chip``, with release
-       1.3's ``ID`` and sample-drop interrupt designed in and the engine
-       mends of 1.6. The bench patches ``smr6_mend/11`` and ``12``. Placed
-       and routed anew on 1.2's outline and pad ring, with the flow of 1.6.
-       Pins, pads, ``ID`` and test are 1.3's
+       1.3's ``ID`` and sample-drop interrupt designed in and the engine and
+       enable mends of 1.6. The bench patches ``smr6_mend/11``, ``12`` and
+       ``13``. Placed and routed anew on 1.2's outline and pad ring, with
+       the flow of 1.6. Pins, pads, ``ID`` and test are 1.3's. The first
+       layout, without the enable mend (60ab33b, run signoff-release-8:
+       setup +0.707 ns, hold +0.095 ns, 73.1 mW), is superseded
      - ``smr6_core-mend`` SIGNOFF PASS under the release bars, setup
-       +0.707 ns and hold +0.095 ns, after a first run that the machine
-       stopped for memory. ``smr6_chip-mend`` fails under the bars on the
-       MISO pad's row alone. Every own check passes, with the SRAM clock
-       leads held to 0.8 to 1.8 ns (host buffers at 1.687 ns), and the five
-       DEFs equal their digests. Starting utilization 54.7% with spares,
-       power 73.1 mW
+       +1.469 ns in func and bist and +0.336 ns in shift and capture (the
+       MISO output's budget), hold +0.099 ns, after a first run that the
+       machine stopped for memory. ``smr6_chip-mend`` fails under the bars on
+       the MISO pad's row alone. Every own check passes, with the SRAM clock
+       leads held to 0.8 to 1.8 ns, and the five DEFs equal their digests.
+       Starting utilization 54.9% with spares, power 73.5 mW
    * - 1.8
-     - 5b84238 (layouts of 60ab33b; the core judged on dd7490a, the chip on 7985751)
-     - run signoff-release-8, after run engine-mends-2
+     - the commit that adds this row (layouts of 234dc8f with the ECO of abde765; the core judged on 3ba697b, the chip on (pending))
+     - run signoff-release-9, after run enable-records-1
      - the fast grade with the engine mends of 1.6 in place of release
        1.5's (the prediction of the source's dump and the first record held
-       behind a pass are gone). The bench patch ``smr6f_mend/12``. Placed and
-       routed anew, with the floorplan of 1.6 and an ECO stage that passes
-       slews up to 2% over the grade's own 0.75 ns target. Pins, pads,
-       outline, ``ID`` and test are 1.5's
-     - ``smr6f_core`` SIGNOFF PASS under the release bars, setup +0.706 ns
-       and hold +0.084 ns. ``smr6f_chip`` fails under them on the MISO pad's
-       row alone. Every own check passes, with the starting utilization at
-       54.8% with spares, and the five DEFs equal their digests. The core's
-       power is 80.3 mW (83.0 in 1.5). The kit's extra rules were not run on
-       this core
+       behind a pass are gone) and the enable mend of 1.6. The bench patches
+       ``smr6f_mend/12`` and ``13``. Placed and routed anew, with the
+       floorplan of 1.6 and an ECO in two rounds that passes slews up to 2%
+       over the grade's own 0.75 ns target. Pins, pads, outline, ``ID`` and
+       test are 1.5's. The first layout, without the enable mend (60ab33b,
+       run signoff-release-8: setup +0.706 ns, hold +0.084 ns, 80.3 mW), is
+       superseded
+     - pending: judged by the rest of run signoff-release-9
 
 Design faults
 -------------
@@ -196,7 +201,10 @@ frozen RTL that every part is built from. The fade run of releases 1.1 to
 adds, gives 34 cycles (run fade-skew-1). Release 1.5 mends them on the fast
 grade alone (``smr6f/release-1.5/02-engine-mends.patch``) and carries the last
 two. Releases 1.6 to 1.8 mend all seven on every current part (run
-engine-mends-2).
+engine-mends-2). The last fault below is in every release up to 1.5 as
+released and was in the first layouts of 1.6 to 1.8 (run
+signoff-release-8). Releases 1.6 to 1.8 as now laid out mend it (runs
+enable-records-1 and signoff-release-9).
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +251,18 @@ engine-mends-2).
        sigma-phi 1 to 5 LSB off
      - enable pulses during a result pass at the test-window floor with every
        band-channel recording
+   * - an enable pulse does not reach a record of its band-channel that is
+       still in the index engine: a sums step begun before the pulse adds
+       the record and clears the window-start flag, and a record still in
+       the queue or the detrend stage takes the first-record flag
+     - the band-channel's next result counts records of the old satellite
+       (5 where 3 are due) with S4 and sigma-phi over them, or its first
+       record is detrended against the old satellite's last (sigma-phi
+       0x072e for 0x02a7 and S4 0x296b for 0x16c5 on the four-channel part
+       at 71.4 MHz)
+     - a ``CH_CTRL`` write of 1 to a disabled channel that lands while the
+       channel's last record is in the index engine, such as back-to-back
+       frames of 0 and 1 just after the dump of the band-channel served last
 
 Bench faults
 ------------
@@ -271,9 +291,15 @@ rebuilds, were 0d3f80dd01f63095, 7e26640677bcdcbe, 083b764a0124c57f and
 a1362569fadcfbc4 for the chip, and release 1.4's, which commit 424996e
 rebuilds, 6f28f056aea134d8, 7dc3a41616f6b016, d2b0f879e8695f7f,
 c3c11883b2f21fc6 and ca29bb41055a7d3e. The releases before 1.6 rebuild to
-their digests at commit 806e65f. Release 1.7's chip DEF equals 1.2's, since
-the top's routing sees only the core's abstract, which keeps its outline and
-pins.
+their digests at commit 806e65f. The first layouts of 1.6 to 1.8, which
+carried the enable fault and rebuild at commit ee20fe9, were 09bb92101bad8166,
+5ed73101a170c86a, 11cb2acbe3ccf07a, 96d3a29a0b294a38 and 8314fde9faffda94 (1.6),
+f885bdf8dcedc525, 677da3fa11698d5c, 9c9e388f7ba0036b, 6ab380616adf3334 and
+9e3e32ee0c006050 (1.7), and 0acef6648a0ec04c, 319425fab1a31d60,
+2ddce09fb7d3573f, 0f3aeabe025abac1 and f262263a70b1cd3c (1.8), for the core's placement,
+tree, route and ECO stages and the chip. Release 1.6's chip DEF is the same
+in both layouts, since the top's routing sees only the core's abstract,
+which keeps its outline and pins.
 
 .. list-table::
    :header-rows: 1
@@ -319,47 +345,47 @@ pins.
      - 6875b97cf6a98d79
    * - ``build/smr_mend_core/3_place.def``
      - 1.6
-     - 09bb92101bad8166
+     - 9ced40ed9ce58e98
    * - ``build/smr_mend_core/4_cts.def``
      - 1.6
-     - 5ed73101a170c86a
+     - b938a6d8ba0203f7
    * - ``build/smr_mend_core/5_route.def``
      - 1.6
-     - 11cb2acbe3ccf07a
+     - 17c0823023eb028d
    * - ``build/smr_mend_core/5_2_eco.def``
      - 1.6
-     - 96d3a29a0b294a38
+     - 37df86f2865b589d
    * - ``build/smr_mend_chip/4_route.def``
      - 1.6
      - 8314fde9faffda94
    * - ``build/smr6_mend_core/3_place.def``
      - 1.7
-     - f885bdf8dcedc525
+     - d5d8f7b78c81b67a
    * - ``build/smr6_mend_core/4_cts.def``
      - 1.7
-     - 677da3fa11698d5c
+     - a3bf3686923504e4
    * - ``build/smr6_mend_core/5_route.def``
      - 1.7
-     - 9c9e388f7ba0036b
+     - 03b02da96c50e432
    * - ``build/smr6_mend_core/5_2_eco.def``
      - 1.7
-     - 6ab380616adf3334
+     - bb1889dd656159e4
    * - ``build/smr6_mend_chip/4_route.def``
      - 1.7
-     - 9e3e32ee0c006050
+     - e7c33f247481a5fc
    * - ``build/smr6f_core/3_place.def``
      - 1.8
-     - 0acef6648a0ec04c
+     - 5171d1b7115b2f76
    * - ``build/smr6f_core/4_cts.def``
      - 1.8
-     - 319425fab1a31d60
+     - eac475e8b12b38db
    * - ``build/smr6f_core/5_route.def``
      - 1.8
-     - 2ddce09fb7d3573f
+     - bea9c8f4d1c0809b
    * - ``build/smr6f_core/5_2_eco.def``
      - 1.8
-     - 0f3aeabe025abac1
+     - fa401bb5e79c11cd
    * - ``build/smr6f_chip/4_route.def``
      - 1.8
-     - f262263a70b1cd3c
+     - 02d4925fd7975e20
 

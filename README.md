@@ -17,78 +17,89 @@ with the same pins and pad order: the four-channel part (`smr_core` in
 
 ## Status
 
-Releases 1.6, 1.7 and 1.8 are the three current parts, each laid out anew
-with one RTL change that mends the loop and index engine faults of every
-earlier release (`mends/01-engine-mends.patch`, see the release list): the
-four-channel part `smr_core` in `smr_chip` (1.6), the six-channel part
-`smr6_core` in `smr6_chip` with release 1.3's `ID` and sample-drop interrupt
-(1.7), and the fast grade `smr6f_core` in `smr6f_chip` at 130.944 MHz (1.8).
-The loop engine holds the other bands of a source's channel index on the
-correlator's notice of the source's coming dump, so a source dump never waits
-behind a held dump of its index at any skew or after any change of the dump
-interval, and the fade switch is 18 cycles (19 for a second faded band) in
-every part's fade run, the case one sample behind across an `smp_clk` stop
-included. The index engine takes a record every 16 cycles, holds none back
-for a result pass and moves the pending sums of a band-channel enabled again
-during a pass, so every record is summed at every `TEST_WINDOW` setting, and
-a first record of zero intensity gives the ratio 16384. Pins, pads, outlines,
-`ID`s and test are those of releases 1.1, 1.3 and 1.5.
+Releases 1.6, 1.7 and 1.8 are the three current parts: the four-channel part
+`smr_core` in `smr_chip` (1.6), the six-channel part `smr6_core` in
+`smr6_chip` with release 1.3's `ID` and sample-drop interrupt (1.7), and the
+fast grade `smr6f_core` in `smr6f_chip` at 130.944 MHz (1.8). Each is laid
+out anew with two RTL changes (see the release list).
+`mends/01-engine-mends.patch` mends the loop and index engine faults of every
+earlier release. The loop engine holds the other bands of a source's channel
+index on the correlator's notice of the source's coming dump, so the fade
+switch is 18 cycles (19 for a second faded band) in every part's fade run,
+the case one sample behind across an `smp_clk` stop included. The index
+engine takes a record every 16 cycles, holds none back for a result pass and
+moves the pending sums of a band-channel enabled again during a pass, so
+every record is summed at every `TEST_WINDOW` setting, and a first record of
+zero intensity gives the ratio 16384. `mends/02-enable-records.patch` voids
+the records of a band-channel that are still in the loop or index engine when
+the band-channel is enabled again, so its next window holds only the records
+dumped after the enable. Pins, pads, outlines, `ID`s and test are those of
+releases 1.1, 1.3 and 1.5.
 
-They were judged by run signoff-release-8 (runs/signoff-release-8.rst):
+They were judged by run signoff-release-9 (runs/signoff-release-9.rst):
 each part was laid out by `make` in the working build folder on the RTL and
-flow of commit 60ab33b, its figures were recorded in runs of their own, and
-each level was judged by its own `make signoff-...` step with `RELEASE=1`.
-This is not a release run from an empty build folder.
+flow of commit 234dc8f (run enable-records-1), its figures were recorded in
+runs of their own, and each level was judged by its own `make signoff-...`
+step with `RELEASE=1`. This is not a release run from an empty build folder.
 
-- The three cores are signed off: SIGNOFF PASS under the release bars, 30
-  checks each. `smr_core` (1.6) setup +0.741 ns at slow and hold +0.100 ns
-  at fast, on fe92171; `smr6_core` (1.7) +0.707 and +0.095 ns, on cce6c70;
-  `smr6f_core` (1.8) +0.706 and +0.084 ns, on dd7490a.
-- The three chips are not: each fails under the release bars on the MISO
-  pad's 10.25 pF alone (30 checks passing), as every chip of the project
-  does.
-- Every own check passes on the three parts' layouts, with the six-channel
-  part's SRAM clock leads held to the fast grade's range of 0.8 to 1.8 ns
-  (its host buffers reach 1.687 ns at slow, outside the 1.5 ns of the flow's
-  aim); flat timing meets every mode at slow and fast, scan shifts pad to pad
-  through all four chains, and the fifteen DEFs equal the release list's
-  digests.
-- The first release runs of the four- and six-channel cores did not stand:
-  one failed `gatesim` on the four-channel bench's `scan_out` race, which a
-  bench patch now mends as the six-channel bench did, and then `record` on
-  bench figures that had not been recorded; the machine stopped the other
-  for memory.
+- The cores of 1.6 and 1.7 are signed off: SIGNOFF PASS under the release
+  bars, 30 checks each. `smr_core` (1.6) setup +0.908 ns at slow and hold
+  +0.104 ns at fast, on adbc7d5; `smr6_core` (1.7) setup +1.469 ns in func
+  and bist and +0.336 ns in shift and capture, hold +0.099 ns, on 4e5679f.
+  The fast grade's core (1.8) is not yet judged on its new layout: the fast grade's third core release run of run signoff-release-9 was under way at this commit.
+- The chips are not: each fails under the release bars on the MISO pad's
+  10.25 pF alone (30 checks passing), as every chip of the project does.
+  The fast grade's chip is judged after its core.
+- Every own check passes on the four-channel and six-channel parts' layouts
+  but one: the four-channel part's starting utilization is 55.1% with
+  spares, 0.1 point over the floorplan target of 53% within 2 points, since
+  the enable mend added about 440 cells to a core that started at 55.0%.
+  Flat timing meets every mode at slow and fast, scan shifts pad to pad
+  through all four chains, and the DEFs equal the release list's digests.
+  The fast grade's own checks run after its chip.
+- The six-channel core's first release run was stopped by the machine for
+  memory, beside two others. The fast grade's first failed `rtl` (the
+  check's reading of the RTL names `sums_words` apart from the netlist,
+  now listed under `[[retimed]]`) and `clocks` (235 ps of clock slew at one
+  register behind an ECO split buffer that legalization moved round
+  `u_index_sums`, now split per side), and its layout was redone from the
+  ECO.
+
+- The first layouts of 1.6 to 1.8 (commit 60ab33b, run signoff-release-8)
+  carried the enable fault and are superseded; their flows rebuild them at
+  ee20fe9.
 - Releases 1.0 to 1.5 are kept as released, with their runs of record
   (signoff-release-2, -4, -5, -6 and -7); their layouts rebuild at 806e65f.
 
-CI (`make ci`) passed in a clean clone with an empty `HOME` on dd7490a, 38 steps in about 40 min beside the sign-off runs (later commits change a bench patch of the four-channel part, the flat simulation's run options, records, the README and pages). The release list in [doc/releases.rst](doc/releases.rst) gives the details.
+CI (`make ci`) passed in a clean clone with an empty `HOME` on 0337d1d, 40 steps in about 43 min beside the sign-off runs (later commits change the ECO's leaf split, the fast grade's settings, records, the README and pages). The release list in [doc/releases.rst](doc/releases.rst) gives the details.
 
 ## Targets
 
-Figures of releases 1.6, 1.7 and 1.8 are from run signoff-release-8 and run
-engine-mends-2 (layouts of commit 60ab33b). The four-channel part's
-``order`` run has no service figure.
+Figures of releases 1.6, 1.7 and 1.8 are from run signoff-release-9 and run
+enable-records-1 (layouts of commit 234dc8f, and of abde765 for the fast
+grade's ECO). The four-channel part's ``order`` run has no service figure.
 
 | target | limit | four-channel (1.6) | six-channel (1.7) | fast grade (1.8) |
 |---|---|---|---|---|
-| core clock, slow, 5% OCV, 250 ps uncertainty | 8.51 ns; 7.636 ns for the fast grade | setup +0.741 ns, hold +0.100 ns (fast) | setup +0.707 ns, hold +0.095 ns (fast) | setup +0.706 ns, hold +0.084 ns (fast) |
-| shift and capture at 40 ns | met | setup +0.823 ns at the core | setup +0.964 ns at the core | setup +1.230 ns at the core |
-| flat timing of both levels, all modes, slow and fast | no negative slack | met in all four modes, func setup +0.742 ns at slow, hold +0.100 ns at fast | met in all four modes, func setup +0.519 ns, hold +0.095 ns | met in all four modes, func setup +0.434 ns, hold +0.195 ns |
+| core clock, slow, 5% OCV, 250 ps uncertainty | 8.51 ns; 7.636 ns for the fast grade | setup +0.908 ns, hold +0.104 ns (fast) | setup +1.469 ns, hold +0.099 ns (fast) | pending |
+| shift and capture at 40 ns | met | setup +1.186 ns at the core | setup +0.336 ns at the core (the MISO output's budget) | pending |
+| flat timing of both levels, all modes, slow and fast | no negative slack | met in all four modes, func setup +0.907 ns at slow, hold +0.104 ns at fast | met in all four modes, func setup +0.837 ns at slow, hold +0.099 ns at fast | pending |
 | engine cycles per sample | 7.0 (four), 6.0 (six) | 4.002 | 6.00 of 7.18 | 6.00 of 8.00 |
 | fade switch, with source dumps 129 to 134 cycles after a held dump and one sample behind across an `smp_clk` stop | 27 cycles | 18 | 18 | 18 |
 | 18 dumps at the test window's floor | no overrun | .. | served within 301 cycles | 302 cycles |
 | records at the index engine's limits, and enable pulses during result passes at the floor | every record summed | every record summed (bench) | every record summed (bench) | every record summed (bench) |
+| enable pulses that meet a record of their band-channel in the engines | next window holds only the records after the enable | met: floor bench, 8 cases; chip bench at 8.51 and 15.272 ns | met: floor bench, 6 cases; chip bench at 8.51 and 10.18 ns | met: floor bench, 6 cases; chip bench at 7.636 and 10.18 ns |
 | MBIST March C- | 6,000 cycles | 5,127 | 5,127 | 5,127 |
-| scan chains within 10% | 4 chains | 3,373 to 3,374 | 4,223 to 4,224 | 4,223 to 4,224 |
-| static IR drop | 2% core, 1% top | 0.043% core, 0.327% top | 0.058% core, 0.335% top | 0.055% core, 0.369% top |
+| scan chains within 10% | 4 chains | 3,376 to 3,377 | 4,226 to 4,227 | 4,226 to 4,227 |
+| static IR drop | 2% core, 1% top | 0.046% core, 0.339% top | 0.047% core, 0.337% top | pending |
 | outline, core and die | 3.435 / 6.790 mm2; 3.990 / 7.605 mm2 | 3.403 / 6.781 mm2 | 3.926 / 7.552 mm2 | 3.926 / 7.552 mm2 |
-| starting utilization | 53% within 2 points | 55.0% with spares | 54.7% with spares | 54.8% with spares |
-| spare cells | about 1% of logic | 666 gates, 8 flip-flops | 756 gates, 8 flip-flops | 756 gates, 8 flip-flops |
-| power on the workload | .. | 60.9 mW core, 61.0 mW chip | 73.1 mW core, 73.2 mW chip | 80.3 mW core, 80.5 mW chip |
-| DRC, LVS, keep-out, signal layers | clean | clean | clean | clean |
-| coverage, mutants | 90%; 85% and 70% | 99.3% lines, 98.0% branches; 28 of 30, 19 of 20 core and 28 of 30, 17 of 20 chip | 99.3% lines, 98.0% branches; 28 of 30, 18 of 20 core and 29 of 30, 16 of 20 chip | 99.3% lines, 98.0% branches; 28 of 30, 18 of 20 core and 29 of 30, 16 of 20 chip |
+| starting utilization | 53% within 2 points | 55.1% with spares, missed | 54.9% with spares | 54.9% with spares (floorplan stage) |
+| spare cells | about 1% of logic | 666 gates, 8 flip-flops | 774 gates, 8 flip-flops | 774 gates, 8 flip-flops |
+| power on the workload | .. | 63.1 mW core, 63.2 mW chip | 73.5 mW core, 73.6 mW chip | pending |
+| DRC, LVS, keep-out, signal layers | clean | clean | clean | pending |
+| coverage, mutants | 90%; 85% and 70% | 99.2% lines, 97.7% branches; 28 of 30, 18 of 20 core and 28 of 30, 17 of 20 chip | 99.3% lines, 97.9% branches; 28 of 30, 17 of 20 core and 29 of 30, 17 of 20 chip | pending |
 | `irq` after a sample drop | .. | .. | 3 edges; acknowledged within 5 | 3 edges; acknowledged within 5 |
-| bench's twelve runs | 40 s guidance | 44 s (run engine-mends-2) | 52 s (run engine-mends-2) | 59 s core, 45 s chip beside other runs |
+| bench's twelve runs | 40 s guidance | 38.5 s chip | 56 s chip, 63 s core, beside other runs | pending |
 | no-PPS window, PPS time-out | 60 s, 2 s | 7,050,000,000 and 235,000,000 cycles | as four-channel | 7,856,640,000 and 261,888,000 cycles |
 
 ## Using the repository
@@ -104,10 +115,10 @@ builds them all.
 | command | what it does |
 |---|---|
 | `make` | builds the three current parts to GDS and writes their hand-off views and pad lists into `build/handoff/` (1.6 in `smr_mend/`, 1.7 in `smr6_mend/`, 1.8 in `smr6f/`), with one manifest |
-| `make ci` | the test command, about 40 min: the fast grade's bench with coverage and mutants, random starts, reset check, register and engine unit benches, index floor bench, index-timer check, its synthesis, placement, equivalence, early sign-off and floorplan check; the correlator notice check of all three parts; the other two parts' twelve bench runs, random starts, reset check, unit and floor benches, synthesis, placement, early sign-off and floorplan check. Their coverage, mutants and equivalence run in `make signoff` |
+| `make ci` | the test command, about 40 min: the fast grade's bench with coverage and mutants, random starts, reset check, register and engine unit benches, index floor bench, index-timer check, its synthesis, placement, equivalence, early sign-off and floorplan check; the correlator notice check of all three parts; the other two parts' twelve bench runs, random starts, reset check, unit and floor benches, synthesis, placement, early sign-off and floorplan check; the chip bench's `enable` run on all three parts with its bad inputs. Their coverage, mutants and equivalence run in `make signoff` |
 | `make signoff` | rebuilds the three current parts from a clean checkout, runs the sign-off command on their six configurations and the own checks, and holds the DEFs to the release list's digests; `RELEASE=1` holds it to the release bars |
 | `make smr-mend-core`, `make smr-mend-chip`, and the same with `smr6-mend` and `smr6f` | each current part's core and chip flows; `make smr6f-correlate` compares the flow's parasitics with sign-off's (run correlation-1) |
-| `make unit-engines`, `make index-floor`, `make corr-soon` | the loop and index unit benches, the index engine's floor bench and the correlator's notice check on each current part; `-bad` shows each failing on its bad inputs |
+| `make unit-engines`, `make index-floor`, `make corr-soon`, `make bench-enable` | the loop and index unit benches, the index engine's floor bench, the correlator's notice check and the chip bench's `enable` run (at the grade's clock and the lowest clock that drops no sample) on each current part; `-bad` shows each failing on its bad inputs |
 | `make own-checks-smr-mend`, `make own-checks-smr6-mend`, `make own-checks-smr6f` | the project's own checks on a part's layouts; `-bad` shows each failing on its bad input |
 | `make layout-digests` | holds the current parts' layouts to the digests of the release list (`layout-digests-smr-mend`, `-smr6-mend`, `-smr6f` for one part alone) |
 | `make reports`, `make pad-list` | timing and IR pages and the pad list from the sign-off runs |
@@ -130,18 +141,20 @@ settings changed.
 
 ## Open items
 
-- The mutant draws of releases 1.6 to 1.8 left, at each core, survivor 0 (the correlator's notice of an L2 channel set by the receiver reset, which the channel's running flag masks until its first sample renews it) and 19 of earlier releases, with 92 (the loop engine's age restarted at 0, which the loop unit bench fails on in `contention`, `contention_lock` and `notice_edge`) and 95 at six channels and 94 at four; at each chip, survivor 101 (the move's read-clear comparison inverted, which `make index-floor` fails on in 52 of 63 runs) with 0, 3, 90, 99 and 108 of earlier releases (verification page).
+- The mutant draws of run signoff-release-9 left, at each core, survivor 0 (the correlator's notice of an L2 channel set by the receiver reset, which the channel's running flag masks until its first sample renews it), 19 of earlier releases and 91 (the detrend writer's load condition stuck at 1 in the logic of `write_slot` alone, taken as equivalent without a proof because the register is read only outside the writer's idle state), with 92 (the loop engine's age restarted at 0, which the loop unit bench fails on in `contention`, `contention_lock` and `notice_edge`) and 95 at six channels and 94 at four; at each chip, survivor 101 (the move's read-clear comparison inverted, which `make index-floor` fails on in 52 of 63 runs) with 0, 99 and 108, and 3 at four channels (verification page). The fast grade's draws are pending.
 - Every chip: the MISO pad carries 10.25 pF, past its Liberty tables; every tristate pad of the kit misses likewise (run miso-pad-1), so the row stands in `signoff/pending`.
 - Releases 1.6 to 1.8 keep the `ID` of 1.1, 1.3 and 1.4 (the change was asked for without a new feature), so a host cannot tell a mended die from the release before it.
-- The four-channel part starts at 55.0% with spares, at the edge of the floorplan target of 53% within 2 points; the index engine's queue of 8 records and the moves take 0.7 points of it (run engine-mends-2).
+- The four-channel part starts at 55.1% with spares, 0.1 point over the floorplan target of 53% within 2 points, so its own utilization check fails (run signoff-release-9): the outline and pad ring are release 1.0's, the index engine's queue of 8 records and the moves took 0.7 points (run engine-mends-2) and the enable mend about 440 cells more.
 - The index engine's queue depth of 8 was measured in the floor bench (at most 7 in use at six channels), not derived; enable pulses of many band-channels in one or two rounds at the test-window floor could still fill it, and rounds shorter than the floor were not run (index engine page).
 - A band-channel's `result_count` other than L1 channel 0's can differ from `WINDOW_RECORDS` by more than one record when moves lengthen a pass (10 of 8 in the floor bench), so only L1 channel 0's count tells a full window from a partial one.
-- An enable pulse that comes while a record of the same band-channel is still in the index engine can undo that band-channel's new window start; the benches keep records clear of enable pulses. A band-channel whose records all have zero intensity reads an S4 of about 0.27 in its first window.
+- A band-channel whose records all have zero intensity reads an S4 of about 0.27 in its first window.
+- The own NCO words of a loop service that is under way when its band-channel is enabled again still reach the channel and replace the set-up words, so the new satellite can start from the old one's carrier and code words (loop engine page, Limits). This was found by reading the RTL, needs the enabling write to land within about 20 cycles of the start of the old satellite's last service, and is not mended.
+- The chip bench's `enable` run meets no record at 117.5 MHz on the four-channel part, where the second frame lands after the record has left the index engine, and meets only the sums step at 130.944 MHz on the fast grade; the other stages are met at the lowest clocks that drop no sample and in the floor bench. L1 channel 0 is not pulsed in the floor bench's sweeps.
 - Three mutants of the index engine's move survive both index benches and are taken as equivalent without a proof (index engine page).
 - The 3-cycle hold covers a source dump that a `DUMP_SAMPLES` write brings to the same sample without notice only while the bands' engines apply a sample within 2 cycles of each other (loop engine page). The chip bench's stop case checks each pair at one epoch around a single 37-sample stop.
-- The fast grade's power is 80.3 mW against release 1.4's 75.0 mW (83.0 in 1.5).
-- The chip benches' twelve runs take 44 to 70 s of wall time on a loaded machine, over the sign-off's 40 s guidance.
-- The fast grade's ECO passes slews up to 2% over its own 0.75 ns target (two pins at 0.76 ns), and the own skew check holds the mended parts' SRAM clock leads to 0.8 to 1.8 ns while the clock tree stage aims at 1.5 ns; the sign-off holds the kit's limits and the paths that those bounds guard.
+- The fast grade's power is 80.3 (first layout; the new layout's figure is pending) mW against release 1.4's 75.0 mW (83.0 in 1.5), and the four-channel part's 63.1 mW against 60.9 mW before the enable mend, since its nets are now held to 0.85 ns of slew without size-1 drivers.
+- The chip benches' twelve runs take 38.5 to 63 s of wall time, over the sign-off's 40 s guidance on the six-channel parts.
+- The fast grade's ECO passes slews up to 2% over its own 0.75 ns target (none in the current layout), the ECO runs twice, its second round on the first round's extraction, and the own skew check holds the mended parts' SRAM clock leads to 0.8 to 1.8 ns while the clock tree stage aims at 1.5 ns; the sign-off holds the kit's limits and the paths that those bounds guard.
 - The kit's extra rules were not run on the cores of 1.5 to 1.8 or on any chip; on 1.2 to 1.4 they missed only the global TopMetal2 minimum, a layer only the chip draws.
 - No capture cycle or ATPG pattern is simulated, and the logic behind the spare flip-flops has no scan coverage.
 - The keep-out square carries fill; the cores are about twice the planned 31,000 cells.
