@@ -159,10 +159,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout stitches the four chains from scan_in to scan_out, where the RTL leaves scan_in unread and ties scan_out low"
 
-[[retimed]]
-registers = ["u_index_engine.sums_words*"]
-reason = "on release 1.8's layout of run enable-records-1 the rtl check read the RTL a second time, optimised, and that reading names the 154 bits of the unpacked array sums_words as sums_words[0] to [153] where the netlist keeps sums_words[word][bit], so no pair is found and u_index_sums.macro_din, which they feed, rest on the random runs; equiv proves the netlist against the synthesized RTL register by register"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
