@@ -130,7 +130,7 @@ smr6f_chip,hold_slack_ns,1.44592
 smr6f_chip,max_delays_ns,21.736
 smr6f_chip,multicycles,3
 smr6f_chip,period_ns,7.636
-smr6f_chip,power_mw,80.4523
+smr6f_chip,power_mw,80.9281
 smr6f_chip,setup_slack_ns,5.70308
 smr6f_chip,synth_cells,34
 smr6f_chip,timed_endpoints,106
