@@ -383,6 +383,18 @@ correlator output with the model. It passed with one sample bit cut between
 its pad and the core, so it would not show a fault in the receiver's data
 path.
 
+On the fast grade (release 1.8) the ``index`` run stands in for the
+sign-off's ``rtl`` item ``registers``, which is open as a tool row in
+``signoff/pending``: the check's second reading of the RTL names bits 3 to
+43 of word 2 of ``u_index_engine.sums_words`` by bit alone, so those 41
+registers find no partner in the final netlist, and the 82 SRAM input bits
+they feed into ``u_index_sums`` and ``u_loop_state`` are reported different
+(run signoff-release-9). The fast grade's ``index`` run ends with the enable
+pulses in result passes, whose moved sums go through ``u_loop_state``, and
+compares S4 and sigma-phi of every window with the model, so a netlist whose
+ratio-square sums differed from the RTL's would fail it. It simulates the
+netlist, with seed 1 and from X; it is not a proof.
+
 Every run of the bench passed on the routed core of run signoff-core-3 and
 the chip laid out on its views, with the bench of commit 4cabd88. The bench
 list's ``resets +quick`` entry, a shortened ``resets`` from a random start
