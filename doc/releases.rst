@@ -179,7 +179,7 @@ is the record of what was released.
        leads held to 0.8 to 1.8 ns, and the five DEFs equal their digests.
        Starting utilization 54.9% with spares, power 73.5 mW
    * - 1.8
-     - the commit that adds this row (layouts of 234dc8f with the ECO of abde765; the core judged on 3ba697b, the chip on (pending))
+     - the commit that adds this row (layouts of 234dc8f with the ECO of abde765; the core judged on a1769d5, the chip on 7064707)
      - run signoff-release-9, after run enable-records-1
      - the fast grade with the engine mends of 1.6 in place of release
        1.5's (the prediction of the source's dump and the first record held
@@ -190,7 +190,17 @@ is the record of what was released.
        test are 1.5's. The first layout, without the enable mend (60ab33b,
        run signoff-release-8: setup +0.706 ns, hold +0.084 ns, 80.3 mW), is
        superseded
-     - pending: judged by the rest of run signoff-release-9
+     - ``smr6f_core`` fails under the release bars on ``rtl`` alone (29
+       checks passing), on a pending row whose reason starts with ``tool:``:
+       the check's second reading of the RTL names 41 bits of
+       ``u_index_engine.sums_words`` apart from the netlist; the own flat
+       simulation's ``index`` run stands in. Setup +0.839 ns at slow, hold
+       +0.094 ns at fast. ``smr6f_chip`` fails under the bars on the MISO
+       pad's row and on ``levels``, since its core's run fails. The own
+       checks fail on the starting utilization, 55.1% with spares, and on
+       flat func and bist setup at slow, -0.733 ns on one scan path from a
+       lock-up latch; the rest pass, and the five DEFs equal their digests.
+       Power 80.8 mW. Not signed off
 
 Design faults
 -------------

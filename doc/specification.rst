@@ -1271,4 +1271,4 @@ second change they were 66,990, 76,380 and 76,963 cells and 55.0%, 54.7% and
    * - fast grade
      - 78,198 (74,054)
      - 16,906
-     - 54.9%
+     - 55.1%, over the target

@@ -482,10 +482,10 @@ slack is an estimate and its hold, overflow and DRC columns are empty.
      - 0 at both levels
      - cores 3.403 and 3.926 mm2
    * - :doc:`signoff-release-9`
-     - releases 1.6, 1.7 and 1.8 with the enable mend: layouts of 234dc8f (the fast grade's ECO of abde765), figures recorded; cores of 1.6 and 1.7 SIGNOFF PASS (adbc7d5, 4e5679f), their chips failing on the MISO pad's row alone; the fast grade judged in the same run (see the record)
-     - 0.908 and 1.469 core; 0.907 and 0.837 flat
+     - releases 1.6, 1.7 and 1.8 with the enable mend: layouts of 234dc8f (the fast grade's ECO of abde765), figures recorded; cores of 1.6 and 1.7 SIGNOFF PASS (adbc7d5, 4e5679f), their chips failing on the MISO pad's row alone; the fast grade's core failing ``rtl`` alone on a ``tool:`` row (41 ``sums_words`` bits the check's second reading names apart from the netlist), its chip on the MISO row and ``levels``; own checks pass but utilization on 1.6 and 1.8 and flat func setup on 1.8
+     - 0.908, 1.469 and 0.839 core; 0.907, 0.837 and -0.733 flat
      - 0
-     - 0.104 and 0.099 (fast)
+     - 0.104, 0.099 and 0.094 (fast)
      - 0
      - 0 at both levels
      - cores 3.403 and 3.926 mm2
