@@ -85,10 +85,12 @@ step with `RELEASE=1`. This is not a release run from an empty build folder.
   unpaired `sums_words` bits) and `clocks` (235 ps of clock slew at one
   register behind an ECO split buffer that legalization moved round
   `u_index_sums`, now split per side), and its layout was redone from the
-  ECO. Its third run, with `sums_words` listed under `[[retimed]]`, passed
-  every other check, and `rtl` then stopped with an error because its
-  random runs never write the SRAMs those bits feed; the listing was taken
-  out for the pending row.
+  ECO. Its third run was cut off by a machine restart during `rtl`, and the
+  layout was rebuilt in a new build folder to the same digests. The fourth,
+  with `sums_words` listed under `[[retimed]]`, passed every other check,
+  and `rtl` stopped with an error because its random runs never write the
+  SRAMs those bits feed; the listing was taken out for the pending row, and
+  the fifth run judged the result.
 
 - The first layouts of 1.6 to 1.8 (commit 60ab33b, run signoff-release-8)
   carried the enable fault and are superseded; their flows rebuild them at
