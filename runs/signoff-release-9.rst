@@ -113,6 +113,10 @@ a run of its own (``--record --only``), and each level was then judged by
      - 40, beside the sign-off run
      - 40 steps passed, 0 failed
    * - ``make ci`` in a clean clone with an empty ``HOME``
+     - 6a36a41
+     - 44
+     - 40 steps passed, 0 failed
+   * - ``make ci`` in a clean clone with an empty ``HOME``
      - 0337d1d
      - 43, beside the sign-off runs
      - 40 steps passed, 0 failed

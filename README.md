@@ -98,7 +98,7 @@ step with `RELEASE=1`. This is not a release run from an empty build folder.
 - Releases 1.0 to 1.5 are kept as released, with their runs of record
   (signoff-release-2, -4, -5, -6 and -7); their layouts rebuild at 806e65f.
 
-CI (`make ci`) passed in a clean clone with an empty `HOME` on 3ba697b, 40 steps in about 40 min beside a sign-off run (later commits change the fast grade's sign-off configuration and pending list, records, the README and pages). The release list in [doc/releases.rst](doc/releases.rst) gives the details.
+CI (`make ci`) passed in a clean clone with an empty `HOME` on 6a36a41, 40 steps in 44 min (later commits change only the README). The release list in [doc/releases.rst](doc/releases.rst) gives the details.
 
 ## Targets
 
